@@ -1,0 +1,27 @@
+// ============================================================================
+// rst_sync.sv
+// Reset synchronizer with test-mode bypass
+// ============================================================================
+
+module rst_sync (
+  input  logic clk,
+  input  logic rst_in_n,
+  input  logic test_mode,
+  output logic rst_out_n
+);
+
+  logic [1:0] stages;
+
+  // Asynchronous assert, release after two edges
+  always_ff @(posedge clk or negedge rst_in_n) begin
+    if (!rst_in_n) begin
+      stages <= 2'b00;
+    end else begin
+      stages <= {stages[0], 1'b1};
+    end
+  end
+
+  // In test mode the port drives the reset directly so that scan shift never pulses it
+  assign rst_out_n = test_mode ? rst_in_n : stages[1];
+
+endmodule
