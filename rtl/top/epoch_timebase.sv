@@ -1,0 +1,74 @@
+// ============================================================================
+// epoch_timebase.sv
+// Epoch counter, strobe and epoch length commit
+// ============================================================================
+
+module epoch_timebase
+  import velour_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        link_rst_n,
+
+  // Length commit from the register file (pclk)
+  input  logic        commit_req,
+  input  logic [31:0] epoch_cycles,
+  output logic        commit_ack,
+
+  output logic        strobe
+);
+
+  logic        commit_req_sync;
+  logic [31:0] last_count;
+  logic [31:0] count;
+  logic        wrap;
+  logic        commit_take;
+
+  sync_2ff u_commit_sync (
+    .clk   (clk),
+    .rst_n (link_rst_n),
+    .d     (commit_req),
+    .q     (commit_req_sync)
+  );
+
+  assign wrap = (count == last_count);
+
+  // epoch_cycles is held by the register file while the request is up
+  assign commit_take = commit_req_sync & ~commit_ack & wrap;
+
+  // Cycle counter
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count  <= '0;
+      strobe <= 1'b0;
+    end else begin
+      strobe <= wrap;
+      if (wrap) begin
+        count <= '0;
+      end else begin
+        count <= count + 32'd1;
+      end
+    end
+  end
+
+  // Committed length, kept as its last count
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_count <= 32'(FLIGHT_EPOCH_CYCLES - 1);
+    end else if (commit_take) begin
+      last_count <= epoch_cycles - 32'd1;
+    end
+  end
+
+  // Four-phase acknowledge
+  always_ff @(posedge clk or negedge link_rst_n) begin
+    if (!link_rst_n) begin
+      commit_ack <= 1'b0;
+    end else if (!commit_req_sync) begin
+      commit_ack <= 1'b0;
+    end else if (commit_take) begin
+      commit_ack <= 1'b1;
+    end
+  end
+
+endmodule

@@ -1,0 +1,196 @@
+// ============================================================================
+// power_sequencer.sv
+// VDD_SW power-up and power-down sequencing
+// ============================================================================
+
+module power_sequencer (
+  input  logic pclk,
+  input  logic rst_n,
+  input  logic aon_rst_n,
+  input  logic test_mode,
+
+  input  logic power_on,
+  input  logic stopped,
+
+  // Asynchronous to pclk
+  input  logic pwr_ack,
+  input  logic clamp_engaged,
+  input  logic core_released,
+  input  logic sample_released,
+
+  output logic pwr_req,
+  output logic partition_release,
+  output logic clamp_req,
+  output logic powered,
+  output logic sequencing
+);
+
+  typedef enum logic [3:0] {
+    S_OFF,
+    S_UP_ACK,
+    S_UP_RELEASE,
+    S_UP_OPEN,
+    S_ON,
+    S_DOWN_STOP,
+    S_DOWN_CLAMP,
+    S_DOWN_RESET,
+    S_DOWN_ACK
+  } state_t;
+
+  state_t state;
+  logic   req;
+  logic   release_reset;
+  logic   open;
+  logic   ack_sync;
+  logic   engaged_sync;
+  logic   core_sync;
+  logic   sample_sync;
+
+  // ==========================================================================
+  // Synchronizers
+  // ==========================================================================
+
+  sync_2ff u_ack_sync (
+    .clk   (pclk),
+    .rst_n (aon_rst_n),
+    .d     (pwr_ack),
+    .q     (ack_sync)
+  );
+
+  sync_2ff #(
+    .WIDTH       (1),
+    .RESET_VALUE (1'b1)
+  ) u_engaged_sync (
+    .clk   (pclk),
+    .rst_n (aon_rst_n),
+    .d     (clamp_engaged),
+    .q     (engaged_sync)
+  );
+
+  sync_2ff #(
+    .WIDTH (2)
+  ) u_released_sync (
+    .clk   (pclk),
+    .rst_n (aon_rst_n),
+    .d     ({sample_released, core_released}),
+    .q     ({sample_sync, core_sync})
+  );
+
+  // ==========================================================================
+  // Sequence
+  // ==========================================================================
+
+  // presetn restarts the sequence in its power-down path but leaves the request, the
+  // partition reset and the clamp request to rst_n, so the supply never drops before
+  // the clamps are seen engaged
+  always_ff @(posedge pclk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= S_DOWN_CLAMP;
+    end else begin
+      case (state)
+        S_OFF: begin
+          if (power_on) begin
+            state <= S_UP_ACK;
+          end
+        end
+        S_UP_ACK: begin
+          if (!power_on) begin
+            state <= S_DOWN_ACK;
+          end else if (req && ack_sync) begin
+            state <= S_UP_RELEASE;
+          end
+        end
+        S_UP_RELEASE: begin
+          if (release_reset && core_sync && sample_sync) begin
+            state <= S_UP_OPEN;
+          end
+        end
+        S_UP_OPEN: begin
+          if (open && !engaged_sync) begin
+            state <= S_ON;
+          end
+        end
+        S_ON: begin
+          if (!power_on) begin
+            state <= S_DOWN_STOP;
+          end
+        end
+        S_DOWN_STOP: begin
+          if (stopped) begin
+            state <= S_DOWN_CLAMP;
+          end
+        end
+        S_DOWN_CLAMP: begin
+          if (!open && engaged_sync) begin
+            state <= S_DOWN_RESET;
+          end
+        end
+        S_DOWN_RESET: begin
+          state <= S_DOWN_ACK;
+        end
+        S_DOWN_ACK: begin
+          if (!req && !ack_sync) begin
+            state <= S_OFF;
+          end
+        end
+        default: begin
+          state <= S_DOWN_CLAMP;
+        end
+      endcase
+    end
+  end
+
+  // ==========================================================================
+  // Supply request, partition reset, clamp request
+  // ==========================================================================
+
+  // The clamp request changes only once the previous change is seen in clk
+  always_ff @(posedge pclk or negedge aon_rst_n) begin
+    if (!aon_rst_n) begin
+      req           <= 1'b0;
+      release_reset <= 1'b0;
+      open          <= 1'b0;
+    end else begin
+      case (state)
+        S_OFF: begin
+          if (power_on) begin
+            req <= 1'b1;
+          end
+        end
+        S_UP_RELEASE: begin
+          release_reset <= 1'b1;
+        end
+        S_UP_OPEN: begin
+          if (!open && engaged_sync) begin
+            open <= 1'b1;
+          end
+        end
+        S_DOWN_CLAMP: begin
+          if (open && !engaged_sync) begin
+            open <= 1'b0;
+          end
+        end
+        S_DOWN_RESET: begin
+          release_reset <= 1'b0;
+        end
+        S_DOWN_ACK: begin
+          req <= 1'b0;
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // ==========================================================================
+  // Outputs
+  // ==========================================================================
+
+  // Scan shift must never toggle the regulator request or the partition reset
+  assign pwr_req           = req | test_mode;
+  assign partition_release = release_reset | test_mode;
+  assign clamp_req         = ~open;
+  assign powered           = (state == S_ON);
+  assign sequencing        = (state != S_ON) && (state != S_OFF);
+
+endmodule
