@@ -6,7 +6,7 @@
 package velour_pkg;
 
   // Sizing
-  localparam int LAGS              = 64;
+  localparam int LAGS              = 48;
   localparam int CHANNELS          = 8;
   localparam int BATCH             = 32;
   localparam int BATCH_SLOTS       = 6;

@@ -7,7 +7,8 @@ module lane #(
   parameter bit BYPASS = 1'b0
 ) (
   input  logic              clk,
-  input  logic              work_clk,
+  input  logic              tap_clk,
+  input  logic              acc_clk,
   input  logic              shadow_clk,
 
   input  logic signed [4:0] w_i,
@@ -19,7 +20,6 @@ module lane #(
   input  logic              tap_swap,
   input  logic              tap_shift,
 
-  input  logic              accumulate,
   input  logic              exchange,
   input  logic              zero_start,
 
@@ -55,7 +55,7 @@ module lane #(
     end
   end
 
-  always_ff @(posedge work_clk) begin
+  always_ff @(posedge tap_clk) begin
     if (tap_swap) begin
       tap <= shadow_tap;
     end else if (tap_shift) begin
@@ -112,11 +112,9 @@ module lane #(
     end
   end
 
-  always_ff @(posedge work_clk) begin
-    if (accumulate) begin
-      acc_i <= next_i;
-      acc_q <= next_q;
-    end
+  always_ff @(posedge acc_clk) begin
+    acc_i <= next_i;
+    acc_q <= next_q;
   end
 
   // --------------------------------------------------------------------------

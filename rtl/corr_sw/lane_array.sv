@@ -58,9 +58,10 @@ module lane_array
   logic              capture;
   logic [4:0]        capture_pair;
 
-  logic              work_enable;
+  logic              tap_enable;
   logic              shadow_enable;
-  logic [GROUPS-1:0] work_clk;
+  logic [GROUPS-1:0] tap_clk;
+  logic [GROUPS-1:0] acc_clk;
   logic [GROUPS-1:0] shadow_clk;
 
   logic [1:0]        tap    [LAGS];
@@ -134,18 +135,25 @@ module lane_array
   assign writeback_data_1  = shadow[LAGS-1];
 
   // --------------------------------------------------------------------------
-  // Clock gates, one pair for each group of eight lanes
+  // Clock gates, one set for each group of eight lanes
   // --------------------------------------------------------------------------
 
-  assign work_enable   = accumulate | tap_swap | tap_shift;
+  assign tap_enable    = tap_swap | tap_shift;
   assign shadow_enable = exchange | shadow_shift;
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_gate
-    clock_gate u_work_gate (
-      .enable      (work_enable),
+    clock_gate u_tap_gate (
+      .enable      (tap_enable),
       .test_enable (test_enable),
       .clk         (clk),
-      .gclk        (work_clk[g])
+      .gclk        (tap_clk[g])
+    );
+
+    clock_gate u_acc_gate (
+      .enable      (accumulate),
+      .test_enable (test_enable),
+      .clk         (clk),
+      .gclk        (acc_clk[g])
     );
 
     clock_gate u_shadow_gate (
@@ -185,7 +193,8 @@ module lane_array
       .BYPASS ((k == PAIRS - 1) || (k == LAGS - 1))
     ) u_lane (
       .clk             (clk),
-      .work_clk        (work_clk[k / GROUP]),
+      .tap_clk         (tap_clk[k / GROUP]),
+      .acc_clk         (acc_clk[k / GROUP]),
       .shadow_clk      (shadow_clk[k / GROUP]),
       .w_i             (lane_w_i),
       .w_q             (lane_w_q),
@@ -194,7 +203,6 @@ module lane_array
       .shadow_tap_load (shadow_tap_load),
       .tap_swap        (tap_swap),
       .tap_shift       (tap_shift),
-      .accumulate      (accumulate),
       .exchange        (exchange),
       .zero_start      (next_zero),
       .shadow_shift    (shadow_shift),
