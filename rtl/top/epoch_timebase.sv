@@ -15,13 +15,15 @@ module epoch_timebase
   input  logic [31:0] epoch_cycles,
   output logic        commit_ack,
 
-  output logic        strobe
+  output logic        strobe,
+  output logic        early_strobe
 );
 
   logic        commit_req_sync;
   logic [31:0] last_count;
   logic [31:0] count;
   logic        wrap;
+  logic        early;
   logic        commit_take;
 
   sync_2ff u_commit_sync (
@@ -31,7 +33,11 @@ module epoch_timebase
     .q     (commit_req_sync)
   );
 
-  assign wrap = (count == last_count);
+  assign wrap  = (count == last_count);
+
+  // The partition's copy leaves two cycles early and crosses two boundary
+  // registers, so the partition sees the strobe in the same cycle as the port
+  assign early = (count == (last_count - 32'd2));
 
   // epoch_cycles is held by the register file while the request is up
   assign commit_take = commit_req_sync & ~commit_ack & wrap;
@@ -39,10 +45,12 @@ module epoch_timebase
   // Cycle counter
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      count  <= '0;
-      strobe <= 1'b0;
+      count        <= '0;
+      strobe       <= 1'b0;
+      early_strobe <= 1'b0;
     end else begin
-      strobe <= wrap;
+      strobe       <= wrap;
+      early_strobe <= early;
       if (wrap) begin
         count <= '0;
       end else begin

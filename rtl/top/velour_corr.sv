@@ -70,6 +70,7 @@ module velour_corr
   logic        tlast_core;
   logic        tready_b;
   logic        strobe;
+  logic        early_strobe;
   logic        test_mode_b;
   logic        scan_en_b;
   logic [9:0]  scan_in_b;
@@ -504,7 +505,8 @@ module velour_corr
     .commit_req   (epoch_req),
     .epoch_cycles (epoch_cycles),
     .commit_ack   (epoch_ack),
-    .strobe       (strobe)
+    .strobe       (strobe),
+    .early_strobe (early_strobe)
   );
 
   steering u_steering (
@@ -525,7 +527,7 @@ module velour_corr
     .rst_n      (clk_rst_n),
     .link_rst_n (clk_link_rst_n),
     .run_req    (run_req),
-    .strobe     (strobe),
+    .strobe     (early_strobe),
     .stopped    (ctl_stopped),
     .run_sync   (run_sync),
     .ctl_run    (ctl_run),
