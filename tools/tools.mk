@@ -1,0 +1,29 @@
+# ============================================================================
+# tools.mk
+# Tool names and command lines for the build
+# ============================================================================
+
+THREADS       ?= 4
+
+GATESYN       ?= gatesyn
+LAYPNR        ?= laypnr
+EQCHECK       ?= eqcheck
+OPENROAD      ?= openroad
+
+# Synthesis: script, then key and value pairs
+SYNTH          = $(GATESYN) tools/synth.tcl threads $(THREADS)
+
+# Equivalence reference from the RTL
+SYNTH_REF      = $(GATESYN) ref
+
+# Layout stages, one session a stage; the log is kept beside the database
+PNR            = $(LAYPNR) -threads $(THREADS) -no_splash -exit
+
+# Pictures and checks that read the DEF
+OPENROAD_RUN   = $(OPENROAD) -threads $(THREADS) -no_splash -exit
+
+# Pictures are drawn without a display under Qt offscreen
+OPENROAD_IMAGE = QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN)
+
+# Equivalence of the placed netlist with the RTL
+EQUIVALENCE    = tools/eqcheck.sh
