@@ -1,0 +1,230 @@
+# ============================================================================
+# Makefile
+# Synthesis, floorplan and placement of the partition and the top
+# ============================================================================
+
+include tools/tools.mk
+
+SHELL        := /bin/bash
+.SHELLFLAGS  := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+BUILD        ?= build
+KIT          := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+
+export PLATFORM_DIR
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+
+# Sign-off reads the flow platform's copies of the kit's views where it has
+# them, so the layout does too
+platform_view  = $(firstword $(wildcard $(PLATFORM_DIR)/$(1)/$(notdir $(2))) $(2))
+
+CELL_LIB_slow := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+CELL_LIB_typ  := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+CELL_LIB_fast := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+
+SRAM_TYPES    := 1P_256x32 1P_512x64 2P_256x32 1P_512x32
+SRAM_NAME      = RM_IHPSG13_$(1)_c2_bm_bist
+SRAM_LIB_slow := $(foreach t,$(SRAM_TYPES),$(call platform_view,lib,$(KIT)/sg13g2_sram/lib/$(call SRAM_NAME,$(t))_slow_1p08V_125C.lib))
+SRAM_LIB_typ  := $(foreach t,$(SRAM_TYPES),$(call platform_view,lib,$(KIT)/sg13g2_sram/lib/$(call SRAM_NAME,$(t))_typ_1p20V_25C.lib))
+SRAM_LIB_fast := $(foreach t,$(SRAM_TYPES),$(call platform_view,lib,$(KIT)/sg13g2_sram/lib/$(call SRAM_NAME,$(t))_fast_1p32V_m55C.lib))
+SRAM_LEFS     := $(foreach t,$(SRAM_TYPES),$(call platform_view,lef,$(KIT)/sg13g2_sram/lef/$(call SRAM_NAME,$(t)).lef))
+
+TECH_LEFS     := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+
+# ----------------------------------------------------------------------------
+# Sources per level
+# ----------------------------------------------------------------------------
+
+RTL_COMMON       := rtl/velour_pkg.sv $(sort $(wildcard rtl/common/*.sv))
+RTL_corr_sw      ?= $(RTL_COMMON) $(sort $(wildcard rtl/corr_sw/*.sv))
+RTL_velour_corr  ?= $(RTL_COMMON) $(sort $(wildcard rtl/corr_sw/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+SDC_corr_sw      ?= constraints/corr_sw_func.sdc
+SDC_velour_corr  ?= constraints/velour_corr_func.sdc
+SDC_ALL_corr_sw  := $(wildcard constraints/corr_sw_*.sdc)
+SDC_ALL_velour_corr := $(wildcard constraints/velour_corr_*.sdc)
+
+# The top sees the partition as a macro, through the views of its placement
+PARTITION_VIEWS  := $(BUILD)/corr_sw/views
+BLACKBOX_velour_corr := corr_sw
+LEFS_corr_sw     := $(TECH_LEFS) $(SRAM_LEFS)
+LEFS_velour_corr := $(TECH_LEFS) $(SRAM_LEFS) $(PARTITION_VIEWS)/corr_sw.lef
+LIBS_corr_sw     := $(CELL_LIB_slow) $(SRAM_LIB_slow)
+LIBS_velour_corr := $(CELL_LIB_slow) $(SRAM_LIB_slow) $(PARTITION_VIEWS)/corr_sw_slow.lib
+
+FLOW_COMMON      := flow/setup.tcl flow/outline.tcl
+
+# The top's utilization counts the partition's content, not its outline
+AREA_velour_corr := PARTITION_AREA=$(BUILD)/corr_sw/place/corr_sw_area.txt
+
+CORNERS          := slow typ fast
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stamp holds the checksums of a stage's inputs and changes only when one
+# of them changes, so that a stage is redone on new content, not on a new
+# time stamp
+define content_stamp
+	@mkdir -p $(@D)
+	@{ md5sum $(sort $(filter-out FORCE,$^)); echo '$(1)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Level template
+# ----------------------------------------------------------------------------
+
+define level_rules
+
+$(1)_DIR      := $(BUILD)/$(1)
+$(1)_NETLIST  := $(BUILD)/$(1)/synth/$(1).v
+$(1)_STAGE    := FLOW_SETTINGS=flow/$(1).tcl LIB_FILES="$$(LIBS_$(1))" LEF_FILES="$$(LEFS_$(1))" SDC_FILE=$$(SDC_$(1))
+
+# Synthesis
+$$($(1)_DIR)/synth/inputs.md5: $$(RTL_$(1)) $$(SDC_ALL_$(1)) $$(CELL_LIB_slow) $$(SRAM_LIB_slow) $$(TECH_LEFS) \
+    tools/synth.tcl tools/tools.mk FORCE
+	$$(call content_stamp,$$(SYNTH) $$(BLACKBOX_$(1)))
+
+$$($(1)_NETLIST): $$($(1)_DIR)/synth/inputs.md5
+	$$(SYNTH) top $(1) netlist $$@ sdc $$(SDC_$(1)) stages $$($(1)_DIR)/synth/stages \
+	  blackbox "$$(BLACKBOX_$(1))" libs "$$(CELL_LIB_slow) $$(SRAM_LIB_slow)" lefs "$$(TECH_LEFS)" files "$$(RTL_$(1))" \
+	  2>&1 | tee $$($(1)_DIR)/synth/synth.log
+
+synth-$(1): $$($(1)_NETLIST)
+
+# Floorplan: outline, macros, pins
+$$($(1)_DIR)/floorplan/floorplan.md5: $$($(1)_NETLIST) $$(SDC_ALL_$(1)) $$(FLOW_COMMON) flow/$(1).tcl \
+    flow/floorplan.tcl flow/macros.tcl flow/pins.tcl $$(LEFS_$(1)) $$(LIBS_$(1)) FORCE
+	$$(call content_stamp,)
+
+$$($(1)_DIR)/floorplan/$(1)_floorplan.odb: $$($(1)_DIR)/floorplan/floorplan.md5
+	$$($(1)_STAGE) NETLIST=$$($(1)_NETLIST) RESULT_DIR=$$(@D) \
+	  $$(PNR) flow/floorplan.tcl 2>&1 | tee $$(@D)/floorplan.log
+
+# Scan flops
+$$($(1)_DIR)/floorplan/scan.md5: $$($(1)_DIR)/floorplan/$(1)_floorplan.odb $$(FLOW_COMMON) flow/$(1).tcl flow/scan_swap.tcl FORCE
+	$$(call content_stamp,)
+
+$$($(1)_DIR)/floorplan/$(1)_scan.odb: $$($(1)_DIR)/floorplan/scan.md5
+	$$($(1)_STAGE) STAGE_IN=$$($(1)_DIR)/floorplan/$(1)_floorplan.odb RESULT_DIR=$$(@D) \
+	  $$(PNR) flow/scan_swap.tcl 2>&1 | tee $$(@D)/scan_swap.log
+
+# Power grid
+$$($(1)_DIR)/floorplan/pdn.md5: $$($(1)_DIR)/floorplan/$(1)_scan.odb $$(FLOW_COMMON) flow/$(1).tcl flow/pdn.tcl FORCE
+	$$(call content_stamp,)
+
+$$($(1)_DIR)/floorplan/$(1)_pdn.odb: $$($(1)_DIR)/floorplan/pdn.md5
+	$$($(1)_STAGE) STAGE_IN=$$($(1)_DIR)/floorplan/$(1)_scan.odb RESULT_DIR=$$(@D) \
+	  $$(PNR) flow/pdn.tcl 2>&1 | tee $$(@D)/pdn.log
+
+floorplan-$(1): $$($(1)_DIR)/floorplan/$(1)_pdn.odb
+
+# Global placement
+$$($(1)_DIR)/place/global.md5: $$($(1)_DIR)/floorplan/$(1)_pdn.odb $$(FLOW_COMMON) flow/$(1).tcl flow/place.tcl FORCE
+	$$(call content_stamp,)
+
+$$($(1)_DIR)/place/$(1)_global.odb: $$($(1)_DIR)/place/global.md5
+	$$($(1)_STAGE) STAGE_IN=$$($(1)_DIR)/floorplan/$(1)_pdn.odb RESULT_DIR=$$(@D) \
+	  $$(PNR) flow/place.tcl 2>&1 | tee $$(@D)/global.log
+
+# Scan stitch, repair and legal placement
+$$($(1)_DIR)/place/placed.md5: $$($(1)_DIR)/place/$(1)_global.odb $$(FLOW_COMMON) flow/$(1).tcl \
+    flow/scan_stitch.tcl flow/legalize.tcl FORCE
+	$$(call content_stamp,)
+
+$$($(1)_DIR)/place/$(1)_placed.odb: $$($(1)_DIR)/place/placed.md5
+	$$($(1)_STAGE) STAGE_IN=$$($(1)_DIR)/place/$(1)_global.odb RESULT_DIR=$$(@D) \
+	  $$(PNR) flow/legalize.tcl 2>&1 | tee $$(@D)/placed.log
+
+place-$(1): $$($(1)_DIR)/place/$(1)_placed.odb
+
+# Checks on the placed level: constraints, macros, supplies
+$$($(1)_DIR)/place/check.ok: $$($(1)_DIR)/place/$(1)_placed.odb flow/check_place.tcl
+	$$($(1)_STAGE) STAGE_IN=$$< RESULT_DIR=$$(@D) \
+	  $$(PNR) flow/check_place.tcl 2>&1 | tee $$(@D)/check_place.log
+	touch $$@
+
+check-place-$(1): $$($(1)_DIR)/place/check.ok
+
+# Floorplan and scan targets, from the DEF
+check-floorplan-$(1): $$($(1)_DIR)/place/$(1)_placed.odb scripts/check_floorplan.tcl
+	FLOW_SETTINGS=flow/$(1).tcl LEF_FILES="$$(LEFS_$(1))" DEF_FILE=$$($(1)_DIR)/place/$(1)_placed.def $$(AREA_$(1)) \
+	  $$(OPENROAD_RUN) scripts/check_floorplan.tcl 2>&1 | tee $$($(1)_DIR)/place/check_floorplan.log
+
+# Layout picture
+$$($(1)_DIR)/place/$(1)_placed.png: $$($(1)_DIR)/place/$(1)_placed.odb scripts/layout_image.tcl
+	LEF_FILES="$$(LEFS_$(1))" DEF_FILE=$$($(1)_DIR)/place/$(1)_placed.def IMAGE_FILE=$$@ \
+	  $$(OPENROAD_IMAGE) scripts/layout_image.tcl 2>&1 | tee $$($(1)_DIR)/place/image.log
+
+image-$(1): $$($(1)_DIR)/place/$(1)_placed.png
+
+# Equivalence of the placed netlist with the RTL
+equiv-$(1): $$($(1)_DIR)/place/$(1)_placed.odb
+	$$(EQUIVALENCE) $(1) $$($(1)_DIR) "$$(RTL_$(1))" "$$(CELL_LIB_slow) $$(SRAM_LIB_slow)" "$$(BLACKBOX_$(1))"
+
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) check-place-$(1) check-floorplan-$(1) image-$(1) equiv-$(1)
+
+endef
+
+$(eval $(call level_rules,corr_sw))
+$(eval $(call level_rules,velour_corr))
+
+# ----------------------------------------------------------------------------
+# Partition views for the top
+# ----------------------------------------------------------------------------
+
+# Each corner's Liberty view comes from a session of its own, and from
+# constraints without a driving cell, which would count into every arc
+VIEW_SDC := $(patsubst constraints/%,$(PARTITION_VIEWS)/sdc/%,$(SDC_ALL_corr_sw))
+
+$(PARTITION_VIEWS)/sdc/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	grep -v 'set_driving_cell' $< > $@
+
+$(PARTITION_VIEWS)/corr_sw.lef: $(corr_sw_DIR)/place/corr_sw_placed.odb flow/views.tcl $(VIEW_SDC)
+	$(corr_sw_STAGE) SDC_FILE=$(PARTITION_VIEWS)/sdc/$(notdir $(SDC_corr_sw)) STAGE_IN=$< RESULT_DIR=$(@D) VIEW=lef \
+	  $(PNR) flow/views.tcl 2>&1 | tee $(@D)/lef.log
+
+$(PARTITION_VIEWS)/corr_sw_%.lib: $(corr_sw_DIR)/place/corr_sw_placed.odb flow/views.tcl $(VIEW_SDC)
+	FLOW_SETTINGS=flow/corr_sw.tcl LIB_FILES="$(CELL_LIB_$*) $(SRAM_LIB_$*)" SDC_FILE=$(PARTITION_VIEWS)/sdc/$(notdir $(SDC_corr_sw)) \
+	  STAGE_IN=$< RESULT_DIR=$(@D) VIEW=$* $(PNR) flow/views.tcl 2>&1 | tee $(@D)/$*.log
+
+views-corr_sw: $(PARTITION_VIEWS)/corr_sw.lef $(foreach c,$(CORNERS),$(PARTITION_VIEWS)/corr_sw_$(c).lib)
+
+# ----------------------------------------------------------------------------
+# Entry points
+# ----------------------------------------------------------------------------
+
+# The partition is placed and its views written before the top
+synth: synth-corr_sw synth-velour_corr
+place: place-corr_sw views-corr_sw place-velour_corr
+check-floorplan: check-floorplan-corr_sw
+
+# Continuous integration: the partition through placement, its checks and
+# the equivalence of its placed netlist
+ci-flow: check-place-corr_sw check-floorplan-corr_sw equiv-corr_sw
+
+# The floorplan check must fail on a known bad case
+check-floorplan-selftest:
+	@mkdir -p $(BUILD)/selftest
+	if FLOW_SETTINGS=flow/corr_sw.tcl LEF_FILES="$(LEFS_corr_sw)" \
+	     DEF_FILE=tests/cases/check_floorplan_bad/corr_sw_bad.def \
+	     $(OPENROAD_RUN) scripts/check_floorplan.tcl > $(BUILD)/selftest/check_floorplan.log 2>&1; then \
+	  cat $(BUILD)/selftest/check_floorplan.log; echo "floorplan check passed a bad placement"; exit 1; \
+	fi
+	grep -E '^(PASS|FAIL)' $(BUILD)/selftest/check_floorplan.log
+	@echo "floorplan check failed the bad placement, as it must"
+
+clean:
+	rm -rf $(BUILD)/corr_sw $(BUILD)/velour_corr $(BUILD)/selftest
+
+.PHONY: synth place check-floorplan ci-flow check-floorplan-selftest views-corr_sw clean

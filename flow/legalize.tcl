@@ -1,0 +1,57 @@
+# ============================================================================
+# legalize.tcl
+# Scan stitch, electrical repair and legal placement
+# ============================================================================
+
+source [file dirname [info script]]/setup.tcl
+load_stage
+
+set_dont_use $dont_use_cells
+
+source [file dirname [info script]]/scan_stitch.tcl
+
+# ----------------------------------------------------------------------------
+# Repair and legalization
+# ----------------------------------------------------------------------------
+
+# The scan enable fans out to every flop and gets its buffer tree here
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement
+
+# New buffers take their supplies from the rules of the power grid stage
+global_connect
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} \
+  > $result_dir/${design}_placed_setup.rpt
+report_checks -path_delay max -group_path_count 10 -format end > $result_dir/${design}_placed_ends.rpt
+report_worst_slack -max
+report_tns
+report_design_area
+puts "placed instances [llength [[ord::get_db_block] getInsts]]"
+
+# Area of cells and macros, which the top counts for a hardened partition
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  set area   [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area  [expr {$cell_area + $area}]
+  }
+}
+set file [open $result_dir/${design}_area.txt w]
+puts $file "cell_area_um2  [format %.1f $cell_area]"
+puts $file "macro_area_um2 [format %.1f $macro_area]"
+close $file
+
+save_stage placed
+write_verilog $result_dir/${design}_placed.v

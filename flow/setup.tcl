@@ -1,0 +1,46 @@
+# ============================================================================
+# setup.tcl
+# Level settings, libraries and wire values for every stage
+# ============================================================================
+
+source $::env(FLOW_SETTINGS)
+
+set result_dir $::env(RESULT_DIR)
+file mkdir $result_dir
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
+}
+
+# LEFs are read only where no database holds them yet
+if {![info exists ::env(STAGE_IN)]} {
+  foreach lef $::env(LEF_FILES) {
+    read_lef $lef
+  }
+}
+
+# Clock gates come only from the RTL's wrappers, and the rest follows the
+# platform's list
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# ----------------------------------------------------------------------------
+# Stage helpers
+# ----------------------------------------------------------------------------
+
+# Every stage leaves its database for the next one and a DEF for sign-off
+# and for OpenROAD, which cannot read the placer's database
+proc save_stage {name} {
+  global result_dir design
+  write_db  $result_dir/${design}_$name.odb
+  write_def $result_dir/${design}_$name.def
+}
+
+proc load_stage {} {
+  read_db $::env(STAGE_IN)
+  read_sdc $::env(SDC_FILE)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
