@@ -1,0 +1,158 @@
+# ============================================================================
+# velour_corr.toml
+# Sign-off of the top level with its partition
+# ============================================================================
+include = "signoff/velour_corr.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/velour_corr/synth/velour_corr.v"
+def   = "build/velour_corr/final/velour_corr.def"
+gds   = "build/velour_corr/final/velour_corr.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/velour_corr_func.sdc"]
+
+[[mode]]
+name = "aon"
+sdc  = ["constraints/velour_corr_aon.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/velour_corr_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+# Scan ports carry nothing outside shift and keep a nominal budget there.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func", "aon"]
+input_ns  = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver    = "sg13g2_buf_4"
+load_ff   = 20.0
+
+# ----------------------------------------------------------------------------
+# Memories and the partition
+# ----------------------------------------------------------------------------
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "corr_sw"
+lef  = "build/corr_sw/views/corr_sw.lef"
+gds  = "build/corr_sw/views/corr_sw.gds"
+lib  = { slow = "build/corr_sw/views/corr_sw_slow.lib", typical = "build/corr_sw/views/corr_sw_typ.lib", fast = "build/corr_sw/views/corr_sw_fast.lib" }
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# Taps on the TopMetal2 straps, in die coordinates: VDD_SW and VSS over the
+# partition, VDD_AO over the always-on fifth.
+[power]
+workload = "test=workload"
+from_ns  = "power_from_ns"
+to_ns    = "power_to_ns"
+
+[power.sources]
+VDD_SW = [["TopMetal2",  575.64,  297.75], ["TopMetal2", 1684.44,  297.75],
+          ["TopMetal2",  575.64,  700.95], ["TopMetal2", 1684.44,  700.95],
+          ["TopMetal2",  575.64, 1104.15], ["TopMetal2", 1684.44, 1104.15]]
+VSS    = [["TopMetal2",  600.84,  348.15], ["TopMetal2", 1709.64,  348.15],
+          ["TopMetal2",  600.84,  751.35], ["TopMetal2", 1709.64,  751.35],
+          ["TopMetal2",  600.84, 1154.55], ["TopMetal2", 1709.64, 1154.55]]
+VDD_AO = [["TopMetal2", 2512.92,  196.95], ["TopMetal2", 2512.92,  499.35],
+          ["TopMetal2", 2512.92,  902.55], ["TopMetal2", 2512.92, 1204.95]]
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "other"
+modes  = ["shift"]
+from   = ["rst_n", "presetn", "sample_rst_n", "u_power_sequencer.release_reset"]
+reason = "in test mode each reset comes straight from its port, past its synchronizer, and the partition release is held, so that shift never pulses a reset"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func", "aon"]
+from   = ["rst_n", "presetn", "sample_rst_n"]
+reason = "asynchronous reset ports, each released through a reset synchronizer in every domain that it resets"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func", "aon"]
+from   = ["u_power_sequencer.release_reset"]
+reason = "the sequencer's release gates rst_n and sample_rst_n into the partition and into the monitor copies of its reset synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["pwr_sw_ack"]
+reason = "the regulator's answer has no fixed phase to pclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regfile.run_req", "u_regfile.arm_req", "u_regfile.epoch_req",
+          "u_cs_bridge.req", "u_status_snapshot.req", "u_power_sequencer.open"]
+reason = "request levels from the register file and the sequencer (pclk) into clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_run_control.ctl_run", "u_run_control.idle", "u_clk_rst.stages",
+          "u_steering.arm_ack", "u_epoch_timebase.commit_ack", "u_cs_bridge.ack",
+          "u_status_snapshot.ack", "u_isolation.clamp_engaged", "u_core_monitor.stages"]
+reason = "acknowledge and status levels from clk into pclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_sample_monitor.stages"]
+reason = "the partition's sample-side reset release, seen back by the sequencer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regfile.stage_delay", "u_regfile.stage_doppler"]
+reason = "steering staging values, held by the arm handshake while the strobe copies them into the active registers"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regfile.cs_addr", "u_regfile.cs_wdata", "u_cs_bridge.*"]
+reason = "code-store address, data and read word, held under the bridge's request and acknowledge handshake"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_status_snapshot.*"]
+reason = "snapshot words, held under the request and acknowledge handshake"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regfile.epoch_cycles"]
+reason = "the epoch length, held while the timebase's commit request is open"
+
+[[crossing]]
+scheme = "static"
+from   = ["u_regfile.ch_system", "u_regfile.ch_prn", "u_regfile.code_rate", "u_regfile.code_phase",
+          "u_regfile.ca_bits", "u_regfile.carr_phase", "u_regfile.incoh_epochs"]
+reason = "channel configuration, accepted over APB only while the correlator is idle, and read by the config port only after a start"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
