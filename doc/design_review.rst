@@ -1,0 +1,187 @@
+=========================
+Velour-CORR Design Review
+=========================
+
+1 Method
+========
+
+The architecture was reviewed before any design work, against the
+requirements alone, by reviewers who had no part in it. They worked concrete
+cases through the architecture step by step (ordinary operation, limits and
+mode changes, and budgets), recomputed its budgets, and reported only faults
+they could show with a failing case. The architecture was then fixed, and the
+revised architecture was reviewed again in the same way, which gave rows S1 to
+S6. The failing cases are given as the reviewers found them, with the figures
+of the reviewed architecture at LAGS = 64. The fixes give the present figures,
+at LAGS = 48.
+
+Section references in the tables are to the Velour-CORR Specification. The
+covering column lists the checks of each row. The testbench runs named there
+have passed on the present RTL in the sign-off bench build, and the 7-cycle
+bound is an assertion in the sequencer that is active in every run. Checks
+that need the layout are marked as planned. The status values are listed
+below.
+
+==========  ==================================================================
+Status      Meaning
+==========  ==================================================================
+passed      Every check in the covering column has run and passed
+RTL passed  The testbench runs have passed, and the checks on the layout are
+            planned
+planned     No check of the row has run yet
+open        The fix is not complete, or the check shows that it falls short
+==========  ==================================================================
+
+2 First review
+==============
+
+The findings of the first review are listed below.
+
+===  ==================================  ========  ==================================  ==================================  ==========
+Row  Failing case                        Severity  Fix                                 Covered by                          Status
+===  ==================================  ========  ==================================  ==================================  ==========
+R1   The strobe drifts against the       high      The round after a strobe is always  steering run, strobe at every       passed
+     rounds by 0.63 of a batch period              the epoch's first. A late strobe    phase from 0 to 299, 262
+     per epoch, so it often lands after            inserts, before slot 0, a fresh     included, in 314 strobes, every
+     slot 7 has fetched channel 0's                channel 0 window read with the new  packet against the model.
+     window and start values. Channel 0            delay, a clear of channel 0's       Assertion of the 7-cycle bound in
+     then starts the new epoch from old            start values and a dump of channel  every run
+     sums and loses its dump, or its               0 through the idle port A, 2 ×
+     new delay reaches the address                 LAGS cycles long. The address
+     about 260 cycles late.                        bound is asserted (sections 4.2
+                                                   and 4.3).
+R2   A 32-cycle slot has 31 edges        high      The last pair loads from the        workload run, every lag of every    passed
+     between two exchanges, so one of              store's read register at the        channel against the model, peaks
+     32 lane pairs misses its start                exchange edge, past its shadow      placed at lags 23 and 47
+     value. Lags 31 and 63 then start              (section 3.3).                      (LAGS/2 - 1 and LAGS - 1)
+     from stale sums, or a 33-cycle
+     slot raises the cost to 8.27
+     cycles a sample.
+R3   After power-up or reset the delay   high      A valid-from position per channel   power run with delays of 32 and     RTL passed
+     lines and coherent stores are                 makes older replica samples zero.   4,000 after a start. steering run
+     unwritten. Up to 127 batches read             The first round after a start       with delays of 32 and DELAY_MAX.
+     such words at a delay of 4,000,               loads zeros and dumps nothing, and  Final-netlist power-cycle
+     which puts X into four-state                  the first epoch is flagged          simulation (planned)
+     simulation and random values into             partial, in RTL and model alike
+     gate simulation and the stream.               (section 6.2).
+R4   A dump spans slot 7 of an epoch's   medium    A stop takes effect only at a       stops run, stop and power-down      passed
+     last round and slots 0 to 6 of the            round boundary outside a dump       requested in every slot around a
+     next round. A stop or power-down              (section 6.3).                      dump, INCOH_EPOCHS 1 and 2
+     at the boundary between them
+     leaves 448 of 512 buffer words
+     unwritten.
+R5   Each normal round wins back only    medium    MIN_EPOCH_CYCLES = 7,000, derived   steering run at the minimum epoch   passed
+     43.77 cycles. An epoch shorter                from the dump and insertion cost,   with no lost sample, and a write
+     than the dump allows (1,150                   and a lower write is refused.       below the minimum rejected. apb
+     cycles, say) falls further behind             BATCH_SLOTS = 6, derived for the    run, every PSLVERR case
+     at every epoch, and strobes closer            worst backlog. Lost batches are
+     than a round give epochs with no              counted (sections 5.2 and 5.3).
+     round.
+R6   Scan shift through the reset        medium    In test_mode every internal reset   Scan shift simulation through       planned
+     synchronizers and the sequencer               comes from its port and the         every chain on the final netlist
+     flops pulses internal resets and              sequencer's outputs are held. The   (planned)
+     toggles pwr_sw_req.                           reset crossings have a test-mode
+                                                   entry (section 7.3).
+R7   Only the sequencer knows whether    medium    presetn restarts the sequencer in   resets run, presetn alone in        RTL passed
+     VDD_SW is on. Reset to on, it                 its power-down path. The clamps     mid-traffic with an access in the
+     opens the clamps onto an unpowered            engage before pwr_sw_req falls,     first cycle after it.
+     partition. Reset to off, it drops             and presetn alone discards the      Final-netlist power-cycle
+     the supply before the clamps                  epoch in flight (section 8.5).      simulation, no always-on flop or
+     engage.                                                                           output unknown (planned)
+R8   The partition's sample_clk flops    medium    The partition reset also resets     power run, clamps engaged with      RTL passed
+     are reset only by the port                    the sample side through its own     VDD_SW off, power-up and reload.
+     sample_rst_n, which stays high                synchronizer, and the clamps open   Final-netlist power-cycle
+     through a power cycle, so the FIFO            only after both resets are seen     simulation (planned)
+     pointers come up unknown and reach            released (section 8.3).
+     the always-on side when the clamps
+     open.
+R9   The waveforms were never summed     medium    Sums over INCOH_EPOCHS, saturating  workload run against the model.     passed
+     over epochs, and a dump of one lag            at 32 bits, by read-modify-write    saturation run, INCOH_EPOCHS 2
+     a cycle cannot do a read-modify-              at two cycles a lag. Dump slots of  with 32-bit saturation. stops run
+     write on a single-port buffer.                2 × LAGS cycles, 512 cycles an      with INCOH_EPOCHS 2
+                                                   epoch and 8.04 cycles a sample at
+                                                   LAGS = 48 (sections 3.5 and 5.1).
+R10  With TREADY always high a readout   medium    The workload's sink holds TREADY    workload run, readout held over     RTL passed
+     ends long before the next dump, so            low so that a readout overlaps the  the next dump, window times
+     the peak load never occurs in the             next dump, and the workload prints  printed. Sign-off power and IR
+     run that gives power and IR drop.             the window's FIGURE times.          with that window (planned)
+                                                   Superseded in part by row S1.
+R11  The partition's farthest sinks are  high      Split of 0.5 ns at the top and 2.5  Clock tree insertion and skew       planned
+     about 2.5 mm from its clock pin               ns in the partition, a placed       measurement, flat, after each
+     and need 2.1 to 2.55 ns, more than            trunk with repeaters, and the       clock tree run of both levels.
+     the 2.2 ns first allotted. Top                top's own sinks delayed to the      Sign-off hold at every corner
+     sinks at 0.8 ns would be 2.2 ns               partition's sink latency (section   (planned)
+     early against the lanes and fail              12).
+     hold at every boundary crossing.
+R12  SRAM address and data hold is       medium    SRAMs clocked from their register   Sign-off hold slack at the slow     planned
+     about 0.9 to 1.0 ns at the slow               bank's leaf and somewhat early,     and fast corners of both levels
+     corner against about 0.4 ns of                the rest padded. About 1,200 cells  (planned)
+     register clock-to-output, about               budgeted in the area and the pin
+     -0.6 ns on some 690 inputs. The               channels (sections 3.6 and 10.1).
+     delay cells were not in the area.
+R13  The first outline of 2,760 x 1,380  medium    First estimate 2,790 x 1,395 um.    Floorplan check of utilization on   planned
+     um gives 52.5% with the estimated             The outline is fixed at RTL freeze  the placed and the final layout
+     cells and more with the hold                  from the measured area (section     (planned)
+     cells, not 52%.                               10.1).
+R14  With sign-off's own factor of 1.5   none      No change. The limit is a ceiling   Cell count of the placed design     open
+     the cells limits of 54,000 and                on synthesis only, twice each       against 31,000, recorded with the
+     8,000 admit 81,000 and 12,000                 level's estimate because synthesis  runs of the flow. Far above it,
+     synthesized cells.                            settings move the count by half.    also at LAGS = 48 (sections 5.5
+                                                   The size target is the flat         and 13.4)
+                                                   placed-cell count near 31,000.
+===  ==================================  ========  ==================================  ==================================  ==========
+
+3 Second review
+===============
+
+The cases found in the revised architecture are listed below.
+
+===  ==================================  ========  ==================================  ==================================  ==========
+Row  Failing case                        Severity  Fix                                 Covered by                          Status
+===  ==================================  ========  ==================================  ==================================  ==========
+S1   The power window over a dump sees   medium    The power workload's window is to   workload run, window over the       open
+     the lanes busy only 32 of every               be taken over the back-to-back      overlap of a dump and a readout
+     128 cycles (25%). The back-to-back            rounds after a dump with the        only. Window over the
+     rounds right after a dump keep                readout running. The dump window    back-to-back rounds and the
+     them 100% busy with a readout                 is analysed too, and each rail is   analysis of both with the first
+     still running, so the IR analysis             held to its limit in the worse one  power sign-off (planned)
+     misses the real peak.                         (section 8.6).
+S2   RUN cleared and set again before    high      Every RUN after reset, power-up or  stops run, a stop and a new RUN in  passed
+     the stop takes effect lets the                a stop is a start. A stop request   every trial. apb run with a RUN
+     correlator go on, so a waveform               is held until it takes effect, and  after a stop
+     mixes epochs from before and after            the correlator then starts again
+     the stop.                                     (sections 6.1 and 6.3).
+S3   Nothing ties the NCO start phases   medium    Samples are discarded until the     workload and steering runs,         passed
+     to a particular sample, so the                starting strobe, and the            sample 0 found by matching the
+     replica is offset from the signal             correlation begins with the first   model within that window
+     by an unknown number of samples.              sample after it, to which the
+                                                   start phases apply. The
+                                                   synchronizer leaves 2 to 3 sample
+                                                   periods of uncertainty, which is
+                                                   stated (section 6.1).
+S4   An incoherent sum continues across  medium    A stop, power-down or any reset of  power run with a sum cut by a       RTL passed
+     a power-down, so epochs from                  the partition discards the open     power-down. stops run with
+     before and after the gap are added            sum and counts it. The first dump   INCOH_EPOCHS 1 and 2.
+     into one waveform.                            after a start writes without        DISCARDED_SUMS checked in both.
+                                                   reading (section 6.4).              Final-netlist power-cycle
+                                                                                       simulation (planned)
+S5   presetn sets the clamp-enable       medium    presetn engages the clamps on a     resets run, presetn alone in        RTL passed
+     flops asynchronously, which                   clk edge after its release,         mid-traffic. Sign-off
+     switches the clamps into running              through a synchronizer, and holds   clock-domain crossing check
+     clk logic and can make it                     pwr_sw_req and the partition        (planned)
+     metastable.                                   resets until the clamps are
+                                                   engaged. Only rst_n, which also
+                                                   resets the receiving logic, sets
+                                                   them asynchronously (section 8.5).
+S6   After a reset, a pwr_sw_ack still   medium    The sequencer's reset state waits   resets run, a short presetn while   passed
+     high from the previous power-up is            for pwr_sw_ack low, with the        the regulator still answers high,
+     taken as the answer to a new                  clamps engaged and pwr_sw_req low,  then a power-up
+     request, so the clamps open before            before it acts on a power-up
+     VDD_SW is good.                               request. A POWER.ON write during
+                                                   the wait is held (section 8.5).
+===  ==================================  ========  ==================================  ==================================  ==========
+
+S1 is still open. The workload run's window lies over the overlap of a dump
+and a readout, and the window over the back-to-back rounds, with the analysis
+of both windows, comes with the first power sign-off. S2 to S6 are fixed in
+the RTL, and their testbench runs pass.

@@ -1,0 +1,1154 @@
+==========================
+Velour-CORR Specification
+==========================
+
+1 Design
+========
+
+Velour-CORR is the partial-interferometric GNSS reflectometry correlator of a
+spaceborne altimetry receiver. It takes 2-bit I/Q reflected samples at
+12.276 Msps, correlates them against open-loop replicas of eight satellites
+(GPS C/A or Galileo E1-B and E1-C with a BOC(1,1) subcarrier), and streams
+incoherent power waveforms of LAGS lags per channel over a 32-bit AXI4-Stream
+port. Delay and Doppler are steered for each channel at every epoch (1 ms in
+flight). The block runs on a 115 MHz core clock in IHP SG13G2 and sits on the
+chip between the ADC interface and the processor subsystem.
+
+A batch is 32 samples. The correlator array has LAGS lag lanes with 16-bit I
+and Q accumulators, and correlates one batch of one channel in a 32-cycle
+slot, so a sample costs 8 core cycles against the 9.37 cycles between two
+samples.
+At each epoch the power I² + Q² of every lag is added into a 32-bit
+incoherent waveform, and a finished sum of INCOH_EPOCHS epochs leaves as one
+stream packet.
+
+The block has two supply domains. The switched domain (VDD_SW) is the
+hardened partition ``corr_sw`` and is removed by the chip regulator over land
+and in eclipse. The always-on domain (VDD_AO) holds the APB register file,
+the epoch timebase, the power sequencer, the isolation clamps, the two
+incoherent buffers and the stream, which keep working while VDD_SW is off.
+
+The main figures are listed below.
+
+=================================  ==========================================
+Item                               Value
+=================================  ==========================================
+Technology                         IHP SG13G2, 1.08 V, 125 C slow corner
+Core clock ``clk``                 115 MHz (8.695 ns)
+Sample clock ``sample_clk``        12.276 MHz, asynchronous
+APB clock ``pclk``                 50 MHz, asynchronous
+Channels                           8
+Lag lanes LAGS                     48 (48 to 64 accepted, even)
+Sample format                      2-bit I and 2-bit Q, {sign, magnitude}
+Batch                              32 samples
+Epoch                              115,000 core cycles (1 ms), shorter for test
+Core cycles per sample             8.04 at flight epoch length (goal ≤ 8.2)
+Waveform word                      32 bits, saturating
+Host interface                     APB4, 32-bit, 12-bit address
+Waveform output                    AXI4-Stream, 32-bit
+Memories                           14 SRAMs (12 switched, 2 always-on)
+Size                               Far above the estimate of 31,000
+                                   placed cells (section 5.5)
+=================================  ==========================================
+
+The ports, the register map and the stream format are specified in the
+Velour-CORR Interface.
+
+2 Function
+==========
+
+This section defines the output bit for bit. The reference model implements
+exactly these rules.
+
+2.1 Samples
+-----------
+
+A sample is a pair (sI, sQ). Each component is 2 bits {sign, magnitude} with
+the value (sign ? -1 : +1) × (magnitude ? 3 : 1). After a start the sample
+index n counts every sample taken by ``sample_clk`` from sample 0, which is
+defined in section 6.1. Batch b holds samples 32b to 32b + 31, and its stamp
+is b. Stamps count batches since the start, lost batches included.
+
+Batches are lost only when the input outruns the correlator, which the sizes
+of section 5 rule out in operation. The correlator then goes on with the next
+batch as if it followed the last one it correlated, so a sum whose stream
+header flags lost samples is outside the definition of this section.
+
+2.2 Replica
+-----------
+
+Each channel c produces one composite replica value r_c[n] in {-1, 0, +1} per
+sample.
+
+The code NCO phase is {chip[11:0], frac[31:0]}. At n = 0, chip is
+CODE_PHASE[31:20] and frac is {CODE_PHASE[19:0], 12'h000}. The replica of
+sample n is formed from the phase at n. Then CODE_RATE is added to frac
+(32 bits) and a carry advances chip by one. The chip wraps to 0 after the
+code length minus one (1,022 for GPS, 4,091 for Galileo). CODE_RATE is at
+most 0.25 chip per sample, so the chip never advances by more than one.
+
+For GPS C/A (system 0), G1 and G2 are 10-stage registers loaded at n = 0 from
+CA_STATE (G1 from bits 9:0, G2 from bits 19:10, bit 0 being stage 1). The G1
+feedback is s3 ⊕ s10 and the G2 feedback is s2 ⊕ s3 ⊕ s6 ⊕ s8 ⊕ s9 ⊕ s10.
+Each chip advance shifts both registers, with the feedback entering stage 1.
+The chip bit is G1.s10 ⊕ G2.s(t1) ⊕ G2.s(t2), where (t1, t2) is the phase
+selector pair of PRN = CH_CFG[12:8] + 1 from the code phase assignment table
+of IS-GPS-200 (Table 3-Ia). A bit of 1 gives r = -1 and a bit of 0 gives
+r = +1. With G1 and G2 all ones the replica starts at chip 0 of the PRN code.
+
+For Galileo E1 (system 1) the E1-B bit b is read from code store 0 and the
+E1-C bit cc from code store 1, at row c × 64 + chip[11:6] and bit chip[5:0].
+Bit 0 of a 64-bit row is the first chip of the row. The subcarrier is
+sc = frac[31] ? -1 : +1 (sine-phased BOC(1,1)). The composite is r = 0 when
+b equals cc, and otherwise r = sc × (b ? -1 : +1).
+
+The carrier NCO phase theta has 32 bits. At n = 0 theta is CARR_PHASE.
+Sample n uses theta, and then DOPPLER of the epoch that contains sample n is
+added (signed, wrapping).
+
+2.3 Carrier wipe-off
+--------------------
+
+The wipe-off uses the top three bits p = theta[31:29] and the table below.
+
+=====  ===  ===  ===  ===  ===  ===  ===  ===
+p      0    1    2    3    4    5    6    7
+=====  ===  ===  ===  ===  ===  ===  ===  ===
+cos_t  2    1    -1   -2   -2   -1   1    2
+sin_t  1    2    2    1    -1   -2   -2   -1
+=====  ===  ===  ===  ===  ===  ===  ===  ===
+
+The wiped sample is wI = sI × cos_t + sQ × sin_t and
+wQ = sQ × cos_t - sI × sin_t. Both are 5-bit signed values, at most 9 in
+magnitude.
+
+2.4 Correlation
+---------------
+
+Epoch 0 after a start begins at batch 0. Each later epoch begins at the batch
+that the first round after its strobe correlates, and that batch's stamp is
+the epoch's stamp. Within an epoch, channel c uses one delay D (samples) and
+one DOPPLER, the active steering values that it takes at its first batch of
+the epoch (section 4.2).
+
+For channel c, epoch e and lag k from 0 to LAGS - 1, I and Q start at 0 and
+every sample n of the epoch is taken in increasing order:
+
+* t = r_c[n - D - k] when n - D - k ≥ 0, otherwise t = 0,
+* I = sat16(I + wI_c[n] × t) and Q = sat16(Q + wQ_c[n] × t).
+
+sat16 saturates to -32,768 ... 32,767 at every step. The epoch's power of the
+lag is I × I + Q × Q, an unsigned 32-bit value that never overflows.
+
+2.5 Incoherent sum
+------------------
+
+A sum adds the powers of INCOH_EPOCHS consecutive epochs for every channel
+and lag, saturating at 32'hFFFF_FFFF. Sums alternate between incoherent
+buffers 0 and 1. A finished sum is streamed from its buffer while the next sum
+builds in the other, in the packet format given in the Velour-CORR Interface,
+section 8.
+
+The first epoch after a start always begins a new sum, written without
+reading. A stop, a power-down or any reset of the partition or of its sample
+side discards the open sum (section 6.4). If the
+buffer that a sum needs still holds a sum that has not been completely read
+out when the sum's first dump word arrives, the whole new sum is dropped and
+counted in DROPPED_SUMS, and the next sum tries the same buffer again.
+
+2.6 Steering
+------------
+
+Software writes a channel's DELAY and DOPPLER staging registers and then sets
+its ARM bit. At the next epoch strobe the always-on side copies every armed
+channel's staging values into its active steering registers in one cycle and
+clears those arm bits. The partition takes channel c's active values for
+channel c's first batch of each new epoch and keeps them for the whole epoch.
+The strobe that starts the correlator also commits, and every channel then
+takes its active values for epoch 0.
+
+3 Units and pipeline
+====================
+
+3.1 Units
+---------
+
+The block is built from the units below, in data-flow order.
+
+====================  ======  ===============================================
+Unit                  Domain  Function
+====================  ======  ===============================================
+``sample_fifo``       SW      Asynchronous FIFO from sample_clk to clk, 8
+                              entries of 4 bits, Gray pointers
+``batch_buffer``      SW      Ring of BATCH_SLOTS batches in flops. A round
+                              starts when a full batch is present, and the
+                              batch is replayed once in each slot
+``replica_gen``       SW      Code and carrier NCO state of eight channels,
+                              C/A Gold generator, E1-B and E1-C reader with
+                              BOC(1,1), one 2-bit composite per cycle
+``code_store``        SW      Two 512x64 SRAMs, E1-B and E1-C, 64 rows per
+                              channel
+``carrier_wipe``      SW      Rotation of each replayed sample by the slot's
+                              carrier phase, one register stage
+``delay_line``        SW      Eight 256x32 SRAMs, one per channel, 4,096
+                              replica samples each
+``replica_window``    SW      The delayed window of LAGS + 32 samples for the
+                              lanes' replica chain and the next shadow taps
+``lane_array``        SW      LAGS lanes, each with 16-bit I and Q
+                              accumulators, a 32-bit shadow, a replica tap and
+                              a shadow tap. The accumulate is a one-cycle
+                              saturating loop
+``coherent_store``    SW      Two 256x32 two-port SRAMs. Store 0 holds lags 0
+                              to LAGS/2 - 1 of every channel, store 1 the rest
+``dump_power``        SW      I² + Q² per lag at an epoch end, one lag every
+                              second cycle
+``corr_sequencer``    SW      Rounds, slots, epoch boundaries, steering
+                              capture, config-port requests, status
+``apb_regfile``       AO      APB4 registers, staging, crossings into clk
+``power_sequencer``   AO      VDD_SW request, partition resets, clamp request
+``epoch_timebase``    AO      Epoch counter and ``epoch_strobe``
+``steering``          AO      Active delay and Doppler registers
+``isolation``         AO      Clamps on every partition output
+``incoherent_sum``    AO      Two 512x32 buffers, read-modify-write of powers
+``stream_out``        AO      AXI4-Stream readout of finished sums
+====================  ======  ===============================================
+
+3.2 Rounds and slots
+--------------------
+
+A round correlates one batch for each of the eight channels, in eight slots
+of 32 cycles. Slot s serves channel s. In each cycle of a slot the batch
+buffer replays one sample, the carrier wipe-off rotates it by channel s's
+carrier phase, the generator produces channel s's replica for the same
+sample, and every lane accumulates the wiped sample times its replica tap.
+A normal round takes 256 cycles.
+
+A batch arrives every 32 × 115 / 12.276 = 299.77 core cycles. A normal round
+therefore leaves 43.77 cycles per batch in hand, which the correlator spends
+waiting for the next full batch or uses to catch up after a dump.
+
+3.3 Shadow swap
+---------------
+
+Every lane holds one channel in its accumulators and the next or previous
+channel in its shadow. At each exchange every lane swaps its accumulators and
+its shadow in one cycle. Between two exchanges the shadows hold channel
+s - 1's final sums, which are written back through port B of the two coherent
+stores at one lane pair (two lags) a cycle, and they are reloaded with channel
+s + 1's start values, read through port A at the same rate. The shadows form
+chains that shift one pair a cycle, so the write-back leaves at one end and
+the reload enters at the other. The swap uses all four store ports in every
+busy cycle, and port A and port B never work on the same channel.
+
+A slot of 32 cycles has only 31 clock edges between two exchanges, but at
+LAGS = 64 all 32 lane pairs need a start value. The schedule is written for
+that case at every LAGS. The last pair (lags LAGS/2 - 1 and LAGS - 1) is read
+last and loaded straight from the store's read register into the accumulators
+at the exchange edge, past its shadow. No 33rd cycle is needed.
+
+The schedule of a normal slot is given below. The cycle t counts from the
+cycle in which the generator is started for channel s, and the lane step
+u = t - (GEN_LATENCY + 2) is 0 in the exchange cycle. A step at t is done by
+the clock edge that ends cycle t. The figures are for GEN_LATENCY = 7 and
+LAGS = 48, that is 24 lane pairs. Every step is a fixed offset from the cycle
+that issues it, so the cycles move with GEN_LATENCY and LAGS. With fewer than
+32 pairs the reloads start at u = 31 - LAGS/2 and the chains at
+u = 33 - LAGS/2, and every step stays aligned to the end of the slot.
+
+========  ========  =============================================================
+t         u         Action in slot s
+========  ========  =============================================================
+0         -9        Generator started for channel s
+1, 2                First round of an epoch only: config requests for channel
+                    s + 1's DELAY and DOPPLER
+6                   Slot 0 only: the batch is copied into the round register and
+                    leaves the batch buffer
+7         -2        Port A command for channel s + 1 (reload, dump or none).
+                    Replica sample 0 of channel s and batch sample 0 enter the
+                    wipe-off
+8         -1        Every replica tap takes its shadow tap (channel s's window)
+9         0         Exchange edge. The accumulators take their base plus sample
+                    0's product, the base being the shadow (zero in the first
+                    round of an epoch, the read register for lanes 23 and 47).
+                    The shadow takes channel s - 1's final sums
+10 to 40  1 to 31   Samples 1 to 31 accumulated
+16 to 39  7 to 30   Port A reads, one lane pair a cycle: pairs 22 down to 0,
+                    then pair 23 at u = 30
+18 to 40  9 to 31   The shadow chains shift one pair a cycle toward pair 23,
+                    pair 0 taking the port A read register
+18 to 41  9 to 32   Channel s - 1's pairs captured from the end of the chain
+                    into the port B registers, written one cycle later
+41        32        Next exchange edge, where pair 23's start value is in the
+                    read register (bypass)
+========  ========  =============================================================
+
+The next slot starts at t = 32, so the lanes' slot trails the sequencer's by
+nine cycles.
+
+3.4 Delay-line schedule
+-----------------------
+
+The delay lines are single-port and time-slotted. The generator writes
+channel s's 32 new replica samples (two words of sixteen 2-bit samples,
+sample n at bit 2 × (n mod 16)) into delay line s, and the window loader reads
+seven words of delay line s + 1 in slot s. Seven words hold the window of
+LAGS + 31 samples at any alignment (79 + 15 = 94 ≤ 112 samples at
+LAGS = 48, and 110 at LAGS = 64). The window of batch b begins at sample
+32b - D - (LAGS - 1), and its first word is the one that holds that sample. The accesses of slot s are
+given below (GEN_LATENCY = 7).
+
+===============  =============================================================
+Cycle in slot s  Delay-line access
+===============  =============================================================
+7                Word 1 (samples 16 to 31) of channel s - 1 written to delay
+                 line s - 1
+12               Window of channel s + 1 requested (start and valid-from flag)
+13 to 19         Seven read requests to delay line s + 1, SRAM cycles 14 to 20
+16 to 22         Words enter the window register, zero where the word lies
+                 before sample 0
+23               Word 0 (samples 0 to 15) of channel s written to delay line s
+23 to 37         Window shifted by the sample offset (0 to 15 places)
+38               Shadow taps of every lane loaded from the window (lane k
+                 takes window sample LAGS - 1 - k)
+===============  =============================================================
+
+A delay line is therefore written only in its own slot and at cycle 7 of the
+next, and read only in the slot before its own, so its single port never
+meets two requests. Slot 7 reads delay line 0 for the next round. The
+late-strobe insertion reads delay line 0 again with the new delay, on the
+same cycles counted from the insertion's start (section 4.3).
+
+The delay-line position of a batch is the count of batches correlated since
+the start, one per round.
+
+3.5 Dump
+--------
+
+At an epoch end the finished sums leave the coherent stores through the
+swap-in reads that the first round of the new epoch does not need, because
+every channel starts that round from zero. Channel 0's sums are read in slot 7
+of the last round and channel c's in slot c - 1 of the first round. Nothing
+is reloaded in those slots, and every channel starts the first round of the
+new epoch from zero. Each
+channel's sums leave the store before that channel's first write-back of the
+new epoch, which happens in slot c + 1.
+
+Port A reads lag m of the dumped channel at t = GEN_LATENCY + 1 + 2m (store
+0 for the lower half of the lags, store 1 for the upper), one lag every second
+cycle. ``dump_power`` squares I in one cycle and Q in the next through one
+squarer and adds them in five stages, and each power word reaches the dump
+port registers eight cycles after its read (lag 0 at t = 16, lag 47 at
+t = 110, past the end of the slot). On the always-on side each word is added
+into a single-port incoherent buffer by read-modify-write, which takes two
+cycles a lag. A dump slot therefore lasts 2 × LAGS = 96 cycles instead of 32.
+The lanes correlate their batch in the first 32 cycles and are clock-gated for
+the remaining 64. The dump rounds at LAGS = 48 are listed below.
+
+==================  ===============  ===============  ============  ======
+Round               Slots stretched  Channels dumped  Round cycles  Extra
+==================  ===============  ===============  ============  ======
+Last of epoch e     7                0                320           64
+First of e + 1      0 to 6           1 to 7           704           448
+Total                                                 1,024         512
+==================  ===============  ===============  ============  ======
+
+The dump therefore costs 8 × (2 × LAGS - 32) = 512 core cycles per epoch. The
+first epoch of a sum is written without reading. A power word that takes the
+sum past 32'hFFFF_FFFF saturates the word and sets the saturation flag of the
+sum. The dump words carry the channel, the lag, the stamp of the dumped
+epoch, and flags for the first word, the last word and a partial epoch.
+
+3.6 SRAM timing
+---------------
+
+SRAM read data arrives 5.1 ns (256x32) to 6.5 ns (512x64) after the clock at
+the slow corner, against an 8.695 ns period. Every SRAM output is therefore
+captured by a register at the macro's pins before any logic or long wire, and
+every SRAM input comes from a register near the macro. Address and data hold
+times are about 0.9 to 1.0 ns at the slow corner and 0.4 ns at the fast one,
+well above a register's clock-to-output. Each SRAM is clocked from the same
+leaf as its register bank, somewhat early within the skew budget, and the rest
+of the hold is padded with delay cells. The area estimate carries about 1,200
+such cells in the pin channels.
+
+4 Epochs and steering
+=====================
+
+4.1 Timebase
+------------
+
+The timebase in the always-on domain counts core cycles and raises
+``epoch_strobe`` for one cycle every EPOCH_CYCLES cycles (115,000 in flight).
+It keeps counting while VDD_SW is off and while the correlator is stopped. A
+new EPOCH_CYCLES value is committed at the next strobe, and the epoch that
+follows that strobe has the new length.
+
+4.2 Steering commit and the 7-cycle bound
+-----------------------------------------
+
+The timebase sends the partition's copy of the strobe two cycles early,
+through the top's boundary register and the partition's input register, so
+``ctl_epoch`` is in the partition's input register in the same cycle S in
+which ``epoch_strobe`` is high at the block's port. Cycle S in this section
+and in sections 4.3 and 6.1 is that cycle. The commit copies
+every armed channel's staging values into the active registers on the edge
+that ends cycle S, before any config read that the partition issues from S
+on reaches the top, so every such read returns the committed values.
+
+The round after a strobe is always the first round of the new epoch. The
+partition requests channel 0's new DELAY in cycle S, or one or two cycles
+later when a scheduled config request holds the port, and the answer is in
+its input register in cycle S + 4. Channel 0's next window address,
+32 × (next batch) - D - (LAGS - 1), is formed at the end of cycle S + 4 and is
+valid in S + 5, and in S + 7 at the latest. The bound of 7 cycles from the
+strobe at the block's port therefore holds at every phase of a round, and an
+assertion in the sequencer checks it for every strobe.
+
+The other channels fetch their DELAY and DOPPLER in cycles 1 and 2 of the slot
+before their own, in the first round of the new epoch. The commit never
+disturbs the round in progress, and every round of an epoch uses that epoch's
+steering for all eight channels.
+
+4.3 Strobe at every phase of a round
+------------------------------------
+
+The strobe is not tied to the batch arrivals. At flight length an epoch is
+383.63 batches, so the strobe moves by 0.63 of a batch period against the
+rounds at every epoch and meets every phase. The round phase (STROBE_PHASE)
+counts cycles from cycle 0 of the round's slot 0 to the strobe's cycle S,
+and runs past 255 while the sequencer waits for the next batch. The outcome of
+a strobe at each phase of a normal round is given below (GEN_LATENCY = 7,
+LAGS = 48).
+
+===============  =======  ===============================================================
+Strobe phase     Class    Outcome
+===============  =======  ===============================================================
+0 to 231         On time  The strobe is held until slot 7 cycle 7, where slot 7 becomes
+                          a 96-cycle dump slot. Port A reads channel 0's sums for the
+                          dump, channel 0 starts the next round from zero, its DOPPLER
+                          is fetched at cycle 8 and its window is read at cycle 12 with
+                          the new delay. The next round is the first of the new epoch
+232 to 255       Late     Slot 7 has already issued channel 0's window read and
+                          swap-in with the old delay and old sums. An insertion runs when
+                          slot 7 ends, then the first round of the new epoch
+256 and above    Late     The strobe arrives while the sequencer waits for a batch. The
+                          insertion starts in the cycle after the strobe
+In an insertion  Late     A second insertion without a dump follows. This needs strobes
+                          closer than MIN_EPOCH_CYCLES and does not occur
+===============  =======  ===============================================================
+
+A strobe is therefore on time up to and including slot 7 cycle GEN_LATENCY
+(round phase 231) and late from the cycle after (phase 232).
+
+The late-strobe insertion lasts 2 × LAGS = 96 cycles. It reads channel 0's
+window again with the new delay, starts channel 0 from zero, and dumps
+channel 0's finished sums through port A, which is idle then. Its cycles, counted from the
+round boundary or from the cycle after the strobe, are given below.
+
+=====  ==============================================================
+Cycle  Action in the insertion
+=====  ==============================================================
+7      Port A command: dump of channel 0, lag m read at cycle 8 + 2m,
+       power words at the port from cycle 16 to 110
+8      Config request for channel 0's DOPPLER
+12     Channel 0's window requested with the new delay (reads 13 to
+       19, shadow taps loaded at 38)
+95     Last cycle. The first round of the new epoch follows as soon
+       as a batch is ready, with channel 0 starting from zero
+=====  ==============================================================
+
+Because slot 7 of the last round was not stretched, a late strobe costs
+96 - 64 = 32 cycles more than an on-time one, 544 cycles an epoch in all. The
+insertion counts in BUSY_CYCLES. A strobe never arrives inside a stretched
+round, because the shortest epoch (7,000 cycles) is much longer than the dump
+rounds and an insertion (1,056 cycles).
+
+5 Derived sizes
+===============
+
+5.1 Throughput
+--------------
+
+At 12.276 Msps and 115 MHz a sample arrives every 9.368 core cycles and a
+batch every 299.77. A flight epoch of 115,000 cycles holds 12,276 samples and
+383.63 batches. The correlator spends 256 cycles per batch and, at
+LAGS = 48, 512 cycles per epoch on the dump (544 with a late strobe):
+
+   cycles per sample = 8 + 512 / 12,276 = 8.042 (8.044 with a late strobe)
+
+This is 86% of the 9.368 cycles available. The goal is at most 8.2. The
+testbench prints this figure from BUSY_CYCLES and BATCHES over a sustained
+workload (section 13.1), and the workload run measured 8.04.
+
+5.2 Minimum epoch length
+------------------------
+
+Each normal round wins back 299.77 - 256 = 43.77 cycles, and each epoch
+costs X extra cycles for its dump. The backlog that a dump leaves must be
+cleared before the next dump, or it grows with every epoch until batches are
+lost. The epoch must therefore hold at least X / 43.77 batches:
+
+   EPOCH_CYCLES ≥ X × 299.77 / 43.77 = 6.849 × X
+
+The results for the cases of section 4.3 at LAGS = 48 are listed below.
+
+==================================================  =====  =============
+Case                                                X      Minimum
+==================================================  =====  =============
+On-time strobe                                      512    3,506
+Late strobe (insertion replaces slot 7's stretch)   544    3,726
+Late strobe, whole insertion counted as extra       608    4,164
+==================================================  =====  =============
+
+MIN_EPOCH_CYCLES is 7,000, the value derived for LAGS = 64, where the last
+case needs 6,136 cycles. At that length an epoch holds 23.35 batches and wins
+back 1,022 cycles, against 544 needed at LAGS = 48, so the backlog of a dump
+is cleared about 3,300 cycles before the next strobe. An EPOCH_CYCLES write
+below 7,000 is rejected. An epoch of 7,000 cycles also holds far more than the
+two dump rounds (1,024 cycles) and an insertion.
+
+5.3 Batch-buffer depth
+----------------------
+
+A batch occupies a slot of the batch buffer from its first sample until the
+round that correlates it starts. The round copies the batch into its own
+register in slot 0 and replays it from there in all eight slots. The worst
+case is a late strobe that arrives just as batch k completes, with no backlog.
+At LAGS = 48 round k then starts after the 96-cycle insertion and is the
+704-cycle first round, so the next rounds run back to back from 800 cycles
+on. Counted from batch k's completion, the slots in use (a batch being filled
+included) are as follows.
+
+=====  ================================  ==============  ==========
+Time   Event                             Batches held    Slots used
+=====  ================================  ==============  ==========
+0      k complete, strobe late           k               1
+9      k + 1 first sample                k, k + 1        2
+96     Round k starts and copies k       k + 1           1
+309    k + 2 first sample                k + 1, k + 2    2
+609    k + 3 first sample                k + 1 to k + 3  3
+800    Round k + 1 starts, copies k + 1  k + 2, k + 3    2
+909    k + 4 first sample                k + 2 to k + 4  3
+1,056  Round k + 2 starts, copies k + 2  k + 3, k + 4    2
+1,208  k + 5 first sample                k + 3 to k + 5  3
+1,312  Round k + 3 starts, copies k + 3  k + 4, k + 5    2
+=====  ================================  ==============  ==========
+
+The backlog then falls by 43.77 cycles per round, and no more than three
+slots are ever in use. A fourth would be needed if round k + 1 started after
+batch k + 4's first sample (909 cycles), 109 cycles later than the worst case.
+An on-time strobe leaves more in hand. A design that held each batch until the
+end of its round would need four slots. BATCH_SLOTS = 6, the value derived for
+LAGS = 64, therefore leaves three batches of margin (about 1,000 cycles),
+which also covers the latency of the FIFO and the round start. Any batch that still finds every slot in use is
+dropped whole, and its 32 samples are counted in LOST_SAMPLES.
+
+5.4 Delay range
+---------------
+
+A delay line holds 256 words of sixteen samples, 4,096 replica samples. The
+window of batch b of a channel is read in the slot before the channel's own
+slot, when the line holds samples n0 - 4,096 to n0 - 1 (n0 = 32b). Lag k of
+sample n0 + j needs r[n0 + j - D - k]. The newest sample needed
+(j = 31, k = 0) must already be written, so D ≥ 32. The oldest (j = 0,
+k = LAGS - 1) must not yet be overwritten, so D + LAGS - 1 ≤ 4,096. The
+accepted range is therefore:
+
+   DELAY_MIN = 32 and DELAY_MAX = 4,097 - LAGS (4,049 at LAGS = 48)
+
+A DELAY write outside this range is rejected.
+
+5.5 Number of lags
+------------------
+
+The design is written for any even LAGS from 48 to 64. The first synthesis,
+at LAGS = 64, gave 50,170 cells in the partition and 14,205 at the top, far
+above the estimate of 31,000 on which the size target and the outline rest.
+The lanes hold most of the cells, but no accepted value of LAGS reaches the
+estimate. LAGS is therefore set to 48, the smallest accepted value, which
+comes nearest. Every figure that depends on LAGS is given for 48 in this
+document.
+
+6 Starts and stops
+==================
+
+6.1 Start rule
+--------------
+
+The correlator starts whenever it is idle, RUN is set (``ctl_run`` high) and
+its sample side is out of reset. Every RUN after reset, after power-up or
+after a stop is therefore a start. So is the return of the sample side after
+a ``sample_rst_n`` of its own, which stops the correlator at once and
+discards the epoch in flight (section 7.3). Samples that arrive while the
+correlator is idle or waiting for its strobe are discarded, and the FIFO and
+the batch buffer stay empty until then. The steps of a start are given below.
+
+===============  =============================================================
+Cycle            Step
+===============  =============================================================
+Start            Idle, ctl_run high and the sample side out of reset.
+                 ctl_stopped falls (at the port one cycle later), and the
+                 status counters are cleared
+Start + 1 on     40 config requests, one a cycle (channels 0 to 7, fields 0 to
+                 4), then 4 cycles for the last answer. Strobes in this time
+                 are ignored
+S                First strobe after the fetch, ``epoch_strobe`` high at the
+                 port (section 4.2). Channel 0's DELAY is requested
+S + 1            Sample side enabled (FIFO writes and batch buffer)
+S + 1 to S + 32  Start insertion without a dump. Channel 0's DOPPLER is
+                 fetched and its window (all zero) is read
+First batch      Round 0, the first round of epoch 0. Every channel starts
+                 from zero, nothing is dumped, and channels 1 to 7 fetch DELAY
+                 and DOPPLER in the slot before their own
+===============  =============================================================
+
+The first sample taken by ``sample_clk`` after the enable has passed the
+sample side's two-flop synchronizer is sample n = 0, and the start phases
+(CODE_PHASE, CA_STATE and CARR_PHASE) apply to that sample. The latency from
+the strobe to sample 0 is 2 to 3 sample periods, because of the synchronizer,
+and the testbench finds sample 0 by matching the model within that window.
+
+The strobe that starts the correlation also commits the armed steering
+values, and every channel takes its active values for epoch 0. Epoch 0
+begins with batch 0.
+
+6.2 Start with unwritten SRAMs
+------------------------------
+
+After power-up or reset the delay lines and the coherent stores hold no
+written data. Each channel keeps a valid-from position, and replica samples
+older than sample 0 read as zero (rule t = 0 for n - D - k < 0 in section
+2.4). The first round after a start loads zeros into the lanes instead of
+reading the coherent store, and dumps nothing. The first epoch after a start
+is flagged partial in its dump words and in its stream header. No unknown or
+random SRAM content reaches a waveform, in the RTL or in the netlist.
+
+6.3 Stops
+---------
+
+Clearing RUN requests a stop. The correlator stops at the next round boundary
+that is not inside a dump. A round boundary is the end of slot 7, the end of
+an insertion, or the wait for a batch. A dump spans slot 7 of an epoch's last
+round (or the late-strobe insertion) and slots 0 to 6 of the next epoch's
+first round, so the boundary after a slot 7 that dumped channel 0 is inside
+it. A boundary with a late strobe pending is inside it too, because the
+insertion belongs to the dump. An epoch whose strobe has arrived is therefore
+always dumped before the stop takes effect, and only the epoch in flight is
+discarded. A stop requested inside a dump waits for the next batch, which the
+dump's first round needs.
+
+When the stop takes effect the sample side is disabled, 64 cycles let the
+generator, the lanes and the delay-line writes finish, and then
+``ctl_stopped`` rises. A stop requested before round 0 of a start takes effect
+at once, and so does a reset of the sample side alone (section 7.3). A stop
+request is held until the stop takes effect, even if RUN is set again
+meanwhile. The correlator then starts again, because it is idle with RUN set,
+so a RUN cleared and set again is always a stop followed by a start.
+
+6.4 Incoherent sum at a stop or power-down
+------------------------------------------
+
+A stop, a power-down, or a reset of the partition or of its sample side
+ends the correlation. The always-on side sees it as the rise of
+``ctl_stopped`` (its clamp to 1 included), discards the open sum, and counts
+it in DISCARDED_SUMS by the rule given in the Velour-CORR Interface, section
+5.6. The epoch in flight is lost too, but it is not a sum. The next sum uses
+the same buffer, and its first epoch (the partial one after the next start)
+is written without reading, so nothing from before the stop enters it. A
+finished sum that is being read out when VDD_SW goes off is streamed to
+its end.
+
+7 Clocks, resets and modes
+==========================
+
+7.1 Clocks
+----------
+
+The block has three asynchronous clocks.
+
+============  ==========  =========  ========================================
+Clock         Frequency   Period     Reaches
+============  ==========  =========  ========================================
+clk           115 MHz     8.695 ns   Partition core, always-on core, all 14
+                                     SRAMs
+sample_clk    12.276 MHz  81.459 ns  FIFO write side in the partition only
+pclk          50 MHz      20 ns      Register file and power sequencer
+============  ==========  =========  ========================================
+
+The setup uncertainty is 3% of each period and the hold uncertainty is 50 ps.
+In scan shift all three clock ports run at 25 MHz.
+
+7.2 Crossings
+-------------
+
+Every crossing uses a two-flop synchronizer, Gray pointers or a qualified
+handshake, and each has a set_max_delay bound. The crossings are listed
+below.
+
+===================  ====================================  ===================
+Crossing             Signals                               Scheme
+===================  ====================================  ===================
+sample_clk to clk    FIFO write pointer                    Gray, 2 flops
+clk to sample_clk    FIFO read pointer, sample enable      Gray, 2 flops
+pclk to clk          RUN, clamp request, arm and epoch     2 flops, four-phase
+                     length requests                       handshake
+pclk to clk          Staging values, EPOCH_CYCLES          Held stable while
+                                                           the request is up
+pclk to clk          Static configuration                  Written only while
+                                                           stopped
+pclk to clk          Snapshot and code-store requests      Four-phase
+                                                           handshake
+clk to pclk          Stopped, clamp engaged, resets        2 flops
+                     released, acknowledges
+clk to pclk          Snapshot and code-store read data     Held stable while
+                                                           acknowledged
+===================  ====================================  ===================
+
+7.3 Resets
+----------
+
+Each clock has its own active-low reset port (``rst_n``, ``sample_rst_n``,
+``presetn``), asserted asynchronously and released through a two-flop reset
+synchronizer in its domain. The partition reset is internal. It comes from the
+power sequencer, is combined with ``rst_n`` for the core and with
+``sample_rst_n`` for the sample side, and is synchronized again inside the
+partition. What each reset does when it is asserted alone is given below. The
+behaviour of every port during and after each reset is given in the
+Velour-CORR Interface, section 10.
+
+================  ============================================================
+Reset             Effect when asserted alone
+================  ============================================================
+rst_n             Resets every always-on flop on clk (timebase, active
+                  steering, clamp enable, incoherent sums, stream, counters)
+                  and the partition core. The clamps engage asynchronously,
+                  which is safe because every flop that reads a clamped output
+                  is reset too. pwr_sw_req falls, the partition resets are
+                  asserted, and the sequencer finishes its power-down path.
+                  CTRL.RUN and POWER.ON are cleared, so VDD_SW stays off until
+                  software powers it up again. The epoch in flight, the
+                  open sum and any packet in readout are lost. The
+                  register file keeps its contents. After the release the
+                  timebase counts from zero with the flight length, and takes
+                  the length held in EPOCH_CYCLES at its first strobe
+presetn           Resets the register file to its reset values and restarts
+                  the power sequencer in the clamp step of its power-down
+                  path. It is an immediate power-down that discards the epoch
+                  in flight, with no wait for a stop (section 8.5). The
+                  always-on clk logic keeps running. The timebase takes the
+                  reset length of EPOCH_CYCLES at its next strobe, a packet in
+                  readout is finished, and the open sum is discarded as at
+                  any stop (section 6.4)
+sample_rst_n      Resets the sample side of the partition. No sample is taken
+                  while it is asserted. A running correlator sees the reset in
+                  clk and stops at once, without waiting for a round boundary
+                  or the end of a dump. The epoch in flight is discarded, and
+                  the open sum is discarded as at any stop (section 6.4).
+                  When the sample side is out of reset again and RUN is still
+                  set, the correlator starts again (a new start, with the
+                  first strobe after its configuration fetch, a partial
+                  epoch 0 and batch stamp 0). The FIFO's read pointer is held at zero while
+                  the reset is seen in clk, so no stale or false entry is
+                  read. Idle, the correlator does not start until the reset
+                  is released
+Partition reset   Resets every flop of the partition on both clocks. The
+                  sequencer asserts it only with the clamps engaged, during a
+                  power-down and until a power-up has VDD_SW good. SRAM
+                  contents are not reset, and section 6.2 makes them harmless
+================  ============================================================
+
+In test_mode every internal reset is driven straight from its port, past its
+synchronizer, and the sequencer's outputs are held (``pwr_sw_req`` high,
+clamps open, partition resets released). Scan shift can then never pulse a
+reset or the regulator request.
+
+7.4 Modes
+---------
+
+Timing is analysed in the modes below.
+
+=====  =====================================================  =============
+Mode   Condition                                              Levels
+=====  =====================================================  =============
+func   Functional, all clocks at speed, clamps open           both
+aon    VDD_SW off, clamps engaged (clamp enable set by case   top
+       analysis), always-on logic at speed
+shift  Scan shift at 25 MHz on all three clock ports,         both
+       test_mode and scan_en high
+=====  =====================================================  =============
+
+7.5 Scan
+--------
+
+Scan is full, with ten chains on ``scan_in[9:0]`` and ``scan_out[9:0]``,
+controlled by ``scan_en`` and ``test_mode``. The chains are assigned as
+follows.
+
+=======  ========  ===========  ========================================
+Chain    Domain    Clock        Flops
+=======  ========  ===========  ========================================
+0 to 5   VDD_SW    clk          Partition core, balanced in length
+6        VDD_SW    sample_clk   Partition sample side
+7        VDD_AO    clk          Always-on core
+8, 9     VDD_AO    pclk         Register file and power sequencer
+=======  ========  ===========  ========================================
+
+No chain crosses a supply domain or a clock, and none ends on the first stage
+of a synchronizer. The partition's scan ports are declared in its RTL, and
+its scan outputs pass the clamps, which test_mode holds open.
+
+8 Power domains and sequencing
+==============================
+
+8.1 Domains
+-----------
+
+The supplies are given below.
+
+======  ====================================  ================================
+Net     Domain                                Taps on TopMetal2
+======  ====================================  ================================
+VDD_SW  Partition ``corr_sw``                 Six, over the west four fifths
+VDD_AO  Top-level cells, incoherent buffers   Four, over the east fifth
+VSS     Both                                  Six, over the west four fifths
+======  ====================================  ================================
+
+There are no power switches and no level shifters in the block. The chip
+regulator switches VDD_SW on ``pwr_sw_req`` and answers on ``pwr_sw_ack``.
+
+8.2 Clamps
+----------
+
+Every output of ``corr_sw`` passes an isolation clamp on the always-on side.
+A clamp is an ordinary AND or OR cell, instantiated in the RTL in a wrapper,
+that holds the value the output has when the partition is idle.
+``ctl_stopped`` clamps to 1 and every other output to 0. The clamp enable is
+a clk flop, set through a synchronizer from the sequencer's clamp request,
+and set asynchronously only by ``rst_n``. test_mode forces the clamps open.
+
+8.3 Power-up
+------------
+
+A write of POWER.ON = 1 while the sequencer is off starts the power-up:
+
+1. ``pwr_sw_req`` rises, and the sequencer waits for ``pwr_sw_ack`` high.
+2. The partition core and sample-side resets are released, and the sequencer
+   waits until both are seen released, synchronized back into pclk.
+3. The clamps open, and the sequencer waits until they are seen open.
+4. STATUS.powered is set.
+
+Software then reloads the state that VDD_SW lost (the code stores) and starts
+the correlator. The register file is always on and keeps its contents.
+POWER.ON cleared while the sequencer waits for ``pwr_sw_ack`` sends it down at
+once. Cleared later, the power-up finishes and the power-down follows.
+
+8.4 Power-down
+--------------
+
+A write of POWER.ON = 0 while the sequencer is on starts the power-down:
+
+1. CTRL.RUN is cleared, and the sequencer waits until the correlator has
+   stopped (section 6.3).
+2. The clamps engage, and the sequencer waits until they are seen engaged.
+3. The partition resets are asserted.
+4. ``pwr_sw_req`` falls, and the sequencer waits for ``pwr_sw_ack`` low.
+
+The sequencer is then off. A POWER.ON write of 1 during a power-down is held in
+the register and acted on once the sequencer is off.
+
+8.5 presetn, rst_n and a stale acknowledge
+------------------------------------------
+
+The sequencer alone knows whether VDD_SW is on, and ``presetn`` resets it. A
+``presetn`` therefore restarts the sequencer in step 2 of the power-down,
+skipping the stop. Once ``presetn`` is released, the clamp request passes a
+synchronizer and the clamps engage on a clk edge, never asynchronously into
+running clk logic. ``pwr_sw_req`` and the partition resets are not reset by
+``presetn``. They keep their values until the clamps are seen engaged, and
+then steps 3 and 4 follow. The epoch in flight is discarded.
+
+Only ``rst_n`` sets the clamp enable asynchronously, because it also resets
+every clk flop that receives a clamped output. ``rst_n`` resets
+``pwr_sw_req`` and the partition-reset release through a reset synchronizer
+into pclk.
+
+The sequencer's reset state is in the power-down path, so after any reset it
+reaches the off state only when ``pwr_sw_ack`` is low, with the clamps engaged
+and ``pwr_sw_req`` low. A stale high acknowledge from before the reset can
+therefore never be taken as the answer to a new request. A POWER.ON = 1 write
+during that wait is held and acted on once the sequencer is off.
+``pwr_sw_ack`` enters through a two-flop synchronizer, so the regulator may
+answer at any time.
+
+8.6 Peak load for power and IR drop
+-----------------------------------
+
+The requirement's peak load is eight channels correlating through an epoch
+dump and a waveform readout. Two windows come near it. During a dump the lanes
+are busy for 32 of every 96 cycles (33% at LAGS = 48), while the dump stage,
+one incoherent buffer's read-modify-write and the readout of the other buffer
+run. In the back-to-back rounds right after a dump the lanes are 100% busy
+while the batch buffer drains (about 12 rounds, 3,000 cycles or more), and
+the readout of the sum that the dump finished runs at the same time.
+
+The lanes load VDD_SW most in the back-to-back window, which runs from the
+dump's last word while the readout runs. The buffers load VDD_AO most in the
+dump window, from the first to the last word of a dump with the previous
+sum's readout still running. Each rail is to be held to its limit in the
+worse of the two. At present the workload run gives only the dump window.
+The back-to-back window and the analysis of both are open (section 13.4).
+
+9 Memories
+==========
+
+The block holds fourteen SRAMs of the IHP SG13G2 kit, each behind a wrapper.
+They are listed below.
+
+==================  ==========================  =====  ======  ==============
+Use                 Macro                       Count  Domain  Size (um)
+==================  ==========================  =====  ======  ==============
+Delay lines         RM_IHPSG13_1P_256x32        8      SW      416.64 x 118.78
+Coherent stores     RM_IHPSG13_2P_256x32        2      SW      702.83 x 136.97
+Code stores         RM_IHPSG13_1P_512x64        2      SW      784.48 x 191.34
+Incoherent buffers  RM_IHPSG13_1P_512x32        2      AO      416.64 x 191.34
+==================  ==========================  =====  ======  ==============
+
+All macros are the ``_c2_bm_bist`` variants with the BIST inputs tied off.
+Their total area is 1.048 mm² (0.889 mm² switched, 0.159 mm² always-on).
+Code stores are written over APB only while the correlator is stopped, and
+their contents are lost with VDD_SW.
+
+10 Floorplan
+============
+
+10.1 Outline
+------------
+
+The outline is a 2:1 rectangle sized for 52% utilization, counting all
+standard cells and macros over the core. The first estimate is 31,000 cells
+and 1,200 hold cells, about 1.0 mm² after scan and the clock tree, plus
+1.048 mm² of SRAM.
+
+   core area = (1.0 + 1.048) / 0.52 = 3.94 mm², or 2,807 x 1,403 um at 2:1
+
+The first estimate of the outline is 2,790 x 1,395 um (3.89 mm²). It gives
+52% with up to 0.976 mm² of standard cells and 52.6% with 1.0 mm².
+
+**Open item.** The first synthesis came out far above the cell estimate
+(section 5.5). The outline is fixed at RTL freeze from the measured area at
+LAGS = 48, and the measured cell area, utilization and outline are entered
+here then.
+
+10.2 Regions
+------------
+
+The partition fills the west four fifths of the core, inside a ring of
+always-on rows about 30 um wide. The east fifth holds the always-on logic,
+with incoherent buffer 0 along its north edge and buffer 1 along its south
+edge, pins facing the middle. The clamps stand along the west side of that
+region, facing the partition's east pins.
+
+Inside the partition the data flows from west to east, as listed below.
+
+=============  ==============================================================
+Region         Contents
+=============  ==============================================================
+West column    The eight delay lines in four face-to-face pairs, each pair
+               sharing a pin channel, two pairs above and two below a central
+               gap where the sample port enters
+Middle         Code store 0 along the north edge and code store 1 along the
+               south edge, pins facing inward. Front end, generator, NCO
+               state, window loader and sequencer between them
+East           Coherent store 0 along the north edge and store 1 along the
+               south edge. The lane array between them, with its chain head
+               (lane 0) at the west side. Dump stage and partition pins at the
+               east edge
+=============  ==============================================================
+
+The macro widths across the partition add up to 416.64 + 784.48 + 702.83 =
+1,904 um of the partition's width of about 2,170 um, which leaves about 270 um
+for the channels between the columns.
+
+10.3 Macros and routing
+-----------------------
+
+Macros keep orientation R0 or MX, so that their Metal4 supply pins stay
+vertical. They block Metal1 to Metal4, and their signal pins are on Metal2 at
+one long edge. A signal may cross a macro only from east to west on Metal5,
+where the straps over the macros leave most tracks free. No swap bus or
+replica path crosses a macro. Signals use Metal1 to Metal5.
+
+10.4 Pins
+---------
+
+The sample port (six pins) is on the west edge and the other 152 pins are on
+the east edge. Every port has a buffer at the top level, and the sample port
+buffers stand in a strip of always-on rows along the west edge. The partition
+has 344 pins, the sample inputs and ``sample_clk`` at the west gap and all
+others at its east edge, each registered on the partition side. The top registers its
+side too.
+
+11 Power grid
+=============
+
+The grid is built by level, as listed below.
+
+===========  ==================  =======================  =====================  =======================
+Level        Metal1              Metal5                   TopMetal1              TopMetal2
+===========  ==================  =======================  =====================  =======================
+corr_sw      Follow-pin rails    Horizontal straps, also  Vertical straps, the   none
+                                 across the SRAM Metal4   block's VDD_SW and
+                                 supply pins              VSS pins
+velour_corr  Rails in always-on  Straps in the always-on  Straps in the          Horizontal straps over
+             rows                region                   always-on region       the die, VDD_SW and VSS
+                                                                                 over the partition,
+                                                                                 VDD_AO and VSS over the
+                                                                                 east fifth
+===========  ==================  =======================  =====================  =======================
+
+The static IR drop must stay within 2% on VDD_SW, VDD_AO and VSS at 1.25
+times the peak load. Static drop scales with the current, so this is
+
+   2% / 1.25 = 1.6% at the peak load, shared as 0.8% in the partition and
+   0.8% at the top
+
+because the drops of the two levels add. Sign-off feeds each net at its taps
+only, with the peak-load windows of section 8.6.
+
+12 Clock tree
+=============
+
+The clock tree reaches every sink, SRAM clock pins included, with at most
+3.0 ns insertion delay at the slow corner and at most 0.6 ns skew, both
+measured flat. The insertion is split as 0.5 ns from the ``clk`` port to the
+partition's clock pin and 2.5 ns inside the partition. The partition's
+farthest sinks, the delay lines' registers in the west pin channels, are about
+2.5 mm of Manhattan distance from its clock pin, which needs 2.1 to 2.55 ns.
+Its tree is therefore a placed trunk along the central channel, with
+repeaters at least 400 um apart, and balanced branches. Switched tree buffers
+are inside the partition, on VDD_SW.
+
+The top's own sinks (always-on registers and the incoherent buffers) are
+delayed to the partition's sink latency, because the registered crossings
+between the levels must meet hold. Every sink of the flat design therefore
+lies between 2.4 and 3.0 ns, which meets both the insertion and the skew
+limit.
+
+13 Verification
+===============
+
+13.1 Testbench
+--------------
+
+The self-checking top-level testbench is written from this specification and
+the Velour-CORR Interface and compares the stream and the registers with the
+reference model. Its runs are listed below. All of them pass on the present
+RTL in the sign-off bench build (Verilator).
+
+===========  ================================================================
+Run          Content
+===========  ================================================================
+workload     Eight channels, GPS and Galileo, at flight epoch length. The
+             readout of a sum is held over the next dump, and every lag is
+             compared with the model. Peaks placed at lags LAGS/2 - 1 and
+             LAGS - 1 (23 and 47) check the last-pair bypass. Prints
+             ``FIGURE sample_cycles`` (section 5.1) and the FIGURE times of
+             the dump window (section 8.6)
+steering     Delay and Doppler changed at every epoch near MIN_EPOCH_CYCLES,
+             until the strobe has been seen at every round phase from 0 to
+             299, phase 262 included (314 strobes). Every packet is compared
+             with the model, with delays of 32 and DELAY_MAX in turn. An
+             EPOCH_CYCLES write below the minimum is rejected, and no
+             sample is lost at the minimum epoch
+resets       rst_n, presetn and sample_rst_n each alone in mid-traffic, with
+             an access in the first cycle after each reset, and a short
+             presetn while the regulator still answers high
+power        Clamps engaged with VDD_SW off, power-up with code reload,
+             delays of 32 and 4,000, and a sum cut by a power-down
+stops        Stop and power-down requested in every slot around a dump,
+             with INCOH_EPOCHS 1 and 2, DISCARDED_SUMS checked after each
+saturation   INCOH_EPOCHS 2 with a sum that saturates at 32 bits
+apb          Reset values, every PSLVERR case, code-store load and read-back
+stream       Backpressure on ``m_axis_tready`` and a readout overrun that
+             drops a sum
+===========  ================================================================
+
+An assertion in the sequencer checks the 7-cycle bound of section 4.2 in
+every run.
+
+13.2 Own checks
+---------------
+
+The project's own scripts cover what the sign-off command does not measure.
+They are listed below.
+
+=================================  ==========================================
+Check                              Content
+=================================  ==========================================
+Flat timing                        Setup and hold across both levels, at the
+                                   slow and fast corners
+Clock tree                         Insertion and skew, flat, after each clock
+                                   tree run of both levels
+Floorplan                          Utilization, keep-outs, pin sides, macro
+                                   orientation, routing layers
+Scan chains                        Chain contents, and a shift simulation
+                                   through every chain on the final netlist
+Reset                              Four-state simulation in which no control
+                                   output is unknown after reset
+Power cycle                        Final-netlist simulation: switched outputs
+                                   unknown while off, no block output or
+                                   always-on flop unknown, two short epochs
+                                   matching the model after reload
+Cell count                         Flat placed cells against 31,000
+=================================  ==========================================
+
+13.3 Sign-off
+-------------
+
+Sign-off runs the testbench on the RTL and the netlists, coverage and
+mutants, equivalence, clock-domain crossings, timing in every mode at the
+slow and fast corners with 5% OCV, the power grid, static IR drop, DRC and
+LVS for each level. Its power and IR checks run once for each window of
+section 8.6, with the window's two FIGURE times as variables of the
+configuration. LVS with two supplies shows a short between rails as one
+net fewer, with the pin lists of both merged, and a split rail as one net more
+with an auto-named fragment, as Diagnosing a Real LVS Mismatch, section 8.2,
+describes.
+
+13.4 Open items
+---------------
+
+The items below are open.
+
+================================  ===========================================
+Item                              Fixed by
+================================  ===========================================
+Outline and utilization           Measured area at LAGS = 48, at RTL freeze
+                                  (section 10.1)
+Measured figures                  Runs of the flow, recorded in the run table
+Power window over the             First power sign-off, with the analysis of
+back-to-back rounds               both windows (section 8.6)
+Peak current of each rail         Sign-off power analysis of the routed block
+Checks on the layout              Scan shift simulation, final-netlist power
+                                  cycle, clock tree insertion and skew, IR
+                                  drop and hold sign-off, LVS
+================================  ===========================================
+
+The known weaknesses of the present design are the following.
+
+* The flat placed-cell count is far above 31,000, also at LAGS = 48. The
+  figures are entered in the run records.
+* A lost batch leaves the replica behind the samples until the next start.
+  Such sums carry the lost flag in their header and are outside the function
+  of section 2.
+* A stop requested inside a dump waits for the next batch (section 6.3). If
+  the sample clock has stopped at that moment, the stop never takes effect
+  and a power-down through POWER.ON hangs. ``presetn`` and ``rst_n`` still
+  power the partition down, because they skip the stop.
+* The eight testbench runs take about 70 s together, against the 40 s that
+  the sign-off bench allows. The steering run alone takes over 40 s, because
+  it needs 300 strobes at epochs of at least 7,000 cycles.
+* In one build the simulator showed an evaluation-order sensitivity at the
+  batch buffer's gated-clock capture, where the first batch was stamped 1
+  instead of 0. Verilator does not show it, and it disappeared after changes
+  to the testbench. It is not explained.
