@@ -224,7 +224,41 @@ check-floorplan-selftest:
 	grep -E '^(PASS|FAIL)' $(BUILD)/selftest/check_floorplan.log
 	@echo "floorplan check failed the bad placement, as it must"
 
+# The test that continuous integration runs
+ci:
+	scripts/ci.sh
+
 clean:
 	rm -rf $(BUILD)/corr_sw $(BUILD)/velour_corr $(BUILD)/selftest
 
-.PHONY: synth place check-floorplan ci-flow check-floorplan-selftest views-corr_sw clean
+.PHONY: ci synth place check-floorplan ci-flow check-floorplan-selftest views-corr_sw clean
+
+# ----------------------------------------------------------------------------
+# Flat timing
+# ----------------------------------------------------------------------------
+
+# Both placed levels linked into one design and timed at the slow corner
+# under the top's functional constraints, before the clock tree
+FLAT_DIR := $(BUILD)/flat
+
+# Wires of one level from its database, or from its DEF in OpenROAD where no
+# SPEF came of that; with neither, the level is timed with ideal wires
+define flat_parasitics
+	FLAT_STEP=parasitics FLOW_SETTINGS=flow/$(1).tcl LIB_FILES="$(LIBS_$(1))" RESULT_DIR=$(FLAT_DIR) \
+	  STAGE_IN=$($(1)_DIR)/place/$(1)_placed.odb $(PNR) scripts/flat_timing.tcl 2>&1 | tee $(FLAT_DIR)/$(1)_parasitics.log
+	test -f $(FLAT_DIR)/$(1).spef || \
+	  FLAT_STEP=parasitics FLOW_SETTINGS=flow/$(1).tcl LIB_FILES="$(LIBS_$(1))" LEF_FILES="$(LEFS_$(1))" RESULT_DIR=$(FLAT_DIR) \
+	  DEF_FILE=$($(1)_DIR)/place/$(1)_placed.def $(OPENROAD_RUN) scripts/flat_timing.tcl 2>&1 | tee -a $(FLAT_DIR)/$(1)_parasitics.log
+endef
+
+flat-timing: $(corr_sw_DIR)/place/corr_sw_placed.odb $(velour_corr_DIR)/place/velour_corr_placed.odb scripts/flat_timing.tcl constraints/velour_corr_flat.sdc
+	@mkdir -p $(FLAT_DIR)
+	rm -f $(FLAT_DIR)/*.spef
+	$(call flat_parasitics,corr_sw)
+	$(call flat_parasitics,velour_corr)
+	FLAT_STEP=timing LIB_FILES="$(CELL_LIB_slow) $(SRAM_LIB_slow)" RESULT_DIR=$(FLAT_DIR) \
+	  NETLISTS="$(corr_sw_DIR)/place/corr_sw_placed.v $(velour_corr_DIR)/place/velour_corr_placed.v" \
+	  TOP=velour_corr PARTITION=corr_sw PARTITION_INSTANCE=u_sw SDC_FILE=constraints/velour_corr_flat.sdc \
+	  $(PNR) scripts/flat_timing.tcl 2>&1 | tee $(FLAT_DIR)/flat_timing.log
+
+.PHONY: flat-timing

@@ -1,0 +1,73 @@
+#!/usr/bin/env bash
+# ============================================================================
+# ci.sh
+# Continuous-integration checks and their tally
+# ============================================================================
+set -uo pipefail
+
+jobs=${CI_JOBS:-6}
+log_dir=build/ci
+mkdir -p "$log_dir"
+
+passed=0
+failed=0
+failures=()
+
+# Step runner: name, then the command; the log keeps the whole output
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" > "$log_dir/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS  $name  ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL  $name  ($((SECONDS - start)) s)"
+    tail -n 30 "$log_dir/$name.log"
+  fi
+  grep -E '^(PASS|FAIL|OPEN|SIGNOFF) ' "$log_dir/$name.log" | sed 's/^/      /' || true
+}
+
+# Sign-off verdict: PARTIAL and OPEN pass, FAIL and ERROR do not
+signoff_step() {
+  local config=$1
+  local only=$2
+  local out=$3
+  signoff run "$config" --only "$only" --out "$out" -j "$jobs"
+}
+
+signoff_early() {
+  local config=$1
+  local database=$2
+  local out=$3
+  signoff run "$config" --early "$database" --out "$out" -j "$jobs"
+}
+
+# Tools
+step tools make check-tools
+
+# Function: lock, design description and testbench of both levels, and the
+# mutants, in the partition's run through the top's bench too
+step function-velour_corr signoff_step signoff/velour_corr.toml lock,design,bench,mutants build/ci/function-velour_corr
+step function-corr_sw signoff_step signoff/corr_sw.toml lock,design,bench build/ci/function-corr_sw
+
+# Layout: the partition through global placement with its checks and the
+# equivalence of the placed netlist, then the top's synthesis
+step flow-corr_sw make ci-flow THREADS=4
+step synth-velour_corr make synth-velour_corr THREADS=4
+
+# Constraints and taps of every level before routing
+step early-corr_sw signoff_early signoff/corr_sw.toml build/corr_sw/place/corr_sw_placed.def build/ci/early-corr_sw
+step early-velour_corr signoff_early signoff/velour_corr.toml build/velour_corr/synth/velour_corr.v build/ci/early-velour_corr
+
+# The floorplan check must fail on a bad placement
+step floorplan-selftest make check-floorplan-selftest
+
+echo
+if [ "$failed" -ne 0 ]; then
+  echo "failed: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
