@@ -27,3 +27,13 @@ OPENROAD_IMAGE = QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN)
 
 # Equivalence of the placed netlist with the RTL
 EQUIVALENCE    = tools/eqcheck.sh
+
+# A missing tool fails the build at once
+TOOL_COMMANDS  = $(GATESYN) $(LAYPNR) $(EQCHECK) $(OPENROAD) poppy verilator signoff
+
+check-tools:
+	@for tool in $(TOOL_COMMANDS); do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+
+.PHONY: check-tools
