@@ -1,0 +1,21 @@
+=========
+Run table
+=========
+
+Each run that decided something has a record beside this table. Timing is
+at the slow corner; WNS and TNS are setup figures in ns, hold is the worst
+hold slack where it was measured, and area is the placed standard-cell area
+of the level.
+
+======  ===========  ===========  ===========  ==========  =======  =====  ========  ===  ============  ===================================
+Run     Commit       Level        Stage        WNS         TNS      Hold   Overflow  DRC  Area (um2)    Decided
+======  ===========  ===========  ===========  ==========  =======  =====  ========  ===  ============  ===================================
+r01     059ab87      both         synthesis    n/a         n/a      n/a    n/a       n/a  n/a           LAGS 48; accumulators gated apart
+r02     1acbe5e      corr_sw      placement    +0.35       0        n/a    n/a       n/a  861,083       floorplan and scan targets met
+r02     1acbe5e      velour_corr  placement    +0.31       0        n/a    n/a       n/a  317,001       two top flops unchained
+r03     8932fbe      flat         placement    +0.31       0        -0.60  n/a       n/a  n/a           partition crossing bound added flat
+r04     038a33a      both         function     n/a         n/a      n/a    n/a       n/a  n/a           testbench and mutants pass
+======  ===========  ===========  ===========  ==========  =======  =====  ========  ===  ============  ===================================
+
+Layout pictures of the placed levels (r02): ``corr_sw_placed.png`` and
+``velour_corr_placed.png``.

@@ -1,0 +1,79 @@
+# Velour-CORR
+
+Velour-CORR is a partial-interferometric GNSS reflectometry correlator for a
+spaceborne altimetry receiver, in IHP SG13G2 at 115 MHz. It correlates 2-bit
+I/Q reflected samples at 12.276 Msps against open-loop GPS C/A and Galileo
+E1 (BOC(1,1)) replicas of eight satellites, with LAGS = 48 lag lanes, and
+streams incoherent power waveforms over AXI4-Stream. The correlator is a
+switched partition, `corr_sw` (VDD_SW), inside an always-on top,
+`velour_corr` (VDD_AO), which keeps the APB registers, the epoch timebase,
+the power sequencer, the isolation clamps, the incoherent buffers and the
+stream. Fourteen SRAMs: twelve in the partition, two at the top.
+
+<img src="runs/corr_sw_placed.png" width="480" alt="Placed partition corr_sw">
+
+The specification is in [doc/specification.rst](doc/specification.rst), the
+ports and registers in [doc/interface.rst](doc/interface.rst), the review
+table in [doc/design_review.rst](doc/design_review.rst) and the integration
+notes in [doc/integration.rst](doc/integration.rst).
+
+## Status
+
+The design is at its trial netlist: full-size RTL, reference model and
+testbench, constraints by mode, and both levels placed. It is **not signed
+off**: the clock trees, routing, GDS and the full sign-off run are not built
+yet. The open items stand in [signoff/pending](signoff/pending) and below.
+
+## Targets and results
+
+Each figure names the run record in [runs/](runs/) and the commit it was
+made from.
+
+| Target | Specification | Measured | Run, commit | State |
+|---|---|---|---|---|
+| Core clock, slow corner | 115 MHz | +0.35 ns setup slack at placement (partition), +0.31 ns (top), ideal clocks | r02, 1acbe5e | met at placement |
+| Flat timing across both levels | within 5% of the period at placement | see r03 | r03 | see record |
+| Cycles per sample | at most 8.2 | 8.04 | r04, testbench workload run | met |
+| Testbench | eight runs pass | 8 of 8 pass, 71 s in all | r04 | passes; over the 40 s the sign-off bench asks for |
+| Placed cells | about 31,000 | about 61,200 (44,928 partition, 16,287 top) | r02, 1acbe5e | missed |
+| Synthesized cells, top | at most 12,000 logic cells | 14,289 | r02, 1acbe5e | missed |
+| Utilization | 52% | 52.8% partition, 49.9% top | r02, 1acbe5e | met |
+| Pin sides, macro orientation, layers, scan chains | plan's floorplan | all met in the partition; top: 2 flops unchained | r02, 1acbe5e | open at the top |
+| Equivalence, placed partition netlist | equal to the RTL | proved | r02, 1acbe5e | met |
+| Clock insertion, skew | at most 3.0 ns, 0.6 ns | no tree yet | | open |
+| Hold, routing, DRC, LVS, IR drop | sign-off | not built | | open |
+
+## Tools
+
+The project needs `signoff` (the sign-off command, configured in
+[signoff/](signoff/)) and the synthesis, layout, simulation and equivalence
+tools named in [tools/](tools/README.rst), which also gives their versions and
+which tool runs each step. Open tools draw the pictures (OpenROAD).
+
+## Test
+
+    make ci
+
+runs what continuous integration runs: the sign-off command's lock, design
+and testbench checks on both levels with the mutants, the partition through
+global placement with its checks and the equivalence of its placed netlist,
+the early sign-off of both levels, and the floorplan check's own failing
+case. `.ci/run` installs what is missing and calls it.
+
+Other entry points: `make synth`, `make place` (both levels, the partition
+first), `make check-floorplan`, `make flat-timing`.
+
+## Layout
+
+| Folder | Contents |
+|---|---|
+| rtl/ | RTL: shared sizes, wrappers, partition units, top units |
+| model/ | bit-exact reference model of the stream |
+| tb/ | self-checking top-level testbench |
+| constraints/ | SDC by level and mode |
+| flow/ | floorplan, power grid, scan, placement and view scripts |
+| scripts/ | the project's own checks and pictures |
+| signoff/ | sign-off configurations, locked limits, open items |
+| doc/ | specification, interface, review table, integration notes |
+| runs/ | run table, run records and layout pictures |
+| tools/ | tool names, synthesis script, equivalence job |
