@@ -262,3 +262,9 @@ flat-timing: $(corr_sw_DIR)/place/corr_sw_placed.odb $(velour_corr_DIR)/place/ve
 	  $(PNR) scripts/flat_timing.tcl 2>&1 | tee $(FLAT_DIR)/flat_timing.log
 
 .PHONY: flat-timing
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing and GDS
+# ----------------------------------------------------------------------------
+
+-include flow/backend.mk
