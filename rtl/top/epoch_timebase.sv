@@ -21,7 +21,7 @@ module epoch_timebase
 
   logic        commit_req_sync;
   logic [31:0] last_count;
-  logic [31:0] count;
+  logic [31:0] remaining;
   logic        wrap;
   logic        early;
   logic        commit_take;
@@ -33,28 +33,30 @@ module epoch_timebase
     .q     (commit_req_sync)
   );
 
-  assign wrap  = (count == last_count);
+  // Down counter: compares against constants, so the wrap is not a long path
+  assign wrap  = (remaining == 32'd0);
 
   // The partition's copy leaves two cycles early and crosses two boundary
   // registers, so the partition sees the strobe in the same cycle as the port
-  assign early = (count == (last_count - 32'd2));
+  assign early = (remaining == 32'd2);
 
-  // epoch_cycles is held by the register file while the request is up
-  assign commit_take = commit_req_sync & ~commit_ack & wrap;
+  // epoch_cycles is held by the register file while the request is up. The
+  // new length is taken two cycles ahead of the strobe and counts from it
+  assign commit_take = commit_req_sync & ~commit_ack & early;
 
   // Cycle counter
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      count        <= '0;
+      remaining    <= 32'(FLIGHT_EPOCH_CYCLES - 1);
       strobe       <= 1'b0;
       early_strobe <= 1'b0;
     end else begin
       strobe       <= wrap;
       early_strobe <= early;
       if (wrap) begin
-        count <= '0;
+        remaining <= last_count;
       end else begin
-        count <= count + 32'd1;
+        remaining <= remaining - 32'd1;
       end
     end
   end
