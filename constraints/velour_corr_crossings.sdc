@@ -61,15 +61,9 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks sample_clk]
 # ----------------------------------------------------------------------------
 # pclk and sample_clk
 # ----------------------------------------------------------------------------
-# The sequencer's release (pclk) also resets the monitor copy of the
-# partition's sample-side reset synchronizer.
+# The sequencer's release (pclk) resets the partition's sample side through
+# its own reset synchronizer.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks sample_clk]
 
 # Asynchronous clocks, so no hold relation between them.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks sample_clk]
-
-# The monitor's released level returns to the sequencer through a synchronizer.
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks sample_clk] -to [get_clocks pclk]
-
-# Asynchronous clocks, so no hold relation between them.
-set_false_path -hold -from [get_clocks sample_clk] -to [get_clocks pclk]

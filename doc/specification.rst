@@ -832,10 +832,17 @@ and set asynchronously only by ``rst_n``. test_mode forces the clamps open.
 A write of POWER.ON = 1 while the sequencer is off starts the power-up:
 
 1. ``pwr_sw_req`` rises, and the sequencer waits for ``pwr_sw_ack`` high.
-2. The partition core and sample-side resets are released, and the sequencer
-   waits until both are seen released, synchronized back into pclk.
+2. The partition core and sample-side resets are released. The sequencer
+   waits until the core release is seen back in pclk, then 16 more pclk
+   cycles (320 ns, about four sample_clk periods, enough for the sample
+   side's two-stage reset synchronizer to release when sample_clk runs).
 3. The clamps open, and the sequencer waits until they are seen open.
 4. STATUS.powered is set.
+
+The sample side is reset asynchronously while the partition reset is
+asserted, so it holds defined values whether or not sample_clk runs. If
+sample_clk is stopped when the clamps open, the FIFO's read side stays held
+and the correlator does not start until the sample side is out of reset.
 
 Software then reloads the state that VDD_SW lost (the code stores) and starts
 the correlator. The register file is always on and keeps its contents.

@@ -92,10 +92,8 @@ set scan_out_buffer    sg13g2_buf_2
 
 set first_stage_patterns {{\.stage_1(\[[0-9]+\])?(\$|$)} {\.stages\[0\](\$|$)}}
 
-# Chains 0 to 6 run inside the partition and pass the top's clamps. The
-# sample-side reset monitor has no chain of its own clock and holds in shift
+# Chains 0 to 6 run inside the partition and pass the top's clamps
 set scan_groups {
   {clock clk        supply VDD_AO chains {7}}
   {clock pclk       supply VDD_AO chains {8 9}}
-  {clock sample_clk supply VDD_AO chains {}}
 }

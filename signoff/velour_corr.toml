@@ -97,7 +97,7 @@ reason = "asynchronous reset ports, each released through a reset synchronizer i
 scheme = "reset"
 modes  = ["func", "aon"]
 from   = ["u_power_sequencer.release_reset"]
-reason = "the sequencer's release gates rst_n and sample_rst_n into the partition and into the monitor copies of its reset synchronizers"
+reason = "the sequencer's release gates rst_n and sample_rst_n into the partition, whose own reset synchronizers release them"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -118,13 +118,8 @@ from   = ["u_run_control.ctl_run", "u_run_control.idle", "u_clk_rst.stages",
 reason = "acknowledge and status levels from clk into pclk"
 
 [[crossing]]
-scheme = "synchroniser"
-from   = ["u_sample_monitor.stages"]
-reason = "the partition's sample-side reset release, seen back by the sequencer"
-
-[[crossing]]
 scheme = "qualified"
-from   = ["u_regfile.stage_delay", "u_regfile.stage_doppler"]
+from   = ["u_regfile.g_channel*.delay", "u_regfile.g_channel*.doppler"]
 reason = "steering staging values, held by the arm handshake while the strobe copies them into the active registers"
 
 [[crossing]]
@@ -144,8 +139,9 @@ reason = "the epoch length, held while the timebase's commit request is open"
 
 [[crossing]]
 scheme = "static"
-from   = ["u_regfile.ch_system", "u_regfile.ch_prn", "u_regfile.code_rate", "u_regfile.code_phase",
-          "u_regfile.ca_bits", "u_regfile.carr_phase", "u_regfile.incoh_epochs"]
+from   = ["u_regfile.g_channel*.system", "u_regfile.g_channel*.prn", "u_regfile.g_channel*.rate",
+          "u_regfile.g_channel*.phase", "u_regfile.g_channel*.ca_bits", "u_regfile.g_channel*.carrier",
+          "u_regfile.incoh_epochs"]
 reason = "channel configuration, accepted over APB only while the correlator is idle, and read by the config port only after a start"
 
 # ----------------------------------------------------------------------------

@@ -10,6 +10,7 @@ module apb_regfile
   input  logic                       rst_n,
   input  logic                       aon_rst_n,
   input  logic                       both_rst_n,
+  input  logic                       test_enable,
 
   // APB4
   input  logic [11:0]                paddr,
@@ -112,9 +113,6 @@ module apb_regfile
   logic [CHANNELS-1:0]              arm_pending;
   logic                             epoch_pending;
   logic [31:0]                      epoch_in_force;
-  logic [CHANNELS-1:0]              ch_system;
-  logic [CHANNELS-1:0][4:0]         ch_prn;
-  logic [CHANNELS-1:0][19:0]        ca_bits;
 
   logic                             clk_ready_sync;
   logic                             run_ack_sync;
@@ -129,6 +127,24 @@ module apb_regfile
   logic                             write_enable;
   wait_t                            waiting;
   logic                             delay_in_range;
+
+  logic                             gate_open;
+  logic                             aon_gate_open;
+  logic                             answer;
+  logic                             cs_finish;
+  logic                             snap_finish;
+  logic                             prdata_load;
+  logic [31:0]                      prdata_next;
+  logic                             prdata_clk;
+  logic                             cs_hold_clk;
+  logic                             snap_hold_clk;
+  logic                             in_force_load;
+  logic                             in_force_clk;
+  logic                             incoh_write;
+  logic                             incoh_clk;
+  logic                             cs_addr_write;
+  logic                             cs_addr_step;
+  logic                             cs_addr_clk;
 
   // ==========================================================================
   // Synchronizers from clk
@@ -280,9 +296,44 @@ module apb_regfile
     end
   end
 
+  // Clock gates stay open while their reset is asserted, so that every bank takes
+  // its reset value on a clock edge too. The simulator starts registers at zero
+  // and sees no reset edge when the reset is low from time zero
+  assign gate_open     = test_enable | ~rst_n;
+  assign aon_gate_open = test_enable | ~aon_rst_n;
+
+  assign answer      = setup & (access_error | (access_wait == W_NONE));
+  assign cs_finish   = ~setup & (waiting == W_CS) & ~cs_cancel & cs_done;
+  assign snap_finish = ~setup & (waiting == W_SNAP) & ~snap_cancel & snap_done;
+  assign prdata_load = ~finish & (answer | cs_finish | snap_finish);
+
+  always_comb begin
+    if (setup) begin
+      prdata_next = (access_error || pwrite) ? 32'h0 : read_value;
+    end else if (waiting == W_CS) begin
+      prdata_next = cs_write ? 32'h0 : cs_rdata;
+    end else begin
+      prdata_next = snap_data;
+    end
+  end
+
+  clock_gate u_prdata_gate (
+    .enable      (prdata_load),
+    .test_enable (gate_open),
+    .clk         (pclk),
+    .gclk        (prdata_clk)
+  );
+
+  always_ff @(posedge prdata_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prdata <= '0;
+    end else begin
+      prdata <= prdata_next;
+    end
+  end
+
   always_ff @(posedge pclk or negedge rst_n) begin
     if (!rst_n) begin
-      prdata  <= '0;
       pready  <= 1'b0;
       pslverr <= 1'b0;
       waiting <= W_NONE;
@@ -290,8 +341,7 @@ module apb_regfile
       pready  <= 1'b0;
       pslverr <= 1'b0;
     end else if (setup) begin
-      if (access_error || (access_wait == W_NONE)) begin
-        prdata  <= (access_error || pwrite) ? 32'h0 : read_value;
+      if (answer) begin
         pready  <= 1'b1;
         pslverr <= access_error;
       end else begin
@@ -303,7 +353,6 @@ module apb_regfile
         pslverr <= 1'b1;
         waiting <= W_NONE;
       end else if (cs_done) begin
-        prdata  <= cs_write ? 32'h0 : cs_rdata;
         pready  <= 1'b1;
         waiting <= W_NONE;
       end
@@ -313,7 +362,6 @@ module apb_regfile
         pslverr <= 1'b1;
         waiting <= W_NONE;
       end else if (snap_done) begin
-        prdata  <= snap_data;
         pready  <= 1'b1;
         waiting <= W_NONE;
       end
@@ -330,19 +378,35 @@ module apb_regfile
   assign snap_cancel = (waiting == W_SNAP) & ~clk_ready_sync;
 
   // Held for the bridges until the access ends
-  always_ff @(posedge pclk or negedge rst_n) begin
+  clock_gate u_cs_hold_gate (
+    .enable      (cs_start),
+    .test_enable (gate_open),
+    .clk         (pclk),
+    .gclk        (cs_hold_clk)
+  );
+
+  clock_gate u_snap_hold_gate (
+    .enable      (snap_start),
+    .test_enable (gate_open),
+    .clk         (pclk),
+    .gclk        (snap_hold_clk)
+  );
+
+  always_ff @(posedge cs_hold_clk or negedge rst_n) begin
     if (!rst_n) begin
-      cs_write    <= 1'b0;
-      cs_wdata    <= '0;
+      cs_write <= 1'b0;
+      cs_wdata <= '0;
+    end else begin
+      cs_write <= pwrite;
+      cs_wdata <= pwdata;
+    end
+  end
+
+  always_ff @(posedge snap_hold_clk or negedge rst_n) begin
+    if (!rst_n) begin
       snap_select <= '0;
     end else begin
-      if (cs_start) begin
-        cs_write <= pwrite;
-        cs_wdata <= pwdata;
-      end
-      if (snap_start) begin
-        snap_select <= snap_index;
-      end
+      snap_select <= snap_index;
     end
   end
 
@@ -371,7 +435,10 @@ module apb_regfile
     end
   end
 
-  // Epoch length
+  // Epoch length. Left on pclk because the timebase's commit subtracts from it
+  // inside the clk crossing bound, which leaves no room for a gate's delay
+  assign in_force_load = epoch_req & epoch_ack_sync;
+
   always_ff @(posedge pclk or negedge rst_n) begin
     if (!rst_n) begin
       epoch_cycles <= 32'(FLIGHT_EPOCH_CYCLES);
@@ -382,10 +449,17 @@ module apb_regfile
 
   // The length in force in the timebase, reset with it by rst_n only. A difference
   // from EPOCH_CYCLES is committed at the next strobe, after presetn or rst_n alone too
-  always_ff @(posedge pclk or negedge aon_rst_n) begin
+  clock_gate u_in_force_gate (
+    .enable      (in_force_load),
+    .test_enable (aon_gate_open),
+    .clk         (pclk),
+    .gclk        (in_force_clk)
+  );
+
+  always_ff @(posedge in_force_clk or negedge aon_rst_n) begin
     if (!aon_rst_n) begin
       epoch_in_force <= 32'(FLIGHT_EPOCH_CYCLES);
-    end else if (epoch_req && epoch_ack_sync) begin
+    end else begin
       epoch_in_force <= epoch_cycles;
     end
   end
@@ -402,19 +476,40 @@ module apb_regfile
 
   assign epoch_pending = epoch_req | (epoch_cycles != epoch_in_force);
 
-  always_ff @(posedge pclk or negedge rst_n) begin
+  // Sum length and code-store address
+  assign incoh_write   = write_enable & (word_addr == A_INCOH_EPOCHS);
+  assign cs_addr_write = write_enable & (word_addr == A_CS_ADDR);
+  assign cs_addr_step  = (waiting == W_CS) & cs_done & ~cs_cancel;
+
+  clock_gate u_incoh_gate (
+    .enable      (incoh_write),
+    .test_enable (gate_open),
+    .clk         (pclk),
+    .gclk        (incoh_clk)
+  );
+
+  clock_gate u_cs_addr_gate (
+    .enable      (cs_addr_write | cs_addr_step),
+    .test_enable (gate_open),
+    .clk         (pclk),
+    .gclk        (cs_addr_clk)
+  );
+
+  always_ff @(posedge incoh_clk or negedge rst_n) begin
     if (!rst_n) begin
       incoh_epochs <= 8'd1;
-      cs_addr      <= '0;
     end else begin
-      if (write_enable && (word_addr == A_INCOH_EPOCHS)) begin
-        incoh_epochs <= pwdata[7:0];
-      end
-      if (write_enable && (word_addr == A_CS_ADDR)) begin
-        cs_addr <= pwdata[10:0];
-      end else if ((waiting == W_CS) && cs_done && !cs_cancel) begin
-        cs_addr <= cs_addr + 11'd1;
-      end
+      incoh_epochs <= pwdata[7:0];
+    end
+  end
+
+  always_ff @(posedge cs_addr_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cs_addr <= '0;
+    end else if (cs_addr_write) begin
+      cs_addr <= pwdata[10:0];
+    end else begin
+      cs_addr <= cs_addr + 11'd1;
     end
   end
 
@@ -424,57 +519,99 @@ module apb_regfile
 
   for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
 
-    logic selected;
+    logic        selected;
+    logic [6:0]  bank_write;
+    logic [6:0]  bank_clk;
+    logic        system;
+    logic [4:0]  prn;
+    logic [31:0] rate;
+    logic [31:0] phase;
+    logic [19:0] ca_bits;
+    logic [31:0] carrier;
+    logic [11:0] delay;
+    logic [31:0] doppler;
 
     assign selected = write_enable & channel_space & (channel == 3'(c));
 
+    // One gate per register, fields 0 to 6
+    for (genvar f = 0; f < 7; f++) begin : g_bank
+      assign bank_write[f] = selected & (field == 3'(f));
+
+      clock_gate u_gate (
+        .enable      (bank_write[f]),
+        .test_enable (gate_open),
+        .clk         (pclk),
+        .gclk        (bank_clk[f])
+      );
+    end
+
     // Static fields
-    always_ff @(posedge pclk or negedge rst_n) begin
+    always_ff @(posedge bank_clk[0] or negedge rst_n) begin
       if (!rst_n) begin
-        ch_system[c]  <= 1'b0;
-        ch_prn[c]     <= '0;
-        code_rate[c]  <= '0;
-        code_phase[c] <= '0;
-        ca_bits[c]    <= 20'hFFFFF;
-        carr_phase[c] <= '0;
-      end else if (selected) begin
-        case (field)
-          3'd0: begin
-            ch_system[c] <= pwdata[0];
-            ch_prn[c]    <= pwdata[12:8];
-          end
-          3'd1: begin
-            code_rate[c] <= pwdata;
-          end
-          3'd2: begin
-            code_phase[c] <= pwdata;
-          end
-          3'd3: begin
-            ca_bits[c] <= pwdata[19:0];
-          end
-          3'd4: begin
-            carr_phase[c] <= pwdata;
-          end
-          default: begin
-          end
-        endcase
+        system <= 1'b0;
+        prn    <= '0;
+      end else begin
+        system <= pwdata[0];
+        prn    <= pwdata[12:8];
       end
     end
 
-    assign ch_cfg[c]   = {19'h0, ch_prn[c], 7'h0, ch_system[c]};
-    assign ca_state[c] = {12'h0, ca_bits[c]};
+    always_ff @(posedge bank_clk[1] or negedge rst_n) begin
+      if (!rst_n) begin
+        rate <= '0;
+      end else begin
+        rate <= pwdata;
+      end
+    end
+
+    always_ff @(posedge bank_clk[2] or negedge rst_n) begin
+      if (!rst_n) begin
+        phase <= '0;
+      end else begin
+        phase <= pwdata;
+      end
+    end
+
+    always_ff @(posedge bank_clk[3] or negedge rst_n) begin
+      if (!rst_n) begin
+        ca_bits <= 20'hFFFFF;
+      end else begin
+        ca_bits <= pwdata[19:0];
+      end
+    end
+
+    always_ff @(posedge bank_clk[4] or negedge rst_n) begin
+      if (!rst_n) begin
+        carrier <= '0;
+      end else begin
+        carrier <= pwdata;
+      end
+    end
 
     // Staging
-    always_ff @(posedge pclk or negedge rst_n) begin
+    always_ff @(posedge bank_clk[5] or negedge rst_n) begin
       if (!rst_n) begin
-        stage_delay[c]   <= 12'(DELAY_MIN);
-        stage_doppler[c] <= '0;
-      end else if (selected && (field == 3'd5)) begin
-        stage_delay[c] <= pwdata[11:0];
-      end else if (selected && (field == 3'd6)) begin
-        stage_doppler[c] <= pwdata;
+        delay <= 12'(DELAY_MIN);
+      end else begin
+        delay <= pwdata[11:0];
       end
     end
+
+    always_ff @(posedge bank_clk[6] or negedge rst_n) begin
+      if (!rst_n) begin
+        doppler <= '0;
+      end else begin
+        doppler <= pwdata;
+      end
+    end
+
+    assign ch_cfg[c]        = {19'h0, prn, 7'h0, system};
+    assign code_rate[c]     = rate;
+    assign code_phase[c]    = phase;
+    assign ca_state[c]      = {12'h0, ca_bits};
+    assign carr_phase[c]    = carrier;
+    assign stage_delay[c]   = delay;
+    assign stage_doppler[c] = doppler;
 
     // Arm: pending for software, four-phase request towards the strobe
     always_ff @(posedge pclk or negedge rst_n) begin

@@ -8,6 +8,7 @@ module config_port
 (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       test_enable,
 
   // Request, already registered after the clamps
   input  logic                       req,
@@ -27,45 +28,48 @@ module config_port
   output logic [31:0]                rdata
 );
 
-  logic [2:0]  channel;
-  logic [2:0]  field;
-  logic [31:0] static_word;
-  logic [31:0] word;
+  logic [2:0]       channel;
+  logic [2:0]       field;
+  logic [7:0][31:0] by_field;
+  logic [31:0]      word;
+  logic             rdata_clk;
 
   assign channel = addr[5:3];
   assign field   = addr[2:0];
 
-  // Field select
-  always_comb begin
-    case (field)
-      3'd0:    static_word = ch_cfg[channel];
-      3'd1:    static_word = code_rate[channel];
-      3'd2:    static_word = code_phase[channel];
-      3'd3:    static_word = ca_state[channel];
-      3'd4:    static_word = carr_phase[channel];
-      default: static_word = '0;
-    endcase
-  end
+  // Channel select per field, then field select
+  assign by_field[0] = run ? ch_cfg[channel]     : '0;
+  assign by_field[1] = run ? code_rate[channel]  : '0;
+  assign by_field[2] = run ? code_phase[channel] : '0;
+  assign by_field[3] = run ? ca_state[channel]   : '0;
+  assign by_field[4] = run ? carr_phase[channel] : '0;
+  assign by_field[5] = {20'h0, active_delay[channel]};
+  assign by_field[6] = active_doppler[channel];
+  assign by_field[7] = '0;
 
-  always_comb begin
-    case (field)
-      3'd5:    word = {20'h0, active_delay[channel]};
-      3'd6:    word = active_doppler[channel];
-      3'd7:    word = '0;
-      default: word = run ? static_word : '0;
-    endcase
-  end
+  assign word = by_field[field];
 
   // Output registers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rvalid <= 1'b0;
-      rdata  <= '0;
     end else begin
       rvalid <= req;
-      if (req) begin
-        rdata <= word;
-      end
+    end
+  end
+
+  clock_gate u_rdata_gate (
+    .enable      (req),
+    .test_enable (test_enable),
+    .clk         (clk),
+    .gclk        (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rdata <= '0;
+    end else begin
+      rdata <= word;
     end
   end
 

@@ -16,7 +16,6 @@ module power_sequencer (
   input  logic pwr_ack,
   input  logic clamp_engaged,
   input  logic core_released,
-  input  logic sample_released,
 
   output logic pwr_req,
   output logic partition_release,
@@ -29,6 +28,7 @@ module power_sequencer (
     S_OFF,
     S_UP_ACK,
     S_UP_RELEASE,
+    S_UP_SETTLE,
     S_UP_OPEN,
     S_ON,
     S_DOWN_STOP,
@@ -37,14 +37,16 @@ module power_sequencer (
     S_DOWN_ACK
   } state_t;
 
-  state_t state;
-  logic   req;
-  logic   release_reset;
-  logic   open;
-  logic   ack_sync;
-  logic   engaged_sync;
-  logic   core_sync;
-  logic   sample_sync;
+  localparam int SETTLE_CYCLES = 16;
+
+  state_t     state;
+  logic [3:0] settle;
+  logic       req;
+  logic       release_reset;
+  logic       open;
+  logic       ack_sync;
+  logic       engaged_sync;
+  logic       core_sync;
 
   // ==========================================================================
   // Synchronizers
@@ -67,13 +69,11 @@ module power_sequencer (
     .q     (engaged_sync)
   );
 
-  sync_2ff #(
-    .WIDTH (2)
-  ) u_released_sync (
+  sync_2ff u_released_sync (
     .clk   (pclk),
     .rst_n (aon_rst_n),
-    .d     ({sample_released, core_released}),
-    .q     ({sample_sync, core_sync})
+    .d     (core_released),
+    .q     (core_sync)
   );
 
   // ==========================================================================
@@ -101,7 +101,12 @@ module power_sequencer (
           end
         end
         S_UP_RELEASE: begin
-          if (release_reset && core_sync && sample_sync) begin
+          if (release_reset && core_sync) begin
+            state <= S_UP_SETTLE;
+          end
+        end
+        S_UP_SETTLE: begin
+          if (settle == 4'(SETTLE_CYCLES - 1)) begin
             state <= S_UP_OPEN;
           end
         end
@@ -137,6 +142,21 @@ module power_sequencer (
           state <= S_DOWN_CLAMP;
         end
       endcase
+    end
+  end
+
+  // Settle wait in place of watching the sample side's release, which needs
+  // sample_clk. That side is held in reset asynchronously until the release,
+  // and 16 pclk cycles (about four sample_clk periods) cover its two-stage
+  // synchronizer. Without sample_clk, sample_ready stays low and the correlator
+  // does not start.
+  always_ff @(posedge pclk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle <= '0;
+    end else if (state == S_UP_SETTLE) begin
+      settle <= settle + 4'd1;
+    end else begin
+      settle <= '0;
     end
   end
 

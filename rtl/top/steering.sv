@@ -9,6 +9,7 @@ module steering
   input  logic                       clk,
   input  logic                       rst_n,
   input  logic                       link_rst_n,
+  input  logic                       test_enable,
   input  logic                       strobe,
 
   // Staging and arms from the register file (pclk)
@@ -23,6 +24,7 @@ module steering
 
   logic [CHANNELS-1:0] arm_sync;
   logic [CHANNELS-1:0] take;
+  logic                gate_open;
 
   sync_2ff #(
     .WIDTH (CHANNELS)
@@ -33,21 +35,38 @@ module steering
     .q     (arm_sync)
   );
 
+  // Open during reset, so that a simulation starting in reset also loads the reset values
+  assign gate_open = test_enable | ~rst_n;
+
   // Staging is stable while its arm is up, so a whole channel is copied in one edge
   assign take = {CHANNELS{strobe}} & arm_sync & ~arm_ack;
 
   for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
 
+    logic        active_clk;
+    logic [11:0] delay;
+    logic [31:0] doppler;
+
     // Active registers
-    always_ff @(posedge clk or negedge rst_n) begin
+    clock_gate u_gate (
+      .enable      (take[c]),
+      .test_enable (gate_open),
+      .clk         (clk),
+      .gclk        (active_clk)
+    );
+
+    always_ff @(posedge active_clk or negedge rst_n) begin
       if (!rst_n) begin
-        active_delay[c]   <= 12'(DELAY_MIN);
-        active_doppler[c] <= '0;
-      end else if (take[c]) begin
-        active_delay[c]   <= stage_delay[c];
-        active_doppler[c] <= stage_doppler[c];
+        delay   <= 12'(DELAY_MIN);
+        doppler <= '0;
+      end else begin
+        delay   <= stage_delay[c];
+        doppler <= stage_doppler[c];
       end
     end
+
+    assign active_delay[c]   = delay;
+    assign active_doppler[c] = doppler;
 
     // Four-phase acknowledge
     always_ff @(posedge clk or negedge link_rst_n) begin

@@ -8,6 +8,7 @@ module stream_out
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_enable,
 
   // Finished sums
   input  logic [1:0]       full,
@@ -67,6 +68,8 @@ module stream_out
   logic [2:0]              occupancy;
   logic                    push;
   logic                    pop;
+  logic [DEPTH-1:0]        entry_clk;
+  logic                    out_clk;
 
   // ==========================================================================
   // Word issue
@@ -150,10 +153,21 @@ module stream_out
   // Output queue and register
   // ==========================================================================
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      fifo[fifo_write] <= {stage_3.last, word};
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic [32:0] entry;
+
+    clock_gate u_gate (
+      .enable      (push & (fifo_write == 2'(i))),
+      .test_enable (test_enable),
+      .clk         (clk),
+      .gclk        (entry_clk[i])
+    );
+
+    always_ff @(posedge entry_clk[i]) begin
+      entry <= {stage_3.last, word};
     end
+
+    assign fifo[i] = entry;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -176,13 +190,26 @@ module stream_out
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tvalid <= 1'b0;
-      tdata  <= '0;
-      tlast  <= 1'b0;
     end else if (pop) begin
       tvalid <= 1'b1;
-      {tlast, tdata} <= fifo[fifo_read];
     end else if (tready) begin
       tvalid <= 1'b0;
+    end
+  end
+
+  clock_gate u_out_gate (
+    .enable      (pop),
+    .test_enable (test_enable),
+    .clk         (clk),
+    .gclk        (out_clk)
+  );
+
+  always_ff @(posedge out_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tdata <= '0;
+      tlast <= 1'b0;
+    end else begin
+      {tlast, tdata} <= fifo[fifo_read];
     end
   end
 

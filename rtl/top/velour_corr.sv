@@ -73,6 +73,7 @@ module velour_corr
   logic        early_strobe;
   logic        test_mode_b;
   logic        scan_en_b;
+  logic        gate_test;
   logic [9:0]  scan_in_b;
   logic [9:0]  scan_out_core;
 
@@ -87,7 +88,6 @@ module velour_corr
   logic        sw_rst_n;
   logic        sw_sample_rst_n;
   logic        core_released;
-  logic        sample_released;
 
   // Power and run control
   logic        power_on;
@@ -233,6 +233,9 @@ module velour_corr
   // Chains 7 to 9 are stitched by the flow
   assign scan_out_core = {3'b000, scan_held};
 
+  // Clock gates pass the clock through scan and test capture
+  assign gate_test = test_mode_b | scan_en_b;
+
   // ==========================================================================
   // Resets
   // ==========================================================================
@@ -274,19 +277,12 @@ module velour_corr
   assign sw_rst_n        = rst_n_b & partition_release;
   assign sw_sample_rst_n = sample_rst_n_b & partition_release;
 
-  // Copies of the partition's own reset synchronizers, seen back by the sequencer
+  // Copy of the partition's core reset synchronizer, seen back by the sequencer
   rst_sync u_core_monitor (
     .clk       (clk_b),
     .rst_in_n  (sw_rst_n),
     .test_mode (test_mode_b),
     .rst_out_n (core_released)
-  );
-
-  rst_sync u_sample_monitor (
-    .clk       (sample_clk_b),
-    .rst_in_n  (sw_sample_rst_n),
-    .test_mode (test_mode_b),
-    .rst_out_n (sample_released)
   );
 
   // ==========================================================================
@@ -387,6 +383,7 @@ module velour_corr
     .rst_n         (pclk_rst_n),
     .aon_rst_n     (aon_rst_n),
     .both_rst_n    (pclk_both_rst_n),
+    .test_enable   (gate_test),
     .paddr         (paddr_b),
     .psel          (psel_b),
     .penable       (penable_b),
@@ -441,7 +438,6 @@ module velour_corr
     .pwr_ack           (pwr_ack_b),
     .clamp_engaged     (clamp_engaged),
     .core_released     (core_released),
-    .sample_released   (sample_released),
     .pwr_req           (pwr_req_core),
     .partition_release (partition_release),
     .clamp_req         (clamp_req),
@@ -513,6 +509,7 @@ module velour_corr
     .clk            (clk_b),
     .rst_n          (clk_rst_n),
     .link_rst_n     (clk_link_rst_n),
+    .test_enable    (gate_test),
     .strobe         (strobe),
     .arm_req        (arm_req),
     .stage_delay    (stage_delay),
@@ -539,6 +536,7 @@ module velour_corr
   config_port u_config_port (
     .clk            (clk_b),
     .rst_n          (clk_rst_n),
+    .test_enable    (gate_test),
     .req            (cfg_req),
     .addr           (cfg_addr),
     .run            (run_sync),
@@ -591,6 +589,7 @@ module velour_corr
   stream_out u_stream_out (
     .clk            (clk_b),
     .rst_n          (clk_rst_n),
+    .test_enable    (gate_test),
     .full           (full),
     .sum_epochs     (sum_epochs),
     .sum_lost       (sum_lost),
