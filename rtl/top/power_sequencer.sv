@@ -213,4 +213,14 @@ module power_sequencer (
   assign powered           = (state == S_ON);
   assign sequencing        = (state != S_ON) && (state != S_OFF);
 
+  // ==========================================================================
+  // Supply order
+  // ==========================================================================
+
+  // A request never rises on the regulator's stale answer, and neither the
+  // request nor the partition reset falls before the clamps are engaged
+  assert property (@(posedge pclk) disable iff (!aon_rst_n) $rose(req) |-> !ack_sync);
+  assert property (@(posedge pclk) disable iff (!aon_rst_n) $fell(req) |-> (engaged_sync && !open));
+  assert property (@(posedge pclk) disable iff (!aon_rst_n) $fell(release_reset) |-> (engaged_sync && !open));
+
 endmodule
