@@ -4,7 +4,7 @@ r05 Top level: gated register banks
 
 r02 left the top above its synthesis ceiling (14,289 cells against 12,000)
 and two of its flops on no scan chain. This run re-synthesized and re-placed
-both levels from the RTL of commit 09f0785 (``make place``, 4 threads).
+both levels from the RTL of commit be4dae3 (``make place``, 4 threads).
 
 1 Diagnosis
 ===========

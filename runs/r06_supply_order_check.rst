@@ -6,7 +6,7 @@ The power sequencer carries three assertions for the second review's cases
 on presetn and a stale regulator answer: ``pwr_sw_req`` rises only once the
 synchronized ``pwr_sw_ack`` is low, and neither the request nor the
 partition reset falls before the clamps are seen engaged. All eight runs of
-the testbench pass with them (commit after 09f0785).
+the testbench pass with them (the commit that adds them, after be4dae3).
 
 To see the checks fail once, a scratch copy of the RTL had the sequencer's
 wait for ``pwr_sw_ack`` low removed from its power-down path, and the

@@ -15,7 +15,7 @@ r02     1acbe5e      corr_sw      placement    +0.35       0        n/a    n/a  
 r02     1acbe5e      velour_corr  placement    +0.31       0        n/a    n/a       n/a  317,001       two top flops unchained
 r03     8932fbe      flat         placement    +0.31       0        -0.60  n/a       n/a  n/a           partition crossing bound added flat
 r04     038a33a      both         function     n/a         n/a      n/a    n/a       n/a  n/a           testbench and mutants pass
-r05     09f0785      velour_corr  placement    +0.47       0        n/a    n/a       n/a  279,033       top gated, below its ceiling
+r05     be4dae3      velour_corr  placement    +0.47       0        n/a    n/a       n/a  279,033       top gated, below its ceiling
 ======  ===========  ===========  ===========  ==========  =======  =====  ========  ===  ============  ===================================
 
 Layout pictures of the placed levels: ``corr_sw_placed.png`` (r02) and

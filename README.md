@@ -31,12 +31,12 @@ made from.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock, slow corner | 115 MHz | setup slack at placement +0.35 ns in the partition (r02, 1acbe5e) and +0.47 ns at the top (r05, 09f0785), ideal clocks | r02, r05 | met at placement |
+| Core clock, slow corner | 115 MHz | setup slack at placement +0.35 ns in the partition (r02, 1acbe5e) and +0.47 ns at the top (r05, be4dae3), ideal clocks | r02, r05 | met at placement |
 | Flat timing across both levels | within 5% of the period at placement | clk +0.31 ns, pclk +3.44 ns, sample_clk +0.45 ns | r03, 8932fbe | met at placement |
 | Cycles per sample | at most 8.2 | 8.04 | r04, testbench workload run | met |
 | Testbench | eight runs pass | 8 of 8 pass, 71 s in all | r04 | passes; over the 40 s the sign-off bench asks for |
-| Placed cells | about 31,000 | about 56,650 (44,928 partition, 11,717 top) at LAGS 48 | r05, 09f0785 | missed |
-| Synthesized cells, top | at most 12,000 | 9,813 | r05, 09f0785 | met |
+| Placed cells | about 31,000 | about 56,650 (44,928 partition, 11,717 top) at LAGS 48 | r05, be4dae3 | missed |
+| Synthesized cells, top | at most 12,000 | 9,813 | r05, be4dae3 | met |
 | Utilization | 52% | 52.8% partition (r02), 49.1% top (r05) | r02, r05 | met |
 | Pin sides, macro orientation, layers, scan chains | plan's floorplan | all met at both levels | r02, r05 | met |
 | Equivalence, placed partition netlist | equal to the RTL | proved | r02, 1acbe5e | met |
