@@ -5,7 +5,7 @@
 # ============================================================================
 set -uo pipefail
 
-jobs=${CI_JOBS:-6}
+jobs=${CI_JOBS:-8}
 log_dir=build/ci
 mkdir -p "$log_dir"
 
@@ -49,8 +49,14 @@ signoff_early() {
 step tools make check-tools
 
 # Function: lock, design description and testbench of both levels, and the
-# mutants, in the partition's run through the top's bench too
-step function-velour_corr signoff_step signoff/velour_corr.toml lock,design,bench,mutants build/ci/function-velour_corr
+# mutants, which take longest, in the background beside the layout steps
+(passed=0
+ failed=0
+ step function-velour_corr signoff_step signoff/velour_corr.toml lock,design,bench,mutants build/ci/function-velour_corr \
+  > "$log_dir/function-velour_corr.step" 2>&1
+ echo "$passed $failed" > "$log_dir/function-velour_corr.tally") &
+function_job=$!
+
 step function-corr_sw signoff_step signoff/corr_sw.toml lock,design,bench build/ci/function-corr_sw
 
 # Layout: the partition through global placement with its checks and the
@@ -64,6 +70,21 @@ step early-velour_corr signoff_early signoff/velour_corr.toml build/velour_corr/
 
 # The floorplan check must fail on a bad placement
 step floorplan-selftest make check-floorplan-selftest
+
+# The background function step
+wait "$function_job"
+cat "$log_dir/function-velour_corr.step"
+if [ -f "$log_dir/function-velour_corr.tally" ]; then
+  read -r job_passed job_failed < "$log_dir/function-velour_corr.tally"
+  passed=$((passed + job_passed))
+  failed=$((failed + job_failed))
+  if [ "$job_failed" -ne 0 ]; then
+    failures+=("function-velour_corr")
+  fi
+else
+  failed=$((failed + 1))
+  failures+=("function-velour_corr")
+fi
 
 echo
 if [ "$failed" -ne 0 ]; then
