@@ -268,3 +268,9 @@ flat-timing: $(corr_sw_DIR)/place/corr_sw_placed.odb $(velour_corr_DIR)/place/ve
 # ----------------------------------------------------------------------------
 
 -include flow/backend.mk
+
+# ----------------------------------------------------------------------------
+# The project's own netlist simulations
+# ----------------------------------------------------------------------------
+
+-include scripts/checks.mk
