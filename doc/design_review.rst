@@ -6,13 +6,12 @@ Velour-CORR Design Review
 ========
 
 The architecture was reviewed before any design work, against the
-requirements alone, by reviewers who had no part in it. They worked concrete
-cases through the architecture step by step (ordinary operation, limits and
-mode changes, and budgets), recomputed its budgets, and reported only faults
-they could show with a failing case. The architecture was then fixed, and the
-revised architecture was reviewed again in the same way, which gave rows S1 to
-S6. The failing cases are given as the reviewers found them, with the figures
-of the reviewed architecture at LAGS = 64. The fixes give the present figures,
+requirements alone. Concrete cases were worked through the architecture step
+by step (ordinary operation, limits and mode changes, and budgets), its
+budgets were recomputed, and only faults that a failing case shows were
+reported. The architecture was then fixed, and a second review of the same
+kind gave rows S1 to S6. The failing cases are given as found, with the
+figures of the reviewed architecture at LAGS = 64. The fixes give the present figures,
 at LAGS = 48.
 
 Section references in the tables are to the Velour-CORR Specification. The
