@@ -9,6 +9,7 @@ GATESYN       ?= gatesyn
 LAYPNR        ?= laypnr
 EQCHECK       ?= eqcheck
 OPENROAD      ?= openroad
+POPPY         ?= poppy
 
 # Synthesis: script, then key and value pairs
 SYNTH          = $(GATESYN) tools/synth.tcl threads $(THREADS)
@@ -28,8 +29,15 @@ OPENROAD_IMAGE = QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN)
 # Equivalence of the placed netlist with the RTL
 EQUIVALENCE    = tools/eqcheck.sh
 
+# Simulation in four states: file list, include folder, top module. A failed
+# check ends the run with exit code 1
+SIMULATE       = $(POPPY) sim --threads $(THREADS) --seed 1 -f $(1) +incdir+$(2) --top $(3)
+
+# Netlists with the kit's cell models, their specify blocks left out
+SIMULATE_GATES = $(call SIMULATE,$(1),$(2),$(3)) -nospecify
+
 # A missing tool fails the build at once
-TOOL_COMMANDS  = $(GATESYN) $(LAYPNR) $(EQCHECK) $(OPENROAD) poppy verilator signoff
+TOOL_COMMANDS  = $(GATESYN) $(LAYPNR) $(EQCHECK) $(OPENROAD) $(POPPY) verilator signoff
 
 check-tools:
 	@for tool in $(TOOL_COMMANDS); do \
