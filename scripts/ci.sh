@@ -71,6 +71,11 @@ step early-velour_corr signoff_early signoff/velour_corr.toml build/velour_corr/
 # The floorplan check must fail on a bad placement
 step floorplan-selftest make check-floorplan-selftest
 
+# No control output unknown after any reset, in four states, and the check's
+# own failing case
+step reset-xcheck make reset-xcheck THREADS=4
+step reset-xcheck-selftest make reset-xcheck-selftest THREADS=4
+
 # The background function step
 wait "$function_job"
 cat "$log_dir/function-velour_corr.step"
