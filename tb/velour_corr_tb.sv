@@ -74,11 +74,16 @@ module velour_corr_tb;
     end
   end
 
+  // The sample clock can be stopped (it then rests low) and its period changed
+  bit sample_clk_running = 1'b1;
+
   initial begin
     #3;
     forever begin
       #(sample_period_ns / 2.0);
-      sample_clk = ~sample_clk;
+      if (sample_clk_running || sample_clk) begin
+        sample_clk = ~sample_clk;
+      end
     end
   end
 
@@ -374,9 +379,11 @@ module velour_corr_tb;
         packet = u_sink.packets.pop_front();
         packets_total++;
         owner  = session_for(packet);
-        check_header_form(packet);
+        check_header_form(packet, owner != null && owner.lossy);
         if (owner == null) begin
           fail($sformatf("packet ending at %0t belongs to no start", packet.last_ns));
+        end else if (owner.lossy) begin
+          owner.packets_lossy++;
         end else begin
           waited = 0;
           while (!owner.ready_for(packet) && waited < 4 * FLIGHT_EPOCH_CYCLES) begin
@@ -392,7 +399,9 @@ module velour_corr_tb;
     end
   end
 
-  function automatic void check_header_form(velour_packet packet);
+  // A start whose batches overflow has every sum flagged as lost, and only
+  // its header is checked
+  function automatic void check_header_form(velour_packet packet, bit lossy);
     bit [31:0] header;
     if (packet.words.size() != packet_limit()) begin
       fail($sformatf("packet ending at %0t has %0d words", packet.last_ns, packet.words.size()));
@@ -402,8 +411,8 @@ module velour_corr_tb;
     if (header[31:24] != 8'hC5 || header[15:8] != LAGS[7:0] || header[7:3] != 0 || header[23:16] == 0) begin
       fail($sformatf("packet ending at %0t has header 0x%08h", packet.last_ns, header));
     end
-    if (header[2]) begin
-      fail($sformatf("packet ending at %0t reports lost samples", packet.last_ns));
+    if (header[2] != lossy) begin
+      fail($sformatf("packet ending at %0t has the lost flag %0d, %0d expected", packet.last_ns, header[2], lossy));
     end
   endfunction
 
@@ -1082,7 +1091,9 @@ module velour_corr_tb;
       set_steering(c, delay, 32'($urandom_range(3500000)) - 32'd1750000);
       stimulus.doppler[c] = staging_doppler[c];
     end
-    arm(8'hFF);
+
+    // Every fourth epoch channel 2 keeps its active values over new staging
+    arm((e % 4 == 1) ? 8'hFB : 8'hFF);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1123,12 +1134,26 @@ module velour_corr_tb;
     expect_packets(session, 1);
     expect_counter(ADDR_LOST_SAMPLES, 0, "LOST_SAMPLES");
 
-    // rst_n alone, during a dump
+    // rst_n alone, during a dump and in the wait states of a snapshot read,
+    // which must end at once with PSLVERR
     set_incoh(1);
     start_run("before rst_n");
     wait_strobes(2);
     wait_cycles(300);
-    rst_n = 1'b0;
+    fork
+      u_apb.transfer(1'b0, ADDR_DROPPED_SUMS, 32'h0, 4'h0, 1'b0, 1'b0, data, error);
+      begin
+        @(posedge pclk iff (psel === 1'b1 && penable === 1'b1 && paddr === ADDR_DROPPED_SUMS));
+        #1;
+        rst_n = 1'b0;
+      end
+    join
+    if (!error) begin
+      fail("snapshot read cut by rst_n in its wait states ended without PSLVERR");
+    end
+    if (rst_n !== 1'b0) begin
+      fail("snapshot read cut by rst_n waited for the reset to end");
+    end
     #50;
     if (pwr_sw_req !== 1'b0) begin
       fail("pwr_sw_req still high while rst_n is asserted");
@@ -1325,6 +1350,51 @@ module velour_corr_tb;
     expect_packets(session, 1);
     expect_counter(ADDR_LOST_SAMPLES, 0, "LOST_SAMPLES");
     power_down();
+    run_power_without_samples();
+  endtask
+
+  // The partition's sample side is held in reset while VDD_SW is off and can
+  // leave it only on sample_clk edges. Powered up with sample_clk stopped, the
+  // correlator must let a strobe pass with RUN set and start only once the
+  // clock is back, with sample 0 at the next strobe as after any start. A
+  // correlator started at the earlier strobe dumps an epoch 0 that the model
+  // of the later start does not reproduce.
+  task automatic run_power_without_samples();
+    logic [31:0] data;
+    bit          run_set;
+    int          waited;
+
+    set_incoh(1);
+    sample_clk_running = 1'b0;
+    write_ok(ADDR_POWER, 32'h1);
+    waited = 0;
+    read_ok(ADDR_STATUS, data);
+    while (!data[0] && waited < 20000) begin
+      #500;
+      waited += 500;
+      read_ok(ADDR_STATUS, data);
+    end
+    run_set = data[0];
+    if (run_set) begin
+      reload_codes();
+      arm(8'hFF);
+      write_ok(ADDR_CTRL, 32'h1);
+      wait_strobe();
+      wait_cycles(20);
+      open_session("sample clock back after power-up");
+      sample_clk_running = 1'b1;
+    end else begin
+      sample_clk_running = 1'b1;
+      wait_status(0, 1'b1, 60000, "power-up with sample_clk back");
+      reload_codes();
+      start_run("sample clock back after power-up");
+    end
+    wait_strobes(2);
+    wait_cycles(3000);
+    stop_run();
+    drain(5000);
+    expect_packets(session, 1);
+    power_down();
   endtask
 
   // --------------------------------------------------------------------------
@@ -1352,10 +1422,14 @@ module velour_corr_tb;
     power_up();
     set_epoch_cycles(MIN_EPOCH_CYCLES);
     workload_setup(10, 30, 0.3, 1'b0);
+    // Channels 5 to 7 as GPS with PRNs 19 to 21, at delays short enough that
+    // their codes reach the partial epoch 0 that each trial dumps
     for (int c = 5; c < CHANNELS; c++) begin
       channel_config_t gps;
-      gps = random_channel(1'b0, c + 10);
+      gps = random_channel(1'b0, c + 14);
       configure_channel(c, gps);
+      set_steering(c, 40 * c, staging_doppler[c]);
+      stimulus.true_delay[c] = 40 * c + 10;
     end
 
     dumped_total = 0;
@@ -1475,6 +1549,19 @@ module velour_corr_tb;
       for (int field = FIELD_CH_CFG; field <= FIELD_RESERVED; field++) begin
         expect_register(channel_address(c, field), channel_reset_value(field), "channel register reset value");
       end
+    end
+
+    // CH_CFG of every channel takes Galileo and GPS, and every PRN bit
+    for (int c = 0; c < CHANNELS; c++) begin
+      logic [31:0] galileo;
+      logic [31:0] gps;
+      galileo = {19'h0, 5'(31 - c), 7'h0, 1'b1};
+      gps     = {19'h0, 5'(c), 7'h0, 1'b0};
+      write_ok(channel_address(c, FIELD_CH_CFG), galileo);
+      expect_register(channel_address(c, FIELD_CH_CFG), galileo, "CH_CFG with Galileo");
+      write_ok(channel_address(c, FIELD_CH_CFG), gps);
+      expect_register(channel_address(c, FIELD_CH_CFG), gps, "CH_CFG with GPS");
+      shadow_config[c].prn_index = 5'(c);
     end
 
     // Unmapped addresses
@@ -1643,6 +1730,55 @@ module velour_corr_tb;
     expect_counter(ADDR_DROPPED_SUMS, 1, "DROPPED_SUMS after the overrun");
     expect_packets(session, 3);
     expect_counter(ADDR_LOST_SAMPLES, 0, "LOST_SAMPLES");
+    run_overflow();
+  endtask
+
+  // Samples at 25 MHz come faster than the rounds take them, so the batch
+  // buffer fills within epoch 0 and drops about every other batch after that.
+  // A dropped batch counts 32 samples, so LOST_SAMPLES over 32 and BATCHES
+  // together cover the samples taken. The next start loses nothing, and its
+  // sum must not carry the lost flag of the earlier one.
+  localparam real OVERFLOW_SAMPLE_NS = 40.0;
+
+  task automatic run_overflow();
+    real           nominal_ns;
+    int            first_edge;
+    int            taken;
+    int            covered;
+    logic [31:0]   lost;
+    logic [31:0]   batches;
+    velour_session overflow;
+
+    nominal_ns       = sample_period_ns;
+    sample_period_ns = OVERFLOW_SAMPLE_NS;
+    start_run("batch overflow");
+    overflow       = session;
+    overflow.lossy = 1'b1;
+    wait_strobe();
+    first_edge = sample_edges;
+    wait_strobe();
+    wait_cycles(3000);
+    stop_run();
+    taken            = (sample_edges - first_edge) / BATCH;
+    sample_period_ns = nominal_ns;
+    read_ok(ADDR_LOST_SAMPLES, lost);
+    read_ok(ADDR_BATCHES, batches);
+    covered = int'(lost / BATCH) + int'(batches);
+    $display("overflow: %0d samples lost, %0d batches correlated, %0d batches taken", lost, batches, taken);
+    if (lost == 0 || lost % BATCH != 0 || covered > taken + 1 || covered < taken - 12) begin
+      fail($sformatf("overflow: LOST_SAMPLES %0d and BATCHES %0d for %0d batches taken", lost, batches, taken));
+    end
+
+    start_run("after the overflow");
+    wait_strobes(2);
+    wait_cycles(3000);
+    stop_run();
+    drain(5000);
+    if (overflow.packets_lossy != 1) begin
+      fail($sformatf("overflow: %0d packets with the lost flag, 1 expected", overflow.packets_lossy));
+    end
+    expect_packets(session, 1);
+    expect_counter(ADDR_LOST_SAMPLES, lost, "LOST_SAMPLES after a start without loss");
   endtask
 
 endmodule
