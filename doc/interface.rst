@@ -153,8 +153,9 @@ STATUS.powered        0      The sequencer is on (VDD_SW good, clamps open)
 STATUS.sequencing     1      A power-up or power-down is in progress,
                              including the wait for ``pwr_sw_ack`` low after
                              a reset
-STATUS.running        2      The partition is not idle, or a change of RUN
-                             has not yet been answered by it
+STATUS.running        2      RUN is set, or the partition is not yet idle
+                             after RUN was cleared (until the stop has
+                             taken effect)
 STATUS.arm_pending    3      Some ARM bit is set
 STATUS.epoch_pending  4      EPOCH_CYCLES differs from the length in force
                              in the timebase and waits for its commit

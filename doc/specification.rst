@@ -842,7 +842,9 @@ A write of POWER.ON = 1 while the sequencer is off starts the power-up:
 The sample side is reset asynchronously while the partition reset is
 asserted, so it holds defined values whether or not sample_clk runs. If
 sample_clk is stopped when the clamps open, the FIFO's read side stays held
-and the correlator does not start until the sample side is out of reset.
+and the correlator does not start, even with RUN set, until sample_clk has
+run long enough to release the sample side's reset; the first start then
+waits for the next epoch strobe as usual.
 
 Software then reloads the state that VDD_SW lost (the code stores) and starts
 the correlator. The register file is always on and keeps its contents.
