@@ -42,9 +42,27 @@ to about 65 s and 76 s. Sharing the lanes' clock gates among eight lanes
 2 Mutants
 =========
 
-The mutant check passes: 27 of 30 mutants over all modules caught (bar 26)
-and 16 of 20 in control logic (bar 14), in 492 s with 10 cores. The seven
-survivors are in the delay line's channel-7 load, channel 5's PRN bit 4, the
-partition's sample-side reset release, the batch buffer's first-batch flag,
-a cancelled snapshot read, the lost-flag base of the incoherent sum, and
-channel CH_CFG decoding; each gets a better test.
+The first mutant check (working tree of 038a33a) passed its bars with 27 of
+30 mutants over all modules caught (bar 26) and 16 of 20 in control logic
+(bar 14). Its seven survivors got better tests: GPS PRNs 19 to 21 on
+channels 5 to 7 at short delays, a power-up with the sample clock stopped,
+a batch-buffer overflow, a snapshot read cut by ``rst_n``, every channel's
+CH_CFG written and read back as both systems, and one channel left unarmed
+every fourth steering epoch.
+
+The check in the continuous-integration run of commit 8c1478c (a clean
+clone, ``make ci``) caught 27 of 30 over all modules and all 20 in control
+logic, in 534 s with 8 cores. Three survivors remain:
+
+* The delay line's load of channel 7's read register stuck at 1. The SRAM
+  model changes its output only on a read, and the delay line never reads
+  while writing, so loading in every cycle reloads the same word. The
+  mutant behaves exactly like the design and no test can catch it.
+* Incoherent buffer 0's read enable stuck at 1. Not analysed yet.
+* Bit 19 of the epoch down-counter's decrement stuck at 0. It shows only
+  with EPOCH_CYCLES above 2^19 (4.6 ms epochs), which no run within the
+  time budget simulates. Not caught yet.
+
+In that run the eight testbench runs took 92 s of checking (110 s of
+simulation under the machine's load) and the whole CI run took about 10
+minutes.

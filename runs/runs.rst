@@ -14,8 +14,9 @@ r01     059ab87      both         synthesis    n/a         n/a      n/a    n/a  
 r02     1acbe5e      corr_sw      placement    +0.35       0        n/a    n/a       n/a  861,083       floorplan and scan targets met
 r02     1acbe5e      velour_corr  placement    +0.31       0        n/a    n/a       n/a  317,001       two top flops unchained
 r03     8932fbe      flat         placement    +0.31       0        -0.60  n/a       n/a  n/a           partition crossing bound added flat
-r04     038a33a      both         function     n/a         n/a      n/a    n/a       n/a  n/a           testbench and mutants pass
+r04     8c1478c      both         function     n/a         n/a      n/a    n/a       n/a  n/a           testbench and mutants pass in CI
 r05     be4dae3      velour_corr  placement    +0.47       0        n/a    n/a       n/a  279,033       top gated, below its ceiling
+r07     d552ace      both         placement    n/a         n/a      n/a    n/a       n/a  n/a           scan shift and reset checks pass
 ======  ===========  ===========  ===========  ==========  =======  =====  ========  ===  ============  ===================================
 
 Layout pictures of the placed levels: ``corr_sw_placed.png`` (r02) and

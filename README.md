@@ -33,8 +33,11 @@ made from.
 |---|---|---|---|---|
 | Core clock, slow corner | 115 MHz | setup slack at placement +0.35 ns in the partition (r02, 1acbe5e) and +0.47 ns at the top (r05, be4dae3), ideal clocks | r02, r05 | met at placement |
 | Flat timing across both levels | within 5% of the period at placement | clk +0.31 ns, pclk +3.44 ns, sample_clk +0.45 ns | r03, 8932fbe | met at placement |
-| Cycles per sample | at most 8.2 | 8.04 | r04, testbench workload run | met |
-| Testbench | eight runs pass | 8 of 8 pass, 71 s in all | r04 | passes; over the 40 s the sign-off bench asks for |
+| Cycles per sample | at most 8.2 | 8.04 | r04, 8c1478c, workload run | met |
+| Testbench | eight runs pass, under 40 s together | 8 of 8 pass, 70 to 110 s in all depending on load | r04, 8c1478c | passes; time missed |
+| Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 20 of 20 | r04, 8c1478c | met; 3 survivors listed |
+| Four-state reset check | no control output unknown after any reset | 8 of 8 resets clean; fails on a removed reset | r07 | met |
+| Scan shift | every chain shifts | 10 of 10 chains, length and order, placed and routed netlists | r07 | met |
 | Placed cells | about 31,000 | about 56,650 (44,928 partition, 11,717 top) at LAGS 48 | r05, be4dae3 | missed |
 | Synthesized cells, top | at most 12,000 | 9,813 | r05, be4dae3 | met |
 | Utilization | 52% | 52.8% partition (r02), 49.1% top (r05) | r02, r05 | met |
