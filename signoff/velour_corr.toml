@@ -152,3 +152,11 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# ----------------------------------------------------------------------------
+# Decks
+# ----------------------------------------------------------------------------
+# The kit's extra rules run on one core for most of an hour at this size,
+# and a release of over 10,000 cells leaves them out too
+[decks]
+extra_rules = false
