@@ -122,8 +122,13 @@ reason = "Gray read pointer of the sample FIFO, into sample_clk"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_sequencer.sample_enable"]
+from   = ["u_sequencer.sampling"]
 reason = "the sequencer's enable level for the sample side, into sample_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_rst_sync_sample.stages"]
+reason = "the sample side's released reset, seen in clk so that the FIFO's read side holds while the sample side is in reset"
 
 [[crossing]]
 scheme = "qualified"

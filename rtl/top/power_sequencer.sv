@@ -175,6 +175,8 @@ module power_sequencer (
         S_OFF: begin
           if (power_on) begin
             req <= 1'b1;
+            // Never on the regulator's stale answer
+            assert (!ack_sync);
           end
         end
         S_UP_RELEASE: begin
@@ -192,9 +194,13 @@ module power_sequencer (
         end
         S_DOWN_RESET: begin
           release_reset <= 1'b0;
+          // Partition reset only behind engaged clamps
+          assert (engaged_sync && !open);
         end
         S_DOWN_ACK: begin
           req <= 1'b0;
+          // Supply request dropped only behind engaged clamps
+          assert (engaged_sync && !open);
         end
         default: begin
         end
@@ -212,15 +218,5 @@ module power_sequencer (
   assign clamp_req         = ~open;
   assign powered           = (state == S_ON);
   assign sequencing        = (state != S_ON) && (state != S_OFF);
-
-  // ==========================================================================
-  // Supply order
-  // ==========================================================================
-
-  // A request never rises on the regulator's stale answer, and neither the
-  // request nor the partition reset falls before the clamps are engaged
-  assert property (@(posedge pclk) disable iff (!aon_rst_n) $rose(req) |-> !ack_sync);
-  assert property (@(posedge pclk) disable iff (!aon_rst_n) $fell(req) |-> (engaged_sync && !open));
-  assert property (@(posedge pclk) disable iff (!aon_rst_n) $fell(release_reset) |-> (engaged_sync && !open));
 
 endmodule
