@@ -66,6 +66,11 @@ set topmetal1_offset     12.6
 
 set signal_layers        Metal1-Metal5
 set clock_layers         Metal2-Metal5
+set layer_adjustments    {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+set antenna_cell         sg13g2_antennanp
+set antenna_margin       30
+set fill_cells           {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -85,3 +90,18 @@ set scan_groups {
   {clock clk        supply VDD_SW chains {0 1 2 3 4 5}}
   {clock sample_clk supply VDD_SW chains {6}}
 }
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+
+set cts_cluster_size     8
+set cts_max_skew         0.3
+set setup_margin         0.05
+set hold_margin          0.1
+set slew_margin          20
+set cap_margin           20
+
+# Hold cells on global routes land in the SRAM pin channels, so this
+# margin only covers the difference to the extracted wires
+set routed_hold_margin   0.03

@@ -12,8 +12,20 @@ file mkdir $result_dir
 # Libraries
 # ----------------------------------------------------------------------------
 
-foreach lib $::env(LIB_FILES) {
-  read_liberty $lib
+# Stages from the clock tree on time and repair the slow and the fast corner
+# together, so that hold is mended where it is tightest
+if {[info exists ::env(FAST_LIB_FILES)]} {
+  define_corners slow fast
+  foreach lib $::env(LIB_FILES) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(FAST_LIB_FILES) {
+    read_liberty -corner fast $lib
+  }
+} else {
+  foreach lib $::env(LIB_FILES) {
+    read_liberty $lib
+  }
 }
 
 # LEFs are read only where no database holds them yet

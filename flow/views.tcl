@@ -1,6 +1,6 @@
 # ============================================================================
 # views.tcl
-# Abstract and timing views of the placed partition
+# Abstract and timing views of the partition
 # ============================================================================
 
 source [file dirname [info script]]/setup.tcl
@@ -60,7 +60,22 @@ if {$view eq "lef"} {
 
 } else {
 
-  # One corner a session, so that each view holds its own corner's delays
-  estimate_parasitics -placement
+  # One corner a session, so that each view holds its own corner's delays.
+  # A routed partition is timed on the wires that its final stage extracted,
+  # a placed one on estimates
+  set routed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL"} {
+      set routed 1
+      break
+    }
+  }
+  if {$routed} {
+    set ::clock_tree_built 1
+    read_sdc $::env(SDC_FILE)
+    read_spef [file rootname $::env(STAGE_IN)].spef
+  } else {
+    estimate_parasitics -placement
+  }
   write_timing_model -library_name ${design}_$view $result_dir/${design}_$view.lib
 }

@@ -1,0 +1,78 @@
+# ============================================================================
+# cts.tcl
+# Clock trees, then setup and hold repair
+# ============================================================================
+
+source [file dirname [info script]]/setup.tcl
+load_stage
+
+set stage cts
+source [file dirname [info script]]/reports.tcl
+
+set_dont_use $dont_use_cells
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+# Sign-off wants a buffer at each port that switches, also where the port
+# meets its boundary register directly
+buffer_ports -inputs -outputs
+detailed_placement
+
+estimate_parasitics -placement
+report_stage placed
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+
+# The cells' fanout limit of 8 binds the tree too, so no leaf cluster is
+# larger. The skew bound keeps the builder from spending skew on timing
+clock_tree_synthesis \
+  -sink_clustering_size $cts_cluster_size \
+  -max_skew             $cts_max_skew
+
+# Port budgets count from the built tree's mean arrival, so the constraints
+# are read again with the tree in place
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+report_stage tree
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Slew and load keep a margin for the difference between these estimates
+# and the sign-off extraction at its maximum wire values
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+
+# The SRAMs' address and data hold about 0.9 ns at the slow corner, which
+# a register's clock-to-output does not cover, so hold keeps a margin
+set before_hold [instance_names]
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin
+lassign [added_cells $before_hold] hold_count hold_area
+record_figure [format "hold cells %d area %.1f um2" $hold_count $hold_area]
+
+detailed_placement
+check_placement
+global_connect
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_stage cts
+report_clock_latency -digits 3
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} \
+  > $result_dir/${design}_cts_setup.rpt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} \
+  > $result_dir/${design}_cts_hold.rpt
+
+save_stage cts
+stage_done
