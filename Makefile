@@ -190,14 +190,7 @@ $(PARTITION_VIEWS)/sdc/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	grep -v 'set_driving_cell' $< > $@
 
-$(PARTITION_VIEWS)/corr_sw.lef: $(corr_sw_DIR)/place/corr_sw_placed.odb flow/views.tcl $(VIEW_SDC)
-	$(corr_sw_STAGE) SDC_FILE=$(PARTITION_VIEWS)/sdc/$(notdir $(SDC_corr_sw)) STAGE_IN=$< RESULT_DIR=$(@D) VIEW=lef \
-	  $(PNR) flow/views.tcl 2>&1 | tee $(@D)/lef.log
-
-$(PARTITION_VIEWS)/corr_sw_%.lib: $(corr_sw_DIR)/place/corr_sw_placed.odb flow/views.tcl $(VIEW_SDC)
-	FLOW_SETTINGS=flow/corr_sw.tcl LIB_FILES="$(CELL_LIB_$*) $(SRAM_LIB_$*)" SDC_FILE=$(PARTITION_VIEWS)/sdc/$(notdir $(SDC_corr_sw)) \
-	  STAGE_IN=$< RESULT_DIR=$(@D) VIEW=$* $(PNR) flow/views.tcl 2>&1 | tee $(@D)/$*.log
-
+# The views themselves come from the routed partition (flow/backend.mk)
 views-corr_sw: $(PARTITION_VIEWS)/corr_sw.lef $(foreach c,$(CORNERS),$(PARTITION_VIEWS)/corr_sw_$(c).lib)
 
 # ----------------------------------------------------------------------------
@@ -274,3 +267,20 @@ flat-timing: $(corr_sw_DIR)/place/corr_sw_placed.odb $(velour_corr_DIR)/place/ve
 # ----------------------------------------------------------------------------
 
 -include scripts/checks.mk
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# Both levels to GDS, the project's own checks on the final netlists, then
+# the sign-off command on the partition and on the top. Outside CI
+SIGNOFF_JOBS ?= 6
+
+signoff: final
+	$(MAKE) scan-shift SCAN_STAGE=final
+	$(MAKE) reset-xcheck
+	$(MAKE) clock-tree-flat
+	signoff run signoff/corr_sw.toml --out $(BUILD)/signoff/corr_sw -j $(SIGNOFF_JOBS)
+	signoff run signoff/velour_corr.toml --out $(BUILD)/signoff/velour_corr -j $(SIGNOFF_JOBS)
+
+.PHONY: signoff

@@ -84,8 +84,8 @@ VDD_AO = [["TopMetal2", 2512.92,  196.95], ["TopMetal2", 2512.92,  499.35],
 [[crossing]]
 scheme = "other"
 modes  = ["shift"]
-from   = ["rst_n", "presetn", "sample_rst_n", "u_power_sequencer.release_reset"]
-reason = "in test mode each reset comes straight from its port, past its synchronizer, and the partition release is held, so that shift never pulses a reset"
+from   = ["rst_n", "presetn", "sample_rst_n"]
+reason = "in test mode each reset comes straight from its port, past its synchronizer, so that shift never pulses a reset"
 
 [[crossing]]
 scheme = "reset"
@@ -95,9 +95,16 @@ reason = "asynchronous reset ports, each released through a reset synchronizer i
 
 [[crossing]]
 scheme = "reset"
+modes  = ["aon"]
+from   = ["rst_n"]
+gated_by = ["u_cs_bridge.busy", "u_cs_bridge.rdata"]
+reason = "with the clamps engaged, the boundary registers of the partition's read word hold zero and are cleared by rst_n; the bridge takes that word only while its access is busy"
+
+[[crossing]]
+scheme = "other"
 modes  = ["func", "aon"]
 from   = ["u_power_sequencer.release_reset"]
-reason = "the sequencer's release gates rst_n and sample_rst_n into the partition, whose own reset synchronizers release them"
+reason = "the sequencer's release gates rst_n and sample_rst_n into the partition's reset pins; the partition releases them through its own reset synchronizers, checked at its level"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -109,6 +116,13 @@ scheme = "synchroniser"
 from   = ["u_regfile.run_req", "u_regfile.arm_req", "u_regfile.epoch_req",
           "u_cs_bridge.req", "u_status_snapshot.req", "u_power_sequencer.open"]
 reason = "request levels from the register file and the sequencer (pclk) into clk"
+
+[[crossing]]
+scheme = "other"
+modes  = ["func", "aon"]
+from   = ["u_isolation.clamp_engaged"]
+to     = ["scan_out*"]
+reason = "the clamp enable gates the partition's scan outputs, which carry data only in shift mode, where test_mode holds the clamps open"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -124,12 +138,12 @@ reason = "steering staging values, held by the arm handshake while the strobe co
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_regfile.cs_addr", "u_regfile.cs_wdata", "u_cs_bridge.*"]
+from   = ["u_regfile.cs_addr", "u_regfile.cs_wdata", "u_regfile.cs_write", "u_cs_bridge.*"]
 reason = "code-store address, data and read word, held under the bridge's request and acknowledge handshake"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_status_snapshot.*"]
+from   = ["u_regfile.snap_select", "u_status_snapshot.*"]
 reason = "snapshot words, held under the request and acknowledge handshake"
 
 [[crossing]]
@@ -143,6 +157,14 @@ from   = ["u_regfile.g_channel*.system", "u_regfile.g_channel*.prn", "u_regfile.
           "u_regfile.g_channel*.phase", "u_regfile.g_channel*.ca_bits", "u_regfile.g_channel*.carrier",
           "u_regfile.incoh_epochs"]
 reason = "channel configuration, accepted over APB only while the correlator is idle, and read by the config port only after a start"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["s_apb_paddr[0]", "s_apb_paddr[1]", "s_apb_pprot"]
+reason = "every register is a 32-bit word, so the byte-address bits are not decoded, and the protection type does not change any access"
 
 # ----------------------------------------------------------------------------
 # Scan
