@@ -81,7 +81,14 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_sw",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=steering",
+      "+test=resets",
+      "+test=power",
+      "+test=stops",
+      "+test=saturation",
+      "+test=apb",
+      "+test=stream"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1297,7 +1297,9 @@ module velour_corr_tb;
     for (int i = 0; i < 3; i++) begin
       wait_strobe();
       read_ok(ADDR_STATUS, data);
-      if (data[2:0] !== 3'b000 || tvalid !== 1'b0 || scan_out !== '0 || pwr_sw_req !== 1'b0) begin
+      // Only the partition's chains pass the clamps; the top's own chains end
+      // on functional flops once the netlist is stitched
+      if (data[2:0] !== 3'b000 || tvalid !== 1'b0 || scan_out[6:0] !== '0 || pwr_sw_req !== 1'b0) begin
         fail($sformatf("partition off: STATUS 0x%08h tvalid %b scan_out %b pwr_sw_req %b", data, tvalid,
                        scan_out, pwr_sw_req));
       end
