@@ -7,17 +7,22 @@ at the slow corner; WNS and TNS are setup figures in ns, hold is the worst
 hold slack where it was measured, and area is the placed standard-cell area
 of the level.
 
-======  ===========  ===========  ===========  ==========  =======  =====  ========  ===  ============  ===================================
-Run     Commit       Level        Stage        WNS         TNS      Hold   Overflow  DRC  Area (um2)    Decided
-======  ===========  ===========  ===========  ==========  =======  =====  ========  ===  ============  ===================================
-r01     059ab87      both         synthesis    n/a         n/a      n/a    n/a       n/a  n/a           LAGS 48; accumulators gated apart
-r02     1acbe5e      corr_sw      placement    +0.35       0        n/a    n/a       n/a  861,083       floorplan and scan targets met
-r02     1acbe5e      velour_corr  placement    +0.31       0        n/a    n/a       n/a  317,001       two top flops unchained
-r03     8932fbe      flat         placement    +0.31       0        -0.60  n/a       n/a  n/a           partition crossing bound added flat
-r04     8c1478c      both         function     n/a         n/a      n/a    n/a       n/a  n/a           testbench and mutants pass in CI
-r05     be4dae3      velour_corr  placement    +0.47       0        n/a    n/a       n/a  279,033       top gated, below its ceiling
-r07     d552ace      both         placement    n/a         n/a      n/a    n/a       n/a  n/a           scan shift and reset checks pass
-======  ===========  ===========  ===========  ==========  =======  =====  ========  ===  ============  ===================================
+===  =======  ===========  =========  ======  ===  ======  ========  ===  ==========  ==========================================
+Run  Commit   Level        Stage      WNS     TNS  Hold    Overflow  DRC  Area (um2)  Decided
+===  =======  ===========  =========  ======  ===  ======  ========  ===  ==========  ==========================================
+r01  059ab87  both         synthesis  n/a     n/a  n/a     n/a       n/a  n/a         LAGS 48; accumulators gated apart
+r02  1acbe5e  corr_sw      placement  +0.35   0    n/a     n/a       n/a  861,083     floorplan and scan targets met
+r02  1acbe5e  velour_corr  placement  +0.31   0    n/a     n/a       n/a  317,001     two top flops unchained
+r03  8932fbe  flat         placement  +0.31   0    -0.60   n/a       n/a  n/a         partition crossing bound added flat
+r04  8c1478c  both         function   n/a     n/a  n/a     n/a       n/a  n/a         testbench and mutants pass in CI
+r05  be4dae3  velour_corr  placement  +0.47   0    n/a     n/a       n/a  279,033     top gated, below its ceiling
+r06  9262bd8  velour_corr  function   n/a     n/a  n/a     n/a       n/a  n/a         supply-order assertions fire on a bad copy
+r07  d552ace  both         placement  n/a     n/a  n/a     n/a       n/a  n/a         scan shift and reset checks pass
+r08  15c0125  corr_sw      GDS        +1.064  0    +0.027  0         0    903,011     first whole sign-off, 23 checks pass
+r08  15c0125  velour_corr  GDS        +1.383  0    +0.009  0         0    293,617     first whole sign-off, 23 checks pass
+===  =======  ===========  =========  ======  ===  ======  ========  ===  ==========  ==========================================
 
 Layout pictures of the placed levels: ``corr_sw_placed.png`` (r02) and
-``velour_corr_placed.png`` (r05).
+``velour_corr_placed.png`` (r05); of the routed levels:
+``corr_sw_routed.png`` and ``velour_corr_routed.png`` (r08). The DRC column
+is the router's own count; the sign-off DRC of the top is in r08.

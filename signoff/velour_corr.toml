@@ -56,6 +56,8 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 name = "corr_sw"
 lef  = "build/corr_sw/views/corr_sw.lef"
 gds  = "build/corr_sw/views/corr_sw.gds"
+# The partition's own whole run, which make signoff writes first
+report = "build/signoff/corr_sw/report.json"
 lib  = { slow = "build/corr_sw/views/corr_sw_slow.lib", typical = "build/corr_sw/views/corr_sw_typ.lib", fast = "build/corr_sw/views/corr_sw_fast.lib" }
 
 # ----------------------------------------------------------------------------

@@ -10,7 +10,7 @@ switched partition, `corr_sw` (VDD_SW), inside an always-on top,
 the power sequencer, the isolation clamps, the incoherent buffers and the
 stream. Fourteen SRAMs: twelve in the partition, two at the top.
 
-<img src="runs/corr_sw_placed.png" width="480" alt="Placed partition corr_sw">
+<img src="runs/velour_corr_routed.png" width="480" alt="Routed top level velour_corr with the partition corr_sw">
 
 The specification is in [doc/specification.rst](doc/specification.rst), the
 ports and registers in [doc/interface.rst](doc/interface.rst), the review
@@ -19,10 +19,13 @@ notes in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-The design is at its trial netlist: full-size RTL, reference model and
-testbench, constraints by mode, and both levels placed. It is **not signed
-off**: the clock trees, routing, GDS and the full sign-off run are not built
-yet. The open items stand in [signoff/pending](signoff/pending) and below.
+Both levels are routed to GDS in a first pass, with setup and hold met at
+the slow and fast corners, no router or antenna violation, and the clock
+tree within its insertion and skew limits, measured flat. The design is
+**not signed off**: the first whole sign-off runs of both levels still
+fail some checks, listed in [signoff/pending](signoff/pending) with their
+figures and in the run records, and the placed-cell count is far above the
+specification's estimate. RTL freeze is not declared yet.
 
 ## Targets and results
 
@@ -38,13 +41,17 @@ made from.
 | Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 20 of 20 | r04, 8c1478c | met; 3 survivors listed |
 | Four-state reset check | no control output unknown after any reset | 8 of 8 resets clean; fails on a removed reset | r07 | met |
 | Scan shift | every chain shifts | 10 of 10 chains, length and order, placed and routed netlists | r07 | met |
-| Placed cells | about 31,000 | about 56,650 (44,928 partition, 11,717 top) at LAGS 48 | r05, be4dae3 | missed |
+| Placed cells | about 31,000 | about 60,400 routed (47,381 partition, 13,015 top) at LAGS 48 | r08, 15c0125 | missed |
 | Synthesized cells, top | at most 12,000 | 9,813 | r05, be4dae3 | met |
 | Utilization | 52% | 52.8% partition (r02), 49.1% top (r05) | r02, r05 | met |
 | Pin sides, macro orientation, layers, scan chains | plan's floorplan | all met at both levels | r02, r05 | met |
 | Equivalence, placed partition netlist | equal to the RTL | proved | r02, 1acbe5e | met |
-| Clock insertion, skew | at most 3.0 ns, 0.6 ns | no tree yet | | open |
-| Hold, routing, DRC, LVS, IR drop | sign-off | not built | | open |
+| Clock insertion, skew | at most 3.0 ns, 0.6 ns | 1.67 to 2.15 ns, 0.48 ns, flat over all clk sinks, slow corner | r08, 15c0125 | met |
+| Setup and hold, routed | no negative slack, every mode and corner | setup +1.064 / +1.383 ns, hold +0.027 / +0.009 ns (partition / top, sign-off slack check) | r08, 15c0125 | met |
+| Routing | no violation | 0 router markers, 0 antenna violations, both levels | r08, 15c0125 | met |
+| Static IR drop, partition | at most 0.8% | 0.436% on VDD_SW and VSS | r08, 15c0125 | met |
+| Sign-off, partition | SIGNOFF PASS | 23 checks pass, DRC and LVS included; open: coverage (branches 86.4%), rtl comparison of the delay-line output registers, record | r08, 15c0125 | open |
+| Sign-off, top | SIGNOFF PASS | 23 checks pass; open: two crossings, IR tap points, Metal1 pin grid in DRC, LVS and levels of the partition, record | r08, 15c0125 | open |
 
 ## Tools
 
