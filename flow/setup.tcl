@@ -40,7 +40,7 @@ if {![info exists ::env(STAGE_IN)]} {
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
 # ----------------------------------------------------------------------------
-# Stage helpers
+# Stage procedures
 # ----------------------------------------------------------------------------
 
 # Every stage leaves its database for the next one and a DEF for sign-off
