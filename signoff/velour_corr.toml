@@ -71,14 +71,14 @@ from_ns  = "power_from_ns"
 to_ns    = "power_to_ns"
 
 [power.sources]
-VDD_SW = [["TopMetal2",  575.64,  297.75], ["TopMetal2", 1684.44,  297.75],
-          ["TopMetal2",  575.64,  700.95], ["TopMetal2", 1684.44,  700.95],
-          ["TopMetal2",  575.64, 1104.15], ["TopMetal2", 1684.44, 1104.15]]
-VSS    = [["TopMetal2",  600.84,  348.15], ["TopMetal2", 1709.64,  348.15],
-          ["TopMetal2",  600.84,  751.35], ["TopMetal2", 1709.64,  751.35],
-          ["TopMetal2",  600.84, 1154.55], ["TopMetal2", 1709.64, 1154.55]]
-VDD_AO = [["TopMetal2", 2512.92,  196.95], ["TopMetal2", 2512.92,  499.35],
-          ["TopMetal2", 2512.92,  902.55], ["TopMetal2", 2512.92, 1204.95]]
+VDD_SW = [["TopMetal2",  600.00,  294.10], ["TopMetal2", 1700.00,  294.10],
+          ["TopMetal2",  600.00,  720.82], ["TopMetal2", 1700.00,  720.82],
+          ["TopMetal2",  600.00, 1147.54], ["TopMetal2", 1700.00, 1147.54]]
+VSS    = [["TopMetal2",  625.00,  324.58], ["TopMetal2", 1725.00,  324.58],
+          ["TopMetal2",  625.00,  751.30], ["TopMetal2", 1725.00,  751.30],
+          ["TopMetal2",  625.00, 1178.02], ["TopMetal2", 1725.00, 1178.02]]
+VDD_AO = [["TopMetal2", 2690.00,  194.66], ["TopMetal2", 2690.00,  560.42],
+          ["TopMetal2", 2690.00,  926.18], ["TopMetal2", 2690.00, 1291.94]]
 
 # ----------------------------------------------------------------------------
 # Crossings
