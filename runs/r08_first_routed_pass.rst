@@ -128,8 +128,14 @@ partition counted by its Liberty only) and macros. It failed:
   synchronizer, and the register file's clock gates open while their
   synchronized reset is asserted (a simulation need), so a reset reaches
   clock-gate enables.
-* ir: the tap points in the configuration lie on no routed TopMetal2 strap;
-  they follow the plan's estimated straps, not the routed grid.
+* ir: the tap points in the configuration lay on no routed TopMetal2
+  strap; they followed the plan's estimated straps. With the points moved
+  onto the routed straps (54e20b0), a rerun of power and ir gives 54.0 mW
+  and passes VDD_SW and VDD_AO, but VSS drops 2.59% (31.1 mV) against 0.8%
+  at a clock buffer in the always-on fifth (2667.6, 873.6 um). The plan's
+  six VSS taps all stand over the partition, and the always-on fifth's VSS
+  straps reach them only through short bridges across the gap between the
+  two regions' straps, so the grid there needs wider joins.
 * drc: 6,144 markers of rule metal1_pin_Offgrid.
 * lvs, levels: no whole partition run has signed off the partition's GDS
   that the top uses; the top now names the partition run that make signoff

@@ -51,7 +51,8 @@ made from.
 | Routing | no violation | 0 router markers, 0 antenna violations, both levels | r08, 15c0125 | met |
 | Static IR drop, partition | at most 0.8% | 0.436% on VDD_SW and VSS | r08, 15c0125 | met |
 | Sign-off, partition | SIGNOFF PASS | 23 checks pass, DRC and LVS included; open: coverage (branches 86.4%), rtl comparison of the delay-line output registers, record | r08, 15c0125 | open |
-| Sign-off, top | SIGNOFF PASS | 23 checks pass; open: two crossings, IR tap points, Metal1 pin grid in DRC, LVS and levels of the partition, record | r08, 15c0125 | open |
+| Static IR drop, top | at most 0.8% | VDD_SW and VDD_AO pass; VSS 2.59% in the always-on fifth | r08, 54e20b0 | open |
+| Sign-off, top | SIGNOFF PASS | 23 checks pass; open: two crossings, VSS drop, Metal1 pin grid in DRC, LVS and levels of the partition, record | r08, 15c0125 | open |
 
 ## Tools
 
