@@ -76,11 +76,11 @@ R5   Each normal round wins back only    medium    MIN_EPOCH_CYCLES = 7,000, der
      at every epoch, and strobes closer            worst backlog. Lost batches are
      than a round give epochs with no              counted (sections 5.2 and 5.3).
      round.
-R6   Scan shift through the reset        medium    In test_mode every internal reset   Scan shift simulation through       planned
-     synchronizers and the sequencer               comes from its port and the         every chain on the final netlist
-     flops pulses internal resets and              sequencer's outputs are held. The   (planned)
-     toggles pwr_sw_req.                           reset crossings have a test-mode
-                                                   entry (section 7.3).
+R6   Scan shift through the reset        medium    In test_mode every internal reset   Scan shift simulation through all   passed
+     synchronizers and the sequencer               comes from its port and the         ten chains on the placed and the
+     flops pulses internal resets and              sequencer's outputs are held. The   first routed netlists, length and
+     toggles pwr_sw_req.                           reset crossings have a test-mode    order of every chain (run record
+                                                   entry (section 7.3).                r07)
 R7   Only the sequencer knows whether    medium    presetn restarts the sequencer in   resets run, presetn alone in        RTL passed
      VDD_SW is on. Reset to on, it                 its power-down path. The clamps     mid-traffic with an access in the
      opens the clamps onto an unpowered            engage before pwr_sw_req falls,     first cycle after it.
@@ -105,18 +105,18 @@ R10  With TREADY always high a readout   medium    The workload's sink holds TRE
      the peak load never occurs in the             next dump, and the workload prints  printed. Sign-off power and IR
      run that gives power and IR drop.             the window's FIGURE times.          with that window (planned)
                                                    Superseded in part by row S1.
-R11  The partition's farthest sinks are  high      Split of 0.5 ns at the top and 2.5  Clock tree insertion and skew       planned
-     about 2.5 mm from its clock pin               ns in the partition, a placed       measurement, flat, after each
-     and need 2.1 to 2.55 ns, more than            trunk with repeaters, and the       clock tree run of both levels.
-     the 2.2 ns first allotted. Top                top's own sinks delayed to the      Sign-off hold at every corner
-     sinks at 0.8 ns would be 2.2 ns               partition's sink latency (section   (planned)
-     early against the lanes and fail              12).
-     hold at every boundary crossing.
-R12  SRAM address and data hold is       medium    SRAMs clocked from their register   Sign-off hold slack at the slow     planned
-     about 0.9 to 1.0 ns at the slow               bank's leaf and somewhat early,     and fast corners of both levels
-     corner against about 0.4 ns of                the rest padded. About 1,200 cells  (planned)
-     register clock-to-output, about               budgeted in the area and the pin
-     -0.6 ns on some 690 inputs. The               channels (sections 3.6 and 10.1).
+R11  The partition's farthest sinks are  high      Split of 0.5 ns at the top and 2.5  Flat clock tree report: 1.67 to     passed
+     about 2.5 mm from its clock pin               ns in the partition, a placed       2.15 ns insertion and 0.48 ns skew
+     and need 2.1 to 2.55 ns, more than            trunk with repeaters, and the       over all clk sinks, the top's
+     the 2.2 ns first allotted. Top                top's own sinks delayed to the      registers at the partition's sink
+     sinks at 0.8 ns would be 2.2 ns               partition's sink latency (section   latency. Sign-off hold met at
+     early against the lanes and fail              12).                                every corner of both levels (run
+     hold at every boundary crossing.                                                  record r08)
+R12  SRAM address and data hold is       medium    SRAMs clocked from their register   Sign-off hold slack at the fast     passed
+     about 0.9 to 1.0 ns at the slow               bank's leaf and somewhat early,     corner +0.027 ns in the partition
+     corner against about 0.4 ns of                the rest padded. About 1,200 cells  and +0.009 ns at the top; 1,092
+     register clock-to-output, about               budgeted in the area and the pin    repair cells in the partition and
+     -0.6 ns on some 690 inputs. The               channels (sections 3.6 and 10.1).   154 at the top (run record r08)
      delay cells were not in the area.
 R13  The first outline of 2,760 x 1,380  medium    First estimate 2,790 x 1,395 um.    Floorplan check of utilization on   planned
      um gives 52.5% with the estimated             The outline is fixed at RTL freeze  the placed and the final layout
