@@ -21,7 +21,14 @@ module rst_sync (
     end
   end
 
-  // In test mode the port drives the reset directly so that scan shift never pulses it
-  assign rst_out_n = test_mode ? rst_in_n : stages[1];
+  // In test mode the port drives the reset directly so that scan shift never
+  // pulses it. The bypass is a kit cell, so that synthesis keeps the raw reset
+  // out of the logic behind the synchronizer
+  sg13g2_mux2_1 u_bypass (
+    .A0 (stages[1]),
+    .A1 (rst_in_n),
+    .S  (test_mode),
+    .X  (rst_out_n)
+  );
 
 endmodule

@@ -27,14 +27,17 @@ module delay_line
   logic        write_valid;
   logic [2:0]  read_select;
 
-  logic        men      [CHANNELS];
-  logic        wen      [CHANNELS];
-  logic        ren      [CHANNELS];
   logic [7:0]  addr     [CHANNELS];
   logic [31:0] din      [CHANNELS];
   logic [31:0] dout     [CHANNELS];
-  logic        out_load [CHANNELS];
-  logic [31:0] out_data [CHANNELS];
+
+  // Single-bit controls and the output words are packed, so that every
+  // reader names their bits by channel
+  logic [CHANNELS-1:0]       men;
+  logic [CHANNELS-1:0]       wen;
+  logic [CHANNELS-1:0]       ren;
+  logic [CHANNELS-1:0]       out_load;
+  logic [CHANNELS-1:0][31:0] out_data;
 
   // --------------------------------------------------------------------------
   // Word packing

@@ -128,8 +128,6 @@ module apb_regfile
   wait_t                            waiting;
   logic                             delay_in_range;
 
-  logic                             gate_open;
-  logic                             aon_gate_open;
   logic                             answer;
   logic                             cs_finish;
   logic                             snap_finish;
@@ -296,11 +294,6 @@ module apb_regfile
     end
   end
 
-  // Clock gates stay open while their reset is asserted, so that every bank takes
-  // its reset value on a clock edge too. The simulator starts registers at zero
-  // and sees no reset edge when the reset is low from time zero
-  assign gate_open     = test_enable | ~rst_n;
-  assign aon_gate_open = test_enable | ~aon_rst_n;
 
   assign answer      = setup & (access_error | (access_wait == W_NONE));
   assign cs_finish   = ~setup & (waiting == W_CS) & ~cs_cancel & cs_done;
@@ -319,7 +312,7 @@ module apb_regfile
 
   clock_gate u_prdata_gate (
     .enable      (prdata_load),
-    .test_enable (gate_open),
+    .test_enable (test_enable),
     .clk         (pclk),
     .gclk        (prdata_clk)
   );
@@ -380,14 +373,14 @@ module apb_regfile
   // Held for the bridges until the access ends
   clock_gate u_cs_hold_gate (
     .enable      (cs_start),
-    .test_enable (gate_open),
+    .test_enable (test_enable),
     .clk         (pclk),
     .gclk        (cs_hold_clk)
   );
 
   clock_gate u_snap_hold_gate (
     .enable      (snap_start),
-    .test_enable (gate_open),
+    .test_enable (test_enable),
     .clk         (pclk),
     .gclk        (snap_hold_clk)
   );
@@ -451,7 +444,7 @@ module apb_regfile
   // from EPOCH_CYCLES is committed at the next strobe, after presetn or rst_n alone too
   clock_gate u_in_force_gate (
     .enable      (in_force_load),
-    .test_enable (aon_gate_open),
+    .test_enable (test_enable),
     .clk         (pclk),
     .gclk        (in_force_clk)
   );
@@ -483,14 +476,14 @@ module apb_regfile
 
   clock_gate u_incoh_gate (
     .enable      (incoh_write),
-    .test_enable (gate_open),
+    .test_enable (test_enable),
     .clk         (pclk),
     .gclk        (incoh_clk)
   );
 
   clock_gate u_cs_addr_gate (
     .enable      (cs_addr_write | cs_addr_step),
-    .test_enable (gate_open),
+    .test_enable (test_enable),
     .clk         (pclk),
     .gclk        (cs_addr_clk)
   );
@@ -539,7 +532,7 @@ module apb_regfile
 
       clock_gate u_gate (
         .enable      (bank_write[f]),
-        .test_enable (gate_open),
+        .test_enable (test_enable),
         .clk         (pclk),
         .gclk        (bank_clk[f])
       );

@@ -63,6 +63,10 @@ module isolation (
   logic [DATA_WIDTH-1:0] raw;
   logic [DATA_WIDTH-1:0] held;
   logic                  stopped_held;
+  logic [39:0]           held_access;
+  logic                  held_dump_valid;
+  logic [75:0]           held_dump;
+  logic [121:0]          held_status;
 
   // ==========================================================================
   // Clamp enable
@@ -126,19 +130,30 @@ module isolation (
   // Boundary registers
   // ==========================================================================
 
+  assign {held_access, held_dump_valid, held_dump, held_status} = held;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ctl_stopped <= 1'b1;
-      {cfg_req, cfg_addr, cs_ack, cs_rdata,
-       dump_valid, dump_ch, dump_lag, dump_power,
-       dump_first, dump_last, dump_partial, dump_stamp,
-       sts_lost, sts_stamp, sts_phase, sts_busy, sts_batches} <= '0;
+      {cfg_req, cfg_addr, cs_ack, cs_rdata} <= '0;
+      dump_valid <= 1'b0;
+      {sts_lost, sts_stamp, sts_phase, sts_busy, sts_batches} <= '0;
     end else begin
       ctl_stopped <= stopped_held;
-      {cfg_req, cfg_addr, cs_ack, cs_rdata,
-       dump_valid, dump_ch, dump_lag, dump_power,
-       dump_first, dump_last, dump_partial, dump_stamp,
-       sts_lost, sts_stamp, sts_phase, sts_busy, sts_batches} <= held;
+      {cfg_req, cfg_addr, cs_ack, cs_rdata} <= held_access;
+      dump_valid <= held_dump_valid;
+      {sts_lost, sts_stamp, sts_phase, sts_busy, sts_batches} <= held_status;
+    end
+  end
+
+  // Dump data is taken only with its valid. The partition's dump registers
+  // have no reset, so after a power-up they hold unknown values until the
+  // first dump, which must not reach the always-on side
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      {dump_ch, dump_lag, dump_power, dump_first, dump_last, dump_partial, dump_stamp} <= '0;
+    end else if (held_dump_valid) begin
+      {dump_ch, dump_lag, dump_power, dump_first, dump_last, dump_partial, dump_stamp} <= held_dump;
     end
   end
 

@@ -24,7 +24,6 @@ module steering
 
   logic [CHANNELS-1:0] arm_sync;
   logic [CHANNELS-1:0] take;
-  logic                gate_open;
 
   sync_2ff #(
     .WIDTH (CHANNELS)
@@ -34,9 +33,6 @@ module steering
     .d     (arm_req),
     .q     (arm_sync)
   );
-
-  // Open during reset, so that a simulation starting in reset also loads the reset values
-  assign gate_open = test_enable | ~rst_n;
 
   // Staging is stable while its arm is up, so a whole channel is copied in one edge
   assign take = {CHANNELS{strobe}} & arm_sync & ~arm_ack;
@@ -50,7 +46,7 @@ module steering
     // Active registers
     clock_gate u_gate (
       .enable      (take[c]),
-      .test_enable (gate_open),
+      .test_enable (test_enable),
       .clk         (clk),
       .gclk        (active_clk)
     );
