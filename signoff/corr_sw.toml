@@ -5,6 +5,11 @@
 include = "signoff/corr_sw.limits.toml"
 design  = "designs/corr_sw.json"
 
+# Power window of the workload run: the back-to-back rounds after a dump
+# (rounds), or the dump with the readout running (dump, -D window=dump)
+[vars]
+window = "rounds"
+
 [files]
 synth = "build/corr_sw/synth/corr_sw.v"
 def   = "build/corr_sw/final/corr_sw.def"
@@ -84,8 +89,8 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 # right below the top's TopMetal2 taps (partition coordinates).
 [power]
 workload = "test=workload"
-from_ns  = "power_from_ns"
-to_ns    = "power_to_ns"
+from_ns  = "${window}_from_ns"
+to_ns    = "${window}_to_ns"
 
 [power.sources]
 VDD_SW = [["TopMetal1",  543.72,  263.97], ["TopMetal1", 1652.52,  263.97],
@@ -151,3 +156,16 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # and a release of over 10,000 cells leaves them out too
 [decks]
 extra_rules = false
+
+# ----------------------------------------------------------------------------
+# Coverage
+# ----------------------------------------------------------------------------
+[[coverage.exclude]]
+module = "lane"
+text   = ["end else if (tap_shift) begin", "end else if (shadow_shift) begin"]
+reason = "the tap and shadow registers are clocked through gates enabled by exactly their load conditions, so the hold arm runs only while test_mode or scan_en holds the gates open"
+
+[[coverage.exclude]]
+module = "replica_gen"
+text   = ["(work_advance < 4'(WINDOW))"]
+reason = "the register file refuses a CODE_RATE above 0.25 chip a sample, so at most eight chips advance within a batch and work_advance stays below WINDOW (9)"

@@ -5,6 +5,11 @@
 include = "signoff/velour_corr.limits.toml"
 design  = "design.json"
 
+# Power window of the workload run: the back-to-back rounds after a dump
+# (rounds), or the dump with the readout running (dump, -D window=dump)
+[vars]
+window = "rounds"
+
 [files]
 synth = "build/velour_corr/synth/velour_corr.v"
 def   = "build/velour_corr/final/velour_corr.def"
@@ -67,8 +72,8 @@ lib  = { slow = "build/corr_sw/views/corr_sw_slow.lib", typical = "build/corr_sw
 # partition, VDD_AO over the always-on fifth.
 [power]
 workload = "test=workload"
-from_ns  = "power_from_ns"
-to_ns    = "power_to_ns"
+from_ns  = "${window}_from_ns"
+to_ns    = "${window}_to_ns"
 
 [power.sources]
 VDD_SW = [["TopMetal2",  600.00,  294.10], ["TopMetal2", 1700.00,  294.10],
@@ -90,17 +95,17 @@ from   = ["rst_n", "presetn", "sample_rst_n"]
 reason = "in test mode each reset comes straight from its port, past its synchronizer, so that shift never pulses a reset"
 
 [[crossing]]
-scheme = "reset"
+scheme = "other"
 modes  = ["func", "aon"]
-from   = ["rst_n", "presetn", "sample_rst_n"]
-reason = "asynchronous reset ports, each released through a reset synchronizer in every domain that it resets"
+from   = ["rst_n", "sample_rst_n"]
+to     = ["u_sw.rst_n", "u_sw.sample_rst_n"]
+reason = "the partition takes its resets raw, gated by the sequencer's release, and releases them through its own reset synchronizers, which its own run of this check verifies"
 
 [[crossing]]
 scheme = "reset"
-modes  = ["aon"]
-from   = ["rst_n"]
-gated_by = ["u_cs_bridge.busy", "u_cs_bridge.rdata"]
-reason = "with the clamps engaged, the boundary registers of the partition's read word hold zero and are cleared by rst_n; the bridge takes that word only while its access is busy"
+modes  = ["func", "aon"]
+from   = ["rst_n", "presetn"]
+reason = "asynchronous reset ports, each released through a reset synchronizer in every domain of the top that it resets"
 
 [[crossing]]
 scheme = "other"
@@ -184,3 +189,16 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # and a release of over 10,000 cells leaves them out too
 [decks]
 extra_rules = false
+
+# ----------------------------------------------------------------------------
+# Coverage
+# ----------------------------------------------------------------------------
+[[coverage.exclude]]
+module = "lane"
+text   = ["end else if (tap_shift) begin", "end else if (shadow_shift) begin"]
+reason = "the tap and shadow registers are clocked through gates enabled by exactly their load conditions, so the hold arm runs only while test_mode or scan_en holds the gates open"
+
+[[coverage.exclude]]
+module = "replica_gen"
+text   = ["(work_advance < 4'(WINDOW))"]
+reason = "the register file refuses a CODE_RATE above 0.25 chip a sample, so at most eight chips advance within a batch and work_advance stays below WINDOW (9)"

@@ -57,9 +57,9 @@ module velour_corr_tb;
   logic clk          = 1'b0;
   logic sample_clk   = 1'b0;
   logic pclk         = 1'b0;
-  logic rst_n        = 1'b0;
-  logic presetn      = 1'b0;
-  logic sample_rst_n = 1'b0;
+  logic rst_n        = 1'b1;
+  logic presetn      = 1'b1;
+  logic sample_rst_n = 1'b1;
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -118,7 +118,7 @@ module velour_corr_tb;
   logic        tlast;
   logic        tready;
   logic        epoch_strobe;
-  logic        test_mode = 1'b0;
+  logic        test_mode = 1'b1;
   logic        scan_en   = 1'b0;
   logic [9:0]  scan_in   = '0;
   logic [9:0]  scan_out;
@@ -783,7 +783,18 @@ module velour_corr_tb;
     foreach (shadow_code[s, r]) begin
       shadow_code[s][r] = '0;
     end
-    #100;
+    // Every synchronized reset falls at 1 ns, before the first clock edge: test
+    // mode passes the resets straight through their synchronizers until 2 ns.
+    // Two-state simulation starts registers at 0 or at random, so a reset held
+    // low from time zero may show no falling edge to registers behind closed
+    // clock gates
+    #1;
+    rst_n        = 1'b0;
+    presetn      = 1'b0;
+    sample_rst_n = 1'b0;
+    #1;
+    test_mode    = 1'b0;
+    #98;
     rst_n        = 1'b1;
     presetn      = 1'b1;
     sample_rst_n = 1'b1;
@@ -791,15 +802,28 @@ module velour_corr_tb;
     wait_cycles(10);
   endtask
 
+  // The runs share out the GPS PRNs of channels 0 to 4, so that every PRN's
+  // phase selectors are generated in some run
+  function automatic int gps_prn(int c);
+    int prns [5];
+    case (test_name)
+      "steering": prns = '{2, 11, 12, 14, 15};
+      "resets":   prns = '{16, 17, 18, 22, 23};
+      "power":    prns = '{24, 25, 26, 27, 28};
+      "apb":      prns = '{29, 30, 32, 4, 7};
+      default:    prns = '{1, 7, 13, 20, 31};
+    endcase
+    return prns[c];
+  endfunction
+
   // Eight channels, GPS and Galileo, with replicas at known delays
   task automatic workload_setup(int peak_first, int peak_second, real strength, bit codes = 1'b1);
-    int prn_list [5] = '{1, 7, 13, 20, 31};
     for (int c = 0; c < CHANNELS; c++) begin
       bit system;
       int delay;
       int peak;
       system = (c >= 5);
-      configure_channel(c, random_channel(system, system ? c + 1 : prn_list[c]));
+      configure_channel(c, random_channel(system, system ? c + 1 : gps_prn(c)));
       if (system && codes) begin
         load_code(c);
       end
@@ -886,9 +910,12 @@ module velour_corr_tb;
     logic [31:0]  busy_last;
     logic [31:0]  batches_last;
     real          sample_cycles;
-    time          window_from;
-    time          window_to;
+    time          dump_from;
+    time          dump_to;
+    time          rounds_to;
     int           held;
+    int           dump_words;
+    int           rounds_words;
     int           shift;
     velour_packet last;
 
@@ -906,16 +933,26 @@ module velour_corr_tb;
     wait_cycles(2000);
     read_ok(ADDR_BUSY_CYCLES, busy_first);
     read_ok(ADDR_BATCHES, batches_first);
+    // Power windows. The dump window runs from the dump's first word to its
+    // last, the rounds window over the back-to-back rounds that follow. The
+    // held readout runs through both at a tenth of the cycles
     wait_strobe();
     wait_cycles(150);
-    window_from = $time;
+    dump_from = $time;
     held = u_sink.words_taken;
-    u_sink.ready_percent = 33;
+    u_sink.ready_percent = 10;
     u_sink.hold          = 1'b0;
     wait_cycles(1300);
-    window_to = $time;
-    if (u_sink.words_taken - held < 300) begin
-      fail($sformatf("only %0d words streamed in the power window", u_sink.words_taken - held));
+    dump_to    = $time;
+    dump_words = u_sink.words_taken - held;
+    wait_cycles(2500);
+    rounds_to    = $time;
+    rounds_words = u_sink.words_taken - held - dump_words;
+    if (dump_words < 100) begin
+      fail($sformatf("only %0d words streamed in the dump window", dump_words));
+    end
+    if (rounds_words < 200) begin
+      fail($sformatf("only %0d words streamed in the rounds window", rounds_words));
     end
     u_sink.ready_percent = 100;
     wait_cycles(2500);
@@ -924,8 +961,10 @@ module velour_corr_tb;
 
     sample_cycles = real'(busy_last - busy_first) / (32.0 * real'(batches_last - batches_first));
     $display("FIGURE sample_cycles %0.3f", sample_cycles);
-    $display("FIGURE power_from_ns %0d", window_from);
-    $display("FIGURE power_to_ns %0d", window_to);
+    $display("FIGURE dump_from_ns %0d", dump_from);
+    $display("FIGURE dump_to_ns %0d", dump_to);
+    $display("FIGURE rounds_from_ns %0d", dump_to);
+    $display("FIGURE rounds_to_ns %0d", rounds_to);
     if (sample_cycles > 8.2) begin
       fail($sformatf("%0.3f core cycles a sample, goal at most 8.2", sample_cycles));
     end
@@ -1270,7 +1309,7 @@ module velour_corr_tb;
 
   // --------------------------------------------------------------------------
   // power: always-on operation with the partition off, reload, delays 32 and
-  // 4000 (R3), and a sum cut by a power-down
+  // 4000 (R3), a sum cut by a power-down, and the start of a long epoch
   // --------------------------------------------------------------------------
   task automatic run_power();
     logic [31:0] data;
@@ -1353,6 +1392,25 @@ module velour_corr_tb;
     expect_counter(ADDR_LOST_SAMPLES, 0, "LOST_SAMPLES");
     power_down();
     run_power_without_samples();
+    run_long_epoch();
+  endtask
+
+  // An epoch just over 2^19 cycles, of which only the start is watched. A
+  // counter that loses its top bit ends it within the watch.
+  localparam int LONG_EPOCH_CYCLES = (1 << 19) + 1000;
+  localparam int LONG_EPOCH_WATCH  = 4000;
+
+  task automatic run_long_epoch();
+    int seen;
+
+    set_epoch_cycles(LONG_EPOCH_CYCLES);
+    wait_strobe();
+    seen = strobe_count;
+    wait_cycles(LONG_EPOCH_WATCH);
+    if (strobe_count != seen) begin
+      fail($sformatf("%0d epoch strobes within %0d cycles of EPOCH_CYCLES %0d taking effect", strobe_count - seen,
+                     LONG_EPOCH_WATCH, LONG_EPOCH_CYCLES));
+    end
   endtask
 
   // The partition's sample side is held in reset while VDD_SW is off and can
@@ -1400,8 +1458,8 @@ module velour_corr_tb;
   endtask
 
   // --------------------------------------------------------------------------
-  // stops: stop and power-down requested in the slots of the rounds around
-  // an epoch boundary (R4)
+  // stops: starts stopped before their first strobe, then stop and power-down
+  // requested in the slots of the rounds around an epoch boundary (R4)
   // --------------------------------------------------------------------------
 
   // A stop takes effect at a round boundary outside a dump, so either before
@@ -1433,6 +1491,7 @@ module velour_corr_tb;
       set_steering(c, 40 * c, staging_doppler[c]);
       stimulus.true_delay[c] = 40 * c + 10;
     end
+    abandoned_starts();
 
     dumped_total = 0;
     trials       = 0;
@@ -1486,6 +1545,46 @@ module velour_corr_tb;
     expect_counter(ADDR_LOST_SAMPLES, 0, "LOST_SAMPLES");
   endtask
 
+  // A stop while the start still fetches the configuration, and one while it
+  // waits for its first strobe. The correlator must be idle again, and the
+  // strobe that would have begun epoch 0 must start nothing.
+  task automatic abandoned_starts();
+    logic [31:0] discarded;
+    logic [31:0] data;
+    int          packets;
+
+    read_ok(ADDR_DISCARDED_SUMS, discarded);
+    packets = packets_total;
+    if (cycles_to_strobe() < 4000) begin
+      wait_strobe();
+      wait_cycles(20);
+    end
+
+    // RUN cleared again by the very next write
+    write_ok(ADDR_CTRL, 32'h1);
+    write_ok(ADDR_CTRL, 32'h0);
+    wait_cycles(100);
+    wait_status(2, 1'b0, 20000, "stop during the configuration fetch");
+
+    // RUN cleared once the start is armed
+    write_ok(ADDR_CTRL, 32'h1);
+    wait_cycles(400);
+    wait_status(2, 1'b1, 2000, "start before the armed stop");
+    write_ok(ADDR_CTRL, 32'h0);
+    wait_status(2, 1'b0, 20000, "stop while armed");
+
+    wait_strobe();
+    wait_cycles(1000);
+    read_ok(ADDR_STATUS, data);
+    if (data[2] !== 1'b0) begin
+      fail($sformatf("STATUS 0x%08h after the strobe that follows two abandoned starts", data));
+    end
+    expect_counter(ADDR_DISCARDED_SUMS, discarded, "DISCARDED_SUMS after two abandoned starts");
+    if (packets_total != packets) begin
+      fail($sformatf("%0d packets after two abandoned starts", packets_total - packets));
+    end
+  endtask
+
   // --------------------------------------------------------------------------
   // saturation: two-epoch sums whose powers overflow 32 bits (R9)
   // --------------------------------------------------------------------------
@@ -1495,8 +1594,14 @@ module velour_corr_tb;
   // 64000 cycles holds about 6830 samples.
   localparam int SATURATION_EPOCH_CYCLES = 64000;
 
+  // Channel 1 has channel 0's code with the carrier half a cycle on. It sees
+  // +5 and stops at +32767 on both rails, and two such epochs sum to
+  // 4 * 32767^2.
+  localparam logic [31:0] POSITIVE_PEAK_SUM = 32'hFFFC_0004;
+
   task automatic run_saturation();
     channel_config_t value;
+    channel_config_t first;
 
     power_up();
     set_epoch_cycles(SATURATION_EPOCH_CYCLES);
@@ -1504,6 +1609,13 @@ module velour_corr_tb;
     for (int c = 0; c < CHANNELS; c++) begin
       value            = random_channel(1'b0, c + 3);
       value.carr_phase = '0;
+      if (c == 0) begin
+        first = value;
+      end
+      if (c == 1) begin
+        value            = first;
+        value.carr_phase = 32'h8000_0000;
+      end
       configure_channel(c, value);
       set_steering(c, 100 + c, '0);
     end
@@ -1529,6 +1641,15 @@ module velour_corr_tb;
       if (highest != 32'hFFFF_FFFF) begin
         fail($sformatf("channel 0 peaks at 0x%08h, a saturated sum expected", highest));
       end
+      highest = '0;
+      for (int k = 0; k < LAGS; k++) begin
+        if (session.last_packet.words[2 + LAGS + k] > highest) begin
+          highest = session.last_packet.words[2 + LAGS + k];
+        end
+      end
+      if (highest != POSITIVE_PEAK_SUM) begin
+        fail($sformatf("channel 1 peaks at 0x%08h, 0x%08h expected", highest, POSITIVE_PEAK_SUM));
+      end
     end
   endtask
 
@@ -1536,8 +1657,9 @@ module velour_corr_tb;
   // apb: reset values, every PSLVERR case, contention
   // --------------------------------------------------------------------------
   task automatic run_apb();
-    logic [31:0] data;
-    bit          error;
+    logic [31:0]     data;
+    bit              error;
+    channel_config_t fastest;
 
     // Reset values
     foreach (reset_values[i]) begin
@@ -1672,8 +1794,12 @@ module velour_corr_tb;
     end
     arm_pending = '0;
 
-    // Running: static registers, CS_DATA and INCOH_EPOCHS refused
+    // Running: static registers, CS_DATA and INCOH_EPOCHS refused. Galileo
+    // channel 6 runs at the highest code rate, eight chips a batch.
     workload_setup(7, 8, 0.3, 1'b0);
+    fastest           = shadow_config[6];
+    fastest.code_rate = CODE_RATE_MAX;
+    configure_channel(6, fastest);
     reload_codes();
     start_run("apb");
     wait_strobe();
