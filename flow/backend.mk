@@ -1,6 +1,6 @@
 # ============================================================================
 # backend.mk
-# Clock tree, routing, GDS and partition views
+# Clock tree, routing, ECO, GDS and partition views
 # ============================================================================
 
 FAST_LIBS_corr_sw     := $(CELL_LIB_fast) $(SRAM_LIB_fast)
@@ -53,12 +53,23 @@ $$($(1)_DIR)/route/$(1)_route.odb: $$($(1)_DIR)/route/route.md5
 
 route-$(1): $$($(1)_DIR)/route/$(1)_route.odb
 
+# Last repairs on extracted wires. With nothing to repair the routed
+# database is passed on as it is
+$$($(1)_DIR)/eco/eco.md5: $$($(1)_DIR)/route/$(1)_route.odb $$(STAGE_COMMON) flow/$(1).tcl flow/eco.tcl FORCE
+	$$(call content_stamp,)
+
+$$($(1)_DIR)/eco/$(1)_eco.odb: $$($(1)_DIR)/eco/eco.md5
+	$$($(1)_BACKEND) STAGE_IN=$$($(1)_DIR)/route/$(1)_route.odb RESULT_DIR=$$(@D) \
+	  $$(PNR) flow/eco.tcl 2>&1 | tee $$(@D)/eco.log
+
+eco-$(1): $$($(1)_DIR)/eco/$(1)_eco.odb
+
 # Final database, DEF, netlist and extracted timing
-$$($(1)_DIR)/final/final.md5: $$($(1)_DIR)/route/$(1)_route.odb $$(STAGE_COMMON) flow/$(1).tcl flow/finish.tcl FORCE
+$$($(1)_DIR)/final/final.md5: $$($(1)_DIR)/eco/$(1)_eco.odb $$(STAGE_COMMON) flow/$(1).tcl flow/finish.tcl FORCE
 	$$(call content_stamp,)
 
 $$($(1)_DIR)/final/$(1).odb: $$($(1)_DIR)/final/final.md5
-	$$($(1)_BACKEND) STAGE_IN=$$($(1)_DIR)/route/$(1)_route.odb RESULT_DIR=$$(@D) \
+	$$($(1)_BACKEND) STAGE_IN=$$($(1)_DIR)/eco/$(1)_eco.odb RESULT_DIR=$$(@D) \
 	  $$(PNR) flow/finish.tcl 2>&1 | tee $$(@D)/final.log
 
 # GDS
@@ -90,7 +101,7 @@ $$($(1)_DIR)/final/$(1)_final.png: $$($(1)_DIR)/final/$(1).odb scripts/layout_im
 
 image-final-$(1): $$($(1)_DIR)/final/$(1)_final.png
 
-.PHONY: cts-$(1) grt-$(1) route-$(1) final-$(1) clock-tree-$(1) image-final-$(1)
+.PHONY: cts-$(1) grt-$(1) route-$(1) eco-$(1) final-$(1) clock-tree-$(1) image-final-$(1)
 
 endef
 
@@ -125,10 +136,11 @@ views-corr_sw: $(PARTITION_VIEWS)/corr_sw.gds
 # Entry points
 # ----------------------------------------------------------------------------
 
+eco: eco-corr_sw views-corr_sw eco-velour_corr
 final: final-corr_sw views-corr_sw final-velour_corr
 images-final: image-final-corr_sw image-final-velour_corr
 
-.PHONY: final images-final
+.PHONY: eco final images-final
 
 # ----------------------------------------------------------------------------
 # Flat clock tree

@@ -97,6 +97,10 @@ set scan_groups {
 
 set cts_cluster_size     8
 set cts_max_skew         0.3
+
+# Sign-off holds clock pins to 150 ps at the typical corner. The tree is
+# built at the slow corner, where the cells' edges are about 1.5 times slower
+set cts_max_sink_slew    0.22
 set setup_margin         0.05
 set hold_margin          0.1
 set slew_margin          20

@@ -18,6 +18,23 @@ set_dont_use $dont_use_cells
 # Sign-off wants a buffer at each port that switches, also where the port
 # meets its boundary register directly
 buffer_ports -inputs -outputs
+
+# buffer_ports passes by the reset ports, whose loads are only their
+# synchronizers, and a buffer that placement put there may be taken out by
+# later repairs. Each reset port keeps one buffer of its own
+foreach name {rst_n sample_rst_n presetn} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL"} {
+    continue
+  }
+  set iterms [[$bterm getNet] getITerms]
+  set first  [[lindex $iterms 0] getInst]
+  if {[llength $iterms] != 1 || ![string match "sg13g2_buf_*" [[$first getMaster] getName]]} {
+    insert_buffer -net $name -buffer_cell sg13g2_buf_4 -buffer_name ${name}_port
+  }
+  set buffer [[lindex [[$bterm getNet] getITerms] 0] getInst]
+  set_dont_touch [get_cells [$buffer getName]]
+}
 detailed_placement
 
 estimate_parasitics -placement
@@ -31,7 +48,8 @@ report_stage placed
 # larger. The skew bound keeps the builder from spending skew on timing
 clock_tree_synthesis \
   -sink_clustering_size $cts_cluster_size \
-  -max_skew             $cts_max_skew
+  -max_skew             $cts_max_skew \
+  -max_sink_slew        $cts_max_sink_slew
 
 # Port budgets count from the built tree's mean arrival, so the constraints
 # are read again with the tree in place

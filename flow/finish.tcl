@@ -25,7 +25,9 @@ write_verilog $result_dir/$design.v
 # ----------------------------------------------------------------------------
 
 # The timer takes extracted wires only through a SPEF
+extraction_vias
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+source $::env(PLATFORM_DIR)/setRC.tcl
 write_spef $result_dir/$design.spef
 read_spef  $result_dir/$design.spef
 

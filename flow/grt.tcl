@@ -54,7 +54,11 @@ if {[info exists partition_instance]} {
       set cell [odb::dbInst_create $block $diode "partition_antenna_$guarded"]
       $cell setLocation [$box xMin] [$box yMin]
       $cell setPlacementStatus PLACED
+      # A clamp input is dont_touch against repairs, not against its diode
+      set kept [$net isDoNotTouch]
+      $net setDoNotTouch 0
       [$cell findITerm A] connect $net
+      $net setDoNotTouch $kept
       incr guarded
     }
   }

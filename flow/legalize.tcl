@@ -14,6 +14,20 @@ source [file dirname [info script]]/scan_stitch.tcl
 # Repair and legalization
 # ----------------------------------------------------------------------------
 
+# A partition output meets its clamp with no cell between. An always-on
+# buffer there would see a floating input while VDD_SW is off, so no repair
+# from here on may touch those nets
+if {[info exists clamp_cells]} {
+  set clamped 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $clamp_cells [$inst getName]]} {
+      [[$inst findITerm A] getNet] setDoNotTouch 1
+      incr clamped
+    }
+  }
+  puts "legalize: $clamped clamp inputs kept as they are"
+}
+
 # The scan enable fans out to every flop and gets its buffer tree here
 estimate_parasitics -placement
 repair_design

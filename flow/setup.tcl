@@ -56,3 +56,28 @@ proc load_stage {} {
   read_sdc $::env(SDC_FILE)
   source $::env(PLATFORM_DIR)/setRC.tcl
 }
+
+# The platform's wire estimates write their via values into the cut layers,
+# in kilohms, and extraction then reads them as ohms, so every via would
+# count as nearly no resistance. Extraction takes the technology LEF's values,
+# and the estimates are sourced again after it
+proc extraction_vias {} {
+  set lef [open $::env(PLATFORM_DIR)/lef/sg13g2_tech.lef r]
+  set layer ""
+  set cut   0
+  foreach line [split [read $lef] "\n"] {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+      set layer $name
+      set cut   0
+    } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+      set cut 1
+    } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
+      [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+      puts "extraction: $layer $ohms ohm a cut"
+    } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} {
+      set layer ""
+      set cut   0
+    }
+  }
+  close $lef
+}

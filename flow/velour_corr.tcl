@@ -38,7 +38,7 @@ set macro_orientations {R0 MX}
 # The partition grid reaches no further than the partition itself
 set partition_halo     0.01
 
-# Ground bridges reach this far on each side of the partition edge
+# Ground bridges reach this far past the partition edge
 set bridge_reach       20.0
 
 # ----------------------------------------------------------------------------
@@ -104,11 +104,22 @@ set scan_groups {
 }
 
 # ----------------------------------------------------------------------------
+# Isolation
+# ----------------------------------------------------------------------------
+
+# Clamp gates, whose A pins take the partition's outputs
+set clamp_cells "u_isolation.u_iso_*.u_cell"
+
+# ----------------------------------------------------------------------------
 # Clock tree and repair
 # ----------------------------------------------------------------------------
 
 set cts_cluster_size   8
 set cts_max_skew       0.3
+
+# Sign-off holds clock pins to 150 ps at the typical corner. The tree is
+# built at the slow corner, where the cells' edges are about 1.5 times slower
+set cts_max_sink_slew  0.22
 set setup_margin       0.05
 set hold_margin        0.1
 set slew_margin        20
