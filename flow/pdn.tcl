@@ -98,34 +98,60 @@ if {$design eq "corr_sw"} {
     -width $topmetal2_width -spacing [expr {$topmetal2_pitch / 2.0 - $topmetal2_width}] \
     -pitch $topmetal2_pitch -offset $partition_offset -starts_with GROUND
   add_pdn_connect -grid partition_grid -layers {TopMetal1 TopMetal2}
+}
 
-  # The grid generator keeps the always-on straps 5 um clear of the
-  # partition's grid, which leaves the partition's ground an island. Short
-  # ground straps on the shared tracks bridge that gap on both sides
+pdngen
+
+if {$design ne "corr_sw"} {
+
+  # --------------------------------------------------------------------------
+  # Ground bridges
+  # --------------------------------------------------------------------------
+
+  # The grid generator ends each partition strap at the outermost pin of its
+  # net and keeps the always-on straps clear of the partition's grid, which
+  # leaves the partition's ground an island. Short ground straps on the
+  # shared tracks bridge that gap on both sides, each from the outermost
+  # ground pin to past the partition edge. They are drawn after the grid
+  # because the generator cuts its straps back to the last via before any
+  # shape already there, which reopens the gap at the east edge
   set block     [ord::get_db_block]
   set ground    [$block findNet $ground_net]
   set bridges   [odb::dbSWire_create $ground ROUTED]
   set layer     [[ord::get_db_tech] findLayer TopMetal2]
   set box       [$partition getBBox]
   set reach     [ord::microns_to_dbu $bridge_reach]
+
+  set west_pin  [$box xMax]
+  set east_pin  [$box xMin]
+  foreach pin [[$partition findITerm $ground_net] getGeometries] {
+    lassign $pin pin_layer pin_box
+    if {[$pin_layer getName] eq "TopMetal1"} {
+      set west_pin [expr {min($west_pin, [$pin_box xMax])}]
+      set east_pin [expr {max($east_pin, [$pin_box xMin])}]
+    }
+  }
+
   set half      [ord::microns_to_dbu [expr {$topmetal2_width / 2.0}]]
   set pitch     [ord::microns_to_dbu $topmetal2_pitch]
   set track     [expr {[$box yMin] + [ord::microns_to_dbu $partition_offset]}]
   while {$track + $half <= [$box yMax]} {
-    foreach {low high} [list [expr {[$box xMin] - $reach}] [expr {[$box xMin] + $reach}] \
-                             [expr {[$box xMax] - $reach}] [expr {[$box xMax] + $reach}]] {
+    foreach {low high} [list [expr {[$box xMin] - $reach}] $west_pin $east_pin [expr {[$box xMax] + $reach}]] {
       odb::dbSBox_create $bridges $layer $low [expr {$track - $half}] $high [expr {$track + $half}] STRIPE
     }
     incr track $pitch
   }
-}
 
-pdngen
+  # The generator's own check ran before the bridges and reports the
+  # partition's ground as cut off (PDN-0259), so it is checked again here
+  check_power_grid -net $ground_net
 
-# Pins of the switched supply on its TopMetal2 straps, which a macro grid
-# does not make by itself
-if {$design ne "corr_sw"} {
-  set block  [ord::get_db_block]
+  # --------------------------------------------------------------------------
+  # Switched supply pins
+  # --------------------------------------------------------------------------
+
+  # Pins of the switched supply on its TopMetal2 straps, which a macro grid
+  # does not make by itself
   set net    [$block findNet $switched_net]
   set bterm  [odb::dbBTerm_create $net $switched_net]
   $bterm setSigType POWER
