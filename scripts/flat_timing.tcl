@@ -1,6 +1,6 @@
 # ============================================================================
 # flat_timing.tcl
-# Flat slow-corner timing of the top and its partition
+# Flat timing of the top with its partition
 # ============================================================================
 
 set step       $::env(FLAT_STEP)
@@ -12,8 +12,108 @@ proc stop {text} {
   exit 1
 }
 
+proc figure {value} {
+  if {$value eq "" || $value eq "-"} {
+    return [format %10s "-"]
+  }
+  return [format %10.3f $value]
+}
+
+# Slack as a summary field, "-" where no path was timed
+proc field {value} {
+  return [expr {$value eq "" ? "-" : [format %.4f $value]}]
+}
+
+proc negative {value} {
+  return [expr {$value ne "-" && $value < 0}]
+}
+
 # ----------------------------------------------------------------------------
-# Wires of one level
+# Table of all modes and corners
+# ----------------------------------------------------------------------------
+
+# Runs in plain Tcl on the summaries that the timing sessions leave. A mode
+# or corner without its closing line counts as a failure, as does a
+# negative slack
+if {$step eq "table"} {
+  set modes   $::env(MODES)
+  set corners $::env(CORNERS)
+  set clock_rows    {}
+  set crossing_rows {}
+  set failures      {}
+  foreach corner $corners {
+    set summary_file $result_dir/flat_timing_$corner.txt
+    if {![file readable $summary_file]} {
+      lappend failures "no summary for corner $corner"
+      continue
+    }
+    set file [open $summary_file r]
+    set lines [split [string trim [read $file]] "\n"]
+    close $file
+    foreach mode $modes {
+      if {[lsearch -exact $lines "done $mode $corner"] < 0} {
+        lappend failures "no complete result for mode $mode at corner $corner"
+      }
+    }
+    foreach line $lines {
+      switch -- [lindex $line 0] {
+        clock    {lappend clock_rows    [lrange $line 1 end]}
+        crossing {lappend crossing_rows [lrange $line 1 end]}
+      }
+    }
+  }
+  if {[llength $clock_rows] == 0} {
+    lappend failures "no clock rows in any summary"
+  }
+
+  set table_file $result_dir/flat_timing_final.txt
+  set table [open $table_file w]
+  puts $table "Setup and hold by capture clock, worst path to each endpoint, in ns."
+  puts $table ""
+  puts $table [format "%-6s %-5s %-11s %10s %10s %10s %10s %8s  %s" \
+    Mode Corner Clock "Setup WNS" "Setup TNS" "Hold WNS" "Hold TNS" Failing Result]
+  foreach row $clock_rows {
+    lassign $row mode corner clock setup_wns setup_tns setup_failing - hold_wns hold_tns hold_failing -
+    set result pass
+    if {[negative $setup_wns] || [negative $hold_wns]} {
+      set result FAIL
+      lappend failures "$mode $corner $clock: setup WNS $setup_wns ns, hold WNS $hold_wns ns"
+    }
+    puts $table [format "%-6s %-5s %-11s %s %s %s %s %8d  %s" $mode $corner $clock [figure $setup_wns] \
+      [figure $setup_tns] [figure $hold_wns] [figure $hold_tns] [expr {$setup_failing + $hold_failing}] $result]
+  }
+  puts $table ""
+  puts $table "Paths through the partition's pins, worst path to each endpoint, in ns."
+  puts $table ""
+  puts $table [format "%-6s %-5s %-17s %10s %10s %8s  %s" \
+    Mode Corner Direction "Setup WNS" "Hold WNS" Timed Result]
+  foreach row $crossing_rows {
+    lassign $row mode corner direction setup_wns - - setup_timed hold_wns
+    set result pass
+    if {[negative $setup_wns] || [negative $hold_wns]} {
+      set result FAIL
+      lappend failures "$mode $corner $direction: setup WNS $setup_wns ns, hold WNS $hold_wns ns"
+    }
+    puts $table [format "%-6s %-5s %-17s %s %s %8d  %s" $mode $corner [string map {_ " "} $direction] \
+      [figure $setup_wns] [figure $hold_wns] $setup_timed $result]
+  }
+  close $table
+
+  set file [open $table_file r]
+  puts [read $file]
+  close $file
+  foreach failure $failures {
+    puts "FAIL flat timing: $failure"
+  }
+  if {[llength $failures] > 0} {
+    exit 1
+  }
+  puts "PASS flat timing: [llength $clock_rows] clock rows over modes $modes and corners $corners"
+  exit 0
+}
+
+# ----------------------------------------------------------------------------
+# Wires of one placed level
 # ----------------------------------------------------------------------------
 
 # Each level's wires are estimated in a session of its own, from its placed
@@ -46,12 +146,25 @@ if {$step ne "timing"} {
 }
 
 # ----------------------------------------------------------------------------
-# Flat design
+# Inputs
 # ----------------------------------------------------------------------------
 
-# The design is linked from Liberty alone, so that the partition instance
-# takes the placed netlist of the partition rather than its timing view
+# Placed levels are timed with ideal clocks, and a level without a SPEF
+# with ideal wires. Routed levels must bring their extracted SPEF and are
+# timed with propagated clocks
+set routed    [expr {$::env(FLAT_STAGE) eq "final"}]
+set top       $::env(TOP)
+set partition $::env(PARTITION_INSTANCE)
+set corner    $::env(CORNER)
+set modes     $::env(MODES)
+set report_file  $::env(REPORT_FILE)
+set summary_file [file rootname $report_file].txt
+file delete $summary_file
+
 foreach lib $::env(LIB_FILES) {
+  if {![file readable $lib]} {
+    stop "library $lib cannot be read"
+  }
   read_liberty $lib
 }
 foreach netlist $::env(NETLISTS) {
@@ -60,57 +173,41 @@ foreach netlist $::env(NETLISTS) {
   }
   read_verilog $netlist
 }
-set top       $::env(TOP)
-set partition $::env(PARTITION_INSTANCE)
-if {![link_design -hier -no_black_boxes $top]} {
-  stop "$top does not link"
+foreach {mode sdc} $modes {
+  if {![file readable $sdc]} {
+    stop "constraints $sdc of mode $mode cannot be read"
+  }
 }
-if {[llength [get_cells -quiet $partition/*]] == 0} {
-  stop "$partition holds no cells after linking"
-}
-read_sdc $::env(SDC_FILE)
 
-# ----------------------------------------------------------------------------
-# Parasitics
-# ----------------------------------------------------------------------------
+set spef_files {}
+set ideal      {}
+foreach {path spef} $::env(SPEF_FILES) {
+  if {[file readable $spef] && [file size $spef] > 0} {
+    lappend spef_files $path $spef
+  } elseif {$routed} {
+    stop "SPEF $spef of [expr {$path eq {.} ? $top : $path}] cannot be read"
+  } else {
+    lappend ideal [expr {$path eq "." ? $top : $path}]
+  }
+}
 
-set top_spef       $result_dir/$top.spef
-set partition_spef $result_dir/$::env(PARTITION).spef
-set estimated {}
-set ideal     {}
-if {[file exists $top_spef]} {
-  read_spef $top_spef
-  lappend estimated "$top from $top_spef"
-} else {
-  lappend ideal $top
-}
-if {[file exists $partition_spef]} {
-  read_spef -path $partition $partition_spef
-  lappend estimated "$partition from $partition_spef"
-} else {
-  lappend ideal $partition
-}
-if {[llength $estimated] == 0} {
-  set wires "Ideal wires: no SPEF could be written from either level's placement"
+if {$routed} {
+  set wires "extracted wires from [join [lmap {path spef} $spef_files {set spef}] {, }], propagated clocks"
+} elseif {[llength $spef_files] == 0} {
+  set wires "ideal wires, since no SPEF could be written from either level's placement, ideal clocks"
 } elseif {[llength $ideal] > 0} {
-  set wires "Wires estimated from placement for [join $estimated {, }]; ideal wires for [join $ideal {, }], whose SPEF could not be written"
+  set wires "wires estimated from placement except for [join $ideal {, }], which has ideal wires, ideal clocks"
 } else {
-  set wires "Wires estimated from placement for [join $estimated {, }]"
+  set wires "wires estimated from placement, ideal clocks"
 }
 
 # ----------------------------------------------------------------------------
-# Report
+# Figures
 # ----------------------------------------------------------------------------
 
-set report_file $result_dir/flat_timing.rpt
-set report [open $report_file w]
-puts $report $wires
-puts $report "Design $top with $partition linked flat, slow corner, ideal clocks, constraints $::env(SDC_FILE)"
-puts $report ""
-
-# Worst slack, total negative slack and failing endpoints of a set of path
-# ends. An endpoint that ends paths of several groups counts once, with its
-# worst slack.
+# Worst slack, total negative slack, failing and timed endpoints of a set
+# of path ends. An endpoint that ends paths of several groups counts once,
+# with its worst slack
 proc slack_figures {ends} {
   set worst_at [dict create]
   foreach end $ends {
@@ -135,207 +232,242 @@ proc slack_figures {ends} {
   return [list $worst $total $failing [dict size $worst_at]]
 }
 
-proc figure {value} {
-  if {$value eq ""} {
-    return [format %10s "-"]
+proc clock_name {clock} {
+  return [expr {$clock eq "" ? "unclocked" : [get_name $clock]}]
+}
+
+# Path ends sorted into a dictionary by capture clock
+proc ends_by_capture {ends} {
+  set sorted [dict create]
+  foreach end $ends {
+    dict lappend sorted [clock_name [get_property $end endpoint_clock]] $end
   }
-  return [format %10.3f $value]
+  return $sorted
+}
+
+proc worst_ends {ends count} {
+  set ranked [lsort -real -index 0 [lmap end $ends {list [get_property $end slack] $end}]]
+  return [lmap entry [lrange $ranked 0 [expr {$count - 1}]] {lindex $entry 1}]
+}
+
+proc path_lines {ends} {
+  set lines [list [format "  %10s  %-10s %-10s %s" Slack Launch Capture "Startpoint -> endpoint"]]
+  foreach end $ends {
+    lappend lines [format "  %10.3f  %-10s %-10s %s -> %s" [get_property $end slack] \
+      [clock_name [get_property $end startpoint_clock]] [clock_name [get_property $end endpoint_clock]] \
+      [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+  }
+  return $lines
+}
+
+# Warnings of one kind of check_setup, with the objects behind them. The
+# timer's own warnings from the first update of the session go into the
+# same file, so only the lines from check_setup's first warning on count
+proc setup_warnings {check file} {
+  check_setup -verbose $check > $file
+  set handle [open $file r]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set first [lsearch -regexp $lines {^Warning: }]
+  if {$first < 0} {
+    return ""
+  }
+  return [join [lsearch -all -inline -not -regexp [lrange $lines $first end] {^\[}] "\n"]
 }
 
 set all_ends {-group_path_count 1000000 -endpoint_path_count 1}
 
 # ----------------------------------------------------------------------------
-# Clocks
+# Modes
 # ----------------------------------------------------------------------------
 
-set clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]
-if {[llength $clocks] == 0} {
-  stop "the constraints define no clock"
-}
+set report [open $report_file w]
+puts $report "Design $top with $partition linked flat, $corner corner, $wires."
+puts $report "Modes: [join [lmap {mode sdc} $modes {format "%s (%s)" $mode $sdc}] {, }]."
+puts $report ""
+set section 0
+set session_summary {}
 
-puts $report "1 Clocks"
-puts $report ""
-puts $report "Setup and hold by capture clock, all path groups, in ns."
-puts $report ""
-puts $report [format "  %-12s %10s %10s %8s %8s %10s %10s %8s" \
-  Clock "Setup WNS" "Setup TNS" Failing Timed "Hold WNS" "Hold TNS" Failing]
-set untimed   {}
-set summaries {}
-foreach clock $clocks {
-  lassign [slack_figures [find_timing_paths -path_delay max -to [get_clocks $clock] {*}$all_ends]] \
-    setup_worst setup_total setup_failing setup_timed
-  lassign [slack_figures [find_timing_paths -path_delay min -to [get_clocks $clock] {*}$all_ends]] \
-    hold_worst hold_total hold_failing
-  if {$setup_timed == 0} {
-    lappend untimed $clock
+foreach {mode sdc} $modes {
+  incr section
+
+  # Linking again drops the constraints and the parasitics of the last mode
+  if {![link_design -hier -no_black_boxes $top]} {
+    stop "$top does not link: a cell is in no library read"
   }
-  puts $report [format "  %-12s %s %s %8d %8d %s %s %8d" $clock \
-    [figure $setup_worst] [figure $setup_total] $setup_failing $setup_timed \
-    [figure $hold_worst] [figure $hold_total] $hold_failing]
-  if {$setup_timed == 0} {
-    lappend summaries "flat timing $clock: no timed path"
-  } else {
-    lappend summaries [format "flat timing %s: setup WNS %.3f ns, TNS %.3f ns, %d of %d endpoints failing" \
-      $clock $setup_worst $setup_total $setup_failing $setup_timed]
+  if {[llength [get_cells -quiet $partition/*]] == 0} {
+    stop "$partition holds no cells after linking"
   }
-}
-puts $report ""
 
-# Launch and capture clock of each setup endpoint's worst path, which shows
-# the crossings that no exception bounds
-puts $report "Setup by launch and capture clock, worst path to each endpoint, in ns."
-puts $report ""
-puts $report [format "  %-12s %-12s %10s %10s %8s %8s" Launch Capture WNS TNS Failing Timed]
-set pairs  [dict create]
-set groups [dict create]
-foreach end [find_timing_paths -path_delay max {*}$all_ends] {
-  set launch  [get_property $end startpoint_clock]
-  set capture [get_property $end endpoint_clock]
-  set launch  [expr {$launch eq "" ? "-" : [get_name $launch]}]
-  set capture [expr {$capture eq "" ? "-" : [get_name $capture]}]
-  dict lappend pairs [list $launch $capture] $end
-  dict lappend groups [$end path_group] $end
-}
-foreach pair [lsort [dict keys $pairs]] {
-  lassign [slack_figures [dict get $pairs $pair]] worst total failing timed
-  puts $report [format "  %-12s %-12s %s %s %8d %8d" {*}$pair [figure $worst] [figure $total] $failing $timed]
-}
-puts $report ""
-
-# ----------------------------------------------------------------------------
-# Path groups
-# ----------------------------------------------------------------------------
-
-puts $report "2 Path groups"
-puts $report ""
-puts $report "Setup by the timer's path groups, in ns."
-puts $report ""
-puts $report [format "  %-14s %10s %10s %8s %8s" Group WNS TNS Failing Timed]
-foreach group [lsort [dict keys $groups]] {
-  lassign [slack_figures [dict get $groups $group]] worst total failing timed
-  puts $report [format "  %-14s %s %s %8d %8d" $group [figure $worst] [figure $total] $failing $timed]
-}
-puts $report ""
-
-# ----------------------------------------------------------------------------
-# Boundary crossings
-# ----------------------------------------------------------------------------
-
-set top_registers       {}
-set partition_registers {}
-foreach register [all_registers -cells] {
-  if {[string match $partition/* [get_full_name $register]]} {
-    lappend partition_registers $register
-  } else {
-    lappend top_registers $register
+  # The constraints come before the wires, so that their loads are timed
+  # with the SPEF
+  set ::clock_tree_built $routed
+  read_sdc $sdc
+  foreach {path spef} $spef_files {
+    if {$path eq "."} {
+      read_spef $spef
+    } else {
+      read_spef -path $path $spef
+    }
   }
-}
 
-puts $report "3 Boundary crossings"
-puts $report ""
-puts $report "Register to register setup and recovery paths across the boundary of $partition, worst path to each endpoint, in ns."
-puts $report ""
-set crossings [list \
-  "top to partition" $top_registers $partition_registers \
-  "partition to top" $partition_registers $top_registers]
-set worst_crossings {}
-foreach {direction from to} $crossings {
-  set ends [find_timing_paths -path_delay max -from $from -to $to {*}$all_ends]
-  lassign [slack_figures $ends] worst total failing timed
-  puts $report [format "  %-18s WNS %s  TNS %s  %d of %d endpoints failing" \
-    $direction [figure $worst] [figure $total] $failing $timed]
-  set ranked [lsort -real -index 0 [lmap end $ends {list [get_property $end slack] $end}]]
-  lappend worst_crossings $direction $from $to [lmap entry [lrange $ranked 0 9] {lindex $entry 1}]
-}
-puts $report ""
+  # Clocks
+  set clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]
+  if {[llength $clocks] == 0} {
+    stop "mode $mode defines no clock"
+  }
+  set check_file $result_dir/flat_timing_${corner}_${mode}_check.txt
+  foreach check {-no_clock -generated_clocks} {
+    set warnings [setup_warnings $check $check_file]
+    if {$warnings ne ""} {
+      puts [join [lrange [split $warnings "\n"] 0 20] "\n"]
+      stop "mode $mode at $corner: check_setup $check is not clean"
+    }
+  }
+  set notes [setup_warnings -unconstrained_endpoints $check_file]
 
-foreach {direction from to ends} $worst_crossings {
-  puts $report "Worst $direction paths:"
+  # Parasitics: a routed driver without extracted wire must drive nothing
+  set unannotated {}
+  if {[llength $spef_files] > 0} {
+    set annotation_file $result_dir/flat_timing_${corner}_${mode}_annotation.txt
+    report_parasitic_annotation -report_unannotated > $annotation_file
+    set handle [open $annotation_file r]
+    foreach line [split [read $handle] "\n"] {
+      set name [string trim $line]
+      set pin  [get_pins -quiet $name]
+      if {[llength $pin] == 0} {
+        set pin [get_ports -quiet $name]
+      }
+      if {[llength $pin] == 0} {
+        continue
+      }
+      set net [get_nets -quiet -of_objects $pin]
+      if {[llength $net] == 0} {
+        continue
+      }
+      set others [lsearch -all -inline -not -exact \
+        [lmap other [get_pins -quiet -of_objects $net] {get_full_name $other}] $name]
+      if {[llength $others] > 0} {
+        lappend unannotated $name
+      }
+    }
+    close $handle
+    if {$routed && [llength $unannotated] > 0} {
+      stop "mode $mode at $corner: [llength $unannotated] loaded drivers have no extracted wire, first [lindex $unannotated 0]"
+    }
+  }
+
+  # Setup and hold by capture clock. Paths that end on no clock are bound
+  # by a maximum delay alone and form a row of their own
+  set setup_by_clock [ends_by_capture [find_timing_paths -path_delay max {*}$all_ends]]
+  set hold_by_clock  [ends_by_capture [find_timing_paths -path_delay min {*}$all_ends]]
+  if {[dict size $setup_by_clock] == 0} {
+    stop "mode $mode at $corner: no timed path"
+  }
+
+  puts $report "$section Mode $mode"
   puts $report ""
-  puts $report [format "  %10s  %-10s %-10s %s" Slack Launch Capture "Startpoint -> endpoint"]
-  foreach end $ends {
-    set launch  [get_property $end startpoint_clock]
-    set capture [get_property $end endpoint_clock]
-    puts $report [format "  %10.3f  %-10s %-10s %s -> %s" [get_property $end slack] \
-      [expr {$launch eq "" ? "-" : [get_name $launch]}] [expr {$capture eq "" ? "-" : [get_name $capture]}] \
-      [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+  puts $report "$section.1 Clocks"
+  puts $report ""
+  puts $report "Setup and hold by capture clock, recovery and removal included, worst path to each endpoint, in ns."
+  puts $report ""
+  puts $report [format "  %-11s %10s %10s %8s %8s %10s %10s %8s %8s" \
+    Clock "Setup WNS" "Setup TNS" Failing Timed "Hold WNS" "Hold TNS" Failing Timed]
+  set captured [lsort -unique [concat $clocks [dict keys $setup_by_clock] [dict keys $hold_by_clock]]]
+  foreach clock $captured {
+    set setup_ends [expr {[dict exists $setup_by_clock $clock] ? [dict get $setup_by_clock $clock] : {}}]
+    set hold_ends  [expr {[dict exists $hold_by_clock $clock] ? [dict get $hold_by_clock $clock] : {}}]
+    lassign [slack_figures $setup_ends] setup_wns setup_tns setup_failing setup_timed
+    lassign [slack_figures $hold_ends]  hold_wns hold_tns hold_failing hold_timed
+    puts $report [format "  %-11s %s %s %8d %8d %s %s %8d %8d" $clock \
+      [figure $setup_wns] [figure $setup_tns] $setup_failing $setup_timed \
+      [figure $hold_wns] [figure $hold_tns] $hold_failing $hold_timed]
+    if {$clock ne "unclocked" && ($setup_timed == 0 || $hold_timed == 0)} {
+      close $report
+      stop "mode $mode at $corner: clock $clock captures no [expr {$setup_timed == 0 ? {setup} : {hold}}] path"
+    }
+    lappend session_summary [format "clock %s %s %s %s %.4f %d %d %s %.4f %d %d" $mode $corner $clock \
+      [field $setup_wns] $setup_tns $setup_failing $setup_timed [field $hold_wns] $hold_tns $hold_failing $hold_timed]
   }
   puts $report ""
+  if {$notes ne ""} {
+    puts $report "check_setup -unconstrained_endpoints:"
+    foreach line [split $notes "\n"] {
+      puts $report "  $line"
+    }
+    puts $report ""
+  }
+
+  # Paths through the partition's pins, clock pins aside
+  set inputs  [get_pins -quiet $partition/* -filter "direction == input"]
+  set outputs [get_pins -quiet $partition/* -filter "direction == output"]
+  if {[llength $inputs] == 0 || [llength $outputs] == 0} {
+    stop "$partition shows no boundary pins"
+  }
+  puts $report "$section.2 Boundary"
+  puts $report ""
+  puts $report "Paths through the pins of $partition, worst path to each endpoint, in ns."
+  puts $report ""
+  puts $report [format "  %-17s %10s %10s %8s %8s %10s %10s %8s %8s" \
+    Direction "Setup WNS" "Setup TNS" Failing Timed "Hold WNS" "Hold TNS" Failing Timed]
+  set listings {}
+  foreach {direction pins} [list into_partition $inputs out_of_partition $outputs] {
+    set setup_ends [find_timing_paths -path_delay max -through $pins {*}$all_ends]
+    set hold_ends  [find_timing_paths -path_delay min -through $pins {*}$all_ends]
+    lassign [slack_figures $setup_ends] setup_wns setup_tns setup_failing setup_timed
+    lassign [slack_figures $hold_ends]  hold_wns hold_tns hold_failing hold_timed
+    puts $report [format "  %-17s %s %s %8d %8d %s %s %8d %8d" [string map {_ " "} $direction] \
+      [figure $setup_wns] [figure $setup_tns] $setup_failing $setup_timed \
+      [figure $hold_wns] [figure $hold_tns] $hold_failing $hold_timed]
+    lappend session_summary [format "crossing %s %s %s %s %.4f %d %d %s %.4f %d %d" $mode $corner $direction \
+      [field $setup_wns] $setup_tns $setup_failing $setup_timed [field $hold_wns] $hold_tns $hold_failing $hold_timed]
+    lappend listings "setup, [string map {_ " "} $direction]" [worst_ends $setup_ends 10]
+    lappend listings "hold, [string map {_ " "} $direction]" [worst_ends $hold_ends 10]
+  }
+  puts $report ""
+  foreach {title ends} $listings {
+    puts $report "Worst paths, $title:"
+    puts $report ""
+    foreach line [path_lines $ends] {
+      puts $report $line
+    }
+    puts $report ""
+  }
+
+  # Worst paths in full
+  puts $report "$section.3 Worst paths"
+  puts $report ""
+  close $report
+  set path_options {-format full_clock_expanded -fields {slew cap fanout} -digits 3}
+  report_checks -path_delay max -group_path_count 1 {*}$path_options >> $report_file
+  report_checks -path_delay min -group_path_count 1 {*}$path_options >> $report_file
+  foreach pins [list $inputs $outputs] {
+    report_checks -path_delay max -through $pins {*}$path_options >> $report_file
+    report_checks -path_delay min -through $pins {*}$path_options >> $report_file
+  }
+  set report [open $report_file a]
+
+  lappend session_summary "done $mode $corner"
+  set setup_slacks {}
+  set hold_slacks  {}
+  foreach line $session_summary {
+    if {[lindex $line 0] eq "clock" && [lindex $line 1] eq $mode} {
+      lappend setup_slacks [lindex $line 4]
+      lappend hold_slacks  [lindex $line 8]
+    }
+  }
+  set setup_slacks [lsearch -all -inline -not -exact $setup_slacks -]
+  set hold_slacks  [lsearch -all -inline -not -exact $hold_slacks -]
+  puts [format "flat timing %s %s: setup WNS %.3f ns, hold WNS %.3f ns" $mode $corner \
+    [tcl::mathfunc::min {*}$setup_slacks] [tcl::mathfunc::min {*}$hold_slacks]]
 }
-
-# ----------------------------------------------------------------------------
-# Parasitic annotation
-# ----------------------------------------------------------------------------
-
-# Drivers that no SPEF covers are mostly tie cells and the buffers behind
-# them, whose nets never switch. Those that reach a timed endpoint are listed.
-set annotation_file $result_dir/flat_timing_annotation.txt
-report_parasitic_annotation -report_unannotated > $annotation_file
-set file [open $annotation_file r]
-set unannotated {}
-foreach line [split [read $file] "\n"] {
-  set name [string trim $line]
-  if {[string first / $name] > 0 || [llength [get_ports -quiet $name]] > 0} {
-    lappend unannotated $name
-  }
-}
-close $file
-set timed_unannotated {}
-foreach name $unannotated {
-  set pin [get_pins -quiet $name]
-  if {[llength $pin] == 0} {
-    set pin [get_ports -quiet $name]
-  }
-  if {[llength $pin] == 0} {
-    continue
-  }
-  set slack [get_property $pin slack_max]
-  if {[string is double -strict $slack] && abs($slack) < 1e6} {
-    lappend timed_unannotated "$name [format %.3f $slack]"
-  }
-}
-
-puts $report "4 Parasitic annotation"
-puts $report ""
-if {[llength $estimated] == 0} {
-  puts $report "No SPEF was read, so every net is timed as an ideal wire."
-} else {
-  puts $report "[llength $unannotated] drivers have no estimated wire, [llength $timed_unannotated] of them on timed paths."
-  foreach entry [lrange $timed_unannotated 0 19] {
-    puts $report "  $entry"
-  }
-}
-puts $report ""
-
-# ----------------------------------------------------------------------------
-# Worst paths
-# ----------------------------------------------------------------------------
-
-puts $report "5 Worst paths"
-puts $report ""
 close $report
-
-report_checks -path_delay max -group_path_count 1 -format full_clock_expanded \
-  -fields {slew cap fanout} -digits 3 >> $report_file
-foreach {direction from to ends} $worst_crossings {
-  if {[llength $ends] > 0} {
-    set report [open $report_file a]
-    puts $report "Worst $direction path:"
-    close $report
-    report_checks -path_delay max -from $from -to $to -format full_clock_expanded \
-      -fields {slew cap fanout} -digits 3 >> $report_file
-  }
-}
 
 # ----------------------------------------------------------------------------
 # Summary
 # ----------------------------------------------------------------------------
 
-puts $wires
-foreach line $summaries {
-  puts $line
-}
+set handle [open $summary_file w]
+puts $handle [join $session_summary "\n"]
+close $handle
 puts "flat timing report: $report_file"
-if {[llength $untimed] > 0} {
-  stop "no timed path captured by [join $untimed {, }]"
-}
