@@ -1,0 +1,48 @@
+# ============================================================================
+# power_cycle.mk
+# Power-cycle simulation of the final netlists
+# ============================================================================
+
+POWER_DIR      := $(BUILD)/checks/power_cycle
+POWER_SW        = $(corr_sw_DIR)/final/corr_sw.v
+POWER_TOP       = $(velour_corr_DIR)/final/velour_corr.v
+POWER_SCRIPT   := tests/power_cycle/power_netlists.py
+POWER_BENCH    := rtl/velour_pkg.sv model/velour_model_pkg.sv tb/velour_tb_pkg.sv tb/apb_master.sv \
+                  tb/stream_sink.sv tb/power_regulator.sv tests/power_cycle/switched_cells.sv \
+                  tests/power_cycle/power_cycle_tb.sv
+
+# Netlists, probes and file list of one run: folder, further options
+define power_setup
+	@mkdir -p $(1)
+	python3 $(POWER_SCRIPT) --partition $(POWER_SW) --top $(POWER_TOP) \
+	  --cells $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v --out $(1) $(2) | tee $(1)/netlists.log
+	printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(1)/corr_sw_switched.v $(1)/velour_corr.v $(POWER_BENCH) > $(1)/files.f
+endef
+
+power_run = $(call SIMULATE_GATES,$(1)/files.f,$(1),power_cycle_tb) > $(1)/power.log 2>&1
+
+power-cycle: $(POWER_SW) $(POWER_TOP) $(POWER_SCRIPT) $(POWER_BENCH)
+	$(call power_setup,$(POWER_DIR))
+	start=$$SECONDS; \
+	$(call power_run,$(POWER_DIR)) || status=$$?; \
+	grep -E '^(PASS|FAIL|FIGURE)' $(POWER_DIR)/power.log || true; \
+	echo "power cycle: $$((SECONDS - start)) s"; \
+	test -z "$$status" && grep -q '^PASS all' $(POWER_DIR)/power.log
+
+# The top with the partition's sample-side reset taken from the port, so that
+# it misses the partition reset at power-up: R8 must fail
+POWER_SELFTEST := $(BUILD)/checks/selftest/power_cycle
+POWER_EDITS    := tests/cases/power_cycle_bad/netlist_edits.txt
+
+power-cycle-selftest: $(POWER_SW) $(POWER_TOP) $(POWER_SCRIPT) $(POWER_BENCH) $(POWER_EDITS)
+	$(call power_setup,$(POWER_SELFTEST),--edits $(POWER_EDITS))
+	if $(call power_run,$(POWER_SELFTEST)); then \
+	  grep -E '^(PASS|FAIL)' $(POWER_SELFTEST)/power.log || true; \
+	  echo "power cycle passed a sample side without the partition reset"; exit 1; \
+	fi
+	grep -E '^(PASS|FAIL)' $(POWER_SELFTEST)/power.log
+	grep -q '^FAIL R8 sample side' $(POWER_SELFTEST)/power.log
+	! grep -q '^PASS all' $(POWER_SELFTEST)/power.log
+	@echo "power cycle failed the sample side without the partition reset, as it must"
+
+.PHONY: power-cycle power-cycle-selftest
