@@ -46,7 +46,7 @@ RTL_velour_corr  ?= $(RTL_COMMON) $(sort $(wildcard rtl/corr_sw/*.sv)) $(sort $(
 SDC_corr_sw      ?= constraints/corr_sw_func.sdc
 SDC_velour_corr  ?= constraints/velour_corr_func.sdc
 SDC_ALL_corr_sw  := $(wildcard constraints/corr_sw_*.sdc)
-SDC_ALL_velour_corr := $(wildcard constraints/velour_corr_*.sdc)
+SDC_ALL_velour_corr := $(filter-out constraints/velour_corr_flat%,$(wildcard constraints/velour_corr_*.sdc))
 
 # The top sees the partition as a macro, through the views of its placement
 PARTITION_VIEWS  := $(BUILD)/corr_sw/views
@@ -230,31 +230,7 @@ clean:
 # Flat timing
 # ----------------------------------------------------------------------------
 
-# Both placed levels linked into one design and timed at the slow corner
-# under the top's functional constraints, before the clock tree
-FLAT_DIR := $(BUILD)/flat
-
-# Wires of one level from its database, or from its DEF in OpenROAD where no
-# SPEF came of that; with neither, the level is timed with ideal wires
-define flat_parasitics
-	FLAT_STEP=parasitics FLOW_SETTINGS=flow/$(1).tcl LIB_FILES="$(LIBS_$(1))" RESULT_DIR=$(FLAT_DIR) \
-	  STAGE_IN=$($(1)_DIR)/place/$(1)_placed.odb $(PNR) scripts/flat_timing.tcl 2>&1 | tee $(FLAT_DIR)/$(1)_parasitics.log
-	test -f $(FLAT_DIR)/$(1).spef || \
-	  FLAT_STEP=parasitics FLOW_SETTINGS=flow/$(1).tcl LIB_FILES="$(LIBS_$(1))" LEF_FILES="$(LEFS_$(1))" RESULT_DIR=$(FLAT_DIR) \
-	  DEF_FILE=$($(1)_DIR)/place/$(1)_placed.def $(OPENROAD_RUN) scripts/flat_timing.tcl 2>&1 | tee -a $(FLAT_DIR)/$(1)_parasitics.log
-endef
-
-flat-timing: $(corr_sw_DIR)/place/corr_sw_placed.odb $(velour_corr_DIR)/place/velour_corr_placed.odb scripts/flat_timing.tcl constraints/velour_corr_flat.sdc
-	@mkdir -p $(FLAT_DIR)
-	rm -f $(FLAT_DIR)/*.spef
-	$(call flat_parasitics,corr_sw)
-	$(call flat_parasitics,velour_corr)
-	FLAT_STEP=timing LIB_FILES="$(CELL_LIB_slow) $(SRAM_LIB_slow)" RESULT_DIR=$(FLAT_DIR) \
-	  NETLISTS="$(corr_sw_DIR)/place/corr_sw_placed.v $(velour_corr_DIR)/place/velour_corr_placed.v" \
-	  TOP=velour_corr PARTITION=corr_sw PARTITION_INSTANCE=u_sw SDC_FILE=constraints/velour_corr_flat.sdc \
-	  $(PNR) scripts/flat_timing.tcl 2>&1 | tee $(FLAT_DIR)/flat_timing.log
-
-.PHONY: flat-timing
+include scripts/flat_timing.mk
 
 # ----------------------------------------------------------------------------
 # Clock tree, routing and GDS
@@ -267,6 +243,7 @@ flat-timing: $(corr_sw_DIR)/place/corr_sw_placed.odb $(velour_corr_DIR)/place/ve
 # ----------------------------------------------------------------------------
 
 -include scripts/checks.mk
+-include scripts/power_cycle.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -275,12 +252,15 @@ flat-timing: $(corr_sw_DIR)/place/corr_sw_placed.odb $(velour_corr_DIR)/place/ve
 # Both levels to GDS, the project's own checks on the final netlists, then
 # the sign-off command on the partition and on the top. Outside CI
 SIGNOFF_JOBS ?= 6
+SIGNOFF_FLAGS ?=
 
 signoff: final
 	$(MAKE) scan-shift SCAN_STAGE=final
 	$(MAKE) reset-xcheck
+	$(MAKE) power-cycle
 	$(MAKE) clock-tree-flat
-	signoff run signoff/corr_sw.toml --out $(BUILD)/signoff/corr_sw -j $(SIGNOFF_JOBS)
-	signoff run signoff/velour_corr.toml --out $(BUILD)/signoff/velour_corr -j $(SIGNOFF_JOBS)
+	$(MAKE) flat-timing-final
+	signoff run signoff/corr_sw.toml --out $(BUILD)/signoff/corr_sw -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	signoff run signoff/velour_corr.toml --out $(BUILD)/signoff/velour_corr -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 .PHONY: signoff
