@@ -48,16 +48,17 @@ signoff_early() {
 # Tools
 step tools make check-tools
 
-# Function: lock, design description and testbench of both levels, and the
-# mutants, which take longest, in the background beside the layout steps
+# Function: lock, design description, testbench and coverage of both levels,
+# and the mutants, which take longest, in the background beside the layout
+# steps
 (passed=0
  failed=0
- step function-velour_corr signoff_step signoff/velour_corr.toml lock,design,bench,mutants build/ci/function-velour_corr \
+ step function-velour_corr signoff_step signoff/velour_corr.toml lock,design,bench,coverage,mutants build/ci/function-velour_corr \
   > "$log_dir/function-velour_corr.step" 2>&1
  echo "$passed $failed" > "$log_dir/function-velour_corr.tally") &
 function_job=$!
 
-step function-corr_sw signoff_step signoff/corr_sw.toml lock,design,bench build/ci/function-corr_sw
+step function-corr_sw signoff_step signoff/corr_sw.toml lock,design,bench,coverage build/ci/function-corr_sw
 
 # Layout: the partition through global placement with its checks and the
 # equivalence of the placed netlist, then the top's synthesis
