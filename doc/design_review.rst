@@ -56,12 +56,12 @@ R2   A 32-cycle slot has 31 edges        high      The last pair loads from the 
      from stale sums, or a 33-cycle
      slot raises the cost to 8.27
      cycles a sample.
-R3   After power-up or reset the delay   high      A valid-from position per channel   power run with delays of 32 and     RTL passed
+R3   After power-up or reset the delay   high      A valid-from position per channel   power run with delays of 32 and     passed
      lines and coherent stores are                 makes older replica samples zero.   4,000 after a start. steering run
      unwritten. Up to 127 batches read             The first round after a start       with delays of 32 and DELAY_MAX.
-     such words at a delay of 4,000,               loads zeros and dumps nothing, and  Final-netlist power-cycle
-     which puts X into four-state                  the first epoch is flagged          simulation (planned)
-     simulation and random values into             partial, in RTL and model alike
+     such words at a delay of 4,000,               loads zeros and dumps nothing, and  Final-netlist power cycle, all
+     which puts X into four-state                  the first epoch is flagged          SRAM words unknown at power-up
+     simulation and random values into             partial, in RTL and model alike     (run record r09)
      gate simulation and the stream.               (section 6.2).
 R4   A dump spans slot 7 of an epoch's   medium    A stop takes effect only at a       stops run, stop and power-down      passed
      last round and slots 0 to 6 of the            round boundary outside a dump       requested in every slot around a
@@ -81,17 +81,17 @@ R6   Scan shift through the reset        medium    In test_mode every internal r
      flops pulses internal resets and              sequencer's outputs are held. The   first routed netlists, length and
      toggles pwr_sw_req.                           reset crossings have a test-mode    order of every chain (run record
                                                    entry (section 7.3).                r07)
-R7   Only the sequencer knows whether    medium    presetn restarts the sequencer in   resets run, presetn alone in        RTL passed
+R7   Only the sequencer knows whether    medium    presetn restarts the sequencer in   resets run, presetn alone in        passed
      VDD_SW is on. Reset to on, it                 its power-down path. The clamps     mid-traffic with an access in the
      opens the clamps onto an unpowered            engage before pwr_sw_req falls,     first cycle after it.
      partition. Reset to off, it drops             and presetn alone discards the      Final-netlist power-cycle
      the supply before the clamps                  epoch in flight (section 8.5).      simulation, no always-on flop or
-     engage.                                                                           output unknown (planned)
-R8   The partition's sample_clk flops    medium    The partition reset also resets     power run, clamps engaged with      RTL passed
+     engage.                                                                           output unknown (r09)
+R8   The partition's sample_clk flops    medium    The partition reset also resets     power run, clamps engaged with      passed
      are reset only by the port                    the sample side through its own     VDD_SW off, power-up and reload.
      sample_rst_n, which stays high                synchronizer, and the clamps open   Final-netlist power-cycle
-     through a power cycle, so the FIFO            only after both resets are seen     simulation (planned)
-     pointers come up unknown and reach            released (section 8.3).
+     through a power cycle, so the FIFO            only after both resets are seen     simulation, sample_rst_n held high
+     pointers come up unknown and reach            released (section 8.3).             (r09)
      the always-on side when the clamps
      open.
 R9   The waveforms were never summed     medium    Sums over INCOH_EPOCHS, saturating  workload run against the model.     passed
@@ -100,28 +100,28 @@ R9   The waveforms were never summed     medium    Sums over INCOH_EPOCHS, satur
      write on a single-port buffer.                2 × LAGS cycles, 512 cycles an      with INCOH_EPOCHS 2
                                                    epoch and 8.04 cycles a sample at
                                                    LAGS = 48 (sections 3.5 and 5.1).
-R10  With TREADY always high a readout   medium    The workload's sink holds TREADY    workload run, readout held over     RTL passed
+R10  With TREADY always high a readout   medium    The workload's sink holds TREADY    workload run, readout held over     passed
      ends long before the next dump, so            low so that a readout overlaps the  the next dump, window times
      the peak load never occurs in the             next dump, and the workload prints  printed. Sign-off power and IR
-     run that gives power and IR drop.             the window's FIGURE times.          with that window (planned)
+     run that gives power and IR drop.             the window's FIGURE times.          with both windows (r09)
                                                    Superseded in part by row S1.
-R11  The partition's farthest sinks are  high      Split of 0.5 ns at the top and 2.5  Flat clock tree report: 1.67 to     passed
-     about 2.5 mm from its clock pin               ns in the partition, a placed       2.15 ns insertion and 0.48 ns skew
-     and need 2.1 to 2.55 ns, more than            trunk with repeaters, and the       over all clk sinks, the top's
-     the 2.2 ns first allotted. Top                top's own sinks delayed to the      registers at the partition's sink
-     sinks at 0.8 ns would be 2.2 ns               partition's sink latency (section   latency. Sign-off hold met at
-     early against the lanes and fail              12).                                every corner of both levels (run
-     hold at every boundary crossing.                                                  record r08)
-R12  SRAM address and data hold is       medium    SRAMs clocked from their register   Sign-off hold slack at the fast     passed
-     about 0.9 to 1.0 ns at the slow               bank's leaf and somewhat early,     corner +0.027 ns in the partition
-     corner against about 0.4 ns of                the rest padded. About 1,200 cells  and +0.009 ns at the top; 1,092
-     register clock-to-output, about               budgeted in the area and the pin    repair cells in the partition and
-     -0.6 ns on some 690 inputs. The               channels (sections 3.6 and 10.1).   154 at the top (run record r08)
+R11  The partition's farthest sinks are  high      Split of 0.5 ns at the top and 2.5  Flat clock tree report: 2.121 to    passed
+     about 2.5 mm from its clock pin               ns in the partition, a placed       2.750 ns over all clk sinks, the
+     and need 2.1 to 2.55 ns, more than            trunk with repeaters, and the       top's registers at the
+     the 2.2 ns first allotted. Top                top's own sinks delayed to the      partition's latest sinks. Flat
+     sinks at 0.8 ns would be 2.2 ns               partition's sink latency (section   hold met in every mode and corner
+     early against the lanes and fail              12).                                (r09). The skew of 0.630 ns is
+     hold at every boundary crossing.                                                  open (section 12)
+R12  SRAM address and data hold is       medium    SRAMs clocked from their register   Sign-off hold met at the fast       passed
+     about 0.9 to 1.0 ns at the slow               bank's leaf and somewhat early,     corner at both levels; 1,028
+     corner against about 0.4 ns of                the rest padded. About 1,200 cells  repair cells in the partition and
+     register clock-to-output, about               budgeted in the area and the pin    293 at the top (run record r09)
+     -0.6 ns on some 690 inputs. The               channels (sections 3.6 and 10.1).
      delay cells were not in the area.
-R13  The first outline of 2,760 x 1,380  medium    First estimate 2,790 x 1,395 um.    Floorplan check of utilization on   planned
-     um gives 52.5% with the estimated             The outline is fixed at RTL freeze  the placed and the final layout
-     cells and more with the hold                  from the measured area (section     (planned)
-     cells, not 52%.                               10.1).
+R13  The first outline of 2,760 x 1,380  medium    First estimate 2,790 x 1,395 um.    Floorplan check of utilization on   passed
+     um gives 52.5% with the estimated             The outline is fixed at RTL freeze  the placed layout in CI, 50.5%
+     cells and more with the hold                  from the measured area, 2,987.04 x  measured on the final layout (r09)
+     cells, not 52%.                               1,493.10 um (section 10.1).
 R14  With sign-off's own factor of 1.5   none      No change. The limit is a ceiling   Cell count of the placed design     open
      the cells limits of 54,000 and                on synthesis only, twice each       against 31,000, recorded with the
      8,000 admit 81,000 and 12,000                 level's estimate because synthesis  runs of the flow. Far above it,
@@ -138,12 +138,12 @@ The cases found in the revised architecture are listed below.
 ===  ==================================  ========  ==================================  ==================================  ==========
 Row  Failing case                        Severity  Fix                                 Covered by                          Status
 ===  ==================================  ========  ==================================  ==================================  ==========
-S1   The power window over a dump sees   medium    The power workload's window is to   workload run, window over the       open
-     the lanes busy only 32 of every               be taken over the back-to-back      overlap of a dump and a readout
-     128 cycles (25%). The back-to-back            rounds after a dump with the        only. Window over the
-     rounds right after a dump keep                readout running. The dump window    back-to-back rounds and the
-     them 100% busy with a readout                 is analysed too, and each rail is   analysis of both with the first
-     still running, so the IR analysis             held to its limit in the worse one  power sign-off (planned)
+S1   The power window over a dump sees   medium    The power workload's window is to   workload run, both windows with     passed
+     the lanes busy only 32 of every               be taken over the back-to-back      the readout running. Sign-off
+     128 cycles (25%). The back-to-back            rounds after a dump with the        power and IR over each window at
+     rounds right after a dump keep                readout running. The dump window    both levels, every rail within
+     them 100% busy with a readout                 is analysed too, and each rail is   its limit in both (r09)
+     still running, so the IR analysis             held to its limit in the worse one
      misses the real peak.                         (section 8.6).
 S2   RUN cleared and set again before    high      Every RUN after reset, power-up or  stops run, a stop and a new RUN in  passed
      the stop takes effect lets the                a stop is a start. A stop request   every trial. apb run with a RUN
@@ -158,16 +158,16 @@ S3   Nothing ties the NCO start phases   medium    Samples are discarded until t
                                                    synchronizer leaves 2 to 3 sample
                                                    periods of uncertainty, which is
                                                    stated (section 6.1).
-S4   An incoherent sum continues across  medium    A stop, power-down or any reset of  power run with a sum cut by a       RTL passed
+S4   An incoherent sum continues across  medium    A stop, power-down or any reset of  power run with a sum cut by a       passed
      a power-down, so epochs from                  the partition discards the open     power-down. stops run with
      before and after the gap are added            sum and counts it. The first dump   INCOH_EPOCHS 1 and 2.
      into one waveform.                            after a start writes without        DISCARDED_SUMS checked in both.
                                                    reading (section 6.4).              Final-netlist power-cycle
-                                                                                       simulation (planned)
-S5   presetn sets the clamp-enable       medium    presetn engages the clamps on a     resets run, presetn alone in        RTL passed
+                                                                                       simulation (r09)
+S5   presetn sets the clamp-enable       medium    presetn engages the clamps on a     resets run, presetn alone in        passed
      flops asynchronously, which                   clk edge after its release,         mid-traffic. Sign-off
      switches the clamps into running              through a synchronizer, and holds   clock-domain crossing check
-     clk logic and can make it                     pwr_sw_req and the partition        (planned)
+     clk logic and can make it                     pwr_sw_req and the partition        (r09)
      metastable.                                   resets until the clamps are
                                                    engaged. Only rst_n, which also
                                                    resets the receiving logic, sets
@@ -180,7 +180,4 @@ S6   After a reset, a pwr_sw_ack still   medium    The sequencer's reset state w
                                                    the wait is held (section 8.5).
 ===  ==================================  ========  ==================================  ==================================  ==========
 
-S1 is still open. The workload run's window lies over the overlap of a dump
-and a readout, and the window over the back-to-back rounds, with the analysis
-of both windows, comes with the first power sign-off. S2 to S6 are fixed in
-the RTL, and their testbench runs pass.
+Every case of the second review is fixed, and its runs pass.

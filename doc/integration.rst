@@ -149,7 +149,6 @@ The chip provides the items below.
 9 Outline and pins
 ==================
 
-The outline is a 2:1 rectangle. Its first estimate is 2,790 x 1,395 um, and
-it is fixed at RTL freeze from the measured area, when the figures here are
-updated. The west edge carries the six sample port pins and the east edge the
-other 152 pins.
+The outline is a 2:1 rectangle, fixed at RTL freeze: a die of 2,990.88 x
+1,500.66 um (4,488,294 um²) around a core of 2,987.04 x 1,493.10 um. The west
+edge carries the six sample port pins and the east edge the other 152 pins.

@@ -760,7 +760,11 @@ Partition reset   Resets every flop of the partition on both clocks. The
 In test_mode every internal reset is driven straight from its port, past its
 synchronizer, and the sequencer's outputs are held (``pwr_sw_req`` high,
 clamps open, partition resets released). Scan shift can then never pulse a
-reset or the regulator request.
+reset or the regulator request. The bypass is a kit multiplexer cell in each
+synchronizer, so that synthesis cannot merge the raw reset into the logic
+behind it. A released reset reaches only flip-flops. It never opens a clock
+gate, and registers behind a closed gate take their reset values
+asynchronously.
 
 7.4 Modes
 ---------
@@ -771,8 +775,9 @@ Timing is analysed in the modes below.
 Mode   Condition                                              Levels
 =====  =====================================================  =============
 func   Functional, all clocks at speed, clamps open           both
-aon    VDD_SW off, clamps engaged (clamp enable set by case   top
-       analysis), always-on logic at speed
+aon    VDD_SW off, clamps engaged, always-on logic at speed.  top
+       Paths through the clamp gates' data pins are false,
+       their enables are timed
 shift  Scan shift at 25 MHz on all three clock ports,         both
        test_mode and scan_en high
 =====  =====================================================  =============
@@ -903,9 +908,22 @@ the readout of the sum that the dump finished runs at the same time.
 The lanes load VDD_SW most in the back-to-back window, which runs from the
 dump's last word while the readout runs. The buffers load VDD_AO most in the
 dump window, from the first to the last word of a dump with the previous
-sum's readout still running. Each rail is to be held to its limit in the
-worse of the two. At present the workload run gives only the dump window.
-The back-to-back window and the analysis of both are open (section 13.4).
+sum's readout still running. Each rail is held to its limit in the worse of
+the two. The workload run holds the readout of the previous sum until the
+dump has started, then streams it with TREADY high in one cycle of ten, so
+that it runs through both windows, and prints their FIGURE times below.
+
+================  ===========================  ==============================
+Window            FIGURE times                 Length
+================  ===========================  ==============================
+dump              dump_from_ns, dump_to_ns     1,300 cycles from 150 cycles
+                                               after the strobe
+rounds            rounds_from_ns,              2,500 cycles from the end of
+                  rounds_to_ns                 the dump window
+================  ===========================  ==============================
+
+Sign-off analyses the rounds window by default and the dump window with the
+configuration variable ``window`` set to ``dump``.
 
 9 Memories
 ==========
@@ -943,10 +961,28 @@ and 1,200 hold cells, about 1.0 mm² after scan and the clock tree, plus
 The first estimate of the outline is 2,790 x 1,395 um (3.89 mm²). It gives
 52% with up to 0.976 mm² of standard cells and 52.6% with 1.0 mm².
 
-**Open item.** The first synthesis came out far above the cell estimate
-(section 5.5). The outline is fixed at RTL freeze from the measured area at
-LAGS = 48, and the measured cell area, utilization and outline are entered
-here then.
+The outline was fixed at RTL freeze from the areas measured at LAGS = 48.
+The placed levels after scan held 0.86 mm² of standard cells in the
+partition and 0.32 mm² at the top. With 8% more for the clock trees and
+hold cells and the 1.048 mm² of SRAM, 52% utilization at 2:1 gives the core
+below. The die adds 1.92 um on the west and east sides and 3.78 um on the
+south and north sides.
+
+   core area = ((0.86 + 0.32) x 1.08 + 1.048) / 0.52 = 4.46 mm²
+
+The outline is given in the table below.
+
+=============  =====================  ====================
+Outline        Width x height (um)    Area (um²)
+=============  =====================  ====================
+Core           2,987.04 x 1,493.10    4,459,989
+Die            2,990.88 x 1,500.66    4,488,294
+=============  =====================  ====================
+
+The routed levels of run r09 hold 905,542 um² (partition, 47,730 cells) and
+297,338 um² (top, 13,217 cells) of standard cells. With the SRAMs they fill
+50.5% of the core. The tree and the hold cells took 5% rather than the 8%
+allowed, and the difference stays as room for later repairs.
 
 10.2 Regions
 ------------
@@ -1039,9 +1075,25 @@ are inside the partition, on VDD_SW.
 
 The top's own sinks (always-on registers and the incoherent buffers) are
 delayed to the partition's sink latency, because the registered crossings
-between the levels must meet hold. Every sink of the flat design therefore
-lies between 2.4 and 3.0 ns, which meets both the insertion and the skew
+between the levels must meet hold. The plan put every sink of the flat
+design between 2.4 and 3.0 ns, which meets both the insertion and the skew
 limit.
+
+Run r09 measured the routed tree flat at the slow corner with extracted
+wires, as listed below. The top's tree balances its registers to the
+partition's latest sinks, which its timing view gives, while the partition's
+SRAM clocks come early for their hold (section 3.6). The spread between the
+two is 30 ps over the skew limit, and stays open (section 13.4).
+
+===================  ======  ==============  =========
+Sinks                Count   Insertion (ns)  Skew (ns)
+===================  ======  ==============  =========
+Partition registers  8,435   2.323 to 2.667  0.343
+Partition SRAMs      14      2.121 to 2.321  0.200
+Top registers        1,616   2.650 to 2.750  0.101
+Top SRAMs            2       2.455 to 2.639  0.184
+All clk sinks        10,067  2.121 to 2.750  0.630
+===================  ======  ==============  =========
 
 13 Verification
 ===============
@@ -1083,7 +1135,11 @@ stream       Backpressure on ``m_axis_tready`` and a readout overrun that
 ===========  ================================================================
 
 An assertion in the sequencer checks the 7-cycle bound of section 4.2 in
-every run.
+every run. Every run starts with the resets released and test_mode high, and
+asserts the resets at 1 ns, before the first clock edge, so that every
+internal reset falls through its synchronizer's bypass. test_mode falls at
+2 ns. Two-state simulation, which starts registers at 0 or at random, then
+also resets the registers behind closed clock gates.
 
 13.2 Own checks
 ---------------
@@ -1094,8 +1150,9 @@ They are listed below.
 =================================  ==========================================
 Check                              Content
 =================================  ==========================================
-Flat timing                        Setup and hold across both levels, at the
-                                   slow and fast corners
+Flat timing                        Setup and hold across both routed levels
+                                   with their extracted wires, in every mode
+                                   at the slow, typical and fast corners
 Clock tree                         Insertion and skew, flat, after each clock
                                    tree run of both levels
 Floorplan                          Utilization, keep-outs, pin sides, macro
@@ -1106,8 +1163,11 @@ Reset                              Four-state simulation in which no control
                                    output is unknown after reset
 Power cycle                        Final-netlist simulation: switched outputs
                                    unknown while off, no block output or
-                                   always-on flop unknown, two short epochs
-                                   matching the model after reload
+                                   always-on flop unknown, partition flops and
+                                   SRAM words unknown at power-up, two short
+                                   epochs matching the model after reload,
+                                   presetn in traffic, sample side with
+                                   sample_rst_n held high
 Cell count                         Flat placed cells against 31,000
 =================================  ==========================================
 
@@ -1118,11 +1178,10 @@ Sign-off runs the testbench on the RTL and the netlists, coverage and
 mutants, equivalence, clock-domain crossings, timing in every mode at the
 slow and fast corners with 5% OCV, the power grid, static IR drop, DRC and
 LVS for each level. Its power and IR checks run once for each window of
-section 8.6, with the window's two FIGURE times as variables of the
-configuration. LVS with two supplies shows a short between rails as one
-net fewer, with the pin lists of both merged, and a split rail as one net more
-with an auto-named fragment, as Diagnosing a Real LVS Mismatch, section 8.2,
-describes.
+section 8.6, selected by the configuration variable ``window``. LVS with
+two supplies shows a short between rails as one net fewer, with the pin
+lists of both merged, and a split rail as one net more with an auto-named
+fragment, as Diagnosing a Real LVS Mismatch, section 8.2, describes.
 
 13.4 Open items
 ---------------
@@ -1130,17 +1189,16 @@ describes.
 The items below are open.
 
 ================================  ===========================================
-Item                              Fixed by
+Item                              State
 ================================  ===========================================
-Outline and utilization           Measured area at LAGS = 48, at RTL freeze
-                                  (section 10.1)
-Measured figures                  Runs of the flow, recorded in the run table
-Power window over the             First power sign-off, with the analysis of
-back-to-back rounds               both windows (section 8.6)
-Peak current of each rail         Sign-off power analysis of the routed block
-Checks on the layout              Scan shift simulation, final-netlist power
-                                  cycle, clock tree insertion and skew, IR
-                                  drop and hold sign-off, LVS
+Placed-cell count                 About 60,950 cells in the routed levels
+                                  against the estimate of 31,000, at the
+                                  smallest accepted LAGS of 48 (section 5.5)
+Flat clock skew                   0.630 ns against 0.6 ns (section 12). The
+                                  top's registers follow the partition's
+                                  latest sinks, its SRAM clocks come early
+Testbench time                    The eight runs take 90 to 110 s together
+                                  against 40 s
 ================================  ===========================================
 
 The known weaknesses of the present design are the following.
@@ -1154,9 +1212,10 @@ The known weaknesses of the present design are the following.
   the sample clock has stopped at that moment, the stop never takes effect
   and a power-down through POWER.ON hangs. ``presetn`` and ``rst_n`` still
   power the partition down, because they skip the stop.
-* The eight testbench runs take about 70 s together, against the 40 s that
+* The eight testbench runs take 90 to 110 s together, against the 40 s that
   the sign-off bench allows. The steering run alone takes over 40 s, because
-  it needs 300 strobes at epochs of at least 7,000 cycles.
+  it needs 300 strobes at epochs of at least 7,000 cycles, and every run
+  waits through a first epoch of 115,000 cycles after reset.
 * In one build the simulator showed an evaluation-order sensitivity at the
   batch buffer's gated-clock capture, where the first batch was stamped 1
   instead of 0. Verilator does not show it, and it disappeared after changes

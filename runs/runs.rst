@@ -20,9 +20,17 @@ r06  9262bd8  velour_corr  function   n/a     n/a  n/a     n/a       n/a  n/a   
 r07  d552ace  both         placement  n/a     n/a  n/a     n/a       n/a  n/a         scan shift and reset checks pass
 r08  15c0125  corr_sw      GDS        +1.064  0    +0.027  0         0    903,011     first whole sign-off, 23 checks pass
 r08  15c0125  velour_corr  GDS        +1.383  0    +0.009  0         0    293,617     first whole sign-off, 23 checks pass
+r09  820d498  corr_sw      GDS        +1.022  0    +0.008  0         0    905,542     RTL freeze; SIGNOFF PASS
+r09  820d498  velour_corr  GDS        +1.389  0    +0.067  0         0    297,329     RTL freeze; SIGNOFF PASS
 ===  =======  ===========  =========  ======  ===  ======  ========  ===  ==========  ==========================================
 
 Layout pictures of the placed levels: ``corr_sw_placed.png`` (r02) and
 ``velour_corr_placed.png`` (r05); of the routed levels:
-``corr_sw_routed.png`` and ``velour_corr_routed.png`` (r08). The DRC column
-is the router's own count; the sign-off DRC of the top is in r08.
+``corr_sw_routed.png`` and ``velour_corr_routed.png`` (r09). The DRC column
+is the router's own count; the sign-off DRC of each level is in its record.
+From r09 on, WNS and hold are the sign-off slack check's worst over every
+mode and corner.
+
+RTL freeze is declared at r09, with the RTL of commit 3dce724. A later RTL
+change needs a reason from a report, a review finding or a failing test,
+recorded with it in its run record.

@@ -19,40 +19,50 @@ notes in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-Both levels are routed to GDS in a first pass, with setup and hold met at
-the slow and fast corners, no router or antenna violation, and the clock
-tree within its insertion and skew limits, measured flat. The design is
-**not signed off**: the first whole sign-off runs of both levels still
-fail some checks, listed in [signoff/pending](signoff/pending) with their
-figures and in the run records, and the placed-cell count is far above the
-specification's estimate. RTL freeze is not declared yet.
+RTL freeze is declared at run r09, with the RTL of commit 3dce724; a later
+RTL change needs a reason from a report, a review finding or a failing
+test, recorded with it. The frozen outline is a core of 2,987.04 x 1,493.10
+um (4,459,989 um2) in a die of 2,990.88 x 1,500.66 um (4,488,294 um2),
+derived in the specification, section 10.1.
+
+Both levels are routed to GDS, with an ECO stage on the routed database,
+and both are signed off: `signoff run` ends SIGNOFF PASS on the partition
+(29 checks) and on the top (31 checks), with their figures recorded in
+[runs/signoff.csv](runs/signoff.csv). Three targets that the sign-off
+command does not judge are missed: the placed-cell count stays far above the
+specification's estimate, the flat clock skew misses its limit by 30 ps, and
+the testbench takes longer than the sign-off bench asks. They are listed in
+[signoff/pending](signoff/pending) with their figures.
 
 ## Targets and results
 
 Each figure names the run record in [runs/](runs/) and the commit it was
-made from.
+made from. The layouts and own checks of r09 come from the design and flow
+of commit 820d498, and its sign-off runs read them with the configuration
+of commit 460b235.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock, slow corner | 115 MHz | setup slack at placement +0.35 ns in the partition (r02, 1acbe5e) and +0.47 ns at the top (r05, be4dae3), ideal clocks | r02, r05 | met at placement |
-| Flat timing across both levels | within 5% of the period at placement | clk +0.31 ns, pclk +3.44 ns, sample_clk +0.45 ns | r03, 8932fbe | met at placement |
-| Cycles per sample | at most 8.2 | 8.04 | r04, 8c1478c, workload run | met |
-| Testbench | eight runs pass, under 40 s together | 8 of 8 pass, 70 to 110 s in all depending on load | r04, 8c1478c | passes; time missed |
-| Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 20 of 20 | r04, 8c1478c | met; 3 survivors listed |
-| Four-state reset check | no control output unknown after any reset | 8 of 8 resets clean; fails on a removed reset | r07 | met |
-| Scan shift | every chain shifts | 10 of 10 chains, length and order, placed and routed netlists | r07 | met |
-| Placed cells | about 31,000 | about 60,400 routed (47,381 partition, 13,015 top) at LAGS 48 | r08, 15c0125 | missed |
-| Synthesized cells, top | at most 12,000 | 9,813 | r05, be4dae3 | met |
-| Utilization | 52% | 52.8% partition (r02), 49.1% top (r05) | r02, r05 | met |
+| Core clock, every mode and corner | 115 MHz | sign-off setup slack +1.022 ns (partition), +1.389 ns (top); flat +1.103 ns on clk at the slow corner | r09 | met |
+| Hold, every mode and corner | no negative slack | sign-off +0.008 ns (partition), +0.067 ns (top); flat +0.034 ns on clk at the fast corner | r09 | met |
+| Flat timing across both routed levels | no negative slack in func, aon, shift at slow, typical, fast | 36 of 36 clock and corner rows pass, paths through the partition pins included | r09 | met |
+| Cycles per sample | at most 8.2 | 8.048 | r09, workload run | met |
+| Testbench | eight runs pass, under 40 s together | 8 of 8 pass in the sign-off bench, 90 to 111 s in all depending on load | r09 | passes; time missed |
+| Coverage | 90% of lines and branches | partition 100% of lines, 99.6% of branches; every top module at least 90% | r09 | met |
+| Mutants | 85% of all, 70% of control | partition 27 of 30 and 18 of 20, top 27 of 30 and 20 of 20 | r09 | met; survivors in r09 |
+| Four-state reset check | no control output unknown after any reset | 8 of 8 resets clean; fails on a removed reset | r09 | met |
+| Scan shift | every chain shifts | 10 of 10 chains, length and order, final netlists | r09 | met |
+| Final-netlist power cycle | switched outputs unknown while off, no block output or always-on flop unknown, two epochs matching the model after reload | PASS all 14 checks, 8,500 flops and 3,584 SRAM words lost and restored, R3, R7 and R8 | r09 | met |
+| Placed cells | about 31,000 | about 60,950 routed (47,730 partition, 13,227 top) at LAGS 48 | r09 | missed |
+| Synthesized cells | at most 81,000 and 12,000 | 37,620 partition, 9,900 top | r09 | met |
+| Utilization | 52% | 50.5% of the frozen core, routed | r09 | met |
 | Pin sides, macro orientation, layers, scan chains | plan's floorplan | all met at both levels | r02, r05 | met |
-| Equivalence, placed partition netlist | equal to the RTL | proved | r02, 1acbe5e | met |
-| Clock insertion, skew | at most 3.0 ns, 0.6 ns | 1.67 to 2.15 ns, 0.48 ns, flat over all clk sinks, slow corner | r08, 15c0125 | met |
-| Setup and hold, routed | no negative slack, every mode and corner | setup +1.064 / +1.383 ns, hold +0.027 / +0.009 ns (partition / top, sign-off slack check) | r08, 15c0125 | met |
-| Routing | no violation | 0 router markers, 0 antenna violations, both levels | r08, 15c0125 | met |
-| Static IR drop, partition | at most 0.8% | 0.436% on VDD_SW and VSS | r08, 15c0125 | met |
-| Sign-off, partition | SIGNOFF PASS | 23 checks pass, DRC and LVS included; open: coverage (branches 86.4%), rtl comparison of the delay-line output registers, record | r08, 15c0125 | open |
-| Static IR drop, top | at most 0.8% | VDD_SW and VDD_AO pass; VSS 2.59% in the always-on fifth | r08, 54e20b0 | open |
-| Sign-off, top | SIGNOFF PASS | 23 checks pass; open: two crossings, VSS drop, Metal1 pin grid in DRC, LVS and levels of the partition, record | r08, 15c0125 | open |
+| Clock insertion, skew | at most 3.0 ns, 0.6 ns | 2.121 to 2.750 ns, 0.630 ns, flat over all 10,067 clk sinks, slow corner | r09 | insertion met; skew missed by 30 ps |
+| Routing | no violation | 0 router markers, 0 antenna violations, both levels | r09 | met |
+| Power, rounds and dump windows | reported | partition 59.18 mW (rounds), 43.79 mW (dump); top 68.05 mW (rounds), 68.65 mW (dump), each with the partition's own 59.18 mW | r09 | reported |
+| Static IR drop | at most 0.8% on every rail, both windows | partition 0.479% on VDD_SW and 0.458% on VSS (rounds), 0.397% and 0.380% (dump); top 0.130% VDD_SW, 0.057% VDD_AO, 0.185% VSS (rounds), at most 0.188% (dump) | r09 | met |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 29 checks, DRC and LVS included | r09 | met |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 31 checks, DRC, LVS and the partition's level included | r09 | met |
 
 ## Tools
 
@@ -65,14 +75,20 @@ which tool runs each step. Open tools draw the pictures (OpenROAD).
 
     make ci
 
-runs what continuous integration runs: the sign-off command's lock, design
-and testbench checks on both levels with the mutants, the partition through
-global placement with its checks and the equivalence of its placed netlist,
-the early sign-off of both levels, and the floorplan check's own failing
-case. `.ci/run` installs what is missing and calls it.
+runs what continuous integration runs: the sign-off command's lock, design,
+testbench and coverage checks on both levels with the top's mutants, the
+partition through global placement with its checks and the equivalence of
+its placed netlist, the early sign-off of both levels, the four-state reset
+check and the failing cases of the floorplan and reset checks. `.ci/run`
+installs what is missing and calls it.
 
-Other entry points: `make synth`, `make place` (both levels, the partition
-first), `make check-floorplan`, `make flat-timing`.
+`make signoff` rebuilds both levels to GDS, runs the project's own checks
+on the final netlists (scan shift, reset, power cycle, flat clock tree, flat
+timing) and then the sign-off command on the partition and on the top;
+`SIGNOFF_FLAGS=--record` records the figures. Other entry points: `make
+synth`, `make place`, `make final`, `make eco`, `make check-floorplan`,
+`make flat-timing`, `make flat-timing-final`, `make power-cycle` and the
+`-selftest` targets of each own check.
 
 ## Layout
 
