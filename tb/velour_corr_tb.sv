@@ -1058,6 +1058,12 @@ module velour_corr_tb;
     set_epoch_cycles(MIN_EPOCH_CYCLES);
     write_error(ADDR_EPOCH_CYCLES, MIN_EPOCH_CYCLES + 5, "EPOCH_CYCLES while a commit is pending");
     workload_setup(3, LAGS - 1, 0.2);
+    // The code rates of the other runs all have bit 16 set. Here every channel
+    // runs 2^16 steps lower, a code drift of several chips over the walk.
+    for (int c = 0; c < CHANNELS; c++) begin
+      shadow_config[c].code_rate -= 32'h0001_0000;
+      write_ok(channel_address(c, FIELD_CODE_RATE), shadow_config[c].code_rate);
+    end
     start_run("steering");
     track_phase = 1'b1;
 
@@ -1831,6 +1837,32 @@ module velour_corr_tb;
     drain(5000);
     expect_packets(sessions[0], 1);
     expect_packets(session, 1);
+    test_mode_pulse();
+  endtask
+
+  // In test mode every reset follows its port, so with all resets released a
+  // short test_mode pulse must leave the partition's state alone. The pulse is
+  // placed where clk, pclk and sample_clk are all high, because every clock
+  // gate then holds its state and none of them is forced open.
+  task automatic test_mode_pulse();
+    logic [31:0] batches;
+    logic [31:0] stamp;
+
+    read_ok(ADDR_BATCHES, batches);
+    read_ok(ADDR_EPOCH_STAMP, stamp);
+    if (batches == 0) begin
+      fail("BATCHES reads 0 before the test_mode pulse");
+    end
+    @(posedge sample_clk);
+    @(posedge pclk);
+    @(posedge clk);
+    #0.1;
+    test_mode = 1'b1;
+    #1;
+    test_mode = 1'b0;
+    wait_cycles(20);
+    expect_register(ADDR_BATCHES, batches, "BATCHES after a test_mode pulse");
+    expect_register(ADDR_EPOCH_STAMP, stamp, "EPOCH_STAMP after a test_mode pulse");
   endtask
 
   // --------------------------------------------------------------------------
@@ -1910,3 +1942,55 @@ module velour_corr_tb;
   endtask
 
 endmodule
+
+// ============================================================================
+// Partition outputs at the end of the test-mode window
+// ============================================================================
+
+// Bound into corr_sw, RTL or netlist, whose outputs are all registers on the
+// core reset. The resets fall at 1 ns and test_mode at 2 ns, both before the
+// first clock edge, so only an asynchronous reset can have set them by then.
+module partition_reset_check (
+  input logic        test_mode,
+  input logic        cfg_req,
+  input logic [5:0]  cfg_addr,
+  input logic        ctl_stopped,
+  input logic        cs_ack,
+  input logic [31:0] cs_rdata,
+  input logic        dump_valid,
+  input logic [2:0]  dump_ch,
+  input logic [5:0]  dump_lag,
+  input logic [31:0] dump_power,
+  input logic        dump_first,
+  input logic        dump_last,
+  input logic        dump_partial,
+  input logic [31:0] dump_stamp,
+  input logic [15:0] sts_lost,
+  input logic [31:0] sts_stamp,
+  input logic [9:0]  sts_phase,
+  input logic [31:0] sts_busy,
+  input logic [31:0] sts_batches
+);
+
+  import velour_tb_pkg::*;
+
+  initial begin
+    @(negedge test_mode);
+    if (ctl_stopped !== 1'b1 || {cfg_req, cfg_addr, cs_ack, dump_valid, dump_ch, dump_lag} !== '0 ||
+        {dump_first, dump_last, dump_partial} !== '0) begin
+      fail($sformatf("partition control outputs not reset: ctl_stopped %b cfg_req %b cs_ack %b dump_valid %b",
+                     ctl_stopped, cfg_req, cs_ack, dump_valid));
+    end
+    if ({cs_rdata, dump_power, dump_stamp} !== '0) begin
+      fail($sformatf("partition data outputs not reset: cs_rdata %h dump_power %h dump_stamp %h",
+                     cs_rdata, dump_power, dump_stamp));
+    end
+    if ({sts_lost, sts_stamp, sts_phase, sts_busy, sts_batches} !== '0) begin
+      fail($sformatf("partition status outputs not reset: lost %h stamp %h phase %h busy %h batches %h",
+                     sts_lost, sts_stamp, sts_phase, sts_busy, sts_batches));
+    end
+  end
+
+endmodule
+
+bind corr_sw partition_reset_check u_partition_reset_check (.*);
