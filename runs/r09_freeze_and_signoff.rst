@@ -90,7 +90,10 @@ final, after the ECO         +1.104 / +0.107  +4.418 / +0.034  +1.410 / +0.231  
 ===========================  ===============  ===============  ===============  ===============
 
 The routed partition holds 47,730 cells (905,542 um2 of standard cells), the
-top 13,227 (297,329 um2). Both routed with 0 router and 0 antenna
+top 13,227 (297,329 um2). Hold and repair cells, the SRAM input padding of
+R12 among them, were added in three places: in the partition 540 at the
+clock tree (6,744 um2), 479 at global route (3,756 um2) and 9 in the ECO; at
+the top 50 (581 um2), 84 (637 um2) and 159. Both routed with 0 router and 0 antenna
 violations. The pictures ``corr_sw_routed.png`` and ``velour_corr_routed.png``
 beside this record show the final levels.
 
