@@ -201,17 +201,19 @@ Levels                       the partition's run says PASS on this GDS
 
 The mutants check passed at both levels and left the survivors below. Each
 was rebuilt by hand and run in the simulator against the bench of 460b235.
-Three got new tests after these runs, in the testbench commit that follows
-this record: steering code rates with bit 16 clear, a check that every
-partition output holds its reset value when test_mode falls at 2 ns, and a
-1 ns test_mode pulse at the end of the apb run with every reset released,
-which must leave the partition's registers as they were.
+Two got new tests after these runs: steering code rates with bit 16 clear,
+and a 1 ns test_mode pulse at the end of the apb run with every reset
+released, which must leave the partition's registers as they were. A third
+test, a checker bound into corr_sw that required every partition output at
+its reset value when test_mode falls at 2 ns, caught case 2, but sign-off's
+design check forbids a bench that reaches inside the design (it failed in
+CI), so it was taken out again.
 
 ===  ========================================================  ===================================
 No.  Mutant                                                    Result with the new tests
 ===  ========================================================  ===================================
 1    replica_gen channel 5 code rate bit 16 stuck at 1          caught by the steering run
-2    partition cs_rdata without its reset                       caught in every run at 2 ns
+2    partition cs_rdata without its reset                       not caught
 3    partition core reset bypass input stuck at 0               caught by the apb run
 4    coherent_store dump condition inverted for out_high        equivalent
 5    code_store read tag condition stuck at 1 for cs_rdata      equivalent
@@ -227,26 +229,36 @@ the bridge never copies, since the next read's acknowledge comes first.
 Case 6 differs only until the first clk edge of a reset, after which both
 hold 0 behind the engaged clamps. Case 8 holds the last read word, which is
 the same word, and case 9 updates the read register on writes that no
-reader takes. Case 7 differs only while test_mode is high with the partition
+reader takes. Case 2 differs only until the first code-store read, and
+cs_rdata reaches the ports only behind its acknowledge, so no test from the
+ports sees it. Case 7 differs only while test_mode is high with the partition
 reset released, and a test of it would need test_mode high across a pclk
 edge during a power-up, which opens every clock gate and lies outside any
-specified behaviour. It stays a listed survivor.
+specified behaviour. Cases 2 and 7 stay listed survivors.
 
-The bench, coverage, gate simulation and mutants checks were run again on
-the new bench at both levels (``--only``, out folders corr_sw_tb2 and
-velour_corr_tb2). The results are given below.
+The lock, design, bench, coverage, gate simulation and mutants checks were
+run again on the final bench at both levels (``--only``, out folders
+corr_sw_tb3 and velour_corr_tb3). The mutants check draws and proves its
+sample afresh each time, so its figures move between runs. The results are
+given below.
 
 ===========  ====================  =============================  ==========================
 Level        Bench, gate sim       Coverage                       Mutants (all, control)
 ===========  ====================  =============================  ==========================
-corr_sw      pass, 16 of 16        100% lines, 99.57% branches    30 of 30, 18 of 20
-velour_corr  pass, 16 of 16        99.18% lines, 98.75% branches  27 of 30, 20 of 20
+corr_sw      pass, 16 of 16        100% lines, 99.57% branches    29 of 30, 17 of 20
+velour_corr  pass, 16 of 16        99.18% lines, 98.75% branches  26 of 30, 20 of 20
 ===========  ====================  =============================  ==========================
+
+The partition's third control survivor in that run inverts the load
+condition of the dump stage's lag and flag registers. It is equivalent too:
+the stage takes the I and the Q square of one lag on two cycles with the
+same tag, so the mutant loads the same tag a cycle early. The top's four
+survivors are cases 6 to 9.
 
 7 Not run
 =========
 
 The kit's extra DRC rules were not run at either level ([decks] extra_rules
 = false, as a release of over 10,000 cells does). After the testbench
-commit only the four checks of section 6 were run again; the whole runs
+commits only the six checks of section 6 were run again; the whole runs
 were not repeated, since no other input of theirs changed.

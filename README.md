@@ -49,7 +49,7 @@ of commit 460b235.
 | Cycles per sample | at most 8.2 | 8.048 | r09, workload run | met |
 | Testbench | eight runs pass, under 40 s together | 8 of 8 pass in the sign-off bench, 90 to 111 s in all depending on load | r09 | passes; time missed |
 | Coverage | 90% of lines and branches | partition 100% of lines, 99.6% of branches; every top module at least 90% | r09 | met |
-| Mutants | 85% of all, 70% of control | partition 30 of 30 and 18 of 20, top 27 of 30 and 20 of 20, with the bench of 58b8872 | r09, 58b8872 | met; survivors in r09 |
+| Mutants | 85% of all, 70% of control | partition 29 of 30 and 17 of 20, top 26 of 30 and 20 of 20, with the bench of 5b00455 | r09, 5b00455 | met; survivors in r09 |
 | Four-state reset check | no control output unknown after any reset | 8 of 8 resets clean; fails on a removed reset | r09 | met |
 | Scan shift | every chain shifts | 10 of 10 chains, length and order, final netlists | r09 | met |
 | Final-netlist power cycle | switched outputs unknown while off, no block output or always-on flop unknown, two epochs matching the model after reload | PASS all 14 checks, 8,500 flops and 3,584 SRAM words lost and restored, R3, R7 and R8 | r09 | met |
