@@ -91,3 +91,9 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_sample_cycles"
 max = 8.2
+
+# Outline at RTL freeze: 2:1, 52% utilization of the r09 cell and SRAM
+# areas is a die of about 4.36 mm2; the bound is 51.5% at those areas.
+[[goal]]
+figure = "die_area_um2"
+max = 4400000
