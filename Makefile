@@ -255,10 +255,12 @@ SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?=
 
 signoff: final
+	$(MAKE) power-sources
 	$(MAKE) scan-shift SCAN_STAGE=final
 	$(MAKE) reset-xcheck
 	$(MAKE) power-cycle
 	$(MAKE) clock-tree-flat
+	$(MAKE) clock-tree-flat-selftest
 	$(MAKE) flat-timing-final
 	signoff run signoff/corr_sw.toml --out $(BUILD)/signoff/corr_sw -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	signoff run signoff/velour_corr.toml --out $(BUILD)/signoff/velour_corr -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)

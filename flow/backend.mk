@@ -14,6 +14,9 @@ GDS_SRAMS             := $(foreach t,$(SRAM_TYPES),$(call platform_view,gds,$(KI
 GDS_CELLS_corr_sw     := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(GDS_SRAMS)
 GDS_CELLS_velour_corr := $(GDS_CELLS_corr_sw) $(PARTITION_VIEWS)/corr_sw.gds
 
+# The top's utilization counts the routed partition's content
+FINAL_AREA_velour_corr := $(BUILD)/corr_sw/final/corr_sw_area.txt
+
 # ----------------------------------------------------------------------------
 # Level template
 # ----------------------------------------------------------------------------
@@ -65,11 +68,12 @@ $$($(1)_DIR)/eco/$(1)_eco.odb: $$($(1)_DIR)/eco/eco.md5
 eco-$(1): $$($(1)_DIR)/eco/$(1)_eco.odb
 
 # Final database, DEF, netlist and extracted timing
-$$($(1)_DIR)/final/final.md5: $$($(1)_DIR)/eco/$(1)_eco.odb $$(STAGE_COMMON) flow/$(1).tcl flow/finish.tcl FORCE
+$$($(1)_DIR)/final/final.md5: $$($(1)_DIR)/eco/$(1)_eco.odb $$(STAGE_COMMON) flow/$(1).tcl flow/finish.tcl \
+    $$(FINAL_AREA_$(1)) FORCE
 	$$(call content_stamp,)
 
 $$($(1)_DIR)/final/$(1).odb: $$($(1)_DIR)/final/final.md5
-	$$($(1)_BACKEND) STAGE_IN=$$($(1)_DIR)/eco/$(1)_eco.odb RESULT_DIR=$$(@D) \
+	$$($(1)_BACKEND) $$(if $$(FINAL_AREA_$(1)),PARTITION_AREA=$$(FINAL_AREA_$(1))) STAGE_IN=$$($(1)_DIR)/eco/$(1)_eco.odb RESULT_DIR=$$(@D) \
 	  $$(PNR) flow/finish.tcl 2>&1 | tee $$(@D)/final.log
 
 # GDS
@@ -146,18 +150,49 @@ images-final: image-final-corr_sw image-final-velour_corr
 # Flat clock tree
 # ----------------------------------------------------------------------------
 
-# Both routed levels linked into one design, with their extracted wires
-FLAT_CLOCK_DIR := $(BUILD)/flat
+# Both routed levels linked into one design, with their extracted wires, one
+# session a corner. The core clock's insertion and skew are held to the
+# specification's limits
+FLAT_CLOCK_DIR    := $(BUILD)/flat
+FLAT_CLOCK_LIMITS ?= clk 3.0 0.6
 
-$(FLAT_CLOCK_DIR)/clock_tree.rpt: $(corr_sw_DIR)/final/corr_sw.odb $(velour_corr_DIR)/final/velour_corr.odb \
+define flat_clock_rule
+$(FLAT_CLOCK_DIR)/clock_tree_$(1).rpt: $(corr_sw_DIR)/final/corr_sw.odb $(velour_corr_DIR)/final/velour_corr.odb \
     scripts/clock_tree_report.tcl constraints/velour_corr_flat.sdc
-	@mkdir -p $(@D)
-	LIB_FILES="$(CELL_LIB_slow) $(SRAM_LIB_slow)" TOP=velour_corr PARTITION_INSTANCE=u_sw \
-	  NETLISTS="$(corr_sw_DIR)/final/corr_sw.v $(velour_corr_DIR)/final/velour_corr.v" \
-	  SPEF_FILES=". $(velour_corr_DIR)/final/velour_corr.spef u_sw $(corr_sw_DIR)/final/corr_sw.spef" \
-	  SDC_FILE=constraints/velour_corr_flat.sdc REPORT_FILE=$@ \
-	  $(PNR) scripts/clock_tree_report.tcl 2>&1 | tee $(@D)/clock_tree.log
+	@mkdir -p $$(@D)
+	CORNER=$(1) CLOCK_LIMITS="$$(FLAT_CLOCK_LIMITS)" LIB_FILES="$$(CELL_LIB_$(1)) $$(SRAM_LIB_$(1))" \
+	  TOP=velour_corr PARTITION_INSTANCE=u_sw \
+	  NETLISTS="$$(corr_sw_DIR)/final/corr_sw.v $$(velour_corr_DIR)/final/velour_corr.v" \
+	  SPEF_FILES=". $$(velour_corr_DIR)/final/velour_corr_$(1).spef u_sw $$(corr_sw_DIR)/final/corr_sw_$(1).spef" \
+	  SDC_FILE=constraints/velour_corr_flat.sdc REPORT_FILE=$$@ \
+	  $$(PNR) scripts/clock_tree_report.tcl 2>&1 | tee $$(@D)/clock_tree_$(1).log
+endef
+$(foreach corner,$(CORNERS),$(eval $(call flat_clock_rule,$(corner))))
 
-clock-tree-flat: $(FLAT_CLOCK_DIR)/clock_tree.rpt
+clock-tree-flat: $(foreach corner,$(CORNERS),$(FLAT_CLOCK_DIR)/clock_tree_$(corner).rpt)
 
-.PHONY: clock-tree-flat
+# Failing case: a skew limit of 10 ps must fail
+clock-tree-flat-selftest: $(corr_sw_DIR)/final/corr_sw.odb $(velour_corr_DIR)/final/velour_corr.odb
+	@mkdir -p $(FLAT_CLOCK_DIR)/selftest
+	if $(MAKE) --no-print-directory FLAT_CLOCK_LIMITS="clk 3.0 0.01" FLAT_CLOCK_DIR=$(FLAT_CLOCK_DIR)/selftest \
+	    $(FLAT_CLOCK_DIR)/selftest/clock_tree_slow.rpt > $(FLAT_CLOCK_DIR)/selftest/make.log 2>&1; then \
+	  echo "FAIL clock tree selftest: a skew limit of 10 ps passed"; exit 1; \
+	fi
+	grep -q "^FAIL clock tree clk at the slow corner: skew" $(FLAT_CLOCK_DIR)/selftest/make.log
+	@echo "PASS clock tree selftest: a skew limit of 10 ps fails"
+
+.PHONY: clock-tree-flat clock-tree-flat-selftest
+
+$(FINAL_AREA_velour_corr): $(corr_sw_DIR)/final/corr_sw.odb ;
+
+# ----------------------------------------------------------------------------
+# Supply source points
+# ----------------------------------------------------------------------------
+
+# Both sign-off configurations take their source points from the top's grid
+power-sources: $(velour_corr_DIR)/floorplan/velour_corr_pdn.odb scripts/power_sources.tcl
+	FLOW_SETTINGS=flow/velour_corr.tcl STAGE_IN=$< \
+	  TOP_SOURCES=signoff/velour_corr.sources.toml PARTITION_SOURCES=signoff/corr_sw.sources.toml \
+	  $(PNR) scripts/power_sources.tcl 2>&1 | tee $(velour_corr_DIR)/floorplan/power_sources.log
+
+.PHONY: power-sources

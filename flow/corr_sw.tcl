@@ -96,7 +96,8 @@ set scan_groups {
 # ----------------------------------------------------------------------------
 
 set cts_cluster_size     8
-set cts_max_skew         0.3
+set cts_keepout_masters  [list $delay_line_master]
+set cts_max_skew         0.15
 
 # Sign-off holds clock pins to 150 ps at the typical corner. The tree is
 # built at the slow corner, where the cells' edges are about 1.5 times slower

@@ -44,12 +44,43 @@ report_stage placed
 # Clock trees
 # ----------------------------------------------------------------------------
 
+# No tree cell goes into a column of macros. A clock wire there can't
+# cross the macros on the lower metals and detours round their ends, which
+# the tree's estimates don't see: the delay-line column came out up to
+# 0.3 ns late once routed. Sinks in its channels are fed from outside
+set keepouts {}
+if {[info exists cts_keepout_masters]} {
+  set block [ord::get_db_block]
+  set halo  [ord::microns_to_dbu $macro_halo]
+  set box   {}
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $cts_keepout_masters [[$inst getMaster] getName]] < 0} {
+      continue
+    }
+    set bbox [$inst getBBox]
+    set edges [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]
+    if {$box eq {}} {
+      set box $edges
+    }
+    lassign $box x1 y1 x2 y2
+    set box [list [expr {min($x1, [lindex $edges 0])}] [expr {min($y1, [lindex $edges 1])}] \
+                  [expr {max($x2, [lindex $edges 2])}] [expr {max($y2, [lindex $edges 3])}]]
+  }
+  lassign $box x1 y1 x2 y2
+  lappend keepouts [odb::dbBlockage_create $block [expr {$x1 - $halo}] [expr {$y1 - $halo}] \
+    [expr {$x2 + $halo}] [expr {$y2 + $halo}]]
+}
+
 # The cells' fanout limit of 8 binds the tree too, so no leaf cluster is
 # larger. The skew bound keeps the builder from spending skew on timing
 clock_tree_synthesis \
   -sink_clustering_size $cts_cluster_size \
   -max_skew             $cts_max_skew \
   -max_sink_slew        $cts_max_sink_slew
+
+foreach keepout $keepouts {
+  odb::dbBlockage_destroy $keepout
+}
 
 # Port budgets count from the built tree's mean arrival, so the constraints
 # are read again with the tree in place

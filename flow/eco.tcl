@@ -12,11 +12,9 @@ source [file dirname [info script]]/reports.tcl
 
 set_dont_use $dont_use_cells
 
-# Slack under these targets counts as a violation. Hold keeps the routed
-# margin, because sign-off extracts the fast corner with smaller wire values
-# than the flow's one set of rules, and read a 1 ps hold miss into an SRAM
-# where the flow saw +16 ps. A run may set both through the environment to
-# rehearse a repair
+# Slack under these targets counts as a violation. Hold keeps a small
+# margin over sign-off, whose extraction the corner SPEFs follow. A run may
+# set both through the environment to rehearse a repair
 set setup_target [expr {[info exists ::env(ECO_SETUP_TARGET)] ? $::env(ECO_SETUP_TARGET) : 0.0}]
 set hold_target  [expr {[info exists ::env(ECO_HOLD_TARGET)] ? $::env(ECO_HOLD_TARGET) : $routed_hold_margin}]
 
@@ -24,8 +22,6 @@ set hold_target  [expr {[info exists ::env(ECO_HOLD_TARGET)] ? $::env(ECO_HOLD_T
 # Extracted wires
 # ----------------------------------------------------------------------------
 
-# The rules hold one process corner, so both timing corners read the same
-# SPEF, each by its own read_spef
 proc extract_wires {name} {
   global result_dir design
   set spef $result_dir/${design}_$name.spef
@@ -33,9 +29,8 @@ proc extract_wires {name} {
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   source $::env(PLATFORM_DIR)/setRC.tcl
   write_spef $spef
-  foreach corner [sta::corners] {
-    read_spef -corner [$corner name] $spef
-  }
+  write_corner_spefs $spef
+  read_corner_spefs $spef
 }
 
 # ----------------------------------------------------------------------------

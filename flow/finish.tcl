@@ -29,7 +29,8 @@ extraction_vias
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 source $::env(PLATFORM_DIR)/setRC.tcl
 write_spef $result_dir/$design.spef
-read_spef  $result_dir/$design.spef
+write_corner_spefs $result_dir/$design.spef
+read_corner_spefs  $result_dir/$design.spef
 
 report_stage final
 report_clock_latency -digits 3
@@ -43,16 +44,18 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $result_d
 # Area
 # ----------------------------------------------------------------------------
 
-set cell_area 0.0
-set cells     0
-set fill_area 0.0
+set cell_area  0.0
+set cells      0
+set fill_area  0.0
+set macro_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
   set area   [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
   if {[$master isBlock]} {
-    continue
-  }
-  if {[$master getType] eq "CORE_SPACER"} {
+    if {![info exists partition_master] || [$master getName] ne $partition_master} {
+      set macro_area [expr {$macro_area + $area}]
+    }
+  } elseif {[$master getType] eq "CORE_SPACER"} {
     set fill_area [expr {$fill_area + $area}]
   } else {
     set cell_area [expr {$cell_area + $area}]
@@ -60,5 +63,24 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 record_figure [format "final cells %d area %.1f um2, fill area %.1f um2" $cells $cell_area $fill_area]
+
+set file [open $result_dir/${design}_area.txt w]
+puts $file "cell_area_um2  [format %.1f $cell_area]"
+puts $file "macro_area_um2 [format %.1f $macro_area]"
+close $file
+
+# Utilization of the core by cells and macros, fill left out. The top counts
+# the routed partition's content in place of its outline
+if {[info exists ::env(PARTITION_AREA)]} {
+  set file [open $::env(PARTITION_AREA)]
+  foreach {name value} [read $file] {
+    set cell_area [expr {$cell_area + $value}]
+  }
+  close $file
+}
+set core      [[ord::get_db_block] getCoreArea]
+set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+record_figure [format "final utilization %.2f%% of a core of %.1f um2" \
+  [expr {100.0 * ($cell_area + $macro_area) / $core_area}] $core_area]
 
 stage_done

@@ -81,3 +81,35 @@ proc extraction_vias {} {
   }
   close $lef
 }
+
+# Sign-off extracts with the same rules and scales capacitance by corner,
+# so the flow times each corner on a copy of its SPEF with that scale. The
+# fast corner read the nominal values before and saw hold 22 ps better
+set spef_scales {slow 1.12 typ 1.0 fast 0.88}
+
+proc write_corner_spefs {spef} {
+  global spef_scales
+  foreach {corner scale} $spef_scales {
+    set in  [open $spef r]
+    set out [open [file rootname $spef]_$corner.spef w]
+    while {[gets $in line] >= 0} {
+      if {[regexp {^\*C_UNIT\s+1\s+PF} $line]} {
+        puts $out "*C_UNIT $scale PF"
+        break
+      }
+      puts $out $line
+    }
+    if {[eof $in]} {
+      error "write_corner_spefs: $spef has no *C_UNIT 1 PF line"
+    }
+    fcopy $in $out
+    close $in
+    close $out
+  }
+}
+
+proc read_corner_spefs {spef} {
+  foreach corner [sta::corners] {
+    read_spef -corner [$corner name] [file rootname $spef]_[$corner name].spef
+  }
+}

@@ -115,7 +115,7 @@ set clamp_cells "u_isolation.u_iso_*.u_cell"
 # ----------------------------------------------------------------------------
 
 set cts_cluster_size   8
-set cts_max_skew       0.3
+set cts_max_skew       0.15
 
 # Sign-off holds clock pins to 150 ps at the typical corner. The tree is
 # built at the slow corner, where the cells' edges are about 1.5 times slower

@@ -73,7 +73,7 @@ if {$view eq "lef"} {
   if {$routed} {
     set ::clock_tree_built 1
     read_sdc $::env(SDC_FILE)
-    read_spef [file rootname $::env(STAGE_IN)].spef
+    read_spef [file rootname $::env(STAGE_IN)]_$view.spef
   } else {
     estimate_parasitics -placement
   }

@@ -43,7 +43,7 @@ if {[info exists ::env(NETLISTS)]} {
   source [file dirname [info script]]/../flow/setup.tcl
   set ::clock_tree_built 1
   load_stage
-  set spef [file rootname $::env(STAGE_IN)].spef
+  set spef [file rootname $::env(STAGE_IN)]_slow.spef
   if {[file exists $spef]} {
     read_spef $spef
     set wires "extracted, [file tail $spef]"
@@ -79,13 +79,15 @@ proc spread {values} {
 }
 
 set report [open $report_file w]
-puts $report "Clock tree of $design at the slow corner, propagated clocks, wires $wires"
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+puts $report "Clock tree of $design at the $corner corner, propagated clocks, wires $wires"
 puts $report "Latency is the late arrival of the rising edge, derates included. Mean skew is the spread of"
 puts $report "(early + late) / 2, which leaves out the early and late derates."
 puts $report ""
 puts $report [format "%-12s %-20s %7s %9s %9s %9s %9s" Clock Sinks Count "Min ns" "Max ns" "Skew ns" "Mean skew"]
 
 set summary {}
+set totals  [dict create]
 set partition_pins [dict create]
 foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
   set late  [dict create]
@@ -125,6 +127,7 @@ foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
     puts $report [format "%-12s %-20s %7d %9.3f %9.3f %9.3f %9.3f" $clock $group \
       [llength [dict get $late $group]] $low $high $skew $mean_skew]
     if {$group eq "all"} {
+      dict set totals $clock [list $high $skew]
       lappend summary [format "clock tree %s: %d sinks, insertion %.3f to %.3f ns, skew %.3f ns (mean %.3f ns)" \
         $clock [llength [dict get $late $group]] $low $high $skew $mean_skew]
     }
@@ -145,3 +148,31 @@ foreach line $summary {
   puts $line
 }
 puts "clock tree report: $report_file"
+
+# ----------------------------------------------------------------------------
+# Limits
+# ----------------------------------------------------------------------------
+
+# Each entry names a clock, its largest insertion and its largest skew, in ns
+if {[info exists ::env(CLOCK_LIMITS)]} {
+  set misses 0
+  foreach {clock insertion_limit skew_limit} $::env(CLOCK_LIMITS) {
+    if {![dict exists $totals $clock]} {
+      puts "FAIL clock tree $clock: no sink measured"
+      incr misses
+      continue
+    }
+    lassign [dict get $totals $clock] insertion skew
+    foreach {name value limit} [list insertion $insertion $insertion_limit skew $skew $skew_limit] {
+      set verdict [expr {$value <= $limit ? "PASS" : "FAIL"}]
+      puts [format "%s clock tree %s at the %s corner: %s %.3f ns, at most %.3f ns" \
+        $verdict $clock $corner $name $value $limit]
+      if {$verdict eq "FAIL"} {
+        incr misses
+      }
+    }
+  }
+  if {$misses > 0} {
+    exit 1
+  }
+}

@@ -58,12 +58,12 @@ flat-timing: $(corr_sw_DIR)/place/corr_sw_placed.odb $(velour_corr_DIR)/place/ve
 # 'make final' first
 FLAT_FINAL_DIR      := $(FLAT_DIR)/final
 FLAT_FINAL_NETLISTS ?= $(corr_sw_DIR)/final/corr_sw.v $(velour_corr_DIR)/final/velour_corr.v
-FLAT_FINAL_SPEFS    ?= . $(velour_corr_DIR)/final/velour_corr.spef u_sw $(corr_sw_DIR)/final/corr_sw.spef
+flat_final_spefs     = . $(velour_corr_DIR)/final/velour_corr_$(1).spef u_sw $(corr_sw_DIR)/final/corr_sw_$(1).spef
 
 define flat_corner_rule
 $(FLAT_FINAL_DIR)/flat_timing_$(1).txt: $(FLAT_SCRIPT) $(FLAT_SDC) FORCE
 	@mkdir -p $$(@D)
-	$$(call flat_session,$(1),final,$$(FLAT_FINAL_NETLISTS),$$(FLAT_FINAL_SPEFS),$$(call flat_modes,$$(FLAT_MODES)),$$(@D)/flat_timing_$(1).rpt) \
+	$$(call flat_session,$(1),final,$$(FLAT_FINAL_NETLISTS),$$(call flat_final_spefs,$(1)),$$(call flat_modes,$$(FLAT_MODES)),$$(@D)/flat_timing_$(1).rpt) \
 	  2>&1 | tee $$(@D)/flat_timing_$(1).log
 	test -s $$@
 endef
@@ -98,14 +98,14 @@ flat-timing-selftest: $(FLAT_SCRIPT) $(FLAT_SDC) $(wildcard $(FLAT_BAD)/*)
 	rm -rf $(FLAT_SELFTEST)
 	mkdir -p $(FLAT_SELFTEST)
 	$(call flat_expect_failure,missing_spef,SPEF $(FLAT_BAD)/missing.spef of u_sw cannot be read, \
-	  $(call flat_bad_session,$(FLAT_FINAL_NETLISTS),. $(velour_corr_DIR)/final/velour_corr.spef u_sw $(FLAT_BAD)/missing.spef,$(call flat_modes,func),missing_spef))
+	  $(call flat_bad_session,$(FLAT_FINAL_NETLISTS),. $(velour_corr_DIR)/final/velour_corr_slow.spef u_sw $(FLAT_BAD)/missing.spef,$(call flat_modes,func),missing_spef))
 	$(call flat_expect_failure,unlinked_cell,velour_corr does not link, \
-	  $(call flat_bad_session,$(FLAT_FINAL_NETLISTS),$(FLAT_FINAL_SPEFS),$(call flat_modes,func),unlinked_cell,$(CELL_LIB_slow)))
+	  $(call flat_bad_session,$(FLAT_FINAL_NETLISTS),$(call flat_final_spefs,slow),$(call flat_modes,func),unlinked_cell,$(CELL_LIB_slow)))
 	$(call flat_expect_failure,unclocked,mode func at slow: check_setup -no_clock, \
-	  $(call flat_bad_session,$(FLAT_FINAL_NETLISTS),$(FLAT_FINAL_SPEFS),func $(FLAT_BAD)/unclocked.sdc,unclocked))
+	  $(call flat_bad_session,$(FLAT_FINAL_NETLISTS),$(call flat_final_spefs,slow),func $(FLAT_BAD)/unclocked.sdc,unclocked))
 	$(call flat_expect_failure,no_paths,mode func at slow: no timed path, \
-	  $(call flat_bad_session,$(FLAT_FINAL_NETLISTS),$(FLAT_FINAL_SPEFS),func $(FLAT_BAD)/no_paths.sdc,no_paths))
-	$(call flat_bad_session,$(FLAT_FINAL_NETLISTS),$(FLAT_FINAL_SPEFS),func $(FLAT_BAD)/tight_clock.sdc,tight_clock) \
+	  $(call flat_bad_session,$(FLAT_FINAL_NETLISTS),$(call flat_final_spefs,slow),func $(FLAT_BAD)/no_paths.sdc,no_paths))
+	$(call flat_bad_session,$(FLAT_FINAL_NETLISTS),$(call flat_final_spefs,slow),func $(FLAT_BAD)/tight_clock.sdc,tight_clock) \
 	  > $(FLAT_SELFTEST)/tight_clock_session.log 2>&1
 	$(call flat_expect_failure,tight_clock,func slow clk, \
 	  FLAT_STEP=table MODES=func CORNERS=slow RESULT_DIR=$(FLAT_SELFTEST)/tight_clock $(TCLSH) $(FLAT_SCRIPT))
