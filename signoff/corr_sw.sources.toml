@@ -5,9 +5,9 @@
 # Written by scripts/power_sources.tcl from the top level power grid; do not
 # edit, run make power-sources
 [power.sources]
-VDD_SW = [["TopMetal1",  543.72,  263.97], ["TopMetal1", 1652.52,  263.97],
-          ["TopMetal1",  543.72,  667.17], ["TopMetal1", 1652.52,  667.17],
-          ["TopMetal1",  543.72, 1070.37], ["TopMetal1", 1652.52, 1070.37]]
-VSS    = [["TopMetal1",  568.92,  314.37], ["TopMetal1", 1677.72,  314.37],
-          ["TopMetal1",  568.92,  717.57], ["TopMetal1", 1677.72,  717.57],
-          ["TopMetal1",  568.92, 1120.77], ["TopMetal1", 1677.72, 1120.77]]
+VDD_SW = [["TopMetal1",   594.12,   255.85], ["TopMetal1",  1702.92,   255.85],
+          ["TopMetal1",   594.12,   675.99], ["TopMetal1",  1702.92,   675.99],
+          ["TopMetal1",   594.12,  1156.15], ["TopMetal1",  1702.92,  1156.15]]
+VSS    = [["TopMetal1",   568.92,   225.84], ["TopMetal1",  1728.12,   225.84],
+          ["TopMetal1",   568.92,   706.00], ["TopMetal1",  1728.12,   706.00],
+          ["TopMetal1",   568.92,  1186.16], ["TopMetal1",  1728.12,  1186.16]]

@@ -5,11 +5,11 @@
 # Written by scripts/power_sources.tcl from the top level power grid; do not
 # edit, run make power-sources
 [power.sources]
-VDD_SW = [["TopMetal2",  600.00,  294.10], ["TopMetal2", 1700.00,  294.10],
-          ["TopMetal2",  600.00,  720.82], ["TopMetal2", 1700.00,  720.82],
-          ["TopMetal2",  600.00, 1147.54], ["TopMetal2", 1700.00, 1147.54]]
-VSS    = [["TopMetal2",  625.00,  324.58], ["TopMetal2", 1725.00,  324.58],
-          ["TopMetal2",  625.00,  751.30], ["TopMetal2", 1725.00,  751.30],
-          ["TopMetal2",  625.00, 1178.02], ["TopMetal2", 1725.00, 1178.02]]
-VDD_AO = [["TopMetal2", 2690.00,  194.66], ["TopMetal2", 2690.00,  560.42],
-          ["TopMetal2", 2690.00,  926.18], ["TopMetal2", 2690.00, 1291.94]]
+VDD_SW = [["TopMetal2",   626.28,   289.87], ["TopMetal2",  1735.08,   289.87],
+          ["TopMetal2",   626.28,   710.01], ["TopMetal2",  1735.08,   710.01],
+          ["TopMetal2",   626.28,  1190.17], ["TopMetal2",  1735.08,  1190.17]]
+VSS    = [["TopMetal2",   601.08,   259.86], ["TopMetal2",  1760.28,   259.86],
+          ["TopMetal2",   601.08,   740.02], ["TopMetal2",  1760.28,   740.02],
+          ["TopMetal2",   601.08,  1220.18], ["TopMetal2",  1760.28,  1220.18]]
+VDD_AO = [["TopMetal2",  2648.76,   191.84], ["TopMetal2",  2648.76,   551.96],
+          ["TopMetal2",  2648.76,   912.08], ["TopMetal2",  2648.76,  1272.20]]
