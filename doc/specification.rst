@@ -961,28 +961,31 @@ and 1,200 hold cells, about 1.0 mm² after scan and the clock tree, plus
 The first estimate of the outline is 2,790 x 1,395 um (3.89 mm²). It gives
 52% with up to 0.976 mm² of standard cells and 52.6% with 1.0 mm².
 
-The outline was fixed at RTL freeze from the areas measured at LAGS = 48.
-The placed levels after scan held 0.86 mm² of standard cells in the
-partition and 0.32 mm² at the top. With 8% more for the clock trees and
-hold cells and the 1.048 mm² of SRAM, 52% utilization at 2:1 gives the core
-below. The die adds 1.92 um on the west and east sides and 3.78 um on the
-south and north sides.
+At RTL freeze the outline was first fixed from the areas placed at
+LAGS = 48, with 8% allowed for the clock trees and hold cells (a core of
+4.46 mm²). The routed levels of run r09 then held 905,542 um² of standard
+cells in the partition and 297,329 um² at the top, fill left out, and filled
+only 50.5% of that core, because the trees and hold cells took 5%. The
+outline is therefore derived again from the r09 areas, with the SRAMs, at
+52% and 2:1.
 
-   core area = ((0.86 + 0.32) x 1.08 + 1.048) / 0.52 = 4.46 mm²
+   core area = (0.906 + 0.297 + 1.048) / 0.52 = 4.33 mm²
 
-The outline is given in the table below.
+The core height is rounded to whole rows (3.78 um) and the width to whole
+sites (0.48 um), as given in the table below. The die adds 1.92 um on the
+west and east sides and 3.78 um on the south and north sides.
 
 =============  =====================  ====================
 Outline        Width x height (um)    Area (um²)
 =============  =====================  ====================
-Core           2,987.04 x 1,493.10    4,459,989
-Die            2,990.88 x 1,500.66    4,488,294
+Core           2,940.96 x 1,470.42    4,324,446
+Die            2,944.80 x 1,477.98    4,352,355
 =============  =====================  ====================
 
-The routed levels of run r09 hold 905,542 um² (partition, 47,730 cells) and
-297,338 um² (top, 13,217 cells) of standard cells. With the SRAMs they fill
-50.5% of the core. The tree and the hold cells took 5% rather than the 8%
-allowed, and the difference stays as room for later repairs.
+The r09 areas fill 52.05% of this core. Every other coordinate follows from
+it: the partition's outline (section 10.2), the always-on ring, the macro
+rows, the pin spans, the supply straps and the supply source points of
+sign-off, which a script writes from the top's power grid.
 
 10.2 Regions
 ------------

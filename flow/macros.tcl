@@ -89,8 +89,10 @@ if {$design eq "corr_sw"} {
   # East: coherent stores
   # --------------------------------------------------------------------------
 
+  # Flush with the east edge: the corners east of the stores were left
+  # empty, and the lanes between the stores take that area instead
   lassign [master_size $coherent_master] coherent_width coherent_height
-  set coherent_x [expr {$code_x + $code_width + $column_gap}]
+  set coherent_x [expr {$core_urx - $macro_edge_margin - $coherent_width}]
   lassign [macros_of $coherent_master] coherent_north coherent_south
   place_on_grid $coherent_north $coherent_x [expr {$core_ury - $macro_edge_margin - $coherent_height}] R0
   place_on_grid $coherent_south $coherent_x [expr {$core_lly + $macro_edge_margin}] MX
