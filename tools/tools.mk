@@ -3,7 +3,7 @@
 # Tool names and command lines for the build
 # ============================================================================
 
-THREADS       ?= 4
+THREADS       ?= 8
 
 GATESYN       ?= gatesyn
 LAYPNR        ?= laypnr
