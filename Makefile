@@ -216,6 +216,12 @@ check-floorplan-selftest:
 	fi
 	grep -E '^(PASS|FAIL)' $(BUILD)/selftest/check_floorplan.log
 	@echo "floorplan check failed the bad placement, as it must"
+	if FLOW_SETTINGS=flow/corr_sw.tcl LEF_FILES="$(LEFS_corr_sw)" \
+	     DEF_FILE=tests/cases/check_floorplan_bad/corr_sw_first_stage.def \
+	     $(OPENROAD_RUN) scripts/check_floorplan.tcl > $(BUILD)/selftest/check_floorplan_first_stage.log 2>&1; then \
+	  echo "floorplan check passed a chain that ends on a first stage"; exit 1; \
+	fi
+	grep 'ends on synchronizer first stage' $(BUILD)/selftest/check_floorplan_first_stage.log
 
 # The test that continuous integration runs
 ci:

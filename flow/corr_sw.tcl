@@ -82,8 +82,8 @@ set scan_out_port        scan_out
 set scan_out_buffer      sg13g2_buf_2
 
 # First stages of the synchronizer and reset-synchronizer wrappers, which
-# must never end a chain
-set first_stage_patterns {{\.stage_1(\[[0-9]+\])?(\$|$)} {\.stages\[0\](\$|$)}}
+# must never end a chain. The database keeps the netlist's escaped brackets
+set first_stage_patterns {{\.stage_1(\\?\[[0-9]+\\?\])?(\$|$)} {\.stages\\?\[0\\?\](\$|$)}}
 
 # Each group lists its clock port, the supply of its flops and its chains
 set scan_groups {

@@ -95,7 +95,7 @@ set scan_in_port       scan_in
 set scan_out_port      scan_out
 set scan_out_buffer    sg13g2_buf_2
 
-set first_stage_patterns {{\.stage_1(\[[0-9]+\])?(\$|$)} {\.stages\[0\](\$|$)}}
+set first_stage_patterns {{\.stage_1(\\?\[[0-9]+\\?\])?(\$|$)} {\.stages\\?\[0\\?\](\$|$)}}
 
 # Chains 0 to 6 run inside the partition and pass the top's clamps
 set scan_groups {
