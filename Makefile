@@ -111,7 +111,7 @@ $$($(1)_DIR)/floorplan/$(1)_floorplan.odb: $$($(1)_DIR)/floorplan/floorplan.md5
 	  $$(PNR) flow/floorplan.tcl 2>&1 | tee $$(@D)/floorplan.log
 
 # Scan flops
-$$($(1)_DIR)/floorplan/scan.md5: $$($(1)_DIR)/floorplan/$(1)_floorplan.odb $$(FLOW_COMMON) flow/$(1).tcl flow/scan_swap.tcl FORCE
+$$($(1)_DIR)/floorplan/scan.md5: $$($(1)_DIR)/floorplan/$(1)_floorplan.odb $$(FLOW_COMMON) $$(SDC_ALL_$(1)) flow/$(1).tcl flow/scan_swap.tcl FORCE
 	$$(call content_stamp,)
 
 $$($(1)_DIR)/floorplan/$(1)_scan.odb: $$($(1)_DIR)/floorplan/scan.md5
@@ -119,7 +119,7 @@ $$($(1)_DIR)/floorplan/$(1)_scan.odb: $$($(1)_DIR)/floorplan/scan.md5
 	  $$(PNR) flow/scan_swap.tcl 2>&1 | tee $$(@D)/scan_swap.log
 
 # Power grid
-$$($(1)_DIR)/floorplan/pdn.md5: $$($(1)_DIR)/floorplan/$(1)_scan.odb $$(FLOW_COMMON) flow/$(1).tcl flow/pdn.tcl FORCE
+$$($(1)_DIR)/floorplan/pdn.md5: $$($(1)_DIR)/floorplan/$(1)_scan.odb $$(FLOW_COMMON) $$(SDC_ALL_$(1)) flow/$(1).tcl flow/pdn.tcl FORCE
 	$$(call content_stamp,)
 
 $$($(1)_DIR)/floorplan/$(1)_pdn.odb: $$($(1)_DIR)/floorplan/pdn.md5
@@ -129,7 +129,7 @@ $$($(1)_DIR)/floorplan/$(1)_pdn.odb: $$($(1)_DIR)/floorplan/pdn.md5
 floorplan-$(1): $$($(1)_DIR)/floorplan/$(1)_pdn.odb
 
 # Global placement
-$$($(1)_DIR)/place/global.md5: $$($(1)_DIR)/floorplan/$(1)_pdn.odb $$(FLOW_COMMON) flow/$(1).tcl flow/place.tcl FORCE
+$$($(1)_DIR)/place/global.md5: $$($(1)_DIR)/floorplan/$(1)_pdn.odb $$(FLOW_COMMON) $$(SDC_ALL_$(1)) flow/$(1).tcl flow/place.tcl FORCE
 	$$(call content_stamp,)
 
 $$($(1)_DIR)/place/$(1)_global.odb: $$($(1)_DIR)/place/global.md5
@@ -137,7 +137,7 @@ $$($(1)_DIR)/place/$(1)_global.odb: $$($(1)_DIR)/place/global.md5
 	  $$(PNR) flow/place.tcl 2>&1 | tee $$(@D)/global.log
 
 # Scan stitch, repair and legal placement
-$$($(1)_DIR)/place/placed.md5: $$($(1)_DIR)/place/$(1)_global.odb $$(FLOW_COMMON) flow/$(1).tcl \
+$$($(1)_DIR)/place/placed.md5: $$($(1)_DIR)/place/$(1)_global.odb $$(FLOW_COMMON) $$(SDC_ALL_$(1)) flow/$(1).tcl \
     flow/scan_stitch.tcl flow/legalize.tcl FORCE
 	$$(call content_stamp,)
 

@@ -15,8 +15,10 @@ set reset_ports [get_ports {rst_n sample_rst_n}]
 
 # Both resets assert asynchronously and release through a synchronizer in
 # their own domain (or straight from the port in test mode), so they get a
-# bound.
-set_max_delay $crossing_bound -ignore_clock_latency -from $reset_ports
+# bound. The top takes 2.5 ns of the 8.0 ns from its reset ports to these
+# pins, so in test mode the reset tree behind them keeps 5.5 ns.
+set top_reset_share 2.5
+set_max_delay [expr {$crossing_bound - $top_reset_share}] -ignore_clock_latency -from $reset_ports
 
 # No hold or removal check against a clock that the reset does not follow.
 set_false_path -hold -from $reset_ports

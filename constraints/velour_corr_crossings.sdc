@@ -26,8 +26,11 @@ set_false_path -hold -from $reset_ports
 set partition_resets [get_pins {u_sw/rst_n u_sw/sample_rst_n}]
 
 # The sequencer's release (pclk) gates the reset ports into the partition,
-# which synchronizes both resets itself, so they are bounded at its pins.
-set_max_delay $crossing_bound -ignore_clock_latency -to $partition_resets
+# which synchronizes both resets itself, so they are bounded at its pins. In
+# test mode a reset runs on past them into every flop within the 8.0 ns of
+# its port, so the top keeps its share to 2.5 ns and the partition has 5.5.
+set partition_reset_bound 2.5
+set_max_delay $partition_reset_bound -ignore_clock_latency -to $partition_resets
 
 # No hold or removal check at the partition's asynchronous inputs.
 set_false_path -hold -to $partition_resets
