@@ -200,6 +200,10 @@ if {[dict get $found setup] > 0} {
 }
 if {[dict get $found hold] > 0} {
   repair_timing -hold -hold_margin [expr {$hold_target + 0.01}]
+
+  # A delay cell that drives an SRAM address pin over a long wire can break
+  # the pin's slew limit, which the check after the reroute found
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 }
 set rerouted [place_and_unwire $state_before $pins_before]
 
