@@ -41,7 +41,7 @@ Row  Failing case                        Severity  Fix                          
 ===  ==================================  ========  ==================================  ==================================  ==========
 R1   The strobe drifts against the       high      The round after a strobe is always  steering run, strobe at every       passed
      rounds by 0.63 of a batch period              the epoch's first. A late strobe    phase from 0 to 299, 262
-     per epoch, so it often lands after            inserts, before slot 0, a fresh     included, in 314 strobes, every
+     per epoch, so it often lands after            inserts, before slot 0, a fresh     included, in 301 strobes, every
      slot 7 has fetched channel 0's                channel 0 window read with the new  packet against the model.
      window and start values. Channel 0            delay, a clear of channel 0's       Assertion of the 7-cycle bound in
      then starts the new epoch from old            start values and a dump of channel  every run
@@ -105,29 +105,32 @@ R10  With TREADY always high a readout   medium    The workload's sink holds TRE
      the peak load never occurs in the             next dump, and the workload prints  printed. Sign-off power and IR
      run that gives power and IR drop.             the window's FIGURE times.          with both windows (r09)
                                                    Superseded in part by row S1.
-R11  The partition's farthest sinks are  high      Split of 0.5 ns at the top and 2.5  Flat clock tree report: 2.121 to    passed
-     about 2.5 mm from its clock pin               ns in the partition, a placed       2.750 ns over all clk sinks, the
-     and need 2.1 to 2.55 ns, more than            trunk with repeaters, and the       top's registers at the
-     the 2.2 ns first allotted. Top                top's own sinks delayed to the      partition's latest sinks. Flat
-     sinks at 0.8 ns would be 2.2 ns               partition's sink latency (section   hold met in every mode and corner
-     early against the lanes and fail              12).                                (r09). The skew of 0.630 ns is
-     hold at every boundary crossing.                                                  open (section 12)
-R12  SRAM address and data hold is       medium    SRAMs clocked from their register   Sign-off hold met at the fast       passed
-     about 0.9 to 1.0 ns at the slow               bank's leaf and somewhat early,     corner at both levels; 1,028
-     corner against about 0.4 ns of                the rest padded. About 1,200 cells  repair cells in the partition and
-     register clock-to-output, about               budgeted in the area and the pin    293 at the top (run record r09)
-     -0.6 ns on some 690 inputs. The               channels (sections 3.6 and 10.1).
-     delay cells were not in the area.
+R11  The partition's farthest sinks are  high      Split of 0.5 ns at the top and 2.5  Flat clock tree report on the       passed
+     about 2.5 mm from its clock pin               ns in the partition, and the top's  routed levels at every corner:
+     and need 2.1 to 2.55 ns, more than            own sinks delayed to the            1.984 to 2.310 ns and 0.326 ns
+     the 2.2 ns first allotted. Top                partition's sink latency. No tree   skew over all clk sinks at the
+     sinks at 0.8 ns would be 2.2 ns               buffer over the delay-line column,  slow corner. Flat hold met in
+     early against the lanes and fail              whose routed clock wires detoured   every mode and corner (r10)
+     hold at every boundary crossing.              round the SRAMs, and a skew bound
+                                                   of 0.15 ns in each tree (section
+                                                   12).
+R12  SRAM address and data hold is       medium    SRAMs clocked within their          Sign-off hold met at the fast       passed
+     about 0.9 to 1.0 ns at the slow               register bank's spread, hold        corner at both levels; 917 hold
+     corner against about 0.4 ns of                padded with delay cells on the      cells in the partition and 62 at
+     register clock-to-output, about               input paths. About 1,200 cells      the top after the tree (r10)
+     -0.6 ns on some 690 inputs. The               budgeted in the area and the pin
+     delay cells were not in the area.             channels (sections 3.6 and 10.1).
 R13  The first outline of 2,760 x 1,380  medium    First estimate 2,790 x 1,395 um.    Floorplan check of utilization on   passed
-     um gives 52.5% with the estimated             The outline is fixed at RTL freeze  the placed layout in CI, 50.5%
-     cells and more with the hold                  from the measured area, 2,987.04 x  measured on the final layout (r09)
-     cells, not 52%.                               1,493.10 um (section 10.1).
-R14  With sign-off's own factor of 1.5   none      No change. The limit is a ceiling   Cell count of the placed design     open
-     the cells limits of 54,000 and                on synthesis only, twice each       against 31,000, recorded with the
-     8,000 admit 81,000 and 12,000                 level's estimate because synthesis  runs of the flow. Far above it,
-     synthesized cells.                            settings move the count by half.    also at LAGS = 48 (sections 5.5
-                                                   The size target is the flat         and 13.4)
-                                                   placed-cell count near 31,000.
+     um gives 52.5% with the estimated             The outline is derived again from   the placed layout in CI, 52.34%
+     cells and more with the hold                  the routed areas of r09 at 52% and  measured on the final layout (r10)
+     cells, not 52%.                               2:1: a core of 2,940.96 x 1,470.42
+                                                   um (section 10.1).
+R14  With sign-off's own factor of 1.5   none      The planned size is corrected to    Cell count of the routed levels,    passed
+     the cells limits of 54,000 and                the size measured at LAGS = 48,     48,578 and 13,427 (r10)
+     8,000 admit 81,000 and 12,000                 about 61,000 placed cells (section
+     synthesized cells.                            5.6). The estimate of 31,000 is
+                                                   not met, and the limits on
+                                                   synthesized cells stand.
 ===  ==================================  ========  ==================================  ==================================  ==========
 
 3 Second review

@@ -20,6 +20,7 @@ module stream_sink
 
   velour_packet packets [$];
   velour_packet current;
+  event         packet_taken;
   int  words_taken   = 0;
   int  errors        = 0;
   time last_word_ns  = 0;
@@ -67,6 +68,7 @@ module stream_sink
       if (tlast === 1'b1) begin
         current.last_ns = $time;
         packets.push_back(current);
+        -> packet_taken;
         current = null;
       end
     end

@@ -208,6 +208,7 @@ module velour_corr_tb;
   int              last_strobe_edge  = 0;
   longint          strobe_gaps [$];
   bit              check_strobe_period = 1'b0;
+  event            strobe_seen;
 
   // Stamp and phase reads after each strobe
   velour_session   stamp_session;
@@ -252,6 +253,17 @@ module velour_corr_tb;
 
   always @(posedge clk) begin
     cycle_count <= cycle_count + 1;
+  end
+
+  // First rising edge of clk and the period, as simulated
+  realtime first_edge_ns = 0.0;
+  realtime clk_edge_ns   = 0.0;
+
+  initial begin
+    @(posedge clk);
+    first_edge_ns = $realtime;
+    @(posedge clk);
+    clk_edge_ns = $realtime - first_edge_ns;
   end
 
   // ==========================================================================
@@ -312,12 +324,16 @@ module velour_corr_tb;
         stamp_session = null;
         stamp_due     = cycle_count + 800;
       end
+      -> strobe_seen;
     end
   end
 
   initial begin
     forever begin
-      @(posedge clk);
+      while (stamp_due == 0) begin
+        @(strobe_seen);
+      end
+      wait_until_cycle(stamp_due);
       if (stamp_due != 0 && cycle_count >= stamp_due) begin
         velour_session target;
         int            index;
@@ -374,6 +390,9 @@ module velour_corr_tb;
       velour_packet  packet;
       velour_session owner;
       int            waited;
+      while (u_sink.packets.size() == 0) begin
+        @(u_sink.packet_taken);
+      end
       @(posedge clk);
       if (u_sink.packets.size() != 0) begin
         packet = u_sink.packets.pop_front();
@@ -520,30 +539,58 @@ module velour_corr_tb;
     error = access_error;
   endtask
 
+  // Rising edges of clk up to now, the first one counted as 1
+  function automatic longint edges_so_far();
+    if ($realtime < first_edge_ns) begin
+      return 0;
+    end
+    return longint'($floor(($realtime - first_edge_ns) / clk_edge_ns + 1.0e-6)) + 1;
+  endfunction
+
+  // Returns in the active region of the given rising edge, as a loop over
+  // @(posedge clk) would. A long wait sleeps to half a period before that
+  // edge, so that the process is not resumed in every cycle.
+  task automatic wait_edge(longint number);
+    realtime due;
+    if (clk_edge_ns > 0.0) begin
+      due = first_edge_ns + real'(number - 1) * clk_edge_ns - clk_edge_ns / 2.0;
+      if (due > $realtime) begin
+        #(due - $realtime);
+      end
+    end
+    while (edges_so_far() < number) begin
+      @(posedge clk);
+    end
+  endtask
+
   task automatic wait_cycles(int count);
-    repeat (count) @(posedge clk);
+    wait_edge(edges_so_far() + count);
+  endtask
+
+  // cycle_count moves in the NBA region, so a waiting process sees it one
+  // edge late
+  task automatic wait_until_cycle(longint target);
+    if (cycle_count < target) begin
+      wait_edge(target + 1);
+    end
   endtask
 
   task automatic wait_strobe();
     int seen;
     seen = strobe_count;
     while (strobe_count == seen) begin
-      @(posedge clk);
+      @(strobe_seen);
     end
+    @(posedge clk);
   endtask
 
   task automatic wait_strobes(int count);
     int seen;
     seen = strobe_count;
     while (strobe_count < seen + count) begin
-      @(posedge clk);
+      @(strobe_seen);
     end
-  endtask
-
-  task automatic wait_until_cycle(longint target);
-    while (cycle_count < target) begin
-      @(posedge clk);
-    end
+    @(posedge clk);
   endtask
 
   task automatic wait_status(int bit_index, bit value, int limit_ns, string what);
@@ -922,11 +969,16 @@ module velour_corr_tb;
     power_up();
     expect_register(ADDR_EPOCH_CYCLES, FLIGHT_EPOCH_CYCLES, "EPOCH_CYCLES reset value");
     expect_register(ADDR_INCOH_EPOCHS, 1, "INCOH_EPOCHS reset value");
+    // Epoch 0 runs at the minimum length. Epoch 1, whose rounds and dump the
+    // figures cover, runs at flight length again.
+    set_epoch_cycles(MIN_EPOCH_CYCLES);
     workload_setup(LAGS / 2 - 1, LAGS - 1, 0.3);
     start_run("workload");
+    wait_strobe();
+    wait_cycles(100);
+    set_epoch_cycles(FLIGHT_EPOCH_CYCLES);
 
     // The readout of epoch 0 is held until the dump of epoch 1 is under way
-    wait_strobe();
     wait_strobe();
     u_sink.hold = 1'b1;
     shift = stimulus.reference;
@@ -1020,15 +1072,74 @@ module velour_corr_tb;
     batch_cycles = real'(BATCH) * sample_edge / clk_edge;
   end
 
-  // Phase step that an epoch of the given length gives, in (-P/2, P/2]
-  function automatic real phase_step(int length);
-    return real'(length) - batch_cycles * $floor(real'(length) / batch_cycles + 0.5);
+  // Round phase bin of a real phase, 0 to 299. The last bin is narrower
+  // than one cycle, because the round is under 300 cycles.
+  function automatic int phase_bin(real phase);
+    real wrapped;
+    wrapped = phase - batch_cycles * $floor(phase / batch_cycles);
+    return ($rtoi($floor(wrapped)) > 299) ? 299 : $rtoi($floor(wrapped));
   endfunction
 
-  // The first length whose step lies in a window
-  function automatic int length_for(real step_low, real step_high);
-    for (int length = MIN_EPOCH_CYCLES; length < MIN_EPOCH_CYCLES + 2000; length++) begin
-      if (phase_step(length) >= step_low && phase_step(length) <= step_high) begin
+  // Real phase of the last strobe, as far as the readings tell it
+  real phase_low  = -1.0;
+  real phase_high = -1.0;
+
+  // STROBE_PHASE reads the real phase rounded down, and the real phase moves
+  // by exactly the strobe gap, modulo the round, from one strobe to the next.
+  // Each reading therefore narrows the interval that the earlier ones left.
+  function automatic void narrow_phase(int phase, longint gap);
+    real low;
+    real high;
+    real shift;
+    if (phase_low < 0.0) begin
+      phase_low  = real'(phase);
+      phase_high = real'(phase) + 1.0;
+      return;
+    end
+    low   = phase_low + real'(gap);
+    high  = phase_high + real'(gap);
+    shift = batch_cycles * $floor((low - real'(phase) + batch_cycles / 2.0) / batch_cycles);
+    low   = low - shift;
+    high  = high - shift;
+    if (low < real'(phase)) begin
+      low = real'(phase);
+    end
+    if (high > real'(phase) + 1.0) begin
+      high = real'(phase) + 1.0;
+    end
+    // A reading outside the prediction starts the interval afresh
+    if (low >= high) begin
+      low  = real'(phase);
+      high = real'(phase) + 1.0;
+    end
+    phase_low  = low;
+    phase_high = high;
+  endfunction
+
+  // Shortest epoch from MIN_EPOCH_CYCLES on whose strobe lands in phases not
+  // seen yet. A length written now takes effect one strobe later, so the
+  // phases of the coming strobe are predicted and kept out as well.
+  function automatic int next_length();
+    real low;
+    real high;
+    int  coming_first;
+    int  coming_last;
+    low          = phase_low + real'(epoch_in_effect);
+    high         = phase_high + real'(epoch_in_effect) - 1.0e-6;
+    coming_first = phase_bin(low);
+    coming_last  = phase_bin(high);
+    for (int length = MIN_EPOCH_CYCLES; length < MIN_EPOCH_CYCLES + 2 * 300; length++) begin
+      int first;
+      int last;
+      first = phase_bin(low + real'(length));
+      last  = phase_bin(high + real'(length));
+      if (!phase_seen[first] && !phase_seen[last] && first != coming_first && first != coming_last &&
+          last != coming_first && last != coming_last) begin
+        return length;
+      end
+    end
+    for (int length = MIN_EPOCH_CYCLES; length < MIN_EPOCH_CYCLES + 2 * 300; length++) begin
+      if (!phase_seen[phase_bin((low + high) / 2.0 + real'(length))]) begin
         return length;
       end
     end
@@ -1038,19 +1149,18 @@ module velour_corr_tb;
   // Every epoch's packet is compared with the model, which takes a small
   // share of the run next to the design.
   //
-  // The phase walks up by just under one cycle a strobe, so that one pass
-  // over the round sees every phase of width one. The last phase of a round
-  // is narrower (the round is under 300 cycles), so the strobes that land
-  // near it take half steps. A length takes effect one strobe after it is
-  // written, so the choice looks one strobe ahead.
+  // The strobe phase moves by the epoch length modulo the round (299.77
+  // cycles), so the lengths from MIN_EPOCH_CYCLES up reach every phase within
+  // one round's worth of cycles. Each epoch takes the shortest length that
+  // aims the strobe at a phase not seen yet, and the walk needs little more
+  // than one strobe a phase.
   task automatic run_steering();
-    int  fast_length;
-    int  slow_length;
-    int  epochs;
-    int  missing;
-    int  first_missing;
-    int  walk_limit;
-    real predicted;
+    int     epochs;
+    int     missing;
+    int     first_missing;
+    int     walk_limit;
+    int     reads_before;
+    longint strobe_before;
 
     power_up();
     write_error(ADDR_EPOCH_CYCLES, MIN_EPOCH_CYCLES - 1, "EPOCH_CYCLES below the minimum");
@@ -1066,25 +1176,27 @@ module velour_corr_tb;
     end
     start_run("steering");
     track_phase = 1'b1;
+    $display("phase walk: %0.4f cycles a round, EPOCH_CYCLES from %0d", batch_cycles, MIN_EPOCH_CYCLES);
 
-    fast_length = length_for(0.90, 0.99);
-    slow_length = length_for(0.40, 0.60);
-    $display("phase walk: %0.4f cycles a round, EPOCH_CYCLES %0d (step %0.3f) and %0d (step %0.3f)",
-             batch_cycles, fast_length, phase_step(fast_length), slow_length, phase_step(slow_length));
-
-    epochs     = 0;
-    walk_limit = 340;
+    epochs        = 0;
+    walk_limit    = 340;
+    reads_before  = 0;
+    strobe_before = -1;
     void'($value$plusargs("walk=%d", walk_limit));
     while (epochs < walk_limit && !phases_complete()) begin
       int wanted;
       wait_strobe();
       wait_cycles(1500);
       new_steering(epochs);
-      predicted = real'(last_phase) + phase_step(epoch_in_effect);
-      if (predicted >= batch_cycles) begin
-        predicted -= batch_cycles;
+      if (phase_reads != reads_before) begin
+        narrow_phase(last_phase, strobe_before < 0 ? 0 : last_strobe_cycle - strobe_before);
+      end else begin
+        phase_low  = -1.0;
+        phase_high = -1.0;
       end
-      wanted = (predicted >= batch_cycles - 5.0) ? slow_length : fast_length;
+      reads_before  = phase_reads;
+      strobe_before = last_strobe_cycle;
+      wanted = (phase_low < 0.0) ? MIN_EPOCH_CYCLES : next_length();
       if (wanted != shadow_epoch_cycles) begin
         set_epoch_cycles(wanted);
       end
@@ -1167,7 +1279,12 @@ module velour_corr_tb;
     session.running = 1'b0;
     sample_rst_n = 1'b0;
     #300;
-    @(negedge sample_clk);
+
+    // Released half a period after a rising edge. An event control on a
+    // falling clock edge makes the compiled simulation evaluate the design's
+    // clock-gate logic at every falling edge of every run
+    @(posedge sample_clk);
+    #(sample_period_ns / 2.0);
     sample_rst_n = 1'b1;
     open_session("after sample_rst_n");
     wait_strobes(3);
@@ -1188,7 +1305,9 @@ module velour_corr_tb;
     fork
       u_apb.transfer(1'b0, ADDR_DROPPED_SUMS, 32'h0, 4'h0, 1'b0, 1'b0, data, error);
       begin
-        @(posedge pclk iff (psel === 1'b1 && penable === 1'b1 && paddr === ADDR_DROPPED_SUMS));
+        do begin
+          @(posedge pclk);
+        end while (!(psel === 1'b1 && penable === 1'b1 && paddr === ADDR_DROPPED_SUMS));
         #1;
         rst_n = 1'b0;
       end
@@ -1209,7 +1328,8 @@ module velour_corr_tb;
     read_error(ADDR_DROPPED_SUMS, "snapshot register while rst_n is asserted");
     session.running = 1'b0;
     wait_cycles(5);
-    @(negedge clk);
+    @(posedge clk);
+    #(clk_period_ns / 2.0);
     rst_n = 1'b1;
     last_strobe_cycle = cycle_count;
     epoch_in_effect   = FLIGHT_EPOCH_CYCLES;
@@ -1787,7 +1907,6 @@ module velour_corr_tb;
 
     // ARM written at every offset around a strobe: each arm commits at one strobe
     for (int offset = -3; offset <= 3; offset++) begin
-      wait_strobe();
       wait_until_cycle(last_strobe_cycle + MIN_EPOCH_CYCLES + offset - 12);
       write_raw(ADDR_ARM, 32'h01, error);
       wait_cycles(200);
