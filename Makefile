@@ -243,6 +243,7 @@ include scripts/flat_timing.mk
 # ----------------------------------------------------------------------------
 
 -include flow/backend.mk
+include scripts/antenna_strict.mk
 
 # ----------------------------------------------------------------------------
 # The project's own netlist simulations
