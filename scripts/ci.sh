@@ -69,8 +69,10 @@ step synth-velour_corr make synth-velour_corr THREADS=4
 step early-corr_sw signoff_early signoff/corr_sw.toml build/corr_sw/place/corr_sw_placed.def build/ci/early-corr_sw
 step early-velour_corr signoff_early signoff/velour_corr.toml build/velour_corr/synth/velour_corr.v build/ci/early-velour_corr
 
-# The floorplan check must fail on a bad placement
+# The floorplan check must fail on a bad placement, and the strict antenna
+# deck on its small bad layouts
 step floorplan-selftest make check-floorplan-selftest
+step antenna-selftest make antenna-strict-selftest
 
 # No control output unknown after any reset, in four states, and the check's
 # own failing case
