@@ -269,6 +269,7 @@ signoff: final
 	$(MAKE) clock-tree-flat
 	$(MAKE) clock-tree-flat-selftest
 	$(MAKE) flat-timing-final
+	$(MAKE) antenna-strict
 	signoff run signoff/corr_sw.toml --out $(BUILD)/signoff/corr_sw -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	signoff run signoff/velour_corr.toml --out $(BUILD)/signoff/velour_corr -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
