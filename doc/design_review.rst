@@ -107,7 +107,7 @@ R10  With TREADY always high a readout   medium    The workload's sink holds TRE
                                                    Superseded in part by row S1.
 R11  The partition's farthest sinks are  high      Split of 0.5 ns at the top and 2.5  Flat clock tree report on the       passed
      about 2.5 mm from its clock pin               ns in the partition, and the top's  routed levels at every corner:
-     and need 2.1 to 2.55 ns, more than            own sinks delayed to the            1.984 to 2.310 ns and 0.326 ns
+     and need 2.1 to 2.55 ns, more than            own sinks delayed to the            2.089 to 2.377 ns and 0.288 ns
      the 2.2 ns first allotted. Top                partition's sink latency. No tree   skew over all clk sinks at the
      sinks at 0.8 ns would be 2.2 ns               buffer over the delay-line column,  slow corner. Flat hold met in
      early against the lanes and fail              whose routed clock wires detoured   every mode and corner (r10)
@@ -115,18 +115,18 @@ R11  The partition's farthest sinks are  high      Split of 0.5 ns at the top an
                                                    of 0.15 ns in each tree (section
                                                    12).
 R12  SRAM address and data hold is       medium    SRAMs clocked within their          Sign-off hold met at the fast       passed
-     about 0.9 to 1.0 ns at the slow               register bank's spread, hold        corner at both levels; 917 hold
-     corner against about 0.4 ns of                padded with delay cells on the      cells in the partition and 62 at
+     about 0.9 to 1.0 ns at the slow               register bank's spread, hold        corner at both levels; 875 hold
+     corner against about 0.4 ns of                padded with delay cells on the      cells in the partition and 64 at
      register clock-to-output, about               input paths. About 1,200 cells      the top after the tree (r10)
      -0.6 ns on some 690 inputs. The               budgeted in the area and the pin
      delay cells were not in the area.             channels (sections 3.6 and 10.1).
 R13  The first outline of 2,760 x 1,380  medium    First estimate 2,790 x 1,395 um.    Floorplan check of utilization on   passed
-     um gives 52.5% with the estimated             The outline is derived again from   the placed layout in CI, 52.34%
+     um gives 52.5% with the estimated             The outline is derived again from   the placed layout in CI, 52.29%
      cells and more with the hold                  the routed areas of r09 at 52% and  measured on the final layout (r10)
      cells, not 52%.                               2:1: a core of 2,940.96 x 1,470.42
                                                    um (section 10.1).
 R14  With sign-off's own factor of 1.5   none      The planned size is corrected to    Cell count of the routed levels,    passed
-     the cells limits of 54,000 and                the size measured at LAGS = 48,     48,578 and 13,427 (r10)
+     the cells limits of 54,000 and                the size measured at LAGS = 48,     48,289 and 13,460 (r10)
      8,000 admit 81,000 and 12,000                 about 61,000 placed cells (section
      synthesized cells.                            5.6). The estimate of 31,000 is
                                                    not met, and the limits on

@@ -594,7 +594,7 @@ Both levels             47,520                    about 61,000
 The layout adds about 27% to the partition and 34% to the top, measured in
 run r09 (47,730 and 13,227 cells). The corrected planned size is therefore
 about 61,000 placed cells: 47,700 switched and 13,200 always-on. Run r10
-measured 48,465 and 13,252 (61,717 in all).
+measured 48,289 and 13,460 (61,749 in all).
 
 6 Starts and stops
 ==================
@@ -1034,8 +1034,9 @@ West column    The eight delay lines in four face-to-face pairs, each pair
 Middle         Code store 0 along the north edge and code store 1 along the
                south edge, pins facing inward. Front end, generator, NCO
                state, window loader and sequencer between them
-East           Coherent store 0 along the north edge and store 1 along the
-               south edge. The lane array between them, with its chain head
+East           Coherent store 0 in the north-east corner and store 1 in the
+               south-east corner, flush with the east edge. The lane array
+               between the code and coherent stores, with its chain head
                (lane 0) at the west side. Dump stage and partition pins at the
                east edge
 =============  ==============================================================
@@ -1120,21 +1121,23 @@ extracted wires of that corner, as listed below (run r10).
 ==========  ==============  =========
 Corner      Insertion (ns)  Skew (ns)
 ==========  ==============  =========
-Slow        1.894 to 2.104  0.210
-Typical     up to 1.329     0.147
-Fast        up to 0.904     0.116
+Slow        2.089 to 2.377  0.288
+Typical     up to 1.497     0.181
+Fast        up to 0.998     0.128
 ==========  ==============  =========
 
-At the slow corner the sinks divide as listed below.
+At the slow corner the sinks divide as listed below. The top's registers
+follow the partition's latest sinks, which its timing view gives, and lie up
+to 0.114 ns after them.
 
 ===================  ======  ==============  =========
 Sinks                Count   Insertion (ns)  Skew (ns)
 ===================  ======  ==============  =========
-Partition registers  8,435   1.928 to 2.104  0.176
-Partition SRAMs      14      1.912 to 1.991  0.079
-Top registers        1,616   1.949 to 2.054  0.105
-Top SRAMs            2       1.894 to 1.937  0.043
-All clk sinks        10,067  1.894 to 2.104  0.210
+Partition registers  8,435   2.116 to 2.263  0.146
+Partition SRAMs      14      2.089 to 2.187  0.098
+Top registers        1,616   2.214 to 2.377  0.163
+Top SRAMs            2       2.224 to 2.263  0.039
+All clk sinks        10,067  2.089 to 2.377  0.288
 ===================  ======  ==============  =========
 
 13 Verification
@@ -1151,12 +1154,13 @@ RTL in the sign-off bench build (Verilator).
 ===========  ================================================================
 Run          Content
 ===========  ================================================================
-workload     Eight channels, GPS and Galileo, at flight epoch length. The
-             readout of a sum is held over the next dump, and every lag is
-             compared with the model. Peaks placed at lags LAGS/2 - 1 and
-             LAGS - 1 (23 and 47) check the last-pair bypass. Prints
-             ``FIGURE sample_cycles`` (section 5.1) and the FIGURE times of
-             the dump window (section 8.6)
+workload     Eight channels, GPS and Galileo. The partial epoch after the
+             start is of MIN_EPOCH_CYCLES and the next of flight length, over
+             which the figures are taken. The readout of a sum is held over
+             the next dump, and every lag is compared with the model. Peaks
+             placed at lags LAGS/2 - 1 and LAGS - 1 (23 and 47) check the
+             last-pair bypass. Prints ``FIGURE sample_cycles`` (section 5.1)
+             and the FIGURE times of the dump window (section 8.6)
 steering     Delay and Doppler changed at every epoch near MIN_EPOCH_CYCLES,
              until the strobe has been seen at every round phase from 0 to
              299, phase 262 included (301 strobes, each epoch's length
@@ -1238,8 +1242,8 @@ The items below are open.
 ================================  ===========================================
 Item                              State
 ================================  ===========================================
-Testbench time                    The eight runs take 90 to 110 s together
-                                  against 40 s
+Testbench time                    The eight runs take about 100 s together
+                                  against 40 s (section 13.1, run r10)
 ================================  ===========================================
 
 The known weaknesses of the present design are the following.
@@ -1253,10 +1257,13 @@ The known weaknesses of the present design are the following.
   the sample clock has stopped at that moment, the stop never takes effect
   and a power-down through POWER.ON hangs. ``presetn`` and ``rst_n`` still
   power the partition down, because they skip the stop.
-* The eight testbench runs take 90 to 110 s together, against the 40 s that
-  the sign-off bench allows. The steering run alone takes over 40 s, because
-  it needs 300 strobes at epochs of at least 7,000 cycles, and every run
-  waits through a first epoch of 115,000 cycles after reset.
+* The eight testbench runs take about 100 s together, against the 40 s that
+  the sign-off bench allows. The steering run alone takes about 60 s,
+  because it needs 300 strobes at epochs of at least 7,000 cycles, and every
+  run waits through a first epoch of 115,000 cycles after reset. A first
+  epoch that takes EPOCH_CYCLES at once, and a MIN_EPOCH_CYCLES derived for
+  LAGS = 48 (4,164 cycles by section 5.2), would leave about 2.3 million
+  cycles, still over 40 s; neither is made.
 * In one build the simulator showed an evaluation-order sensitivity at the
   batch buffer's gated-clock capture, where the first batch was stamped 1
   instead of 0. Verilator does not show it, and it disappeared after changes
