@@ -66,9 +66,10 @@ Coherent stores flush east          flat         1.894 to 2.104   0.210
 Final (r10)                         flat         2.089 to 2.377   0.288
 ==================================  ===========  ===============  =========
 
-The final figure is larger than the best step because the top's registers
-follow the partition's latest sinks (its timing view gives their latency)
-and lie up to 0.114 ns after them. At the typical and fast corners the flat
+The final figure is larger than the best step. After the later rebuilds
+(the reset bound and the ECO's slew repair) the top's registers, which
+follow the partition's latest sinks as its timing view gives them, lie up
+to 0.114 ns after those sinks. At the typical and fast corners the flat
 skew is 0.181 and 0.128 ns, with insertion up to 1.497 and 0.998 ns. The
 flat clock tree report now runs at every corner and fails on more than
 3.0 ns of insertion or 0.6 ns of skew, and on a 10 ps skew limit in its
@@ -156,8 +157,10 @@ dump_lag[3] wire, which in the full GDS lies on a 41 um wire of about
 stopped after two hours with 67 of its 273 rules checked, all without a
 marker.
 
-The runs on the r10 layouts were started at 19:52 (partition) and 20:59
-(top) and were still running when this record was written.
+On the r10 top the run passed in 3,572 s, and its raw reports (extra, front,
+back and wells) hold no marker at all. The run on the r10 partition was
+still running when this record was written, so the partition's extra rules
+are unchecked on its final GDS.
 
 7 Testbench time
 ================
@@ -242,8 +245,8 @@ strict antenna check.
 =================
 
 * The testbench takes about 100 s against 40 s (section 7).
-* The kit's extra DRC rules on the r10 layouts were still running (section 6);
-  on the r09 partition only 67 of 273 rules had been checked.
+* The kit's extra DRC rules on the r10 partition were still running
+  (section 6); on the r09 partition only 67 of 273 rules had been checked.
 * The mutant survivors are those of r09: the partition's cs_rdata without a
   reset and the top core monitor's bypass input.
 * The flat skew of 0.288 ns leaves the top's registers after the

@@ -27,16 +27,21 @@ section 10.1, at 52% utilization of the r09 areas: a core of 2,940.96 x
 (4,352,355 um2).
 
 Both levels are routed to GDS on that outline, with an ECO stage on the
-routed database, and both are signed off: `signoff run` ends SIGNOFF PASS on the partition (28 checks) and on the top (30 checks, the partition's level included). Their figures are recorded in
+routed database, and both are signed off: `signoff run` ends SIGNOFF PASS
+on the partition (28 checks) and on the top (30 checks, the partition's
+level included). Their figures are recorded in
 [runs/signoff.csv](runs/signoff.csv), and run r10 gives the causes and
 fixes. One target that the sign-off command does not judge is missed: the
 testbench takes longer than the sign-off bench asks. It is listed in
-[signoff/pending](signoff/pending) with its figure.
+[signoff/pending](signoff/pending) with its figure. The kit's extra DRC
+rules, which sign-off leaves out at this size, passed on the top and had not
+finished on the partition's final GDS.
 
 ## Targets and results
 
 Each figure names the run record in [runs/](runs/). The layouts, own checks
-and sign-off runs of r10 come from commit 04a6e89 (design, flow, constraints, testbench and sign-off configuration unchanged since).
+and sign-off runs of r10 come from commit 04a6e89, and the design, flow,
+constraints, testbench and sign-off configuration are unchanged since.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -44,7 +49,7 @@ and sign-off runs of r10 come from commit 04a6e89 (design, flow, constraints, te
 | Hold, every mode and corner | no negative slack | sign-off +0.071 ns (partition), +0.091 ns (top), each within 5 ps of the flow's final figure; flat +0.072 ns on clk at the fast corner | r10 | met |
 | Flat timing across both routed levels | no negative slack in func, aon, shift at slow, typical, fast | 36 of 36 clock and corner rows pass, paths through the partition pins included | r10 | met |
 | Cycles per sample | at most 8.2 | 8.05 | r10, workload run | met |
-| Testbench | eight runs pass, under 40 s together | 8 of 8 pass in the sign-off bench, 102 (partition run) and 113 (top run) s in all | r10 | passes; time missed |
+| Testbench | eight runs pass, under 40 s together | 8 of 8 pass in the sign-off bench, 102 s (partition run) and 113 s (top run) in all | r10 | passes; time missed |
 | Coverage | 90% of lines and branches | partition 100% of lines, 99.6% of branches; top 99.2% and 98.8% | r10 | met |
 | Mutants | 85% of all, 70% of control | partition 29 of 30 and 17 of 20, top 26 of 30 and 20 of 20 | r10 | met; survivors in r09 |
 | Four-state reset check | no control output unknown after any reset | 8 of 8 resets clean; fails on a removed reset | r10 | met |
@@ -57,7 +62,7 @@ and sign-off runs of r10 come from commit 04a6e89 (design, flow, constraints, te
 | Clock insertion, skew | at most 3.0 ns, 0.6 ns, every corner | flat over all 10,067 clk sinks: 2.089 to 2.377 ns and 0.288 ns (slow), up to 1.497 ns and 0.181 ns (typical), up to 0.998 ns and 0.128 ns (fast) | r10 | met |
 | Routing | no violation | 0 router markers, 0 antenna violations, both levels | r10 | met |
 | Antennas across the partition edge | no marker of the stricter deck | 0 markers on the top's GDS (44 on 8 gates with the boundary diodes taken out of the r09 GDS) | r10 | met |
-| The kit's extra DRC rules | no marker | top of r09: 0 counted; top and partition of r10: running at landing (over an hour and over eight hours on one core) | r10 | open |
+| The kit's extra DRC rules | no marker | r10 top: 0 markers (3,572 s); r10 partition: running at landing on one core (a first r09 partition run checked 67 of 273 rules in two hours, no marker) | r10 | top met; partition open |
 | Power, rounds and dump windows | reported | partition 61.88 mW (rounds), 48.35 mW (dump); top 70.96 mW (rounds), 71.44 mW (dump), each with the partition's own 61.88 mW | r10 | reported |
 | Static IR drop | at most 0.8% on every rail, both windows | partition 0.472% on VDD_SW and 0.444% on VSS (rounds), 0.439% and 0.416% (dump); top 0.133% VDD_SW, 0.061% VDD_AO, 0.168% VSS (rounds), at most 0.168% (dump) | r10 | met |
 | Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks, DRC and LVS included | r10 | met |
