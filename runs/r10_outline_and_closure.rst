@@ -158,9 +158,11 @@ stopped after two hours with 67 of its 273 rules checked, all without a
 marker.
 
 On the r10 top the run passed in 3,572 s, and its raw reports (extra, front,
-back and wells) hold no marker at all. The run on the r10 partition was
-still running when this record was written, so the partition's extra rules
-are unchecked on its final GDS.
+back and wells) hold no marker at all. On the r10 partition the extra-rule
+deck ran from 20:02 to 22:44 on one core and its report holds no marker in
+any of its 272 rule categories. Sign-off's drc check, which runs the main
+rules again after it, was still running when this record was written, so
+its verdict on that run is not recorded here.
 
 7 Testbench time
 ================
@@ -245,8 +247,9 @@ strict antenna check.
 =================
 
 * The testbench takes about 100 s against 40 s (section 7).
-* The kit's extra DRC rules on the r10 partition were still running
-  (section 6); on the r09 partition only 67 of 273 rules had been checked.
+* The sign-off verdict of the extra-rule run on the r10 partition was not
+  in when this record was written; its extra-rule report had no marker
+  (section 6).
 * The mutant survivors are those of r09: the partition's cs_rdata without a
   reset and the top core monitor's bypass input.
 * The flat skew of 0.288 ns leaves the top's registers after the
