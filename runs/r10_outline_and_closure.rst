@@ -159,10 +159,9 @@ marker.
 
 On the r10 top the run passed in 3,572 s, and its raw reports (extra, front,
 back and wells) hold no marker at all. On the r10 partition the extra-rule
-deck ran from 20:02 to 22:44 on one core and its report holds no marker in
-any of its 272 rule categories. Sign-off's drc check, which runs the main
-rules again after it, was still running when this record was written, so
-its verdict on that run is not recorded here.
+deck ran for 9,710 s on one core and its report holds no marker in any of
+its 272 rule categories, and the run's drc check passed in 11,925 s with the
+main rules.
 
 7 Testbench time
 ================
@@ -247,9 +246,6 @@ strict antenna check.
 =================
 
 * The testbench takes about 100 s against 40 s (section 7).
-* The sign-off verdict of the extra-rule run on the r10 partition was not
-  in when this record was written; its extra-rule report had no marker
-  (section 6).
 * The mutant survivors are those of r09: the partition's cs_rdata without a
   reset and the top core monitor's bypass input.
 * The flat skew of 0.288 ns leaves the top's registers after the

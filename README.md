@@ -34,8 +34,8 @@ level included). Their figures are recorded in
 fixes. One target that the sign-off command does not judge is missed: the
 testbench takes longer than the sign-off bench asks. It is listed in
 [signoff/pending](signoff/pending) with its figure. The kit's extra DRC
-rules, which sign-off leaves out at this size, passed on the top and left no
-marker on the partition, whose run had not given its verdict at landing.
+rules, which sign-off leaves out at this size, passed on both levels in runs
+of their own.
 
 ## Targets and results
 
@@ -62,7 +62,7 @@ constraints, testbench and sign-off configuration are unchanged since.
 | Clock insertion, skew | at most 3.0 ns, 0.6 ns, every corner | flat over all 10,067 clk sinks: 2.089 to 2.377 ns and 0.288 ns (slow), up to 1.497 ns and 0.181 ns (typical), up to 0.998 ns and 0.128 ns (fast) | r10 | met |
 | Routing | no violation | 0 router markers, 0 antenna violations, both levels | r10 | met |
 | Antennas across the partition edge | no marker of the stricter deck | 0 markers on the top's GDS (44 on 8 gates with the boundary diodes taken out of the r09 GDS) | r10 | met |
-| The kit's extra DRC rules | no marker | r10 top: 0 markers (3,572 s); r10 partition: no marker in the extra-rule report (272 categories, 2 h 42 min on one core), the sign-off verdict of that run not yet in at landing | r10 | top met; partition report clean, verdict open |
+| The kit's extra DRC rules | no marker | r10 top: drc PASS, 0 markers (3,572 s); r10 partition: drc PASS, 0 markers in the 272 extra-rule categories (11,925 s) | r10 | met |
 | Power, rounds and dump windows | reported | partition 61.88 mW (rounds), 48.35 mW (dump); top 70.96 mW (rounds), 71.44 mW (dump), each with the partition's own 61.88 mW | r10 | reported |
 | Static IR drop | at most 0.8% on every rail, both windows | partition 0.472% on VDD_SW and 0.444% on VSS (rounds), 0.439% and 0.416% (dump); top 0.133% VDD_SW, 0.061% VDD_AO, 0.168% VSS (rounds), at most 0.168% (dump) | r10 | met |
 | Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks, DRC and LVS included | r10 | met |
