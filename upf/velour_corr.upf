@@ -9,7 +9,8 @@ upf_version 2.1
 # Partition
 # ----------------------------------------------------------------------------
 
-load_upf upf/corr_sw.upf -scope u_sw
+# Both files sit in one folder, in the repository and in the hand-off
+load_upf corr_sw.upf -scope u_sw
 
 # ----------------------------------------------------------------------------
 # Supplies
@@ -37,24 +38,40 @@ create_supply_set  SS_AO -function {power VDD_AO} -function {ground VSS}
 create_power_domain PD_AO -include_scope -supply {primary SS_AO}
 
 # ----------------------------------------------------------------------------
+# Clamp enable
+# ----------------------------------------------------------------------------
+
+# The enable is u_isolation.clamp of the RTL, the clamp flop and not test_mode,
+# which synthesis named as below. It drives the OR clamp, and the AND clamps
+# take its complement through one inverter and a buffer tree
+set clamp_enable _00621_
+
+# ----------------------------------------------------------------------------
 # Power states
 # ----------------------------------------------------------------------------
 
 add_power_state SS_AO \
   -state ON {-supply_expr {power == `{FULL_ON, 1.2} && ground == `{FULL_ON, 0.0}}}
 
+# The regulator's sequence, in the order of a power-down, read backwards for a
+# power-up (Velour-CORR Specification, sections 8.3 and 8.4). VDD_SW may be at
+# any level while the regulator has not yet answered a changed request, so
+# those two states leave the partition's state open. test_mode holds the
+# clamps open and pwr_sw_req high, which is ACTIVE with VDD_SW on
 add_power_state PD_AO \
-  -state ACTIVE        {-logic_expr {SS_AO == ON && u_sw/PD_SW == ON}} \
-  -state PARTITION_OFF {-logic_expr {SS_AO == ON && u_sw/PD_SW == OFF}}
+  -state ACTIVE        "-logic_expr {SS_AO == ON && u_sw/PD_SW == ON  && pwr_sw_req == 1 && pwr_sw_ack == 1 && $clamp_enable == 0}" \
+  -state CLAMPED       "-logic_expr {SS_AO == ON && u_sw/PD_SW == ON  && pwr_sw_req == 1 && pwr_sw_ack == 1 && $clamp_enable == 1}" \
+  -state POWERING_DOWN "-logic_expr {SS_AO == ON                      && pwr_sw_req == 0 && pwr_sw_ack == 1 && $clamp_enable == 1}" \
+  -state PARTITION_OFF "-logic_expr {SS_AO == ON && u_sw/PD_SW == OFF && pwr_sw_req == 0 && pwr_sw_ack == 0 && $clamp_enable == 1}" \
+  -state POWERING_UP   "-logic_expr {SS_AO == ON                      && pwr_sw_req == 1 && pwr_sw_ack == 0 && $clamp_enable == 1}"
 
 # ----------------------------------------------------------------------------
 # Isolation
 # ----------------------------------------------------------------------------
 
 # The clamps are kit AND and OR cells already in the RTL, in the parent on
-# VDD_AO. Their enable is the synchronized clamp request of the power
-# sequencer, which test_mode overrides to hold them open for scan
-set clamp_enable u_isolation/clamp
+# VDD_AO. Names are those of the final netlist, where the top is flat and a
+# path of the RTL is joined with dots
 
 # Partition outputs in the order of the data clamp's input, most significant
 # first, with their widths
@@ -77,14 +94,14 @@ foreach {port width} $data_outputs {
     } else {
       set pin "u_sw/$port\[$index\]"
     }
-    lappend low_clamps [list "u_isolation/u_iso_data/g_bit\[$bit\]/u_cell" $pin]
+    lappend low_clamps [list "u_isolation.u_iso_data.g_bit\[$bit\].u_cell" $pin]
   }
 }
 if {$bit != 0} {
   error "data clamp widths add up to [expr {$data_bits - $bit}], not $data_bits"
 }
 for {set index 0} {$index < 7} {incr index} {
-  lappend low_clamps [list "u_isolation/u_iso_scan/g_bit\[$index\]/u_cell" "u_sw/scan_out\[$index\]"]
+  lappend low_clamps [list "u_isolation.u_iso_scan.g_bit\[$index\].u_cell" "u_sw/scan_out\[$index\]"]
 }
 
 # Every output but ctl_stopped clamps to 0
@@ -109,7 +126,7 @@ set_isolation ISO_SW_HIGH \
   -isolation_signal     $clamp_enable \
   -isolation_sense      high \
   -location             parent \
-  -instance             {{u_isolation/u_iso_stopped/g_bit[0]/u_cell u_sw/ctl_stopped}}
+  -instance             {{u_isolation.u_iso_stopped.g_bit[0].u_cell u_sw/ctl_stopped}}
 
 # Inputs driven from VDD_AO into an unpowered partition need no clamp
 set_isolation ISO_SW_INPUTS \

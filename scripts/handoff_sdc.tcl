@@ -1,0 +1,434 @@
+# ============================================================================
+# handoff_sdc.tcl
+# Plain port constraints of one mode for the hand-off
+# ============================================================================
+
+set top        $::env(TOP)
+set mode       $::env(HANDOFF_MODE)
+set source_sdc $::env(HANDOFF_SDC_IN)
+set output_sdc $::env(HANDOFF_SDC_OUT)
+
+proc stop {text} {
+  puts "FAIL hand-off SDC $::mode: $text"
+  exit 1
+}
+
+# ----------------------------------------------------------------------------
+# Design at the setup and hold corners
+# ----------------------------------------------------------------------------
+
+# The top is read as sign-off times it, with the partition as a macro through
+# its timing view, so the mean arrivals below are those that its budgets
+# count from
+define_corners setup hold
+foreach corner {setup hold} {
+  set variable [string toupper $corner]_LIB_FILES
+  foreach lib $::env($variable) {
+    if {![file readable $lib]} {
+      stop "library $lib cannot be read"
+    }
+    read_liberty -corner $corner $lib
+  }
+}
+foreach lef $::env(LEF_FILES) {
+  read_lef $lef
+}
+if {![file readable $::env(NETLIST)]} {
+  stop "netlist $::env(NETLIST) cannot be read"
+}
+read_verilog $::env(NETLIST)
+link_design $top
+
+# ----------------------------------------------------------------------------
+# Recorded constraints
+# ----------------------------------------------------------------------------
+
+# Each port-level command of the committed constraints is recorded and then
+# passed on, so the session times exactly what sign-off timed. Commands that
+# constrain paths inside the block run but are not carried over. A port-level
+# command without a rule here stops the generator rather than vanish from
+# the hand-off
+namespace eval handoff {
+  variable clocks      {}
+  variable uncertainty {}
+  variable cases       {}
+  variable drivers     {}
+  variable loads       {}
+  variable delays      {}
+}
+
+# Options and operands of one command. Flags take no value
+proc handoff::parse {command arguments keys flags} {
+  set options  [dict create]
+  set operands {}
+  while {[llength $arguments] > 0} {
+    set arguments [lassign $arguments word]
+    if {$word in $keys} {
+      set arguments [lassign $arguments value]
+      dict set options $word $value
+    } elseif {$word in $flags} {
+      dict set options $word 1
+    } elseif {[string match -* $word] && ![string is double -strict $word]} {
+      ::stop "$command $word has no rule in the hand-off"
+    } else {
+      lappend operands $word
+    }
+  }
+  return [list $options $operands]
+}
+
+proc handoff::port_names {objects} {
+  set names {}
+  foreach object [concat {*}$objects] {
+    if {[catch {sta::object_type $object} type] || $type ne "Port"} {
+      ::stop "a port-level command names [sta::get_full_name $object], which is not a port"
+    }
+    lappend names [sta::get_full_name $object]
+  }
+  return $names
+}
+
+# The original stays in its own namespace, where its body resolves, and the
+# global name that imported it is pointed at the wrapper
+# A clock is given by name or as an object
+proc handoff::clock_name {clock} {
+  if {$clock in [lmap defined [all_clocks] {sta::get_name $defined}]} {
+    return $clock
+  }
+  return [sta::get_name $clock]
+}
+
+proc handoff::wrap {command body} {
+  rename ::sta::$command ::sta::handoff_original_$command
+  proc ::sta::$command {args} "$body\n  ::sta::handoff_original_$command {*}\$args"
+  if {[info commands ::$command] ne ""} {
+    rename ::$command ""
+  }
+  interp alias {} ::$command {} ::sta::$command
+}
+
+handoff::wrap create_clock {
+  lassign [handoff::parse create_clock $args {-name -period -waveform} {-add}] options operands
+  if {[dict exists $options -waveform] || [dict exists $options -add]} {
+    ::stop "create_clock with -waveform or -add has no rule in the hand-off"
+  }
+  lappend handoff::clocks [list [dict get $options -name] [dict get $options -period] [handoff::port_names $operands]]
+}
+
+handoff::wrap set_clock_uncertainty {
+  lassign [handoff::parse set_clock_uncertainty $args {} {-setup -hold}] options operands
+  lassign $operands value clocks
+  set side [expr {[dict exists $options -setup] ? "setup" : "hold"}]
+  foreach clock $clocks {
+    dict set handoff::uncertainty [handoff::clock_name $clock] $side $value
+  }
+}
+
+handoff::wrap set_case_analysis {
+  lassign $args value objects
+  foreach port [handoff::port_names [list $objects]] {
+    dict set handoff::cases $port $value
+  }
+}
+
+handoff::wrap set_driving_cell {
+  lassign [handoff::parse set_driving_cell $args {-lib_cell -pin} {}] options operands
+  lappend handoff::drivers [list [dict get $options -lib_cell] [dict get $options -pin] [handoff::port_names $operands]]
+}
+
+handoff::wrap set_load {
+  lassign [handoff::parse set_load $args {} {}] options operands
+  lassign $operands value objects
+  lappend handoff::loads [list $value [handoff::port_names [list $objects]]]
+}
+
+foreach direction {input output} {
+  handoff::wrap set_${direction}_delay [string map [list DIRECTION $direction] {
+    lassign [handoff::parse set_DIRECTION_delay $args {-clock -reference_pin} {-max -min -add_delay}] options operands
+    lassign $operands value objects
+    set sides {}
+    foreach side {max min} {
+      if {[dict exists $options -$side]} {
+        lappend sides $side
+      }
+    }
+    if {$sides eq ""} {
+      set sides {max min}
+    }
+    set clock [handoff::clock_name [dict get $options -clock]]
+    set referenced [dict exists $options -reference_pin]
+    foreach port [handoff::port_names [list $objects]] {
+      foreach side $sides {
+        dict set handoff::delays DIRECTION $port $side [list $clock $value $referenced]
+      }
+    }
+  }]
+}
+
+foreach command {set_input_transition set_drive set_fanout_load set_port_fanout_number
+                 create_generated_clock set_clock_latency set_clock_transition set_clock_groups} {
+  handoff::wrap $command "::stop \"$command has no rule in the hand-off\""
+}
+
+# ----------------------------------------------------------------------------
+# Committed constraints and wires
+# ----------------------------------------------------------------------------
+
+set ::clock_tree_built 1
+if {![file readable $source_sdc]} {
+  stop "constraints $source_sdc cannot be read"
+}
+read_sdc $source_sdc
+foreach corner {setup hold} {
+  set spef $::env([string toupper $corner]_SPEF)
+  if {![file readable $spef]} {
+    stop "SPEF $spef cannot be read"
+  }
+  read_spef -corner $corner $spef
+}
+
+if {[llength $handoff::clocks] == 0} {
+  stop "$source_sdc defines no clock"
+}
+if {[dict size $handoff::delays] == 0} {
+  stop "$source_sdc sets no port delay"
+}
+
+# ----------------------------------------------------------------------------
+# Insertion delays
+# ----------------------------------------------------------------------------
+
+# Mean arrival of each clock at the top's registers, macros aside, rounded to
+# the picosecond. A clock that reaches no register of the top keeps its
+# budgets at the port
+set insertion [dict create]
+foreach clock $handoff::clocks {
+  set name [lindex $clock 0]
+  foreach corner {setup hold} {
+    set mean [mean_clock_arrival $name $corner]
+    dict set insertion $name $corner [expr {round($mean * 1000.0) / 1000.0}]
+  }
+}
+
+proc port_value {direction side clock budget referenced} {
+  if {!$referenced} {
+    return [format %.3f $budget]
+  }
+  set corner [expr {$side eq "max" ? "setup" : "hold"}]
+  set shift [dict get $::insertion $clock $corner]
+  if {$direction eq "input"} {
+    return [format %.3f [expr {$budget + $shift}]]
+  }
+  return [format %.3f [expr {$budget - $shift}]]
+}
+
+# ----------------------------------------------------------------------------
+# Port lists
+# ----------------------------------------------------------------------------
+
+set all_input_names  [lsort [lmap port [all_inputs]  {get_full_name $port}]]
+set all_output_names [lsort [lmap port [all_outputs] {get_full_name $port}]]
+set all_port_names   [concat $all_input_names $all_output_names]
+
+# A whole bus is written as name[*], other ports one by one
+proc port_pattern {names} {
+  set buses [dict create]
+  set single {}
+  foreach name $names {
+    if {[regexp {^(.+)\[[0-9]+\]$} $name -> bus]} {
+      dict lappend buses $bus $name
+    } else {
+      lappend single $name
+    }
+  }
+  set words {}
+  dict for {bus bits} $buses {
+    set width [llength [lsearch -all -glob $::all_port_names "$bus\\\[*\\\]"]]
+    if {[llength $bits] == $width} {
+      lappend words "$bus\[*\]"
+    } else {
+      lappend words {*}[lsort -dictionary $bits]
+    }
+  }
+  return [lsort -dictionary [concat $single $words]]
+}
+
+proc port_list {names} {
+  if {[lsort $names] eq $::all_input_names} {
+    return {[all_inputs]}
+  }
+  if {[lsort $names] eq $::all_output_names} {
+    return {[all_outputs]}
+  }
+  set words [port_pattern $names]
+  if {[llength $words] == 1 && ![string match {*\[*} $words]} {
+    return "\[get_ports $words\]"
+  }
+  return "\[get_ports {[join $words { }]}\]"
+}
+
+# ----------------------------------------------------------------------------
+# Hand-off file
+# ----------------------------------------------------------------------------
+
+set mode_titles {
+  func  "functional mode"
+  aon   "switched domain off"
+  shift "scan shift"
+}
+set mode_title [expr {[dict exists $mode_titles $mode] ? [dict get $mode_titles $mode] : "mode $mode"}]
+
+set rule [string repeat - 76]
+set bar  [string repeat = 76]
+set lines {}
+lappend lines "# $bar" "# [file tail $output_sdc]" "# Port constraints of $top, $mode_title" "# $bar"
+lappend lines "# Written by scripts/handoff_sdc.tcl from $source_sdc and the routed top"
+
+# The reference, once per file
+proc wrapped {text} {
+  set lines {}
+  set line "#"
+  foreach word $text {
+    if {[string length "$line $word"] > 78} {
+      lappend lines $line
+      set line "#"
+    }
+    append line " $word"
+  }
+  return [concat $lines [list $line]]
+}
+
+set shifted {}
+set unshifted {}
+foreach clock $handoff::clocks {
+  set name [lindex $clock 0]
+  set referenced 0
+  dict for {direction ports} $handoff::delays {
+    dict for {port sides} $ports {
+      dict for {side entry} $sides {
+        if {[lindex $entry 0] eq $name && [lindex $entry 2]} {
+          set referenced 1
+        }
+      }
+    }
+  }
+  if {$referenced} {
+    lappend shifted [format "%s %.3f and %.3f ns" $name [dict get $insertion $name setup] [dict get $insertion $name hold]]
+  } else {
+    lappend unshifted $name
+  }
+}
+set reference "Every delay counts from the clock edge at the block's own clock port, with\
+  the clocks propagated through the block. The block's budgets count from the mean\
+  clock arrival at its registers, so that insertion delay is added to each input\
+  delay and taken from each output delay, at the slow corner for -max and at the\
+  fast corner for -min ([join $shifted {, }]). Hold at the slow corner is\
+  therefore pessimistic by the difference."
+if {[llength $unshifted] > 0} {
+  append reference " The delays on [join $unshifted { and }] stand as the block set them,\
+    because [expr {[llength $unshifted] > 1 ? {these clocks reach} : {it reaches}}] no register of the top."
+}
+lappend lines {*}[wrapped $reference]
+
+proc section {title} {
+  upvar lines lines
+  lappend lines "" "# $::rule" "# $title" "# $::rule"
+}
+
+section "Clocks"
+foreach clock $handoff::clocks {
+  lassign $clock name period ports
+  lappend lines [format "create_clock -name %-10s -period %7.3f %s" $name $period [port_list $ports]]
+}
+foreach clock $handoff::clocks {
+  set name [lindex $clock 0]
+  foreach side {setup hold} {
+    if {![dict exists $handoff::uncertainty $name $side]} {
+      stop "clock $name has no $side uncertainty"
+    }
+    lappend lines [format "set_clock_uncertainty -%-5s %5.3f \[get_clocks %s\]" $side \
+      [dict get $handoff::uncertainty $name $side] $name]
+  }
+}
+lappend lines "set_propagated_clock \[all_clocks\]"
+if {[llength $handoff::clocks] > 1} {
+  lappend lines "" "# The clocks are asynchronous, and every crossing is bounded inside the block."
+  lappend lines "set_clock_groups -asynchronous [join [lmap clock $handoff::clocks {format {-group %s} [lindex $clock 0]}]]"
+}
+
+section "Test logic"
+dict for {port value} $handoff::cases {
+  lappend lines "set_case_analysis $value \[get_ports $port\]"
+}
+
+# Inputs other than clocks and constants that carry no budget
+set timed [dict keys [dict get $handoff::delays input]]
+set free [lmap port $all_input_names {
+  expr {$port in $timed || [dict exists $handoff::cases $port] || $port in [concat {*}[lmap clock $handoff::clocks {lindex $clock 2}]] ? [continue] : $port}
+}]
+if {[llength $free] > 0} {
+  lappend lines "" "# [join $free {, }]: asynchronous, released inside the block, no budget."
+}
+
+section "Drivers and loads"
+foreach driver $handoff::drivers {
+  lassign $driver cell pin ports
+  lappend lines "set_driving_cell -lib_cell $cell -pin $pin [port_list $ports]"
+}
+foreach load $handoff::loads {
+  lassign $load value ports
+  lappend lines [format "set_load %.3f %s" $value [port_list $ports]]
+}
+
+# Ports grouped by clock and by their pair of values
+foreach clock $handoff::clocks {
+  set name [lindex $clock 0]
+  set groups [dict create]
+  foreach direction {input output} {
+    if {![dict exists $handoff::delays $direction]} {
+      continue
+    }
+    dict for {port sides} [dict get $handoff::delays $direction] {
+      if {![dict exists $sides max] || ![dict exists $sides min]} {
+        stop "$direction $port lacks a -max or a -min delay"
+      }
+      lassign [dict get $sides max] max_clock max_budget max_referenced
+      lassign [dict get $sides min] min_clock min_budget min_referenced
+      if {$max_clock ne $min_clock} {
+        stop "$direction $port has its -max and -min delays on different clocks"
+      }
+      if {$max_clock ne $name} {
+        continue
+      }
+      set max [port_value $direction max $name $max_budget $max_referenced]
+      set min [port_value $direction min $name $min_budget $min_referenced]
+      dict lappend groups [list $direction $max $min] $port
+    }
+  }
+  if {[dict size $groups] == 0} {
+    continue
+  }
+  section "Ports on $name"
+  foreach key [lsort -index 0 [dict keys $groups]] {
+    lassign $key direction max min
+    set ports [port_list [dict get $groups $key]]
+    foreach side {max min} {
+      lappend lines [format "%-16s -clock %-10s -%s %7.3f %s" set_${direction}_delay $name $side [set $side] $ports]
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Write
+# ----------------------------------------------------------------------------
+
+file mkdir [file dirname $output_sdc]
+set handle [open $output_sdc w]
+puts $handle [join $lines "\n"]
+close $handle
+
+set counts [lmap direction {input output} {
+  expr {[dict exists $handoff::delays $direction] ? [dict size [dict get $handoff::delays $direction]] : 0}
+}]
+puts "hand-off SDC $mode: $output_sdc, [lindex $counts 0] inputs and [lindex $counts 1] outputs with delays,\
+  insertion [join $shifted {, }]"
