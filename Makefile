@@ -253,24 +253,34 @@ include scripts/antenna_strict.mk
 -include scripts/power_cycle.mk
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+include flow/handoff.mk
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# Both levels to GDS, the project's own checks on the final netlists, then
-# the sign-off command on the partition and on the top. Outside CI
-SIGNOFF_JOBS ?= 6
-SIGNOFF_FLAGS ?=
+# Both levels to GDS and the sign-off source points first. The project's own
+# checks and the hand-off views then run beside the sign-off command, which
+# takes the partition and then the top. Outside CI
+SIGNOFF_JOBS     ?= 6
+SIGNOFF_PARALLEL ?= 3
+SIGNOFF_FLAGS    ?=
+
+OWN_CHECKS := scan-shift reset-xcheck power-cycle clock-tree-flat clock-tree-flat-selftest \
+              flat-timing-final antenna-strict views check-views check-views-selftest
 
 signoff: final
 	$(MAKE) power-sources
-	$(MAKE) scan-shift SCAN_STAGE=final
-	$(MAKE) reset-xcheck
-	$(MAKE) power-cycle
-	$(MAKE) clock-tree-flat
-	$(MAKE) clock-tree-flat-selftest
-	$(MAKE) flat-timing-final
-	$(MAKE) antenna-strict
+	$(MAKE) -k -j $(SIGNOFF_PARALLEL) SCAN_STAGE=final own-checks signoff-levels
+
+own-checks: $(OWN_CHECKS)
+
+signoff-levels:
 	signoff run signoff/corr_sw.toml --out $(BUILD)/signoff/corr_sw -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	signoff run signoff/velour_corr.toml --out $(BUILD)/signoff/velour_corr -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
+.PHONY: own-checks signoff-levels
 .PHONY: signoff

@@ -1,0 +1,317 @@
+# ============================================================================
+# handoff.mk
+# Hand-off views of the whole block and their read-back
+# ============================================================================
+
+VIEWS_DIR     := $(BUILD)/views
+HANDOFF_WORK  := $(BUILD)/handoff
+HANDOFF_TOP   := $(velour_corr_DIR)/final
+HANDOFF_SW    := $(corr_sw_DIR)/final
+HANDOFF_MODES := func aon shift
+comma         := ,
+
+VIEW_FILES := $(VIEWS_DIR)/velour_corr.gds \
+              $(VIEWS_DIR)/velour_corr.lef \
+              $(VIEWS_DIR)/velour_corr_taps.rpt \
+              $(foreach c,$(CORNERS),$(VIEWS_DIR)/velour_corr_$(c).lib) \
+              $(VIEWS_DIR)/velour_corr.v \
+              $(VIEWS_DIR)/velour_corr_pg.v \
+              $(foreach c,$(CORNERS),$(VIEWS_DIR)/spef/velour_corr_$(c).spef $(VIEWS_DIR)/spef/corr_sw_$(c).spef) \
+              $(foreach m,$(HANDOFF_MODES),$(VIEWS_DIR)/sdc/velour_corr_$(m).sdc) \
+              $(VIEWS_DIR)/upf/velour_corr.upf \
+              $(VIEWS_DIR)/upf/corr_sw.upf
+
+# ----------------------------------------------------------------------------
+# Layout and parasitics
+# ----------------------------------------------------------------------------
+
+# The top's GDS already holds the partition's and the SRAMs' layouts
+$(VIEWS_DIR)/velour_corr.gds: $(HANDOFF_TOP)/velour_corr.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/spef/%.spef: $(HANDOFF_TOP)/velour_corr.odb $(HANDOFF_SW)/corr_sw.odb
+	@mkdir -p $(@D)
+	cp $(if $(filter velour_corr_%,$*),$(HANDOFF_TOP),$(HANDOFF_SW))/$*.spef $@
+
+# ----------------------------------------------------------------------------
+# Timing models
+# ----------------------------------------------------------------------------
+
+# Flat timing of both routed levels, one corner a session. The scan ports'
+# arcs come from a second session in shift mode
+HANDOFF_NETLISTS := $(HANDOFF_SW)/corr_sw.v $(HANDOFF_TOP)/velour_corr.v
+handoff_spefs     = . $(HANDOFF_TOP)/velour_corr_$(1).spef u_sw $(HANDOFF_SW)/corr_sw_$(1).spef
+LIBERTY_MODES    := func constraints/velour_corr_flat.sdc shift constraints/velour_corr_flat_shift.sdc
+
+liberty_session = FLOW_SETTINGS=flow/velour_corr.tcl CORNER=$(1) TOP=velour_corr PARTITION_INSTANCE=u_sw \
+  LIBERTY_FILE=$(HANDOFF_WORK)/liberty/velour_corr_$(1).lib LIB_FILES="$(CELL_LIB_$(1)) $(SRAM_LIB_$(1))" \
+  NETLISTS="$(HANDOFF_NETLISTS)" SPEF_FILES="$(call handoff_spefs,$(1))" MODEL_MODE=$(2) SDC_FILE=$(3) \
+  $(PNR) flow/block_liberty.tcl 2>&1 | tee $(HANDOFF_WORK)/logs/liberty_$(1)_$(2).log
+
+define liberty_rule
+$(VIEWS_DIR)/velour_corr_$(1).lib: $(HANDOFF_TOP)/velour_corr.odb $(HANDOFF_SW)/corr_sw.odb flow/block_liberty.tcl $(FLAT_SDC)
+	@mkdir -p $$(@D) $(HANDOFF_WORK)/logs $(HANDOFF_WORK)/liberty
+	$$(call liberty_session,$(1),func,constraints/velour_corr_flat.sdc)
+	$$(call liberty_session,$(1),shift,constraints/velour_corr_flat_shift.sdc)
+	cp $(HANDOFF_WORK)/liberty/velour_corr_$(1).lib $$@
+endef
+$(foreach corner,$(CORNERS),$(eval $(call liberty_rule,$(corner))))
+
+# ----------------------------------------------------------------------------
+# Abstract and netlists
+# ----------------------------------------------------------------------------
+
+# The supply pins are the sign-off source points on the TopMetal2 straps
+HANDOFF_SOURCES := signoff/velour_corr.sources.toml
+KIT_TECH_LEF    := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+CELL_LEFS_velour_corr := $(filter-out %_tech.lef,$(LEFS_velour_corr))
+
+$(VIEWS_DIR)/velour_corr.lef: $(HANDOFF_TOP)/velour_corr.odb flow/block_views.tcl flow/read_sources.tcl $(HANDOFF_SOURCES)
+	@mkdir -p $(@D) $(HANDOFF_WORK)/logs
+	FLOW_SETTINGS=flow/velour_corr.tcl STAGE_IN=$< RESULT_DIR=$(@D) VIEW=lef SOURCES_FILE=$(HANDOFF_SOURCES) \
+	  $(PNR) flow/block_views.tcl 2>&1 | tee $(HANDOFF_WORK)/logs/lef.log
+
+$(VIEWS_DIR)/velour_corr_taps.rpt: $(VIEWS_DIR)/velour_corr.lef ;
+
+# One supply netlist a level, joined below
+define level_netlist_rule
+$(HANDOFF_WORK)/$(1)_level_pg.v: $$($(1)_DIR)/final/$(1).odb flow/block_views.tcl
+	@mkdir -p $$(@D)/logs
+	FLOW_SETTINGS=flow/$(1).tcl STAGE_IN=$$< RESULT_DIR=$$(@D) VIEW=verilog \
+	  $$(PNR) flow/block_views.tcl 2>&1 | tee $$(@D)/logs/$(1)_pg.log
+endef
+$(foreach level,corr_sw velour_corr,$(eval $(call level_netlist_rule,$(level))))
+
+$(VIEWS_DIR)/velour_corr.v: $(HANDOFF_SW)/corr_sw.v $(HANDOFF_TOP)/velour_corr.v flow/block_netlists.py
+	@mkdir -p $(@D)
+	python3 flow/block_netlists.py join --out $@ --title "Hierarchical final netlist of the block" $(filter %.v,$^)
+
+$(VIEWS_DIR)/velour_corr_pg.v: $(HANDOFF_WORK)/corr_sw_level_pg.v $(HANDOFF_WORK)/velour_corr_level_pg.v flow/block_netlists.py
+	python3 flow/block_netlists.py join --out $@ --title "Final netlist of the block with supply connections" $(filter %.v,$^)
+
+# ----------------------------------------------------------------------------
+# Constraints and power intent
+# ----------------------------------------------------------------------------
+
+# Port budgets of each mode, moved from the mean clock arrival at the block's
+# registers to the clock edge at its port
+$(VIEWS_DIR)/sdc/velour_corr_%.sdc: constraints/velour_corr_%.sdc $(SDC_ALL_velour_corr) scripts/handoff_sdc.tcl \
+    $(HANDOFF_TOP)/velour_corr.odb $(PARTITION_VIEWS)/corr_sw_slow.lib $(PARTITION_VIEWS)/corr_sw_fast.lib
+	@mkdir -p $(@D) $(HANDOFF_WORK)/logs
+	TOP=velour_corr HANDOFF_MODE=$* HANDOFF_SDC_IN=$< HANDOFF_SDC_OUT=$@ NETLIST=$(HANDOFF_TOP)/velour_corr.v \
+	  LEF_FILES="$(LEFS_velour_corr)" \
+	  SETUP_LIB_FILES="$(CELL_LIB_slow) $(SRAM_LIB_slow) $(PARTITION_VIEWS)/corr_sw_slow.lib" \
+	  SETUP_SPEF=$(HANDOFF_TOP)/velour_corr_slow.spef \
+	  HOLD_LIB_FILES="$(CELL_LIB_fast) $(SRAM_LIB_fast) $(PARTITION_VIEWS)/corr_sw_fast.lib" \
+	  HOLD_SPEF=$(HANDOFF_TOP)/velour_corr_fast.spef \
+	  $(PNR) scripts/handoff_sdc.tcl 2>&1 | tee $(HANDOFF_WORK)/logs/sdc_$*.log
+
+$(VIEWS_DIR)/upf/%.upf: upf/%.upf
+	@mkdir -p $(@D)
+	cp $< $@
+
+# ----------------------------------------------------------------------------
+# Picture of the whole block
+# ----------------------------------------------------------------------------
+
+# Drawn from the merged GDS, so that the partition shows its content rather
+# than its abstract
+BLOCK_IMAGE := $(HANDOFF_TOP)/velour_corr_block.png
+
+$(BLOCK_IMAGE): $(HANDOFF_TOP)/velour_corr.gds scripts/block_image.py
+	$(KLAYOUT_PYTHON) scripts/block_image.py --gds $< \
+	  --layers $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp --output $@ 2>&1 | tee $(@D)/block_image.log
+
+image-block: $(BLOCK_IMAGE)
+
+.PHONY: image-block
+
+# ----------------------------------------------------------------------------
+# Entry points
+# ----------------------------------------------------------------------------
+
+# The list of views with their checksums, from the commit they came from
+$(VIEWS_DIR)/MANIFEST: $(VIEW_FILES)
+	{ echo "# Hand-off views of velour_corr, written by make views"; \
+	  echo "# commit $$(git rev-parse HEAD 2>/dev/null || echo unknown)$$(git diff --quiet HEAD 2>/dev/null || echo ' with local changes')"; \
+	  cd $(VIEWS_DIR) && md5sum $(patsubst $(VIEWS_DIR)/%,%,$(VIEW_FILES)); } > $@
+
+views: $(VIEWS_DIR)/MANIFEST
+
+.PHONY: views
+
+# ----------------------------------------------------------------------------
+# Read-back
+# ----------------------------------------------------------------------------
+
+# Loads the abstract and each timing model, and holds their supply pins to
+# the power intent and their signal pins to the netlist
+check_views = VIEWS_DIR=$(1) DESIGN=velour_corr UPF_FILE=upf/velour_corr.upf \
+  NETLIST=velour_corr.v POWER_NETLIST=velour_corr_pg.v LEF=velour_corr.lef \
+  TECH_LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef" SUPPLY_LAYER=TopMetal2 TAPS="VDD_SW 6 VSS 6 VDD_AO 4" \
+  CORNERS="$(CORNERS)" $(OPENROAD_RUN) scripts/check_views.tcl
+
+check-views-readback: views scripts/check_views.tcl
+	$(call check_views,$(VIEWS_DIR)) 2>&1 | tee $(HANDOFF_WORK)/logs/check_views.log
+	grep -q '^PASS views read back' $(HANDOFF_WORK)/logs/check_views.log
+
+# Failing case: the abstract and every timing model with VDD_SW left out
+VIEWS_BAD := $(BUILD)/selftest/views_without_vdd_sw
+
+check-views-readback-selftest: views scripts/check_views.tcl scripts/drop_supply.py
+	rm -rf $(VIEWS_BAD)
+	mkdir -p $(VIEWS_BAD)/upf
+	cp $(VIEWS_DIR)/velour_corr.v $(VIEWS_DIR)/velour_corr_pg.v $(VIEWS_BAD)/
+	cp $(VIEWS_DIR)/upf/*.upf $(VIEWS_BAD)/upf/
+	python3 scripts/drop_supply.py --supply VDD_SW --input $(VIEWS_DIR)/velour_corr.lef --output $(VIEWS_BAD)/velour_corr.lef
+	for corner in $(CORNERS); do \
+	  python3 scripts/drop_supply.py --supply VDD_SW --input $(VIEWS_DIR)/velour_corr_$$corner.lib \
+	    --output $(VIEWS_BAD)/velour_corr_$$corner.lib || exit 1; \
+	done
+	if $(call check_views,$(VIEWS_BAD)) > $(VIEWS_BAD)/check_views.log 2>&1; then \
+	  cat $(VIEWS_BAD)/check_views.log; echo "view check passed views without VDD_SW"; exit 1; \
+	fi
+	grep '^FAIL' $(VIEWS_BAD)/check_views.log
+	grep -q '^FAIL views: supply pins of velour_corr.lef against the power intent: 1 missing (VDD_SW)' $(VIEWS_BAD)/check_views.log
+	for corner in $(CORNERS); do \
+	  grep -q "^FAIL views: supply pins of velour_corr_$$corner.lib against the power intent: 1 missing (VDD_SW)" \
+	    $(VIEWS_BAD)/check_views.log || exit 1; \
+	done
+	@echo "view check failed the views without VDD_SW, as it must"
+
+.PHONY: check-views-readback check-views-readback-selftest
+
+# The abstract against the routed top and the source points, and both
+# netlists against the final layouts, every supply pin included
+BLOCK_LEVELS = --top velour_corr --level corr_sw=$(HANDOFF_SW)/corr_sw.def --level velour_corr=$(HANDOFF_TOP)/velour_corr.def
+
+check_block_lef = TECH_LEF=$(KIT_TECH_LEF) BLOCK_LEF=$(1)/velour_corr.lef LEF_FILES="$(LEFS_velour_corr)" \
+  DEF_FILE=$(HANDOFF_TOP)/velour_corr.def SOURCES_FILE=$(HANDOFF_SOURCES) $(OPENROAD_RUN) flow/check_block_lef.tcl
+
+check_pg_netlist = python3 flow/block_netlists.py check --netlist $(1)/velour_corr_pg.v $(BLOCK_LEVELS) --leave-out 'sg13g2_fill_*' \
+  --supplies --supply corr_sw:VDD_SW:VSS --supply velour_corr:VDD_AO:VSS --lef $(CELL_LEFS_velour_corr)
+
+check-block-views: views flow/check_block_lef.tcl flow/block_netlists.py
+	$(call check_block_lef,$(VIEWS_DIR)) 2>&1 | tee $(HANDOFF_WORK)/logs/check_lef.log
+	! grep -q '^FAIL' $(HANDOFF_WORK)/logs/check_lef.log
+	python3 flow/block_netlists.py check --netlist $(VIEWS_DIR)/velour_corr.v $(BLOCK_LEVELS) | tee $(HANDOFF_WORK)/logs/check_netlist.log
+	$(call check_pg_netlist,$(VIEWS_DIR)) | tee $(HANDOFF_WORK)/logs/check_pg.log
+
+# Failing case: a moved tap, a missing pin, a closed TopMetal2, and a
+# netlist with wrong and open supplies and a lost instance
+BLOCK_BAD := $(BUILD)/selftest/block_views
+
+check-block-views-selftest: views flow/check_block_lef.tcl flow/block_netlists.py tests/cases/block_views_bad/break_views.py
+	rm -rf $(BLOCK_BAD)
+	python3 tests/cases/block_views_bad/break_views.py --lef $(VIEWS_DIR)/velour_corr.lef \
+	  --netlist $(VIEWS_DIR)/velour_corr_pg.v --out $(BLOCK_BAD)
+	if $(call check_block_lef,$(BLOCK_BAD)) > $(BLOCK_BAD)/check_lef.log 2>&1; then \
+	  echo "abstract check passed a broken abstract"; exit 1; \
+	fi
+	grep '^FAIL' $(BLOCK_BAD)/check_lef.log
+	! grep -q '^PASS' $(BLOCK_BAD)/check_lef.log
+	grep -q 'FAIL block abstract: port scan_out\[9\] of the routed top has no pin' $(BLOCK_BAD)/check_lef.log
+	grep -q 'FAIL block abstract: port 2 of VDD_AO at .* is on no source point' $(BLOCK_BAD)/check_lef.log
+	grep -q 'FAIL block abstract: the TopMetal2 obstruction comes within 2.0 um of a tap' $(BLOCK_BAD)/check_lef.log
+	if $(call check_pg_netlist,$(BLOCK_BAD)) > $(BLOCK_BAD)/check_pg.log 2>&1; then \
+	  echo "supply netlist check passed a broken netlist"; exit 1; \
+	fi
+	grep '^FAIL' $(BLOCK_BAD)/check_pg.log
+	! grep -q '^PASS' $(BLOCK_BAD)/check_pg.log
+	grep -q 'corr_sw: 1 instances lost' $(BLOCK_BAD)/check_pg.log
+	grep -q 'supply pin VDD is on VDD_SW, not VDD_AO' $(BLOCK_BAD)/check_pg.log
+	grep -q 'supply pin VSS! is unconnected' $(BLOCK_BAD)/check_pg.log
+	grep -q 'u_sw (corr_sw) supply pin VDD_SW is on VDD_AO, not VDD_SW' $(BLOCK_BAD)/check_pg.log
+	@echo "abstract and netlist checks failed the broken copies, as they must"
+
+.PHONY: check-block-views check-block-views-selftest
+
+# Hand-off constraints against the committed budgets, and the power intent
+# against the final netlists
+check_intent = TOP=velour_corr LEF_FILES="$(TECH_LEFS) $(SRAM_LEFS)" LIB_FILES="$(CELL_LIB_slow) $(SRAM_LIB_slow)" \
+  NETLISTS="$(HANDOFF_SW)/corr_sw.v $(HANDOFF_TOP)/velour_corr.v" $(1) $(OPENROAD_RUN) scripts/check_handoff_intent.tcl
+
+check-intent: views scripts/check_handoff_intent.tcl
+	for mode in $(HANDOFF_MODES); do \
+	  $(call check_intent,CHECK_STEP=sdc HANDOFF_MODE=$$mode HANDOFF_SDC=$(VIEWS_DIR)/sdc/velour_corr_$$mode.sdc \
+	    SOURCE_SDC=constraints/velour_corr_$$mode.sdc) 2>&1 | tee $(HANDOFF_WORK)/logs/check_sdc_$$mode.log || exit 1; \
+	done
+	$(call check_intent,CHECK_STEP=upf PARTITION_INSTANCE=u_sw UPF_FILE=$(VIEWS_DIR)/upf/velour_corr.upf) \
+	  2>&1 | tee $(HANDOFF_WORK)/logs/check_upf.log
+
+# Failing cases: a port without its delay, a port that does not exist, and
+# a clamp on a bit that does not exist
+INTENT_BAD := $(BUILD)/selftest/handoff_intent
+
+define intent_expect_failure
+	if $(call check_intent,$(2)) > $(INTENT_BAD)/$(1).log 2>&1; then \
+	  echo "hand-off check passed the bad case $(1)"; exit 1; \
+	fi
+	grep '^FAIL' $(INTENT_BAD)/$(1).log
+	grep -qF '$(3)' $(INTENT_BAD)/$(1).log
+endef
+
+check-intent-selftest: views scripts/check_handoff_intent.tcl $(wildcard tests/cases/handoff_intent_bad/*)
+	rm -rf $(INTENT_BAD)
+	mkdir -p $(INTENT_BAD)/bad_clamp
+	grep -v m_axis_tready $(VIEWS_DIR)/sdc/velour_corr_func.sdc > $(INTENT_BAD)/missing_delay.sdc
+	$(call intent_expect_failure,missing_delay,CHECK_STEP=sdc HANDOFF_MODE=func HANDOFF_SDC=$(INTENT_BAD)/missing_delay.sdc \
+	  SOURCE_SDC=constraints/velour_corr_func.sdc,input m_axis_tready has a budget in constraints/velour_corr_func.sdc and no delay)
+	$(call intent_expect_failure,unmatched_port,CHECK_STEP=sdc HANDOFF_MODE=func \
+	  HANDOFF_SDC=tests/cases/handoff_intent_bad/unmatched_port.sdc SOURCE_SDC=constraints/velour_corr_func.sdc,get_ports m_axis_ready matches nothing)
+	cp tests/cases/handoff_intent_bad/bad_clamp.upf upf/corr_sw.upf $(INTENT_BAD)/bad_clamp/
+	$(call intent_expect_failure,bad_clamp,CHECK_STEP=upf PARTITION_INSTANCE=u_sw UPF_FILE=$(INTENT_BAD)/bad_clamp/bad_clamp.upf,isolation ISO_SW_HIGH names cell u_isolation.u_iso_stopped.g_bit[1].u_cell$(comma) which is not in the netlist)
+	@echo "hand-off check failed every bad case, as it must"
+
+.PHONY: check-intent check-intent-selftest
+
+# Each model's port slack against flat timing of the routed levels, at each
+# corner, within the tolerance that the script states
+LIBERTY_CHECK := $(HANDOFF_WORK)/liberty_check
+
+liberty_check_step = CHECK_STEP=$(2) CORNER=$(1) TOP=velour_corr RESULT_DIR=$(3) NETLISTS="$(HANDOFF_NETLISTS)" \
+  MODES="$(LIBERTY_MODES)" $(4) $(PNR) scripts/check_liberty_timing.tcl
+
+check-liberty-timing: views scripts/check_liberty_timing.tcl
+	@mkdir -p $(LIBERTY_CHECK)
+	for corner in $(CORNERS); do \
+	  case $$corner in slow) libs="$(CELL_LIB_slow) $(SRAM_LIB_slow)";; typ) libs="$(CELL_LIB_typ) $(SRAM_LIB_typ)";; \
+	    fast) libs="$(CELL_LIB_fast) $(SRAM_LIB_fast)";; esac; \
+	  spefs=". $(HANDOFF_TOP)/velour_corr_$$corner.spef u_sw $(HANDOFF_SW)/corr_sw_$$corner.spef"; \
+	  $(call liberty_check_step,$$corner,flat,$(LIBERTY_CHECK),LIB_FILES="$$libs" SPEF_FILES="$$spefs") \
+	    > $(LIBERTY_CHECK)/flat_$$corner.log 2>&1 || { grep FAIL $(LIBERTY_CHECK)/flat_$$corner.log; exit 1; }; \
+	  $(call liberty_check_step,$$corner,view,$(LIBERTY_CHECK),LIB_FILES="$${libs%% *}" LIBERTY_FILE=$(VIEWS_DIR)/velour_corr_$$corner.lib) \
+	    > $(LIBERTY_CHECK)/view_$$corner.log 2>&1 || { grep FAIL $(LIBERTY_CHECK)/view_$$corner.log; exit 1; }; \
+	  CHECK_STEP=compare CORNER=$$corner RESULT_DIR=$(LIBERTY_CHECK) $(TCLSH) scripts/check_liberty_timing.tcl \
+	    | tee $(LIBERTY_CHECK)/compare_$$corner.log || exit 1; \
+	done
+
+# Failing case: the slow model with every setup value of m_axis_tready 0.3 ns
+# later, against the same flat timing
+LIBERTY_BAD := $(BUILD)/selftest/liberty_timing
+
+check-liberty-timing-selftest: check-liberty-timing tests/cases/check_views_bad/shift_setup.py
+	rm -rf $(LIBERTY_BAD)
+	mkdir -p $(LIBERTY_BAD)
+	python3 tests/cases/check_views_bad/shift_setup.py --liberty $(VIEWS_DIR)/velour_corr_slow.lib --output $(LIBERTY_BAD)/velour_corr_slow.lib
+	cp $(LIBERTY_CHECK)/liberty_timing_slow_flat*.txt $(LIBERTY_BAD)/
+	$(call liberty_check_step,slow,view,$(LIBERTY_BAD),LIB_FILES="$(CELL_LIB_slow)" LIBERTY_FILE=$(LIBERTY_BAD)/velour_corr_slow.lib) \
+	  > $(LIBERTY_BAD)/view_slow.log 2>&1
+	if CHECK_STEP=compare CORNER=slow RESULT_DIR=$(LIBERTY_BAD) $(TCLSH) scripts/check_liberty_timing.tcl > $(LIBERTY_BAD)/compare_slow.log 2>&1; then \
+	  cat $(LIBERTY_BAD)/compare_slow.log; echo "timing model check passed a model with a moved setup arc"; exit 1; \
+	fi
+	grep '^FAIL' $(LIBERTY_BAD)/compare_slow.log
+	grep -q '^FAIL *func *m_axis_tready *input *setup' $(LIBERTY_BAD)/compare_slow.log
+	@echo "timing model check failed the model with a moved setup arc, as it must"
+
+.PHONY: check-liberty-timing check-liberty-timing-selftest
+
+# ----------------------------------------------------------------------------
+# All view checks
+# ----------------------------------------------------------------------------
+
+check-views: check-views-readback check-block-views check-intent check-liberty-timing
+check-views-selftest: check-views-readback-selftest check-block-views-selftest check-intent-selftest check-liberty-timing-selftest
+
+.PHONY: check-views check-views-selftest
