@@ -8,110 +8,265 @@ Velour-CORR Integration Notes
 Velour-CORR (``velour_corr``) is a hard macro with two supplies, placed
 between the ADC interface, which feeds its west edge, and the processor
 subsystem, which reaches its APB port and its AXI4-Stream output on the east
-edge. It contains the hardened partition ``corr_sw`` on VDD_SW. Everything
-the chip connects to is on VDD_AO, because every port has an always-on buffer.
-The function and the sequences are given in the Velour-CORR Specification, and
+edge. It contains the hardened partition ``corr_sw`` (instance ``u_sw``) on
+VDD_SW, which fills the west four fifths of the die. Everything the chip
+connects to is on VDD_AO, because every port has an always-on buffer. The
+function and the sequences are given in the Velour-CORR Specification, and
 the ports and registers in the Velour-CORR Interface.
+
+The die is 2,944.80 x 1,477.98 um (4,352,355 um²), a 2:1 rectangle. The
+block uses Metal1 to TopMetal2 and allows no chip routing over it. The
+figures in these notes come from the routed layouts of run r10, which
+release 1.0 rebuilds from its commit (see the README for the release record).
 
 2 Views
 =======
 
-The views handed over are listed below. The abstract, timing, netlist and
-power views name the three supplies VDD_SW, VDD_AO and VSS.
+``make views`` writes every hand-off view from the final databases of both
+levels into ``build/views/``, with a MANIFEST that lists each file's checksum
+and the commit it came from. ``make check-views`` reads them back, and
+``make check-views-selftest`` shows that the read-back fails on views with
+VDD_SW left out. The views are listed below.
 
-=================  ==========================================================
-View               Contents
-=================  ==========================================================
-GDS                Merged layout of both levels with the SRAM macros
-LEF                Abstract with pins, supply pins on TopMetal2 and
-                   obstructions on every layer up to TopMetal2
-Liberty            Timing model at the slow (1.08 V, 125 C), typical (1.20 V,
-                   25 C) and fast (1.32 V, -40 C) corners. Every signal pin
-                   is related to VDD_AO and VSS
-Netlist            Flat Verilog netlist of both levels, with power pins
-SPEF               Parasitics of both levels at each corner
-SDC                Constraints of the modes func, aon and shift
-UPF                Both domains, their supply nets and the existing clamps
-=================  ==========================================================
+=========================  =================================================
+File                       Contents
+=========================  =================================================
+velour_corr.gds            Layout of the whole block, the partition and the
+                           SRAMs' cells merged in as the kit gives them
+velour_corr.lef            Abstract: every signal pin with its layer and
+                           place, obstructions by layer, supply pins VDD_SW,
+                           VDD_AO and VSS on TopMetal2 at the taps
+velour_corr_slow.lib       Timing model at the slow corner (1.08 V, 125 C)
+velour_corr_typ.lib        Timing model at the typical corner (1.20 V, 25 C)
+velour_corr_fast.lib       Timing model at the fast corner (1.32 V, -40 C)
+velour_corr.v              Hierarchical final netlist, ``corr_sw`` as a module
+velour_corr_pg.v           The same netlist with every cell's supply pins, as
+                           layout versus schematic compared it
+spef/velour_corr_C.spef    Extracted parasitics of the top level, corner C
+spef/corr_sw_C.spef        Extracted parasitics of the partition, corner C
+                           (instance path ``u_sw``)
+sdc/velour_corr_M.sdc      Port constraints of mode M (func, aon, shift)
+upf/velour_corr.upf        Power intent of the block; loads upf/corr_sw.upf
+upf/corr_sw.upf            Power intent of the partition
+MANIFEST                   Checksums and commit
+=========================  =================================================
 
-Figures in the Liberty view that rest on the typical-only or abstract SRAM
-models are estimates.
+Each timing model was written in a session with its corner alone loaded,
+from flat timing of both routed levels with their extracted parasitics of
+that corner, without a driving cell on the ports. The scan ports' arcs come
+from a second session in shift mode (test_mode and scan_en high), because
+they carry data only there, and every other port's from functional mode.
+Each signal pin is related to VDD_AO and VSS, because every port has an
+always-on buffer. ``s_apb_paddr[1:0]`` and ``s_apb_pprot[2:0]`` reach no
+register and have no arc.
+
+``make check-views`` holds each model's worst setup and hold slack per port
+group to flat timing of the routed levels under the same budgets, within
+30 ps at each corner. Flat timing is taken there without the clock
+reconvergence pessimism credit between the launching register and the
+budget's reference register, which a model cannot carry. The models are
+therefore pessimistic on outputs by up to that credit (35 ps on clk outputs
+and up to 107 ps on ``s_apb_prdata`` at the slow corner) and were never
+optimistic by more than 13 ps. The SPEF corners
+scale the extracted capacitance as sign-off does (1.12 slow, 1.00 typical,
+0.88 fast).
+
+To rebuild the views from a clean checkout, run ``make final`` and then
+``make views check-views``. ``make signoff`` does both as part of the
+sign-off run.
 
 3 Supplies and taps
 ===================
 
-The block is fed only at its taps on TopMetal2, listed below.
+The block is fed only at its taps, which are pins of the abstract on the
+TopMetal2 straps. Sign-off analysed the static drop with each net fed at
+exactly these points. The taps are listed below in die coordinates (um, the
+centre of the pin).
 
-======  ======================================  =====  =====================
-Net     Region                                  Taps   Switched
-======  ======================================  =====  =====================
-VDD_SW  West four fifths (the partition)        6      By the chip regulator
-VDD_AO  East fifth (always-on logic, buffers)   4      Never while the block
-                                                       is in use
-VSS     West four fifths, strapped to the east  6      Never
-======  ======================================  =====  =====================
+Each tap is a TopMetal2 pin 30 um long across the full 6 um width of its
+strap, centred on the point below, so that the chip's feed lands within
+15 um of the point that the analysis assumed. The abstract leaves TopMetal2
+open 2.0 um around each pin and closes it everywhere else.
 
-The block holds its own static IR drop within 0.8% in the partition and 0.8%
-at the top level at its peak load, 2% at 1.25 times the peak, measured from
-the taps. The chip's drop up to the taps adds to this and belongs to the
-chip's budget. The peak currents of each rail are entered here from the
-sign-off power analysis of the routed block.
+=======  ======  ===========  ===========
+Net      Tap     x (um)       y (um)
+=======  ======  ===========  ===========
+VDD_SW   1       626.28       289.87
+VDD_SW   2       1,735.08     289.87
+VDD_SW   3       626.28       710.01
+VDD_SW   4       1,735.08     710.01
+VDD_SW   5       626.28       1,190.17
+VDD_SW   6       1,735.08     1,190.17
+VSS      1       601.08       259.86
+VSS      2       1,760.28     259.86
+VSS      3       601.08       740.02
+VSS      4       1,760.28     740.02
+VSS      5       601.08       1,220.18
+VSS      6       1,760.28     1,220.18
+VDD_AO   1       2,648.76     191.84
+VDD_AO   2       2,648.76     551.96
+VDD_AO   3       2,648.76     912.08
+VDD_AO   4       2,648.76     1,272.20
+=======  ======  ===========  ===========
 
-4 Clocks and latency
-====================
+``make views`` also writes these pins with their rectangles to
+``velour_corr_taps.rpt`` in the views folder.
 
-The block has three asynchronous clocks, listed below.
+The static drop inside the block at the peak load (section 8.6 of the
+specification) is given below, from the sign-off power analysis of run r10
+at the typical corner. The block's budget is 1.6% at the peak load (2% at
+1.25 times the peak), 0.8% for each level. The chip's drop from its supply
+to the taps is not part of this budget and must be held by the chip.
 
-============  ==========  ==============================================
-Clock port    Frequency   Notes
-============  ==========  ==============================================
-clk           115 MHz     Insertion delay at most 3.0 ns to every sink
-                          and skew at most 0.6 ns, every corner (2.089
-                          to 2.377 ns and 0.288 ns at the slow corner)
-sample_clk    12.276 MHz  Reaches the FIFO write side only
-pclk          50 MHz      Register file and power sequencer
-============  ==========  ==============================================
+======  ===========  ===========  ==============  ===========================
+Net     Partition    Top level    Block in all    Left of the block's 1.6%
+======  ===========  ===========  ==============  ===========================
+VDD_SW  0.472%       0.133%       0.605%          0.995%
+VDD_AO               0.061%       0.061%          1.539%
+VSS     0.444%       0.168%       0.612%          0.988%
+======  ===========  ===========  ==============  ===========================
 
-All three run at 25 MHz in scan shift. The setup uncertainty is 3% of the
-period and the hold uncertainty 50 ps. The chip balances the block's
-neighbours against the ``clk`` insertion delay given in the Liberty view, at
-most 3.0 ns. No clock is divided or generated inside the block.
+The power in the peak window is 61.88 mW on VDD_SW (the partition) and
+9.08 mW on VDD_AO (70.96 mW for the whole block), so the peak currents are
+about 52 mA on VDD_SW, 8 mA on VDD_AO and 60 mA on VSS at 1.20 V.
 
-5 Resets
+4 Power-down and power-up
+=========================
+
+4.1 Regulator handshake
+-----------------------
+
+VDD_SW is switched by the chip's regulator, never inside the block. The
+block asks for it with ``pwr_sw_req`` (high: VDD_SW on) and the regulator
+answers on ``pwr_sw_ack`` (high when VDD_SW is good, low once it is off).
+``pwr_sw_ack`` passes a two-flop synchronizer into pclk, so the regulator may
+answer at any time and may take as long as it needs. Both signals are on
+pclk's port budget (9.0 ns).
+
+4.2 Power-down
+--------------
+
+Software writes POWER.ON = 0. The sequencer then:
+
+1. clears CTRL.RUN and waits until the correlator has stopped at a round
+   boundary outside a dump,
+2. engages the clamps and waits until they are seen engaged,
+3. asserts the partition's core and sample-side resets,
+4. lowers ``pwr_sw_req`` and waits for ``pwr_sw_ack`` low.
+
+VDD_SW may then be removed. A ``presetn`` restarts the sequencer at step 2,
+so that the epoch in flight is discarded.
+
+4.3 Power-up
+------------
+
+Software writes POWER.ON = 1. The sequencer then:
+
+1. raises ``pwr_sw_req`` and waits for ``pwr_sw_ack`` high,
+2. releases the partition's resets, waits until the core release is seen in
+   pclk, and waits 16 pclk cycles more,
+3. opens the clamps and waits until they are seen open,
+4. sets STATUS.powered.
+
+Software then reloads what VDD_SW lost, the two code stores (CS_ADDR and
+CS_DATA), and starts the correlator with CTRL.RUN. The register file is
+always on and keeps every channel register, staging values included.
+
+4.4 Clamps
+----------
+
+Every output of ``u_sw`` passes an isolation clamp on the always-on side, an
+sg13g2_and2_1 that holds 0 or, for ``ctl_stopped``, an sg13g2_or2_1 that
+holds 1. While VDD_SW is off the always-on side therefore sees the partition
+stopped and idle: no configuration request, no dump, no code-store data and
+status words of 0. An APB access that needs the partition while it is off or
+in reset ends with PSLVERR. Inputs of the partition need no clamp. The
+clamps are open in test_mode. The UPF describes them as existing isolation
+cells, enabled by the clamp flop ``u_isolation/clamp``.
+
+4.5 Power states
+----------------
+
+The power intent gives the states of the sequence below.
+
+The power intent names the states of the sequence below, in the order of a
+power-down. A power-up passes them in reverse. While the regulator has not
+yet answered a changed request, VDD_SW may be at any level.
+
+===============  =========  ======  =======  ==========  ==========
+State            VDD_SW     VDD_AO  Clamps   pwr_sw_req  pwr_sw_ack
+===============  =========  ======  =======  ==========  ==========
+ACTIVE           on         on      open     1           1
+CLAMPED          on         on      engaged  1           1
+POWERING_DOWN    falling    on      engaged  0           1
+PARTITION_OFF    off        on      engaged  0           0
+POWERING_UP      rising     on      engaged  1           0
+===============  =========  ======  =======  ==========  ==========
+
+Scan runs in ACTIVE, because test_mode holds the clamps open and
+``pwr_sw_req`` high. The power intent names cells and nets as in the final
+netlists, where the top level is flat and a path of the RTL is joined with
+dots. The clamp enable is the net ``_00621_``, the output of the clamp flop
+gated with test_mode, which drives the OR clamp directly and the AND clamps
+through an inverter and a buffer tree. ``upf/velour_corr.upf`` loads
+``corr_sw.upf`` by a path relative to the folder from which it is read, so
+both files must stay side by side. The UPF describes no switch and no level
+shifter, because the block has neither.
+
+5 Clocks
 ========
 
-Each clock has its own active-low reset, asserted asynchronously and released
-through a synchronizer inside the block. The chip must assert ``rst_n`` and
-``presetn`` at power-on and release them only with their clocks running.
-``sample_rst_n`` is asserted with them. Any reset may be asserted alone at any
-time, and the effect of each is given in the Velour-CORR Specification,
-section 7.3. A ``sample_rst_n`` alone during correlation stops the correlator
-at once, and while RUN is set the correlator starts again by itself after the
-release, as a new start. In test_mode every internal reset follows its port
-directly.
+The block has three asynchronous clocks. No clock is divided or generated
+inside it, and all three run at 25 MHz in scan shift. The setup uncertainty
+is 3% of the period and the hold uncertainty 50 ps.
 
-6 Power domains
-===============
+============  ==========  ===========================================
+Clock port    Frequency   Reaches
+============  ==========  ===========================================
+clk           115 MHz     Partition and always-on core, all 14 SRAMs
+sample_clk    12.276 MHz  Write side of the sample FIFO
+pclk          50 MHz      Register file and power sequencer
+============  ==========  ===========================================
 
-The power intent is as follows.
+The insertion delay from each clock pin to its sinks, SRAM clock pins
+included, is given below by corner, from flat timing of both routed levels
+with their extracted parasitics and an ideal edge at the pin. The timing
+models state the underated range at each clock pin as its minimum and
+maximum clock tree path, on the same basis as their arcs, to which the
+chip's timing applies its own derates. The derated range (0.95 early, 1.05
+late) and the skew over the sinks are given for reference. The
+specification limits ``clk`` to 3.0 ns of insertion and 0.6 ns of skew at
+every corner.
 
-* The default domain is on VDD_AO and VSS. It holds the top-level cells and
-  the two incoherent buffers.
-* The switched domain covers the instance ``u_sw`` of ``corr_sw`` on VDD_SW
-  and VSS.
-* Every output of ``u_sw`` has an isolation clamp in the default domain, built from the
-  kit cells sg13g2_and2_1 (clamp to 0) and sg13g2_or2_1 (clamp to 1). They
-  are described as existing isolation cells, enabled by the clamp flops.
-* There are no power switches and no level shifters. Both domains run at the
-  same voltage, and VDD_SW is switched outside the block.
-* The power states are ON (both supplies on) and AON (VDD_SW off).
+===========  ======  ===============  ===============  ==========  =======
+Clock        Corner  Model (ns)       Derated (ns)     Skew (ns)   Sinks
+===========  ======  ===============  ===============  ==========  =======
+clk          slow    1.821 to 2.095   1.730 to 2.200   0.288       10,067
+clk          typ     1.160 to 1.332   1.102 to 1.399   0.181       10,067
+clk          fast    0.781 to 0.903   0.742 to 0.948   0.128       10,067
+pclk         slow    1.754 to 1.922   1.667 to 2.018   0.176       1,557
+pclk         typ     1.073 to 1.201   1.019 to 1.261   0.134       1,557
+pclk         fast    0.699 to 0.795   0.664 to 0.835   0.100       1,557
+sample_clk   slow    0.935 to 0.973   0.888 to 1.022   0.040       65
+sample_clk   typ     0.592 to 0.614   0.563 to 0.645   0.023       65
+sample_clk   fast    0.401 to 0.415   0.381 to 0.435   0.014       65
+===========  ======  ===============  ===============  ==========  =======
 
-7 Port budgets
-==============
+The skew is the spread of the late arrivals in the flat clock tree report of
+run r10, whose constraints drive each clock port with an sg13g2_buf_4. With
+that driver the late arrivals of ``clk`` at the slow corner lie between
+2.089 and 2.377 ns.
+
+6 Ports
+=======
+
+6.1 Budgets
+-----------
 
 The budgets below are the delays outside the block, counted from the mean
-clock arrival at the block's port registers. Each port is driven by an
-sg13g2_buf_4 and loaded with 20 fF in the block's constraints.
+clock arrival at the block's port registers, which is the insertion delay
+of section 5. Each port is driven by an sg13g2_buf_4 and loaded with 20 fF
+in the block's constraints.
 
 ==============  ============  ===========  ============  ===================
 Ports           Clock         Input (ns)   Output (ns)   Period (ns)
@@ -121,11 +276,95 @@ s_apb\_*        pclk          9.0          9.0           20.0
 pwr\_*          pclk          9.0          9.0           20.0
 m_axis\_*       clk           4.3          3.5           8.695
 epoch_strobe    clk                        4.3           8.695
-All, in shift   shift clocks  12.0         12.0          40.0
+scan\_*         each chain's  12.0         12.0          40.0
+                clock, shift
 ==============  ============  ===========  ============  ===================
 
-``pwr_sw_ack`` passes a synchronizer inside the block, so its budget only
-bounds the path to the first flop, and the regulator may answer at any time.
+The hand-off constraints in ``sdc/`` give these budgets as the chip sees
+them: every input and output delay counts from the clock edge at the block's
+own clock port. The insertion delay to the block's port registers is
+therefore added to each input delay and taken from each output delay, the
+slow corner's mean for ``-max`` (clk 2.189 ns, pclk 1.899 ns) and the fast
+corner's for ``-min`` (clk 0.915 ns, pclk 0.789 ns). Hold belongs at the fast
+corner with these values. Checked at the slow corner, hold is pessimistic by
+the difference of the two means, about 1.3 ns on clk inputs. sample_clk
+reaches no register of the top, so its delays are the budgets unchanged. The
+aon constraints equal the func ones at the ports, because the two modes
+differ only inside the block. The reset ports, ``test_mode`` and ``scan_en``
+have no budget.
+
+6.2 Pins
+--------
+
+Every signal pin is on Metal3. The sample port is on the west edge at
+x = 0.36 um, within 4.2 um of the die's mid-height, so that the ADC
+interface reaches it without crossing the block. Its pins are listed below.
+
+==============  ============
+Pin             y (um)
+==============  ============
+sample_rst_n    679.56
+sample_clk      680.40
+sample_i[0]     681.24
+sample_i[1]     682.08
+sample_q[0]     682.92
+sample_q[1]     683.76
+==============  ============
+
+The other 152 pins are on the east edge at x = 2,944.44 um, between
+y = 139.44 and 1,338.96 um, with ``clk`` at y = 738.36 um and ``pclk`` at
+519.12 um. The abstract gives every pin's place.
+
+7 Resets, test mode and scan
+============================
+
+7.1 Resets
+----------
+
+Each clock has its own active-low reset, asserted asynchronously and released
+through a synchronizer inside the block. The chip must assert ``rst_n`` and
+``presetn`` at power-on and release them only with their clocks running.
+``sample_rst_n`` is asserted with them. Any reset may be asserted alone at any
+time, and the effect of each is given in the Velour-CORR Specification,
+section 7.3. A ``sample_rst_n`` alone during correlation stops the correlator
+at once, and while RUN is set the correlator starts again by itself after the
+release, as a new start.
+
+7.2 Test mode
+-------------
+
+``test_mode`` and ``scan_en`` must be held low in function. In test_mode
+every internal reset follows its port directly, past its synchronizer, and
+the sequencer's outputs are held (``pwr_sw_req`` high, clamps open, partition
+resets released), so that scan shift never pulses a reset or the regulator
+request. VDD_SW must therefore be on during scan.
+
+7.3 Scan chains
+---------------
+
+The block has ten scan chains, each on one clock and one supply, and shifts
+at 25 MHz with ``scan_en`` high. Chain n runs from ``scan_in[n]`` to
+``scan_out[n]``. The chains are listed below, with their lengths in the
+final netlists of run r10.
+
+=====  ==========  ========  ======  ====================================
+Chain  Clock       Domain    Flops   Content
+=====  ==========  ========  ======  ====================================
+0      clk         VDD_SW    1,405   Partition core
+1      clk         VDD_SW    1,406   Partition core
+2      clk         VDD_SW    1,406   Partition core
+3      clk         VDD_SW    1,406   Partition core
+4      clk         VDD_SW    1,406   Partition core
+5      clk         VDD_SW    1,406   Partition core
+6      sample_clk  VDD_SW    65      Sample FIFO write side
+7      clk         VDD_AO    1,616   Always-on core
+8      pclk        VDD_AO    778     Register file, sequencer
+9      pclk        VDD_AO    779     Register file, sequencer
+=====  ==========  ========  ======  ====================================
+
+The ten chains hold 11,673 flops. A full load takes 1,616 shift cycles
+(64.6 us at 25 MHz), set by chain 7. The outputs of chains 0 to 6 pass the
+clamps, which test_mode holds open.
 
 8 What the chip must provide
 ============================
@@ -133,24 +372,43 @@ bounds the path to the first flop, and the regulator may answer at any time.
 The chip provides the items below.
 
 * VDD_AO and VSS whenever the block is in use, and VDD_SW through a regulator
-  or switch that follows ``pwr_sw_req`` and answers on ``pwr_sw_ack`` (high
-  when VDD_SW is good, low when it is off).
-* The three clocks and their resets as in sections 4 and 5.
+  or switch that follows ``pwr_sw_req`` and answers on ``pwr_sw_ack``.
+* The three clocks and their resets as in sections 5 and 7.
 * An APB4 requester for the 4 KB register window, and software that powers
-  up, reloads the code stores and the channel registers after each power-up,
-  arms the steering every epoch and starts the correlator.
+  up, reloads the code stores after each power-up, arms the steering every
+  epoch and starts the correlator.
 * An AXI4-Stream sink that takes the 386-word packets. A sink that holds
   TREADY low for longer than an epoch makes the block drop later sums, which
   are counted.
 * ``test_mode`` and ``scan_en`` held low in function, and the ten scan chains
   connected to the chip's scan controller for shift at 25 MHz.
-* The sample source placed at the west edge, and every other signal at the
-  east edge, with no chip routing over the block.
+* The sample source placed at the west edge, every other signal at the east
+  edge, and no chip routing over the block.
 
-9 Outline and pins
-==================
+9 Open items
+============
 
-The outline is a 2:1 rectangle, derived at 52% utilization: a die of
-2,944.80 x 1,477.98 um (4,352,355 um²) around a core of 2,940.96 x
-1,470.42 um. The west edge carries the six sample port pins and the east
-edge the other 152 pins.
+The items below are open at release 1.0.
+
+=======================================  ===============================================
+Item                                     Figure
+=======================================  ===============================================
+Testbench time                           About 100 s against the 40 s that the sign-off
+                                         bench asks for (run r10); no effect on the
+                                         block's function or timing
+Timing models on outputs                 Pessimistic by the clock reconvergence credit
+                                         that a model cannot carry: 35 ps on clk
+                                         outputs, up to 107 ps on s_apb_prdata at the
+                                         slow corner
+Hand-off constraints, hold at slow       The -min delays use the fast corner's
+                                         insertion, about 1.3 ns pessimistic on clk
+                                         inputs if hold is checked at the slow corner
+Clamp enable in the power intent         Named by the synthesis net _00621_ of the
+                                         final netlist, valid only with that netlist
+Abstract in a chip flow                  Not yet used in a chip-level placement, route
+                                         or DRC
+Joined netlist with supply connections   Not compared with the whole GDS; each level's
+                                         netlist was, by sign-off's LVS
+The kit's extra DRC rules                Left out of the sign-off runs at this size;
+                                         passed on both r10 levels in runs of their own
+=======================================  ===============================================
