@@ -69,7 +69,8 @@ CORNERS          := slow typ fast
 
 # A stamp holds the checksums of a stage's inputs and changes only when one
 # of them changes, so that a stage is redone on new content, not on a new
-# time stamp
+# time stamp. Every stage that reads the libraries lists them, because a
+# new timing view of the partition leaves the floorplan's content as it was
 define content_stamp
 	@mkdir -p $(@D)
 	@{ md5sum $(sort $(filter-out FORCE,$^)); echo '$(1)'; } > $@.new
@@ -111,7 +112,8 @@ $$($(1)_DIR)/floorplan/$(1)_floorplan.odb: $$($(1)_DIR)/floorplan/floorplan.md5
 	  $$(PNR) flow/floorplan.tcl 2>&1 | tee $$(@D)/floorplan.log
 
 # Scan flops
-$$($(1)_DIR)/floorplan/scan.md5: $$($(1)_DIR)/floorplan/$(1)_floorplan.odb $$(FLOW_COMMON) $$(SDC_ALL_$(1)) flow/$(1).tcl flow/scan_swap.tcl FORCE
+$$($(1)_DIR)/floorplan/scan.md5: $$($(1)_DIR)/floorplan/$(1)_floorplan.odb $$(FLOW_COMMON) $$(SDC_ALL_$(1)) flow/$(1).tcl flow/scan_swap.tcl \
+    $$(LIBS_$(1)) FORCE
 	$$(call content_stamp,)
 
 $$($(1)_DIR)/floorplan/$(1)_scan.odb: $$($(1)_DIR)/floorplan/scan.md5
@@ -119,7 +121,8 @@ $$($(1)_DIR)/floorplan/$(1)_scan.odb: $$($(1)_DIR)/floorplan/scan.md5
 	  $$(PNR) flow/scan_swap.tcl 2>&1 | tee $$(@D)/scan_swap.log
 
 # Power grid
-$$($(1)_DIR)/floorplan/pdn.md5: $$($(1)_DIR)/floorplan/$(1)_scan.odb $$(FLOW_COMMON) $$(SDC_ALL_$(1)) flow/$(1).tcl flow/pdn.tcl FORCE
+$$($(1)_DIR)/floorplan/pdn.md5: $$($(1)_DIR)/floorplan/$(1)_scan.odb $$(FLOW_COMMON) $$(SDC_ALL_$(1)) flow/$(1).tcl flow/pdn.tcl \
+    $$(LIBS_$(1)) FORCE
 	$$(call content_stamp,)
 
 $$($(1)_DIR)/floorplan/$(1)_pdn.odb: $$($(1)_DIR)/floorplan/pdn.md5
@@ -129,7 +132,8 @@ $$($(1)_DIR)/floorplan/$(1)_pdn.odb: $$($(1)_DIR)/floorplan/pdn.md5
 floorplan-$(1): $$($(1)_DIR)/floorplan/$(1)_pdn.odb
 
 # Global placement
-$$($(1)_DIR)/place/global.md5: $$($(1)_DIR)/floorplan/$(1)_pdn.odb $$(FLOW_COMMON) $$(SDC_ALL_$(1)) flow/$(1).tcl flow/place.tcl FORCE
+$$($(1)_DIR)/place/global.md5: $$($(1)_DIR)/floorplan/$(1)_pdn.odb $$(FLOW_COMMON) $$(SDC_ALL_$(1)) flow/$(1).tcl flow/place.tcl \
+    $$(LIBS_$(1)) FORCE
 	$$(call content_stamp,)
 
 $$($(1)_DIR)/place/$(1)_global.odb: $$($(1)_DIR)/place/global.md5
@@ -138,7 +142,7 @@ $$($(1)_DIR)/place/$(1)_global.odb: $$($(1)_DIR)/place/global.md5
 
 # Scan stitch, repair and legal placement
 $$($(1)_DIR)/place/placed.md5: $$($(1)_DIR)/place/$(1)_global.odb $$(FLOW_COMMON) $$(SDC_ALL_$(1)) flow/$(1).tcl \
-    flow/scan_stitch.tcl flow/legalize.tcl FORCE
+    flow/scan_stitch.tcl flow/legalize.tcl $$(LIBS_$(1)) FORCE
 	$$(call content_stamp,)
 
 $$($(1)_DIR)/place/$(1)_placed.odb: $$($(1)_DIR)/place/placed.md5

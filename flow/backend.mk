@@ -37,7 +37,8 @@ $$($(1)_DIR)/cts/$(1)_cts.odb: $$($(1)_DIR)/cts/cts.md5
 cts-$(1): $$($(1)_DIR)/cts/$(1)_cts.odb
 
 # Global route, repair, antennas and fill
-$$($(1)_DIR)/route/grt.md5: $$($(1)_DIR)/cts/$(1)_cts.odb $$(STAGE_COMMON) $$(SDC_ALL_$(1)) flow/$(1).tcl flow/grt.tcl FORCE
+$$($(1)_DIR)/route/grt.md5: $$($(1)_DIR)/cts/$(1)_cts.odb $$(STAGE_COMMON) $$(SDC_ALL_$(1)) flow/$(1).tcl flow/grt.tcl \
+    $$(LIBS_$(1)) $$(FAST_LIBS_$(1)) FORCE
 	$$(call content_stamp,)
 
 $$($(1)_DIR)/route/$(1)_grt.odb: $$($(1)_DIR)/route/grt.md5
@@ -47,7 +48,8 @@ $$($(1)_DIR)/route/$(1)_grt.odb: $$($(1)_DIR)/route/grt.md5
 grt-$(1): $$($(1)_DIR)/route/$(1)_grt.odb
 
 # Detailed route
-$$($(1)_DIR)/route/route.md5: $$($(1)_DIR)/route/$(1)_grt.odb $$(STAGE_COMMON) $$(SDC_ALL_$(1)) flow/$(1).tcl flow/route.tcl FORCE
+$$($(1)_DIR)/route/route.md5: $$($(1)_DIR)/route/$(1)_grt.odb $$(STAGE_COMMON) $$(SDC_ALL_$(1)) flow/$(1).tcl flow/route.tcl \
+    $$(LIBS_$(1)) $$(FAST_LIBS_$(1)) FORCE
 	$$(call content_stamp,)
 
 $$($(1)_DIR)/route/$(1)_route.odb: $$($(1)_DIR)/route/route.md5
@@ -58,7 +60,8 @@ route-$(1): $$($(1)_DIR)/route/$(1)_route.odb
 
 # Last repairs on extracted wires. With nothing to repair the routed
 # database is passed on as it is
-$$($(1)_DIR)/eco/eco.md5: $$($(1)_DIR)/route/$(1)_route.odb $$(STAGE_COMMON) $$(SDC_ALL_$(1)) flow/$(1).tcl flow/eco.tcl FORCE
+$$($(1)_DIR)/eco/eco.md5: $$($(1)_DIR)/route/$(1)_route.odb $$(STAGE_COMMON) $$(SDC_ALL_$(1)) flow/$(1).tcl flow/eco.tcl \
+    $$(LIBS_$(1)) $$(FAST_LIBS_$(1)) FORCE
 	$$(call content_stamp,)
 
 $$($(1)_DIR)/eco/$(1)_eco.odb: $$($(1)_DIR)/eco/eco.md5
@@ -69,7 +72,7 @@ eco-$(1): $$($(1)_DIR)/eco/$(1)_eco.odb
 
 # Final database, DEF, netlist and extracted timing
 $$($(1)_DIR)/final/final.md5: $$($(1)_DIR)/eco/$(1)_eco.odb $$(STAGE_COMMON) $$(SDC_ALL_$(1)) flow/$(1).tcl flow/finish.tcl \
-    $$(FINAL_AREA_$(1)) FORCE
+    $$(FINAL_AREA_$(1)) $$(LIBS_$(1)) $$(FAST_LIBS_$(1)) FORCE
 	$$(call content_stamp,)
 
 $$($(1)_DIR)/final/$(1).odb: $$($(1)_DIR)/final/final.md5
