@@ -17,6 +17,14 @@ GDS_CELLS_velour_corr := $(GDS_CELLS_corr_sw) $(PARTITION_VIEWS)/corr_sw.gds
 # The top's utilization counts the routed partition's content
 FINAL_AREA_velour_corr := $(BUILD)/corr_sw/final/corr_sw_area.txt
 
+# The flow times the functional mode. A level first gets an ECO round in
+# each mode of ECO_MODES that its layout can miss: the top's test-mode reset
+# from rst_n to the sequencer's release flop, which sits beside the
+# partition's sample-side reset at the west edge, is timed only in shift
+# mode. With nothing to repair, a round passes its database on as it is
+ECO_MODES_corr_sw     :=
+ECO_MODES_velour_corr := shift
+
 # ----------------------------------------------------------------------------
 # Level template
 # ----------------------------------------------------------------------------
@@ -58,14 +66,19 @@ $$($(1)_DIR)/route/$(1)_route.odb: $$($(1)_DIR)/route/route.md5
 
 route-$(1): $$($(1)_DIR)/route/$(1)_route.odb
 
-# Last repairs on extracted wires. With nothing to repair the routed
-# database is passed on as it is
+# Last repairs on extracted wires, first in each mode of ECO_MODES
 $$($(1)_DIR)/eco/eco.md5: $$($(1)_DIR)/route/$(1)_route.odb $$(STAGE_COMMON) $$(SDC_ALL_$(1)) flow/$(1).tcl flow/eco.tcl \
     $$(LIBS_$(1)) $$(FAST_LIBS_$(1)) FORCE
-	$$(call content_stamp,)
+	$$(call content_stamp,$$(ECO_MODES_$(1)))
 
 $$($(1)_DIR)/eco/$(1)_eco.odb: $$($(1)_DIR)/eco/eco.md5
-	$$($(1)_BACKEND) STAGE_IN=$$($(1)_DIR)/route/$(1)_route.odb RESULT_DIR=$$(@D) \
+	stage_in=$$($(1)_DIR)/route/$(1)_route.odb; \
+	for mode in $$(ECO_MODES_$(1)); do \
+	  $$($(1)_BACKEND) SDC_FILE=constraints/$(1)_$$$$mode.sdc STAGE_IN=$$$$stage_in RESULT_DIR=$$(@D)/$$$$mode \
+	    $$(PNR) flow/eco.tcl 2>&1 | tee $$(@D)/eco_$$$$mode.log || exit 1; \
+	  stage_in=$$(@D)/$$$$mode/$(1)_eco.odb; \
+	done; \
+	$$($(1)_BACKEND) STAGE_IN=$$$$stage_in RESULT_DIR=$$(@D) \
 	  $$(PNR) flow/eco.tcl 2>&1 | tee $$(@D)/eco.log
 
 eco-$(1): $$($(1)_DIR)/eco/$(1)_eco.odb

@@ -192,6 +192,45 @@ set pins_before  [net_pins]
 # Repair
 # ----------------------------------------------------------------------------
 
+# Slew and length repair strings small buffers along a long net that the
+# functional constraints leave loose, such as a reset that only test mode
+# times across the die, and repair_timing cannot take back a chain of
+# dozens. Such chains on a failing path are removed first, and the net is
+# buffered again below
+proc chain_buffers {target} {
+  set chains [dict create]
+  foreach end [find_timing_paths -path_delay max -slack_max $target \
+                 -group_path_count 1000 -endpoint_path_count 1] {
+    set buffers {}
+    foreach pin [[$end path] pins] {
+      set inst [$pin instance]
+      if {$inst eq "NULL" || $inst eq "" || [get_property $pin direction] ne "output"} {
+        continue
+      }
+      set name [get_full_name $inst]
+      if {[regexp {^(rebuffer|load_slew|max_length)\d+$} $name] &&
+          [string match sg13g2_buf_* [get_name [$inst cell]]] &&
+          [llength [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"]] == 1} {
+        lappend buffers $name
+      }
+    }
+    if {[llength $buffers] > $::chain_length} {
+      foreach name $buffers {
+        dict set chains $name 1
+      }
+    }
+  }
+  return [dict keys $chains]
+}
+
+set chain_length 8
+set chain [chain_buffers $setup_target]
+record_figure "eco chain buffers removed [llength $chain]"
+if {[llength $chain] > 0} {
+  remove_buffers {*}[get_cells $chain]
+  set electrical 1
+}
+
 if {$electrical > 0} {
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 }
