@@ -16,8 +16,8 @@ the ports and registers in the Velour-CORR Interface.
 
 The die is 2,944.80 x 1,477.98 um (4,352,355 um²), a 2:1 rectangle. The
 block uses Metal1 to TopMetal2 and allows no chip routing over it. The
-figures in these notes come from the routed layouts of run r10, which
-release 1.0 rebuilds from its commit (see the README for the release record).
+figures in these notes come from release 1.0 (run r11, commit 68289e4),
+built from a clean checkout.
 
 2 Views
 =======
@@ -65,9 +65,9 @@ group to flat timing of the routed levels under the same budgets, within
 30 ps at each corner. Flat timing is taken there without the clock
 reconvergence pessimism credit between the launching register and the
 budget's reference register, which a model cannot carry. The models are
-therefore pessimistic on outputs by up to that credit (35 ps on clk outputs
-and up to 107 ps on ``s_apb_prdata`` at the slow corner) and were never
-optimistic by more than 13 ps. The SPEF corners
+therefore pessimistic on outputs by up to that credit (at the slow corner
+35 ps on clk outputs, 94 ps on ``s_apb_prdata`` and 136 ps on ``scan_out``).
+Against the flat figure without the credit they agree within 18 ps. The SPEF corners
 scale the extracted capacitance as sign-off does (1.12 slow, 1.00 typical,
 0.88 fast).
 
@@ -113,22 +113,22 @@ VDD_AO   4       2,648.76     1,272.20
 ``velour_corr_taps.rpt`` in the views folder.
 
 The static drop inside the block at the peak load (section 8.6 of the
-specification) is given below, from the sign-off power analysis of run r10
-at the typical corner. The block's budget is 1.6% at the peak load (2% at
+specification) is given below, from the sign-off power analysis of release
+1.0 at the typical corner. The block's budget is 1.6% at the peak load (2% at
 1.25 times the peak), 0.8% for each level. The chip's drop from its supply
 to the taps is not part of this budget and must be held by the chip.
 
 ======  ===========  ===========  ==============  ===========================
 Net     Partition    Top level    Block in all    Left of the block's 1.6%
 ======  ===========  ===========  ==============  ===========================
-VDD_SW  0.472%       0.133%       0.605%          0.995%
-VDD_AO               0.061%       0.061%          1.539%
-VSS     0.444%       0.168%       0.612%          0.988%
+VDD_SW  0.472%       0.133%       0.604%          0.996%
+VDD_AO               0.060%       0.060%          1.540%
+VSS     0.444%       0.166%       0.610%          0.990%
 ======  ===========  ===========  ==============  ===========================
 
 The power in the peak window is 61.88 mW on VDD_SW (the partition) and
-9.08 mW on VDD_AO (70.96 mW for the whole block), so the peak currents are
-about 52 mA on VDD_SW, 8 mA on VDD_AO and 60 mA on VSS at 1.20 V.
+8.97 mW on VDD_AO (70.85 mW for the whole block), so the peak currents are
+about 52 mA on VDD_SW, 7.5 mA on VDD_AO and 59 mA on VSS at 1.20 V.
 
 4 Power-down and power-up
 =========================
@@ -241,21 +241,21 @@ every corner.
 ===========  ======  ===============  ===============  ==========  =======
 Clock        Corner  Model (ns)       Derated (ns)     Skew (ns)   Sinks
 ===========  ======  ===============  ===============  ==========  =======
-clk          slow    1.821 to 2.095   1.730 to 2.200   0.288       10,067
-clk          typ     1.160 to 1.332   1.102 to 1.399   0.181       10,067
-clk          fast    0.781 to 0.903   0.742 to 0.948   0.128       10,067
-pclk         slow    1.754 to 1.922   1.667 to 2.018   0.176       1,557
-pclk         typ     1.073 to 1.201   1.019 to 1.261   0.134       1,557
-pclk         fast    0.699 to 0.795   0.664 to 0.835   0.100       1,557
-sample_clk   slow    0.935 to 0.973   0.888 to 1.022   0.040       65
-sample_clk   typ     0.592 to 0.614   0.563 to 0.645   0.023       65
-sample_clk   fast    0.401 to 0.415   0.381 to 0.435   0.014       65
+clk          slow    1.824 to 2.082   1.732 to 2.186   0.271       10,067
+clk          typ     1.162 to 1.311   1.104 to 1.377   0.157       10,067
+clk          fast    0.782 to 0.884   0.743 to 0.928   0.107       10,067
+pclk         slow    1.689 to 1.832   1.604 to 1.923   0.150       1,557
+pclk         typ     1.063 to 1.179   1.010 to 1.238   0.122       1,557
+pclk         fast    0.721 to 0.818   0.685 to 0.859   0.102       1,557
+sample_clk   slow    0.939 to 0.977   0.892 to 1.025   0.040       65
+sample_clk   typ     0.596 to 0.618   0.566 to 0.649   0.023       65
+sample_clk   fast    0.404 to 0.418   0.384 to 0.439   0.014       65
 ===========  ======  ===============  ===============  ==========  =======
 
 The skew is the spread of the late arrivals in the flat clock tree report of
-run r10, whose constraints drive each clock port with an sg13g2_buf_4. With
-that driver the late arrivals of ``clk`` at the slow corner lie between
-2.089 and 2.377 ns.
+release 1.0, whose constraints drive each clock port with an sg13g2_buf_4.
+With that driver the late arrivals of ``clk`` at the slow corner lie between
+2.086 and 2.357 ns.
 
 6 Ports
 =======
@@ -284,8 +284,8 @@ The hand-off constraints in ``sdc/`` give these budgets as the chip sees
 them: every input and output delay counts from the clock edge at the block's
 own clock port. The insertion delay to the block's port registers is
 therefore added to each input delay and taken from each output delay, the
-slow corner's mean for ``-max`` (clk 2.189 ns, pclk 1.899 ns) and the fast
-corner's for ``-min`` (clk 0.915 ns, pclk 0.789 ns). Hold belongs at the fast
+slow corner's mean for ``-max`` (clk 2.187 ns, pclk 1.841 ns) and the fast
+corner's for ``-min`` (clk 0.897 ns, pclk 0.817 ns). Hold belongs at the fast
 corner with these values. Checked at the slow corner, hold is pessimistic by
 the difference of the two means, about 1.3 ns on clk inputs. sample_clk
 reaches no register of the top, so its delays are the budgets unchanged. The
@@ -345,7 +345,7 @@ request. VDD_SW must therefore be on during scan.
 The block has ten scan chains, each on one clock and one supply, and shifts
 at 25 MHz with ``scan_en`` high. Chain n runs from ``scan_in[n]`` to
 ``scan_out[n]``. The chains are listed below, with their lengths in the
-final netlists of run r10.
+final netlists of release 1.0.
 
 =====  ==========  ========  ======  ====================================
 Chain  Clock       Domain    Flops   Content
@@ -393,13 +393,13 @@ The items below are open at release 1.0.
 =======================================  ===============================================
 Item                                     Figure
 =======================================  ===============================================
-Testbench time                           About 100 s against the 40 s that the sign-off
-                                         bench asks for (run r10); no effect on the
-                                         block's function or timing
+Testbench time                           83 to 110 s against the 40 s that the sign-off
+                                         bench asks for (release 1.0); no effect on
+                                         the block's function or timing
 Timing models on outputs                 Pessimistic by the clock reconvergence credit
                                          that a model cannot carry: 35 ps on clk
-                                         outputs, up to 107 ps on s_apb_prdata at the
-                                         slow corner
+                                         outputs, up to 136 ps on scan_out at the slow
+                                         corner
 Hand-off constraints, hold at slow       The -min delays use the fast corner's
                                          insertion, about 1.3 ns pessimistic on clk
                                          inputs if hold is checked at the slow corner
@@ -410,5 +410,7 @@ Abstract in a chip flow                  Not yet used in a chip-level placement,
 Joined netlist with supply connections   Not compared with the whole GDS; each level's
                                          netlist was, by sign-off's LVS
 The kit's extra DRC rules                Left out of the sign-off runs at this size;
-                                         passed on both r10 levels in runs of their own
+                                         passed on the partition (release 1.0 repeats
+                                         its r10 layout) and on the r10 top; the run on
+                                         the release top had not ended at release
 =======================================  ===============================================

@@ -12,7 +12,7 @@ stream. Fourteen SRAMs: twelve in the partition, two at the top.
 
 <img src="runs/velour_corr_block.png" width="600" alt="The whole routed block velour_corr with the partition corr_sw inside it">
 
-The whole routed block, drawn from its merged GDS (run r10): the partition
+The whole routed block, drawn from its merged GDS (run r11, release 1.0): the partition
 `corr_sw` (cyan outline) fills the west four fifths with its twelve SRAM
 strips (blue) and the lanes' cells, and the always-on top holds the east
 fifth with its two incoherent buffers. TopMetal1 straps run north to south,
@@ -32,66 +32,73 @@ section 10.1, at 52% utilization of the r09 areas: a core of 2,940.96 x
 1,470.42 um (4,324,446 um2) in a die of 2,944.80 x 1,477.98 um
 (4,352,355 um2).
 
-Both levels are routed to GDS on that outline, with an ECO stage on the
-routed database, and both are signed off: `signoff run` ends SIGNOFF PASS
-on the partition (28 checks) and on the top (30 checks, the partition's
-level included). Their figures are recorded in
-[runs/signoff.csv](runs/signoff.csv), and run r10 gives the causes and
-fixes. The hand-off views are built by `make views` and read back by `make
-check-views` (section Hand-off).
+Release 1.0 is commit 68289e4, tagged v1.0. From a clean checkout of it,
+`make signoff` rebuilt both levels to GDS, ran the project's own checks,
+built and read back the hand-off views and ended SIGNOFF PASS on the
+partition (29 checks) and on the top (31 checks, the partition's level
+included), and the release runs (`signoff run ... --release`) then ended
+SIGNOFF PASS at both levels. Run r11 records the release, the first
+candidate that failed at the top, and the fix. The figures are recorded in
+[runs/signoff.csv](runs/signoff.csv).
 
 Closed: every target of the table below that the sign-off command judges,
 the project's own checks (scan shift through all ten chains, the four-state
 reset check, the final-netlist power cycle, flat timing in every mode and
 corner, the flat clock tree, strict antennas across the partition edge),
-the kit's extra DRC rules on both levels in runs of their own, and the
-hand-off views with their read-back.
+the kit's extra DRC rules on the partition, whose layout release 1.0
+repeats, and the hand-off views with their read-back.
 
 Open:
 
-* The testbench takes about 100 s against the 40 s that the sign-off bench
+* The testbench takes 83 to 110 s against the 40 s that the sign-off bench
   asks for. It is listed in [signoff/pending](signoff/pending) with its
   figure, and run r10 gives the cause.
-* Mutants that survive (one of the partition's 30, four of the top's 30) are
-  listed in run r09; both levels are above the specification's bars.
+* Mutants that survive (one of the partition's 30, three or four of the
+  top's 30) are listed in runs r09 and r11; both levels are above the
+  specification's bars.
 * The timing models are pessimistic on outputs by the clock reconvergence
-  credit that a model cannot carry (up to 107 ps at the slow corner), and
+  credit that a model cannot carry (up to 136 ps at the slow corner), and
   the hand-off constraints' hold values are pessimistic at the slow corner
   (integration notes, sections 2 and 6.1).
 * The abstract has not been used in a chip-level placement or route, and the
   joined netlist with supply connections has not been compared with the GDS
   as a whole (each level's was, by sign-off's LVS).
+* The kit's extra DRC rules, which sign-off leaves out of a release of this
+  size, passed on the r10 top; their run on the release top had not ended
+  when this was written (run r11, section 6).
 
 ## Targets and results
 
-Each figure names the run record in [runs/](runs/). The layouts, own checks
-and sign-off runs of r10 come from commit 04a6e89, and the design, flow,
-constraints, testbench and sign-off configuration are unchanged since.
+Each figure names its run record in [runs/](runs/) and the commit it was
+built from. Release 1.0 (run r11) rebuilt both levels from a clean checkout
+of commit 68289e4 and ran the project's own checks, the views and the
+sign-off command on them.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock, every mode and corner | 115 MHz | sign-off setup slack +0.064 ns (partition, the test-mode reset tree in shift mode; +0.862 ns in func), +0.597 ns (top); flat +0.519 ns on clk at the slow corner | r10, 04a6e89 | met |
-| Hold, every mode and corner | no negative slack | sign-off +0.071 ns (partition), +0.091 ns (top), each within 5 ps of the flow's final figure; flat +0.072 ns on clk at the fast corner | r10, 04a6e89 | met |
-| Flat timing across both routed levels | no negative slack in func, aon, shift at slow, typical, fast | 36 of 36 clock and corner rows pass, paths through the partition pins included | r10, 04a6e89 | met |
-| Cycles per sample | at most 8.2 | 8.05 | r10, 04a6e89, workload run | met |
-| Testbench | eight runs pass, under 40 s together | 8 of 8 pass in the sign-off bench, 102 s (partition run) and 113 s (top run) in all | r10, 04a6e89 | passes; time missed |
-| Coverage | 90% of lines and branches | partition 100% of lines, 99.6% of branches; top 99.2% and 98.8% | r10, 04a6e89 | met |
-| Mutants | 85% of all, 70% of control | partition 29 of 30 and 17 of 20, top 26 of 30 and 20 of 20 | r10, 04a6e89 | met; survivors in r09 |
-| Four-state reset check | no control output unknown after any reset | 8 of 8 resets clean; fails on a removed reset | r10, 04a6e89 | met |
-| Scan shift | every chain shifts | 10 of 10 chains, length and order, final netlists | r10, 04a6e89 | met |
-| Final-netlist power cycle | switched outputs unknown while off, no block output or always-on flop unknown, two epochs matching the model after reload | PASS all 14 checks, R3, R7 and R8 | r10, 04a6e89 | met |
-| Placed cells | estimate about 31,000, corrected to about 61,000 (specification, section 5.6) | 61,749 routed (48,289 partition, 13,460 top) at LAGS 48 | r10, 04a6e89 | estimate corrected, not met; corrected size met |
-| Synthesized cells | at most 81,000 and 12,000 | 37,620 partition, 9,900 top, macros aside | r10, 04a6e89 | met |
-| Utilization, die area | 52%, die at most 4,400,000 um2 | 52.29% of the core, routed; die 4,352,355 um2 | r10, 04a6e89 | met |
-| Pin sides, macro orientation, layers, scan chains | plan's floorplan | all met at both levels | r10, 04a6e89 | met |
-| Clock insertion, skew | at most 3.0 ns, 0.6 ns, every corner | flat over all 10,067 clk sinks: 2.089 to 2.377 ns and 0.288 ns (slow), up to 1.497 ns and 0.181 ns (typical), up to 0.998 ns and 0.128 ns (fast) | r10, 04a6e89 | met |
-| Routing | no violation | 0 router markers, 0 antenna violations, both levels | r10, 04a6e89 | met |
-| Antennas across the partition edge | no marker of the stricter deck | 0 markers on the top's GDS (44 on 8 gates with the boundary diodes taken out of the r09 GDS) | r10, 04a6e89 | met |
-| The kit's extra DRC rules | no marker | r10 top: drc PASS, 0 markers (3,572 s); r10 partition: drc PASS, 0 markers in the 272 extra-rule categories (11,925 s) | r10, 04a6e89 | met |
-| Power, rounds and dump windows | reported | partition 61.88 mW (rounds), 48.35 mW (dump); top 70.96 mW (rounds), 71.44 mW (dump), each with the partition's own 61.88 mW | r10, 04a6e89 | reported |
-| Static IR drop | at most 0.8% on every rail, both windows | partition 0.472% on VDD_SW and 0.444% on VSS (rounds), 0.439% and 0.416% (dump); top 0.133% VDD_SW, 0.061% VDD_AO, 0.168% VSS (rounds), at most 0.168% (dump) | r10, 04a6e89 | met |
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks, DRC and LVS included | r10, 04a6e89 | met |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks, DRC, LVS, the partition's level and the die-area goal included | r10, 04a6e89 | met |
+| Core clock, every mode and corner | 115 MHz | sign-off setup slack +0.064 ns (partition, the test-mode reset tree in shift mode; +0.862 ns in func), +0.730 ns (top, func; +1.151 ns in shift); flat +0.772 ns on clk at the slow corner | r11, 68289e4 | met |
+| Hold, every mode and corner | no negative slack | sign-off +0.071 ns (partition), +0.076 ns (top); flat +0.072 ns on clk at the fast corner | r11, 68289e4 | met |
+| Flat timing across both routed levels | no negative slack in func, aon, shift at slow, typical, fast | 36 of 36 clock and corner rows pass, paths through the partition pins included | r11, 68289e4 | met |
+| Cycles per sample | at most 8.2 | 8.05 | r11, 68289e4, workload run | met |
+| Testbench | eight runs pass, under 40 s together | 8 of 8 pass in the sign-off bench, 83 to 110 s in all in the four sign-off runs | r11, 68289e4 | passes; time missed |
+| Coverage | 90% of lines and branches | partition 100% of lines, 99.6% of branches; top 99.2% and 98.8% | r11, 68289e4 | met |
+| Mutants | 85% of all, 70% of control | partition 29 of 30 and 18 of 20; top 27 of 30 and 20 of 20 (26 of 30 in its release run) | r11, 68289e4 | met; survivors in r11 |
+| Four-state reset check | no control output unknown after any reset | 8 of 8 resets clean; fails on a removed reset | r11, 68289e4 | met |
+| Scan shift | every chain shifts | 10 of 10 chains, length and order, final netlists | r11, 68289e4 | met |
+| Final-netlist power cycle | switched outputs unknown while off, no block output or always-on flop unknown, two epochs matching the model after reload | PASS all 14 checks, R3, R7 and R8 | r11, 68289e4 | met |
+| Placed cells | estimate about 31,000, corrected to about 61,000 (specification, section 5.6) | 61,704 routed (48,289 partition, 13,415 top) at LAGS 48 | r11, 68289e4 | estimate corrected, not met; corrected size met |
+| Synthesized cells | at most 81,000 and 12,000 | 37,620 partition, 9,900 top, macros aside | r11, 68289e4 | met |
+| Utilization, die area | 52%, die at most 4,400,000 um2 | 52.28% of the core, routed; die 4,352,355 um2 | r11, 68289e4 | met |
+| Pin sides, macro orientation, layers, scan chains | plan's floorplan | all met at both levels | r11, 68289e4 | met |
+| Clock insertion, skew | at most 3.0 ns, 0.6 ns, every corner | flat over all 10,067 clk sinks: 2.086 to 2.357 ns and 0.271 ns (slow), up to 1.470 ns and 0.157 ns (typical), up to 0.976 ns and 0.107 ns (fast) | r11, 68289e4 | met |
+| Routing | no violation | 0 router markers, 0 antenna violations, both levels | r11, 68289e4 | met |
+| Antennas across the partition edge | no marker of the stricter deck | 0 markers on the top's GDS (44 on 8 gates with the boundary diodes taken out of the r09 GDS) | r11, 68289e4 | met |
+| The kit's extra DRC rules | no marker | partition: drc PASS, 0 markers in the 272 extra-rule categories (r10, 11,925 s; release 1.0 repeats its layout); top: drc PASS, 0 markers on the r10 top (3,572 s); the release top's run was not finished when this was written | r10, 04a6e89 | met at r10; open for the release top |
+| Power, rounds and dump windows | reported | partition 61.88 mW (rounds), 48.35 mW (dump); top 70.85 mW (rounds, with the partition's 61.88 mW), its own cells 9.46 mW (dump) | r11, 68289e4 | reported |
+| Static IR drop | at most 0.8% on every rail, both windows | partition 0.472% on VDD_SW and 0.444% on VSS (rounds), 0.439% and 0.416% (dump); top 0.133% VDD_SW, 0.060% VDD_AO, 0.166% VSS (rounds), 0.062% VDD_AO and 0.075% VSS from its own cells (dump) | r11, 68289e4 | met |
+| Hand-off views | GDS, LEF, Liberty, netlists, SPEF, SDC, UPF, read back | all built by make views; make check-views passes and fails on each bad input, the timing models within 18 ps of flat timing at each corner | r11, 68289e4 | met |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 29 checks, DRC and LVS included; release run: SIGNOFF PASS, 29 checks (38 min 59 s) | r11, 68289e4 | met |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 31 checks, DRC, LVS, the partition's level and the die-area goal included; release run: SIGNOFF PASS, 31 checks (26 min 5 s) | r11, 68289e4 | met |
 
 ## Hand-off
 
