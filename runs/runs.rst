@@ -24,12 +24,16 @@ r09  820d498  corr_sw      GDS        +1.022  0    +0.008  0         0    905,54
 r09  820d498  velour_corr  GDS        +1.389  0    +0.067  0         0    297,329     RTL freeze; SIGNOFF PASS
 r10  04a6e89  corr_sw      GDS        +0.064  0    +0.071  0         0    914,178     52% outline; SIGNOFF PASS
 r10  04a6e89  velour_corr  GDS        +0.597  0    +0.091  0         0    299,138     flat skew 0.288 ns; SIGNOFF PASS
+r11  68289e4  corr_sw      GDS        +0.064  0    +0.071  0         0    914,178     release 1.0; SIGNOFF PASS, release run
+r11  68289e4  velour_corr  GDS        +0.730  0    +0.076  0         0    298,360     shift-mode ECO; SIGNOFF PASS, release run
 ===  =======  ===========  =========  ======  ===  ======  ========  ===  ==========  ==========================================
 
 Layout pictures of the placed levels: ``corr_sw_placed.png`` (r02) and
 ``velour_corr_placed.png`` (r05); of the routed levels:
 ``corr_sw_routed.png`` and ``velour_corr_routed.png`` (r10, reduced to 1,200
-pixels wide and 64 colours from the flow's pictures). The DRC column
+pixels wide and 64 colours from the flow's pictures); of the whole block
+from its merged GDS: ``velour_corr_block.png`` (r11, ``make image-block``,
+reduced the same way). The DRC column
 is the router's own count; the sign-off DRC of each level is in its record.
 From r09 on, WNS and hold are the sign-off slack check's worst over every
 mode and corner.
