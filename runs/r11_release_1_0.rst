@@ -92,7 +92,8 @@ The last lines of the two release runs::
    SIGNOFF PASS corr_sw: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
    SIGNOFF PASS velour_corr: 31 passed; not applicable: frozen, rebuilt, faults
 
-Both release reports give ``release: true`` and nothing not run. Each notes
+Both release reports give ``release: true`` and nothing not run. The check
+lines of both runs are kept in ``r11_release_checks.txt`` beside this record. Each notes
 that the kit's extra DRC rules are left out of a release of over 10,000
 cells (section 6).
 
