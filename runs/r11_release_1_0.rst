@@ -167,8 +167,9 @@ black boxes in every signed-off run). The extra rules were started again in the 
 the partition's report matches its GDS, and had not ended when this record
 was written.
 
-``runs/signoff.csv`` holds the figures of a ``--record`` run of the top in
-the release's build; the partition's recorded figures are unchanged.
+``runs/signoff.csv`` holds the figures of a whole ``--record`` run of the
+top in the release's build after the release runs (SIGNOFF PASS, 30 checks,
+16 min 36 s). The partition's recorded figures are unchanged.
 
 7 Not run or open
 =================

@@ -22,16 +22,16 @@ velour_corr,bench_dump_to_ns,2.07369e+06
 velour_corr,bench_rounds_from_ns,2.07369e+06
 velour_corr,bench_rounds_to_ns,2.09543e+06
 velour_corr,bench_sample_cycles,8.05
-velour_corr,cell_area_um2,299138
+velour_corr,cell_area_um2,298360
 velour_corr,core_area_um2,4.32445e+06
 velour_corr,die_area_um2,4.35236e+06
 velour_corr,excepted_endpoints,9683
 velour_corr,exceptions,20
-velour_corr,hold_slack_ns,0.090877
+velour_corr,hold_slack_ns,0.076495
 velour_corr,max_delays_ns,10.5
 velour_corr,period_ns,8.695
-velour_corr,power_mw,70.9595
-velour_corr,setup_slack_ns,0.59732
+velour_corr,power_mw,70.8495
+velour_corr,setup_slack_ns,0.729584
 velour_corr,synth_cells,9900
 velour_corr,timed_endpoints,28980
-velour_corr,wire_length_um,1.2979e+06
+velour_corr,wire_length_um,1.28687e+06
