@@ -163,9 +163,13 @@ A whole run of the top there showed the same (levels, LVS and DRC failed,
 the DRC markers being 6,144 off-grid Metal1 pin shapes, all inside the
 kit's single-port SRAMs of the partition, 1,024 in each of its two code
 stores and 512 in each of its eight delay lines, which sign-off treats as
-black boxes in every signed-off run). The extra rules were started again in the release's own build, where
-the partition's report matches its GDS, and had not ended when this record
-was written.
+black boxes in every signed-off run). The extra rules then ran in the release's own build, where the partition's
+report matches its GDS, and passed (``signoff run
+signoff/velour_corr.extra_rules.toml --only drc``, 862 rules, no marker,
+1,144 s)::
+
+   PASS  drc          3 of 3 items passed, 1144 s
+           note: black boxes, not checked inside: corr_sw (passed in build/signoff/corr_sw/report.json)
 
 ``runs/signoff.csv`` holds the figures of a whole ``--record`` run of the
 top in the release's build after the release runs (SIGNOFF PASS, 30 checks,
@@ -175,7 +179,6 @@ top in the release's build after the release runs (SIGNOFF PASS, 30 checks,
 =================
 
 * The testbench takes 83 to 110 s against 40 s (r10, section 7).
-* The kit's extra DRC rules on the release top (section 6).
 * The hand-off views were read back by the project's checks only. The
   abstract has not been used in a chip-level placement or route, and the
   joined netlist with supply connections has not been compared with the

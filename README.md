@@ -45,8 +45,8 @@ Closed: every target of the table below that the sign-off command judges,
 the project's own checks (scan shift through all ten chains, the four-state
 reset check, the final-netlist power cycle, flat timing in every mode and
 corner, the flat clock tree, strict antennas across the partition edge),
-the kit's extra DRC rules on the partition, whose layout release 1.0
-repeats, and the hand-off views with their read-back.
+the kit's extra DRC rules on the release top and on the partition, whose
+layout release 1.0 repeats, and the hand-off views with their read-back.
 
 Open:
 
@@ -63,9 +63,6 @@ Open:
 * The abstract has not been used in a chip-level placement or route, and the
   joined netlist with supply connections has not been compared with the GDS
   as a whole (each level's was, by sign-off's LVS).
-* The kit's extra DRC rules, which sign-off leaves out of a release of this
-  size, passed on the r10 top; their run on the release top had not ended
-  when this was written (run r11, section 6).
 
 ## Targets and results
 
@@ -93,7 +90,7 @@ sign-off command on them.
 | Clock insertion, skew | at most 3.0 ns, 0.6 ns, every corner | flat over all 10,067 clk sinks: 2.086 to 2.357 ns and 0.271 ns (slow), up to 1.470 ns and 0.157 ns (typical), up to 0.976 ns and 0.107 ns (fast) | r11, 68289e4 | met |
 | Routing | no violation | 0 router markers, 0 antenna violations, both levels | r11, 68289e4 | met |
 | Antennas across the partition edge | no marker of the stricter deck | 0 markers on the top's GDS (44 on 8 gates with the boundary diodes taken out of the r09 GDS) | r11, 68289e4 | met |
-| The kit's extra DRC rules | no marker | partition: drc PASS, 0 markers in the 272 extra-rule categories (r10, 11,925 s; release 1.0 repeats its layout); top: drc PASS, 0 markers on the r10 top (3,572 s); the release top's run was not finished when this was written | r10, 04a6e89 | met at r10; open for the release top |
+| The kit's extra DRC rules | no marker | partition: drc PASS, 0 markers in the 272 extra-rule categories (r10, 11,925 s; release 1.0 repeats its layout); release top: drc PASS, 862 rules, 0 markers (1,144 s) | r10, 04a6e89; r11, 68289e4 | met |
 | Power, rounds and dump windows | reported | partition 61.88 mW (rounds), 48.35 mW (dump); top 70.85 mW (rounds, with the partition's 61.88 mW), its own cells 9.46 mW (dump) | r11, 68289e4 | reported |
 | Static IR drop | at most 0.8% on every rail, both windows | partition 0.472% on VDD_SW and 0.444% on VSS (rounds), 0.439% and 0.416% (dump); top 0.133% VDD_SW, 0.060% VDD_AO, 0.166% VSS (rounds), 0.062% VDD_AO and 0.075% VSS from its own cells (dump) | r11, 68289e4 | met |
 | Hand-off views | GDS, LEF, Liberty, netlists, SPEF, SDC, UPF, read back | all built by make views; make check-views passes and fails on each bad input, the timing models within 18 ps of flat timing at each corner | r11, 68289e4 | met |
