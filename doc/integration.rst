@@ -409,8 +409,4 @@ Abstract in a chip flow                  Not yet used in a chip-level placement,
                                          or DRC
 Joined netlist with supply connections   Not compared with the whole GDS; each level's
                                          netlist was, by sign-off's LVS
-The kit's extra DRC rules                Left out of the sign-off runs at this size;
-                                         passed in runs of their own on the release top
-                                         and on the partition (release 1.0 repeats its
-                                         r10 layout)
 =======================================  ===============================================
