@@ -240,7 +240,9 @@ open sum is discarded and counted in DISCARDED_SUMS. A sum that has not yet
 received a dump word is not open. The epoch in flight is lost as well, but it
 is not a sum and is not counted. With INCOH_EPOCHS 1 an ordinary stop, which
 never falls inside a dump, therefore leaves the count unchanged, while a
-reset that cuts a dump counts the sum it was writing. A sum that is being
+reset that cuts a dump counts the sum it was writing. So does a stop that
+waited inside a dump for a batch that did not come (release 1.1, see section
+12.3). A sum that is being
 dropped for a full buffer is counted in DROPPED_SUMS only.
 
 5.7 Code-store access
@@ -450,7 +452,12 @@ stop took effect                       by a start. STATUS.running stays 1
                                        throughout
 Stop or power-down during a dump or    The dump is finished first, and the
 after a strobe not yet acted on        stop takes effect at the next round
-                                       boundary outside a dump
+                                       boundary outside a dump. In release
+                                       1.1, if no batch comes, the stop
+                                       takes effect once no round has begun
+                                       for 1,023 cycles, the dump is
+                                       discarded and the open sum is counted
+                                       in DISCARDED_SUMS (section 12.3)
 POWER written during a sequence        The sequence in progress finishes and
                                        the sequencer then acts on POWER.ON.
                                        A power-up still waiting for
@@ -554,6 +561,16 @@ partition's input register in the same cycle.
 stop has taken effect) and 0 from a start until a stop takes effect. It rises
 64 cycles after the stop takes effect, when the pipeline has drained.
 
+A stop requested inside a dump waits for the batch that the dump's first
+round needs. In release 1.1 the wait ends once no round has begun for 1,023
+cycles, so ``ctl_stopped`` rises at most 1,088 cycles after a falling
+``ctl_run`` reaches the partition, whether or not ``sample_clk`` runs. A stop
+that ends the wait this way discards the dump, and the dump port stops
+after the channels already sent. The outcome of a returning sample clock, a
+new RUN, a strobe or a reset within the bound is given in the Velour-CORR
+Specification, section 6.3. In release 1.0 the wait has no bound, and a
+power-down through POWER.ON hangs if ``sample_clk`` has stopped.
+
 12.4 Code-store port
 --------------------
 
@@ -571,7 +588,8 @@ A dump sends LAGS power words per channel, channel 0 first, lags in
 increasing order, at most one word every second cycle. ``dump_ch``,
 ``dump_lag``, ``dump_power``, ``dump_first``, ``dump_last``,
 ``dump_partial`` and ``dump_stamp`` are valid with ``dump_valid``. A dump is
-never cut short except by a reset or power-down of the partition.
+never cut short except by a reset or power-down of the partition, or in
+release 1.1 by a stop that found no batch (section 12.3).
 
 12.6 Status port
 ----------------

@@ -662,7 +662,54 @@ it. A boundary with a late strobe pending is inside it too, because the
 insertion belongs to the dump. An epoch whose strobe has arrived is therefore
 always dumped before the stop takes effect, and only the epoch in flight is
 discarded. A stop requested inside a dump waits for the next batch, which the
-dump's first round needs.
+dump's first round needs, but not without limit.
+
+The wait is bounded by the round phase, the count of cycles since the last
+round began, which saturates at 1,023 (STROBE_PHASE shows it at each
+strobe). A stop that is pending at a round boundary inside a dump takes
+effect once the phase has saturated, that is when no round has begun for
+1,023 cycles. Rounds begin at most 800 cycles apart while batches arrive
+(section 5.3), so the bound acts only when the sample clock has stopped or
+runs at less than a third of its rate. From the stop request to the stop,
+the correlator therefore spends at most 1,024 cycles, and ``ctl_stopped``
+rises at most 1,088 cycles (9.5 us) after the request reached the
+partition. A power-down through POWER.ON, which clears RUN and waits for the
+stop (section 8.4), finishes in every case. Release 1.0 lacks the bound. It
+is added by the ECO of release 1.1, and there a stop inside a dump waits for
+the next batch however long it takes (section 13.4).
+
+A stop that ends the wait this way discards the dump. The channels whose
+dump words have not been sent lose their coherent sums, and the top sees
+the dump cut short, so the open sum is discarded and counted in
+DISCARDED_SUMS as at a reset (section 6.4). With INCOH_EPOCHS 1 the count
+therefore tells such a stop from an ordinary one, which never falls inside a
+dump. STATUS shows nothing else of it. STATUS.running falls and
+``ctl_stopped`` rises as at any stop, BATCHES and BUSY_CYCLES keep their
+values, and LOST_SAMPLES is unchanged because no sample arrived. The next
+start is an ordinary one, and its first round zeroes the lanes, so the
+coherent sums that were not dumped are never read.
+
+The outcome of each event that can meet the wait within the bound is given
+below.
+
+==========================  ==================================================
+Event within the bound      Outcome
+==========================  ==================================================
+Sample clock returns        The next batch starts the dump's round, which
+                            resets the phase. The dump is finished and the
+                            stop takes effect at the next boundary outside a
+                            dump, as with the sample clock running
+RUN set again               Nothing changes, because a stop request is held
+                            until it takes effect. The stop ends the wait at
+                            the bound and a start follows
+Epoch strobe                The late-strobe insertion runs (section 4.3) and
+                            the wait goes on. The insertion does not reset
+                            the phase, so the bound is unchanged, and at the
+                            bound the stop discards both epochs
+Reset of the partition or   The stop is skipped as in section 7.3. ``rst_n``
+of its sample side          and ``presetn`` power the partition down, and
+                            ``sample_rst_n`` stops the correlator at once
+==========================  ==================================================
 
 When the stop takes effect the sample side is disabled, 64 cycles let the
 generator, the lanes and the delay-line writes finish, and then
@@ -1253,10 +1300,11 @@ The known weaknesses of the present design are the following.
 * A lost batch leaves the replica behind the samples until the next start.
   Such sums carry the lost flag in their header and are outside the function
   of section 2.
-* A stop requested inside a dump waits for the next batch (section 6.3). If
-  the sample clock has stopped at that moment, the stop never takes effect
-  and a power-down through POWER.ON hangs. ``presetn`` and ``rst_n`` still
-  power the partition down, because they skip the stop.
+* In release 1.0 a stop requested inside a dump waits for the next batch
+  without limit. If the sample clock has stopped at that moment, the stop
+  never takes effect and a power-down through POWER.ON hangs (``presetn``
+  and ``rst_n`` still power the partition down, because they skip the
+  stop). Release 1.1 bounds the wait by the ECO of section 6.3.
 * The eight testbench runs take about 100 s together, against the 40 s that
   the sign-off bench allows. The steering run alone takes about 60 s,
   because it needs 300 strobes at epochs of at least 7,000 cycles, and every
