@@ -6,7 +6,7 @@ Release 1.0 is built from a clean checkout with an empty build folder:
 ``make signoff`` once, then ``signoff run ... --release`` on the partition
 and on the top. The first candidate, commit 6d5f14a, failed sign-off at the
 top. The cause was found and mended in two commits, and release 1.0 is
-commit 68289e4, tagged v1.0. The hand-off views of ``make views`` come from
+commit 68289e4. The hand-off views of ``make views`` come from
 its final databases.
 
 1 First candidate

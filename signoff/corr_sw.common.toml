@@ -2,17 +2,10 @@
 # corr_sw.common.toml
 # Sign-off settings of the switched partition, shared by its runs
 # ============================================================================
-design  = "designs/corr_sw.json"
-
 # Power window of the workload run: the back-to-back rounds after a dump
 # (rounds), or the dump with the readout running (dump, -D window=dump)
 [vars]
 window = "rounds"
-
-[files]
-synth = "build/corr_sw/synth/corr_sw.v"
-def   = "build/corr_sw/final/corr_sw.def"
-gds   = "build/corr_sw/final/corr_sw.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -2,7 +2,7 @@
 # corr_sw.toml
 # Sign-off of the switched partition
 # ============================================================================
-include = ["signoff/corr_sw.limits.toml", "signoff/corr_sw.common.toml", "signoff/corr_sw.sources.toml"]
+include = ["signoff/corr_sw.limits.toml", "signoff/corr_sw.common.toml", "signoff/corr_sw.release_1_0.toml", "signoff/corr_sw.sources.toml"]
 
 # ----------------------------------------------------------------------------
 # Decks

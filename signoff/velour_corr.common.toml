@@ -2,17 +2,10 @@
 # velour_corr.common.toml
 # Sign-off settings of the top level, shared by its runs
 # ============================================================================
-design  = "design.json"
-
 # Power window of the workload run: the back-to-back rounds after a dump
 # (rounds), or the dump with the readout running (dump, -D window=dump)
 [vars]
 window = "rounds"
-
-[files]
-synth = "build/velour_corr/synth/velour_corr.v"
-def   = "build/velour_corr/final/velour_corr.def"
-gds   = "build/velour_corr/final/velour_corr.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -55,14 +48,6 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
-
-[[macro]]
-name = "corr_sw"
-lef  = "build/corr_sw/views/corr_sw.lef"
-gds  = "build/corr_sw/views/corr_sw.gds"
-# The partition's own whole run, which make signoff writes first
-report = "build/signoff/corr_sw/report.json"
-lib  = { slow = "build/corr_sw/views/corr_sw_slow.lib", typical = "build/corr_sw/views/corr_sw_typ.lib", fast = "build/corr_sw/views/corr_sw_fast.lib" }
 
 # ----------------------------------------------------------------------------
 # Power

@@ -1,0 +1,45 @@
+#!/usr/bin/env python3
+# ============================================================================
+# eco_design.py
+# Design description of a level on patched sources
+# ============================================================================
+"""Writes a copy of a design description whose RTL, model and bench files
+point at the patched copy of the sources wherever that copy holds them."""
+
+import argparse
+import json
+import os
+import sys
+
+
+def patched(path, source_dir):
+    candidate = os.path.join(source_dir, path)
+    return candidate if os.path.isfile(candidate) else path
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("design")
+    parser.add_argument("source_dir")
+    parser.add_argument("output")
+    args = parser.parse_args()
+
+    with open(args.design) as handle:
+        design = json.load(handle)
+
+    design["files"] = [patched(path, args.source_dir) for path in design["files"]]
+    design["model"] = patched(design["model"], args.source_dir)
+    bench = design["bench"]
+    bench["files"] = [patched(path, args.source_dir) for path in bench["files"]]
+    moved = sum(path.startswith(args.source_dir) for path in design["files"] + bench["files"])
+    if moved == 0:
+        sys.exit(f"no file of {args.design} found in {args.source_dir}")
+
+    os.makedirs(os.path.dirname(args.output), exist_ok=True)
+    with open(args.output, "w") as handle:
+        json.dump(design, handle, indent=2)
+        handle.write("\n")
+
+
+if __name__ == "__main__":
+    main()

@@ -32,7 +32,7 @@ section 10.1, at 52% utilization of the r09 areas: a core of 2,940.96 x
 1,470.42 um (4,324,446 um2) in a die of 2,944.80 x 1,477.98 um
 (4,352,355 um2).
 
-Release 1.0 is commit 68289e4, tagged v1.0. From a clean checkout of it,
+Release 1.0 is commit 68289e4. From a clean checkout of it,
 `make signoff` rebuilt both levels to GDS, ran the project's own checks,
 built and read back the hand-off views and ended SIGNOFF PASS on the
 partition (29 checks) and on the top (31 checks, the partition's level
