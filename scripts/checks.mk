@@ -108,3 +108,48 @@ reset-xcheck-selftest: $(RTL_velour_corr) $(RESET_BENCH) $(RESET_PATCH)
 	@echo "reset check failed the tvalid without reset, as it must"
 
 .PHONY: reset-xcheck reset-xcheck-selftest
+
+# ----------------------------------------------------------------------------
+# Gated capture
+# ----------------------------------------------------------------------------
+
+# The batch buffer in four states, once with the kit's clock gate and once
+# with a model whose gated edge follows the registers stepped on the same clk
+# edge. The stamps must match the specification in both runs. Samples change
+# on the pop edge, so the late run checks the stamps alone. Release 1.1's
+# batch buffer must pass, and release 1.0's, which took the stamp on the edge
+# where it stepped, must fail the late run
+CAPTURE_DIR      := $(CHECKS_DIR)/gated_capture
+CAPTURE_SELFTEST := $(CHECKS_DIR)/selftest/gated_capture
+CAPTURE_BENCH    := tests/gated_capture/gated_capture_tb.sv
+CAPTURE_LATE     := tests/gated_capture/clock_gate_late.sv
+CAPTURE_RTL      := $(ECO_SOURCES)/rtl/corr_sw/batch_buffer.sv
+
+# File lists and both runs, each with its exit code in a file: folder, batch
+# buffer source
+define capture_run
+	mkdir -p $(1)
+	printf '%s\n' $(CELL_MODELS) rtl/velour_pkg.sv rtl/common/clock_gate.sv $(2) $(CAPTURE_BENCH) > $(1)/kit.f
+	printf '%s\n' rtl/velour_pkg.sv $(CAPTURE_LATE) $(2) $(CAPTURE_BENCH) +stamps_only > $(1)/late.f
+	status=0; $(call SIMULATE,$(1)/kit.f,$(1),gated_capture_tb) > $(1)/kit.log 2>&1 || status=$$?; echo $$status > $(1)/kit.status
+	status=0; $(call SIMULATE,$(1)/late.f,$(1),gated_capture_tb) > $(1)/late.log 2>&1 || status=$$?; echo $$status > $(1)/late.status
+	grep -H -E '^(PASS|FAIL)' $(1)/kit.log $(1)/late.log || true
+endef
+
+capture_passed = test "$$(cat $(1)/$(2).status)" -eq 0 && grep -q '^PASS all' $(1)/$(2).log
+
+gated-capture: $(ECO_SOURCES)/applied rtl/velour_pkg.sv rtl/common/clock_gate.sv $(CAPTURE_BENCH) $(CAPTURE_LATE)
+	$(call capture_run,$(CAPTURE_DIR),$(CAPTURE_RTL))
+	$(call capture_passed,$(CAPTURE_DIR),kit)
+	$(call capture_passed,$(CAPTURE_DIR),late)
+
+gated-capture-selftest: rtl/velour_pkg.sv rtl/common/clock_gate.sv rtl/corr_sw/batch_buffer.sv $(CAPTURE_BENCH) $(CAPTURE_LATE)
+	$(call capture_run,$(CAPTURE_SELFTEST),rtl/corr_sw/batch_buffer.sv)
+	$(call capture_passed,$(CAPTURE_SELFTEST),kit)
+	if $(call capture_passed,$(CAPTURE_SELFTEST),late); then \
+	  echo "gated capture check passed release 1.0's stamp capture"; exit 1; \
+	fi
+	grep -q '^FAIL stamp: start 0 batch 0 stamped 1' $(CAPTURE_SELFTEST)/late.log
+	@echo "gated capture check failed release 1.0's stamp capture, as it must"
+
+.PHONY: gated-capture gated-capture-selftest
