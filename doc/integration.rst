@@ -25,8 +25,8 @@ built from a clean checkout.
 ``make views`` writes every hand-off view from the final databases of both
 levels into ``build/views/``, with a MANIFEST that lists each file's checksum
 and the commit it came from. ``make check-views`` reads them back, and
-``make check-views-selftest`` shows that the read-back fails on views with
-VDD_SW left out. The views are listed below.
+``make check-views-selftest`` shows that each of its checks fails on a bad
+input, such as views with VDD_SW left out. The views are listed below.
 
 =========================  =================================================
 File                       Contents
@@ -45,7 +45,8 @@ velour_corr_pg.v           The same netlist with every cell's supply pins, as
 spef/velour_corr_C.spef    Extracted parasitics of the top level, corner C
 spef/corr_sw_C.spef        Extracted parasitics of the partition, corner C
                            (instance path ``u_sw``)
-sdc/velour_corr_M.sdc      Port constraints of mode M (func, aon, shift)
+sdc/velour_corr_M_C.sdc    Port constraints of mode M (func, aon, shift) at
+                           corner C
 upf/velour_corr.upf        Power intent of the block; loads upf/corr_sw.upf
 upf/corr_sw.upf            Power intent of the partition
 MANIFEST                   Checksums and commit
@@ -73,7 +74,16 @@ scale the extracted capacitance as sign-off does (1.12 slow, 1.00 typical,
 
 To rebuild the views from a clean checkout, run ``make final`` and then
 ``make views check-views``. ``make signoff`` does both as part of the
-sign-off run.
+sign-off run. Final databases in other folders are named on the command
+line, and the views are then written to the folder given, with their work
+files beside it::
+
+    make views check-views HANDOFF_PARTITION_DIR=build/eco/corr_sw \
+        HANDOFF_TOP_DIR=build/eco/velour_corr HANDOFF_VIEWS_DIR=build/eco/views
+
+The partition's folder must hold ``final/`` and ``views/``, and the top's
+``final/``. By default they are ``build/corr_sw``, ``build/velour_corr`` and
+``build/views``.
 
 3 Supplies and taps
 ===================
@@ -182,7 +192,8 @@ stopped and idle: no configuration request, no dump, no code-store data and
 status words of 0. An APB access that needs the partition while it is off or
 in reset ends with PSLVERR. Inputs of the partition need no clamp. The
 clamps are open in test_mode. The UPF describes them as existing isolation
-cells, enabled by the clamp flop ``u_isolation/clamp``.
+cells, enabled by ``u_isolation.clamp`` of the RTL, the clamp flop gated with
+test_mode.
 
 4.5 Power states
 ----------------
@@ -204,14 +215,30 @@ POWERING_UP      rising     on      engaged  1           0
 ===============  =========  ======  =======  ==========  ==========
 
 Scan runs in ACTIVE, because test_mode holds the clamps open and
-``pwr_sw_req`` high. The power intent names cells and nets as in the final
+``pwr_sw_req`` high. The power intent names cells and pins as in the final
 netlists, where the top level is flat and a path of the RTL is joined with
-dots. The clamp enable is the net ``_00621_``, the output of the clamp flop
-gated with test_mode, which drives the OR clamp directly and the AND clamps
-through an inverter and a buffer tree. ``upf/velour_corr.upf`` loads
-``corr_sw.upf`` by a path relative to the folder from which it is read, so
-both files must stay side by side. The UPF describes no switch and no level
-shifter, because the block has neither.
+dots. ``upf/velour_corr.upf`` loads ``corr_sw.upf`` by a path relative to
+the folder from which it is read, so both files must stay side by side. The
+UPF describes no switch and no level shifter, because the block has neither.
+
+The clamp enable is named by the input pin B of the OR clamp,
+``u_isolation.u_iso_stopped.g_bit[0].u_cell/B``, which the RTL ties to
+``u_isolation.clamp``. The clamp is a kit cell instantiated in the RTL, so its
+name and pins are the same in every netlist, whereas synthesis names the net
+that drives it anew each time. The enable drives the OR clamp directly and
+the AND clamps through an inverter and a buffer tree. The clamp flop is not
+named, because test_mode gates its output and synthesis may keep its
+complement (in release 1.0 the flop holds the complement).
+
+``make check-views`` holds every name of the power intent to the final
+netlists. Supply ports and nets must be ports and nets of their level in
+``velour_corr_pg.v``, and each port that a ``connect_supply_net`` names must
+be on that net there. Instances, pins and signals must resolve in the final
+netlists. The
+enable must reach pin B of all 247 clamps through buffers and inverters
+alone, with an even number of inversions at the OR clamp and an odd number
+at the AND clamps, so that a name which resolves to another signal fails
+too.
 
 5 Clocks
 ========
@@ -281,17 +308,39 @@ scan\_*         each chain's  12.0         12.0          40.0
 ==============  ============  ===========  ============  ===================
 
 The hand-off constraints in ``sdc/`` give these budgets as the chip sees
-them: every input and output delay counts from the clock edge at the block's
-own clock port. The insertion delay to the block's port registers is
-therefore added to each input delay and taken from each output delay, the
-slow corner's mean for ``-max`` (clk 2.187 ns, pclk 1.841 ns) and the fast
-corner's for ``-min`` (clk 0.897 ns, pclk 0.817 ns). Hold belongs at the fast
-corner with these values. Checked at the slow corner, hold is pessimistic by
-the difference of the two means, about 1.3 ns on clk inputs. sample_clk
-reaches no register of the top, so its delays are the budgets unchanged. The
-aon constraints equal the func ones at the ports, because the two modes
-differ only inside the block. The reset ports, ``test_mode`` and ``scan_en``
-have no budget.
+them, in one file for each mode and corner. Every input and output delay
+counts from the clock edge at the block's own clock port, so the mean clock
+arrival at the block's registers at that corner is added to each input delay
+and taken from each output delay, for ``-max`` and ``-min`` alike. A file
+therefore holds at its own corner only. The means come from flat timing of
+both routed levels over every register of the clock, the partition's
+included, with the sg13g2_buf_4 that the constraints put on each clock port.
+They are given below.
+
+============  ==========  ==========  ==========
+Clock         slow (ns)   typ (ns)    fast (ns)
+============  ==========  ==========  ==========
+clk           2.097       1.315       0.870
+pclk          1.841       1.185       0.817
+sample_clk    0.990       0.624       0.420
+============  ==========  ==========  ==========
+
+For example, ``m_axis_tready`` has a ``-max`` delay of 6.397 ns and a
+``-min`` delay of 2.097 ns in ``velour_corr_func_slow.sdc``, and 5.170 ns and
+0.870 ns in ``velour_corr_func_fast.sdc``. The aon constraints equal the func
+ones at the ports, because the two modes differ only inside the block. The
+reset ports, ``test_mode`` and ``scan_en`` have no budget.
+
+``make check-views`` times each func and shift file flat at its own corner,
+with the block's derates (0.95 early, 1.05 late), and compares the worst
+setup and hold slack of each port group with flat timing under the committed
+budgets, as it does for the timing models. The committed budgets count from
+the derated arrival at a reference register, where the hand-off counts from
+the mean, so every hand-off slack is larger by half of that register's spread
+from early to late arrival, which is taken off first. What remains is the
+reference register's distance from the mean and the rounding to 1 ps, at
+most 20 ps at any corner, against a tolerance of 30 ps. Another corner's
+insertion would move a file by 0.2 ns or more.
 
 6.2 Pins
 --------
@@ -400,11 +449,6 @@ Timing models on outputs                 Pessimistic by the clock reconvergence 
                                          that a model cannot carry: 35 ps on clk
                                          outputs, up to 136 ps on scan_out at the slow
                                          corner
-Hand-off constraints, hold at slow       The -min delays use the fast corner's
-                                         insertion, about 1.3 ns pessimistic on clk
-                                         inputs if hold is checked at the slow corner
-Clamp enable in the power intent         Named by the synthesis net _00621_ of the
-                                         final netlist, valid only with that netlist
 Abstract in a chip flow                  Not yet used in a chip-level placement, route
                                          or DRC
 Joined netlist with supply connections   Not compared with the whole GDS; each level's

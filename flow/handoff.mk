@@ -3,12 +3,23 @@
 # Hand-off views of the whole block and their read-back
 # ============================================================================
 
-VIEWS_DIR     := $(BUILD)/views
-HANDOFF_WORK  := $(BUILD)/handoff
-HANDOFF_TOP   := $(velour_corr_DIR)/final
-HANDOFF_SW    := $(corr_sw_DIR)/final
-HANDOFF_MODES := func aon shift
-comma         := ,
+# Final databases of both levels and the partition's views, and the folder
+# of the views. A release built from other folders names them on the
+# command line, and its work folder sits beside its views
+HANDOFF_PARTITION_DIR ?= $(BUILD)/corr_sw
+HANDOFF_TOP_DIR       ?= $(BUILD)/velour_corr
+HANDOFF_VIEWS_DIR     ?= $(BUILD)/views
+
+VIEWS_DIR        := $(patsubst %/,%,$(HANDOFF_VIEWS_DIR))
+HANDOFF_WORK     := $(dir $(VIEWS_DIR))handoff
+HANDOFF_TOP      := $(HANDOFF_TOP_DIR)/final
+HANDOFF_SW       := $(HANDOFF_PARTITION_DIR)/final
+HANDOFF_SW_VIEWS := $(HANDOFF_PARTITION_DIR)/views
+HANDOFF_LEFS     := $(TECH_LEFS) $(SRAM_LEFS) $(HANDOFF_SW_VIEWS)/corr_sw.lef
+HANDOFF_MODES    := func aon shift
+comma            := ,
+
+HANDOFF_SDC_FILES := $(foreach m,$(HANDOFF_MODES),$(foreach c,$(CORNERS),$(VIEWS_DIR)/sdc/velour_corr_$(m)_$(c).sdc))
 
 VIEW_FILES := $(VIEWS_DIR)/velour_corr.gds \
               $(VIEWS_DIR)/velour_corr.lef \
@@ -17,7 +28,7 @@ VIEW_FILES := $(VIEWS_DIR)/velour_corr.gds \
               $(VIEWS_DIR)/velour_corr.v \
               $(VIEWS_DIR)/velour_corr_pg.v \
               $(foreach c,$(CORNERS),$(VIEWS_DIR)/spef/velour_corr_$(c).spef $(VIEWS_DIR)/spef/corr_sw_$(c).spef) \
-              $(foreach m,$(HANDOFF_MODES),$(VIEWS_DIR)/sdc/velour_corr_$(m).sdc) \
+              $(HANDOFF_SDC_FILES) \
               $(VIEWS_DIR)/upf/velour_corr.upf \
               $(VIEWS_DIR)/upf/corr_sw.upf
 
@@ -65,7 +76,7 @@ $(foreach corner,$(CORNERS),$(eval $(call liberty_rule,$(corner))))
 # The supply pins are the sign-off source points on the TopMetal2 straps
 HANDOFF_SOURCES := signoff/velour_corr.sources.toml
 KIT_TECH_LEF    := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
-CELL_LEFS_velour_corr := $(filter-out %_tech.lef,$(LEFS_velour_corr))
+HANDOFF_CELL_LEFS := $(filter-out %_tech.lef,$(HANDOFF_LEFS))
 
 $(VIEWS_DIR)/velour_corr.lef: $(HANDOFF_TOP)/velour_corr.odb flow/block_views.tcl flow/read_sources.tcl $(HANDOFF_SOURCES)
 	@mkdir -p $(@D) $(HANDOFF_WORK)/logs
@@ -75,8 +86,11 @@ $(VIEWS_DIR)/velour_corr.lef: $(HANDOFF_TOP)/velour_corr.odb flow/block_views.tc
 $(VIEWS_DIR)/velour_corr_taps.rpt: $(VIEWS_DIR)/velour_corr.lef ;
 
 # One supply netlist a level, joined below
+HANDOFF_FINAL_corr_sw     := $(HANDOFF_SW)
+HANDOFF_FINAL_velour_corr := $(HANDOFF_TOP)
+
 define level_netlist_rule
-$(HANDOFF_WORK)/$(1)_level_pg.v: $$($(1)_DIR)/final/$(1).odb flow/block_views.tcl
+$(HANDOFF_WORK)/$(1)_level_pg.v: $$(HANDOFF_FINAL_$(1))/$(1).odb flow/block_views.tcl
 	@mkdir -p $$(@D)/logs
 	FLOW_SETTINGS=flow/$(1).tcl STAGE_IN=$$< RESULT_DIR=$$(@D) VIEW=verilog \
 	  $$(PNR) flow/block_views.tcl 2>&1 | tee $$(@D)/logs/$(1)_pg.log
@@ -95,16 +109,15 @@ $(VIEWS_DIR)/velour_corr_pg.v: $(HANDOFF_WORK)/corr_sw_level_pg.v $(HANDOFF_WORK
 # ----------------------------------------------------------------------------
 
 # Port budgets of each mode, moved from the mean clock arrival at the block's
-# registers to the clock edge at its port
-$(VIEWS_DIR)/sdc/velour_corr_%.sdc: constraints/velour_corr_%.sdc $(SDC_ALL_velour_corr) scripts/handoff_sdc.tcl \
-    $(HANDOFF_TOP)/velour_corr.odb $(PARTITION_VIEWS)/corr_sw_slow.lib $(PARTITION_VIEWS)/corr_sw_fast.lib
-	@mkdir -p $(@D) $(HANDOFF_WORK)/logs
-	TOP=velour_corr HANDOFF_MODE=$* HANDOFF_SDC_IN=$< HANDOFF_SDC_OUT=$@ NETLIST=$(HANDOFF_TOP)/velour_corr.v \
-	  LEF_FILES="$(LEFS_velour_corr)" \
-	  SETUP_LIB_FILES="$(CELL_LIB_slow) $(SRAM_LIB_slow) $(PARTITION_VIEWS)/corr_sw_slow.lib" \
-	  SETUP_SPEF=$(HANDOFF_TOP)/velour_corr_slow.spef \
-	  HOLD_LIB_FILES="$(CELL_LIB_fast) $(SRAM_LIB_fast) $(PARTITION_VIEWS)/corr_sw_fast.lib" \
-	  HOLD_SPEF=$(HANDOFF_TOP)/velour_corr_fast.spef \
+# registers to the clock edge at its port, one file a corner. The arrivals
+# come from flat timing of both routed levels, as the timing models do
+handoff_corner_inputs = LIB_FILES_$(1)="$(CELL_LIB_$(1)) $(SRAM_LIB_$(1))" SPEF_FILES_$(1)="$(call handoff_spefs,$(1))"
+
+$(foreach c,$(CORNERS),$(VIEWS_DIR)/sdc/velour_corr_%_$(c).sdc): constraints/velour_corr_%.sdc $(SDC_ALL_velour_corr) \
+    scripts/handoff_sdc.tcl $(HANDOFF_TOP)/velour_corr.odb $(HANDOFF_SW)/corr_sw.odb
+	@mkdir -p $(VIEWS_DIR)/sdc $(HANDOFF_WORK)/logs
+	TOP=velour_corr HANDOFF_MODE=$* HANDOFF_SDC_IN=$< HANDOFF_SDC_DIR=$(VIEWS_DIR)/sdc NETLISTS="$(HANDOFF_NETLISTS)" \
+	  CORNERS="$(CORNERS)" $(foreach c,$(CORNERS),$(call handoff_corner_inputs,$(c))) \
 	  $(PNR) scripts/handoff_sdc.tcl 2>&1 | tee $(HANDOFF_WORK)/logs/sdc_$*.log
 
 $(VIEWS_DIR)/upf/%.upf: upf/%.upf
@@ -131,8 +144,11 @@ image-block: $(BLOCK_IMAGE)
 # Entry points
 # ----------------------------------------------------------------------------
 
-# The list of views with their checksums, from the commit they came from
+# The list of views with their checksums, from the commit they came from.
+# Constraint files that the list no longer holds are removed first, so that
+# the folder holds exactly what the MANIFEST lists
 $(VIEWS_DIR)/MANIFEST: $(VIEW_FILES)
+	rm -f $(filter-out $(HANDOFF_SDC_FILES),$(wildcard $(VIEWS_DIR)/sdc/*.sdc))
 	{ echo "# Hand-off views of velour_corr, written by make views"; \
 	  echo "# commit $$(git rev-parse HEAD 2>/dev/null || echo unknown)$$(git diff --quiet HEAD 2>/dev/null || echo ' with local changes')"; \
 	  cd $(VIEWS_DIR) && md5sum $(patsubst $(VIEWS_DIR)/%,%,$(VIEW_FILES)); } > $@
@@ -186,11 +202,11 @@ check-views-readback-selftest: views scripts/check_views.tcl scripts/drop_supply
 # netlists against the final layouts, every supply pin included
 BLOCK_LEVELS = --top velour_corr --level corr_sw=$(HANDOFF_SW)/corr_sw.def --level velour_corr=$(HANDOFF_TOP)/velour_corr.def
 
-check_block_lef = TECH_LEF=$(KIT_TECH_LEF) BLOCK_LEF=$(1)/velour_corr.lef LEF_FILES="$(LEFS_velour_corr)" \
+check_block_lef = TECH_LEF=$(KIT_TECH_LEF) BLOCK_LEF=$(1)/velour_corr.lef LEF_FILES="$(HANDOFF_LEFS)" \
   DEF_FILE=$(HANDOFF_TOP)/velour_corr.def SOURCES_FILE=$(HANDOFF_SOURCES) $(OPENROAD_RUN) flow/check_block_lef.tcl
 
 check_pg_netlist = python3 flow/block_netlists.py check --netlist $(1)/velour_corr_pg.v $(BLOCK_LEVELS) --leave-out 'sg13g2_fill_*' \
-  --supplies --supply corr_sw:VDD_SW:VSS --supply velour_corr:VDD_AO:VSS --lef $(CELL_LEFS_velour_corr)
+  --supplies --supply corr_sw:VDD_SW:VSS --supply velour_corr:VDD_AO:VSS --lef $(HANDOFF_CELL_LEFS)
 
 check-block-views: views flow/check_block_lef.tcl flow/block_netlists.py
 	$(call check_block_lef,$(VIEWS_DIR)) 2>&1 | tee $(HANDOFF_WORK)/logs/check_lef.log
@@ -228,40 +244,58 @@ check-block-views-selftest: views flow/check_block_lef.tcl flow/block_netlists.p
 .PHONY: check-block-views check-block-views-selftest
 
 # Hand-off constraints against the committed budgets, and the power intent
-# against the final netlists
+# against the final netlists, supply names against the one with supplies
 check_intent = TOP=velour_corr LEF_FILES="$(TECH_LEFS) $(SRAM_LEFS)" LIB_FILES="$(CELL_LIB_slow) $(SRAM_LIB_slow)" \
   NETLISTS="$(HANDOFF_SW)/corr_sw.v $(HANDOFF_TOP)/velour_corr.v" $(1) $(OPENROAD_RUN) scripts/check_handoff_intent.tcl
 
+check_upf = $(call check_intent,CHECK_STEP=upf PARTITION_INSTANCE=u_sw POWER_NETLIST=$(VIEWS_DIR)/velour_corr_pg.v UPF_FILE=$(1) $(2))
+
 check-intent: views scripts/check_handoff_intent.tcl
 	for mode in $(HANDOFF_MODES); do \
-	  $(call check_intent,CHECK_STEP=sdc HANDOFF_MODE=$$mode HANDOFF_SDC=$(VIEWS_DIR)/sdc/velour_corr_$$mode.sdc \
-	    SOURCE_SDC=constraints/velour_corr_$$mode.sdc) 2>&1 | tee $(HANDOFF_WORK)/logs/check_sdc_$$mode.log || exit 1; \
+	  for corner in $(CORNERS); do \
+	    $(call check_intent,CHECK_STEP=sdc HANDOFF_MODE=$$mode HANDOFF_SDC=$(VIEWS_DIR)/sdc/velour_corr_$${mode}_$$corner.sdc \
+	      SOURCE_SDC=constraints/velour_corr_$$mode.sdc) 2>&1 | tee $(HANDOFF_WORK)/logs/check_sdc_$${mode}_$$corner.log || exit 1; \
+	  done; \
 	done
-	$(call check_intent,CHECK_STEP=upf PARTITION_INSTANCE=u_sw UPF_FILE=$(VIEWS_DIR)/upf/velour_corr.upf) \
-	  2>&1 | tee $(HANDOFF_WORK)/logs/check_upf.log
+	$(call check_upf,$(VIEWS_DIR)/upf/velour_corr.upf) 2>&1 | tee $(HANDOFF_WORK)/logs/check_upf.log
 
-# Failing cases: a port without its delay, a port that does not exist, and
-# a clamp on a bit that does not exist
+# Failing cases: a port without its delay, a port that does not exist, a
+# clamp on a bit that does not exist, a misspelt supply, the clamp enable
+# named by a net that a new synthesis renamed, and an enable name that
+# resolves to another signal
 INTENT_BAD := $(BUILD)/selftest/handoff_intent
 
 define intent_expect_failure
-	if $(call check_intent,$(2)) > $(INTENT_BAD)/$(1).log 2>&1; then \
+	if $(2) > $(INTENT_BAD)/$(1).log 2>&1; then \
 	  echo "hand-off check passed the bad case $(1)"; exit 1; \
 	fi
 	grep '^FAIL' $(INTENT_BAD)/$(1).log
 	grep -qF '$(3)' $(INTENT_BAD)/$(1).log
 endef
 
+clamp_enable_as = sed 's|^set clamp_enable .*|set clamp_enable $(1)|' upf/velour_corr.upf
+
 check-intent-selftest: views scripts/check_handoff_intent.tcl $(wildcard tests/cases/handoff_intent_bad/*)
 	rm -rf $(INTENT_BAD)
-	mkdir -p $(INTENT_BAD)/bad_clamp
-	grep -v m_axis_tready $(VIEWS_DIR)/sdc/velour_corr_func.sdc > $(INTENT_BAD)/missing_delay.sdc
-	$(call intent_expect_failure,missing_delay,CHECK_STEP=sdc HANDOFF_MODE=func HANDOFF_SDC=$(INTENT_BAD)/missing_delay.sdc \
-	  SOURCE_SDC=constraints/velour_corr_func.sdc,input m_axis_tready has a budget in constraints/velour_corr_func.sdc and no delay)
-	$(call intent_expect_failure,unmatched_port,CHECK_STEP=sdc HANDOFF_MODE=func \
-	  HANDOFF_SDC=tests/cases/handoff_intent_bad/unmatched_port.sdc SOURCE_SDC=constraints/velour_corr_func.sdc,get_ports m_axis_ready matches nothing)
+	mkdir -p $(INTENT_BAD)/bad_clamp $(INTENT_BAD)/misspelt_supply $(INTENT_BAD)/renamed_enable $(INTENT_BAD)/wrong_enable
+	grep -v m_axis_tready $(VIEWS_DIR)/sdc/velour_corr_func_slow.sdc > $(INTENT_BAD)/missing_delay.sdc
+	$(call intent_expect_failure,missing_delay,$(call check_intent,CHECK_STEP=sdc HANDOFF_MODE=func \
+	  HANDOFF_SDC=$(INTENT_BAD)/missing_delay.sdc SOURCE_SDC=constraints/velour_corr_func.sdc),input m_axis_tready has a budget in constraints/velour_corr_func.sdc and no delay)
+	$(call intent_expect_failure,unmatched_port,$(call check_intent,CHECK_STEP=sdc HANDOFF_MODE=func \
+	  HANDOFF_SDC=tests/cases/handoff_intent_bad/unmatched_port.sdc SOURCE_SDC=constraints/velour_corr_func.sdc),get_ports m_axis_ready matches nothing)
 	cp tests/cases/handoff_intent_bad/bad_clamp.upf upf/corr_sw.upf $(INTENT_BAD)/bad_clamp/
-	$(call intent_expect_failure,bad_clamp,CHECK_STEP=upf PARTITION_INSTANCE=u_sw UPF_FILE=$(INTENT_BAD)/bad_clamp/bad_clamp.upf,isolation ISO_SW_HIGH names cell u_isolation.u_iso_stopped.g_bit[1].u_cell$(comma) which is not in the netlist)
+	$(call intent_expect_failure,bad_clamp,$(call check_upf,$(INTENT_BAD)/bad_clamp/bad_clamp.upf),isolation ISO_SW_HIGH names cell u_isolation.u_iso_stopped.g_bit[1].u_cell$(comma) which is not in the netlist)
+	sed 's/VDD_AO/VDD_A0/g' upf/velour_corr.upf > $(INTENT_BAD)/misspelt_supply/velour_corr.upf
+	cp upf/corr_sw.upf $(INTENT_BAD)/misspelt_supply/
+	$(call intent_expect_failure,misspelt_supply,$(call check_upf,$(INTENT_BAD)/misspelt_supply/velour_corr.upf),supply port VDD_A0 is no port of velour_corr in velour_corr_pg.v)
+	$(call clamp_enable_as,_00621_) > $(INTENT_BAD)/renamed_enable/velour_corr.upf
+	cp upf/corr_sw.upf $(INTENT_BAD)/renamed_enable/
+	sed 's/\b_00621_\b/_09621_/g' $(HANDOFF_TOP)/velour_corr.v > $(INTENT_BAD)/renamed_enable/velour_corr.v
+	$(call intent_expect_failure,renamed_enable,$(call check_upf,$(INTENT_BAD)/renamed_enable/velour_corr.upf,\
+	  NETLISTS="$(HANDOFF_SW)/corr_sw.v $(INTENT_BAD)/renamed_enable/velour_corr.v"),isolation ISO_SW_LOW names signal _00621_$(comma) which is not in the netlist)
+	$(call clamp_enable_as,test_mode) > $(INTENT_BAD)/wrong_enable/velour_corr.upf
+	cp upf/corr_sw.upf $(INTENT_BAD)/wrong_enable/
+	$(call intent_expect_failure,wrong_enable,$(call check_upf,$(INTENT_BAD)/wrong_enable/velour_corr.upf),isolation ISO_SW_LOW: signal test_mode$(comma) active high$(comma) is not the enable of 246 clamps)
 	@echo "hand-off check failed every bad case, as it must"
 
 .PHONY: check-intent check-intent-selftest
@@ -307,11 +341,62 @@ check-liberty-timing-selftest: check-liberty-timing tests/cases/check_views_bad/
 
 .PHONY: check-liberty-timing check-liberty-timing-selftest
 
+# Each hand-off SDC's port slack against the same flat timing, corner by
+# corner, with the block's derates applied, and the aon constraints against
+# the func ones, which they equal at the ports
+handoff_sdc_modes   = func $(VIEWS_DIR)/sdc/velour_corr_func_$(1).sdc shift $(VIEWS_DIR)/sdc/velour_corr_shift_$(1).sdc
+handoff_timing_step = $(call liberty_check_step,$(1),sdc,$(2),LIB_FILES="$(CELL_LIB_$(1)) $(SRAM_LIB_$(1))" \
+  SPEF_FILES="$(call handoff_spefs,$(1))" DERATE_SDC=constraints/velour_corr_clocks.sdc MODES="$(3)")
+
+define handoff_timing_rule
+check-handoff-timing-$(1): check-liberty-timing scripts/check_liberty_timing.tcl
+	$$(call handoff_timing_step,$(1),$(LIBERTY_CHECK),$$(call handoff_sdc_modes,$(1))) \
+	  > $(LIBERTY_CHECK)/sdc_$(1).log 2>&1 || { grep FAIL $(LIBERTY_CHECK)/sdc_$(1).log; exit 1; }
+	CHECK_STEP=compare SIDE=sdc CORNER=$(1) RESULT_DIR=$(LIBERTY_CHECK) $(TCLSH) scripts/check_liberty_timing.tcl \
+	  | tee $(LIBERTY_CHECK)/compare_sdc_$(1).log
+
+.PHONY: check-handoff-timing-$(1)
+endef
+$(foreach corner,$(CORNERS),$(eval $(call handoff_timing_rule,$(corner))))
+
+check-handoff-timing: $(foreach c,$(CORNERS),check-handoff-timing-$(c))
+	for corner in $(CORNERS); do \
+	  diff <(grep -v '^#' $(VIEWS_DIR)/sdc/velour_corr_func_$$corner.sdc) <(grep -v '^#' $(VIEWS_DIR)/sdc/velour_corr_aon_$$corner.sdc) \
+	    || { echo "FAIL hand-off SDC: aon and func differ at the ports at $$corner"; exit 1; }; \
+	done
+	@echo "PASS hand-off SDC: aon equals func at the ports at $(CORNERS)"
+
+# Failing case: the slow corner's functional constraints with the fast
+# corner's -min delays, as one file for both corners would have them
+HANDOFF_TIMING_BAD := $(BUILD)/selftest/handoff_timing
+min_delay := '^set_(in|out)put_delay .* -min '
+
+check-handoff-timing-selftest: check-handoff-timing
+	rm -rf $(HANDOFF_TIMING_BAD)
+	mkdir -p $(HANDOFF_TIMING_BAD)
+	{ grep -v -E $(min_delay) $(VIEWS_DIR)/sdc/velour_corr_func_slow.sdc; grep -E $(min_delay) $(VIEWS_DIR)/sdc/velour_corr_func_fast.sdc; } \
+	  > $(HANDOFF_TIMING_BAD)/velour_corr_func_slow.sdc
+	cp $(LIBERTY_CHECK)/liberty_timing_slow_flat.txt $(HANDOFF_TIMING_BAD)/
+	$(call handoff_timing_step,slow,$(HANDOFF_TIMING_BAD),func $(HANDOFF_TIMING_BAD)/velour_corr_func_slow.sdc \
+	  shift $(VIEWS_DIR)/sdc/velour_corr_shift_slow.sdc) > $(HANDOFF_TIMING_BAD)/sdc_slow.log 2>&1
+	if CHECK_STEP=compare SIDE=sdc CORNER=slow RESULT_DIR=$(HANDOFF_TIMING_BAD) $(TCLSH) scripts/check_liberty_timing.tcl \
+	    > $(HANDOFF_TIMING_BAD)/compare_slow.log 2>&1; then \
+	  cat $(HANDOFF_TIMING_BAD)/compare_slow.log; echo "hand-off SDC check passed the fast corner's -min delays at slow"; exit 1; \
+	fi
+	grep '^FAIL' $(HANDOFF_TIMING_BAD)/compare_slow.log
+	grep -q '^FAIL *func *m_axis_tready *input *hold' $(HANDOFF_TIMING_BAD)/compare_slow.log
+	grep -q '^FAIL *func *s_apb_prdata *output *hold' $(HANDOFF_TIMING_BAD)/compare_slow.log
+	! grep -q '^FAIL *func *[a-z_]* *[a-z]* *setup' $(HANDOFF_TIMING_BAD)/compare_slow.log
+	@echo "hand-off SDC check failed the fast corner's -min delays at slow, as it must"
+
+.PHONY: check-handoff-timing check-handoff-timing-selftest
+
 # ----------------------------------------------------------------------------
 # All view checks
 # ----------------------------------------------------------------------------
 
-check-views: check-views-readback check-block-views check-intent check-liberty-timing
-check-views-selftest: check-views-readback-selftest check-block-views-selftest check-intent-selftest check-liberty-timing-selftest
+check-views: check-views-readback check-block-views check-intent check-liberty-timing check-handoff-timing
+check-views-selftest: check-views-readback-selftest check-block-views-selftest check-intent-selftest check-liberty-timing-selftest \
+    check-handoff-timing-selftest
 
 .PHONY: check-views check-views-selftest

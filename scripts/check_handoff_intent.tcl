@@ -267,6 +267,7 @@ if {$step eq "upf"} {
   set domains       [dict create]
   set states        [dict create]
   set isolated      [dict create]
+  set traced        0
   set logic_terms   {}
 
   proc scoped {scope name} {
@@ -297,6 +298,92 @@ if {$step eq "upf"} {
           || [llength [get_ports -quiet $name]] > 0}
   }
 
+  # Supply names come from the netlist with supply connections, which the
+  # timing libraries cannot link, so each module is read as text: its
+  # inout ports, its wires and the named connections of its instances
+  set power_netlist $::env(POWER_NETLIST)
+  if {![file readable $power_netlist]} {
+    stop "netlist with supply connections $power_netlist cannot be read"
+  }
+  set handle [open $power_netlist r]
+  set power_text [read $handle]
+  close $handle
+  set power_modules [dict create]
+
+  proc power_module {module} {
+    if {[dict exists $::power_modules $module]} {
+      return [dict get $::power_modules $module]
+    }
+    set start [string first "\nmodule $module " "\n$::power_text"]
+    if {$start < 0} {
+      stop "[file tail $::power_netlist] has no module $module"
+    }
+    set end [string first "\nendmodule" $::power_text $start]
+    set body [string range $::power_text $start $end]
+    set ports [lmap {- name} [regexp -all -inline -line {^\s*inout\s+(\w+)\s*;} $body] {set name}]
+    set wires [lmap {- name} [regexp -all -inline -line {^\s*wire\s+(\w+)\s*;} $body] {set name}]
+    set entry [dict create ports $ports nets [concat $ports $wires] body $body]
+    dict set ::power_modules $module $entry
+    return $entry
+  }
+
+  proc scope_module {scope} {
+    if {$scope eq ""} {
+      return $::top
+    }
+    return [get_property [get_cells $scope] ref_name]
+  }
+
+  # Net on a named pin of an instance, empty where the pin is not connected
+  proc power_connection {module instance pin} {
+    set body [dict get [power_module $module] body]
+    set escaped [string map {\\ \\\\ . \\. [ \\[ ] \\] $ \\$} $instance]
+    if {![regexp -indices "\\n\\s*\\S+\\s+\\\\?$escaped\\s*\\(" $body at]} {
+      return ""
+    }
+    set end [string first ");" $body [lindex $at 1]]
+    set connections [string range $body [lindex $at 1] $end]
+    if {[regexp "\\.$pin\\s*\\(\\s*(\[^\\s()\]+)\\s*\\)" $connections -> net]} {
+      return $net
+    }
+    return ""
+  }
+
+  # The isolation signal reaches each clamp's enable pin B through buffers
+  # and inverters alone. The number of inversions on the way shows whether
+  # the pin follows the signal or its complement
+  proc enable_inversions {pin signal_net} {
+    set inversions 0
+    for {set depth 0} {$depth < 32} {incr depth} {
+      set net [get_nets -quiet -of_objects [get_pins $pin]]
+      if {[llength $net] == 0} {
+        return ""
+      }
+      if {[get_full_name $net] eq $signal_net} {
+        return $inversions
+      }
+      set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+      if {[llength $drivers] != 1} {
+        return ""
+      }
+      set driver [lindex $drivers 0]
+      set cell [get_cells -of_objects $driver]
+      set inputs [get_pins -of_objects $cell -filter "direction == input"]
+      if {[llength $inputs] != 1} {
+        return ""
+      }
+      set function [[get_lib_pins [get_property $cell ref_name]/[get_property $driver lib_pin_name]] function]
+      set input_name [get_property [lindex $inputs 0] lib_pin_name]
+      if {$function eq "!$input_name"} {
+        incr inversions
+      } elseif {$function ne $input_name} {
+        return ""
+      }
+      set pin [get_full_name [lindex $inputs 0]]
+    }
+    return ""
+  }
+
   proc upf_upf_version {scope version} {
     if {$version ne "2.1"} {
       error "upf_version $version, not 2.1"
@@ -314,21 +401,41 @@ if {$step eq "upf"} {
 
   proc upf_create_supply_port {scope name args} {
     options create_supply_port $args {-direction} {}
+    set module [scope_module $scope]
+    if {$name ni [dict get [power_module $module] ports]} {
+      ::fail "supply port [scoped $scope $name] is no port of $module in [file tail $::power_netlist]"
+    }
     dict set ::supply_ports [scoped $scope $name] 1
   }
 
   proc upf_create_supply_net {scope name} {
+    set module [scope_module $scope]
+    if {$name ni [dict get [power_module $module] nets]} {
+      ::fail "supply net [scoped $scope $name] is no net of $module in [file tail $::power_netlist]"
+    }
     dict set ::supply_nets [scoped $scope $name] 1
   }
 
+  # A port of the scope is its own net in the netlist, and a port of an
+  # instance below is connected to the net by name
   proc upf_connect_supply_net {scope net args} {
     lassign [options connect_supply_net $args {-ports} {}] found
     if {![dict exists $::supply_nets [scoped $scope $net]]} {
       error "connect_supply_net names supply net $net, which is not created"
     }
+    set module [scope_module $scope]
     foreach port [join [dict get $found -ports]] {
       if {![dict exists $::supply_ports [scoped $scope $port]]} {
         error "connect_supply_net names supply port $port, which is not created"
+      }
+      if {[regexp {^(.+)/([^/]+)$} $port -> instance pin]} {
+        set connected [power_connection $module $instance $pin]
+      } else {
+        set connected $port
+      }
+      if {$connected ne $net} {
+        ::fail "supply port [scoped $scope $port] is on [expr {$connected eq {} ? {no net} : $connected}]\
+          in [file tail $::power_netlist], not on $net"
       }
     }
   }
@@ -408,23 +515,44 @@ if {$step eq "upf"} {
       error "isolation $name names supply set $supply, which is not created"
     }
     set signal [scoped $scope [dict get $found -isolation_signal]]
-    if {![netlist_object $signal]} {
-      error "isolation $name names signal $signal, which is not in the netlist"
+    set signal_net ""
+    if {[llength [get_pins -quiet $signal]] > 0} {
+      set signal_net [get_full_name [get_nets -of_objects [get_pins $signal]]]
+    } elseif {[llength [get_ports -quiet $signal]] > 0 || [llength [get_nets -quiet $signal]] > 0} {
+      set signal_net [get_full_name [get_nets $signal]]
+    } else {
+      ::fail "isolation $name names signal $signal, which is not in the netlist"
     }
     set clamp [dict get $found -clamp_value]
+    set sense [dict get [dict merge {-isolation_sense high} $found] -isolation_sense]
     set kit_cell [dict get {0 sg13g2_and2_1 1 sg13g2_or2_1} $clamp]
+    set misled {}
     foreach pair [join [dict get $found -instance]] {
       lassign $pair cell pin
       set instance [get_cells -quiet [scoped $scope $cell]]
       if {[llength $instance] == 0} {
-        error "isolation $name names cell $cell, which is not in the netlist"
+        ::fail "isolation $name names cell $cell, which is not in the netlist"
+        continue
       }
       if {[get_property $instance ref_name] ne $kit_cell} {
         error "isolation $name clamps to $clamp with $cell, a [get_property $instance ref_name]"
       }
       set source [get_pins -quiet [scoped $scope $pin]]
       if {[llength $source] == 0} {
-        error "isolation $name names pin $pin, which is not in the netlist"
+        ::fail "isolation $name names pin $pin, which is not in the netlist"
+        continue
+      }
+
+      # An OR clamp holds while its pin B is high, an AND clamp while it is
+      # low, so B follows the enable or its complement
+      if {$signal_net ne ""} {
+        set inversions [enable_inversions [get_full_name $instance]/B $signal_net]
+        set wanted [expr {($clamp == 1) == ($sense eq "high") ? 0 : 1}]
+        if {$inversions eq "" || $inversions % 2 != $wanted} {
+          lappend misled $cell
+        } else {
+          incr ::traced
+        }
       }
       set input [get_pins -quiet [scoped $scope $cell]/A]
       if {[get_full_name [get_nets -of_objects $input]] ne [get_full_name [get_nets -of_objects $source]]} {
@@ -434,6 +562,10 @@ if {$step eq "upf"} {
         error "isolation $name: $pin is clamped twice"
       }
       dict set ::isolated $pin $cell
+    }
+    if {[llength $misled] > 0} {
+      ::fail "isolation $name: signal $signal, active $sense, is not the enable of [llength $misled] clamps\
+        ([lindex $misled 0] first)"
     }
   }
 
@@ -502,8 +634,8 @@ if {$step eq "upf"} {
     }
   }
   set state_count [tcl::mathop::+ {*}[lmap {object names} $states {dict size $names}]]
-  puts [format "hand-off upf: %d supply nets, %d supply sets, %d domains, %d power states, %d of %d partition outputs clamped" \
-    [dict size $supply_nets] [dict size $supply_sets] [dict size $domains] $state_count [dict size $isolated] [llength $outputs]]
+  puts [format "hand-off upf: %d supply nets, %d supply sets, %d domains, %d power states, %d of %d partition outputs clamped, %d clamps on the enable" \
+    [dict size $supply_nets] [dict size $supply_sets] [dict size $domains] $state_count [dict size $isolated] [llength $outputs] $traced]
   set subject "UPF ($upf_file)"
 }
 

@@ -1,6 +1,6 @@
 # ============================================================================
 # check_liberty_timing.tcl
-# Block Liberty view against flat timing, port by port
+# Block timing views and hand-off SDC against flat timing
 # ============================================================================
 
 set step       $::env(CHECK_STEP)
@@ -9,7 +9,11 @@ set result_dir $::env(RESULT_DIR)
 file mkdir $result_dir
 
 # 30 ps is about 1% of the longest port path at the slow corner, and above
-# the model's table interpolation and the clock port's driver load
+# the model's table interpolation and the clock port's driver load. A
+# hand-off SDC differs from flat timing by its rounding to the picosecond and
+# by the reference register's distance from the mean arrival, because the
+# register is picked before the parasitics are read (up to 20 ps in release
+# 1.0). Another corner's insertion would put it 0.2 ns or more off
 set tolerance  [expr {[info exists ::env(TOLERANCE)] ? $::env(TOLERANCE) : 0.030}]
 
 # Scan ports are compared in shift mode, every other port in func
@@ -39,12 +43,19 @@ proc bus_of {port} {
 # Comparison
 # ----------------------------------------------------------------------------
 
-# Plain Tcl on the slack files of the two timing steps
+# Plain Tcl on the slack files of two timing steps, each compared side
+# against flat timing. The compared side is the view or the hand-off SDC
 if {$step eq "compare"} {
+  set checked [expr {[info exists ::env(SIDE)] ? $::env(SIDE) : "view"}]
+  if {$checked ni {view sdc}} {
+    stop "unknown side $checked"
+  }
+  set subject [dict get {view "liberty timing" sdc "hand-off SDC timing"} $checked]
+  set title   [dict get {view "the view" sdc "the hand-off SDC"} $checked]
   set offsets [dict create]
-  foreach side {view flat} {
+  foreach {side name} [list view $checked flat flat] {
     set slacks($side) [dict create]
-    set file $result_dir/liberty_timing_${corner}_$side.txt
+    set file $result_dir/liberty_timing_${corner}_$name.txt
     foreach line [read_lines $file] {
       if {[lindex $line 0] eq "offsets"} {
         dict set offsets [lindex $line 1] [lindex $line 2]
@@ -61,8 +72,9 @@ if {$step eq "compare"} {
   set groups   [dict create]
   set failures 0
   set unloaded {}
+  set label [string totitle $checked]
   set port_lines [list [format "%-5s %-18s %-6s %-5s %9s %9s %9s %9s" \
-    Mode Port Dir Check "Flat" "CRPR" "View" "View-flat"]]
+    Mode Port Dir Check "Flat" "CRPR" $label "$label-flat"]]
   dict for {mode ports} $slacks(flat) {
     dict for {port figures} $ports {
       set bus [bus_of $port]
@@ -71,7 +83,7 @@ if {$step eq "compare"} {
         continue
       }
       if {![dict exists $slacks(view) $mode $port]} {
-        puts "FAIL liberty timing: $port has no result in the view at $corner, mode $mode"
+        puts "FAIL $subject: $port has no result in $title at $corner, mode $mode"
         incr failures
         continue
       }
@@ -83,25 +95,34 @@ if {$step eq "compare"} {
         if {$view_setup eq "none" && $view_hold eq "none"} {
           lappend unloaded $port
         } else {
-          puts "FAIL liberty timing: $port reaches no pin but has arcs in the view at $corner, mode $mode"
+          puts "FAIL $subject: $port reaches no pin but is timed in $title at $corner, mode $mode"
           incr failures
         }
         continue
       }
       if {$view_setup eq "none" && $view_hold eq "none"} {
-        puts "FAIL liberty timing: $port has a budget and no arc in the view at $corner, mode $mode"
+        puts "FAIL $subject: $port has a budget and no path in $title at $corner, mode $mode"
         incr failures
         continue
       }
 
       # The view's slacks move onto the flat base by the reference
       # register's arrival: late for input setup and output hold, early for
-      # input hold and output setup
+      # input hold and output setup. The hand-off's delays count from the
+      # mean arrival, midway between early and late, so its slacks exceed
+      # flat ones by half the reference register's spread on every check
       if {![dict exists $offsets $mode $clock]} {
         stop "no reference arrival of clock $clock in mode $mode"
       }
       lassign [dict get $offsets $mode $clock] early late
-      set moves [expr {$direction eq "input" ? [list [expr {-$late}] $early] : [list $early [expr {-$late}]]}]
+      if {$checked eq "sdc"} {
+        set half [expr {($late - $early) / 2.0}]
+        set moves [list [expr {-$half}] [expr {-$half}]]
+      } elseif {$direction eq "input"} {
+        set moves [list [expr {-$late}] $early]
+      } else {
+        set moves [list $early [expr {-$late}]]
+      }
       if {$view_setup ne "none"} {
         set view_setup [expr {$view_setup + [lindex $moves 0]}]
       }
@@ -111,7 +132,7 @@ if {$step eq "compare"} {
       foreach {check flat view credit} [list setup $flat_setup $view_setup $setup_credit hold $flat_hold $view_hold $hold_credit] {
         if {$flat eq "none" || $view eq "none"} {
           if {$flat ne $view} {
-            puts "FAIL liberty timing: $port $check is timed [expr {$flat eq {none} ? {in the view alone} : {flat alone}}] at $corner, mode $mode"
+            puts "FAIL $subject: $port $check is timed [expr {$flat eq {none} ? "in $title alone" : {flat alone}}] at $corner, mode $mode"
             incr failures
           }
           continue
@@ -140,12 +161,12 @@ if {$step eq "compare"} {
     stop "no port compared at $corner"
   }
 
-  set handle [open $result_dir/liberty_timing_${corner}_ports.txt w]
+  set handle [open $result_dir/liberty_timing_${corner}_${checked}_ports.txt w]
   puts $handle [join $port_lines "\n"]
   close $handle
 
   puts [format "%-5s %-5s %-16s %-6s %-5s %5s %9s %9s %9s %9s  %s" \
-    Verdict Mode Port Dir Check Ports "Flat WNS" "CRPR" "View WNS" "Worst" "at port"]
+    Verdict Mode Port Dir Check Ports "Flat WNS" "CRPR" "$label WNS" "Worst" "at port"]
   foreach key [lsort [dict keys $groups]] {
     lassign $key mode bus direction check
     lassign [dict get $groups $key] count worst_flat worst_view worst_difference worst_port worst_credit
@@ -160,10 +181,10 @@ if {$step eq "compare"} {
     puts "Ports with a budget that reach no pin, so have no arc: [join $unloaded {, }]"
   }
   if {$failures > 0} {
-    puts "FAIL liberty timing at $corner: $failures failures, tolerance [format %.3f $tolerance] ns"
+    puts "FAIL $subject at $corner: $failures failures, tolerance [format %.3f $tolerance] ns"
     exit 1
   }
-  puts "PASS liberty timing at $corner: [dict size $groups] port groups within [format %.3f $tolerance] ns of flat timing"
+  puts "PASS $subject at $corner: [dict size $groups] port groups within [format %.3f $tolerance] ns of flat timing"
   exit 0
 }
 
@@ -280,7 +301,7 @@ if {$step eq "view"} {
   if {[get_property [get_cells u_block] is_hierarchical]} {
     stop "u_block links to a module, not to the view"
   }
-} elseif {$step eq "flat"} {
+} elseif {$step in {flat sdc}} {
   foreach netlist $::env(NETLISTS) {
     read_verilog $netlist
   }
@@ -296,7 +317,7 @@ set output {}
 foreach {mode sdc} $modes {
   set ::budgets    [dict create]
   set ::references [dict create]
-  if {$step eq "flat"} {
+  if {$step in {flat sdc}} {
     if {![link_design -hier -no_black_boxes $top]} {
       stop "$top does not link"
     }
@@ -305,7 +326,20 @@ foreach {mode sdc} $modes {
   }
   set ::clock_tree_built 1
   read_sdc $sdc
-  if {$step eq "flat"} {
+
+  # The hand-off leaves on-chip variation to the chip's own derates. The
+  # block's are applied here, so that the two flat timings differ in their
+  # port delays alone
+  if {$step eq "sdc"} {
+    set derates [lsearch -all -inline -regexp [read_lines $::env(DERATE_SDC)] {^\s*set_timing_derate\s}]
+    if {[llength $derates] == 0} {
+      stop "$::env(DERATE_SDC) sets no derate"
+    }
+    foreach line $derates {
+      eval $line
+    }
+  }
+  if {$step in {flat sdc}} {
     foreach {path spef} $::env(SPEF_FILES) {
       if {![file readable $spef]} {
         stop "SPEF $spef cannot be read"
@@ -329,9 +363,9 @@ foreach {mode sdc} $modes {
   set offsets [dict create]
   foreach clock [lsort -unique [dict values $::budgets]] {
     set referenced [dict exists $::references $clock]
-    if {$step eq "view" && $referenced} {
-      stop "mode $mode: the view's budgets on clock $clock name a reference register"
-    } elseif {$step eq "view"} {
+    if {$step in {view sdc} && $referenced} {
+      stop "mode $mode: the $step budgets on clock $clock name a reference register"
+    } elseif {$step in {view sdc}} {
       dict set offsets $clock {0.0 0.0}
     } elseif {!$referenced} {
       stop "mode $mode: no reference register for clock $clock"

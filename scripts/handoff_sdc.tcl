@@ -1,12 +1,13 @@
 # ============================================================================
 # handoff_sdc.tcl
-# Plain port constraints of one mode for the hand-off
+# Port constraints of one mode, a file per corner
 # ============================================================================
 
 set top        $::env(TOP)
 set mode       $::env(HANDOFF_MODE)
+set corners    $::env(CORNERS)
 set source_sdc $::env(HANDOFF_SDC_IN)
-set output_sdc $::env(HANDOFF_SDC_OUT)
+set output_dir $::env(HANDOFF_SDC_DIR)
 
 proc stop {text} {
   puts "FAIL hand-off SDC $::mode: $text"
@@ -14,30 +15,29 @@ proc stop {text} {
 }
 
 # ----------------------------------------------------------------------------
-# Design at the setup and hold corners
+# Both routed levels at every corner
 # ----------------------------------------------------------------------------
 
-# The top is read as sign-off times it, with the partition as a macro through
-# its timing view, so the mean arrivals below are those that its budgets
-# count from
-define_corners setup hold
-foreach corner {setup hold} {
-  set variable [string toupper $corner]_LIB_FILES
-  foreach lib $::env($variable) {
+# Flat timing, as for the timing models, so that the mean arrivals below
+# count every register of the block, the partition's included
+define_corners {*}$corners
+foreach corner $corners {
+  foreach lib $::env(LIB_FILES_$corner) {
     if {![file readable $lib]} {
       stop "library $lib cannot be read"
     }
     read_liberty -corner $corner $lib
   }
 }
-foreach lef $::env(LEF_FILES) {
-  read_lef $lef
+foreach netlist $::env(NETLISTS) {
+  if {![file readable $netlist]} {
+    stop "netlist $netlist cannot be read"
+  }
+  read_verilog $netlist
 }
-if {![file readable $::env(NETLIST)]} {
-  stop "netlist $::env(NETLIST) cannot be read"
+if {![link_design -hier -no_black_boxes $top]} {
+  stop "$top does not link"
 }
-read_verilog $::env(NETLIST)
-link_design $top
 
 # ----------------------------------------------------------------------------
 # Recorded constraints
@@ -179,12 +179,17 @@ if {![file readable $source_sdc]} {
   stop "constraints $source_sdc cannot be read"
 }
 read_sdc $source_sdc
-foreach corner {setup hold} {
-  set spef $::env([string toupper $corner]_SPEF)
-  if {![file readable $spef]} {
-    stop "SPEF $spef cannot be read"
+foreach corner $corners {
+  foreach {path spef} $::env(SPEF_FILES_$corner) {
+    if {![file readable $spef]} {
+      stop "SPEF $spef cannot be read"
+    }
+    if {$path eq "."} {
+      read_spef -corner $corner $spef
+    } else {
+      read_spef -corner $corner -path $path $spef
+    }
   }
-  read_spef -corner $corner $spef
 }
 
 if {[llength $handoff::clocks] == 0} {
@@ -198,23 +203,22 @@ if {[dict size $handoff::delays] == 0} {
 # Insertion delays
 # ----------------------------------------------------------------------------
 
-# Mean arrival of each clock at the top's registers, macros aside, rounded to
-# the picosecond. A clock that reaches no register of the top keeps its
-# budgets at the port
+# Mean arrival of each clock at the block's registers, macros aside, at each
+# corner, rounded to the picosecond. A clock that reaches no register keeps
+# its budgets at the port
 set insertion [dict create]
 foreach clock $handoff::clocks {
   set name [lindex $clock 0]
-  foreach corner {setup hold} {
+  foreach corner $corners {
     set mean [mean_clock_arrival $name $corner]
     dict set insertion $name $corner [expr {round($mean * 1000.0) / 1000.0}]
   }
 }
 
-proc port_value {direction side clock budget referenced} {
+proc port_value {corner direction clock budget referenced} {
   if {!$referenced} {
     return [format %.3f $budget]
   }
-  set corner [expr {$side eq "max" ? "setup" : "hold"}]
   set shift [dict get $::insertion $clock $corner]
   if {$direction eq "input"} {
     return [format %.3f [expr {$budget + $shift}]]
@@ -268,7 +272,7 @@ proc port_list {names} {
 }
 
 # ----------------------------------------------------------------------------
-# Hand-off file
+# Hand-off files
 # ----------------------------------------------------------------------------
 
 set mode_titles {
@@ -277,14 +281,15 @@ set mode_titles {
   shift "scan shift"
 }
 set mode_title [expr {[dict exists $mode_titles $mode] ? [dict get $mode_titles $mode] : "mode $mode"}]
+set corner_titles {
+  slow "slow corner"
+  typ  "typical corner"
+  fast "fast corner"
+}
 
 set rule [string repeat - 76]
 set bar  [string repeat = 76]
-set lines {}
-lappend lines "# $bar" "# [file tail $output_sdc]" "# Port constraints of $top, $mode_title" "# $bar"
-lappend lines "# Written by scripts/handoff_sdc.tcl from $source_sdc and the routed top"
 
-# The reference, once per file
 proc wrapped {text} {
   set lines {}
   set line "#"
@@ -298,7 +303,13 @@ proc wrapped {text} {
   return [concat $lines [list $line]]
 }
 
-set shifted {}
+proc section {title} {
+  upvar lines lines
+  lappend lines "" "# $::rule" "# $title" "# $::rule"
+}
+
+# Clocks whose budgets count from a register of the top
+set shifted_clocks {}
 set unshifted {}
 foreach clock $handoff::clocks {
   set name [lindex $clock 0]
@@ -313,52 +324,10 @@ foreach clock $handoff::clocks {
     }
   }
   if {$referenced} {
-    lappend shifted [format "%s %.3f and %.3f ns" $name [dict get $insertion $name setup] [dict get $insertion $name hold]]
+    lappend shifted_clocks $name
   } else {
     lappend unshifted $name
   }
-}
-set reference "Every delay counts from the clock edge at the block's own clock port, with\
-  the clocks propagated through the block. The block's budgets count from the mean\
-  clock arrival at its registers, so that insertion delay is added to each input\
-  delay and taken from each output delay, at the slow corner for -max and at the\
-  fast corner for -min ([join $shifted {, }]). Hold at the slow corner is\
-  therefore pessimistic by the difference."
-if {[llength $unshifted] > 0} {
-  append reference " The delays on [join $unshifted { and }] stand as the block set them,\
-    because [expr {[llength $unshifted] > 1 ? {these clocks reach} : {it reaches}}] no register of the top."
-}
-lappend lines {*}[wrapped $reference]
-
-proc section {title} {
-  upvar lines lines
-  lappend lines "" "# $::rule" "# $title" "# $::rule"
-}
-
-section "Clocks"
-foreach clock $handoff::clocks {
-  lassign $clock name period ports
-  lappend lines [format "create_clock -name %-10s -period %7.3f %s" $name $period [port_list $ports]]
-}
-foreach clock $handoff::clocks {
-  set name [lindex $clock 0]
-  foreach side {setup hold} {
-    if {![dict exists $handoff::uncertainty $name $side]} {
-      stop "clock $name has no $side uncertainty"
-    }
-    lappend lines [format "set_clock_uncertainty -%-5s %5.3f \[get_clocks %s\]" $side \
-      [dict get $handoff::uncertainty $name $side] $name]
-  }
-}
-lappend lines "set_propagated_clock \[all_clocks\]"
-if {[llength $handoff::clocks] > 1} {
-  lappend lines "" "# The clocks are asynchronous, and every crossing is bounded inside the block."
-  lappend lines "set_clock_groups -asynchronous [join [lmap clock $handoff::clocks {format {-group %s} [lindex $clock 0]}]]"
-}
-
-section "Test logic"
-dict for {port value} $handoff::cases {
-  lappend lines "set_case_analysis $value \[get_ports $port\]"
 }
 
 # Inputs other than clocks and constants that carry no budget
@@ -366,69 +335,114 @@ set timed [dict keys [dict get $handoff::delays input]]
 set free [lmap port $all_input_names {
   expr {$port in $timed || [dict exists $handoff::cases $port] || $port in [concat {*}[lmap clock $handoff::clocks {lindex $clock 2}]] ? [continue] : $port}
 }]
-if {[llength $free] > 0} {
-  lappend lines "" "# [join $free {, }]: asynchronous, released inside the block, no budget."
-}
 
-section "Drivers and loads"
-foreach driver $handoff::drivers {
-  lassign $driver cell pin ports
-  lappend lines "set_driving_cell -lib_cell $cell -pin $pin [port_list $ports]"
-}
-foreach load $handoff::loads {
-  lassign $load value ports
-  lappend lines [format "set_load %.3f %s" $value [port_list $ports]]
-}
+set written {}
+foreach corner $corners {
+  set corner_title [expr {[dict exists $corner_titles $corner] ? [dict get $corner_titles $corner] : "corner $corner"}]
+  set output_sdc $output_dir/${top}_${mode}_$corner.sdc
+  set lines {}
+  lappend lines "# $bar" "# [file tail $output_sdc]" "# Port constraints of $top, $mode_title, $corner_title" "# $bar"
+  lappend lines "# Written by scripts/handoff_sdc.tcl from $source_sdc and both routed levels"
 
-# Ports grouped by clock and by their pair of values
-foreach clock $handoff::clocks {
-  set name [lindex $clock 0]
-  set groups [dict create]
-  foreach direction {input output} {
-    if {![dict exists $handoff::delays $direction]} {
-      continue
+  set shifted [lmap name $shifted_clocks {format "%s %.3f ns" $name [dict get $insertion $name $corner]}]
+  set reference "Every delay counts from the clock edge at the block's own clock port, with\
+    the clocks propagated through the block. The block's budgets count from the mean\
+    clock arrival at its registers, so the insertion delay at the $corner_title is\
+    added to each input delay and taken from each output delay, for -max and -min\
+    alike ([join $shifted {, }]). The values hold at the $corner_title only, and\
+    every other corner has a file of its own."
+  if {[llength $unshifted] > 0} {
+    append reference " The delays on [join $unshifted { and }] stand as the block set them,\
+      because [expr {[llength $unshifted] > 1 ? {these clocks reach} : {it reaches}}] no register."
+  }
+  lappend lines {*}[wrapped $reference]
+
+  section "Clocks"
+  foreach clock $handoff::clocks {
+    lassign $clock name period ports
+    lappend lines [format "create_clock -name %-10s -period %7.3f %s" $name $period [port_list $ports]]
+  }
+  foreach clock $handoff::clocks {
+    set name [lindex $clock 0]
+    foreach side {setup hold} {
+      if {![dict exists $handoff::uncertainty $name $side]} {
+        stop "clock $name has no $side uncertainty"
+      }
+      lappend lines [format "set_clock_uncertainty -%-5s %5.3f \[get_clocks %s\]" $side \
+        [dict get $handoff::uncertainty $name $side] $name]
     }
-    dict for {port sides} [dict get $handoff::delays $direction] {
-      if {![dict exists $sides max] || ![dict exists $sides min]} {
-        stop "$direction $port lacks a -max or a -min delay"
-      }
-      lassign [dict get $sides max] max_clock max_budget max_referenced
-      lassign [dict get $sides min] min_clock min_budget min_referenced
-      if {$max_clock ne $min_clock} {
-        stop "$direction $port has its -max and -min delays on different clocks"
-      }
-      if {$max_clock ne $name} {
+  }
+  lappend lines "set_propagated_clock \[all_clocks\]"
+  if {[llength $handoff::clocks] > 1} {
+    lappend lines "" "# The clocks are asynchronous, and every crossing is bounded inside the block."
+    lappend lines "set_clock_groups -asynchronous [join [lmap clock $handoff::clocks {format {-group %s} [lindex $clock 0]}]]"
+  }
+
+  section "Test logic"
+  dict for {port value} $handoff::cases {
+    lappend lines "set_case_analysis $value \[get_ports $port\]"
+  }
+  if {[llength $free] > 0} {
+    lappend lines "" "# [join $free {, }]: asynchronous, released inside the block, no budget."
+  }
+
+  section "Drivers and loads"
+  foreach driver $handoff::drivers {
+    lassign $driver cell pin ports
+    lappend lines "set_driving_cell -lib_cell $cell -pin $pin [port_list $ports]"
+  }
+  foreach load $handoff::loads {
+    lassign $load value ports
+    lappend lines [format "set_load %.3f %s" $value [port_list $ports]]
+  }
+
+  # Ports grouped by clock and by their pair of values
+  foreach clock $handoff::clocks {
+    set name [lindex $clock 0]
+    set groups [dict create]
+    foreach direction {input output} {
+      if {![dict exists $handoff::delays $direction]} {
         continue
       }
-      set max [port_value $direction max $name $max_budget $max_referenced]
-      set min [port_value $direction min $name $min_budget $min_referenced]
-      dict lappend groups [list $direction $max $min] $port
+      dict for {port sides} [dict get $handoff::delays $direction] {
+        if {![dict exists $sides max] || ![dict exists $sides min]} {
+          stop "$direction $port lacks a -max or a -min delay"
+        }
+        lassign [dict get $sides max] max_clock max_budget max_referenced
+        lassign [dict get $sides min] min_clock min_budget min_referenced
+        if {$max_clock ne $min_clock} {
+          stop "$direction $port has its -max and -min delays on different clocks"
+        }
+        if {$max_clock ne $name} {
+          continue
+        }
+        set max [port_value $corner $direction $name $max_budget $max_referenced]
+        set min [port_value $corner $direction $name $min_budget $min_referenced]
+        dict lappend groups [list $direction $max $min] $port
+      }
+    }
+    if {[dict size $groups] == 0} {
+      continue
+    }
+    section "Ports on $name"
+    foreach key [lsort -index 0 [dict keys $groups]] {
+      lassign $key direction max min
+      set ports [port_list [dict get $groups $key]]
+      foreach side {max min} {
+        lappend lines [format "%-16s -clock %-10s -%s %7.3f %s" set_${direction}_delay $name $side [set $side] $ports]
+      }
     }
   }
-  if {[dict size $groups] == 0} {
-    continue
-  }
-  section "Ports on $name"
-  foreach key [lsort -index 0 [dict keys $groups]] {
-    lassign $key direction max min
-    set ports [port_list [dict get $groups $key]]
-    foreach side {max min} {
-      lappend lines [format "%-16s -clock %-10s -%s %7.3f %s" set_${direction}_delay $name $side [set $side] $ports]
-    }
-  }
+
+  file mkdir $output_dir
+  set handle [open $output_sdc w]
+  puts $handle [join $lines "\n"]
+  close $handle
+  lappend written "$corner ([join $shifted {, }])"
 }
-
-# ----------------------------------------------------------------------------
-# Write
-# ----------------------------------------------------------------------------
-
-file mkdir [file dirname $output_sdc]
-set handle [open $output_sdc w]
-puts $handle [join $lines "\n"]
-close $handle
 
 set counts [lmap direction {input output} {
   expr {[dict exists $handoff::delays $direction] ? [dict size [dict get $handoff::delays $direction]] : 0}
 }]
-puts "hand-off SDC $mode: $output_sdc, [lindex $counts 0] inputs and [lindex $counts 1] outputs with delays,\
-  insertion [join $shifted {, }]"
+puts "hand-off SDC $mode: [lindex $counts 0] inputs and [lindex $counts 1] outputs with delays, written to $output_dir\
+  at [join $written {, }]"

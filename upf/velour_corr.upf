@@ -41,10 +41,12 @@ create_power_domain PD_AO -include_scope -supply {primary SS_AO}
 # Clamp enable
 # ----------------------------------------------------------------------------
 
-# The enable is u_isolation.clamp of the RTL, the clamp flop and not test_mode,
-# which synthesis named as below. It drives the OR clamp, and the AND clamps
-# take its complement through one inverter and a buffer tree
-set clamp_enable _00621_
+# The enable is u_isolation.clamp of the RTL, the clamp flop and not test_mode.
+# It is named by the input of the OR clamp that the RTL ties to it, because
+# the clamp is a kit cell of the RTL whose name and pins every synthesis
+# keeps, where the net itself is renamed. The AND clamps take its complement
+# through one inverter and a buffer tree
+set clamp_enable {u_isolation.u_iso_stopped.g_bit[0].u_cell/B}
 
 # ----------------------------------------------------------------------------
 # Power states

@@ -30,7 +30,7 @@ set_isolation ISO_SW_HIGH \
   -elements             {u_sw/ctl_stopped} \
   -isolation_supply_set SS_AO \
   -clamp_value          1 \
-  -isolation_signal     _00621_ \
+  -isolation_signal     {u_isolation.u_iso_stopped.g_bit[0].u_cell/B} \
   -isolation_sense      high \
   -location             parent \
   -instance             {{u_isolation.u_iso_stopped.g_bit[1].u_cell u_sw/ctl_stopped}}
