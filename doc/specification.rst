@@ -1111,6 +1111,72 @@ has 344 pins, the sample inputs and ``sample_clk`` at the west gap and all
 others at its east edge, each registered on the partition side. The top registers its
 side too.
 
+10.5 Spare cells
+----------------
+
+From release 1.1 both levels carry groups of spare cells, so that a change
+after the masks can be made in metal alone. They are placed by the ECO of
+release 1.1 in sites that filler cells held, and no cell of release 1.0 is
+moved. The core is divided into boxes of at most 200 um a side, and every
+box that holds logic gets a group at its centre, or in the nearest free row
+of the box where an SRAM covers the centre. No logic cell is then more than
+about 190 um (Manhattan) from a group. Groups keep 10 um from the SRAMs.
+
+A group's kinds follow the cell mix of its level's logic (fill, ties,
+antenna diodes, clock gates and buffers left out). In the partition the
+scan flop is 24.8% of the logic cells, a22oi 20.5%, o21ai 14.1%, nand2
+11.6% and inv 8.1%, and the top's mix is close to it. The groups are given
+below.
+
+==============  ==============  ==============  =====================
+Kind            Partition group Top group       Reduced group (both)
+==============  ==============  ==============  =====================
+sdfrbpq_1       6               8               0
+a22oi_1         5               5               1
+nand2_1         4               3               1
+o21ai_1         3               1               1
+inv_1           2               2               1
+nor2_1          1               2               1
+a21oi_1         1               1               1
+xnor2_1         1               1               1
+mux2_1          1               1               1
+buf_2           1               1               1
+tielo           10              11              3
+==============  ==============  ==============  =====================
+
+A reduced group, without flops, stands where the rows are nearly full, such
+as the channels between the delay-line SRAMs. Every input of a spare is tied
+low by a tie cell of its own group, at most eight inputs to a tie, so the
+flops are held in reset with their clock low. Outputs are open. Spares and
+their tie nets are marked dont_touch, stay off the scan chains and the clock
+tree, and take their supplies from their level's rows (VDD_SW and VSS in the
+partition, VDD_AO and VSS in the top). Their names begin with ``spare_``.
+
+The totals per level are given below.
+
+==================  =====================  ================================
+Figure              Partition ``corr_sw``  Top ``velour_corr``
+==================  =====================  ================================
+Boxes               12 x 8, 190.7 x 175.3  15 x 8, 196.1 x 183.8 um
+                    um
+Groups              81 (72 full, 9         27 (24 full, 3 reduced), in the
+                    reduced)               east fifth, along the partition's
+                                           east edge and in the ring
+Cells               2,628 (747 ties)       900 (273 ties)
+Area                46,604.68 um2          18,321.81 um2
+Share of area       1.45% of the core      1.68% of the always-on area
+==================  =====================  ================================
+
+Spares are counted apart from the function's cells in every cell count and
+utilization figure of the project. A metal-only change takes the nearest
+group that has the kinds it needs. The dont_touch mark is cleared on the
+spare and its tie net, the tied input is cut from the tie and joined to its
+function net, and the open output is routed to its loads. The spare flop
+takes its clock from the nearest clock leaf net and its reset from the
+level's reset net, and with its scan enable left tied low it stays off the
+chains. The router then rebuilds only the touched nets, and no base layer
+changes.
+
 11 Power grid
 =============
 
