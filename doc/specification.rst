@@ -674,9 +674,9 @@ runs at less than a third of its rate. From the stop request to the stop,
 the correlator therefore spends at most 1,024 cycles, and ``ctl_stopped``
 rises at most 1,088 cycles (9.5 us) after the request reached the
 partition. A power-down through POWER.ON, which clears RUN and waits for the
-stop (section 8.4), finishes in every case. Release 1.0 lacks the bound. It
-is added by the ECO of release 1.1, and there a stop inside a dump waits for
-the next batch however long it takes (section 13.4).
+stop (section 8.4), finishes in every case. The bound is added by the ECO of
+release 1.1. In release 1.0 a stop inside a dump waits for the next batch
+however long it takes (section 13.4).
 
 A stop that ends the wait this way discards the dump. The channels whose
 dump words have not been sent lose their coherent sums, and the top sees
@@ -702,10 +702,13 @@ Sample clock returns        The next batch starts the dump's round, which
 RUN set again               Nothing changes, because a stop request is held
                             until it takes effect. The stop ends the wait at
                             the bound and a start follows
-Epoch strobe                The late-strobe insertion runs (section 4.3) and
-                            the wait goes on. The insertion does not reset
-                            the phase, so the bound is unchanged, and at the
-                            bound the stop discards both epochs
+Epoch strobe                A strobe meets the wait only as the strobe that
+                            makes it. A stop that is pending when a late
+                            strobe arrives waits in the insertion's dump,
+                            and the insertion does not reset the phase, so
+                            the bound is unchanged. A second strobe cannot
+                            come within the bound, because an epoch is at
+                            least 7,000 cycles long (section 5.2)
 Reset of the partition or   The stop is skipped as in section 7.3. ``rst_n``
 of its sample side          and ``presetn`` power the partition down, and
                             ``sample_rst_n`` stops the correlator at once
