@@ -286,6 +286,8 @@ include scripts/antenna_strict.mk
 
 -include scripts/checks.mk
 -include scripts/power_cycle.mk
+-include scripts/spares.mk
+-include scripts/probes.mk
 
 # ----------------------------------------------------------------------------
 # Hand-off views

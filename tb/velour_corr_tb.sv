@@ -917,14 +917,15 @@ module velour_corr_tb;
   initial begin
     bring_up();
     case (test_name)
-      "workload":   run_workload();
-      "steering":   run_steering();
-      "resets":     run_resets();
-      "power":      run_power();
-      "stops":      run_stops();
-      "saturation": run_saturation();
-      "apb":        run_apb();
-      "stream":     run_stream();
+      "workload":     run_workload();
+      "steering":     run_steering();
+      "resets":       run_resets();
+      "power":        run_power();
+      "stops":        run_stops();
+      "saturation":   run_saturation();
+      "apb":          run_apb();
+      "stream":       run_stream();
+      "stale_enable": run_stale_enable();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
@@ -2058,6 +2059,84 @@ module velour_corr_tb;
     end
     expect_packets(session, 1);
     expect_counter(ADDR_LOST_SAMPLES, lost, "LOST_SAMPLES after a start without loss");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // stale_enable: a stop and the next start's strobe with sample_clk stopped
+  // --------------------------------------------------------------------------
+
+  // The sample side marks its first sample only after it has seen its enable
+  // low on a sample_clk edge. Here it never does, so the batch buffer waits
+  // for a mark that does not come and the start correlates nothing. This run
+  // is a known miss of both releases and stays out of the sign-off runs.
+  localparam int STALE_RUN_CYCLES   = 2000;
+  localparam int STALE_WATCH_CYCLES = 6000;
+
+  task automatic run_stale_enable();
+    logic [31:0] batches;
+    logic [31:0] status;
+    longint      strobe_cycle;
+    int          failures_before;
+
+    power_up();
+    set_epoch_cycles(MIN_EPOCH_CYCLES);
+    workload_setup(10, 30, 0.3, 1'b0);
+    reload_codes();
+
+    // Stop taken with sample_clk stopped
+    start_run("stopped with sample_clk stopped");
+    wait_strobe();
+    wait_cycles(STALE_RUN_CYCLES);
+    sample_clk_running = 1'b0;
+    wait_cycles(500);
+    stop_run();
+    read_ok(ADDR_BATCHES, batches);
+    $display("first start: %0d batches correlated, stopped with sample_clk stopped", batches);
+
+    // Next start's strobe before sample_clk returns
+    start_run("sample_clk back after the strobe");
+    wait_strobe();
+    strobe_cycle = last_strobe_cycle;
+    wait_cycles(200);
+    sample_clk_running = 1'b1;
+    wait_cycles(STALE_WATCH_CYCLES);
+    read_ok(ADDR_BATCHES, batches);
+    read_ok(ADDR_STATUS, status);
+    $display("FIGURE stale_enable_cycles %0d", cycle_count - strobe_cycle);
+    $display("FIGURE stale_enable_batches %0d", batches);
+    if (batches == 0) begin
+      failures++;
+      $display("FAIL stale enable: no batch correlated in %0d cycles after the start (STATUS 0x%08h)",
+               cycle_count - strobe_cycle, status);
+    end else begin
+      $display("PASS stale enable: %0d batches correlated in %0d cycles after the start", batches,
+               cycle_count - strobe_cycle);
+    end
+
+    // Software recovery: RUN cleared and set again once sample_clk runs
+    failures_before = failures;
+    stop_run();
+    start_run("restarted with sample_clk back");
+    wait_strobe();
+    strobe_cycle = last_strobe_cycle;
+    wait_cycles(STALE_WATCH_CYCLES);
+    read_ok(ADDR_BATCHES, batches);
+    if (batches == 0) begin
+      fail($sformatf("restart: no batch correlated in %0d cycles after the start", cycle_count - strobe_cycle));
+    end
+    wait_strobe();
+    wait_cycles(3000);
+    stop_run();
+    drain(5000);
+    expect_packets(session, 1);
+    expect_counter(ADDR_LOST_SAMPLES, 0, "LOST_SAMPLES");
+    if (failures == failures_before) begin
+      $display("PASS stale enable restart: %0d batches correlated in %0d cycles, epoch 0 matches the model", batches,
+               STALE_WATCH_CYCLES);
+    end else begin
+      $display("FAIL stale enable restart: %0d failures after RUN was cleared and set again",
+               failures - failures_before);
+    end
   endtask
 
 endmodule

@@ -146,6 +146,9 @@ clock-tree-flat`, `make antenna-strict` (a stricter copy of the kit's
 antenna deck on the top's GDS), `make power-sources` (the sign-off source
 points from the top's grid), `make views`, `make check-views`, `make
 image-block` (the picture above) and the `-selftest` targets of each own check.
+`make stale-enable` runs a known miss of the RTL on both releases (a stop
+and the next start's strobe while sample_clk is stopped) and fails once the
+miss is gone.
 The kit's extra DRC rules run from `signoff/*.extra_rules.toml`, each with
 `signoff run ... --only drc` and its own `--out`.
 
