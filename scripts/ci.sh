@@ -79,6 +79,15 @@ step antenna-selftest make antenna-strict-selftest
 step reset-xcheck make reset-xcheck THREADS=4
 step reset-xcheck-selftest make reset-xcheck-selftest THREADS=4
 
+# Release 1.1: the patched sources, their testbench with the bounded stop's
+# cases, the batch stamps in both orders of gated capture, and the known miss
+# on both releases
+step eco-sources make eco-sources
+step function-velour_corr_eco signoff_step signoff/velour_corr_eco.toml lock,design,bench,coverage build/ci/function-velour_corr_eco
+step gated-capture make gated-capture THREADS=4
+step gated-capture-selftest make gated-capture-selftest THREADS=4
+step stale-enable make stale-enable THREADS=4
+
 # The background function step
 wait "$function_job"
 cat "$log_dir/function-velour_corr.step"
