@@ -182,6 +182,11 @@ endef
 $(eval $(call level_rules,corr_sw))
 $(eval $(call level_rules,velour_corr))
 
+# The own checks read the final layouts from these folders, which release
+# 1.1's checks set to the ECO's
+CHECK_FINAL_corr_sw     := $(corr_sw_DIR)/final
+CHECK_FINAL_velour_corr := $(velour_corr_DIR)/final
+
 # ----------------------------------------------------------------------------
 # Partition views for the top
 # ----------------------------------------------------------------------------

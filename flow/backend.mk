@@ -173,13 +173,13 @@ FLAT_CLOCK_DIR    := $(BUILD)/flat
 FLAT_CLOCK_LIMITS ?= clk 3.0 0.6
 
 define flat_clock_rule
-$(FLAT_CLOCK_DIR)/clock_tree_$(1).rpt: $(corr_sw_DIR)/final/corr_sw.odb $(velour_corr_DIR)/final/velour_corr.odb \
+$(FLAT_CLOCK_DIR)/clock_tree_$(1).rpt: $(CHECK_FINAL_corr_sw)/corr_sw.odb $(CHECK_FINAL_velour_corr)/velour_corr.odb \
     scripts/clock_tree_report.tcl constraints/velour_corr_flat.sdc
 	@mkdir -p $$(@D)
 	CORNER=$(1) CLOCK_LIMITS="$$(FLAT_CLOCK_LIMITS)" LIB_FILES="$$(CELL_LIB_$(1)) $$(SRAM_LIB_$(1))" \
 	  TOP=velour_corr PARTITION_INSTANCE=u_sw \
-	  NETLISTS="$$(corr_sw_DIR)/final/corr_sw.v $$(velour_corr_DIR)/final/velour_corr.v" \
-	  SPEF_FILES=". $$(velour_corr_DIR)/final/velour_corr_$(1).spef u_sw $$(corr_sw_DIR)/final/corr_sw_$(1).spef" \
+	  NETLISTS="$$(CHECK_FINAL_corr_sw)/corr_sw.v $$(CHECK_FINAL_velour_corr)/velour_corr.v" \
+	  SPEF_FILES=". $$(CHECK_FINAL_velour_corr)/velour_corr_$(1).spef u_sw $$(CHECK_FINAL_corr_sw)/corr_sw_$(1).spef" \
 	  SDC_FILE=constraints/velour_corr_flat.sdc REPORT_FILE=$$@ \
 	  $$(PNR) scripts/clock_tree_report.tcl 2>&1 | tee $$(@D)/clock_tree_$(1).log
 endef
@@ -188,7 +188,7 @@ $(foreach corner,$(CORNERS),$(eval $(call flat_clock_rule,$(corner))))
 clock-tree-flat: $(foreach corner,$(CORNERS),$(FLAT_CLOCK_DIR)/clock_tree_$(corner).rpt)
 
 # Failing case: a skew limit of 10 ps must fail
-clock-tree-flat-selftest: $(corr_sw_DIR)/final/corr_sw.odb $(velour_corr_DIR)/final/velour_corr.odb
+clock-tree-flat-selftest: $(CHECK_FINAL_corr_sw)/corr_sw.odb $(CHECK_FINAL_velour_corr)/velour_corr.odb
 	@mkdir -p $(FLAT_CLOCK_DIR)/selftest
 	if $(MAKE) --no-print-directory FLAT_CLOCK_LIMITS="clk 3.0 0.01" FLAT_CLOCK_DIR=$(FLAT_CLOCK_DIR)/selftest \
 	    $(FLAT_CLOCK_DIR)/selftest/clock_tree_slow.rpt > $(FLAT_CLOCK_DIR)/selftest/make.log 2>&1; then \

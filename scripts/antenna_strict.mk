@@ -11,9 +11,9 @@ STRICT_DECK      := $(STRICT_DIR)/antenna_strict.drc
 STRICT_SUMMARY   := scripts/antenna_summary.py
 STRICT_TIMEOUT   ?= 3h
 
-STRICT_GDS       := $(velour_corr_DIR)/final/velour_corr.gds
-STRICT_DEF       := $(velour_corr_DIR)/final/velour_corr.def
-STRICT_SW_DEF    := $(corr_sw_DIR)/final/corr_sw.def
+STRICT_GDS       := $(CHECK_FINAL_velour_corr)/velour_corr.gds
+STRICT_DEF       := $(CHECK_FINAL_velour_corr)/velour_corr.def
+STRICT_SW_DEF    := $(CHECK_FINAL_corr_sw)/corr_sw.def
 STRICT_REPORT    := $(STRICT_DIR)/velour_corr_antenna.lyrdb
 STRICT_TEXT      := $(STRICT_DIR)/velour_corr_antenna.txt
 

@@ -16,8 +16,8 @@ SRAM_MODELS  := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist
 # Placed netlists by default. The final netlists take the same chain lists:
 # make scan-shift SCAN_STAGE=final
 SCAN_STAGE   ?= place
-SCAN_NETLIST_corr_sw     = $(if $(filter final,$(SCAN_STAGE)),$(corr_sw_DIR)/final/corr_sw.v,$(corr_sw_DIR)/place/corr_sw_placed.v)
-SCAN_NETLIST_velour_corr = $(if $(filter final,$(SCAN_STAGE)),$(velour_corr_DIR)/final/velour_corr.v,$(velour_corr_DIR)/place/velour_corr_placed.v)
+SCAN_NETLIST_corr_sw     = $(if $(filter final,$(SCAN_STAGE)),$(CHECK_FINAL_corr_sw)/corr_sw.v,$(corr_sw_DIR)/place/corr_sw_placed.v)
+SCAN_NETLIST_velour_corr = $(if $(filter final,$(SCAN_STAGE)),$(CHECK_FINAL_velour_corr)/velour_corr.v,$(velour_corr_DIR)/place/velour_corr_placed.v)
 SCAN_CHAINS_corr_sw      = $(corr_sw_DIR)/place/corr_sw_chains.txt
 SCAN_CHAINS_velour_corr  = $(velour_corr_DIR)/place/velour_corr_chains.txt
 

@@ -57,8 +57,8 @@ flat-timing: $(corr_sw_DIR)/place/corr_sw_placed.odb $(velour_corr_DIR)/place/ve
 # corner. The inputs are checked by the script, not rebuilt, so run
 # 'make final' first
 FLAT_FINAL_DIR      := $(FLAT_DIR)/final
-FLAT_FINAL_NETLISTS ?= $(corr_sw_DIR)/final/corr_sw.v $(velour_corr_DIR)/final/velour_corr.v
-flat_final_spefs     = . $(velour_corr_DIR)/final/velour_corr_$(1).spef u_sw $(corr_sw_DIR)/final/corr_sw_$(1).spef
+FLAT_FINAL_NETLISTS ?= $(CHECK_FINAL_corr_sw)/corr_sw.v $(CHECK_FINAL_velour_corr)/velour_corr.v
+flat_final_spefs     = . $(CHECK_FINAL_velour_corr)/velour_corr_$(1).spef u_sw $(CHECK_FINAL_corr_sw)/corr_sw_$(1).spef
 
 define flat_corner_rule
 $(FLAT_FINAL_DIR)/flat_timing_$(1).txt: $(FLAT_SCRIPT) $(FLAT_SDC) FORCE
@@ -98,7 +98,7 @@ flat-timing-selftest: $(FLAT_SCRIPT) $(FLAT_SDC) $(wildcard $(FLAT_BAD)/*)
 	rm -rf $(FLAT_SELFTEST)
 	mkdir -p $(FLAT_SELFTEST)
 	$(call flat_expect_failure,missing_spef,SPEF $(FLAT_BAD)/missing.spef of u_sw cannot be read, \
-	  $(call flat_bad_session,$(FLAT_FINAL_NETLISTS),. $(velour_corr_DIR)/final/velour_corr_slow.spef u_sw $(FLAT_BAD)/missing.spef,$(call flat_modes,func),missing_spef))
+	  $(call flat_bad_session,$(FLAT_FINAL_NETLISTS),. $(CHECK_FINAL_velour_corr)/velour_corr_slow.spef u_sw $(FLAT_BAD)/missing.spef,$(call flat_modes,func),missing_spef))
 	$(call flat_expect_failure,unlinked_cell,velour_corr does not link, \
 	  $(call flat_bad_session,$(FLAT_FINAL_NETLISTS),$(call flat_final_spefs,slow),$(call flat_modes,func),unlinked_cell,$(CELL_LIB_slow)))
 	$(call flat_expect_failure,unclocked,mode func at slow: check_setup -no_clock, \

@@ -3,9 +3,9 @@
 # Power-cycle simulation of the final netlists
 # ============================================================================
 
-POWER_DIR      := $(BUILD)/checks/power_cycle
-POWER_SW        = $(corr_sw_DIR)/final/corr_sw.v
-POWER_TOP       = $(velour_corr_DIR)/final/velour_corr.v
+POWER_DIR      := $(CHECKS_DIR)/power_cycle
+POWER_SW        = $(CHECK_FINAL_corr_sw)/corr_sw.v
+POWER_TOP       = $(CHECK_FINAL_velour_corr)/velour_corr.v
 POWER_SCRIPT   := tests/power_cycle/power_netlists.py
 POWER_BENCH    := rtl/velour_pkg.sv model/velour_model_pkg.sv tb/velour_tb_pkg.sv tb/apb_master.sv \
                   tb/stream_sink.sv tb/power_regulator.sv tests/power_cycle/switched_cells.sv \
