@@ -242,37 +242,6 @@ clean:
 .PHONY: ci synth place check-floorplan ci-flow check-floorplan-selftest views-corr_sw clean
 
 # ----------------------------------------------------------------------------
-# Release 1.1 sources
-# ----------------------------------------------------------------------------
-
-# Release 1.1 changes the released sources only through the patches in eco/,
-# applied in order to a copy of rtl/, model/ and tb/. The released files stay
-# as they are, so that the 1.0 databases are rebuilt exactly
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_SOURCES := $(BUILD)/eco/src
-ECO_COPIED  := rtl model tb
-
-$(ECO_SOURCES)/sources.md5: $(ECO_PATCHES) $(shell find $(ECO_COPIED) -type f) FORCE
-	$(call content_stamp,)
-
-$(ECO_SOURCES)/applied: $(ECO_SOURCES)/sources.md5
-	rm -rf $(addprefix $(ECO_SOURCES)/,$(ECO_COPIED))
-	cp -r $(ECO_COPIED) $(ECO_SOURCES)/
-	for patch in $(ECO_PATCHES); do patch -p1 -s --no-backup-if-mismatch -d $(ECO_SOURCES) < $$patch || exit 1; done
-	touch $@
-
-# Design descriptions of both levels on the patched sources
-$(BUILD)/eco/designs/corr_sw.json: designs/corr_sw.json $(ECO_SOURCES)/applied scripts/eco_design.py
-	python3 scripts/eco_design.py $< $(ECO_SOURCES) $@
-
-$(BUILD)/eco/designs/design.json: design.json $(ECO_SOURCES)/applied scripts/eco_design.py
-	python3 scripts/eco_design.py $< $(ECO_SOURCES) $@
-
-eco-sources: $(ECO_SOURCES)/applied $(BUILD)/eco/designs/corr_sw.json $(BUILD)/eco/designs/design.json
-
-.PHONY: eco-sources
-
-# ----------------------------------------------------------------------------
 # Flat timing
 # ----------------------------------------------------------------------------
 
@@ -284,6 +253,12 @@ include scripts/flat_timing.mk
 
 -include flow/backend.mk
 include scripts/antenna_strict.mk
+
+# ----------------------------------------------------------------------------
+# Functional ECO on the released layouts
+# ----------------------------------------------------------------------------
+
+include flow/eco.mk
 
 # ----------------------------------------------------------------------------
 # The project's own netlist simulations

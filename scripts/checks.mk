@@ -123,7 +123,7 @@ CAPTURE_DIR      := $(CHECKS_DIR)/gated_capture
 CAPTURE_SELFTEST := $(CHECKS_DIR)/selftest/gated_capture
 CAPTURE_BENCH    := tests/gated_capture/gated_capture_tb.sv
 CAPTURE_LATE     := tests/gated_capture/clock_gate_late.sv
-CAPTURE_RTL      := $(ECO_SOURCES)/rtl/corr_sw/batch_buffer.sv
+CAPTURE_RTL      := $(ECO_SRC)/rtl/corr_sw/batch_buffer.sv
 
 # File lists and both runs, each with its exit code in a file: folder, batch
 # buffer source
@@ -138,7 +138,7 @@ endef
 
 capture_passed = test "$$(cat $(1)/$(2).status)" -eq 0 && grep -q '^PASS all' $(1)/$(2).log
 
-gated-capture: $(ECO_SOURCES)/applied rtl/velour_pkg.sv rtl/common/clock_gate.sv $(CAPTURE_BENCH) $(CAPTURE_LATE)
+gated-capture: $(ECO_SRC)/patched.md5 rtl/velour_pkg.sv rtl/common/clock_gate.sv $(CAPTURE_BENCH) $(CAPTURE_LATE)
 	$(call capture_run,$(CAPTURE_DIR),$(CAPTURE_RTL))
 	$(call capture_passed,$(CAPTURE_DIR),kit)
 	$(call capture_passed,$(CAPTURE_DIR),late)

@@ -20,3 +20,10 @@ gds   = "build/eco/corr_sw/final/corr_sw.gds"
 # As at release 1.0, the kit's extra rules run on their own
 [decks]
 extra_rules = false
+
+# ----------------------------------------------------------------------------
+# Generated tables
+# ----------------------------------------------------------------------------
+[[rebuilt]]
+built     = "build/eco/corr_sw/corr_sw_eco.frozen.toml"
+committed = "signoff/corr_sw_eco.frozen.toml"

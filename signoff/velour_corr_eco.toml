@@ -27,3 +27,10 @@ lib    = { slow = "build/eco/corr_sw/views/corr_sw_slow.lib", typical = "build/e
 # ----------------------------------------------------------------------------
 [decks]
 extra_rules = false
+
+# ----------------------------------------------------------------------------
+# Generated tables
+# ----------------------------------------------------------------------------
+[[rebuilt]]
+built     = "build/eco/velour_corr/velour_corr_eco.frozen.toml"
+committed = "signoff/velour_corr_eco.frozen.toml"

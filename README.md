@@ -152,6 +152,18 @@ miss is gone.
 The kit's extra DRC rules run from `signoff/*.extra_rules.toml`, each with
 `signoff run ... --only drc` and its own `--out`.
 
+`make eco-final` takes the RTL patches in [eco/](eco/) onto the released
+layouts of both levels without a new implementation. The patched sources are
+synthesized as for the release, the cones of the registers whose next state
+changed are copied into the partition's final database, and the old cones
+are swept. The new cells are then placed and routed with every other cell
+locked, spare cells are added, and only what fails timing is repaired. Both
+levels' GDS and a report of the changes against the released DEF go to
+`build/eco/`. `make eco-equiv` proves the ECO partition's final netlist
+equal to the synthesis of the patched sources, and `make eco-equiv-selftest`
+and `make eco-cones-selftest` show the equivalence failing on the released
+netlist and the patch stopping at a new register.
+
 ## Layout
 
 | Folder | Contents |
@@ -164,6 +176,7 @@ The kit's extra DRC rules run from `signoff/*.extra_rules.toml`, each with
 | scripts/ | the project's own checks and pictures |
 | signoff/ | sign-off configurations, locked limits, open items |
 | doc/ | specification, interface, review table, integration notes |
+| eco/ | RTL patches of a functional ECO on the released layouts |
 | runs/ | run table, run records and layout pictures |
 | tools/ | tool names, synthesis script, equivalence job |
 | upf/ | power intent of both domains |
