@@ -340,3 +340,22 @@ eco-frozen: $(ECO_DIR)/corr_sw/corr_sw_eco.frozen.toml $(ECO_DIR)/velour_corr/ve
 	cp $(ECO_DIR)/velour_corr/velour_corr_eco.frozen.toml signoff/velour_corr_eco.frozen.toml
 
 .PHONY: eco-frozen
+
+# ----------------------------------------------------------------------------
+# Own checks on the ECO's layouts
+# ----------------------------------------------------------------------------
+
+# The checks of release 1.0, pointed at the ECO's final files and patched
+# sources, with their results under build/eco
+ECO_CHECK_VARS := CHECK_FINAL_corr_sw=$(ECO_DIR)/corr_sw/final CHECK_FINAL_velour_corr=$(ECO_DIR)/velour_corr/final \
+                  CHECKS_DIR=$(ECO_DIR)/checks FLAT_DIR=$(ECO_DIR)/flat FLAT_CLOCK_DIR=$(ECO_DIR)/flat \
+                  STRICT_DIR=$(ECO_DIR)/antenna_strict SCAN_STAGE=final \
+                  HANDOFF_PARTITION_DIR=$(ECO_DIR)/corr_sw HANDOFF_TOP_DIR=$(ECO_DIR)/velour_corr \
+                  HANDOFF_VIEWS_DIR=$(ECO_DIR)/views
+ECO_OWN_CHECKS := scan-shift power-cycle clock-tree-flat flat-timing-final antenna-strict views check-views \
+                  check-spares reset-xcheck
+
+eco-own-checks: eco-final eco-sources
+	$(MAKE) -k $(ECO_CHECK_VARS) RTL_velour_corr="$(ECO_RTL_velour_corr)" $(ECO_OWN_CHECKS)
+
+.PHONY: eco-own-checks

@@ -291,6 +291,16 @@ if {$first < 0 || $last < 0} {
 set components [split [string range $text $first $last] ";"]
 unset text
 
+# An ECO may remove or resize the cells that its frozen table excepts
+set excepted [dict create]
+if {[info exists ::env(START_EXCEPT)] && $::env(START_EXCEPT) ne ""} {
+  set file [open $::env(START_EXCEPT)]
+  foreach name [regexp -all -inline {"[^"]+",} [read $file]] {
+    dict set excepted [string range $name 1 end-2] 1
+  }
+  close $file
+}
+
 set orients {N R0 S R180 W R90 E R270 FN MY FS MX FW MXR90 FE MYR90}
 set spacers [dict create]
 set moved   {}
@@ -314,6 +324,9 @@ foreach component $components {
     continue
   }
   incr cells
+  if {[dict exists $excepted $name]} {
+    continue
+  }
   if {$inst eq "NULL"} {
     lappend removed $name
   } elseif {[[$inst getMaster] getName] ne $master || [$inst getLocation] ne [list $x $y] ||
@@ -322,7 +335,7 @@ foreach component $components {
   }
 }
 verdict [expr {$cells > 0 && [llength $moved] == 0 && [llength $removed] == 0}] \
-  "start cells: $cells in place, [llength $moved] moved or changed[some $moved], [llength $removed] removed[some $removed], $fillers fillers removed"
+  "start cells: $cells in place, [llength $moved] moved or changed[some $moved], [llength $removed] removed[some $removed], [dict size $excepted] excepted by the ECO, $fillers fillers removed"
 
 # ----------------------------------------------------------------------------
 # Supplies and outline

@@ -8,7 +8,7 @@ SPARES_TOP_DIR       ?= $(BUILD)/eco/velour_corr
 SPARES_DIR_corr_sw      = $(SPARES_PARTITION_DIR)
 SPARES_DIR_velour_corr  = $(SPARES_TOP_DIR)
 
-SPARES_LOGS          := $(BUILD)/checks/spares
+SPARES_LOGS          := $(CHECKS_DIR)/spares
 SPARES_SELFTEST      := $(BUILD)/checks/selftest/spares
 SPARES_SCRIPT        := scripts/check_spares.tcl
 SPARES_SPEC          := doc/specification.rst
@@ -16,6 +16,10 @@ SPARES_SPEC          := doc/specification.rst
 # Release 1.0 gives the start cells, which the spares must leave in place
 SPARES_START_corr_sw     ?= $(corr_sw_DIR)/final/corr_sw.def
 SPARES_START_velour_corr ?= $(velour_corr_DIR)/final/velour_corr.def
+
+# The ECO's own changes to start cells are those its frozen table excepts
+SPARES_EXCEPT_corr_sw     ?= signoff/corr_sw_eco.frozen.toml
+SPARES_EXCEPT_velour_corr ?= signoff/velour_corr_eco.frozen.toml
 
 # One session of the check: level, database, log, further variables
 spares_run = FLOW_SETTINGS=flow/$(1).tcl STAGE_IN=$(2) START_DEF=$(SPARES_START_$(1)) SPEC=$(SPARES_SPEC) \
@@ -30,7 +34,7 @@ define spares_rules
 check-spares-$(1): $(SPARES_SCRIPT) flow/$(1).tcl $(SPARES_SPEC)
 	@mkdir -p $(SPARES_LOGS)
 	start=$$$$SECONDS; \
-	$$(call spares_run,$(1),$$(SPARES_DIR_$(1))/final/$(1).odb,$(SPARES_LOGS)/$(1).log) || status=$$$$?; \
+	$$(call spares_run,$(1),$$(SPARES_DIR_$(1))/final/$(1).odb,$(SPARES_LOGS)/$(1).log,START_EXCEPT=$$(SPARES_EXCEPT_$(1))) || status=$$$$?; \
 	grep -E '^(PASS|FAIL)' $(SPARES_LOGS)/$(1).log || true; \
 	echo "spare cells of $(1): $$$$((SECONDS - start)) s"; \
 	test -z "$$$$status" && grep -q '^PASS all' $(SPARES_LOGS)/$(1).log
