@@ -97,11 +97,18 @@ def main():
     listed = sum(lengths)
 
     if args.netlist:
+        # Spare flops stay off the chains, and the spare check holds them there
         cells = 0
+        spares = 0
         for path in args.netlist:
             with open(path) as handle:
-                cells += sum(1 for line in handle if re.match(r"\s*sg13g2_sdf\w+\s", line))
-        print(f"scan flops in the netlists {cells}, in the chain lists {listed}")
+                for line in handle:
+                    found = re.match(r"\s*sg13g2_sdf\w+\s+(\S+)", line)
+                    if found and found.group(1).startswith("spare_"):
+                        spares += 1
+                    elif found:
+                        cells += 1
+        print(f"scan flops in the netlists {cells}, in the chain lists {listed}, spare flops {spares}")
         if cells != listed and not args.edits:
             sys.exit("chain lists and netlists disagree on the number of scan flops")
 
