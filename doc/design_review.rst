@@ -184,3 +184,82 @@ S6   After a reset, a pwr_sw_ack still   medium    The sequencer's reset state w
 ===  ==================================  ========  ==================================  ==================================  ==========
 
 Every case of the second review is fixed, and its runs pass.
+
+4 Review of the release 1.1 change
+==================================
+
+The bound on a stop inside a dump (section 6.3) was reviewed against the
+whole design before its RTL was written, in the same way: stops, dumps,
+incoherent sums, the power sequence, resets, clamps and scan, with concrete
+cases worked through the sequencer. The stamp capture of release 1.1 is
+reviewed with it. Rows marked RTL passed have passed in the testbench of
+release 1.1 (the patched sources), and their checks on the ECO's layouts
+are given in run r12. The findings are listed below.
+
+===  ==================================  ========  ==================================  ==================================  ==========
+Row  Failing case                        Severity  Fix                                 Covered by                          Status
+===  ==================================  ========  ==================================  ==================================  ==========
+E1   With sample_clk stopped inside a    high      A stop pending inside a dump takes  power run, power-down in a stalled  RTL passed
+     dump, a stop waits for a batch                effect once no round has begun for  dump: fails on release 1.0
+     that never comes, so a power-down             1,023 cycles, and ctl_stopped       (STATUS.running still 1 after
+     through POWER.ON never completes              rises at most 1,088 cycles after    1,120 cycles, STATUS 0x6) and
+     (release 1.0).                                the request (section 6.3).          passes on release 1.1 (r12)
+E2   A stop at the bound cuts a dump     medium    The open sum is discarded and       power run: DISCARDED_SUMS one       RTL passed
+     after channel 0, so part of an                counted in DISCARDED_SUMS, and no   higher, no stream word, the next
+     epoch has reached the incoherent              packet is streamed. The next        start's epoch 0 matching the
+     sum and the other channels'                   start's first round zeroes the      model. stops run, RUN set again
+     coherent sums are left in the                 lanes, so the sums left in the      (r12)
+     store.                                        store are never read (sections
+                                                   6.3, 6.4).
+E3   The bound could act while batches   medium    Rounds begin at most 800 cycles     power run, stop at half the sample  RTL passed
+     still arrive and discard a dump               apart while batches arrive          rate: the dump finishes, the
+     that would have finished.                     (section 5.3), below the bound of   packet matches the model,
+                                                   1,023, so the bound acts only       DISCARDED_SUMS unchanged. workload
+                                                   below a third of the sample rate.   and steering runs unchanged (r12)
+E4   sample_clk returns within the       medium    The batch starts the dump's round,  power run, sample clock back in a   RTL passed
+     bound, so the dump can still be               which resets the phase, and the     stalled dump: packet matches the
+     finished.                                     stop takes effect after the dump    model, DISCARDED_SUMS unchanged
+                                                   as in release 1.0 (section 6.3).    (r12)
+E5   RUN is set again within the bound,  medium    The stop request is held until it   stops run, RUN set again in a       RTL passed
+     so a stop and a start meet.                   takes effect, so the bound ends     stalled dump: STATUS.running stays
+                                                   the wait and a start follows        1, DISCARDED_SUMS one higher after
+                                                   (sections 6.1, 6.3).                the bound, the next epoch 0
+                                                                                       matching the model (r12)
+E6   A late strobe arrives with the      medium    The insertion belongs to the dump   stops run, late strobe in a         RTL passed
+     stop pending, and its insertion               and does not reset the phase, so    stalled dump (phase 244): the stop
+     could extend the wait.                        the bound is unchanged. A second    within the same bound,
+                                                   strobe cannot come within the       DISCARDED_SUMS one higher,
+                                                   bound, because epochs are at least  BATCHES, BUSY_CYCLES and
+                                                   7,000 cycles long.                  LOST_SAMPLES unchanged (r12)
+E7   A reset meets the wait.             low       sample_rst_n stops the correlator   stops run, sample_rst_n in a        RTL passed
+                                                   at once, and rst_n and presetn      stalled dump: stopped 83 cycles
+                                                   skip the stop (sections 7.3, 8.5),  after the reset. rst_n and presetn
+                                                   as in release 1.0.                  within the wait are not run (r12)
+E8   The change could disturb scan, the  medium    The bound reuses the round-phase    Scan shift of all ten chains, the   planned
+     clamps or the power cycle.                    counter, so no register is added    power-cycle simulation and
+                                                   and the chains, the clamps and the  sign-off's equivalence on the
+                                                   isolation are as in release 1.0.    final netlists of the ECO (r12)
+E9   A stop taken while sample_clk is    medium    Not fixed in release 1.1, because   stale_enable run (make              open
+     stopped leaves the sample side's              a fix needs an acknowledge of the   stale-enable): no batch in 6,220
+     enable high as the sample side                enable from the sample side.        cycles on both releases, and the
+     sees it. If RUN is set again and              Software sets RUN again only once   restart with sample_clk running
+     sample_clk returns only after the             sample_clk runs, or clears and      correlates 19 batches with epoch 0
+     next start's strobe, no first                 sets it again when BATCHES does     matching the model (r12)
+     sample is marked and the                      not advance (section 13.4).
+     correlator never correlates
+     (BATCHES stays 0). Release 1.0 has
+     it after any stop with sample_clk
+     stopped, and the bound makes such
+     a stop reachable from inside a
+     dump.
+E10  The batch stamp is taken on the     low       fill_stamp steps at a batch's       Gated-capture check with the        RTL passed
+     edge where it steps, so a                     first write, so the last write      gate's edge before and after the
+     simulator's order of events                   takes a value that has stood since  same-edge updates, which fails on
+     decides it (section 13.4).                    the first (release 1.1).            release 1.0. workload run stamps
+                                                                                       against the model. Sign-off
+                                                                                       equivalence of the ECO (r12)
+===  ==================================  ========  ==================================  ==================================  ==========
+
+Row E9 is a weakness of both releases that the review of the bound found.
+It is listed in section 13.4 of the specification with its workaround, and
+its failing case stays in the project as a known miss.

@@ -1288,16 +1288,25 @@ resets       rst_n, presetn and sample_rst_n each alone in mid-traffic, with
              an access in the first cycle after each reset, and a short
              presetn while the regulator still answers high
 power        Clamps engaged with VDD_SW off, power-up with code reload,
-             delays of 32 and 4,000, and a sum cut by a power-down
+             delays of 32 and 4,000, and a sum cut by a power-down. From
+             release 1.1 also a power-down with sample_clk stopped inside a
+             dump, a stop at half the sample rate, and sample_clk back
+             within the bound of section 6.3
 stops        Stop and power-down requested in every slot around a dump,
-             with INCOH_EPOCHS 1 and 2, DISCARDED_SUMS checked after each
+             with INCOH_EPOCHS 1 and 2, DISCARDED_SUMS checked after each.
+             From release 1.1 also RUN set again, a late strobe and
+             sample_rst_n while a stop waits with sample_clk stopped
 saturation   INCOH_EPOCHS 2 with a sum that saturates at 32 bits
 apb          Reset values, every PSLVERR case, code-store load and read-back
 stream       Backpressure on ``m_axis_tready`` and a readout overrun that
              drops a sum
 ===========  ================================================================
 
-An assertion in the sequencer checks the 7-cycle bound of section 4.2 in
+The cases of release 1.1 are added by its patch (section 6.3), so the
+testbench of release 1.0 stays as it was. A further run, stale_enable, is
+not among the sign-off runs. It shows the known miss of section 13.4 on both
+releases, and ``make stale-enable`` fails once the miss is gone. An
+assertion in the sequencer checks the 7-cycle bound of section 4.2 in
 every run. Every run starts with the resets released and test_mode high, and
 asserts the resets at 1 ns, before the first clock edge, so that every
 internal reset falls through its synchronizer's bypass. test_mode falls at
@@ -1336,6 +1345,13 @@ Cell count                         Flat placed cells against the planned
 Antennas across the partition      Stricter antenna deck on the top's GDS,
 edge                               which also counts gate area behind the
                                    partition's pins
+Gated capture                      The batch buffer with the clock gate's
+                                   edge before and after the registers
+                                   stepped on the same edge (release 1.1)
+Spare cells                        Kinds, places, supplies, ties and marks of
+                                   the spares of section 10.5 (release 1.1)
+ECO equivalence                    The ECO partition's final netlist against
+                                   the synthesis of the patched sources
 =================================  ==========================================
 
 13.3 Sign-off
@@ -1359,7 +1375,10 @@ The items below are open.
 Item                              State
 ================================  ===========================================
 Testbench time                    The eight runs take about 100 s together
-                                  against 40 s (section 13.1, run r10)
+                                  against 40 s (section 13.1, runs r10 and
+                                  r12)
+Start after a stop with           No batch is correlated (run r12, Velour-
+sample_clk stopped                CORR Design Review, row E9)
 ================================  ===========================================
 
 The known weaknesses of the present design are the following.
@@ -1381,7 +1400,23 @@ The known weaknesses of the present design are the following.
   epoch that takes EPOCH_CYCLES at once, and a MIN_EPOCH_CYCLES derived for
   LAGS = 48 (4,164 cycles by section 5.2), would leave about 2.3 million
   cycles, still over 40 s; neither is made.
-* In one build the simulator showed an evaluation-order sensitivity at the
-  batch buffer's gated-clock capture, where the first batch was stamped 1
-  instead of 0. Verilator does not show it, and it disappeared after changes
-  to the testbench. It is not explained.
+* A stop taken while sample_clk is stopped leaves the sample side's enable
+  synchronizer high, because it never sees the enable fall. If RUN is set
+  again and sample_clk returns only after the next start's strobe, the
+  sample side marks no first sample, the batch buffer discards every entry
+  and no batch is correlated, while STATUS.running reads 1. Both releases
+  have it, and release 1.1's bound makes such a stop reachable from inside
+  a dump. Software sets RUN again only once sample_clk runs, and if BATCHES
+  does not advance after a strobe, it clears RUN, waits for STATUS.running
+  to read 0 and sets RUN again, which recovers (run r12). A fix needs an
+  acknowledge of the enable from the sample side and is not made.
+* Release 1.0 took a batch-buffer slot's stamp at every write, including the
+  last, on whose clk edge ``fill_stamp`` steps. The stamp was right only
+  while the gated slot clock was evaluated before that step. The kit's
+  clock-gate cell gives that order, and the 1.0 RTL and final netlists stamp
+  the first batch 0, with 0.15 ns of hold slack on these paths at the fast
+  corner. A clock-gate model that updates its output with a nonblocking
+  assignment stamps every batch one high, which explains the stamp of 1 seen
+  in one build. Release 1.1 steps ``fill_stamp`` at a batch's first write,
+  so the last write takes a value that has stood since the first, and the
+  gated-capture check runs both orders (run r12).
