@@ -102,7 +102,21 @@ $(VIEWS_DIR)/velour_corr.v: $(HANDOFF_SW)/corr_sw.v $(HANDOFF_TOP)/velour_corr.v
 	python3 flow/block_netlists.py join --out $@ --title "Hierarchical final netlist of the block" $(filter %.v,$^)
 
 $(VIEWS_DIR)/velour_corr_pg.v: $(HANDOFF_WORK)/corr_sw_level_pg.v $(HANDOFF_WORK)/velour_corr_level_pg.v flow/block_netlists.py
+	@mkdir -p $(@D)
 	python3 flow/block_netlists.py join --out $@ --title "Final netlist of the block with supply connections" $(filter %.v,$^)
+
+# The partition's module of the joined netlist as SPICE, so that LVS of the
+# merged GDS holds the partition's content to it
+JOINED_CDL := $(KIT)/sg13g2_stdcell/cdl/sg13g2_stdcell.cdl \
+              $(foreach t,$(SRAM_TYPES),$(KIT)/sg13g2_sram/cdl/$(call SRAM_NAME,$(t)).cdl)
+
+$(HANDOFF_WORK)/corr_sw_pg.spice: $(VIEWS_DIR)/velour_corr_pg.v scripts/netlist_spice.py
+	python3 scripts/netlist_spice.py --netlist $< --module corr_sw --cdl $(JOINED_CDL) \
+	  --black-box $(foreach t,$(SRAM_TYPES),$(call SRAM_NAME,$(t))) --out $@
+
+joined-spice: $(HANDOFF_WORK)/corr_sw_pg.spice
+
+.PHONY: joined-spice
 
 # ----------------------------------------------------------------------------
 # Constraints and power intent
