@@ -280,25 +280,34 @@ include flow/handoff.mk
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# Both levels to GDS and the sign-off source points first. The project's own
-# checks and the hand-off views then run beside the sign-off command, which
-# takes the partition and then the top. Outside CI
+# Both levels to GDS, release 1.1's ECO of them, and the sign-off source
+# points first. The project's own checks of both releases and the hand-off
+# views then run beside the sign-off command, which takes each release's
+# partition and then its top. Outside CI
 SIGNOFF_JOBS     ?= 6
-SIGNOFF_PARALLEL ?= 3
+SIGNOFF_PARALLEL ?= 4
 SIGNOFF_FLAGS    ?=
 
 OWN_CHECKS := scan-shift reset-xcheck power-cycle clock-tree-flat clock-tree-flat-selftest \
               flat-timing-final antenna-strict views check-views check-views-selftest
+ECO_CHECKS := eco-own-checks eco-equiv eco-equiv-selftest eco-cones-selftest gated-capture \
+              gated-capture-selftest check-spares-selftest stale-enable
 
-signoff: final
+signoff: final eco-final eco-sources
 	$(MAKE) power-sources
-	$(MAKE) -k -j $(SIGNOFF_PARALLEL) SCAN_STAGE=final own-checks signoff-levels
+	$(MAKE) -k -j $(SIGNOFF_PARALLEL) SCAN_STAGE=final own-checks eco-checks signoff-levels signoff-eco-levels
 
 own-checks: $(OWN_CHECKS)
+
+eco-checks: $(ECO_CHECKS)
 
 signoff-levels:
 	signoff run signoff/corr_sw.toml --out $(BUILD)/signoff/corr_sw -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	signoff run signoff/velour_corr.toml --out $(BUILD)/signoff/velour_corr -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-.PHONY: own-checks signoff-levels
+signoff-eco-levels: $(BUILD)/eco/corr_sw/corr_sw_eco.frozen.toml $(BUILD)/eco/velour_corr/velour_corr_eco.frozen.toml
+	signoff run signoff/corr_sw_eco.toml --out $(BUILD)/signoff/corr_sw_eco -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	signoff run signoff/velour_corr_eco.toml --out $(BUILD)/signoff/velour_corr_eco -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+.PHONY: own-checks eco-checks signoff-levels signoff-eco-levels
 .PHONY: signoff

@@ -356,6 +356,6 @@ ECO_OWN_CHECKS := scan-shift power-cycle clock-tree-flat flat-timing-final anten
                   check-spares reset-xcheck
 
 eco-own-checks: eco-final eco-sources
-	$(MAKE) -k $(ECO_CHECK_VARS) RTL_velour_corr="$(ECO_RTL_velour_corr)" $(ECO_OWN_CHECKS)
+	$(MAKE) -k $(ECO_CHECK_VARS) RESET_RTL="$(ECO_RTL_velour_corr)" $(ECO_OWN_CHECKS)
 
 .PHONY: eco-own-checks

@@ -87,8 +87,10 @@ RESET_BENCH  := tests/reset_xcheck/reset_xcheck_tb.sv
 reset_run = mkdir -p $(1) && printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(2) $(RESET_BENCH) > $(1)/files.f && \
   $(call SIMULATE,$(1)/files.f,$(1),reset_xcheck_tb) > $(1)/reset.log 2>&1
 
-reset-xcheck: $(RTL_velour_corr) $(RESET_BENCH)
-	$(call reset_run,$(RESET_DIR),$(RTL_velour_corr)) || status=$$?; \
+RESET_RTL    := $(RTL_velour_corr)
+
+reset-xcheck: $(RESET_RTL) $(RESET_BENCH)
+	$(call reset_run,$(RESET_DIR),$(RESET_RTL)) || status=$$?; \
 	grep -E '^(PASS|FAIL|UNKNOWN|FIGURE)' $(RESET_DIR)/reset.log || true; \
 	test -z "$$status" && grep -q '^PASS all' $(RESET_DIR)/reset.log
 

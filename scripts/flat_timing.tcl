@@ -272,7 +272,27 @@ proc setup_warnings {check file} {
   if {$first < 0} {
     return ""
   }
-  return [join [lsearch -all -inline -not -regexp [lrange $lines $first end] {^\[}] "\n"]
+
+  # Spare flops keep their clock pin tied low, off the tree, so a warning
+  # that names only spare cells does not count
+  set kept {}
+  set block {}
+  set objects 0
+  foreach line [concat [lsearch -all -inline -not -regexp [lrange $lines $first end] {^\[}] [list "Warning: end"]] {
+    if {[string match "Warning: *" $line]} {
+      if {[llength $block] > 1 || ($block ne "" && $objects == 0)} {
+        lappend kept {*}$block
+      }
+      set block [list $line]
+      set objects 0
+    } elseif {[string trim $line] ne ""} {
+      incr objects
+      if {![regexp {(^|/)spare_[^/]*/} [string trim $line]]} {
+        lappend block $line
+      }
+    }
+  }
+  return [join $kept "\n"]
 }
 
 set all_ends {-group_path_count 1000000 -endpoint_path_count 1}
