@@ -269,6 +269,7 @@ include flow/eco.mk
 -include scripts/power_cycle.mk
 -include scripts/spares.mk
 -include scripts/probes.mk
+include tests/mutants/mutants.mk
 
 # ----------------------------------------------------------------------------
 # Hand-off views

@@ -1520,6 +1520,31 @@ module velour_corr_tb;
     power_down();
     run_power_without_samples();
     run_long_epoch();
+    test_mode_power_up();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Power-up held in test mode
+  // --------------------------------------------------------------------------
+
+  // In test mode the top's copy of the partition's core reset synchronizer
+  // follows its released input, as the partition's own does, so a power-up
+  // completes while test_mode is high. From the regulator's answer it takes
+  // about 30 pclk cycles. STATUS is read in the first transfer after
+  // test_mode falls, long before a sequencer that had waited for the falling
+  // edge could finish the 16-cycle settle wait.
+  task automatic test_mode_power_up();
+    logic [31:0] data;
+
+    write_ok(ADDR_POWER, 32'h1);
+    test_mode = 1'b1;
+    wait (pwr_sw_ack === 1'b1);
+    repeat (60) @(posedge pclk);
+    test_mode = 1'b0;
+    read_ok(ADDR_STATUS, data);
+    if (data[0] !== 1'b1) begin
+      fail($sformatf("power-up held in test mode: STATUS 0x%08h once test_mode falls", data));
+    end
   endtask
 
   // An epoch just over 2^19 cycles, of which only the start is watched. A
@@ -1958,6 +1983,7 @@ module velour_corr_tb;
     expect_packets(sessions[0], 1);
     expect_packets(session, 1);
     test_mode_pulse();
+    test_mode_reset_in_fetch();
   endtask
 
   // In test mode every reset follows its port, so with all resets released a
@@ -1983,6 +2009,29 @@ module velour_corr_tb;
     wait_cycles(20);
     expect_register(ADDR_BATCHES, batches, "BATCHES after a test_mode pulse");
     expect_register(ADDR_EPOCH_STAMP, stamp, "EPOCH_STAMP after a test_mode pulse");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // rst_n in test mode during a configuration fetch
+  // --------------------------------------------------------------------------
+
+  // In test mode rst_n reaches every register straight through the
+  // synchronizer bypasses, the partition's boundary registers among them. A
+  // pulse between two clk edges while the partition fetches its
+  // configuration must leave no request behind, and the partition's
+  // sequencer asserts that every answer it gets was asked for. The fetch
+  // runs from about 7 to 46 cycles after the RUN write. The pulse resets the
+  // whole block, so nothing follows it in the run.
+  task automatic test_mode_reset_in_fetch();
+    write_ok(ADDR_CTRL, 32'h1);
+    wait_cycles(25);
+    test_mode = 1'b1;
+    #1;
+    rst_n = 1'b0;
+    #1;
+    rst_n = 1'b1;
+    wait_cycles(4);
+    test_mode = 1'b0;
   endtask
 
   // --------------------------------------------------------------------------
