@@ -29,6 +29,10 @@ OPENROAD_IMAGE = QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN)
 # Equivalence of the placed netlist with the RTL
 EQUIVALENCE    = tools/eqcheck.sh
 
+# Equivalence of a mutated RTL with the design: level, patch, folder, sources,
+# libraries, LEFs, SDC, black boxes
+EQUIVALENCE_MUTANT = tools/eqcheck_mutant.sh
+
 # Simulation in four states: file list, include folder, top module. A failed
 # check ends the run with exit code 1
 SIMULATE       = $(POPPY) sim --threads $(THREADS) --seed 1 -f $(1) +incdir+$(2) --top $(3)

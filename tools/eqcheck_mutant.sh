@@ -1,0 +1,68 @@
+#!/bin/bash
+# ============================================================================
+# eqcheck_mutant.sh
+# Mutated RTL against the design's RTL with eqcheck
+# ============================================================================
+
+set -euo pipefail
+
+level=$1
+patch_file=$2
+out=$3
+rtl=$4
+libs=$5
+lefs=$6
+sdc=$7
+blackboxes=${8:-}
+threads=${THREADS:-4}
+budget=${BUDGET_S:-1800}
+
+root=$(pwd)
+clocks="clk, sample_clk"
+resets="rst_n: 0, sample_rst_n: 0"
+if [ "$level" = velour_corr ]; then
+  clocks="clk, sample_clk, pclk"
+  resets="rst_n: 0, sample_rst_n: 0, presetn: 0"
+fi
+
+# eqcheck refuses paths through links and inputs in its working folder
+work=$(realpath -m "$out")
+rm -rf "$work"
+mkdir -p "$work/in" "$work/mutant"
+
+# Mutated copy of the sources
+for file in $rtl; do
+  mkdir -p "$work/mutant/$(dirname "$file")"
+  cp "$file" "$work/mutant/$file"
+done
+patch -d "$work/mutant" -p1 --no-backup-if-mismatch < "$patch_file" > "$work/patch.log"
+mutant_rtl=$(for file in $rtl; do printf '%s ' "$work/mutant/$file"; done)
+
+# Reference from the design's RTL
+lib_args=()
+for lib in $libs; do
+  lib_args+=(--lib "$lib")
+done
+box_args=()
+for box in $blackboxes; do
+  box_args+=(--blackbox "$box")
+done
+gatesyn ref --top "$level" "${lib_args[@]}" "${box_args[@]}" \
+  -o "$work/in/ref.v" --findings "$work/in/ref.findings" $rtl > "$work/ref.log" 2>&1
+
+# The mutant, synthesized as the flow synthesizes the level
+gatesyn tools/synth.tcl threads "$threads" top "$level" netlist "$work/in/net.v" sdc "$sdc" \
+  stages "$work/in/stages" blackbox "$blackboxes" libs "$libs" lefs "$lefs" files "$mutant_rtl" \
+  > "$work/synth.log" 2>&1
+
+lib_list=$(for lib in $libs; do printf "'%s', " "$lib"; done | sed 's/, $//')
+sed -e "s|@TOP@|$level|g" -e "s|@LIBS@|$lib_list|" -e "s|@CLOCKS@|$clocks|" -e "s|@RESETS@|$resets|" \
+  -e "s|^threads:.*|threads: $threads|" -e "s|^budget_wall_s:.*|budget_wall_s: $budget|" \
+  "$root/tools/eqcheck_job.yaml" > "$work/job.yaml"
+
+cd "$work"
+status=0
+eqcheck --config job.yaml > eqcheck.out 2>&1 || status=$?
+tail -n 5 eqcheck.out
+echo "exit $status" > exit_code
+exit $status
