@@ -257,6 +257,55 @@ check-block-views-selftest: views flow/check_block_lef.tcl flow/block_netlists.p
 
 .PHONY: check-block-views check-block-views-selftest
 
+# Each module of the joined netlist against its level's final DEF, pin by
+# pin and supplies included. It stands in for LVS of the merged GDS against
+# the joined netlist, whose extractor cannot read the flattened partition in
+# time
+check_joined = python3 scripts/check_joined.py --netlist $(1) --level corr_sw=$(2) --level velour_corr=$(3) \
+  --leave-out 'sg13g2_fill_*' --lef $(HANDOFF_CELL_LEFS)
+
+check-joined: $(VIEWS_DIR)/velour_corr_pg.v scripts/check_joined.py scripts/netlist_spice.py
+	@mkdir -p $(HANDOFF_WORK)/logs
+	$(call check_joined,$<,$(HANDOFF_SW)/corr_sw.def,$(HANDOFF_TOP)/velour_corr.def) | tee $(HANDOFF_WORK)/logs/check_joined.log
+
+# Failing cases: two pins swapped in the partition, a buffer taken out of
+# the top, a missing DEF and a top DEF cut off inside its nets
+JOINED_BAD := $(BUILD)/selftest/joined
+
+define joined_expect_failure
+	if $(call check_joined,$(2),$(3),$(4)) > $(JOINED_BAD)/$(1).log 2>&1; then \
+	  cat $(JOINED_BAD)/$(1).log; echo "joined netlist check passed the bad case $(1)"; exit 1; \
+	fi
+	grep '^FAIL' $(JOINED_BAD)/$(1).log
+	! grep -q '^PASS all' $(JOINED_BAD)/$(1).log
+endef
+
+check-joined-selftest: $(VIEWS_DIR)/velour_corr_pg.v scripts/check_joined.py scripts/netlist_spice.py \
+    tests/cases/joined_bad/break_joined.py
+	rm -rf $(JOINED_BAD)
+	mkdir -p $(JOINED_BAD)
+	python3 tests/cases/joined_bad/break_joined.py --netlist $< --out $(JOINED_BAD) | tee $(JOINED_BAD)/break.log
+	$(call joined_expect_failure,swapped_pins,$(JOINED_BAD)/swapped_pins.v,$(HANDOFF_SW)/corr_sw.def,$(HANDOFF_TOP)/velour_corr.def)
+	grep -q '^FAIL joined netlist corr_sw against corr_sw.def: 2 pins on other nets' $(JOINED_BAD)/swapped_pins.log
+	cell=$$(sed -n 's/^break joined: A0 and A1 of \(\S*\) .*/\1/p' $(JOINED_BAD)/break.log); \
+	  grep -qF "corr_sw: pin $$cell/A0 is on net" $(JOINED_BAD)/swapped_pins.log && \
+	  grep -qF "corr_sw: pin $$cell/A1 is on net" $(JOINED_BAD)/swapped_pins.log
+	grep -q '^PASS joined netlist velour_corr ' $(JOINED_BAD)/swapped_pins.log
+	$(call joined_expect_failure,dropped_instance,$(JOINED_BAD)/dropped_instance.v,$(HANDOFF_SW)/corr_sw.def,$(HANDOFF_TOP)/velour_corr.def)
+	grep -q '^FAIL joined netlist velour_corr against velour_corr.def: 1 instances lost' $(JOINED_BAD)/dropped_instance.log
+	cell=$$(sed -n 's/^break joined: \(\S*\) (sg13g2_buf_1) taken out.*/\1/p' $(JOINED_BAD)/break.log); \
+	  grep -qF "velour_corr: instance $$cell (sg13g2_buf_1) is in velour_corr.def only" $(JOINED_BAD)/dropped_instance.log
+	grep -q '^PASS joined netlist corr_sw ' $(JOINED_BAD)/dropped_instance.log
+	$(call joined_expect_failure,missing_def,$<,$(JOINED_BAD)/missing/corr_sw.def,$(HANDOFF_TOP)/velour_corr.def)
+	grep -q '^FAIL joined netlist corr_sw against corr_sw.def: .*No such file' $(JOINED_BAD)/missing_def.log
+	sed '/^END NETS/,$$d' $(HANDOFF_TOP)/velour_corr.def > $(JOINED_BAD)/velour_corr.def
+	$(call joined_expect_failure,cut_def,$<,$(HANDOFF_SW)/corr_sw.def,$(JOINED_BAD)/velour_corr.def)
+	grep -q '^FAIL joined netlist velour_corr against velour_corr.def: velour_corr.def has no complete NETS section' \
+	  $(JOINED_BAD)/cut_def.log
+	@echo "joined netlist check failed the swapped pins, the lost instance, the missing DEF and the cut DEF, as it must"
+
+.PHONY: check-joined check-joined-selftest
+
 # Hand-off constraints against the committed budgets, and the power intent
 # against the final netlists, supply names against the one with supplies
 check_intent = TOP=velour_corr LEF_FILES="$(TECH_LEFS) $(SRAM_LEFS)" LIB_FILES="$(CELL_LIB_slow) $(SRAM_LIB_slow)" \
@@ -409,8 +458,8 @@ check-handoff-timing-selftest: check-handoff-timing
 # All view checks
 # ----------------------------------------------------------------------------
 
-check-views: check-views-readback check-block-views check-intent check-liberty-timing check-handoff-timing
-check-views-selftest: check-views-readback-selftest check-block-views-selftest check-intent-selftest check-liberty-timing-selftest \
-    check-handoff-timing-selftest
+check-views: check-views-readback check-block-views check-joined check-intent check-liberty-timing check-handoff-timing
+check-views-selftest: check-views-readback-selftest check-block-views-selftest check-joined-selftest check-intent-selftest \
+    check-liberty-timing-selftest check-handoff-timing-selftest
 
 .PHONY: check-views check-views-selftest
