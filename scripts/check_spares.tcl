@@ -295,10 +295,12 @@ unset text
 set excepted [dict create]
 if {[info exists ::env(START_EXCEPT)] && $::env(START_EXCEPT) ne ""} {
   set file [open $::env(START_EXCEPT)]
-  foreach name [regexp -all -inline {"[^"]+",} [read $file]] {
-    dict set excepted [string range $name 1 end-2] 1
-  }
+  set list {}
+  regexp {except\s*=\s*\[([^\]]*)\]} [read $file] -> list
   close $file
+  foreach name [regexp -all -inline {"[^"]+"} $list] {
+    dict set excepted [string range $name 1 end-1] 1
+  }
 }
 
 set orients {N R0 S R180 W R90 E R270 FN MY FS MX FW MXR90 FE MYR90}
