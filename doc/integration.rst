@@ -22,8 +22,10 @@ built from a clean checkout.
 2 Views
 =======
 
-``make views`` writes every hand-off view from the final databases of both
-levels into ``build/views/``, with a MANIFEST that lists each file's checksum
+Release 1.1 is an ECO of release 1.0's layouts (run r12). Its hand-off views
+are written by ``make eco-handoff`` into ``build/eco/views/`` from the ECO's
+final databases, and ``make views`` writes release 1.0's from the final
+databases of both levels into ``build/views/``, with a MANIFEST that lists each file's checksum
 and the commit it came from. ``make check-views`` reads them back, and
 ``make check-views-selftest`` shows that each of its checks fails on a bad
 input, such as views with VDD_SW left out. The views are listed below.
@@ -83,7 +85,43 @@ files beside it::
 
 The partition's folder must hold ``final/`` and ``views/``, and the top's
 ``final/``. By default they are ``build/corr_sw``, ``build/velour_corr`` and
-``build/views``.
+``build/views``. ``make check-views`` also holds each module of
+``velour_corr_pg.v`` to its level's final DEF pin by pin, supplies included
+(``check-joined``), because sign-off's LVS could not take the merged GDS
+against that netlist whole (section 9).
+
+2.1 What release 1.1 changes
+----------------------------
+
+Release 1.1 changes the partition's logic in two places and adds spare
+cells to both levels. A stop requested inside a dump now takes effect once
+no round has begun for 1,023 cycles, so a power-down through POWER.ON
+completes even with sample_clk stopped (Velour-CORR Specification, section
+6.3), and the batch stamp is settled before a batch's last write. Ports,
+pins, outline, taps, supplies, scan chains and the register map are
+unchanged. Every view is written anew from the ECO's layouts, and the chip
+must take all of them again. The differences are listed below.
+
+=========================  =================================================
+View                       Change from release 1.0
+=========================  =================================================
+velour_corr.gds            The partition's patch (415 cells, 375 removed),
+                           157 repair cells, 3,528 spare cells in 108 groups
+                           and the wires rerouted beside them
+velour_corr.lef            Antenna values of four lines; pins, obstructions
+                           and taps unchanged
+Timing models              New arcs from the new layouts (clk insertion at
+                           the slow corner 1.843 to 2.082 ns)
+Netlists, SPEF             New, with the patch and the spares
+sdc/                       One file per mode and corner (section 6.1), with
+                           the insertion of release 1.1
+upf/                       The clamp enable named by the OR clamp's pin B
+=========================  =================================================
+
+The spare cells (Velour-CORR Specification, section 10.5) are tied low,
+have open outputs and are marked dont_touch. They carry no function and
+need nothing from the chip. A later change after the masks takes them in
+metal alone.
 
 3 Supplies and taps
 ===================
@@ -268,21 +306,21 @@ every corner.
 ===========  ======  ===============  ===============  ==========  =======
 Clock        Corner  Model (ns)       Derated (ns)     Skew (ns)   Sinks
 ===========  ======  ===============  ===============  ==========  =======
-clk          slow    1.824 to 2.082   1.732 to 2.186   0.271       10,067
-clk          typ     1.162 to 1.311   1.104 to 1.377   0.157       10,067
-clk          fast    0.782 to 0.884   0.743 to 0.928   0.107       10,067
-pclk         slow    1.689 to 1.832   1.604 to 1.923   0.150       1,557
-pclk         typ     1.063 to 1.179   1.010 to 1.238   0.122       1,557
-pclk         fast    0.721 to 0.818   0.685 to 0.859   0.102       1,557
-sample_clk   slow    0.939 to 0.977   0.892 to 1.025   0.040       65
-sample_clk   typ     0.596 to 0.618   0.566 to 0.649   0.023       65
-sample_clk   fast    0.404 to 0.418   0.384 to 0.439   0.014       65
+clk          slow    1.843 to 2.082   1.751 to 2.186   0.251       10,067
+clk          typ     1.173 to 1.312   1.115 to 1.377   0.145       10,067
+clk          fast    0.791 to 0.884   0.752 to 0.929   0.098       10,067
+pclk         slow    1.694 to 1.839   1.609 to 1.931   0.152       1,557
+pclk         typ     1.066 to 1.180   1.013 to 1.239   0.120       1,557
+pclk         fast    0.722 to 0.818   0.686 to 0.859   0.101       1,557
+sample_clk   slow    0.940 to 0.982   0.893 to 1.031   0.043       65
+sample_clk   typ     0.597 to 0.621   0.567 to 0.652   0.025       65
+sample_clk   fast    0.405 to 0.420   0.384 to 0.441   0.016       65
 ===========  ======  ===============  ===============  ==========  =======
 
 The skew is the spread of the late arrivals in the flat clock tree report of
-release 1.0, whose constraints drive each clock port with an sg13g2_buf_4.
+release 1.1, whose constraints drive each clock port with an sg13g2_buf_4.
 With that driver the late arrivals of ``clk`` at the slow corner lie between
-2.086 and 2.357 ns.
+2.106 and 2.357 ns.
 
 6 Ports
 =======
@@ -320,14 +358,14 @@ They are given below.
 ============  ==========  ==========  ==========
 Clock         slow (ns)   typ (ns)    fast (ns)
 ============  ==========  ==========  ==========
-clk           2.097       1.315       0.870
-pclk          1.841       1.185       0.817
-sample_clk    0.990       0.624       0.420
+clk           2.115       1.326       0.878
+pclk          1.842       1.186       0.818
+sample_clk    0.992       0.626       0.420
 ============  ==========  ==========  ==========
 
-For example, ``m_axis_tready`` has a ``-max`` delay of 6.397 ns and a
-``-min`` delay of 2.097 ns in ``velour_corr_func_slow.sdc``, and 5.170 ns and
-0.870 ns in ``velour_corr_func_fast.sdc``. The aon constraints equal the func
+For example, ``m_axis_tready`` has a ``-max`` delay of 6.415 ns and a
+``-min`` delay of 2.115 ns in ``velour_corr_func_slow.sdc``, and 5.178 ns and
+0.878 ns in ``velour_corr_func_fast.sdc``. The aon constraints equal the func
 ones at the ports, because the two modes differ only inside the block. The
 reset ports, ``test_mode`` and ``scan_en`` have no budget.
 
@@ -394,7 +432,8 @@ request. VDD_SW must therefore be on during scan.
 The block has ten scan chains, each on one clock and one supply, and shifts
 at 25 MHz with ``scan_en`` high. Chain n runs from ``scan_in[n]`` to
 ``scan_out[n]``. The chains are listed below, with their lengths in the
-final netlists of release 1.0.
+final netlists of release 1.0, which release 1.1 keeps. Its spare flops
+stay off the chains.
 
 =====  ==========  ========  ======  ====================================
 Chain  Clock       Domain    Flops   Content

@@ -359,3 +359,9 @@ eco-own-checks: eco-final eco-sources
 	$(MAKE) -k $(ECO_CHECK_VARS) RESET_RTL="$(ECO_RTL_velour_corr)" $(ECO_OWN_CHECKS)
 
 .PHONY: eco-own-checks
+
+# Hand-off views of release 1.1, written from the ECO's final databases
+eco-handoff: eco-final
+	$(MAKE) $(ECO_CHECK_VARS) views check-views
+
+.PHONY: eco-handoff

@@ -5,7 +5,8 @@
 # ============================================================================
 """Writes the [frozen] table of a level's ECO: the release database as the
 start, placement, pins and outline kept, and the cells that the ECO removed
-or resized listed as exceptions. Added cells need no entry."""
+listed as exceptions. Added cells and cells resized in place need no entry,
+and the reason names the resized ones."""
 
 import argparse
 import os
@@ -60,7 +61,9 @@ def main():
         f'start  = "{args.start}"',
         'keep   = ["placement", "pins", "outline"]',
     ]
-    exceptions = sorted(removed) + sorted(resized)
+    # A cell resized in place is no change of placement, and sign-off refuses
+    # an exception that matches no change
+    exceptions = sorted(removed)
     if exceptions:
         lines.append("except = [")
         lines += [f'  "{name}",' for name in exceptions]
@@ -69,7 +72,7 @@ def main():
     if removed:
         reasons.append(f"removes the {len(removed)} gates of the old cones that the patch left without a load")
     if resized:
-        reasons.append(f"and resizes {len(resized)} buffer{'s' if len(resized) > 1 else ''} that its repair round changed")
+        reasons.append(f"and resizes in place {', '.join(sorted(resized))}, which needs no entry")
     lines.append(f'reason = "{", ".join(reasons)}"')
 
     os.makedirs(os.path.dirname(os.path.abspath(args.output)), exist_ok=True)
