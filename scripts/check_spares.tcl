@@ -130,6 +130,15 @@ if {[info exists ::env(PLANT_FAULTS)] && $::env(PLANT_FAULTS)} {
     }
   }
 
+  # A logic cell resized in place, which no ECO report lists
+  foreach inst [$block getInsts] {
+    if {[regexp {^_[0-9]+_$} [$inst getName]] && [[$inst getMaster] getName] eq "sg13g2_inv_1"} {
+      $inst swapMaster [[ord::get_db] findMaster sg13g2_inv_2]
+      fault "start cells" [$inst getName]
+      break
+    }
+  }
+
   set inst [$block findInst spare_${g2}_nand2_0]
   rewire [$inst findITerm VDD] NULL
   fault supplies spare_${g2}_nand2_0/VDD
@@ -291,7 +300,7 @@ if {$first < 0 || $last < 0} {
 set components [split [string range $text $first $last] ";"]
 unset text
 
-# An ECO may remove or resize the cells that its frozen table excepts
+# An ECO may remove the cells that its frozen table excepts
 set excepted [dict create]
 if {[info exists ::env(START_EXCEPT)] && $::env(START_EXCEPT) ne ""} {
   set file [open $::env(START_EXCEPT)]
@@ -303,10 +312,46 @@ if {[info exists ::env(START_EXCEPT)] && $::env(START_EXCEPT) ne ""} {
   }
 }
 
+# A cell that the ECO resized in place keeps its place and orientation, and
+# the ECO's report lists it with both masters. Sign-off's frozen table needs
+# no entry for it, so the report gives it here, whole or not at all
+set resized [dict create]
+if {[info exists ::env(START_RESIZED)] && $::env(START_RESIZED) ne ""} {
+  set file [open $::env(START_RESIZED)]
+  set report [read $file]
+  close $file
+  if {![regexp -line {^cells_resized\s+([0-9]+)\s*$} $report -> count]} {
+    puts "FAIL start cells: no cells_resized count in $::env(START_RESIZED)"
+    exit 1
+  }
+  set at [string first "\ncells_resized:\n" $report]
+  if {$count > 0 && $at < 0} {
+    puts "FAIL start cells: $count cells resized but no whole cells_resized list in $::env(START_RESIZED)"
+    exit 1
+  }
+  if {$count > 0} {
+    foreach line [lrange [split [string range $report [expr {$at + 1}] end] "\n"] 1 end] {
+      if {[string trim $line] eq ""} {
+        break
+      }
+      if {![regexp {^\s+(\S+)\s+(\S+)\s+->\s+(\S+)\s*$} $line -> name from to]} {
+        puts "FAIL start cells: unparsed line of cells_resized in $::env(START_RESIZED): $line"
+        exit 1
+      }
+      dict set resized $name [list $from $to]
+    }
+  }
+  if {[dict size $resized] != $count} {
+    puts "FAIL start cells: [dict size $resized] of $count resized cells listed in $::env(START_RESIZED)"
+    exit 1
+  }
+}
+
 set orients {N R0 S R180 W R90 E R270 FN MY FS MX FW MXR90 FE MYR90}
 set spacers [dict create]
 set moved   {}
 set removed {}
+set kept_resized {}
 set cells   0
 set fillers 0
 foreach component $components {
@@ -331,13 +376,18 @@ foreach component $components {
   }
   if {$inst eq "NULL"} {
     lappend removed $name
-  } elseif {[[$inst getMaster] getName] ne $master || [$inst getLocation] ne [list $x $y] ||
-            [$inst getOrient] ne [dict get $orients $orient]} {
+  } elseif {[$inst getLocation] ne [list $x $y] || [$inst getOrient] ne [dict get $orients $orient]} {
     lappend moved $name
+  } elseif {[[$inst getMaster] getName] ne $master} {
+    if {[dict exists $resized $name] && [dict get $resized $name] eq [list $master [[$inst getMaster] getName]]} {
+      lappend kept_resized $name
+    } else {
+      lappend moved $name
+    }
   }
 }
 verdict [expr {$cells > 0 && [llength $moved] == 0 && [llength $removed] == 0}] \
-  "start cells: $cells in place, [llength $moved] moved or changed[some $moved], [llength $removed] removed[some $removed], [dict size $excepted] excepted by the ECO, $fillers fillers removed"
+  "start cells: $cells in place, [llength $moved] moved or changed[some $moved], [llength $removed] removed[some $removed], [dict size $excepted] excepted by the ECO, [llength $kept_resized] resized in place by the ECO[some $kept_resized], $fillers fillers removed"
 
 # ----------------------------------------------------------------------------
 # Supplies and outline

@@ -21,6 +21,10 @@ SPARES_START_velour_corr ?= $(velour_corr_DIR)/final/velour_corr.def
 SPARES_EXCEPT_corr_sw     ?= signoff/corr_sw_eco.frozen.toml
 SPARES_EXCEPT_velour_corr ?= signoff/velour_corr_eco.frozen.toml
 
+# Cells resized in place, which keep their place: the ECO's report lists them
+SPARES_RESIZED_corr_sw     ?= $(SPARES_PARTITION_DIR)/final/corr_sw_eco_report.txt
+SPARES_RESIZED_velour_corr ?= $(SPARES_TOP_DIR)/final/velour_corr_eco_report.txt
+
 # One session of the check: level, database, log, further variables
 spares_run = FLOW_SETTINGS=flow/$(1).tcl STAGE_IN=$(2) START_DEF=$(SPARES_START_$(1)) SPEC=$(SPARES_SPEC) \
   PLACEMENT_REPORT=$(basename $(3))_placement.json $(4) $(PNR) $(SPARES_SCRIPT) > $(3) 2>&1
@@ -34,7 +38,7 @@ define spares_rules
 check-spares-$(1): $(SPARES_SCRIPT) flow/$(1).tcl $(SPARES_SPEC)
 	@mkdir -p $(SPARES_LOGS)
 	start=$$$$SECONDS; \
-	$$(call spares_run,$(1),$$(SPARES_DIR_$(1))/final/$(1).odb,$(SPARES_LOGS)/$(1).log,START_EXCEPT=$$(SPARES_EXCEPT_$(1))) || status=$$$$?; \
+	$$(call spares_run,$(1),$$(SPARES_DIR_$(1))/final/$(1).odb,$(SPARES_LOGS)/$(1).log,START_EXCEPT=$$(SPARES_EXCEPT_$(1)) START_RESIZED=$$(SPARES_RESIZED_$(1))) || status=$$$$?; \
 	grep -E '^(PASS|FAIL)' $(SPARES_LOGS)/$(1).log || true; \
 	echo "spare cells of $(1): $$$$((SECONDS - start)) s"; \
 	test -z "$$$$status" && grep -q '^PASS all' $(SPARES_LOGS)/$(1).log
