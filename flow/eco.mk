@@ -365,3 +365,10 @@ eco-handoff: eco-final
 	$(MAKE) $(ECO_CHECK_VARS) views check-views
 
 .PHONY: eco-handoff
+
+# The partition's module of release 1.1's joined netlist as SPICE, for LVS of
+# the merged GDS (signoff/velour_corr_eco_joined_lvs.toml)
+eco-joined-spice: eco-final
+	$(MAKE) $(ECO_CHECK_VARS) joined-spice
+
+.PHONY: eco-joined-spice

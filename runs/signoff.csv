@@ -17,6 +17,24 @@ corr_sw,setup_slack_ns,0.064046
 corr_sw,synth_cells,37620
 corr_sw,timed_endpoints,43206
 corr_sw,wire_length_um,3.1914e+06
+corr_sw_eco,bench_dump_from_ns,2.06238e+06
+corr_sw_eco,bench_dump_to_ns,2.07369e+06
+corr_sw_eco,bench_rounds_from_ns,2.07369e+06
+corr_sw_eco,bench_rounds_to_ns,2.09543e+06
+corr_sw_eco,bench_sample_cycles,8.05
+corr_sw_eco,cell_area_um2,962525
+corr_sw_eco,core_area_um2,3.20954e+06
+corr_sw_eco,die_area_um2,3.23226e+06
+corr_sw_eco,excepted_endpoints,7534
+corr_sw_eco,exceptions,10
+corr_sw_eco,hold_slack_ns,0.076131
+corr_sw_eco,max_delays_ns,13.5
+corr_sw_eco,period_ns,8.695
+corr_sw_eco,power_mw,61.9706
+corr_sw_eco,setup_slack_ns,0.137082
+corr_sw_eco,synth_cells,37723
+corr_sw_eco,timed_endpoints,43206
+corr_sw_eco,wire_length_um,3.33838e+06
 velour_corr,bench_dump_from_ns,2.06238e+06
 velour_corr,bench_dump_to_ns,2.07369e+06
 velour_corr,bench_rounds_from_ns,2.07369e+06
@@ -35,3 +53,21 @@ velour_corr,setup_slack_ns,0.729584
 velour_corr,synth_cells,9900
 velour_corr,timed_endpoints,28980
 velour_corr,wire_length_um,1.28687e+06
+velour_corr_eco,bench_dump_from_ns,2.06238e+06
+velour_corr_eco,bench_dump_to_ns,2.07369e+06
+velour_corr_eco,bench_rounds_from_ns,2.07369e+06
+velour_corr_eco,bench_rounds_to_ns,2.09543e+06
+velour_corr_eco,bench_sample_cycles,8.05
+velour_corr_eco,cell_area_um2,316682
+velour_corr_eco,core_area_um2,4.32445e+06
+velour_corr_eco,die_area_um2,4.35236e+06
+velour_corr_eco,excepted_endpoints,9683
+velour_corr_eco,exceptions,20
+velour_corr_eco,hold_slack_ns,0.076436
+velour_corr_eco,max_delays_ns,10.5
+velour_corr_eco,period_ns,8.695
+velour_corr_eco,power_mw,70.9446
+velour_corr_eco,setup_slack_ns,0.72929
+velour_corr_eco,synth_cells,9900
+velour_corr_eco,timed_endpoints,28980
+velour_corr_eco,wire_length_um,1.30051e+06
