@@ -192,50 +192,51 @@ The bound on a stop inside a dump (section 6.3) was reviewed against the
 whole design before its RTL was written, in the same way: stops, dumps,
 incoherent sums, the power sequence, resets, clamps and scan, with concrete
 cases worked through the sequencer. The stamp capture of release 1.1 is
-reviewed with it. Rows marked RTL passed have passed in the testbench of
-release 1.1 (the patched sources), and their checks on the ECO's layouts
-are given in run r12. The findings are listed below.
+reviewed with it. Rows marked passed have passed in the testbench of
+release 1.1 (the patched sources) and in the whole sign-off runs of the
+ECO's layouts, with the project's own checks on its final netlists (run
+r12). The findings are listed below.
 
 ===  ==================================  ========  ==================================  ==================================  ==========
 Row  Failing case                        Severity  Fix                                 Covered by                          Status
 ===  ==================================  ========  ==================================  ==================================  ==========
-E1   With sample_clk stopped inside a    high      A stop pending inside a dump takes  power run, power-down in a stalled  RTL passed
+E1   With sample_clk stopped inside a    high      A stop pending inside a dump takes  power run, power-down in a stalled  passed
      dump, a stop waits for a batch                effect once no round has begun for  dump: fails on release 1.0
      that never comes, so a power-down             1,023 cycles, and ctl_stopped       (STATUS.running still 1 after
      through POWER.ON never completes              rises at most 1,088 cycles after    1,120 cycles, STATUS 0x6) and
      (release 1.0).                                the request (section 6.3).          passes on release 1.1 (r12)
-E2   A stop at the bound cuts a dump     medium    The open sum is discarded and       power run: DISCARDED_SUMS one       RTL passed
+E2   A stop at the bound cuts a dump     medium    The open sum is discarded and       power run: DISCARDED_SUMS one       passed
      after channel 0, so part of an                counted in DISCARDED_SUMS, and no   higher, no stream word, the next
      epoch has reached the incoherent              packet is streamed. The next        start's epoch 0 matching the
      sum and the other channels'                   start's first round zeroes the      model. stops run, RUN set again
      coherent sums are left in the                 lanes, so the sums left in the      (r12)
      store.                                        store are never read (sections
                                                    6.3, 6.4).
-E3   The bound could act while batches   medium    Rounds begin at most 800 cycles     power run, stop at half the sample  RTL passed
+E3   The bound could act while batches   medium    Rounds begin at most 800 cycles     power run, stop at half the sample  passed
      still arrive and discard a dump               apart while batches arrive          rate: the dump finishes, the
      that would have finished.                     (section 5.3), below the bound of   packet matches the model,
                                                    1,023, so the bound acts only       DISCARDED_SUMS unchanged. workload
                                                    below a third of the sample rate.   and steering runs unchanged (r12)
-E4   sample_clk returns within the       medium    The batch starts the dump's round,  power run, sample clock back in a   RTL passed
+E4   sample_clk returns within the       medium    The batch starts the dump's round,  power run, sample clock back in a   passed
      bound, so the dump can still be               which resets the phase, and the     stalled dump: packet matches the
      finished.                                     stop takes effect after the dump    model, DISCARDED_SUMS unchanged
                                                    as in release 1.0 (section 6.3).    (r12)
-E5   RUN is set again within the bound,  medium    The stop request is held until it   stops run, RUN set again in a       RTL passed
+E5   RUN is set again within the bound,  medium    The stop request is held until it   stops run, RUN set again in a       passed
      so a stop and a start meet.                   takes effect, so the bound ends     stalled dump: STATUS.running stays
                                                    the wait and a start follows        1, DISCARDED_SUMS one higher after
                                                    (sections 6.1, 6.3).                the bound, the next epoch 0
                                                                                        matching the model (r12)
-E6   A late strobe arrives with the      medium    The insertion belongs to the dump   stops run, late strobe in a         RTL passed
+E6   A late strobe arrives with the      medium    The insertion belongs to the dump   stops run, late strobe in a         passed
      stop pending, and its insertion               and does not reset the phase, so    stalled dump (phase 244): the stop
      could extend the wait.                        the bound is unchanged. A second    within the same bound,
                                                    strobe cannot come within the       DISCARDED_SUMS one higher,
                                                    bound, because epochs are at least  BATCHES, BUSY_CYCLES and
                                                    7,000 cycles long.                  LOST_SAMPLES unchanged (r12)
-E7   A reset meets the wait.             low       sample_rst_n stops the correlator   stops run, sample_rst_n in a        RTL passed
+E7   A reset meets the wait.             low       sample_rst_n stops the correlator   stops run, sample_rst_n in a        passed
                                                    at once, and rst_n and presetn      stalled dump: stopped 83 cycles
                                                    skip the stop (sections 7.3, 8.5),  after the reset. rst_n and presetn
                                                    as in release 1.0.                  within the wait are not run (r12)
-E8   The change could disturb scan, the  medium    The bound reuses the round-phase    Scan shift of all ten chains, the   planned
+E8   The change could disturb scan, the  medium    The bound reuses the round-phase    Scan shift of all ten chains, the   passed
      clamps or the power cycle.                    counter, so no register is added    power-cycle simulation and
                                                    and the chains, the clamps and the  sign-off's equivalence on the
                                                    isolation are as in release 1.0.    final netlists of the ECO (r12)
@@ -252,7 +253,7 @@ E9   A stop taken while sample_clk is    medium    Not fixed in release 1.1, bec
      stopped, and the bound makes such
      a stop reachable from inside a
      dump.
-E10  The batch stamp is taken on the     low       fill_stamp steps at a batch's       Gated-capture check with the        RTL passed
+E10  The batch stamp is taken on the     low       fill_stamp steps at a batch's       Gated-capture check with the        passed
      edge where it steps, so a                     first write, so the last write      gate's edge before and after the
      simulator's order of events                   takes a value that has stood since  same-edge updates, which fails on
      decides it (section 13.4).                    the first (release 1.1).            release 1.0. workload run stamps

@@ -16,8 +16,9 @@ the ports and registers in the Velour-CORR Interface.
 
 The die is 2,944.80 x 1,477.98 um (4,352,355 um²), a 2:1 rectangle. The
 block uses Metal1 to TopMetal2 and allows no chip routing over it. The
-figures in these notes come from release 1.0 (run r11, commit 68289e4),
-built from a clean checkout.
+figures in these notes come from release 1.1 (run r12, commit 28549bc),
+built from a clean checkout, where they are not marked as release 1.0's
+(run r11, commit 68289e4).
 
 2 Views
 =======
@@ -87,8 +88,12 @@ The partition's folder must hold ``final/`` and ``views/``, and the top's
 ``final/``. By default they are ``build/corr_sw``, ``build/velour_corr`` and
 ``build/views``. ``make check-views`` also holds each module of
 ``velour_corr_pg.v`` to its level's final DEF pin by pin, supplies included
-(``check-joined``), because sign-off's LVS could not take the merged GDS
-against that netlist whole (section 9).
+(``check-joined``). Sign-off's LVS compares the merged GDS with that
+netlist (configurations ``velour_corr_joined_lvs`` and
+``velour_corr_eco_joined_lvs``, ``--only lvs``) and takes the partition as a
+black box whose own run passed, so inside the partition the comparison is
+made in two parts: its GDS against its netlist by its own LVS, and its
+module of the joined netlist against its DEF by ``check-joined`` (section 9).
 
 2.1 What release 1.1 changes
 ----------------------------
@@ -162,20 +167,21 @@ VDD_AO   4       2,648.76     1,272.20
 
 The static drop inside the block at the peak load (section 8.6 of the
 specification) is given below, from the sign-off power analysis of release
-1.0 at the typical corner. The block's budget is 1.6% at the peak load (2% at
+1.1 at the typical corner (run r12; release 1.0 differed by at most 0.002
+points). The block's budget is 1.6% at the peak load (2% at
 1.25 times the peak), 0.8% for each level. The chip's drop from its supply
 to the taps is not part of this budget and must be held by the chip.
 
 ======  ===========  ===========  ==============  ===========================
 Net     Partition    Top level    Block in all    Left of the block's 1.6%
 ======  ===========  ===========  ==============  ===========================
-VDD_SW  0.472%       0.133%       0.604%          0.996%
+VDD_SW  0.470%       0.133%       0.603%          0.997%
 VDD_AO               0.060%       0.060%          1.540%
-VSS     0.444%       0.166%       0.610%          0.990%
+VSS     0.443%       0.166%       0.609%          0.991%
 ======  ===========  ===========  ==============  ===========================
 
-The power in the peak window is 61.88 mW on VDD_SW (the partition) and
-8.97 mW on VDD_AO (70.85 mW for the whole block), so the peak currents are
+The power in the peak window is 61.97 mW on VDD_SW (the partition) and
+8.97 mW on VDD_AO (70.94 mW for the whole block), so the peak currents are
 about 52 mA on VDD_SW, 7.5 mA on VDD_AO and 59 mA on VSS at 1.20 V.
 
 4 Power-down and power-up
@@ -476,20 +482,28 @@ The chip provides the items below.
 9 Open items
 ============
 
-The items below are open at release 1.0.
+The items below are open at release 1.1.
 
 =======================================  ===============================================
 Item                                     Figure
 =======================================  ===============================================
-Testbench time                           83 to 110 s against the 40 s that the sign-off
-                                         bench asks for (release 1.0); no effect on
-                                         the block's function or timing
+Testbench time                           50 to 52 s against the 40 s that the sign-off
+                                         bench asks for (run r12; 83 to 110 s in r11);
+                                         no effect on the block's function or timing
 Timing models on outputs                 Pessimistic by the clock reconvergence credit
                                          that a model cannot carry: 35 ps on clk
                                          outputs, up to 136 ps on scan_out at the slow
                                          corner
 Abstract in a chip flow                  Not yet used in a chip-level placement, route
                                          or DRC
-Joined netlist with supply connections   Not compared with the whole GDS; each level's
-                                         netlist was, by sign-off's LVS
+Restart after a stop with sample_clk     Software sets CTRL.RUN again only once
+stopped (review row E9)                  sample_clk runs, or clears and sets it again
+                                         when BATCHES does not advance (Velour-CORR
+                                         Specification, section 13.4); not fixed in
+                                         release 1.1
+Joined netlist with supply connections   Sign-off's LVS passes the merged GDS against
+                                         it with the partition as a black box; the
+                                         partition's inside is compared in two parts
+                                         (its own LVS, and check-joined against its
+                                         DEF), not by one run
 =======================================  ===============================================

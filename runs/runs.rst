@@ -26,6 +26,8 @@ r10  04a6e89  corr_sw      GDS        +0.064  0    +0.071  0         0    914,17
 r10  04a6e89  velour_corr  GDS        +0.597  0    +0.091  0         0    299,138     flat skew 0.288 ns; SIGNOFF PASS
 r11  68289e4  corr_sw      GDS        +0.064  0    +0.071  0         0    914,178     release 1.0; SIGNOFF PASS, release run
 r11  68289e4  velour_corr  GDS        +0.730  0    +0.076  0         0    298,360     shift-mode ECO; SIGNOFF PASS, release run
+r12  28549bc  corr_sw      ECO        +0.137  0    +0.076  0         0    962,525     release 1.1 patch and spares; SIGNOFF PASS
+r12  28549bc  velour_corr  ECO        +0.729  0    +0.076  0         0    316,682     release 1.1 spares; SIGNOFF PASS
 ===  =======  ===========  =========  ======  ===  ======  ========  ===  ==========  ==========================================
 
 Layout pictures of the placed levels: ``corr_sw_placed.png`` (r02) and
@@ -33,7 +35,9 @@ Layout pictures of the placed levels: ``corr_sw_placed.png`` (r02) and
 ``corr_sw_routed.png`` and ``velour_corr_routed.png`` (r10, reduced to 1,200
 pixels wide and 64 colours from the flow's pictures); of the whole block
 from its merged GDS: ``velour_corr_block.png`` (r11, ``make image-block``,
-reduced the same way). The DRC column
+reduced the same way). Release 1.1's routed ECO layouts with the spares in
+magenta and the patch in green: ``corr_sw_eco_routed.png`` and
+``velour_corr_eco_routed.png`` (r12, ``make eco-images``). The DRC column
 is the router's own count; the sign-off DRC of each level is in its record.
 From r09 on, WNS and hold are the sign-off slack check's worst over every
 mode and corner.

@@ -32,70 +32,122 @@ section 10.1, at 52% utilization of the r09 areas: a core of 2,940.96 x
 1,470.42 um (4,324,446 um2) in a die of 2,944.80 x 1,477.98 um
 (4,352,355 um2).
 
+Release 1.1 is an ECO of release 1.0's layouts: a stop requested inside a
+dump no longer waits for a batch without limit, so a power-down through
+POWER.ON completes with sample_clk stopped (specification, section 6.3),
+the batch stamp is settled before a batch's last write, and both levels
+carry spare cells for later metal-only changes (section 10.5). The RTL of
+release 1.0 stays as it is, and the change ships as the patches in
+[eco/](eco/), which `make eco-final` takes onto the released databases.
+Release 1.1 is commit 28549bc. From a clean checkout of it with an empty
+build folder, `make signoff` rebuilt release 1.0 and the ECO, ran the
+project's own checks and the views of both releases, and ended SIGNOFF PASS
+on all four configurations (`corr_sw`, `velour_corr`, `corr_sw_eco`,
+`velour_corr_eco`); the release runs (`signoff run ... --release`) are
+recorded in run r12, section 9. Run r12 gives the failing case on release
+1.0, the ECO's figures, the spares, the sign-off results and the findings
+of a reading of release 1.0.
+
+What changed since release 1.0:
+
+* The sequencer's stop takes effect once no round has begun for 1,023
+  cycles, and `ctl_stopped` comes at most 1,088 cycles after the request
+  (specification, section 6.3; interface, sections 5.6, 11, 12.3 and 12.5).
+  The new cases of the power and stops runs fail on release 1.0 and pass
+  on release 1.1.
+* The batch buffer steps its stamp at a batch's first write, so the
+  gated-clock capture of the stamp no longer depends on the order of
+  events (`make gated-capture`, which fails on release 1.0's batch buffer
+  with a late clock-gate model).
+* The partition's layout takes the patch (415 cells, 375 removed), 157
+  repair cells and 2,628 spare cells in 81 groups; the top's takes 900
+  spare cells in 27 groups and no logic change. Placement, pins and outline
+  of release 1.0 are kept, as sign-off's frozen check shows at both levels.
+* The power intent names the clamp enable by a pin that synthesis keeps,
+  the hand-off constraints come per mode and corner, sign-off's LVS passes
+  the merged GDS against the joined netlist, and the mutants that survived
+  release 1.0 have tests or proofs (r12, section 7).
+* Every hand-off view is written anew from the ECO's databases
+  (`make eco-handoff`), and the chip must take all of them again
+  (integration notes, section 2.1).
+
 Release 1.0 is commit 68289e4. From a clean checkout of it,
 `make signoff` rebuilt both levels to GDS, ran the project's own checks,
 built and read back the hand-off views and ended SIGNOFF PASS on the
 partition (29 checks) and on the top (31 checks, the partition's level
 included), and the release runs (`signoff run ... --release`) then ended
 SIGNOFF PASS at both levels. Run r11 records the release, the first
-candidate that failed at the top, and the fix. The figures are recorded in
-[runs/signoff.csv](runs/signoff.csv).
+candidate that failed at the top, and the fix. The figures of both
+releases are recorded in [runs/signoff.csv](runs/signoff.csv).
 
 Closed: every target of the table below that the sign-off command judges,
-the project's own checks (scan shift through all ten chains, the four-state
-reset check, the final-netlist power cycle, flat timing in every mode and
-corner, the flat clock tree, strict antennas across the partition edge),
-the kit's extra DRC rules on the release top and on the partition, whose
-layout release 1.0 repeats, and the hand-off views with their read-back.
+at both releases; the project's own checks on both releases' final netlists
+and GDS (scan shift through all ten chains, the four-state reset check, the
+final-netlist power cycle, flat timing in every mode and corner, the flat
+clock tree, strict antennas across the partition edge, the spare cells);
+the kit's extra DRC rules on both levels of each release; and the hand-off
+views with their read-back.
 
 Open:
 
-* The testbench takes 83 to 110 s against the 40 s that the sign-off bench
-  asks for. It is listed in [signoff/pending](signoff/pending) with its
-  figure, and run r10 gives the cause.
-* Mutants that survive (one of the partition's 30, three or four of the
-  top's 30) are listed in runs r09 and r11; both levels are above the
-  specification's bars.
+* The testbench takes 50 to 52 s in the four whole runs of r12 (83 to
+  110 s in r11, on a loaded machine) against the 40 s that the sign-off
+  bench asks for. It is listed in [signoff/pending](signoff/pending) with
+  its figure, and run r10 gives the cause.
+* A stop taken while sample_clk is stopped can leave the next start without
+  a first sample if sample_clk returns only after its strobe (review row
+  E9, specification section 13.4, with its workaround). `make stale-enable`
+  keeps the failing case as a known miss of both releases.
+* Mutants that survive (one or two of the partition's 30, two of the top's
+  30 in the r12 draws) are neither killed nor proved equivalent; r12,
+  section 7.3, gives each with its proof's outcome. Both levels are above
+  the specification's bars.
 * The timing models are pessimistic on outputs by the clock reconvergence
-  credit that a model cannot carry (up to 136 ps at the slow corner), and
-  the hand-off constraints' hold values are pessimistic at the slow corner
-  (integration notes, sections 2 and 6.1).
-* The abstract has not been used in a chip-level placement or route, and the
-  joined netlist with supply connections has not been compared with the GDS
-  as a whole (each level's was, by sign-off's LVS).
+  credit that a model cannot carry (up to 136 ps at the slow corner)
+  (integration notes, section 6.1).
+* The abstract has not been used in a chip-level placement or route. The
+  partition's inside in the merged GDS is compared with the joined netlist
+  in two parts (its own LVS, and `make check-joined` against its DEF), not
+  by one run.
 
 ## Targets and results
 
 Each figure names its run record in [runs/](runs/) and the commit it was
-built from. Release 1.0 (run r11) rebuilt both levels from a clean checkout
-of commit 68289e4 and ran the project's own checks, the views and the
-sign-off command on them.
+built from. Release 1.1 (run r12) rebuilt release 1.0 and the ECO from a
+clean checkout and ran the project's own checks, the views and the
+sign-off command on them; the table gives release 1.1's figures, with
+release 1.0's in r11. Cell counts and utilization count the spare cells
+apart from the function's cells.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock, every mode and corner | 115 MHz | sign-off setup slack +0.064 ns (partition, the test-mode reset tree in shift mode; +0.862 ns in func), +0.730 ns (top, func; +1.151 ns in shift); flat +0.772 ns on clk at the slow corner | r11, 68289e4 | met |
-| Hold, every mode and corner | no negative slack | sign-off +0.071 ns (partition), +0.076 ns (top); flat +0.072 ns on clk at the fast corner | r11, 68289e4 | met |
-| Flat timing across both routed levels | no negative slack in func, aon, shift at slow, typical, fast | 36 of 36 clock and corner rows pass, paths through the partition pins included | r11, 68289e4 | met |
-| Cycles per sample | at most 8.2 | 8.05 | r11, 68289e4, workload run | met |
-| Testbench | eight runs pass, under 40 s together | 8 of 8 pass in the sign-off bench, 83 to 110 s in all in the four sign-off runs | r11, 68289e4 | passes; time missed |
-| Coverage | 90% of lines and branches | partition 100% of lines, 99.6% of branches; top 99.2% and 98.8% | r11, 68289e4 | met |
-| Mutants | 85% of all, 70% of control | partition 29 of 30 and 18 of 20; top 27 of 30 and 20 of 20 (26 of 30 in its release run) | r11, 68289e4 | met; survivors in r11 |
-| Four-state reset check | no control output unknown after any reset | 8 of 8 resets clean; fails on a removed reset | r11, 68289e4 | met |
-| Scan shift | every chain shifts | 10 of 10 chains, length and order, final netlists | r11, 68289e4 | met |
-| Final-netlist power cycle | switched outputs unknown while off, no block output or always-on flop unknown, two epochs matching the model after reload | PASS all 14 checks, R3, R7 and R8 | r11, 68289e4 | met |
-| Placed cells | estimate about 31,000, corrected to about 61,000 (specification, section 5.6) | 61,704 routed (48,289 partition, 13,415 top) at LAGS 48 | r11, 68289e4 | estimate corrected, not met; corrected size met |
-| Synthesized cells | at most 81,000 and 12,000 | 37,620 partition, 9,900 top, macros aside | r11, 68289e4 | met |
-| Utilization, die area | 52%, die at most 4,400,000 um2 | 52.28% of the core, routed; die 4,352,355 um2 | r11, 68289e4 | met |
-| Pin sides, macro orientation, layers, scan chains | plan's floorplan | all met at both levels | r11, 68289e4 | met |
-| Clock insertion, skew | at most 3.0 ns, 0.6 ns, every corner | flat over all 10,067 clk sinks: 2.086 to 2.357 ns and 0.271 ns (slow), up to 1.470 ns and 0.157 ns (typical), up to 0.976 ns and 0.107 ns (fast) | r11, 68289e4 | met |
-| Routing | no violation | 0 router markers, 0 antenna violations, both levels | r11, 68289e4 | met |
-| Antennas across the partition edge | no marker of the stricter deck | 0 markers on the top's GDS (44 on 8 gates with the boundary diodes taken out of the r09 GDS) | r11, 68289e4 | met |
-| The kit's extra DRC rules | no marker | partition: drc PASS, 0 markers in the 272 extra-rule categories (r10, 11,925 s; release 1.0 repeats its layout); release top: drc PASS, 862 rules, 0 markers (1,144 s) | r10, 04a6e89; r11, 68289e4 | met |
-| Power, rounds and dump windows | reported | partition 61.88 mW (rounds), 48.35 mW (dump); top 70.85 mW (rounds, with the partition's 61.88 mW), its own cells 9.46 mW (dump) | r11, 68289e4 | reported |
-| Static IR drop | at most 0.8% on every rail, both windows | partition 0.472% on VDD_SW and 0.444% on VSS (rounds), 0.439% and 0.416% (dump); top 0.133% VDD_SW, 0.060% VDD_AO, 0.166% VSS (rounds), 0.062% VDD_AO and 0.075% VSS from its own cells (dump) | r11, 68289e4 | met |
-| Hand-off views | GDS, LEF, Liberty, netlists, SPEF, SDC, UPF, read back | all built by make views; make check-views passes and fails on each bad input, the timing models within 18 ps of flat timing at each corner | r11, 68289e4 | met |
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 29 checks, DRC and LVS included; release run: SIGNOFF PASS, 29 checks (38 min 59 s) | r11, 68289e4 | met |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 31 checks, DRC, LVS, the partition's level and the die-area goal included; release run: SIGNOFF PASS, 31 checks (26 min 5 s) | r11, 68289e4 | met |
+| Stop and power-down without batches | stop within 1,024 cycles of the request, `ctl_stopped` within 1,088 cycles, power-down completes with sample_clk stopped | new cases of the power and stops runs pass; on release 1.0 the power-down never completes (STATUS 0x6) | r12, 28549bc | met |
+| Core clock, every mode and corner | 115 MHz | sign-off setup slack +0.137 ns (partition, the test-mode reset in shift mode; +0.789 ns in func), +0.729 ns (top, func; +1.527 ns in shift); flat +0.636 ns on clk at the slow corner | r12, 28549bc | met |
+| Hold, every mode and corner | no negative slack | sign-off +0.076 ns (partition), +0.076 ns (top); flat +0.077 ns on clk at the fast corner | r12, 28549bc | met |
+| Flat timing across both routed levels | no negative slack in func, aon, shift at slow, typical, fast | 36 of 36 clock and corner rows pass, paths through the partition pins included | r12, 28549bc | met |
+| Cycles per sample | at most 8.2 | 8.05 | r12, 28549bc, workload run | met |
+| Testbench | eight runs pass, under 40 s together | 8 of 8 pass in the sign-off bench, 50 to 52 s in all in the four r12 sign-off runs | r12, 28549bc | passes; time missed |
+| Coverage | 90% of lines and branches | partition 100% of lines, 99.6% of branches; top 99.2% and 98.8% | r12, 28549bc | met |
+| Mutants | 85% of all, 70% of control | partition 29 of 30 and 18 of 20; top 28 of 30 and 20 of 20 | r12, 28549bc | met; survivors in r12, section 7.3 |
+| Four-state reset check | no control output unknown after any reset | 8 of 8 resets clean on the patched RTL; fails on a removed reset | r12, 28549bc | met |
+| Scan shift | every chain shifts | 10 of 10 chains, length and order, final netlists, spare flops off the chains | r12, 28549bc | met |
+| Final-netlist power cycle | switched outputs unknown while off, no block output or always-on flop unknown, two epochs matching the model after reload | PASS all 14 checks, R3, R7 and R8, spare flops among the 8,932 | r12, 28549bc | met |
+| Placed cells | estimate about 31,000, corrected to about 61,000 (specification, section 5.6) | 61,901 routed function cells (48,486 partition, 13,415 top) and 3,528 spare cells (2,628 and 900) at LAGS 48 | r12, 28549bc | estimate corrected, not met; corrected size met |
+| Synthesized cells | at most 81,000 and 12,000 | 37,723 partition (patched RTL), 9,900 top, macros aside | r12, 28549bc | met |
+| Utilization, die area | 52%, die at most 4,400,000 um2 | 52.32% of the core for the function's cells, 53.82% with the spares; die 4,352,355 um2 | r12, 28549bc | met |
+| Spare cells | groups in both domains, kinds from the logic's mix (specification, section 10.5) | 81 groups on VDD_SW (46,605 um2, 1.45% of the partition's core), 27 on VDD_AO (18,322 um2, 1.68% of the always-on area), worst distance to a group 184 and 190 um; `make check-spares` passes | r12, 28549bc | met |
+| ECO | frozen placement, pins and outline; equivalence with the patched RTL | frozen and equiv pass at both levels; partition 3,200 cells added, 375 removed, 1 resized, 0 moved, 2,909 nets rerouted; top 900, 0, 0, 0 and 641 | r12, 28549bc | met |
+| Pin sides, macro orientation, layers, scan chains | plan's floorplan | all met at both levels, unchanged from release 1.0 | r12, 28549bc | met |
+| Clock insertion, skew | at most 3.0 ns, 0.6 ns, every corner | flat over all 10,067 clk sinks: 2.106 to 2.357 ns and 0.251 ns (slow), 1.325 to 1.471 ns and 0.145 ns (typical), 0.878 to 0.976 ns and 0.098 ns (fast) | r12, 28549bc | met |
+| Routing | no violation | 0 router markers, 0 antenna violations, both levels | r12, 28549bc | met |
+| Antennas across the partition edge | no marker of the stricter deck | 0 markers on the top's GDS | r12, 28549bc | met |
+| The kit's extra DRC rules | no marker | partition: drc PASS, 3 of 3 items (1,519 s); top: drc PASS, 3 of 3 items (1,044 s) | r12, 28549bc | met |
+| Power, rounds and dump windows | reported | partition 61.97 mW (rounds), 48.43 mW (dump); top 70.94 mW (rounds, with the partition's 61.97 mW), its own cells 9.46 mW (dump) | r12, 28549bc | reported |
+| Static IR drop | at most 0.8% on every rail, both windows | partition 0.470% on VDD_SW and 0.443% on VSS (rounds), 0.431% and 0.405% (dump); top 0.133% VDD_SW, 0.060% VDD_AO, 0.166% VSS (rounds), 0.133%, 0.061% and 0.167% (dump) | r12, 28549bc | met |
+| Hand-off views | GDS, LEF, Liberty, netlists, SPEF, SDC per mode and corner, UPF, read back | all rebuilt from the ECO by make eco-handoff; make check-views passes and fails on each bad input, the timing models within 18 ps and the constraints within 21 ps of flat timing at each corner | r12, 28549bc | met |
+| LVS of the merged GDS | the joined netlist with supplies against the whole GDS | sign-off LVS PASS, 11 of 11 items, the partition taken by its own passing run; make check-joined passes | r12, 28549bc | met, in two parts inside the partition |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 30 checks, frozen, equivalence, DRC and LVS included; release run in r12, section 9 | r12, 28549bc | RELEASE_SW |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 32 checks, frozen, equivalence, DRC, LVS, the partition's level and the die-area goal included; release run in r12, section 9 | r12, 28549bc | RELEASE_TOP |
 
 ## Hand-off
 
