@@ -1131,21 +1131,21 @@ scan flop is 24.8% of the logic cells, a22oi 20.5%, o21ai 14.1%, nand2
 11.6% and inv 8.1%, and the top's mix is close to it. The groups are given
 below.
 
-==============  ==============  ==============  =====================
-Kind            Partition group Top group       Reduced group (both)
-==============  ==============  ==============  =====================
-sdfrbpq_1       6               8               0
-a22oi_1         5               5               1
-nand2_1         4               3               1
-o21ai_1         3               1               1
-inv_1           2               2               1
-nor2_1          1               2               1
-a21oi_1         1               1               1
-xnor2_1         1               1               1
-mux2_1          1               1               1
-buf_2           1               1               1
-tielo           10              11              3
-==============  ==============  ==============  =====================
+==============  ================  ==============  =====================
+Kind            Partition group   Top group       Reduced group (both)
+==============  ================  ==============  =====================
+sdfrbpq_1       6                 8               0
+a22oi_1         5                 5               1
+nand2_1         4                 3               1
+o21ai_1         3                 1               1
+inv_1           2                 2               1
+nor2_1          1                 2               1
+a21oi_1         1                 1               1
+xnor2_1         1                 1               1
+mux2_1          1                 1               1
+buf_2           1                 1               1
+tielo           10                11              3
+==============  ================  ==============  =====================
 
 A reduced group, without flops, stands where the rows are nearly full, such
 as the channels between the delay-line SRAMs. Every input of a spare is tied
@@ -1374,9 +1374,9 @@ The items below are open.
 ================================  ===========================================
 Item                              State
 ================================  ===========================================
-Testbench time                    The eight runs take about 100 s together
-                                  against 40 s (section 13.1, runs r10 and
-                                  r12)
+Testbench time                    The eight runs take 50 to 110 s together,
+                                  by the machine's load, against 40 s
+                                  (section 13.1, runs r10 to r12)
 Start after a stop with           No batch is correlated (run r12, Velour-
 sample_clk stopped                CORR Design Review, row E9)
 ================================  ===========================================
@@ -1393,8 +1393,8 @@ The known weaknesses of the present design are the following.
   never takes effect and a power-down through POWER.ON hangs (``presetn``
   and ``rst_n`` still power the partition down, because they skip the
   stop). Release 1.1 bounds the wait by the ECO of section 6.3.
-* The eight testbench runs take about 100 s together, against the 40 s that
-  the sign-off bench allows. The steering run alone takes about 60 s,
+* The eight testbench runs take 50 to 110 s together, by the machine's load
+  (runs r11 and r12), against the 40 s that the sign-off bench allows. The steering run alone takes about 60 s,
   because it needs 300 strobes at epochs of at least 7,000 cycles, and every
   run waits through a first epoch of 115,000 cycles after reset. A first
   epoch that takes EPOCH_CYCLES at once, and a MIN_EPOCH_CYCLES derived for
