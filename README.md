@@ -201,8 +201,14 @@ image-block` (the picture above) and the `-selftest` targets of each own check.
 `make stale-enable` runs a known miss of the RTL on both releases (a stop
 and the next start's strobe while sample_clk is stopped) and fails once the
 miss is gone.
-The kit's extra DRC rules run from `signoff/*.extra_rules.toml`, each with
-`signoff run ... --only drc` and its own `--out`.
+The kit's extra DRC rules run from `signoff/*.extra_rules.toml` (release
+1.0's levels and the ECO's), each with `signoff run ... --only drc` and its
+own `--out`. Sign-off's LVS of the merged GDS against the joined netlist
+runs from `signoff/velour_corr_joined_lvs.toml` (after `make views
+joined-spice`) and `signoff/velour_corr_eco_joined_lvs.toml` (after `make
+eco-handoff eco-joined-spice`), with `--only lvs` and its own `--out`.
+`make check-spares` holds both ECO layouts' spare cells to the
+specification, and `make check-spares-selftest` shows each item failing.
 
 `make eco-final` takes the RTL patches in [eco/](eco/) onto the released
 layouts of both levels without a new implementation. The patched sources are
