@@ -186,12 +186,15 @@ its placed netlist, the early sign-off of both levels, the four-state reset
 check and the failing cases of the floorplan and reset checks. `.ci/run`
 installs what is missing and calls it.
 
-`make signoff` rebuilds both levels to GDS and writes the sign-off source
+`make signoff` rebuilds both levels of release 1.0 to GDS, takes the ECO
+of release 1.1 onto them (`make eco-final`) and writes the sign-off source
 points. It then runs the project's own checks on the final netlists and GDS
-(scan shift, reset, power cycle, flat clock tree, flat timing, strict
-antennas), builds and checks the hand-off views, and beside them runs the
-sign-off command on the partition and then on the top;
-`SIGNOFF_FLAGS=--record` records the figures. Other entry points: `make
+of both releases (scan shift, reset, power cycle, flat clock tree, flat
+timing, strict antennas, and the spare cells on the ECO), builds and checks
+the hand-off views of both, and beside them runs the sign-off command on
+the partition and then on the top of each release (`corr_sw`,
+`velour_corr`, `corr_sw_eco`, `velour_corr_eco`); `SIGNOFF_FLAGS=--record`
+records the figures. From a clean checkout it took 35 min 30 s (run r12). Other entry points: `make
 synth`, `make place`, `make final`, `make eco`, `make check-floorplan`,
 `make flat-timing`, `make flat-timing-final`, `make power-cycle`, `make
 clock-tree-flat`, `make antenna-strict` (a stricter copy of the kit's
