@@ -487,7 +487,7 @@ The items below are open at release 1.1.
 =======================================  ===============================================
 Item                                     Figure
 =======================================  ===============================================
-Testbench time                           50 to 52 s against the 40 s that the sign-off
+Testbench time                           50 to 56 s against the 40 s that the sign-off
                                          bench asks for (run r12; 83 to 110 s in r11);
                                          no effect on the block's function or timing
 Timing models on outputs                 Pessimistic by the clock reconvergence credit

@@ -564,14 +564,48 @@ long as the miss is there. In this build it failed on both releases::
 9 Release runs
 ==============
 
-RELEASE_RUNS
+Release 1.1 is commit 28549bc: the sources of the runs of section 5, with
+the spare check's fix, the recorded figures of the ECO levels, the
+configurations of the joined-netlist LVS and of the ECO's extra DRC rules,
+and the pending row of the joined LVS removed. From a clean checkout of it
+with an empty build folder, ``make signoff`` ran once, and then the release
+runs, one a configuration, side by side with their own out folders (4, 4,
+4 and 3 cores). A CI run of the same commit passed (16 passed, 4 min). The
+verdicts are listed below.
+
+=====================================  ============================================  ===========
+Run                                    Verdict                                       Wall time
+=====================================  ============================================  ===========
+make signoff                           all four configurations SIGNOFF PASS (29,     35 min 30 s
+                                       31, 31 and 33 checks), every own check and
+                                       view check passed, every failing case failed
+signoff run corr_sw --release          SIGNOFF PASS, 29 checks, release              24 min 36 s
+signoff run corr_sw_eco --release      SIGNOFF PASS, 31 checks, release              25 min 33 s
+signoff run velour_corr --release      SIGNOFF PASS, 31 checks, release              15 min 31 s
+signoff run velour_corr_eco --release  SIGNOFF PASS, 33 checks, release              20 min 57 s
+=====================================  ============================================  ===========
+
+The figures of the release runs equal those of section 5 (the same final
+DEFs, byte for byte, in both builds), and every record check passed within
+its 2%. The mutants check gave the same counts as in section 5 (the
+partition 29 of 30 and 18 of 20, the top 28 of 30 and 20 of 20). The eight
+testbench runs took 51 to 56 s in the release runs, run four at a time, and
+50 to 52 s in ``make signoff``. Each release run notes that the kit's extra
+DRC rules are left out above 10,000 cells; they ran apart (section 5.5 for
+release 1.1, r10 and r11 for release 1.0). The pending list of the release
+commit holds the testbench time alone::
+
+   SIGNOFF PASS corr_sw: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+   SIGNOFF PASS corr_sw_eco: 31 passed; not applicable: levels, goals, faults
+   SIGNOFF PASS velour_corr: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS velour_corr_eco: 33 passed; not applicable: faults
 
 10 What was not run, and what stays open
 ========================================
 
-* The testbench takes 50 to 52 s in the four whole runs of section 5, on a
-  machine otherwise idle (83 to 110 s in r11, on a loaded one), against
-  the 40 s that the sign-off bench asks for. It stays in the pending list
+* The testbench takes 50 to 52 s in the four whole runs of section 5 and
+  51 to 56 s in the release runs (83 to 110 s in r11, on a loaded machine),
+  against the 40 s that the sign-off bench asks for. It stays in the pending list
   with its figure (r10 gives the cause).
 * E9 (section 8) is not fixed.
 * Mutants: the partition's cs_rdata without a reset, its read-tag mutant,

@@ -43,8 +43,8 @@ Release 1.1 is commit 28549bc. From a clean checkout of it with an empty
 build folder, `make signoff` rebuilt release 1.0 and the ECO, ran the
 project's own checks and the views of both releases, and ended SIGNOFF PASS
 on all four configurations (`corr_sw`, `velour_corr`, `corr_sw_eco`,
-`velour_corr_eco`); the release runs (`signoff run ... --release`) are
-recorded in run r12, section 9. Run r12 gives the failing case on release
+`velour_corr_eco`); the release runs (`signoff run ... --release`) then
+ended SIGNOFF PASS on all four (run r12, section 9). Run r12 gives the failing case on release
 1.0, the ECO's figures, the spares, the sign-off results and the findings
 of a reading of release 1.0.
 
@@ -90,7 +90,7 @@ views with their read-back.
 
 Open:
 
-* The testbench takes 50 to 52 s in the four whole runs of r12 (83 to
+* The testbench takes 50 to 56 s in the whole and release runs of r12 (83 to
   110 s in r11, on a loaded machine) against the 40 s that the sign-off
   bench asks for. It is listed in [signoff/pending](signoff/pending) with
   its figure, and run r10 gives the cause.
@@ -126,7 +126,7 @@ apart from the function's cells.
 | Hold, every mode and corner | no negative slack | sign-off +0.076 ns (partition), +0.076 ns (top); flat +0.077 ns on clk at the fast corner | r12, 28549bc | met |
 | Flat timing across both routed levels | no negative slack in func, aon, shift at slow, typical, fast | 36 of 36 clock and corner rows pass, paths through the partition pins included | r12, 28549bc | met |
 | Cycles per sample | at most 8.2 | 8.05 | r12, 28549bc, workload run | met |
-| Testbench | eight runs pass, under 40 s together | 8 of 8 pass in the sign-off bench, 50 to 52 s in all in the four r12 sign-off runs | r12, 28549bc | passes; time missed |
+| Testbench | eight runs pass, under 40 s together | 8 of 8 pass in the sign-off bench, 50 to 56 s in all in the eight r12 sign-off runs | r12, 28549bc | passes; time missed |
 | Coverage | 90% of lines and branches | partition 100% of lines, 99.6% of branches; top 99.2% and 98.8% | r12, 28549bc | met |
 | Mutants | 85% of all, 70% of control | partition 29 of 30 and 18 of 20; top 28 of 30 and 20 of 20 | r12, 28549bc | met; survivors in r12, section 7.3 |
 | Four-state reset check | no control output unknown after any reset | 8 of 8 resets clean on the patched RTL; fails on a removed reset | r12, 28549bc | met |
@@ -146,8 +146,8 @@ apart from the function's cells.
 | Static IR drop | at most 0.8% on every rail, both windows | partition 0.470% on VDD_SW and 0.443% on VSS (rounds), 0.431% and 0.405% (dump); top 0.133% VDD_SW, 0.060% VDD_AO, 0.166% VSS (rounds), 0.133%, 0.061% and 0.167% (dump) | r12, 28549bc | met |
 | Hand-off views | GDS, LEF, Liberty, netlists, SPEF, SDC per mode and corner, UPF, read back | all rebuilt from the ECO by make eco-handoff; make check-views passes and fails on each bad input, the timing models within 18 ps and the constraints within 21 ps of flat timing at each corner | r12, 28549bc | met |
 | LVS of the merged GDS | the joined netlist with supplies against the whole GDS | sign-off LVS PASS, 11 of 11 items, the partition taken by its own passing run; make check-joined passes | r12, 28549bc | met, in two parts inside the partition |
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 30 checks, frozen, equivalence, DRC and LVS included; release run in r12, section 9 | r12, 28549bc | RELEASE_SW |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 32 checks, frozen, equivalence, DRC, LVS, the partition's level and the die-area goal included; release run in r12, section 9 | r12, 28549bc | RELEASE_TOP |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 31 checks, frozen, equivalence, DRC and LVS included; release run: SIGNOFF PASS, 31 checks (25 min 33 s); release 1.0's partition: SIGNOFF PASS, 29 checks, release | r12, 28549bc | met |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 33 checks, frozen, equivalence, DRC, LVS, the partition's level and the die-area goal included; release run: SIGNOFF PASS, 33 checks (20 min 57 s); release 1.0's top: SIGNOFF PASS, 31 checks, release | r12, 28549bc | met |
 
 ## Hand-off
 
