@@ -16,7 +16,10 @@ The whole routed block, drawn from its merged GDS (run r11, release 1.0): the pa
 `corr_sw` (cyan outline) fills the west four fifths with its twelve SRAM
 strips (blue) and the lanes' cells, and the always-on top holds the east
 fifth with its two incoherent buffers. TopMetal1 straps run north to south,
-TopMetal2 straps east to west.
+TopMetal2 straps east to west. Release 1.1's routed partition, with its
+spare cells in magenta and the ECO's patch in green, is
+[runs/corr_sw_eco_routed.png](runs/corr_sw_eco_routed.png) (run r12), and
+the top's is [runs/velour_corr_eco_routed.png](runs/velour_corr_eco_routed.png).
 
 The specification is in [doc/specification.rst](doc/specification.rst), the
 ports and registers in [doc/interface.rst](doc/interface.rst), the review
@@ -151,19 +154,23 @@ apart from the function's cells.
 
 ## Hand-off
 
-`make views` writes the views that chip integration takes into
-`build/views/`, from the final databases of both levels: the GDS of the
+`make eco-handoff` writes the views of release 1.1 that chip integration
+takes into `build/eco/views/`, from the ECO's final databases of both
+levels, and `make views` writes release 1.0's into `build/views/`: the GDS of the
 whole block, its abstract (LEF) with the supply pins VDD_SW, VDD_AO and VSS
 at the TopMetal2 taps, timing models (Liberty) at the slow, typical and fast
 corners, the hierarchical netlist and the netlist with supply connections,
 SPEF of both levels at each corner, port constraints (SDC) of the modes
-func, aon and shift, the power intent (UPF) of both domains, and a MANIFEST
-with the checksums and the commit. `make check-views` reads them back: the
+func, aon and shift at each corner, the power intent (UPF) of both domains,
+and a MANIFEST with the checksums and the commit. `make check-views` reads
+them back (with the same variables as `make eco-handoff` for release 1.1): the
 abstract and the timing models load, their supply pins match the power
 intent, their signal pins match the netlist, the taps lie on the sign-off
-source points, every cell's supply pins are connected, the constraints match
-the committed budgets, and each timing model's port slack agrees with flat
-timing of the routed levels within 30 ps at each corner.
+source points, every cell's supply pins are connected, every name of the
+power intent resolves in the final netlist, each module of the joined
+netlist matches its level's final DEF, the constraints match the committed
+budgets, and each timing model's and each constraint file's port slack
+agrees with flat timing of the routed levels within 30 ps at its corner.
 `make check-views-selftest` shows each of these checks failing on a bad
 input, among them views with VDD_SW left out. The integration notes give
 the supplies, sequences, clocks, budgets, scan chains and views in full.
