@@ -571,7 +571,8 @@ and the pending row of the joined LVS removed. From a clean checkout of it
 with an empty build folder, ``make signoff`` ran once, and then the release
 runs, one a configuration, side by side with their own out folders (4, 4,
 4 and 3 cores). A CI run of the same commit passed (16 passed, 4 min). The
-verdicts are listed below.
+verdicts are listed below, and ``r12_release_checks.txt`` holds the check
+lines of the four release runs.
 
 =====================================  ============================================  ===========
 Run                                    Verdict                                       Wall time
