@@ -259,6 +259,7 @@ include scripts/antenna_strict.mk
 # ----------------------------------------------------------------------------
 
 include flow/eco.mk
+include flow/eco_metal.mk
 -include scripts/eco_images.mk
 
 # ----------------------------------------------------------------------------

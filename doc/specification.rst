@@ -602,8 +602,9 @@ measured 48,289 and 13,460 (61,749 in all).
 6.1 Start rule
 --------------
 
-The correlator starts whenever it is idle, RUN is set (``ctl_run`` high) and
-its sample side is out of reset. Every RUN after reset, after power-up or
+The correlator starts whenever it is idle, RUN is set (``ctl_run`` high),
+its sample side is out of reset and, from release 1.2, its sample side has
+seen the last stop (section 6.5). Every RUN after reset, after power-up or
 after a stop is therefore a start. So is the return of the sample side after
 a ``sample_rst_n`` of its own, which stops the correlator at once and
 discards the epoch in flight (section 7.3). Samples that arrive while the
@@ -613,9 +614,9 @@ the batch buffer stay empty until then. The steps of a start are given below.
 ===============  =============================================================
 Cycle            Step
 ===============  =============================================================
-Start            Idle, ctl_run high and the sample side out of reset.
-                 ctl_stopped falls (at the port one cycle later), and the
-                 status counters are cleared
+Start            Idle, ctl_run high, the sample side out of reset and its
+                 enable seen low (section 6.5). ctl_stopped falls (at the
+                 port one cycle later), and the status counters are cleared
 Start + 1 on     40 config requests, one a cycle (channels 0 to 7, fields 0 to
                  4), then 4 cycles for the last answer. Strobes in this time
                  are ignored
@@ -735,6 +736,69 @@ is written without reading, so nothing from before the stop enters it. A
 finished sum that is being read out when VDD_SW goes off is streamed to
 its end.
 
+6.5 Start after a stop with sample_clk stopped
+---------------------------------------------
+
+The sample side learns of a start and a stop only through the level of its
+enable, which it samples with ``sample_clk``. A stop lowers the enable, and
+the sample side marks the next written sample as sample 0 once it has seen
+the enable low on one of its edges. If ``sample_clk`` is stopped from before
+the stop until after the next start has raised the enable again, the sample
+side never sees the enable low. It then marks no sample 0, the batch buffer
+discards every sample of the start, and no batch is correlated while
+STATUS.running reads 1. Releases 1.0 and 1.1 have this behaviour (Velour-CORR
+Design Review, row E9).
+
+From release 1.2 the enable as the sample side sees it (the output of its
+synchronizer) is brought back into clk through a two-flop synchronizer, and
+a start waits until it reads low. A stop itself does not wait for it, so the
+stop and power-down bounds of section 6.3 hold with ``sample_clk`` stopped.
+The wait has no bound in clk cycles, because without ``sample_clk`` there
+are no samples to correlate. Once ``sample_clk`` runs, the sample side
+lowers its enable on its second rising edge, and the start follows within 4
+clk cycles, that is at most two sample periods and 4 clk cycles (about 23
+cycles) after its first rising edge. With ``sample_clk`` at its rate the
+sample side answers within the 64 cycles of the stop's drain, so a start
+right after a stop is not delayed.
+
+While the start waits, the correlator stays idle and ``ctl_stopped`` stays
+high. STATUS.running reads 1 because RUN is set, BATCHES and BUSY_CYCLES
+keep the values of the last run, LOST_SAMPLES does not change, and strobes
+are not taken, so nothing is dumped and STROBE_PHASE reads 1,023 at each
+strobe. The outcome of each event that can meet the wait is given below.
+
+============================  ================================================
+Event during the wait         Outcome
+============================  ================================================
+``sample_clk`` returns        The start follows within the bound above and
+                              takes the first strobe after its config fetch
+                              (section 6.1). The first sample written after
+                              that strobe is sample 0
+``sample_clk`` never returns  The correlator stays idle with RUN set.
+                              Software may clear RUN, which ends the wait
+                              with nothing to stop (STATUS.running falls
+                              once the top has settled), or power down
+RUN cleared and set again     The wait goes on. No stop is needed, since the
+                              correlator is idle
+Power-down through POWER.ON   The sequencer clears RUN and finds the
+                              correlator stopped, so the power-down
+                              completes at once. Power-up resets the sample
+                              side, which then starts from the enable low
+``sample_rst_n``              The sample side's reset clears its enable, the
+                              wait ends, and the start follows the sample
+                              side's release (section 7.3), which itself
+                              needs ``sample_clk``
+``rst_n`` or ``presetn``      The partition is reset and powered down as in
+                              section 7.3. After a reset of the partition's
+                              clk side alone, the synchronizer takes up the
+                              enable that the sample side still holds within
+                              2 cycles, as fast as the sample side's reset
+                              state, so no start slips through
+Test mode                     The synchronizer's flops are scan flops on a
+                              clk chain of VDD_SW (section 7.5). The wait
+                              applies in test mode as in functional mode
+============================  ================================================
+
 7 Clocks, resets and modes
 ==========================
 
@@ -767,6 +831,8 @@ Crossing             Signals                               Scheme
 ===================  ====================================  ===================
 sample_clk to clk    FIFO write pointer                    Gray, 2 flops
 clk to sample_clk    FIFO read pointer, sample enable      Gray, 2 flops
+sample_clk to clk    Sample enable as the sample side      2 flops
+                     sees it (release 1.2)
 pclk to clk          RUN, clamp request, arm and epoch     2 flops, four-phase
                      length requests                       handshake
 pclk to clk          Staging values, EPOCH_CYCLES          Held stable while

@@ -5,49 +5,60 @@
 
 ECO_DIR        := $(BUILD)/eco
 ECO_SRC        := $(ECO_DIR)/src
-ECO_PATCHES    := $(sort $(wildcard eco/*.patch))
 ECO_PYTHON     ?= python3
+
+# Release 1.1 is the first two patches. Later patches belong to later
+# releases, which build their own copies of the sources
+ECO_PATCHES    := eco/01_stop_bound.patch eco/02_stamp_capture.patch
 
 # ----------------------------------------------------------------------------
 # Patched sources
 # ----------------------------------------------------------------------------
 
 # The source trees are copied, and so is every other tree or file that a
-# patch names, so that the released files stay as they are
-ECO_TOUCHED    := $(if $(ECO_PATCHES),$(shell sed -n 's|^+++ b/\([^[:space:]]*\).*|\1|p' $(ECO_PATCHES)))
-ECO_TREES      := $(sort rtl model tb constraints $(foreach file,$(ECO_TOUCHED),$(firstword $(subst /, ,$(file)))))
-ECO_TREE_FILES := $(shell find $(ECO_TREES) -type f 2>/dev/null)
+# patch names, so that the released files stay as they are. Arguments:
+# variable prefix, build folder, patches
+define eco_source_rules
 
-$(ECO_DIR)/src.md5: $(ECO_PATCHES) $(ECO_TREE_FILES) FORCE
-	$(call content_stamp,$(ECO_TREES))
+$(1)_TOUCHED    := $$(if $(3),$$(shell sed -n 's|^+++ b/\([^[:space:]]*\).*|\1|p' $(3)))
+$(1)_TREES      := $$(sort rtl model tb constraints $$(foreach file,$$($(1)_TOUCHED),$$(firstword $$(subst /, ,$$(file)))))
+$(1)_TREE_FILES := $$(shell find $$($(1)_TREES) -type f 2>/dev/null)
+
+$(2)/src.md5: $(3) $$($(1)_TREE_FILES) FORCE
+	$$(call content_stamp,$$($(1)_TREES))
 
 # The marker holds the checksums of the patched trees, so that a stage
 # behind it is redone only on new content
-$(ECO_SRC)/patched.md5: $(ECO_DIR)/src.md5
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r $(ECO_TREES) $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do \
-	  echo "eco: $$patch"; \
-	  patch -p1 -d $(ECO_SRC) --batch --forward --no-backup-if-mismatch < $$patch || exit 1; \
-	done 2>&1 | tee $(ECO_DIR)/patch.log
-	cd $(ECO_SRC) && find $(ECO_TREES) -type f | LC_ALL=C sort | xargs md5sum > patched.md5.new
-	mv $(ECO_SRC)/patched.md5.new $@
+$(2)/src/patched.md5: $(2)/src.md5
+	rm -rf $(2)/src
+	mkdir -p $(2)/src
+	cp -r $$($(1)_TREES) $(2)/src/
+	for patch in $(3); do \
+	  echo "eco: $$$$patch"; \
+	  patch -p1 -d $(2)/src --batch --forward --no-backup-if-mismatch < $$$$patch || exit 1; \
+	done 2>&1 | tee $(2)/patch.log
+	cd $(2)/src && find $$($(1)_TREES) -type f | LC_ALL=C sort | xargs md5sum > patched.md5.new
+	mv $(2)/src/patched.md5.new $$@
+
+# Design descriptions of both levels on the patched sources, for sign-off
+$(2)/designs/corr_sw.json: designs/corr_sw.json $(2)/src/patched.md5 scripts/eco_design.py
+	python3 scripts/eco_design.py $$< $(2)/src $$@
+
+$(2)/designs/design.json: design.json $(2)/src/patched.md5 scripts/eco_design.py
+	python3 scripts/eco_design.py $$< $(2)/src $$@
+
+endef
+
+$(eval $(call eco_source_rules,ECO,$(ECO_DIR),$(ECO_PATCHES)))
 
 eco-src: $(ECO_SRC)/patched.md5
 
-# Design descriptions of both levels on the patched sources, for sign-off
-$(ECO_DIR)/designs/corr_sw.json: designs/corr_sw.json $(ECO_SRC)/patched.md5 scripts/eco_design.py
-	python3 scripts/eco_design.py $< $(ECO_SRC) $@
-
-$(ECO_DIR)/designs/design.json: design.json $(ECO_SRC)/patched.md5 scripts/eco_design.py
-	python3 scripts/eco_design.py $< $(ECO_SRC) $@
-
 eco-sources: eco-src $(ECO_DIR)/designs/corr_sw.json $(ECO_DIR)/designs/design.json
 
-# Files that a patch adds join the list of their folder
-eco_new_files   = $(foreach file,$(filter-out $(1),$(filter %.sv,$(ECO_TOUCHED))),$(if $(filter $(dir $(file)),$(dir $(1))),$(file)))
-eco_sources     = $(addprefix $(ECO_SRC)/,$(1) $(call eco_new_files,$(1)))
+# Files that a patch adds join the list of their folder. Arguments: files,
+# variable prefix, source folder
+eco_new_files   = $(foreach file,$(filter-out $(1),$(filter %.sv,$($(2)_TOUCHED))),$(if $(filter $(dir $(file)),$(dir $(1))),$(file)))
+eco_sources     = $(addprefix $(if $(3),$(3),$(ECO_SRC))/,$(1) $(call eco_new_files,$(1),$(if $(2),$(2),ECO)))
 
 ECO_RTL_corr_sw     := $(call eco_sources,$(RTL_corr_sw))
 ECO_RTL_velour_corr := $(call eco_sources,$(RTL_velour_corr))
