@@ -17,7 +17,7 @@ ECO_PATCHES    := eco/01_stop_bound.patch eco/02_stamp_capture.patch
 
 # The source trees are copied, and so is every other tree or file that a
 # patch names, so that the released files stay as they are. Arguments:
-# variable prefix, build folder, patches
+# variable prefix, build folder, patches, bench runs that the patches add
 define eco_source_rules
 
 $(1)_TOUCHED    := $$(if $(3),$$(shell sed -n 's|^+++ b/\([^[:space:]]*\).*|\1|p' $(3)))
@@ -42,10 +42,10 @@ $(2)/src/patched.md5: $(2)/src.md5
 
 # Design descriptions of both levels on the patched sources, for sign-off
 $(2)/designs/corr_sw.json: designs/corr_sw.json $(2)/src/patched.md5 scripts/eco_design.py
-	python3 scripts/eco_design.py $$< $(2)/src $$@
+	python3 scripts/eco_design.py $$< $(2)/src $$@ $(foreach run,$(4),--plusarg +test=$(run))
 
 $(2)/designs/design.json: design.json $(2)/src/patched.md5 scripts/eco_design.py
-	python3 scripts/eco_design.py $$< $(2)/src $$@
+	python3 scripts/eco_design.py $$< $(2)/src $$@ $(foreach run,$(4),--plusarg +test=$(run))
 
 endef
 

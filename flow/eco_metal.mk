@@ -7,7 +7,11 @@ METAL_DIR     := $(BUILD)/eco2
 METAL_SRC     := $(METAL_DIR)/src
 METAL_PATCHES := $(ECO_PATCHES) eco/03_enable_seen.patch
 
-$(eval $(call eco_source_rules,METAL,$(METAL_DIR),$(METAL_PATCHES)))
+# The bench of release 1.2 runs the starts after a stop with sample_clk
+# stopped as a run of its own
+METAL_RUNS    := stale_enable
+
+$(eval $(call eco_source_rules,METAL,$(METAL_DIR),$(METAL_PATCHES),$(METAL_RUNS)))
 
 metal-src: $(METAL_SRC)/patched.md5
 
@@ -64,19 +68,24 @@ METAL_MAP         := eco/03_enable_seen.tcl
 METAL_STAGE       := $(corr_sw_ECO_STAGE) SDC_FILE=$(METAL_SRC)/$(SDC_corr_sw)
 METAL_PARTITION   := $(METAL_DIR)/corr_sw
 
+# The stage reads the patched constraints, which come with the sources
+METAL_SDC_ALL := $(addprefix $(METAL_SRC)/,$(SDC_ALL_corr_sw))
+
+$(METAL_SDC_ALL): $(METAL_SRC)/patched.md5 ;
+
 $(METAL_PARTITION)/metal/metal.md5: $(METAL_MAP) $(STAGE_COMMON) flow/corr_sw.tcl flow/eco_metal.tcl \
-    flow/eco_common.tcl $(METAL_SRC)/patched.md5 $(ECO_LIBS_corr_sw) $(ECO_FAST_corr_sw) FORCE
+    flow/metal_blockage.py flow/eco_common.tcl $(METAL_SDC_ALL) $(ECO_LIBS_corr_sw) $(ECO_FAST_corr_sw) FORCE
 	$(call eco_stamp,,$(METAL_START) $(ECO_DIR)/corr_sw/final/corr_sw.spef)
 
 $(METAL_PARTITION)/metal/corr_sw_metal.odb: $(METAL_PARTITION)/metal/metal.md5
-	$(METAL_STAGE) STAGE_IN=$(METAL_START) METAL_MAP=$(METAL_MAP) RESULT_DIR=$(@D) \
-	  $(PNR) flow/eco_metal.tcl 2>&1 | tee $(@D)/metal.log
+	$(METAL_STAGE) STAGE_IN=$(METAL_START) START_DEF=$(basename $(METAL_START)).def METAL_MAP=$(METAL_MAP) \
+	  METAL_PYTHON=$(KLAYOUT_PYTHON) RESULT_DIR=$(@D) $(PNR) flow/eco_metal.tcl 2>&1 | tee $(@D)/metal.log
 
 metal-change: $(METAL_PARTITION)/metal/corr_sw_metal.odb
 
 # Final database, DEF, netlist and extracted timing
 $(METAL_PARTITION)/final/final.md5: $(METAL_PARTITION)/metal/corr_sw_metal.odb $(STAGE_COMMON) flow/corr_sw.tcl \
-    flow/finish.tcl $(ECO_LIBS_corr_sw) $(ECO_FAST_corr_sw) FORCE
+    flow/finish.tcl $(METAL_SDC_ALL) $(ECO_LIBS_corr_sw) $(ECO_FAST_corr_sw) FORCE
 	$(call content_stamp,)
 
 $(METAL_PARTITION)/final/corr_sw.odb: $(METAL_PARTITION)/final/final.md5
@@ -100,3 +109,114 @@ METAL_FIGURES := $(METAL_PARTITION)/metal/corr_sw_metal_figures.txt $(METAL_PART
 metal-final-corr_sw: $(METAL_PARTITION)/final/corr_sw.gds $(METAL_FIGURES)
 
 .PHONY: metal-change metal-final-corr_sw
+
+# ----------------------------------------------------------------------------
+# Equivalence of the changed partition
+# ----------------------------------------------------------------------------
+
+# The final netlist against the synthesized netlist of the three patches
+metal-equiv: $(METAL_PARTITION)/final/corr_sw.odb $(corr_sw_METAL_NETLIST)
+	EQUIVALENCE_REFERENCE=$(corr_sw_METAL_NETLIST) EQUIVALENCE_NETLIST=$(METAL_PARTITION)/final/corr_sw.v \
+	  $(EQUIVALENCE) corr_sw $(METAL_PARTITION) "$(METAL_RTL_corr_sw)" "$(CELL_LIB_slow) $(SRAM_LIB_slow)" "$(BLACKBOX_corr_sw)"
+
+# The check must fail release 1.1's final netlist, which lacks patch 03, as
+# not equivalent (exit 1) rather than on its setup
+metal-equiv-selftest: $(corr_sw_METAL_NETLIST)
+	@mkdir -p $(METAL_DIR)/selftest
+	status=0; \
+	EQUIVALENCE_REFERENCE=$(corr_sw_METAL_NETLIST) EQUIVALENCE_NETLIST=$(ECO_DIR)/corr_sw/final/corr_sw.v \
+	  EQUIVALENCE_WORK=$(METAL_DIR)/selftest/equivalence \
+	  $(EQUIVALENCE) corr_sw $(METAL_PARTITION) "$(METAL_RTL_corr_sw)" "$(CELL_LIB_slow) $(SRAM_LIB_slow)" "$(BLACKBOX_corr_sw)" \
+	  > $(METAL_DIR)/selftest/equiv.log 2>&1 || status=$$?; \
+	if [ $$status -ne 1 ]; then \
+	  tail -5 $(METAL_DIR)/selftest/equiv.log; echo "FAIL equivalence selftest: exit $$status on release 1.1's netlist"; exit 1; \
+	fi
+	@echo "PASS equivalence selftest: release 1.1's netlist is not equivalent to the three patches"
+
+.PHONY: metal-equiv metal-equiv-selftest
+
+# ----------------------------------------------------------------------------
+# Partition views for the top
+# ----------------------------------------------------------------------------
+
+# As for the earlier releases: one session a corner, from constraints
+# without a driving cell
+METAL_VIEWS      := $(METAL_PARTITION)/views
+METAL_VIEW_SDC   := $(patsubst constraints/%,$(METAL_VIEWS)/sdc/%,$(SDC_ALL_corr_sw))
+METAL_VIEW_STAGE := SDC_FILE=$(METAL_VIEWS)/sdc/$(notdir $(SDC_corr_sw)) STAGE_IN=$(METAL_PARTITION)/final/corr_sw.odb \
+                    RESULT_DIR=$(METAL_VIEWS)
+
+$(METAL_VIEWS)/sdc/%.sdc: $(METAL_SRC)/patched.md5
+	@mkdir -p $(@D)
+	grep -v 'set_driving_cell' $(METAL_SRC)/constraints/$*.sdc > $@
+
+$(METAL_VIEWS)/corr_sw.lef: $(METAL_PARTITION)/final/corr_sw.odb flow/views.tcl $(METAL_VIEW_SDC)
+	$(corr_sw_STAGE) $(METAL_VIEW_STAGE) VIEW=lef $(PNR) flow/views.tcl 2>&1 | tee $(@D)/lef.log
+
+define metal_view_rule
+$(METAL_VIEWS)/corr_sw_$(1).lib: $(METAL_PARTITION)/final/corr_sw.odb flow/views.tcl $(METAL_VIEW_SDC)
+	FLOW_SETTINGS=flow/corr_sw.tcl LIB_FILES="$$(CELL_LIB_$(1)) $$(SRAM_LIB_$(1))" $$(METAL_VIEW_STAGE) VIEW=$(1) \
+	  $$(PNR) flow/views.tcl 2>&1 | tee $$(@D)/$(1).log
+endef
+$(foreach corner,$(CORNERS),$(eval $(call metal_view_rule,$(corner))))
+
+$(METAL_VIEWS)/corr_sw.gds: $(METAL_PARTITION)/final/corr_sw.gds
+	cp $< $@
+
+# A metal-only change keeps the abstract: only antenna values may differ
+$(METAL_VIEWS)/corr_sw_lef.rpt: $(METAL_VIEWS)/corr_sw.lef
+	@{ echo "# generated by flow/eco_metal.mk"; \
+	  if cmp -s $(ECO_VIEWS)/corr_sw.lef $<; then \
+	    echo "the partition's LEF equals release 1.1's"; \
+	  elif cmp -s <($(call ECO_LEF_SHAPES,$(ECO_VIEWS)/corr_sw.lef)) <($(call ECO_LEF_SHAPES,$<)); then \
+	    echo "the partition's LEF differs from release 1.1's in antenna values or obstructions only:"; \
+	    diff $(ECO_VIEWS)/corr_sw.lef $< | head -60 || true; \
+	  else \
+	    echo "the partition's LEF differs from release 1.1's in its outline or pins:"; \
+	    diff $(ECO_VIEWS)/corr_sw.lef $< | head -40 || true; \
+	    exit 1; \
+	  fi; } > $@.new
+	mv $@.new $@
+	cat $@
+
+metal-views: $(METAL_VIEWS)/corr_sw.lef $(METAL_VIEWS)/corr_sw_lef.rpt $(METAL_VIEWS)/corr_sw.gds \
+  $(foreach corner,$(CORNERS),$(METAL_VIEWS)/corr_sw_$(corner).lib)
+
+.PHONY: metal-views
+
+# ----------------------------------------------------------------------------
+# Top
+# ----------------------------------------------------------------------------
+
+# The top's logic does not change, so it keeps release 1.1's database, DEF,
+# netlist and extraction, and only its GDS takes the partition's new one.
+# Its synthesis from the three patches must equal release 1.1's
+METAL_TOP       := $(METAL_DIR)/velour_corr
+METAL_TOP_FILES := velour_corr.odb velour_corr.def velour_corr.v velour_corr.spef \
+                   $(foreach corner,$(CORNERS),velour_corr_$(corner).spef) velour_corr_area.txt
+METAL_GDS_velour_corr := $(subst $(PARTITION_VIEWS)/,$(METAL_VIEWS)/,$(GDS_CELLS_velour_corr))
+
+$(METAL_TOP)/final/kept.txt: $(addprefix $(ECO_DIR)/velour_corr/final/,$(METAL_TOP_FILES)) \
+    $(velour_corr_METAL_NETLIST) $(velour_corr_ECO_NETLIST)
+	@mkdir -p $(@D)
+	cp $(addprefix $(ECO_DIR)/velour_corr/final/,$(METAL_TOP_FILES)) $(@D)/
+	{ echo "# generated by flow/eco_metal.mk"; \
+	  if cmp -s $(velour_corr_ECO_NETLIST) $(velour_corr_METAL_NETLIST); then \
+	    echo "the top's synthesis of the three patches equals release 1.1's"; \
+	  else \
+	    echo "the top's synthesis of the three patches differs from release 1.1's"; exit 1; \
+	  fi; \
+	  echo "kept from release 1.1: $(METAL_TOP_FILES)"; } > $@.new
+	mv $@.new $@
+	cat $@
+
+$(METAL_TOP)/final/velour_corr.gds: $(METAL_TOP)/final/kept.txt flow/gds.py $(METAL_GDS_velour_corr)
+	$(KLAYOUT_PYTHON) flow/gds.py --def $(METAL_TOP)/final/velour_corr.def --tech $(PLATFORM_DIR)/sg13g2.lyt \
+	  --lefs $(abspath $(subst $(PARTITION_VIEWS)/,$(METAL_VIEWS)/,$(LEFS_velour_corr))) --cells $(METAL_GDS_velour_corr) \
+	  --output $@ 2>&1 | tee $(@D)/gds.log
+
+metal-final-velour_corr: $(METAL_TOP)/final/velour_corr.gds
+
+metal-final: metal-final-corr_sw metal-views metal-final-velour_corr
+
+.PHONY: metal-final-velour_corr metal-final

@@ -4,7 +4,8 @@
 # Design description of a level on patched sources
 # ============================================================================
 """Writes a copy of a design description whose RTL, model and bench files
-point at the patched copy of the sources wherever that copy holds them."""
+point at the patched copy of the sources wherever that copy holds them, with
+the bench runs that the patches add."""
 
 import argparse
 import json
@@ -22,6 +23,8 @@ def main():
     parser.add_argument("design")
     parser.add_argument("source_dir")
     parser.add_argument("output")
+    parser.add_argument("--plusarg", action="append", default=[],
+                        help="a bench run that the patched bench adds to the list")
     args = parser.parse_args()
 
     with open(args.design) as handle:
@@ -31,6 +34,7 @@ def main():
     design["model"] = patched(design["model"], args.source_dir)
     bench = design["bench"]
     bench["files"] = [patched(path, args.source_dir) for path in bench["files"]]
+    bench["plusargs"] = bench["plusargs"] + [plusarg for plusarg in args.plusarg if plusarg not in bench["plusargs"]]
     moved = sum(path.startswith(args.source_dir) for path in design["files"] + bench["files"])
     if moved == 0:
         sys.exit(f"no file of {args.design} found in {args.source_dir}")
