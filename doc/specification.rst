@@ -1239,12 +1239,16 @@ Share of area       1.45% of the core      1.68% of the always-on area
 Spares are counted apart from the function's cells in every cell count and
 utilization figure of the project. A metal-only change takes the nearest
 group that has the kinds it needs. The dont_touch mark is cleared on the
-spare and its tie net, the tied input is cut from the tie and joined to its
-function net, and the open output is routed to its loads. The spare flop
-takes its clock from the nearest clock leaf net and its reset from the
-level's reset net, and with its scan enable left tied low it stays off the
-chains. The router then rebuilds only the touched nets, and no base layer
-changes.
+spare, each input that the function needs is cut from its tie and joined to
+its function net, and the open output is routed to its loads. An input that
+the function does not need stays on its tie. A spare flop takes its clock
+from a leaf net of its own clock's tree near its group, its reset from a
+reset net of its level that stays within the fanout limit of 8, and joins
+a scan chain of its own domain and clock, with its scan enable on the scan
+enable tree. The router then rebuilds only the touched nets, and no base
+layer changes. A tie whose loads a change took all may be left with none.
+The spares that a change uses are listed in its run record, and the rest
+stay as described above.
 
 11 Power grid
 =============
