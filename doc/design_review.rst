@@ -240,14 +240,14 @@ E8   The change could disturb scan, the  medium    The bound reuses the round-ph
      clamps or the power cycle.                    counter, so no register is added    power-cycle simulation and
                                                    and the chains, the clamps and the  sign-off's equivalence on the
                                                    isolation are as in release 1.0.    final netlists of the ECO (r12)
-E9   A stop taken while sample_clk is    medium    Not fixed in release 1.1, because   stale_enable run (make              open
-     stopped leaves the sample side's              a fix needs an acknowledge of the   stale-enable): no batch in 6,220
-     enable high as the sample side                enable from the sample side.        cycles on both releases, and the
-     sees it. If RUN is set again and              Software sets RUN again only once   restart with sample_clk running
-     sample_clk returns only after the             sample_clk runs, or clears and      correlates 19 batches with epoch 0
-     next start's strobe, no first                 sets it again when BATCHES does     matching the model (r12)
-     sample is marked and the                      not advance (section 13.4).
-     correlator never correlates
+E9   A stop taken while sample_clk is    medium    Not fixed in release 1.1. Release   stale_enable run, sample_clk back   passed
+     stopped leaves the sample side's              1.2 brings the enable as the        after the strobe: fails on release
+     enable high as the sample side                sample side sees it back into clk   1.1 (BATCHES 0 in the wait and
+     sees it. If RUN is set again and              through a two-flop synchronizer,    after the next strobe, no packet)
+     sample_clk returns only after the             and a start waits until it reads    and passes on release 1.2 (6
+     next start's strobe, no first                 low (section 6.5), made in metal    batches from that strobe, epoch 0
+     sample is marked and the                      from spare cells.                   matching the model). Rows E11 to
+     correlator never correlates                                                       E19 (r13)
      (BATCHES stays 0). Release 1.0 has
      it after any stop with sample_clk
      stopped, and the bound makes such
@@ -261,6 +261,85 @@ E10  The batch stamp is taken on the     low       fill_stamp steps at a batch's
                                                                                        equivalence of the ECO (r12)
 ===  ==================================  ========  ==================================  ==================================  ==========
 
-Row E9 is a weakness of both releases that the review of the bound found.
-It is listed in section 13.4 of the specification with its workaround, and
-its failing case stays in the project as a known miss.
+Row E9 is a weakness of releases 1.0 and 1.1 that the review of the bound
+found. Release 1.2 fixes it (section 5).
+
+5 Review of the release 1.2 change
+==================================
+
+The start's wait for the sample side (section 6.5) was defined before its
+RTL was written and reviewed against the whole design in the same way: the
+stop bound of release 1.1, dumps and incoherent sums, the power sequence,
+resets on both clocks, clamps, scan and crossings, with concrete cases
+worked through the sequencer and the sample FIFO. The change is made in
+metal from spare cells (section 10.6), so its physical side is reviewed
+with it. Rows marked passed have passed in the testbench of release 1.2 (the
+sources with all three patches) and in the whole sign-off runs of its
+layouts, with the project's own checks on its final netlists (run r13). The
+findings are listed below.
+
+===  ==================================  ========  ==================================  ==================================  ==========
+Row  Failing case                        Severity  Fix                                 Covered by                          Status
+===  ==================================  ========  ==================================  ==================================  ==========
+E11  The start could wait on the sample  high      Only the start waits for the        stale_enable run, stop in a         passed
+     side in a stop or a power-down                enable to be seen low. The stop,    stalled dump with sample_clk
+     too, and with sample_clk stopped              its drain and ctl_stopped do not    stopped: ctl_stopped 1,007 cycles
+     release 1.1's bound would no                  look at it (section 6.5), so the    after the request (bound 1,088),
+     longer hold.                                  bound of section 6.3 is unchanged.  DISCARDED_SUMS one higher.
+                                                                                       Power-down through POWER.ON in the
+                                                                                       wait completes, sequencer off
+                                                                                       after 228 cycles (r13)
+E12  sample_clk returns shortly before   medium    The start follows at most two       stale_enable run: first edge 69     passed
+     a strobe or inside the start's                sample periods and 4 cycles after   cycles before a strobe (the bound
+     config fetch, so the start could              sample_clk's first edge, and takes  plus the fetch), that strobe
+     take the wrong strobe or mark the             the first strobe after its fetch    starts the correlation. First edge
+     wrong sample 0.                               as any start does (sections 6.1,    29 cycles before, the next strobe
+                                                   6.5).                               starts it. Epoch 0 matches the
+                                                                                       model in both (r13)
+E13  RUN is cleared and set again while  medium    The correlator is idle, so nothing  stale_enable run: RUN cleared and   passed
+     the start waits, so a stop could              is stopped. STATUS.running falls    set at once, the wait goes on.
+     be requested of an idle                       once the top has settled and rises  Cleared for longer, STATUS.running
+     correlator.                                   again with RUN (section 6.5).       0 after 28 cycles. Set again and
+                                                                                       sample_clk back, epoch 0 matches
+                                                                                       the model (r13)
+E14  A reset meets the wait:             medium    sample_rst_n clears the sample      stale_enable run: sample_rst_n in   passed
+     sample_rst_n, rst_n or presetn, on            side's enable and the start         the wait, no start over a strobe
+     either side of the new crossing.              follows its release. rst_n and      and a matching start once
+                                                   presetn power the partition down.   sample_clk is back. rst_n and
+                                                   After a reset of the clk side       presetn in the wait, power-down
+                                                   alone the synchronizer takes up     completes with sample_clk stopped.
+                                                   the enable as fast as sample_ready  A reset of the clk side alone is
+                                                   (section 6.5).                      not reachable at the ports and is
+                                                                                       not run (r13)
+E15  Strobes during the wait could dump  low       The correlator is idle, so strobes  stale_enable run: during the wait   passed
+     or count a sum of a correlation               are not taken. Nothing is dumped,   STATUS 0x5, BATCHES, BUSY_CYCLES,
+     that has not started.                         and DISCARDED_SUMS and the          LOST_SAMPLES and DISCARDED_SUMS
+                                                   counters keep their values          unchanged, STROBE_PHASE 1,023, no
+                                                   (section 6.5).                      stream word (r13)
+E16  The new flops could break full      medium    Both flops are scan flops on chain  Scan shift of all ten chains on     passed
+     scan, end a chain on a                        3 (clk, VDD_SW), after              the final netlists with the new
+     synchronizer stage, or sit in test            cfg_rdata_in[10] and in the middle  chain lists. Four-state reset
+     mode with their reset unheld.                 of the chain, which grows to 1,408  check. stale_enable run, test_mode
+                                                   flops. Their reset is the core      pulse in the wait (r13)
+                                                   reset, which test mode takes from
+                                                   the port (sections 7.5, 10.6).
+E17  The enable back into clk is a new   medium    The project's two-flop              Sign-off crossings check of the     passed
+     crossing.                                     synchronizer wrapper, listed for    partition and the top. Flat timing
+                                                   sign-off's crossings check, under   at every corner (r13)
+                                                   the 8 ns bound of every sample_clk
+                                                   to clk path (section 7.2).
+E18  The change could disturb the        low       The new flops and the mux lie on    Final-netlist power cycle with the  passed
+     clamps or the power cycle.                    VDD_SW inside the partition and     used spare flops. Sign-off
+                                                   drive no partition port, so the     equivalence of the partition (r13)
+                                                   clamps and the isolation are as in
+                                                   release 1.1.
+E19  The metal change could load a net   low       The reset net has 6 loads before    Sign-off electrical, slack and      passed
+     beyond a limit, open a hold path,             the change and 8 after, both flops  frozen checks, the spare check,
+     or move a wire of the supply grid.            share the clock leaf of their       and the grid check: the special
+                                                   chain neighbour, and the touched    nets of both levels equal release
+                                                   nets keep off Metal5 (section       1.1's (r13)
+                                                   10.6).
+===  ==================================  ========  ==================================  ==================================  ==========
+
+The cases of the stale_enable run fail on release 1.1, except those of
+rst_n and presetn, whose outcome the change does not alter.

@@ -764,8 +764,9 @@ right after a stop is not delayed.
 While the start waits, the correlator stays idle and ``ctl_stopped`` stays
 high. STATUS.running reads 1 because RUN is set, BATCHES and BUSY_CYCLES
 keep the values of the last run, LOST_SAMPLES does not change, and strobes
-are not taken, so nothing is dumped and STROBE_PHASE reads 1,023 at each
-strobe. The outcome of each event that can meet the wait is given below.
+are not taken, so nothing is dumped. STROBE_PHASE keeps counting from the
+last round and reads 1,023 at a strobe that comes 1,023 cycles or more after
+it. The outcome of each event that can meet the wait is given below.
 
 ============================  ================================================
 Event during the wait         Outcome
@@ -942,8 +943,12 @@ Chain    Domain    Clock        Flops
 =======  ========  ===========  ========================================
 
 No chain crosses a supply domain or a clock, and none ends on the first stage
-of a synchronizer. The partition's scan ports are declared in its RTL, and
-its scan outputs pass the clamps, which test_mode holds open.
+of a synchronizer. Synchronizer stages are on the chains like every other
+flop. The partition's scan ports are declared in its RTL, and its scan
+outputs pass the clamps, which test_mode holds open. In release 1.2 the two
+flops of the enable's synchronizer back into clk (section 6.5), built from
+spare flops, join chain 3 after ``cfg_rdata_in[10]``, so chain 3 holds
+1,408 flops and chains 0 to 5 differ by at most 3 (section 10.6).
 
 8 Power domains and sequencing
 ==============================
@@ -1250,6 +1255,52 @@ layer changes. A tie whose loads a change took all may be left with none.
 The spares that a change uses are listed in its run record, and the rest
 stay as described above.
 
+10.6 Metal-only change of release 1.2
+-------------------------------------
+
+Release 1.2 builds the start's wait of section 6.5 in metal alone, from
+the partition's spares, on release 1.1's final layout. The top's logic does
+not change, so its layout is release 1.1's, and only its GDS takes the
+partition's new one. The function needs two flops and one gate: the
+synchronizer's two stages, and a mux that forces one input of the start
+gate (the AND of the idle state, ``ctl_run`` and ``sample_ready``) low while
+the enable is seen high. The mux's other data input stays on its tie. The
+spares that the change uses are listed below.
+
+=======================================  =====================  ========  =========
+Function                                 Spare                  Group     Distance
+=======================================  =====================  ========  =========
+u_sample_fifo.u_enable_seen_sync.stage_1 spare_x6y3_sdfrbpq_2   x6y3      12.4 um
+u_sample_fifo.u_enable_seen_sync.q       spare_x6y3_sdfrbpq_1   x6y3      19.9 um
+u_sequencer.start_idle                   spare_x9y3_mux2_0      x9y3      95.3 um
+=======================================  =====================  ========  =========
+
+The distance is from the spare to the cells that pick its group: the
+synchronizer's chain neighbour ``cfg_rdata_in[10]``, and the start gate.
+Group x6y3 lies halfway between the sample FIFO and the sequencer, so the
+enable's two wires are about 600 um each and need no buffer. Group x6y3
+keeps 4 of its 6 spare flops and group x9y3 none of its mux, and every other
+group is unused. The partition therefore keeps 2,625 of its 2,628 spares
+(430 of 432 flops and 80 of 81 muxes), and the top all 900.
+
+The flops take the clock leaf and the scan enable of ``cfg_rdata_in[10]``,
+and a core reset net that had 6 loads (8 after the change). Twelve nets are
+routed again: the three new ones, the enable's source, the start gate's
+input, the clock leaf, the reset, the scan enable, the chain link, and
+three tie nets that lost loads. Every cell, its place and orientation, and
+the fill stay as they were, so the change adds, removes, moves and resizes
+no cell.
+
+The change routes on Metal1 to Metal4, with its guides on Metal2 to Metal4
+and the free Metal5 space over its nets blocked, so that the straps of the
+supply grid keep their masks. The masks that change are the seven below
+TopMetal1 and Metal5: Metal1, Via1, Metal2, Via2, Metal3, Via3 and Metal4.
+Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2, and every base
+layer, keep their masks. Metal1 also carries the follow-pin rails, and the
+change keeps every shape of the supply grid on every layer: the special
+nets of both levels' DEFs equal release 1.1's. Sign-off's frozen check holds
+the kept layers, the cells and the pins to release 1.1's database.
+
 11 Power grid
 =============
 
@@ -1373,9 +1424,14 @@ stream       Backpressure on ``m_axis_tready`` and a readout overrun that
 ===========  ================================================================
 
 The cases of release 1.1 are added by its patch (section 6.3), so the
-testbench of release 1.0 stays as it was. A further run, stale_enable, is
-not among the sign-off runs. It shows the known miss of section 13.4 on both
-releases, and ``make stale-enable`` fails once the miss is gone. An
+testbench of release 1.0 stays as it was. A ninth run, stale_enable, holds
+the starts of section 6.5: sample_clk back after, just before and inside
+the fetch of the next strobe, RUN cleared and set again, a stop at the bound
+and a power-down, and sample_rst_n, rst_n, presetn and a test_mode pulse
+during the wait. Patch 03 makes it self-checking and adds it to the sign-off
+runs of release 1.2. On releases 1.0 and 1.1 it stays a known miss outside
+sign-off, and ``make stale-enable`` fails once that miss is gone from
+either. An
 assertion in the sequencer checks the 7-cycle bound of section 4.2 in
 every run. Every run starts with the resets released and test_mode high, and
 asserts the resets at 1 ns, before the first clock edge, so that every
@@ -1419,7 +1475,12 @@ Gated capture                      The batch buffer with the clock gate's
                                    edge before and after the registers
                                    stepped on the same edge (release 1.1)
 Spare cells                        Kinds, places, supplies, ties and marks of
-                                   the spares of section 10.5 (release 1.1)
+                                   the spares of section 10.5 (release 1.1),
+                                   and the used spares held to their use
+                                   (release 1.2)
+Mask layers                        Each level's GDS against release 1.1's,
+                                   layer by layer, and its supply grid
+                                   against release 1.1's (release 1.2)
 ECO equivalence                    The ECO partition's final netlist against
                                    the synthesis of the patched sources
 =================================  ==========================================
@@ -1446,9 +1507,8 @@ Item                              State
 ================================  ===========================================
 Testbench time                    The eight runs take 50 to 110 s together,
                                   by the machine's load, against 40 s
-                                  (section 13.1, runs r10 to r12)
-Start after a stop with           No batch is correlated (run r12, Velour-
-sample_clk stopped                CORR Design Review, row E9)
+                                  (section 13.1, runs r10 to r13), and
+                                  release 1.2 adds the stale_enable run
 ================================  ===========================================
 
 The known weaknesses of the present design are the following.
@@ -1476,10 +1536,11 @@ The known weaknesses of the present design are the following.
   sample side marks no first sample, the batch buffer discards every entry
   and no batch is correlated, while STATUS.running reads 1. Both releases
   have it, and release 1.1's bound makes such a stop reachable from inside
-  a dump. Software sets RUN again only once sample_clk runs, and if BATCHES
-  does not advance after a strobe, it clears RUN, waits for STATUS.running
-  to read 0 and sets RUN again, which recovers (run r12). A fix needs an
-  acknowledge of the enable from the sample side and is not made.
+  a dump. With releases 1.0 and 1.1, software sets RUN again only once
+  sample_clk runs, and if BATCHES does not advance after a strobe, it
+  clears RUN, waits for STATUS.running to read 0 and sets RUN again, which
+  recovers (run r12). Release 1.2 fixes it in metal: a start waits until
+  the sample side has seen the stop (section 6.5, run r13).
 * Release 1.0 took a batch-buffer slot's stamp at every write, including the
   last, on whose clk edge ``fill_stamp`` steps. The stamp was right only
   while the gated slot clock was evaluated before that step. The kit's

@@ -39,6 +39,7 @@ def own_region(layout, cell, layer_index):
     """The cell's own shapes and those of the vias placed in it, which the
     routed DEF gives as cells of their own"""
     shapes = db.RecursiveShapeIterator(layout, cell, layer_index)
+    shapes.max_depth = 1
     shapes.unselect_all_cells()
     shapes.select_cells([cell.cell_index()] + [index for index in range(layout.cells()) if via_cell(layout, index)])
     region = db.Region(shapes)

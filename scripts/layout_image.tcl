@@ -20,23 +20,28 @@ if {![info exists ::env(HIGHLIGHT)] || $::env(HIGHLIGHT) eq ""} {
 # Highlighted instances
 # ----------------------------------------------------------------------------
 
-# HIGHLIGHT and HIGHLIGHT_SECOND hold glob patterns of instance names. Group
-# 3 of the viewer draws magenta and group 0 green, and both stay clear of the
-# dimmed layers and of the yellow macro names
+# HIGHLIGHT and HIGHLIGHT_SECOND hold glob patterns of instance names, and
+# HIGHLIGHT_NETS names of nets. Group 3 of the viewer draws magenta, group 0
+# green and group 1 yellow, all clear of the dimmed layers, and the macro
+# names are yellow too. AREA, in microns, draws a part of the level
 proc highlighted_image {} {
   global image_options
-  foreach {variable group} {HIGHLIGHT 3 HIGHLIGHT_SECOND 0} {
+  foreach {variable type group} {HIGHLIGHT Inst 3 HIGHLIGHT_SECOND Inst 0 HIGHLIGHT_NETS Net 1} {
     if {![info exists ::env($variable)]} {
       continue
     }
     foreach pattern $::env($variable) {
-      set count [select -type Inst -name $pattern -highlight $group]
-      puts "layout_image: $pattern, $count instances in highlight group $group"
+      set count [select -type $type -name $pattern -highlight $group]
+      puts "layout_image: $pattern, $count [string tolower $type]s in highlight group $group"
     }
   }
 
   gui::set_display_controls "Layers/*" color "#404040"
-  save_image -width 1600 {*}$image_options $::env(IMAGE_FILE)
+  set area {}
+  if {[info exists ::env(AREA)] && $::env(AREA) ne ""} {
+    set area [list -area $::env(AREA)]
+  }
+  save_image -width 1600 {*}$area {*}$image_options $::env(IMAGE_FILE)
 }
 
 # Selection and display controls are refused outside the viewer, so the
