@@ -9,6 +9,12 @@ foreach input {FLOW_SETTINGS STAGE_IN START_DEF SPEC} {
     exit 1
   }
 }
+foreach input {START_EXCEPT START_RESIZED USED_SPARES} {
+  if {[info exists ::env($input)] && $::env($input) ne "" && ![file readable $::env($input)]} {
+    puts "FAIL $input: $::env($input) cannot be read"
+    exit 1
+  }
+}
 
 source $::env(FLOW_SETTINGS)
 read_db $::env(STAGE_IN)
@@ -41,6 +47,24 @@ proc some {names} {
 # A trial adds the spares to a release database in memory
 if {[info exists ::env(ADD_SPARES)] && $::env(ADD_SPARES)} {
   source [file join [file dirname $::env(FLOW_SETTINGS)] spares.tcl]
+}
+
+# Spares that a metal change uses: function, spare and kind on each line
+set used_given [expr {[info exists ::env(USED_SPARES)] && $::env(USED_SPARES) ne ""}]
+set listed {}
+if {$used_given} {
+  set file [open $::env(USED_SPARES)]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^\s*(#|$)} $line] || [regexp {^\s*function\s} $line]} {
+      continue
+    }
+    if {![regexp {^\s*(\S+)\s+(\S+)\s+(\S+)} $line -> function name kind]} {
+      puts "FAIL used names: line '$line' of $::env(USED_SPARES) cannot be read"
+      exit 1
+    }
+    lappend listed [list $function $name $kind]
+  }
+  close $file
 }
 
 # ----------------------------------------------------------------------------
@@ -80,12 +104,20 @@ proc fault {item object} {
   puts "fault $item: $object"
 }
 
-# Every check gets a fault of its own, each in a group of its own
-if {[info exists ::env(PLANT_FAULTS)] && $::env(PLANT_FAULTS)} {
+# Every check gets a fault of its own, each in a group of its own. Groups
+# with a used spare are left to the used spares' faults
+set planting [expr {[info exists ::env(PLANT_FAULTS)] && $::env(PLANT_FAULTS)}]
+if {$planting} {
+  set taken {}
+  foreach entry $listed {
+    if {[regexp {^spare_([^_]+)_} [lindex $entry 1] -> group]} {
+      lappend taken $group
+    }
+  }
   set full    {}
   set reduced {}
   foreach inst [$block getInsts] {
-    if {[regexp {^spare_([^_]+)_tie_0$} [$inst getName] -> group]} {
+    if {[regexp {^spare_([^_]+)_tie_0$} [$inst getName] -> group] && $group ni $taken} {
       if {[$block findInst spare_${group}_sdfrbpq_0] ne "NULL"} {
         lappend full $group
       } else {
@@ -122,6 +154,7 @@ if {[info exists ::env(PLANT_FAULTS)] && $::env(PLANT_FAULTS)} {
       set place  [list [$inst getLocation] [$inst getOrient]]
       odb::dbInst_destroy $inst
     } else {
+      set freed [list [$inst getLocation] [$inst getOrient]]
       $inst setLocationOrient [lindex $place 1]
       $inst setLocation {*}[lindex $place 0]
       fault "start cells" $victim
@@ -129,6 +162,13 @@ if {[info exists ::env(PLANT_FAULTS)] && $::env(PLANT_FAULTS)} {
       break
     }
   }
+
+  # A cell that no release placed, in the site that the moved cell left
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_inv_1] planted_cell]
+  $inst setLocationOrient [lindex $freed 1]
+  $inst setLocation {*}[lindex $freed 0]
+  $inst setPlacementStatus PLACED
+  fault "start cells" planted_cell
 
   # A logic cell resized in place, which no ECO report lists
   foreach inst [$block getInsts] {
@@ -194,6 +234,95 @@ if {[info exists ::env(PLANT_FAULTS)] && $::env(PLANT_FAULTS)} {
   fault clock spare_${g10}_sdfrbpq_0
 }
 
+# The used spares' faults, on the first two flops and the first other cell
+# of the list. A pin goes to the least loaded tie of its own group, so that
+# the group's ties stay within their loads. The fault of the reset net puts
+# one more flop of the design on it
+proc spare_tie {inst} {
+  regexp {^spare_([^_]+)_} [$inst getName] -> group
+  set best "NULL"
+  foreach tie [[ord::get_db_block] getInsts] {
+    if {![string match spare_${group}_tie_* [$tie getName]]} {
+      continue
+    }
+    set net [[$tie findITerm L_LO] getNet]
+    if {$net ne "NULL" && ($best eq "NULL" || [llength [$net getITerms]] < [llength [$best getITerms]])} {
+      set best $net
+    }
+  }
+  return $best
+}
+
+if {$planting && $used_given} {
+  set flops {}
+  set others {}
+  foreach entry $listed {
+    set inst [$block findInst [lindex $entry 1]]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    if {[$inst findITerm SCD] ne "NULL"} {
+      lappend flops $inst
+    } else {
+      lappend others $inst
+    }
+  }
+  if {[llength $flops] < 2 || [llength $others] < 1} {
+    puts "FAIL used names: the faults need two used flops and another used cell in $::env(USED_SPARES)"
+    exit 1
+  }
+  lassign $flops first second
+  set other [lindex $others 0]
+
+  rewire [$first findITerm SCD] [spare_tie $first]
+  fault "used scan" [$first getName]
+  $first setDoNotTouch 1
+  fault "used dont_touch" [$first getName]
+  rewire [$second findITerm CLK] [spare_tie $second]
+  fault "used clock" [$second getName]
+  rewire [$second findITerm SCE] [spare_tie $second]
+  fault "used scan enable" [$second getName]
+
+  set reset [[$first findITerm RESET_B] getNet]
+  foreach inst [$block getInsts] {
+    set iterm [$inst findITerm RESET_B]
+    if {$iterm ne "NULL" && ![string match spare_* [$inst getName]] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $reset} {
+      rewire $iterm $reset
+      break
+    }
+  }
+  fault "used reset" [$first getName]
+
+  foreach iterm [$other getITerms] {
+    if {[$iterm isOutputSignal]} {
+      rewire $iterm NULL
+    } elseif {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [string match spare_*_low_* [[$iterm getNet] getName]]} {
+      rewire $iterm NULL
+      set opened "[$other getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  if {![info exists opened]} {
+    puts "FAIL used ties: [$other getName] has no input on a tie for its fault"
+    exit 1
+  }
+  fault "used outputs" [$other getName]
+  fault "used ties" $opened
+
+  # The list names the other cell with a wrong kind, and a logic cell of
+  # the design as a spare
+  set index [lsearch -exact -index 1 $listed [$other getName]]
+  set wrong [expr {[[$other getMaster] getName] eq "sg13g2_nand2_1" ? "sg13g2_inv_1" : "sg13g2_nand2_1"}]
+  lset listed $index 2 $wrong
+  fault "used kinds" [$other getName]
+  foreach inst [$block getInsts] {
+    if {[regexp {^_[0-9]+_$} [$inst getName]]} {
+      lappend listed [list planted [$inst getName] [[$inst getMaster] getName]]
+      fault "used names" [$inst getName]
+      break
+    }
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Kinds per group
 # ----------------------------------------------------------------------------
@@ -212,6 +341,7 @@ if {$section < 0 || $header < 0} {
 }
 set column [dict get {corr_sw 0 velour_corr 1} $design]
 set table  [dict create full {} reduced {}]
+set kind_order {}
 foreach line [lrange $lines [expr {$header + 2}] end] {
   if {[string match =* $line]} {
     break
@@ -220,6 +350,7 @@ foreach line [lrange $lines [expr {$header + 2}] end] {
     puts "FAIL kinds: row '$line' of the table of kinds cannot be read"
     exit 1
   }
+  lappend kind_order $kind
   foreach {size count} [list full [lindex [list $partition $top] $column] reduced $reduced] {
     if {$count > 0} {
       dict set table $size $kind $count
@@ -242,6 +373,30 @@ foreach inst [$block getInsts] {
   regexp {^spare_([^_]+)_} $name -> group
   dict set spares $inst [list $group $kind]
   dict set groups $group $kind [expr {[dict exists $groups $group $kind] ? [dict get $groups $group $kind] + 1 : 1}]
+}
+
+# Used spares by the list. A spare listed twice counts once
+set used        [dict create]
+set used_groups [dict create]
+set unnamed     {}
+set miskinded   {}
+foreach entry $listed {
+  lassign $entry function name kind
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || ![dict exists $spares $inst]} {
+    lappend unnamed $name
+    continue
+  }
+  if {[dict exists $used $inst]} {
+    lappend unnamed "$name (listed twice)"
+    continue
+  }
+  if {[[$inst getMaster] getName] ne $kind} {
+    lappend miskinded "$name (listed $kind, placed [[$inst getMaster] getName])"
+  }
+  dict set used $inst $function
+  lassign [dict get $spares $inst] group kind
+  dict set used_groups $group $kind [expr {[dict exists $used_groups $group $kind] ? [dict get $used_groups $group $kind] + 1 : 1}]
 }
 
 set sizes [dict create full 0 reduced 0]
@@ -354,7 +509,11 @@ set removed {}
 set kept_resized {}
 set cells   0
 set fillers 0
+set started [dict create]
 foreach component $components {
+  if {[regexp {^\s*-\s+(\S+)} $component -> name]} {
+    dict set started $name 1
+  }
   if {![regexp {^\s*-\s+(\S+)\s+(\S+)\s.*\+\s*(?:PLACED|FIXED|COVER)\s*\(\s*(-?[0-9]+)\s+(-?[0-9]+)\s*\)\s*(\S+)} \
           $component -> name master x y orient]} {
     continue
@@ -386,8 +545,21 @@ foreach component $components {
     }
   }
 }
-verdict [expr {$cells > 0 && [llength $moved] == 0 && [llength $removed] == 0}] \
-  "start cells: $cells in place, [llength $moved] moved or changed[some $moved], [llength $removed] removed[some $removed], [dict size $excepted] excepted by the ECO, [llength $kept_resized] resized in place by the ECO[some $kept_resized], $fillers fillers removed"
+
+# Without an except list no cell but the spares and fillers may be added
+set added {}
+set text  ""
+if {![info exists ::env(START_EXCEPT)] || $::env(START_EXCEPT) eq ""} {
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $started $name] && ![string match spare_* $name] && [[$inst getMaster] getType] ne "CORE_SPACER"} {
+      lappend added $name
+    }
+  }
+  set text ", [llength $added] added[some $added]"
+}
+verdict [expr {$cells > 0 && [llength $moved] == 0 && [llength $removed] == 0 && [llength $added] == 0}] \
+  "start cells: $cells in place, [llength $moved] moved or changed[some $moved], [llength $removed] removed[some $removed], [dict size $excepted] excepted by the ECO, [llength $kept_resized] resized in place by the ECO[some $kept_resized], $fillers fillers removed$text"
 
 # ----------------------------------------------------------------------------
 # Supplies and outline
@@ -427,14 +599,40 @@ if {[info exists partition_instance]} {
 
 # An input is tied when its net has no port, and the tie cells of its own
 # group drive it and all its pins are of that group
+proc own_tie {net group} {
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    return 0
+  }
+  set ties 0
+  foreach other [$net getITerms] {
+    set owner [$other getInst]
+    if {![dict exists $::spares $owner] || [lindex [dict get $::spares $owner] 0] ne $group} {
+      return 0
+    }
+    if {[$other isOutputSignal]} {
+      if {[lindex [dict get $::spares $owner] 1] ne "tielo"} {
+        return 0
+      }
+      incr ties
+    }
+  }
+  return [expr {$ties == 1}]
+}
+
+# Used spares are checked apart, under Used spares. A tie whose loads a
+# change took all may be left with none, in a used spare's group
 set untied    {}
 set driven    {}
 set loads_off {}
+set emptied   {}
 set loose     {}
 set loose_net {}
 set nets      [dict create]
 dict for {inst group_kind} $spares {
   lassign $group_kind group kind
+  if {[dict exists $used $inst]} {
+    continue
+  }
   if {![$inst isDoNotTouch]} {
     lappend loose [$inst getName]
   }
@@ -449,30 +647,16 @@ dict for {inst group_kind} $spares {
     }
     if {$kind eq "tielo"} {
       set loads [expr {$net eq "NULL" ? 0 : [llength [$net getITerms]] - 1}]
-      if {$loads < 1 || $loads > 8} {
+      if {$loads == 0 && [dict exists $used_groups $group]} {
+        lappend emptied [$inst getName]
+      } elseif {$loads < 1 || $loads > 8} {
         lappend loads_off "[$inst getName] ($loads)"
       }
       if {$net ne "NULL" && ![$net isDoNotTouch]} {
         lappend loose_net [$net getName]
       }
     } elseif {[$iterm isInputSignal]} {
-      set tied [expr {$net ne "NULL" && [llength [$net getBTerms]] == 0}]
-      set ties 0
-      if {$tied} {
-        foreach other [$net getITerms] {
-          set owner [$other getInst]
-          if {![dict exists $spares $owner] || [lindex [dict get $spares $owner] 0] ne $group} {
-            set tied 0
-          } elseif {[$other isOutputSignal]} {
-            if {[lindex [dict get $spares $owner] 1] eq "tielo"} {
-              incr ties
-            } else {
-              set tied 0
-            }
-          }
-        }
-      }
-      if {!$tied || $ties != 1} {
+      if {![own_tie $net $group]} {
         lappend untied $name
       }
     } elseif {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
@@ -480,10 +664,19 @@ dict for {inst group_kind} $spares {
     }
   }
 }
-verdict [expr {[llength $untied] == 0}] "ties: every input on its own group's tie, [llength $untied] not[some $untied]"
-verdict [expr {[llength $loads_off] == 0}] "tie loads: 1 to 8 on every tie, [llength $loads_off] not[some $loads_off]"
-verdict [expr {[llength $driven] == 0}] "outputs: every output open, [llength $driven] not[some $driven]"
-verdict [expr {[llength $loose] == 0}] "dont_touch cells: on every spare, [llength $loose] not[some $loose]"
+if {$used_given} {
+  set unused      "unused "
+  set of_unused   " of an unused spare"
+  set tie_limit   "1 to 8 on every tie, none on [llength $emptied][some $emptied] in a used spare's group"
+} else {
+  set unused      ""
+  set of_unused   ""
+  set tie_limit   "1 to 8 on every tie"
+}
+verdict [expr {[llength $untied] == 0}] "ties: every input$of_unused on its own group's tie, [llength $untied] not[some $untied]"
+verdict [expr {[llength $loads_off] == 0}] "tie loads: $tie_limit, [llength $loads_off] not[some $loads_off]"
+verdict [expr {[llength $driven] == 0}] "outputs: every output$of_unused open, [llength $driven] not[some $driven]"
+verdict [expr {[llength $loose] == 0}] "dont_touch cells: on every ${unused}spare, [llength $loose] not[some $loose]"
 verdict [expr {[llength $loose_net] == 0}] "dont_touch nets: on every tie net, [llength $loose_net] not[some $loose_net]"
 
 # ----------------------------------------------------------------------------
@@ -531,7 +724,7 @@ foreach net [dict keys $nets] {
     }
   }
   foreach iterm [$net getITerms] {
-    if {[dict exists $spares [$iterm getInst]]} {
+    if {[dict exists $spares [$iterm getInst]] && ![dict exists $used [$iterm getInst]]} {
       set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
       if {$scan} {
         lappend on_scan $name
@@ -542,8 +735,282 @@ foreach net [dict keys $nets] {
     }
   }
 }
-verdict [expr {[llength $on_scan] == 0}] "scan: every spare pin off the chains, [llength $on_scan] not[some $on_scan]"
-verdict [expr {[llength $on_clock] == 0}] "clock: every spare pin off the clock nets, [llength $on_clock] not[some $on_clock]"
+verdict [expr {[llength $on_scan] == 0}] "scan: every ${unused}spare pin off the chains, [llength $on_scan] not[some $on_scan]"
+verdict [expr {[llength $on_clock] == 0}] "clock: every ${unused}spare pin off the clock nets, [llength $on_clock] not[some $on_clock]"
+
+# ----------------------------------------------------------------------------
+# Used spares
+# ----------------------------------------------------------------------------
+
+proc tie_net {net} {
+  foreach iterm [$net getITerms] {
+    set owner [$iterm getInst]
+    if {[$iterm isOutputSignal] && [dict exists $::spares $owner] && [lindex [dict get $::spares $owner] 1] eq "tielo"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Input pins and output ports on a net
+proc sinks {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] in {OUTPUT INOUT}} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# A pin of a cell of the design on the net, or of another used spare where
+# the chain goes through the used flops
+proc design_pin {net pin self {with_used 0}} {
+  foreach iterm [$net getITerms] {
+    set owner [$iterm getInst]
+    if {$owner ne $self && [[$iterm getMTerm] getName] eq $pin &&
+        (![dict exists $::spares $owner] || ($with_used && [dict exists $::used $owner]))} {
+      return $owner
+    }
+  }
+  return "NULL"
+}
+
+# The port at the root of a clock net, through the tree's buffers and
+# clock gates, or nothing where the net is not a clock's
+proc clock_root {net} {
+  for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inputs {}
+    set clocks {}
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend inputs $iterm
+        if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+          lappend clocks $iterm
+        }
+      }
+    }
+    if {[llength $clocks] == 1} {
+      set net [[lindex $clocks 0] getNet]
+    } elseif {[llength $inputs] == 1} {
+      set net [[lindex $inputs 0] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+proc pin_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  return [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+}
+
+# The flop whose output drives a scan data net, where it is a chain flop
+proc chain_driver {net self} {
+  foreach iterm [$net getITerms] {
+    set owner [$iterm getInst]
+    if {[$iterm isOutputSignal] && $owner ne $self && [$owner findITerm SCD] ne "NULL" &&
+        (![dict exists $::spares $owner] || [dict exists $::used $owner])} {
+      return $owner
+    }
+  }
+  return "NULL"
+}
+
+# A scan output is reached directly or through its port's buffer
+proc scan_out {net} {
+  foreach bterm [$net getBTerms] {
+    if {[info exists ::scan_out_port] && [string match $::scan_out_port* [$bterm getName]]} {
+      return 1
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set owner [$iterm getInst]
+    if {[$iterm isInputSignal] && [info exists ::scan_out_buffer] && [[$owner getMaster] getName] eq $::scan_out_buffer} {
+      foreach output [$owner getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          foreach bterm [[$output getNet] getBTerms] {
+            if {[string match $::scan_out_port* [$bterm getName]]} {
+              return 1
+            }
+          }
+        }
+      }
+    }
+  }
+  return 0
+}
+
+# Every input of a used spare is on a function net or still on its own
+# group's tie, and at least one is on a function net. A used flop takes a
+# clock leaf of its chain's clock, a reset net within the fanout limit, the
+# scan enable of the other flops and a place on a chain
+set fanout_limit 8
+set used_loose   {}
+set used_untied  {}
+set used_open    {}
+set used_clock   {}
+set used_reset   {}
+set used_enable  {}
+set used_chain   {}
+set used_flops   0
+dict for {inst function} $used {
+  set name  [$inst getName]
+  set group [lindex [dict get $spares $inst] 0]
+  if {[$inst isDoNotTouch]} {
+    lappend used_loose $name
+  }
+  set functions 0
+  set loads     0
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal]} {
+      if {$net ne "NULL" && ![tie_net $net]} {
+        incr functions
+      } elseif {![own_tie $net $group]} {
+        lappend used_untied "$name/[[$iterm getMTerm] getName]"
+      }
+    } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
+      incr loads [sinks $net]
+    }
+  }
+  if {$functions == 0} {
+    lappend used_untied "$name (no function input)"
+  }
+  if {$loads == 0} {
+    lappend used_open $name
+  }
+  if {[$inst findITerm SCD] eq "NULL"} {
+    continue
+  }
+  incr used_flops
+
+  set clock [pin_net $inst CLK]
+  set root  [expr {$clock eq "NULL" ? "" : [clock_root $clock]}]
+  set scan  [pin_net $inst SCD]
+  set chain [expr {$scan eq "NULL" ? "NULL" : [chain_driver $scan $inst]}]
+  if {$clock eq "NULL" || [tie_net $clock] || $root eq "" ||
+      ([$clock getSigType] ne "CLOCK" && [design_pin $clock CLK $inst] eq "NULL")} {
+    lappend used_clock "$name/CLK"
+  } elseif {$chain ne "NULL" && [clock_root [pin_net $chain CLK]] ne $root} {
+    lappend used_clock "$name (on $root, its chain on [clock_root [pin_net $chain CLK]])"
+  }
+
+  set reset [pin_net $inst RESET_B]
+  if {$reset eq "NULL" || [tie_net $reset] || [design_pin $reset RESET_B $inst] eq "NULL"} {
+    lappend used_reset "$name/RESET_B"
+  } elseif {[sinks $reset] > $fanout_limit} {
+    lappend used_reset "$name ([sinks $reset] loads on [$reset getName])"
+  }
+
+  set enable [pin_net $inst SCE]
+  if {$enable eq "NULL" || [tie_net $enable] || [design_pin $enable SCE $inst] eq "NULL"} {
+    lappend used_enable "$name/SCE"
+  }
+
+  set output [pin_net $inst Q]
+  set scan_in 0
+  if {$scan ne "NULL"} {
+    foreach bterm [$scan getBTerms] {
+      if {[info exists scan_in_port] && [string match $scan_in_port* [$bterm getName]]} {
+        set scan_in 1
+      }
+    }
+  }
+  if {$chain eq "NULL" && !$scan_in} {
+    lappend used_chain "$name/SCD"
+  }
+  if {$output eq "NULL" || ([design_pin $output SCD $inst 1] eq "NULL" && ![scan_out $output])} {
+    lappend used_chain "$name/Q"
+  }
+}
+
+if {$used_given} {
+  verdict [expr {[llength $unnamed] == 0}] \
+    "used names: [llength $listed] listed, every one a spare of the database, [llength $unnamed] not[some $unnamed]"
+  verdict [expr {[llength $miskinded] == 0}] \
+    "used kinds: every used spare of its listed kind, [llength $miskinded] not[some $miskinded]"
+  verdict [expr {[llength $used_loose] == 0}] \
+    "used dont_touch: cleared on every used spare, [llength $used_loose] not[some $used_loose]"
+  verdict [expr {[llength $used_untied] == 0}] \
+    "used ties: every used spare on a function net, its other inputs on its own group's tie, [llength $used_untied] not[some $used_untied]"
+  verdict [expr {[llength $used_open] == 0}] \
+    "used outputs: every used spare drives a load, [llength $used_open] not[some $used_open]"
+  verdict [expr {[llength $used_clock] == 0}] \
+    "used clock: $used_flops used flops on a clock leaf of their chain's clock, [llength $used_clock] not[some $used_clock]"
+  verdict [expr {[llength $used_reset] == 0}] \
+    "used reset: on a reset net of at most $fanout_limit loads, [llength $used_reset] not[some $used_reset]"
+  verdict [expr {[llength $used_enable] == 0}] \
+    "used scan enable: on the other flops' scan enable, [llength $used_enable] not[some $used_enable]"
+  verdict [expr {[llength $used_chain] == 0}] \
+    "used scan: scan data from a chain flop and output to a chain, [llength $used_chain] not[some $used_chain]"
+
+  # Kinds held, used and left in each group with a used spare, and on the
+  # whole level
+  set columns [concat [lsort -dictionary [dict keys $used_groups]] $design]
+  set level   [dict create]
+  dict for {group kinds} $groups {
+    dict for {kind count} $kinds {
+      dict incr level $kind $count
+      dict incr level all $count
+    }
+  }
+  set taken [dict create]
+  dict for {group kinds} $used_groups {
+    dict for {kind count} $kinds {
+      foreach keys [list [list $group $kind] [list $group all] [list $design $kind] [list $design all]] {
+        dict set taken {*}$keys [expr {[dict exists $taken {*}$keys] ? [dict get $taken {*}$keys] + $count : $count}]
+      }
+    }
+  }
+  puts ""
+  puts "Spares held, used and left"
+  set title [format "%-12s" kind]
+  set heads [format "%-12s" ""]
+  foreach column $columns {
+    append title [format "  %-16s" $column]
+    append heads [format "  %4s %4s %4s  " held used left]
+  }
+  puts [string trimright $title]
+  puts [string trimright $heads]
+  foreach kind [concat $kind_order all] {
+    set row [format "%-12s" $kind]
+    foreach column $columns {
+      if {$column eq $design} {
+        set held [expr {[dict exists $level $kind] ? [dict get $level $kind] : 0}]
+      } elseif {$kind eq "all"} {
+        set held [tcl::mathop::+ {*}[dict values [dict get $groups $column]]]
+      } else {
+        set held [expr {[dict exists $groups $column $kind] ? [dict get $groups $column $kind] : 0}]
+      }
+      set count [expr {[dict exists $taken $column $kind] ? [dict get $taken $column $kind] : 0}]
+      append row [format "  %4d %4d %4d  " $held $count [expr {$held - $count}]]
+    }
+    puts [string trimright $row]
+  }
+  puts ""
+}
 
 if {$failures > 0} {
   puts "FAIL $failures of $checks checks"
