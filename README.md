@@ -219,6 +219,12 @@ joined-spice`) and `signoff/velour_corr_eco_joined_lvs.toml` (after `make
 eco-handoff eco-joined-spice`), with `--only lvs` and its own `--out`.
 `make check-spares` holds both ECO layouts' spare cells to the
 specification, and `make check-spares-selftest` shows each item failing.
+`make check-spares-metal` does the same for release 1.2, with release 1.1's
+final DEF as the start and nothing excepted, and holds the spares that the
+metal change lists as used to the specification's rules for used spares.
+Its log gives the kinds held, used and left in each group that the change
+took. The partition's selftest also runs on release 1.2's final database,
+which must exist, and plants a fault for each rule of a used spare.
 
 `make eco-final` takes the RTL patches in [eco/](eco/) onto the released
 layouts of both levels without a new implementation. The patched sources are
