@@ -26,6 +26,9 @@ OPENROAD_RUN   = $(OPENROAD) -threads $(THREADS) -no_splash -exit
 # Pictures are drawn without a display under Qt offscreen
 OPENROAD_IMAGE = QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN)
 
+# Router options for the nets of a metal-only change
+METAL_ROUTE_HOOK = tools/metal_route.tcl
+
 # Equivalence of the placed netlist with the RTL
 EQUIVALENCE    = tools/eqcheck.sh
 
