@@ -282,10 +282,10 @@ include flow/handoff.mk
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# Both levels to GDS, release 1.1's ECO of them, and the sign-off source
-# points first. The project's own checks of both releases and the hand-off
-# views then run beside the sign-off command, which takes each release's
-# partition and then its top. Outside CI
+# Both levels to GDS, release 1.1's ECO of them, release 1.2's metal change,
+# and the sign-off source points first. The project's own checks of the
+# three releases and the hand-off views then run beside the sign-off
+# command, which takes each release's partition and then its top. Outside CI
 SIGNOFF_JOBS     ?= 6
 SIGNOFF_PARALLEL ?= 4
 SIGNOFF_FLAGS    ?=
@@ -295,13 +295,19 @@ OWN_CHECKS := scan-shift reset-xcheck power-cycle clock-tree-flat clock-tree-fla
 ECO_CHECKS := eco-own-checks eco-equiv eco-equiv-selftest eco-cones-selftest gated-capture \
               gated-capture-selftest check-spares-selftest stale-enable
 
-signoff: final eco-final eco-sources
+METAL_CHECKS := metal-own-checks metal-equiv metal-equiv-selftest check-spares-metal metal-layers metal-images \
+                stale-enable-on-1.1
+
+signoff: final eco-final eco-sources metal-final metal-sources
 	$(MAKE) power-sources
-	$(MAKE) -k -j $(SIGNOFF_PARALLEL) SCAN_STAGE=final own-checks eco-checks signoff-levels signoff-eco-levels
+	$(MAKE) -k -j $(SIGNOFF_PARALLEL) SCAN_STAGE=final own-checks eco-checks metal-checks \
+	  signoff-levels signoff-eco-levels signoff-metal-levels
 
 own-checks: $(OWN_CHECKS)
 
 eco-checks: $(ECO_CHECKS)
+
+metal-checks: $(METAL_CHECKS)
 
 signoff-levels:
 	signoff run signoff/corr_sw.toml --out $(BUILD)/signoff/corr_sw -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
@@ -311,5 +317,9 @@ signoff-eco-levels: $(BUILD)/eco/corr_sw/corr_sw_eco.frozen.toml $(BUILD)/eco/ve
 	signoff run signoff/corr_sw_eco.toml --out $(BUILD)/signoff/corr_sw_eco -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	signoff run signoff/velour_corr_eco.toml --out $(BUILD)/signoff/velour_corr_eco -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-.PHONY: own-checks eco-checks signoff-levels signoff-eco-levels
+signoff-metal-levels:
+	signoff run signoff/corr_sw_metal.toml --out $(BUILD)/signoff/corr_sw_metal -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	signoff run signoff/velour_corr_metal.toml --out $(BUILD)/signoff/velour_corr_metal -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+.PHONY: own-checks eco-checks metal-checks signoff-levels signoff-eco-levels signoff-metal-levels
 .PHONY: signoff

@@ -73,13 +73,18 @@ METAL_SDC_ALL := $(addprefix $(METAL_SRC)/,$(SDC_ALL_corr_sw))
 
 $(METAL_SDC_ALL): $(METAL_SRC)/patched.md5 ;
 
+# The router's result depends on its thread count, so the stage keeps one
+$(METAL_PARTITION)/metal/corr_sw_metal.odb: override THREADS = 8
+
 $(METAL_PARTITION)/metal/metal.md5: $(METAL_MAP) $(STAGE_COMMON) flow/corr_sw.tcl flow/eco_metal.tcl \
-    flow/metal_blockage.py flow/eco_common.tcl $(METAL_SDC_ALL) $(ECO_LIBS_corr_sw) $(ECO_FAST_corr_sw) FORCE
+    flow/metal_blockage.py flow/eco_common.tcl $(METAL_ROUTE_HOOK) $(METAL_SDC_ALL) $(ECO_LIBS_corr_sw) \
+    $(ECO_FAST_corr_sw) FORCE
 	$(call eco_stamp,,$(METAL_START) $(ECO_DIR)/corr_sw/final/corr_sw.spef)
 
 $(METAL_PARTITION)/metal/corr_sw_metal.odb: $(METAL_PARTITION)/metal/metal.md5
 	$(METAL_STAGE) STAGE_IN=$(METAL_START) START_DEF=$(basename $(METAL_START)).def METAL_MAP=$(METAL_MAP) \
-	  METAL_PYTHON=$(KLAYOUT_PYTHON) RESULT_DIR=$(@D) $(PNR) flow/eco_metal.tcl 2>&1 | tee $(@D)/metal.log
+	  METAL_PYTHON=$(KLAYOUT_PYTHON) METAL_ROUTE_HOOK=$(METAL_ROUTE_HOOK) RESULT_DIR=$(@D) \
+	  $(PNR) flow/eco_metal.tcl 2>&1 | tee $(@D)/metal.log
 
 metal-change: $(METAL_PARTITION)/metal/corr_sw_metal.odb
 
@@ -115,9 +120,9 @@ metal-final-corr_sw: $(METAL_PARTITION)/final/corr_sw.gds $(METAL_FIGURES)
 # ----------------------------------------------------------------------------
 
 # The final netlist against the synthesized netlist of the three patches.
-# The equivalence tool pairs registers by name, and found no partner for
-# the used spare flops under their spare names in 1,800 s, so it reads a
-# copy of the netlist in which they carry their registers' names
+# Equivalence found no partner for the used spare flops under their spare
+# names within its budget, so it reads a copy of the netlist in which they
+# carry their registers' names (tools/README.rst)
 metal-equiv: $(METAL_PARTITION)/final/corr_sw.odb $(corr_sw_METAL_NETLIST) scripts/metal_names.py
 	@mkdir -p $(METAL_PARTITION)/equiv
 	python3 scripts/metal_names.py --netlist $(METAL_PARTITION)/final/corr_sw.v \
@@ -212,7 +217,10 @@ $(METAL_TOP)/final/kept.txt: $(addprefix $(ECO_DIR)/velour_corr/final/,$(METAL_T
 	  else \
 	    echo "the top's synthesis of the three patches differs from release 1.1's"; exit 1; \
 	  fi; \
-	  echo "kept from release 1.1: $(METAL_TOP_FILES)"; } > $@.new
+	  for file in $(METAL_TOP_FILES); do \
+	    cmp -s $(ECO_DIR)/velour_corr/final/$$file $(@D)/$$file || { echo "$$file differs from release 1.1's"; exit 1; }; \
+	    echo "kept from release 1.1: $$file $$(md5sum < $(@D)/$$file | cut -c1-32)"; \
+	  done; } > $@.new
 	mv $@.new $@
 	cat $@
 
@@ -299,8 +307,8 @@ metal-joined-spice: metal-final
 # ----------------------------------------------------------------------------
 
 # The routed partition with its spares in magenta, the used ones in green
-# and the touched nets in yellow, whole and around the change
-METAL_IMAGE_AREA ?= 560 540 1820 740
+# and the touched nets in yellow, whole and around the synchronizer's group
+METAL_IMAGE_AREA ?= 1190 585 1290 650
 METAL_IMAGE_STAGE = LEF_FILES="$(ECO_LEFS_corr_sw)" DEF_FILE=$(METAL_PARTITION)/final/corr_sw.def HIGHLIGHT="spare_*"
 metal_image_lists = used=$$(awk '$$2 ~ /^spare_/ {print $$2}' $(METAL_PARTITION)/metal/corr_sw_spares_used.txt); \
   nets=$$(grep -v generated $(METAL_PARTITION)/metal/corr_sw_metal_nets.txt | tr -d '\\' | tr '[]' '**')

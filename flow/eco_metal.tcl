@@ -199,8 +199,6 @@ record_figure [format "metal spares used %d, pins reconnected %d, nets created %
 # Route the touched nets
 # ----------------------------------------------------------------------------
 
-# The touched nets are routed first and without timing, so that they keep
-# to their guides' layers. Routed with timing, the long ones took Metal5
 set touched {}
 dict for {name pins} [net_pins] {
   if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
@@ -259,11 +257,18 @@ foreach {name boxes} $metal_blockages {
   record_figure "metal blockages on $name [llength $boxes]"
 }
 
+# The router's own options for the touched nets, where the build gives a
+# hook for them (tools/README.rst)
+set metal_route_options {}
+if {[info exists ::env(METAL_ROUTE_HOOK)] && $::env(METAL_ROUTE_HOOK) ne ""} {
+  source $::env(METAL_ROUTE_HOOK)
+}
+
 lassign [split $signal_layers -] bottom_layer top_layer
 set drc_report $result_dir/${design}_metal_drc.rpt
 file delete $drc_report
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-  -first_nets $touched -no_timing -output_drc $drc_report -verbose 1
+  {*}$metal_route_options -output_drc $drc_report -verbose 1
 foreach blockage $blockages {
   odb::dbObstruction_destroy $blockage
 }

@@ -49,3 +49,28 @@ $(eval $(call stale_rules,1.1,$(BUILD)/eco/designs/design.json))
 stale-enable: stale-enable-1.0 stale-enable-1.1
 
 .PHONY: stale-enable
+
+# ----------------------------------------------------------------------------
+# Release 1.2's stale_enable run on release 1.1
+# ----------------------------------------------------------------------------
+
+# The run of release 1.2's bench on release 1.1's patched RTL must fail, at
+# least in the case of sample_clk back after the strobe, which is the known
+# miss above. On release 1.2 the run is a sign-off run and passes there
+STALE_ON_OLD := $(PROBES_DIR)/stale_enable_1.2_on_1.1
+
+stale-enable-on-1.1: $(BUILD)/eco/designs/design.json $(METAL_DIR)/designs/design.json scripts/probes.mk
+	mkdir -p $(STALE_ON_OLD)
+	{ printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS); \
+	  python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"] + json.load(open(sys.argv[2]))["bench"]["files"]))' \
+	    $(BUILD)/eco/designs/design.json $(METAL_DIR)/designs/design.json; } > $(STALE_ON_OLD)/files.f
+	$(call SIMULATE,$(STALE_ON_OLD)/files.f,$(STALE_ON_OLD),velour_corr_tb) +test=stale_enable \
+	  > $(STALE_ON_OLD)/run.log 2>&1 || true
+	grep -E '^(PASS|FAIL) stale enable' $(STALE_ON_OLD)/run.log || true
+	@log=$(STALE_ON_OLD)/run.log; \
+	if ! grep -q '^FAIL stale enable a ' $$log || ! grep -q '^BENCH FAIL' $$log; then \
+	  echo "stale enable: release 1.2's run did not fail on release 1.1, see $$log"; exit 1; \
+	fi; \
+	echo "stale enable: release 1.2's run fails on release 1.1 in $$(grep -c '^FAIL stale enable' $$log) cases, as it must"
+
+.PHONY: stale-enable-on-1.1

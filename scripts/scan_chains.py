@@ -97,18 +97,20 @@ def main():
     listed = sum(lengths)
 
     if args.netlist:
-        # Spare flops stay off the chains, and the spare check holds them there
+        # Unused spare flops stay off the chains, and the spare check holds
+        # them there. A spare flop that a metal change used is on a chain
+        used = {flop.rsplit("|", 1)[-1] for c in ids for flop in chains[c]["flops"] if "spare_" in flop}
         cells = 0
         spares = 0
         for path in args.netlist:
             with open(path) as handle:
                 for line in handle:
                     found = re.match(r"\s*sg13g2_sdf\w+\s+(\S+)", line)
-                    if found and found.group(1).startswith("spare_"):
+                    if found and found.group(1).startswith("spare_") and found.group(1) not in used:
                         spares += 1
                     elif found:
                         cells += 1
-        print(f"scan flops in the netlists {cells}, in the chain lists {listed}, spare flops {spares}")
+        print(f"scan flops in the netlists {cells}, in the chain lists {listed}, unused spare flops {spares}")
         if cells != listed and not args.edits:
             sys.exit("chain lists and netlists disagree on the number of scan flops")
 

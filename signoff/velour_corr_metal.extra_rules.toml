@@ -3,8 +3,7 @@
 # The kit's extra DRC rules on the top around the partition's release 1.2
 # ============================================================================
 # Run with --only drc and an --out of its own, beside velour_corr_metal.toml
-include = ["signoff/velour_corr.limits.toml", "signoff/velour_corr.common.toml", "signoff/velour_corr.sources.toml",
-           "signoff/velour_corr_metal.frozen.toml"]
+include = ["signoff/velour_corr.limits.toml", "signoff/velour_corr.common.toml", "signoff/velour_corr.sources.toml"]
 name    = "velour_corr_metal_extra_rules"
 design  = "build/eco2/designs/design.json"
 

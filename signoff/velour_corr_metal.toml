@@ -2,11 +2,12 @@
 # velour_corr_metal.toml
 # Sign-off of the top around the partition's release 1.2
 # ============================================================================
-include = ["signoff/velour_corr.limits.toml", "signoff/velour_corr.common.toml", "signoff/velour_corr.sources.toml",
-           "signoff/velour_corr_metal.frozen.toml"]
+include = ["signoff/velour_corr.limits.toml", "signoff/velour_corr.common.toml", "signoff/velour_corr.sources.toml"]
 
 # The top's logic does not change: its layout is release 1.1's, and its GDS
-# takes the partition's new one
+# takes the partition's new one. A frozen table would compare that layout
+# with itself, which sign-off refuses, so the build holds the top's DEF,
+# netlist and synthesis to release 1.1's instead (flow/eco_metal.mk)
 design = "build/eco2/designs/design.json"
 
 [files]
