@@ -35,6 +35,24 @@ corr_sw_eco,setup_slack_ns,0.137082
 corr_sw_eco,synth_cells,37723
 corr_sw_eco,timed_endpoints,43206
 corr_sw_eco,wire_length_um,3.33838e+06
+corr_sw_metal,bench_dump_from_ns,2.06238e+06
+corr_sw_metal,bench_dump_to_ns,2.07369e+06
+corr_sw_metal,bench_rounds_from_ns,2.07369e+06
+corr_sw_metal,bench_rounds_to_ns,2.09543e+06
+corr_sw_metal,bench_sample_cycles,8.05
+corr_sw_metal,cell_area_um2,962525
+corr_sw_metal,core_area_um2,3.20954e+06
+corr_sw_metal,die_area_um2,3.23226e+06
+corr_sw_metal,excepted_endpoints,7542
+corr_sw_metal,exceptions,10
+corr_sw_metal,hold_slack_ns,0.076131
+corr_sw_metal,max_delays_ns,13.5
+corr_sw_metal,period_ns,8.695
+corr_sw_metal,power_mw,61.983
+corr_sw_metal,setup_slack_ns,0.136969
+corr_sw_metal,synth_cells,37798
+corr_sw_metal,timed_endpoints,43218
+corr_sw_metal,wire_length_um,3.34003e+06
 velour_corr,bench_dump_from_ns,2.06238e+06
 velour_corr,bench_dump_to_ns,2.07369e+06
 velour_corr,bench_rounds_from_ns,2.07369e+06
@@ -71,3 +89,21 @@ velour_corr_eco,setup_slack_ns,0.72929
 velour_corr_eco,synth_cells,9900
 velour_corr_eco,timed_endpoints,28980
 velour_corr_eco,wire_length_um,1.30051e+06
+velour_corr_metal,bench_dump_from_ns,2.06238e+06
+velour_corr_metal,bench_dump_to_ns,2.07369e+06
+velour_corr_metal,bench_rounds_from_ns,2.07369e+06
+velour_corr_metal,bench_rounds_to_ns,2.09543e+06
+velour_corr_metal,bench_sample_cycles,8.05
+velour_corr_metal,cell_area_um2,316682
+velour_corr_metal,core_area_um2,4.32445e+06
+velour_corr_metal,die_area_um2,4.35236e+06
+velour_corr_metal,excepted_endpoints,9683
+velour_corr_metal,exceptions,20
+velour_corr_metal,hold_slack_ns,0.076436
+velour_corr_metal,max_delays_ns,10.5
+velour_corr_metal,period_ns,8.695
+velour_corr_metal,power_mw,70.9569
+velour_corr_metal,setup_slack_ns,0.72929
+velour_corr_metal,synth_cells,9900
+velour_corr_metal,timed_endpoints,28980
+velour_corr_metal,wire_length_um,1.30051e+06
