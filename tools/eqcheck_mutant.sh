@@ -16,6 +16,10 @@ sdc=$7
 blackboxes=${8:-}
 threads=${THREADS:-4}
 budget=${BUDGET_S:-1800}
+# Further job keys, 'key: value' separated by ';', each replacing the
+# template's line of that key or added to the job: constraints and search
+# settings of a scope (tests/mutants/mutants.mk)
+job_keys=${MUTANT_JOB_KEYS:-}
 
 root=$(pwd)
 clocks="clk, sample_clk"
@@ -59,6 +63,22 @@ lib_list=$(for lib in $libs; do printf "'%s', " "$lib"; done | sed 's/, $//')
 sed -e "s|@TOP@|$level|g" -e "s|@LIBS@|$lib_list|" -e "s|@CLOCKS@|$clocks|" -e "s|@RESETS@|$resets|" \
   -e "s|^threads:.*|threads: $threads|" -e "s|^budget_wall_s:.*|budget_wall_s: $budget|" \
   "$root/tools/eqcheck_job.yaml" > "$work/job.yaml"
+if [ -n "$job_keys" ]; then
+  python3 - "$work/job.yaml" "$job_keys" <<'PYTHON'
+import sys
+path, keys = sys.argv[1], sys.argv[2]
+lines = open(path).read().splitlines()
+for item in filter(None, (part.strip() for part in keys.split(';'))):
+    key = item.split(':', 1)[0].strip()
+    for i, line in enumerate(lines):
+        if line.split(':', 1)[0].strip() == key and not line.startswith('#'):
+            lines[i] = item
+            break
+    else:
+        lines.append(item)
+open(path, 'w').write('\n'.join(lines) + '\n')
+PYTHON
+fi
 
 cd "$work"
 status=0
