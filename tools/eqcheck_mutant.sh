@@ -51,12 +51,28 @@ box_args=()
 for box in $blackboxes; do
   box_args+=(--blackbox "$box")
 done
+# Boxes that the partition gives parameters are named by them in both
+# designs where several modules are boxes (the lean scope)
+if [ "$(echo $blackboxes | wc -w)" -gt 1 ]; then
+  box_args+=(--boxes-by-parameters)
+fi
 gatesyn ref --top "$level" "${lib_args[@]}" "${box_args[@]}" \
   -o "$work/in/ref.v" --findings "$work/in/ref.findings" $rtl > "$work/ref.log" 2>&1
 
 # The mutant, synthesized as the flow synthesizes the level
-gatesyn tools/synth.tcl threads "$threads" top "$level" netlist "$work/in/net.v" sdc "$sdc" \
-  stages "$work/in/stages" blackbox "$blackboxes" libs "$libs" lefs "$lefs" files "$mutant_rtl" \
+# read_rtl takes one black box an option, so several boxes are read ahead of
+# tools/synth.tcl by a script of their own
+synth_script=tools/synth.tcl
+synth_boxes=$blackboxes
+if [ "$(echo $blackboxes | wc -w)" -gt 1 ]; then
+  synth_script=$work/synth_boxes.tcl
+  synth_boxes=
+  { echo "read_rtl -boxes_by_parameters"
+    for box in $blackboxes; do echo "read_rtl -blackbox $box"; done
+    echo "source $root/tools/synth.tcl"; } > "$synth_script"
+fi
+gatesyn "$synth_script" threads "$threads" top "$level" netlist "$work/in/net.v" sdc "$sdc" \
+  stages "$work/in/stages" blackbox "$synth_boxes" libs "$libs" lefs "$lefs" files "$mutant_rtl" \
   > "$work/synth.log" 2>&1
 
 lib_list=$(for lib in $libs; do printf "'%s', " "$lib"; done | sed 's/, $//')
