@@ -105,3 +105,20 @@ MUTANT_KEYS_lean   := $(MUTANT_KEYS_functional)
 MUTANTS_lean_flat  := sw_cs_rdata_no_reset sw_cs_rdata_tag
 
 $(foreach m,$(MUTANTS_lean_flat),$(eval $(call mutant_scope_rule,velour_corr,$(m),$(LEAN_BOXES),lean)))
+
+# The lean scope with race: hold, under which an edge does not count as a
+# clear ends. With test_mode held at 0 every clear of the design comes from
+# a synchronizer and ends after an edge, never on one
+MUTANT_KEYS_leanhold  := $(MUTANT_KEYS_functional); race: hold
+MUTANTS_leanhold_flat := sw_cs_rdata_no_reset sw_cs_rdata_tag
+
+$(foreach m,$(MUTANTS_leanhold_flat),$(eval $(call mutant_scope_rule,velour_corr,$(m),$(LEAN_BOXES),leanhold)))
+
+# The functional scope with race: hold, for the mutants proved with their
+# level's own boxes
+MUTANT_KEYS_functionalhold          := $(MUTANT_KEYS_leanhold)
+MUTANTS_functionalhold_corr_sw      := sw_out_high_load delay_line_out_load
+MUTANTS_functionalhold_velour_corr  := isolation_cfg_req_no_reset
+
+$(foreach m,$(MUTANTS_functionalhold_corr_sw),$(eval $(call mutant_scope_rule,corr_sw,$(m),,functionalhold)))
+$(foreach m,$(MUTANTS_functionalhold_velour_corr),$(eval $(call mutant_scope_rule,velour_corr,$(m),$(BLACKBOX_velour_corr),functionalhold)))
