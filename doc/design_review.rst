@@ -283,7 +283,7 @@ Row  Failing case                        Severity  Fix                          
 ===  ==================================  ========  ==================================  ==================================  ==========
 E11  The start could wait on the sample  high      Only the start waits for the        stale_enable run, stop in a         passed
      side in a stop or a power-down                enable to be seen low. The stop,    stalled dump with sample_clk
-     too, and with sample_clk stopped              its drain and ctl_stopped do not    stopped: ctl_stopped 1,007 cycles
+     too, and with sample_clk stopped              its drain and ctl_stopped do not    stopped: ctl_stopped 1,010 cycles
      release 1.1's bound would no                  look at it (section 6.5), so the    after the request (bound 1,088),
      longer hold.                                  bound of section 6.3 is unchanged.  DISCARDED_SUMS one higher.
                                                                                        Power-down through POWER.ON in the
@@ -293,13 +293,13 @@ E12  sample_clk returns shortly before   medium    The start follows at most two
      a strobe or inside the start's                sample periods and 4 cycles after   cycles before a strobe (the bound
      config fetch, so the start could              sample_clk's first edge, and takes  plus the fetch), that strobe
      take the wrong strobe or mark the             the first strobe after its fetch    starts the correlation. First edge
-     wrong sample 0.                               as any start does (sections 6.1,    29 cycles before, the next strobe
+     wrong sample 0.                               as any start does (sections 6.1,    27 cycles before, the next strobe
                                                    6.5).                               starts it. Epoch 0 matches the
                                                                                        model in both (r13)
 E13  RUN is cleared and set again while  medium    The correlator is idle, so nothing  stale_enable run: RUN cleared and   passed
      the start waits, so a stop could              is stopped. STATUS.running falls    set at once, the wait goes on.
      be requested of an idle                       once the top has settled and rises  Cleared for longer, STATUS.running
-     correlator.                                   again with RUN (section 6.5).       0 after 28 cycles. Set again and
+     correlator.                                   again with RUN (section 6.5).       0 after 27 cycles. Set again and
                                                                                        sample_clk back, epoch 0 matches
                                                                                        the model (r13)
 E14  A reset meets the wait:             medium    sample_rst_n clears the sample      stale_enable run: sample_rst_n in   passed

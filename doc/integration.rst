@@ -438,8 +438,10 @@ request. VDD_SW must therefore be on during scan.
 The block has ten scan chains, each on one clock and one supply, and shifts
 at 25 MHz with ``scan_en`` high. Chain n runs from ``scan_in[n]`` to
 ``scan_out[n]``. The chains are listed below, with their lengths in the
-final netlists of release 1.0, which release 1.1 keeps. Its spare flops
-stay off the chains.
+final netlists of release 1.2. Release 1.2's two new synchronizer flops,
+built from spare flops, are on chain 3 after ``cfg_rdata_in[10]``, which
+adds 2 flops to it (1,406 in releases 1.0 and 1.1). Unused spare flops stay
+off the chains.
 
 =====  ==========  ========  ======  ====================================
 Chain  Clock       Domain    Flops   Content
@@ -447,7 +449,7 @@ Chain  Clock       Domain    Flops   Content
 0      clk         VDD_SW    1,405   Partition core
 1      clk         VDD_SW    1,406   Partition core
 2      clk         VDD_SW    1,406   Partition core
-3      clk         VDD_SW    1,406   Partition core
+3      clk         VDD_SW    1,408   Partition core
 4      clk         VDD_SW    1,406   Partition core
 5      clk         VDD_SW    1,406   Partition core
 6      sample_clk  VDD_SW    65      Sample FIFO write side
@@ -456,7 +458,8 @@ Chain  Clock       Domain    Flops   Content
 9      pclk        VDD_AO    779     Register file, sequencer
 =====  ==========  ========  ======  ====================================
 
-The ten chains hold 11,673 flops. A full load takes 1,616 shift cycles
+The ten chains hold 11,675 flops (11,673 in releases 1.0 and 1.1). A full
+load takes 1,616 shift cycles
 (64.6 us at 25 MHz), set by chain 7. The outputs of chains 0 to 6 pass the
 clamps, which test_mode holds open.
 

@@ -144,6 +144,9 @@ CTRL.RUN              0      1 runs the correlator. The correlator starts
                              side out of reset, so every RUN after reset,
                              power-up or a stop is a start, and so is the
                              end of a ``sample_rst_n`` while RUN is set.
+                             From release 1.2 a start also waits until the
+                             sample side has seen the last stop, which needs
+                             ``sample_clk`` (section 11).
                              Clearing it requests a stop. Cleared by any
                              power-down and by ``rst_n``
 POWER.ON              0      1 requests VDD_SW on, 0 off. Cleared by
@@ -465,6 +468,18 @@ POWER written during a sequence        The sequence in progress finishes and
                                        POWER.ON is cleared
 Strobe while the partition waits to    The strobe starts the correlation and
 start                                  commits the steering
+RUN set after a stop that the sample   Release 1.2: the start waits until
+side has not seen (``sample_clk``      ``sample_clk`` runs, at most two
+stopped from before the stop)          sample periods and 4 cycles after its
+                                       first rising edge, and then takes the
+                                       first strobe after its config fetch.
+                                       Meanwhile STATUS.running reads 1,
+                                       nothing is dumped and the counters
+                                       keep their values. Releases 1.0 and
+                                       1.1 start at once, and if
+                                       ``sample_clk`` returns after the
+                                       strobe no batch is correlated
+                                       (Velour-CORR Design Review, row E9)
 =====================================  ======================================
 
 12 Partition ports
