@@ -298,7 +298,7 @@ ECO_CHECKS := eco-own-checks eco-equiv eco-equiv-selftest eco-cones-selftest gat
 METAL_CHECKS := metal-own-checks metal-equiv metal-equiv-selftest check-spares-metal metal-layers metal-images \
                 stale-enable-on-1.1
 
-signoff: final eco-final eco-sources metal-final metal-sources
+signoff: final eco-final eco-sources metal-final metal-sources metal-synth
 	$(MAKE) power-sources
 	$(MAKE) -k -j $(SIGNOFF_PARALLEL) SCAN_STAGE=final own-checks eco-checks metal-checks \
 	  signoff-levels signoff-eco-levels signoff-metal-levels
