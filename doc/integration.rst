@@ -23,9 +23,11 @@ built from a clean checkout, where they are not marked as release 1.0's
 2 Views
 =======
 
-Release 1.1 is an ECO of release 1.0's layouts (run r12). Its hand-off views
-are written by ``make eco-handoff`` into ``build/eco/views/`` from the ECO's
-final databases, and ``make views`` writes release 1.0's from the final
+Release 1.2 is a metal-only change of release 1.1's partition (run r13), and
+release 1.1 an ECO of release 1.0's layouts (run r12). Release 1.2's
+hand-off views are written by ``make metal-handoff`` into
+``build/eco2/views/`` from its final databases, release 1.1's by ``make
+eco-handoff`` into ``build/eco/views/``, and ``make views`` writes release 1.0's from the final
 databases of both levels into ``build/views/``, with a MANIFEST that lists each file's checksum
 and the commit it came from. ``make check-views`` reads them back, and
 ``make check-views-selftest`` shows that each of its checks fails on a bad
@@ -127,6 +129,40 @@ The spare cells (Velour-CORR Specification, section 10.5) are tied low,
 have open outputs and are marked dont_touch. They carry no function and
 need nothing from the chip. A later change after the masks takes them in
 metal alone.
+
+2.2 What release 1.2 changes
+----------------------------
+
+Release 1.2 changes the partition's start: a start waits until the sample
+side has seen the last stop, so a start after a stop taken with sample_clk
+stopped correlates again (Velour-CORR Specification, section 6.5). The
+change is made in metal from three spare cells of the partition, with every
+cell and its place kept, and the masks Metal1 to Metal4 and Via1 to Via3
+change. Ports, pins, outline, taps, supplies, the power grid and the
+register map are unchanged, and chain 3 holds 2 flops more (section 7.3).
+The top keeps release 1.1's layout. The views of release 1.2 were compared
+with release 1.1's file by file, and the chip takes again those listed
+below.
+
+=========================  =================================================
+View                       Change from release 1.1
+=========================  =================================================
+velour_corr.gds            The partition's 13 rerouted nets on Metal1 to
+                           Metal4; every other shape as in release 1.1
+velour_corr.v,             The three spares joined to the function and to
+velour_corr_pg.v           chain 3
+spef/corr_sw_C.spef        The partition's new wires
+Timing models              Every arc within 1.5 ps of release 1.1, except
+                           sample_clk's minimum period at 5.978 ns (slow),
+                           against an 81.459 ns period
+sdc/\*_slow.sdc,           sample_clk insertion 1 ps more, 0.993 ns at the
+sdc/\*_fast.sdc            slow corner and 0.421 ns at the fast
+MANIFEST                   New checksums and commit
+=========================  =================================================
+
+The abstract (``velour_corr.lef``), the top's SPEF, the taps, the power
+intent and the typical-corner constraints are the same as release 1.1's
+byte for byte, and the chip may keep them.
 
 3 Supplies and taps
 ===================

@@ -1287,9 +1287,10 @@ The flops take the clock leaf and the scan enable of ``cfg_rdata_in[10]``,
 and a core reset net that had 6 loads (8 after the change). Twelve nets are
 routed again: the three new ones, the enable's source, the start gate's
 input, the clock leaf, the reset, the scan enable, the chain link, and
-three tie nets that lost loads. Every cell, its place and orientation, and
-the fill stay as they were, so the change adds, removes, moves and resizes
-no cell.
+three tie nets that lost loads. The router also moved one neighbouring
+scan enable wire aside, so sign-off counts 13 nets rerouted. Every cell,
+its place and orientation, and the fill stay as they were, so the change
+adds, removes, moves and resizes no cell.
 
 The change routes on Metal1 to Metal4, with its guides on Metal2 to Metal4
 and the free Metal5 space over its nets blocked, so that the straps of the
@@ -1483,6 +1484,7 @@ Mask layers                        Each level's GDS against release 1.1's,
                                    against release 1.1's (release 1.2)
 ECO equivalence                    The ECO partition's final netlist against
                                    the synthesis of the patched sources
+                                   (releases 1.1 and 1.2)
 =================================  ==========================================
 
 13.3 Sign-off
@@ -1541,6 +1543,22 @@ The known weaknesses of the present design are the following.
   clears RUN, waits for STATUS.running to read 0 and sets RUN again, which
   recovers (run r12). Release 1.2 fixes it in metal: a start waits until
   the sample side has seen the stop (section 6.5, run r13).
+* The code store loads its ``cs_rdata`` output register only when a read
+  completes (``tag_valid[2] && tag_read[2]``), so the partition's
+  ``cs_rdata`` port holds the last read word through write acknowledges and
+  between accesses. This is logic whose effect the block's ports do not
+  show. The top takes ``cs_rdata`` only in the cycle of ``cs_ack`` while its
+  bridge waits for its own request, and the register file answers a
+  CS_DATA write with 0 whatever the bridge took, so at a read's acknowledge
+  the word is the same with or without the condition. The bridge sends one
+  request at a time, only while the partition is powered, out of reset and
+  idle, and ``rst_n`` clears the code store's tags with the bridge.
+  ``presetn``, which clears the bridge alone, starts a power-down and
+  refuses CS_DATA until a new power-up, long after the last acknowledge in
+  flight has arrived. A mutant that loads the register in every cycle
+  therefore survives sign-off's mutants check, which tests the partition
+  through the block's ports. The RTL keeps the condition in release 1.2
+  (run r13).
 * Release 1.0 took a batch-buffer slot's stamp at every write, including the
   last, on whose clk edge ``fill_stamp`` steps. The stamp was right only
   while the gated slot clock was evaluated before that step. The kit's

@@ -28,6 +28,8 @@ r11  68289e4  corr_sw      GDS        +0.064  0    +0.071  0         0    914,17
 r11  68289e4  velour_corr  GDS        +0.730  0    +0.076  0         0    298,360     shift-mode ECO; SIGNOFF PASS, release run
 r12  28549bc  corr_sw      ECO        +0.137  0    +0.076  0         0    962,525     release 1.1 patch and spares; SIGNOFF PASS
 r12  28549bc  velour_corr  ECO        +0.729  0    +0.076  0         0    316,682     release 1.1 spares; SIGNOFF PASS
+r13  a8a3c14  corr_sw      metal      +0.137  0    +0.076  0         0    962,525     release 1.2 on 3 spares, 7 masks; SIGNOFF PASS
+r13  a8a3c14  velour_corr  metal      +0.729  0    +0.076  0         0    316,682     release 1.1's layout kept; SIGNOFF PASS
 ===  =======  ===========  =========  ======  ===  ======  ========  ===  ==========  ==========================================
 
 Layout pictures of the placed levels: ``corr_sw_placed.png`` (r02) and
@@ -37,7 +39,11 @@ pixels wide and 64 colours from the flow's pictures); of the whole block
 from its merged GDS: ``velour_corr_block.png`` (r11, ``make image-block``,
 reduced the same way). Release 1.1's routed ECO layouts with the spares in
 magenta and the patch in green: ``corr_sw_eco_routed.png`` and
-``velour_corr_eco_routed.png`` (r12, ``make eco-images``). The DRC column
+``velour_corr_eco_routed.png`` (r12, ``make eco-images``). Release 1.2's
+routed partition with its spares in magenta and the touched nets in yellow,
+whole and around the synchronizer's group: ``corr_sw_metal_routed.png`` and
+``corr_sw_metal_zoom.png`` (r13, ``make metal-images``, reduced the same
+way). The DRC column
 is the router's own count; the sign-off DRC of each level is in its record.
 From r09 on, WNS and hold are the sign-off slack check's worst over every
 mode and corner.
