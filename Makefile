@@ -56,7 +56,7 @@ LEFS_velour_corr := $(TECH_LEFS) $(SRAM_LEFS) $(PARTITION_VIEWS)/corr_sw.lef
 LIBS_corr_sw     := $(CELL_LIB_slow) $(SRAM_LIB_slow)
 LIBS_velour_corr := $(CELL_LIB_slow) $(SRAM_LIB_slow) $(PARTITION_VIEWS)/corr_sw_slow.lib
 
-FLOW_COMMON      := flow/setup.tcl flow/outline.tcl
+FLOW_COMMON      := flow/setup.tcl flow/outline.tcl $(RELEASE_SETTINGS)
 
 # The top's utilization counts the partition's content, not its outline
 AREA_velour_corr := PARTITION_AREA=$(BUILD)/corr_sw/place/corr_sw_area.txt
@@ -142,7 +142,7 @@ $$($(1)_DIR)/place/$(1)_global.odb: $$($(1)_DIR)/place/global.md5
 
 # Scan stitch, repair and legal placement
 $$($(1)_DIR)/place/placed.md5: $$($(1)_DIR)/place/$(1)_global.odb $$(FLOW_COMMON) $$(SDC_ALL_$(1)) flow/$(1).tcl \
-    flow/scan_stitch.tcl flow/legalize.tcl $$(LIBS_$(1)) FORCE
+    flow/scan_stitch.tcl flow/legalize.tcl flow/spares.tcl $$(LIBS_$(1)) FORCE
 	$$(call content_stamp,)
 
 $$($(1)_DIR)/place/$(1)_placed.odb: $$($(1)_DIR)/place/placed.md5

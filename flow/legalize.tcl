@@ -28,11 +28,40 @@ if {[info exists clamp_cells]} {
   puts "legalize: $clamped clamp inputs kept as they are"
 }
 
+# A synchronizer whose source lies far away moves beside it, so that the
+# crossing wire is short. The legalizer then finds it a site
+if {[info exists crossing_neighbours]} {
+  set block [ord::get_db_block]
+  foreach group $crossing_neighbours {
+    set source [$block findInst [lindex $group 0]]
+    if {$source eq "NULL"} {
+      error "legalize: no crossing source [lindex $group 0]"
+    }
+    lassign [$source getLocation] x y
+    foreach name [lrange $group 1 end] {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        error "legalize: no synchronizer stage $name"
+      }
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+    }
+    puts "legalize: [expr {[llength $group] - 1}] synchronizer stages moved beside [lindex $group 0]"
+  }
+}
+
 # The scan enable fans out to every flop and gets its buffer tree here
 estimate_parasitics -placement
 repair_design
 detailed_placement
 check_placement
+
+# Spare cell groups of a new implementation, in the gaps of the legal
+# placement. Releases that add their spares by ECO leave them out here
+if {[info exists spare_cells] && $spare_cells} {
+  source [file dirname [info script]]/spares.tcl
+  check_placement
+}
 
 # New buffers take their supplies from the rules of the power grid stage
 global_connect

@@ -21,3 +21,51 @@ lp-src: $(LP_SRC)/patched.md5
 lp-sources: lp-src $(LP_DIR)/designs/corr_sw.json $(LP_DIR)/designs/design.json
 
 .PHONY: lp-src lp-sources
+
+# ----------------------------------------------------------------------------
+# New implementation of both levels
+# ----------------------------------------------------------------------------
+
+# The flow of release 1.0 runs again on the new sources, in a build folder
+# of its own, with the settings of flow/lp.tcl on top of each level's. The
+# constraints are release 1.2's, which the patch leaves as they are
+LP_VARS := BUILD=$(LP_DIR) RTL_corr_sw="$(LP_RTL_corr_sw)" RTL_velour_corr="$(LP_RTL_velour_corr)" RELEASE_SETTINGS=flow/lp.tcl
+
+lp-synth: lp-sources
+	$(MAKE) $(LP_VARS) synth
+
+lp-place-corr_sw: lp-sources
+	$(MAKE) $(LP_VARS) place-corr_sw
+
+lp-grt-corr_sw: lp-sources
+	$(MAKE) $(LP_VARS) grt-corr_sw
+
+lp-final: lp-sources
+	$(MAKE) $(LP_VARS) final
+
+# Any stage or check of the flow on release 2.0, e.g. make lp-run TARGET=cts-corr_sw
+lp-run: lp-sources
+	$(MAKE) $(LP_VARS) $(TARGET)
+
+.PHONY: lp-synth lp-place-corr_sw lp-grt-corr_sw lp-final lp-run
+
+# ----------------------------------------------------------------------------
+# Own checks and hand-off views of release 2.0
+# ----------------------------------------------------------------------------
+
+# The checks of the earlier releases on release 2.0's final files. Its
+# spares were placed with the rest of its layout, so the spare check's start
+# is the final layout itself
+LP_CHECK_VARS := SCAN_STAGE=final RESET_RTL="$(LP_RTL_velour_corr)" \
+                 SPARES_PARTITION_DIR=$(LP_DIR)/corr_sw SPARES_TOP_DIR=$(LP_DIR)/velour_corr \
+                 SPARES_START_corr_sw=$(LP_DIR)/corr_sw/final/corr_sw.def \
+                 SPARES_START_velour_corr=$(LP_DIR)/velour_corr/final/velour_corr.def \
+                 SPARES_EXCEPT_corr_sw= SPARES_EXCEPT_velour_corr= \
+                 SPARES_RESIZED_corr_sw= SPARES_RESIZED_velour_corr=
+LP_OWN_CHECKS := scan-shift power-cycle clock-tree-flat flat-timing-final antenna-strict views check-views \
+                 check-spares reset-xcheck
+
+lp-own-checks: lp-final
+	$(MAKE) -k $(LP_VARS) $(LP_CHECK_VARS) $(LP_OWN_CHECKS)
+
+.PHONY: lp-own-checks

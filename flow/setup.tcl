@@ -5,6 +5,11 @@
 
 source $::env(FLOW_SETTINGS)
 
+# A release that is a new implementation adds settings of its own
+if {[info exists ::env(RELEASE_SETTINGS)] && $::env(RELEASE_SETTINGS) ne ""} {
+  source $::env(RELEASE_SETTINGS)
+}
+
 set result_dir $::env(RESULT_DIR)
 file mkdir $result_dir
 

@@ -1,0 +1,24 @@
+# ============================================================================
+# lp.tcl
+# Release 2.0 settings on top of each level's
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Spares
+# ----------------------------------------------------------------------------
+
+# Placed with the new implementation rather than by an ECO
+set spare_cells 1
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+# The sample side's enable, back into clk, lay 600 um from its source in
+# release 1.2. Both stages go beside the source
+if {$design eq "corr_sw"} {
+  set crossing_neighbours {
+    {u_sample_fifo.u_enable_sync.q$_DFF_PN0_ u_sample_fifo.u_enable_seen_sync.stage_1$_DFF_PN0_
+     u_sample_fifo.u_enable_seen_sync.q$_DFF_PN0_}
+  }
+}
