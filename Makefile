@@ -269,6 +269,7 @@ include flow/lp.mk
 
 -include scripts/checks.mk
 -include scripts/power_cycle.mk
+include scripts/power_breakdown.mk
 -include scripts/spares.mk
 -include scripts/probes.mk
 include tests/mutants/mutants.mk
