@@ -30,6 +30,7 @@ r12  28549bc  corr_sw      ECO        +0.137  0    +0.076  0         0    962,52
 r12  28549bc  velour_corr  ECO        +0.729  0    +0.076  0         0    316,682     release 1.1 spares; SIGNOFF PASS
 r13  a8a3c14  corr_sw      metal      +0.137  0    +0.076  0         0    962,525     release 1.2 on 3 spares, 7 masks; SIGNOFF PASS
 r13  a8a3c14  velour_corr  metal      +0.729  0    +0.076  0         0    316,682     release 1.1's layout kept; SIGNOFF PASS
+r14  a8a3c14  both         power      n/a     n/a  n/a     n/a       n/a  n/a         power of release 1.2 by group and unit
 ===  =======  ===========  =========  ======  ===  ======  ========  ===  ==========  ==========================================
 
 Layout pictures of the placed levels: ``corr_sw_placed.png`` (r02) and
