@@ -104,7 +104,8 @@ synth-$(1): $$($(1)_NETLIST)
 
 # Floorplan: outline, macros, pins
 $$($(1)_DIR)/floorplan/floorplan.md5: $$($(1)_NETLIST) $$(SDC_ALL_$(1)) $$(FLOW_COMMON) flow/$(1).tcl \
-    flow/floorplan.tcl flow/macros.tcl flow/pins.tcl $$(LEFS_$(1)) $$(LIBS_$(1)) FORCE
+    flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pins_kept.tcl $$(if $$(RELEASE_SETTINGS),flow/$(1)_pins.txt) \
+    $$(LEFS_$(1)) $$(LIBS_$(1)) FORCE
 	$$(call content_stamp,)
 
 $$($(1)_DIR)/floorplan/$(1)_floorplan.odb: $$($(1)_DIR)/floorplan/floorplan.md5
@@ -297,19 +298,25 @@ OWN_CHECKS := scan-shift reset-xcheck power-cycle clock-tree-flat clock-tree-fla
 ECO_CHECKS := eco-own-checks eco-equiv eco-equiv-selftest eco-cones-selftest gated-capture \
               gated-capture-selftest check-spares-selftest stale-enable
 
+LP_CHECKS    := lp-own-checks lp-abstract-check lp-abstract-check-selftest gating-check gating-check-selftest
+
 METAL_CHECKS := metal-own-checks metal-equiv metal-equiv-selftest check-spares-metal metal-layers metal-images \
                 stale-enable-on-1.1
 
-signoff: final eco-final eco-sources metal-final metal-sources metal-synth
+signoff: final eco-final eco-sources metal-final metal-sources metal-synth lp-final lp-sources
 	$(MAKE) power-sources
-	$(MAKE) -k -j $(SIGNOFF_PARALLEL) SCAN_STAGE=final own-checks eco-checks metal-checks \
-	  signoff-levels signoff-eco-levels signoff-metal-levels
+	$(MAKE) -k -j $(SIGNOFF_PARALLEL) SCAN_STAGE=final own-checks eco-checks metal-checks lp-checks \
+	  signoff-levels signoff-eco-levels signoff-metal-levels signoff-lp-levels
+	$(MAKE) signoff-metal-dump signoff-lp-dump
+	$(MAKE) lp-power-breakdown
 
 own-checks: $(OWN_CHECKS)
 
 eco-checks: $(ECO_CHECKS)
 
 metal-checks: $(METAL_CHECKS)
+
+lp-checks: $(LP_CHECKS)
 
 signoff-levels:
 	signoff run signoff/corr_sw.toml --out $(BUILD)/signoff/corr_sw -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
@@ -323,5 +330,5 @@ signoff-metal-levels:
 	signoff run signoff/corr_sw_metal.toml --out $(BUILD)/signoff/corr_sw_metal -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	signoff run signoff/velour_corr_metal.toml --out $(BUILD)/signoff/velour_corr_metal -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-.PHONY: own-checks eco-checks metal-checks signoff-levels signoff-eco-levels signoff-metal-levels
+.PHONY: own-checks eco-checks metal-checks lp-checks signoff-levels signoff-eco-levels signoff-metal-levels
 .PHONY: signoff

@@ -39,6 +39,10 @@ source [file dirname [info script]]/macros.tcl
 
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-source [file dirname [info script]]/pins.tcl
+if {[info exists pin_table]} {
+  source [file dirname [info script]]/pins_kept.tcl
+} else {
+  source [file dirname [info script]]/pins.tcl
+}
 
 save_stage floorplan

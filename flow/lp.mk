@@ -69,3 +69,71 @@ lp-own-checks: lp-final
 	$(MAKE) -k $(LP_VARS) $(LP_CHECK_VARS) $(LP_OWN_CHECKS)
 
 .PHONY: lp-own-checks
+
+# ----------------------------------------------------------------------------
+# Sign-off of release 2.0 and the power of both windows
+# ----------------------------------------------------------------------------
+
+# Whole runs of both levels in the rounds window, then the dump window's
+# power, drop and goals. Release 1.2's dump window is measured beside it
+signoff-lp-levels:
+	signoff run signoff/corr_sw_lp.toml --out $(BUILD)/signoff/corr_sw_lp -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	signoff run signoff/velour_corr_lp.toml --out $(BUILD)/signoff/velour_corr_lp -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+signoff-lp-dump:
+	signoff run signoff/corr_sw_lp_dump.toml -D window=dump --only power,ir,goals \
+	  --out $(BUILD)/signoff/corr_sw_lp_dump -j $(SIGNOFF_JOBS)
+	signoff run signoff/velour_corr_lp_dump.toml -D window=dump --only power,ir,goals \
+	  --out $(BUILD)/signoff/velour_corr_lp_dump -j $(SIGNOFF_JOBS)
+
+signoff-metal-dump:
+	signoff run signoff/corr_sw_metal.toml -D window=dump --only power,ir \
+	  --out $(BUILD)/signoff/corr_sw_metal_dump -j $(SIGNOFF_JOBS)
+	signoff run signoff/velour_corr_metal.toml -D window=dump --only power,ir \
+	  --out $(BUILD)/signoff/velour_corr_metal_dump -j $(SIGNOFF_JOBS)
+
+# Both breakdowns, once every run of both windows is in
+lp-power-breakdown:
+	$(MAKE) power-breakdown
+	$(MAKE) power-breakdown POWER_PARTITION=$(BUILD)/signoff/corr_sw_lp POWER_PARTITION_DUMP=$(BUILD)/signoff/corr_sw_lp_dump \
+	  POWER_TOP=$(BUILD)/signoff/velour_corr_lp POWER_TOP_DUMP=$(BUILD)/signoff/velour_corr_lp_dump \
+	  POWER_BREAKDOWN=$(BUILD)/power/breakdown_lp.rst
+
+.PHONY: signoff-lp-levels signoff-lp-dump signoff-metal-dump lp-power-breakdown
+
+# ----------------------------------------------------------------------------
+# Abstract against release 1.2's
+# ----------------------------------------------------------------------------
+
+# Pins, supply taps and outline of both abstracts must equal release 1.2's,
+# so that the chip's floorplan does not change. Antenna values and
+# obstructions may differ
+LP_ABSTRACTS := corr_sw:$(LP_DIR)/corr_sw/views/corr_sw.lef:$(METAL_DIR)/corr_sw/views/corr_sw.lef \
+                velour_corr:$(LP_DIR)/views/velour_corr.lef:$(METAL_DIR)/views/velour_corr.lef
+lef_shapes    = grep -v '^ *ANTENNA' $(1) | sed '/^  OBS/,$$d'
+
+lp-abstract-check:
+	@status=0; for entry in $(LP_ABSTRACTS); do \
+	  IFS=: read -r level new old <<< "$$entry"; \
+	  if [ ! -s "$$new" ] || [ ! -s "$$old" ]; then \
+	    echo "FAIL abstract $$level: $$new or $$old missing"; status=1; \
+	  elif cmp -s <($(call lef_shapes,$$new)) <($(call lef_shapes,$$old)); then \
+	    echo "PASS abstract $$level: outline, pins and supply taps equal release 1.2's"; \
+	  else \
+	    echo "FAIL abstract $$level: outline, pins or taps differ from release 1.2's"; \
+	    diff <($(call lef_shapes,$$old)) <($(call lef_shapes,$$new)) | head -10; status=1; \
+	  fi; \
+	done; exit $$status
+
+# The comparison must fail on an abstract with one pin moved
+lp-abstract-check-selftest:
+	@mkdir -p $(LP_DIR)/selftest
+	sed '0,/^        RECT /s/^        RECT  *\([0-9.]*\) /        RECT  1.00 /' $(METAL_DIR)/corr_sw/views/corr_sw.lef \
+	  > $(LP_DIR)/selftest/corr_sw_moved.lef
+	if $(MAKE) --no-print-directory lp-abstract-check \
+	     LP_ABSTRACTS=corr_sw:$(LP_DIR)/selftest/corr_sw_moved.lef:$(METAL_DIR)/corr_sw/views/corr_sw.lef; then \
+	  echo "abstract check passed a moved pin"; exit 1; \
+	fi
+	@echo "abstract check failed the moved pin, as it must"
+
+.PHONY: lp-abstract-check lp-abstract-check-selftest
