@@ -271,6 +271,7 @@ include flow/lp.mk
 -include scripts/power_cycle.mk
 -include scripts/spares.mk
 -include scripts/probes.mk
+include scripts/gating.mk
 include tests/mutants/mutants.mk
 
 # ----------------------------------------------------------------------------
