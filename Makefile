@@ -273,6 +273,7 @@ include flow/lp.mk
 include scripts/power_breakdown.mk
 -include scripts/spares.mk
 -include scripts/probes.mk
+include scripts/gating.mk
 include tests/mutants/mutants.mk
 
 # ----------------------------------------------------------------------------
