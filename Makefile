@@ -299,8 +299,6 @@ OWN_CHECKS := scan-shift reset-xcheck power-cycle clock-tree-flat clock-tree-fla
 ECO_CHECKS := eco-own-checks eco-equiv eco-equiv-selftest eco-cones-selftest gated-capture \
               gated-capture-selftest check-spares-selftest stale-enable
 
-LP_CHECKS    := lp-own-checks lp-abstract-check lp-abstract-check-selftest gating-check gating-check-selftest
-
 METAL_CHECKS := metal-own-checks metal-equiv metal-equiv-selftest check-spares-metal metal-layers metal-images \
                 stale-enable-on-1.1
 
@@ -317,7 +315,10 @@ eco-checks: $(ECO_CHECKS)
 
 metal-checks: $(METAL_CHECKS)
 
-lp-checks: $(LP_CHECKS)
+# Release 2.0's abstract is compared once its hand-off views are written
+lp-checks:
+	status=0; $(MAKE) -k lp-own-checks gating-check gating-check-selftest lp-abstract-check-selftest || status=1; \
+	  $(MAKE) lp-abstract-check || status=1; exit $$status
 
 signoff-levels:
 	signoff run signoff/corr_sw.toml --out $(BUILD)/signoff/corr_sw -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
