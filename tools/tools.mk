@@ -43,6 +43,10 @@ SIMULATE       = $(POPPY) sim --threads $(THREADS) --seed 1 -f $(1) +incdir+$(2)
 # Netlists with the kit's cell models, their specify blocks left out
 SIMULATE_GATES = $(call SIMULATE,$(1),$(2),$(3)) -nospecify
 
+# The bench as sign-off's mutants check runs it, with the RTL's assertions
+# left out. The compile takes no more threads than the run
+SIMULATE_BENCH = $(call SIMULATE,$(1),$(2),$(3)) --no-assert --build-threads $(THREADS)
+
 # A missing tool fails the build at once
 TOOL_COMMANDS  = $(GATESYN) $(LAYPNR) $(EQCHECK) $(OPENROAD) $(POPPY) verilator signoff
 
