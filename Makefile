@@ -272,6 +272,7 @@ include flow/lp.mk
 -include scripts/spares.mk
 -include scripts/probes.mk
 include tests/mutants/mutants.mk
+include tests/mutants/ports.mk
 
 # ----------------------------------------------------------------------------
 # Hand-off views

@@ -1,0 +1,45 @@
+# ============================================================================
+# ports.mk
+# Port events of the bench runs under each surviving mutant
+# ============================================================================
+
+# Every run of release 1.2's bench on its patched sources and on a copy with
+# one mutant applied, each with a recorder bound to velour_corr that writes
+# every value change of its ports. The reference runs are kept and rerun only
+# when their inputs change
+PORTS_DIR       := $(MUTANTS_DIR)/ports
+PORTS_REFERENCE := $(PORTS_DIR)/reference
+PORTS_MUTANTS   := $(MUTANTS_corr_sw) $(MUTANTS_velour_corr) $(MUTANTS_flat)
+PORTS_JOBS      ?= 4
+PORTS_THREADS   ?= 1
+PORTS_TIMEOUT   ?= 1800
+PORTS_INPUTS    := $(METAL_SRC)/patched.md5 $(METAL_DIR)/designs/design.json scripts/port_events.py
+
+port_events = python3 scripts/port_events.py check --design $(METAL_DIR)/designs/design.json --sources $(METAL_SRC) \
+  --reference $(PORTS_REFERENCE) --models "$(CELL_MODELS) $(SRAM_MODELS)" --jobs $(PORTS_JOBS) \
+  --timeout $(PORTS_TIMEOUT) --simulate "$(call SIMULATE_BENCH,{files},{folder},{top})" \
+  --patch $(1) --work $(PORTS_DIR)/$(2)
+
+mutant-ports-%: THREADS = $(PORTS_THREADS)
+
+mutant-ports-%: tests/mutants/%.patch $(PORTS_INPUTS) FORCE
+	mkdir -p $(PORTS_DIR)
+	$(call port_events,$<,$*) 2>&1 | tee $(PORTS_DIR)/$*.log
+
+# One mutant at a time, each running PORTS_JOBS simulations
+.NOTPARALLEL: mutant-ports
+
+mutant-ports: $(addprefix mutant-ports-,$(PORTS_MUTANTS))
+
+# An inverted bit of m_axis_tdata must part the records, and a run must
+# first differ on that port
+PORTS_SELFTEST := tests/cases/mutant_ports_bad/stream_tdata_bit0_inverted.patch
+
+mutant-ports-selftest: $(PORTS_SELFTEST) $(PORTS_INPUTS) FORCE
+	mkdir -p $(PORTS_DIR)
+	status=0; $(call port_events,$<,selftest) 2>&1 | tee $(PORTS_DIR)/selftest.log || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "port check ended with $$status on an inverted tdata bit, not 1"; exit 1; fi
+	grep -E '^DIFF run [a-z_]+: first differing event of m_axis_tdata ' $(PORTS_DIR)/selftest.log
+	@echo "port check found the inverted tdata bit, as it must"
+
+.PHONY: mutant-ports mutant-ports-selftest
