@@ -275,6 +275,7 @@ include scripts/power_breakdown.mk
 -include scripts/probes.mk
 include scripts/gating.mk
 include tests/mutants/mutants.mk
+include tests/mutants/ports.mk
 
 # ----------------------------------------------------------------------------
 # Hand-off views
