@@ -1569,3 +1569,242 @@ The known weaknesses of the present design are the following.
   in one build. Release 1.1 steps ``fill_stamp`` at a batch's first write,
   so the last write takes a value that has stood since the first, and the
   gated-capture check runs both orders (run r12).
+
+
+14 Power
+========
+
+14.1 Power of release 1.2
+-------------------------
+
+Power is sign-off's figure at the typical corner (1.20 V, 25 C) with the
+activity of the testbench's workload run at 115 MHz, in two windows of that
+run: the rounds window (back-to-back correlation rounds after a dump, 2,500
+cycles) and the dump window (rounds that dump the coherent stores while the
+waveform is read out, 1,300 cycles). The top's own figure is its total less
+its macros, the partition among them. The power of release 1.2 by group is
+given in the following table (mW, run r14).
+
+=================  ==========  =========  ========  =============  ======
+Level and window   Clock tree  Registers  Memories  Combinational  Total
+=================  ==========  =========  ========  =============  ======
+Partition, rounds      16.696     31.680     7.641          5.966  61.983
+Partition, dump        14.745     25.834     3.628          4.238  48.445
+Top, rounds             2.614      6.035     0.043          0.282   8.974
+Top, dump               2.615      6.039     0.388          0.416   9.459
+=================  ==========  =========  ========  =============  ======
+
+Registers draw half of the partition's power and the clock tree a quarter.
+The lanes take 27.7 mW in the rounds window, the coherent stores 9.3 mW and
+the delay lines 6.8 mW (3.8 mW of it clock tree). A scan flop clocked in a
+cycle where it holds costs about 4.5 to 5 uW at 115 MHz, against about
+0.1 uW behind a closed clock gate. In the rounds window 10.98 mW of the
+partition's register power and 4.84 mW of the top's goes to flops that are
+clocked in at least 95% of cycles and change in fewer than 2%: the delay
+lines' address, data and output words, the boundary copies, the code
+stores' read and write registers, the sequencer's delay table and stamps,
+the dump unit outside a dump, the incoherent sum and the clamps' dump
+registers. The lane accumulators are clocked in 98.1% of cycles, but their
+upper bits change only on a carry or borrow out of the lower ones. The
+coherent stores' enables are active only for reads and writes whose data
+is used. The correlator waits in 1.9% of the cycles of the rounds window
+and its lanes are idle in a third of those of the dump window. Run r14
+gives the tables by unit and by register.
+
+14.2 Goals of release 2.0
+-------------------------
+
+Release 2.0 takes power out of both levels with the function, clocks,
+outline, pins and supply taps of release 1.2, as a new implementation from
+synthesis. Its goals, on the same workload run, windows, corner, period
+and parasitics flow as release 1.2, are given in the following table. They
+are goals of the configurations ``corr_sw_lp`` and ``velour_corr_lp`` (and
+their dump-window twins), and every limit of release 1.2 still holds.
+
+=====================================  ===========  =========  =========
+Figure                                 Release 1.2  Goal       Margin
+=====================================  ===========  =========  =========
+Partition, rounds window               61.98 mW     52.7 mW    15% below
+Partition, dump window                 48.44 mW     41.2 mW    15% below
+Top's own standard cells, rounds       8.93 mW      8.03 mW    10% below
+Top's own standard cells, dump         9.07 mW      8.16 mW    10% below
+=====================================  ===========  =========  =========
+
+The top's own figure in sign-off is its total less its macros, which
+leaves out the top's two SRAMs (0.04 mW and 0.39 mW at release 1.2). Run
+r15 also gives the top's total less the partition's figure, the SRAMs
+included.
+
+14.3 Changes of release 2.0
+---------------------------
+
+Each change answers a cause of section 14.1. The changes and the savings
+expected from the tables of run r14 before layout are given in the
+following table.
+
+===  ============================================  ==================================  ================
+No.  Change                                        Cause                               Expected saving
+===  ============================================  ==================================  ================
+P1   Clock gates on the hold registers of the      Held flops clocked in every cycle   7 to 8 mW
+     delay lines, replica window and generator,    (section 14.1)                      partition
+     sample select, code and coherent stores,
+     dump unit, sequencer, batch buffer and the
+     partition's boundary copies
+P2   Accumulator high bits behind a gate that      Upper bits clocked in 98% of        2.6 to 3.9 mW
+     opens on an exchange, carry or borrow         cycles, changed in few
+P3   Replica window head loaded once a slot, and   Head shifted in every cycle         0.2 mW
+     read through a counting index
+P4   Clock gates on the incoherent sum, the        Held flops of the top               3.5 to 4.1 mW
+     clamps' dump registers, the bridges, the                                          top
+     snapshot, the timebase and the stream
+P5   The incoherent sum's word fields load only    Fields toggled between dump data    in P4
+     with a valid word, and its read data only     and zero in every cycle
+     after a read of its buffer
+===  ============================================  ==================================  ================
+
+The stores' and buffers' memory enables were found to be active only in
+cycles whose data is used, so they are unchanged. Skipping the code store's
+read of a Galileo channel's next row, which is used in about one slot in
+eight, would move ``cs_ack`` at the partition's port and was not done.
+
+14.4 Clock gating
+-----------------
+
+Every gate is an instance of the project's clock-gate wrapper on the kit's
+latch-based integrated clock gate (``sg13g2_slgcp_1``). Its enable is
+exactly the load condition of the registers behind it, and the registers
+keep the code of release 1.2 under the gated clock, with their hold arms.
+The rules below hold for every gate of release 2.0.
+
+* Reset. Asynchronous resets are those of release 1.2 and act without a
+  clock. Every enable comes from registers that the level's reset clears,
+  or from ports that are low in reset, so the gates are closed in reset.
+  The only exception is the partition's dump copies, whose gate also opens
+  on the first edge after a reset (``settled`` low), so that they take the
+  values of the dump unit there as in release 1.2.
+* Power-up. Registers without a reset are unknown until their first load,
+  as in release 1.2. The replica window's head now reads zero before its
+  first load, and the code store's read registers hold their reset zero
+  before the first read. The lanes and the replica generator never take
+  either value then.
+* Start and stop. The sequencer's clears at a start and the batch buffer's
+  clear while RUN is low are inside their gates' enables. At a stop the
+  enables fall as the units go idle, and the registers hold.
+* Power-down. The partition's state is lost as in release 1.2, and the
+  clamps hold the top's dump registers closed. Nothing in a gate holds
+  architectural state.
+* Test mode and scan shift. The test enable of every gate is
+  ``test_mode | scan_en``, so each gate is open in every cycle, shift and
+  capture are those of release 1.2, and the gates need no scan flop. The
+  replica window's head index is a new scan flop.
+
+Three registers change shape. The lanes' accumulators keep their low six
+bits on the accumulate clock and their ten high bits behind a gate of
+their own in each lane. Six bits is the product's width, so a step carries
+or borrows at most once, and saturation happens only in such a cycle. The
+partition's ``sts_busy`` keeps its low byte ungated and its high 24 bits
+behind a gate. The incoherent sum keeps the valid bits of its word
+pipeline ungated and loads the word fields only with a valid word.
+
+The gates and the share of clk cycles in which each group receives a clock
+edge are given in the following table. The shares were measured in the
+workload run of release 2.0 (run r15). Pattern ``*`` stands for every
+index, N counts the gates of a row, and the limits hold for every gate of
+the row. ``make gating-check`` measures the clock edges of each gate in
+both windows in simulation and fails a gate above its row's limit, a gate
+that matches no row and a row that matches no gate. The lanes' tap and
+accumulate gates, which run whenever the lanes correlate, date from
+release 1.0.
+
+=================================================  ==============================  ===============================================  ===  ========  ======  ============  ==========
+Gate                                               Registers                       Runs when                                          N  Rounds %  Dump %  Rounds max %  Dump max %
+=================================================  ==============================  ===============================================  ===  ========  ======  ============  ==========
+``u_sw.u_batch_buffer.g_slot[*].u_gate``           batch slot                      a sample is written to the slot                    6       2.6     2.5             4           4
+``u_sw.u_batch_buffer.u_lost_gate``                lost count                      a first sample is dropped                          1       0.0     0.0             1           1
+``u_sw.u_batch_buffer.u_stamp_gate``               fill stamp                      a batch's first write, or RUN low while started    1       0.4     0.3             2           2
+``u_sw.u_code_store.u_address_gate``               code store addresses            a generator read or an APB access                  1       2.2     1.5             4           3
+``u_sw.u_code_store.u_rdata_gate``                 code-store port read data       an APB read completes                              1       0.0     0.0             1           1
+``u_sw.u_code_store.u_read_gate``                  code read registers             the cycle after a code read                        1       2.2     1.5             4           3
+``u_sw.u_code_store.u_request_gate``               APB request fields              cs_req                                             1       0.0     0.0             1           1
+``u_sw.u_code_store.u_write_gate``                 code store write data           an APB write issues                                1       0.0     0.0             1           1
+``u_sw.u_coherent_store.u_issue_gate``             port A address and tags         a reload or dump read issues                       1      73.2    60.6            82          68
+``u_sw.u_coherent_store.u_out_gate``               reload data                     read data returns                                  1      73.2    60.6            82          68
+``u_sw.u_coherent_store.u_tag_gate``               dump tags                       a dump read issues                                 1       0.0    29.5             1          34
+``u_sw.u_coherent_store.u_write_gate``             port B address and data         a write-back                                       1      73.2    45.8            82          52
+``u_sw.u_config_gate``                             config read data input          cfg_rvalid                                         1       0.0     1.2             1           3
+``u_sw.u_delay_line.g_line[*].u_out_gate``         delay-line output word          the cycle after a read of the line                 8       2.8     1.8             5           3
+``u_sw.u_delay_line.g_line[*].u_request_gate``     delay-line address and data     a write or read of the line                        8       3.6     2.2             5           4
+``u_sw.u_dump_power.u_dump_gate``                  dump output                     a lag's power is complete                          1       0.0    29.5             1          34
+``u_sw.u_dump_power.u_hold_gate``                  dump input word                 a dump word arrives                                1       0.0    29.5             1          34
+``u_sw.u_dump_power.u_part_gate``                  partial products                an operand is valid                                1       0.0    59.1             1          67
+``u_sw.u_dump_power.u_square_gate``                squares                         a partial product is valid                         1       0.0    59.1             1          67
+``u_sw.u_dump_power.u_stamp_gate``                 dump stamp                      a dump's first word                                1       0.0     0.1             1           2
+``u_sw.u_dump_power.u_sum_gate``                   I square                        the I square of a lag is valid                     1       0.0    29.5             1          34
+``u_sw.u_dump_stamp_gate``                         dump stamp port copy            the cycle after the stamp loads                    1       0.0     0.1             1           2
+``u_sw.u_lane_array.g_gate[*].u_acc_gate``         accumulator low bits            the lanes correlate                                6      97.8    60.6            99          68
+``u_sw.u_lane_array.g_gate[*].u_shadow_gate``      shadow chain                    an exchange or a shadow shift                      6      73.2    45.8            82          52
+``u_sw.u_lane_array.g_gate[*].u_shadow_tap_gate``  shadow taps                     the window loads the shadow taps                   6       3.0     1.9             5           4
+``u_sw.u_lane_array.g_gate[*].u_tap_gate``         replica taps                    a tap swap or shift                                6      97.8    60.6            99          68
+``u_sw.u_lane_array.g_lane[*].u_acc_high_gate``    accumulator high bits           an exchange, carry or borrow                      48      13.9     9.9            17          12
+``u_sw.u_power_gate``                              dump port copies                a lag's power is valid, or just after reset        1       0.0    29.5             1          34
+``u_sw.u_rdata_gate``                              code-store port read data copy  the store acknowledges                             1       0.0     0.0             1           1
+``u_sw.u_replica_gen.g_bank[*].u_carrier_gate``    carrier phase                   its channel's slot ends                            8       0.4     0.3             2           2
+``u_sw.u_replica_gen.g_bank[*].u_config_gate``     channel configuration           a configuration response                           8       0.0     0.0             1           1
+``u_sw.u_replica_gen.g_bank[*].u_doppler_gate``    Doppler                         a DOPPLER response                                 8       0.0     0.1             1           2
+``u_sw.u_replica_gen.g_bank[*].u_phase_gate``      code phase                      its channel's slot ends                            8       0.4     0.3             2           2
+``u_sw.u_replica_gen.g_bank[*].u_rate_gate``       code rate                       a CODE_RATE response                               8       0.0     0.0             1           1
+``u_sw.u_replica_gen.g_bank[*].u_state_gate``      code generator state            its channel's slot ends                            8       0.4     0.3             2           2
+``u_sw.u_replica_gen.u_head_gate``                 code window head                the head stage of a slot                           1       3.0     1.9             5           4
+``u_sw.u_replica_gen.u_load_gate``                 working channel state           a slot's state is loaded                           1       3.0     1.9             5           4
+``u_sw.u_replica_gen.u_request_gate``              code row request                a slot starts or its row is read                   1       6.1     3.8             8           6
+``u_sw.u_replica_window.u_head_gate``              window head                     a tap swap                                         1       3.1     1.8             5           3
+``u_sw.u_replica_window.u_prefetch_gate``          prefetch request                a prefetch                                         1       3.1     1.8             5           3
+``u_sw.u_replica_window.u_window_gate``            replica window                  a word arrives or an align step                    1      36.5    22.5            42          26
+``u_sw.u_request_gate``                            code-store request inputs       cs_req                                             1       0.0     0.0             1           1
+``u_sw.u_sample_select.u_batch_gate``              round batch                     a batch is taken                                   1       0.4     0.2             2           2
+``u_sw.u_sequencer.u_address_gate``                zero address                    a zero delay or a batch step                       1       0.4     0.2             2           2
+``u_sw.u_sequencer.u_batches_gate``                BATCHES                         a start or a round begins                          1       0.4     0.2             2           2
+``u_sw.u_sequencer.u_busy_gate``                   BUSY_CYCLES high bits           a start or a low-byte wrap                         1       0.4     0.4             2           2
+``u_sw.u_sequencer.u_delay_gate``                  delay table                     a DELAY response                                   1       0.0     0.5             1           2
+``u_sw.u_sequencer.u_phase_gate``                  strobe phase                    a strobe                                           1       0.0     0.0             1           1
+``u_sw.u_sequencer.u_position_gate``               batch position                  the first strobe or a round begins                 1       0.4     0.2             2           2
+``u_sw.u_sequencer.u_stamp_gate``                  epoch stamp                     a start or an epoch's first round                  1       0.0     0.1             1           2
+``u_sw.u_sequencer.u_tag_gate``                    config request tags             a config request or answer in flight               1       0.0     3.6             1           5
+``u_sw.u_sts_batches_gate``                        BATCHES port copy               the cycle after BATCHES loads                      1       0.4     0.2             2           2
+``u_sw.u_sts_busy_gate``                           BUSY_CYCLES port copy           the cycle after its high bits load                 1       0.4     0.4             2           2
+``u_sw.u_sts_lost_gate``                           LOST port copy                  the cycle after the lost count loads               1       0.0     0.0             1           1
+``u_sw.u_sts_phase_gate``                          strobe phase port copy          the cycle after the phase loads                    1       0.0     0.0             1           1
+``u_sw.u_sts_stamp_gate``                          epoch stamp port copy           the cycle after the stamp loads                    1       0.0     0.1             1           2
+``u_config_port.u_rdata_gate``                     config port read data           a config read answers                              1       0.0     1.2             1           3
+``u_cs_bridge.u_field_gate``                       code-store request fields       a code-store request is taken                      1       0.0     0.0             1           1
+``u_cs_bridge.u_rdata_gate``                       code-store read data            the partition acknowledges a read                  1       0.0     0.0             1           1
+``u_epoch_timebase.u_length_gate``                 epoch length                    a committed EPOCH_CYCLES is taken                  1       0.0     0.0             1           1
+``u_incoherent_sum.g_buffer[*].u_addr_gate``       sum buffer address              its buffer is read or written                      2       9.4    29.5            12          34
+``u_incoherent_sum.g_buffer[*].u_din_gate``        sum buffer write data           a sum word is written                              2       0.0    29.5             1          34
+``u_incoherent_sum.g_buffer[*].u_dout_gate``       sum buffer read data            the cycle after a read of its buffer               2       9.4     9.7            12          12
+``u_incoherent_sum.u_epochs_gate``                 epochs per sum                  a start                                            1       0.0     0.0             1           1
+``u_incoherent_sum.u_header_gate``                 sum header fields               a dump word ends a kept sum                        1       0.0     0.1             1           2
+``u_incoherent_sum.u_held_gate``                   held dump word                  a dump word arrives in the hold phase              1       0.0    29.5             1          34
+``u_incoherent_sum.u_stage_1_gate``                adder stage 1 word              a word is issued to the adder                      1       0.0    29.5             1          34
+``u_incoherent_sum.u_stage_2_gate``                adder stage 2 word              stage 1 holds a word                               1       0.0    29.5             1          34
+``u_incoherent_sum.u_stage_3_gate``                adder stage 3 word              stage 2 holds a word                               1       0.0    29.5             1          34
+``u_incoherent_sum.u_sum_gate``                    sum bookkeeping                 a start, a stop edge or a dump word                1       0.0    29.5             1          34
+``u_isolation.u_dump_gate``                        dump port registers             a dump word passes the open clamps                 1       0.0    29.5             1          34
+``u_regfile.g_channel[*].g_bank[*].u_gate``        channel configuration bank      an APB write to the bank                          56       0.0     0.0             1           1
+``u_regfile.u_cs_addr_gate``                       CS_ADDR                         an APB write to CS_ADDR or a step                  1       0.0     0.0             1           1
+``u_regfile.u_cs_hold_gate``                       CS_DATA hold                    the bridge returns a word                          1       0.0     0.0             1           1
+``u_regfile.u_in_force_gate``                      input force                     an APB write to the register                       1       0.0     0.0             1           1
+``u_regfile.u_incoh_gate``                         incoherent control              an APB write to the register                       1       0.0     0.0             1           1
+``u_regfile.u_prdata_gate``                        APB read data                   an APB read                                        1       0.0     0.2             1           2
+``u_regfile.u_snap_hold_gate``                     snapshot hold                   a snapshot returns                                 1       0.0     0.2             1           2
+``u_status_snapshot.u_data_gate``                  snapshot data                   a snapshot request is taken                        1       0.0     0.1             1           2
+``u_steering.g_channel[*].u_gate``                 steering delay of a channel     its new delay is committed                         8       0.0     0.0             1           1
+``u_stream_out.g_entry[*].u_gate``                 stream FIFO entry               the entry is written                               4       2.4     2.5             4           4
+``u_stream_out.u_out_gate``                        stream output word              a word is issued or taken                          1       9.4     9.7            12          12
+``u_stream_out.u_position_gate``                   packet position                 a stream word is issued                            1       9.4     9.7            12          12
+=================================================  ==============================  ===============================================  ===  ========  ======  ============  ==========
+
+14.5 Power of release 2.0
+-------------------------
+
+Section 14.5 is given with run r15.
