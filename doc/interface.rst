@@ -612,3 +612,41 @@ release 1.1 by a stop that found no batch (section 12.3).
 The ``sts_`` outputs are levels that are valid in every cycle. BUSY_CYCLES
 and BATCHES count from the last start, and hold their values while the
 correlator is stopped. All are 0 after the partition reset.
+
+13 Clock gating
+===============
+
+From release 2.0 most registers of both levels are clocked through clock
+gates that open only in the cycles in which those registers load (Velour-CORR
+Specification, section 14.4). Every port of the block and of the partition
+behaves as in release 1.2 in every cycle and every mode. The gates change
+nothing that software or the chip sees, apart from the supply current.
+
+The behaviour of the gates at each event is given in the following table.
+
+==========================  ================================================
+Event                       Gates
+==========================  ================================================
+Reset (``rst_n``,           Closed. Asynchronous resets act as before, without
+``presetn``, the partition  a clock. The partition's dump copies take the dump
+resets)                     unit's values on the first edge after a partition
+                            reset, as in release 1.2.
+Power-up of the partition   Closed until the partition's resets are released
+                            and the clamps open. The clamps keep the top's
+                            dump registers closed while the partition is off.
+Start (CTRL.RUN set)        Each group runs in the cycles of its load
+                            condition as the sequencer issues rounds.
+Stop (CTRL.RUN cleared)     The groups fall idle with the correlator and hold.
+Power-down                  As at a stop, then the partition's state is lost as
+                            in release 1.2.
+``test_mode`` high          Every gate is open in every cycle.
+Scan shift (``scan_en``)    Every gate is open in every cycle, so every chain
+                            of section 7.5 of the specification shifts as
+                            before. Release 2.0's chain lengths are given in
+                            run r15.
+==========================  ================================================
+
+The partition takes ``cs_we``, ``cs_addr`` and ``cs_wdata`` only in a cycle
+with ``cs_req``, and ``cfg_rdata`` only in a cycle with ``cfg_rvalid``, so a
+parent level must hold them valid with their strobe, as the top does
+(sections 12.2 and 12.4).
