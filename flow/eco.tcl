@@ -104,7 +104,7 @@ set repairs    [expr {$electrical + [dict get $found setup] + [dict get $found h
 
 # The routed database and its DEF are passed on as they are, so that the
 # final stage sees exactly the router's result
-if {$repairs == 0} {
+if {$repairs == 0 && ![info exists eco_reroute_nets]} {
   file copy -force $::env(STAGE_IN) $result_dir/${design}_eco.odb
   file copy -force [file rootname $::env(STAGE_IN)].def $result_dir/${design}_eco.def
   record_figure "eco cells added 0 removed 0 resized 0 moved 0, nets rerouted 0"
@@ -165,7 +165,8 @@ proc place_and_unwire {state_before pins_before} {
   set block    [ord::get_db_block]
   set unwired  0
   dict for {name pins} [net_pins] {
-    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} {
+    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins &&
+        !([info exists ::eco_reroute_nets] && $name in $::eco_reroute_nets)} {
       continue
     }
     set net [$block findNet $name]

@@ -29,3 +29,14 @@ if {$design eq "corr_sw"} {
      u_sample_fifo.u_enable_seen_sync.q$_DFF_PN0_}
   }
 }
+
+# ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+
+# The router joined this spare tie net with a patch that sign-off's
+# extraction does not read, which left the net's parasitics in two pieces.
+# The ECO stage routes it again
+if {$design eq "corr_sw"} {
+  set eco_reroute_nets {spare_x10y1_low_8}
+}
