@@ -295,6 +295,23 @@ if {$antenna_violations > 0} {
   detailed_route {*}$route_options
 }
 
+# Repairs before the route are judged on the wires of the first route. What
+# the new route still leaves over a slew, capacitance or fanout limit gets
+# another round on its own extracted wires
+for {set round 1} {$round <= 2} {incr round} {
+  extract_wires round$round
+  set left [find_violations "round $round"]
+  if {[dict get $left slew] + [dict get $left capacitance] + [dict get $left fanout] == 0} {
+    break
+  }
+  global_route -start_incremental
+  set state_before [instance_state]
+  set pins_before  [net_pins]
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  record_figure "eco round $round nets rerouted [place_and_unwire $state_before $pins_before]"
+  detailed_route {*}$route_options
+}
+
 filler_placement $fill_cells
 global_connect
 check_placement
