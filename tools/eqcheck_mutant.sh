@@ -20,6 +20,9 @@ budget=${BUDGET_S:-1800}
 # template's line of that key or added to the job: constraints and search
 # settings of a scope (tests/mutants/mutants.mk)
 job_keys=${MUTANT_JOB_KEYS:-}
+# Folder of the sources that the patch's paths start from, for patches on a
+# release's patched copy (build/lp/src)
+patch_root=${MUTANT_PATCH_ROOT:-.}
 
 root=$(pwd)
 clocks="clk, sample_clk"
@@ -39,7 +42,7 @@ for file in $rtl; do
   mkdir -p "$work/mutant/$(dirname "$file")"
   cp "$file" "$work/mutant/$file"
 done
-patch -d "$work/mutant" -p1 --no-backup-if-mismatch < "$patch_file" > "$work/patch.log"
+patch -d "$work/mutant/$patch_root" -p1 --no-backup-if-mismatch < "$patch_file" > "$work/patch.log"
 mutant_rtl=$(for file in $rtl; do printf '%s ' "$work/mutant/$file"; done)
 
 # Reference from the design's RTL
