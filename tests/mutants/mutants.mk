@@ -122,3 +122,89 @@ MUTANTS_functionalhold_velour_corr  := isolation_cfg_req_no_reset
 
 $(foreach m,$(MUTANTS_functionalhold_corr_sw),$(eval $(call mutant_scope_rule,corr_sw,$(m),,functionalhold)))
 $(foreach m,$(MUTANTS_functionalhold_velour_corr),$(eval $(call mutant_scope_rule,velour_corr,$(m),$(BLACKBOX_velour_corr),functionalhold)))
+
+# ----------------------------------------------------------------------------
+# Release 2.0
+# ----------------------------------------------------------------------------
+
+# Survivors of release 2.0's draw, patched onto its sources in build/lp/src
+# (make lp-sources first). The scopes are those above, and an empty scope
+# runs the template's own job. Level, mutant, black boxes, scope
+define lp_mutant_rule
+
+prove-mutant-$(2)$(if $(4),-$(4)): tests/mutants/$(2).patch $$(LP_RTL_$(1)) tools/synth.tcl
+	THREADS=$$(THREADS) MUTANT_PATCH_ROOT=$$(LP_SRC) MUTANT_JOB_KEYS="$$(MUTANT_KEYS_$(4))" $$(EQUIVALENCE_MUTANT) \
+	  $(1) $$< $(MUTANTS_DIR)/$(2)$(if $(4),-$(4)) "$$(LP_RTL_$(1))" "$$(CELL_LIB_slow) $$(SRAM_LIB_slow)" \
+	  "$$(TECH_LEFS)" $$(SDC_$(1)) "$(3)"
+
+.PHONY: prove-mutant-$(2)$(if $(4),-$(4))
+
+endef
+
+# Gated registers whose mutant changes only what they load while test_enable
+# holds the gate open
+LP_MUTANTS_functional_corr_sw := lp_start_epoch_hold lp_cs_rdata_tag
+
+$(foreach m,$(LP_MUTANTS_functional_corr_sw),$(eval $(call lp_mutant_rule,corr_sw,$(m),,)))
+$(foreach m,$(LP_MUTANTS_functional_corr_sw),$(eval $(call lp_mutant_rule,corr_sw,$(m),,functional)))
+
+# Registers without their reset, whose value before the first load no
+# functional path reads
+LP_MUTANTS_reset_corr_sw     := lp_sts_batches_no_reset
+LP_MUTANTS_reset_velour_corr := lp_isolation_cfg_req_no_reset
+
+$(foreach m,$(LP_MUTANTS_reset_corr_sw),$(eval $(call lp_mutant_rule,corr_sw,$(m),,functional)))
+$(foreach m,$(LP_MUTANTS_reset_corr_sw),$(eval $(call lp_mutant_rule,corr_sw,$(m),,functionalhold)))
+$(foreach m,$(LP_MUTANTS_reset_velour_corr),$(eval $(call lp_mutant_rule,velour_corr,$(m),$(BLACKBOX_velour_corr),functionalhold)))
+
+# The partition with every unit but the sequencer as a black box, so that
+# the search for a relation has the sequencer's registers alone. Test
+# inputs held as in the functional scope
+LP_LEAN_BOXES_corr_sw := sample_fifo batch_buffer replica_gen delay_line replica_window sample_select \
+                         carrier_wipe lane_array coherent_store dump_power code_store
+
+$(foreach m,$(LP_MUTANTS_reset_corr_sw),$(eval $(call lp_mutant_rule,corr_sw,$(m),$(LP_LEAN_BOXES_corr_sw),lean)))
+
+# Mutants that hold a clock gate open. The gating check on a patched copy of
+# release 2.0's sources must fail on the gate named here, above its limit,
+# while the bench passes
+LP_GATING_lp_delay_out_load     := u_sw\.u_delay_line\.g_line\[0\]\.u_out_gate
+LP_GATING_lp_acc_high_load      := u_sw\.u_lane_array\.g_lane\[20\]\.u_acc_high_gate
+LP_GATING_lp_dump_stamp_settled := u_sw\.u_dump_stamp_gate
+LP_MUTANTS_gating               := lp_delay_out_load lp_acc_high_load lp_dump_stamp_settled
+
+gating-check-mutant-%: override THREADS = $(GATING_THREADS)
+
+gating-check-mutant-%: tests/mutants/%.patch $(GATING_INPUTS)
+	@test -n '$(LP_GATING_$*)' || { echo "no gate listed for mutant $*"; exit 1; }
+	rm -rf $(GATING_DIR)/mutants/$*
+	mkdir -p $(GATING_DIR)/mutants/$*
+	cp -r $(LP_SRC) $(GATING_DIR)/mutants/$*/src
+	patch -p1 -d $(GATING_DIR)/mutants/$*/src --batch --forward --no-backup-if-mismatch < $<
+	$(call gating_run,$(GATING_DIR)/mutants/$*,$(GATING_DIR)/mutants/$*/src)
+	grep -E '^FAIL' $(GATING_DIR)/mutants/$*/check.log || true
+	if $(call gating_passed,$(GATING_DIR)/mutants/$*); then \
+	  echo "gating check passed mutant $*"; exit 1; \
+	fi
+	grep -q '^BENCH PASS' $(GATING_DIR)/mutants/$*/run.log
+	grep -qE '^FAIL .* $(LP_GATING_$*) (rounds|dump) [0-9.]+% .* above' $(GATING_DIR)/mutants/$*/check.log
+	@echo "gating check failed mutant $*, as it must"
+
+# One workload run at a time, each on GATING_THREADS
+.NOTPARALLEL: gating-check-mutants
+
+gating-check-mutants: $(addprefix gating-check-mutant-,$(LP_MUTANTS_gating))
+
+.PHONY: gating-check-mutants
+
+# A mutant that holds no gate open must fail its kill target
+gating-check-mutants-selftest: tests/mutants/lp_cs_rdata_tag.patch $(GATING_INPUTS)
+	mkdir -p $(GATING_DIR)/mutants
+	if $(MAKE) --no-print-directory gating-check-mutant-lp_cs_rdata_tag \
+	     'LP_GATING_lp_cs_rdata_tag=u_sw\.u_code_store\.u_rdata_gate' > $(GATING_DIR)/mutants/selftest.log 2>&1; then \
+	  echo "kill target passed a mutant that holds no gate open"; exit 1; \
+	fi
+	grep -q '^gating check passed mutant lp_cs_rdata_tag' $(GATING_DIR)/mutants/selftest.log
+	@echo "kill target failed on a mutant that holds no gate open, as it must"
+
+.PHONY: gating-check-mutants-selftest
