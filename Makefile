@@ -318,7 +318,10 @@ metal-checks: $(METAL_CHECKS)
 
 # Release 2.0's abstract is compared once its hand-off views are written
 lp-checks:
-	status=0; $(MAKE) -k lp-own-checks gating-check gating-check-selftest lp-abstract-check-selftest || status=1; \
+	status=0; $(MAKE) -k lp-own-checks gating-check gating-check-selftest lp-abstract-check-selftest \
+	  gating-check-mutants gating-check-mutants-selftest lp-mutant-ports lp-mutant-ports-selftest \
+	  prove-mutant-lp_start_epoch_hold-functional prove-mutant-lp_cs_rdata_tag-functional \
+	  prove-mutant-lp_isolation_cfg_req_no_reset-functionalhold || status=1; \
 	  $(MAKE) lp-abstract-check || status=1; exit $$status
 
 signoff-levels:
