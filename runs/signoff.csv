@@ -35,6 +35,24 @@ corr_sw_eco,setup_slack_ns,0.137082
 corr_sw_eco,synth_cells,37723
 corr_sw_eco,timed_endpoints,43206
 corr_sw_eco,wire_length_um,3.33838e+06
+corr_sw_lp,bench_dump_from_ns,2.06238e+06
+corr_sw_lp,bench_dump_to_ns,2.07369e+06
+corr_sw_lp,bench_rounds_from_ns,2.07369e+06
+corr_sw_lp,bench_rounds_to_ns,2.09543e+06
+corr_sw_lp,bench_sample_cycles,8.05
+corr_sw_lp,cell_area_um2,989008
+corr_sw_lp,core_area_um2,3.20954e+06
+corr_sw_lp,die_area_um2,3.23226e+06
+corr_sw_lp,excepted_endpoints,7580
+corr_sw_lp,exceptions,10
+corr_sw_lp,hold_slack_ns,0.067453
+corr_sw_lp,max_delays_ns,13.5
+corr_sw_lp,period_ns,8.695
+corr_sw_lp,power_mw,42.2222
+corr_sw_lp,setup_slack_ns,0.067206
+corr_sw_lp,synth_cells,40530
+corr_sw_lp,timed_endpoints,43518
+corr_sw_lp,wire_length_um,3.37685e+06
 corr_sw_metal,bench_dump_from_ns,2.06238e+06
 corr_sw_metal,bench_dump_to_ns,2.07369e+06
 corr_sw_metal,bench_rounds_from_ns,2.07369e+06
@@ -89,6 +107,25 @@ velour_corr_eco,setup_slack_ns,0.72929
 velour_corr_eco,synth_cells,9900
 velour_corr_eco,timed_endpoints,28980
 velour_corr_eco,wire_length_um,1.30051e+06
+velour_corr_lp,bench_dump_from_ns,2.06238e+06
+velour_corr_lp,bench_dump_to_ns,2.07369e+06
+velour_corr_lp,bench_rounds_from_ns,2.07369e+06
+velour_corr_lp,bench_rounds_to_ns,2.09543e+06
+velour_corr_lp,bench_sample_cycles,8.05
+velour_corr_lp,cell_area_um2,317397
+velour_corr_lp,core_area_um2,4.32445e+06
+velour_corr_lp,die_area_um2,4.35236e+06
+velour_corr_lp,excepted_endpoints,9684
+velour_corr_lp,exceptions,20
+velour_corr_lp,hold_slack_ns,0.072263
+velour_corr_lp,max_delays_ns,10.5
+velour_corr_lp,period_ns,8.695
+velour_corr_lp,power_mw,46.0784
+velour_corr_lp,setup_slack_ns,0.718388
+velour_corr_lp,synth_cells,9953
+velour_corr_lp,timed_endpoints,29049
+velour_corr_lp,top_own_power_mw,3.8132
+velour_corr_lp,wire_length_um,1.31106e+06
 velour_corr_metal,bench_dump_from_ns,2.06238e+06
 velour_corr_metal,bench_dump_to_ns,2.07369e+06
 velour_corr_metal,bench_rounds_from_ns,2.07369e+06
