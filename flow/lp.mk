@@ -83,7 +83,7 @@ signoff-lp-levels:
 signoff-lp-dump:
 	signoff run signoff/corr_sw_lp_dump.toml -D window=dump --only power,ir,goals \
 	  --out $(BUILD)/signoff/corr_sw_lp_dump -j $(SIGNOFF_JOBS)
-	signoff run signoff/velour_corr_lp_dump.toml -D window=dump --only power,ir,goals \
+	signoff run signoff/velour_corr_lp_dump.toml -D window=dump --only power,ir,goals,bench,placement \
 	  --out $(BUILD)/signoff/velour_corr_lp_dump -j $(SIGNOFF_JOBS)
 
 signoff-metal-dump:
