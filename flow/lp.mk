@@ -95,9 +95,9 @@ signoff-metal-dump:
 # Both breakdowns, once every run of both windows is in
 lp-power-breakdown:
 	$(MAKE) power-breakdown
-	$(MAKE) power-breakdown POWER_PARTITION=$(BUILD)/signoff/corr_sw_lp POWER_PARTITION_DUMP=$(BUILD)/signoff/corr_sw_lp_dump \
-	  POWER_TOP=$(BUILD)/signoff/velour_corr_lp POWER_TOP_DUMP=$(BUILD)/signoff/velour_corr_lp_dump \
-	  POWER_BREAKDOWN=$(BUILD)/power/breakdown_lp.rst
+	$(MAKE) power-breakdown BREAKDOWN_PARTITION=$(BUILD)/signoff/corr_sw_lp BREAKDOWN_PARTITION_DUMP=$(BUILD)/signoff/corr_sw_lp_dump \
+	  BREAKDOWN_TOP=$(BUILD)/signoff/velour_corr_lp BREAKDOWN_TOP_DUMP=$(BUILD)/signoff/velour_corr_lp_dump \
+	  BREAKDOWN_OUT=$(BUILD)/power/breakdown_lp.rst
 
 .PHONY: signoff-lp-levels signoff-lp-dump signoff-metal-dump lp-power-breakdown
 

@@ -3,40 +3,40 @@
 # Power of the sign-off runs by group and unit
 # ============================================================================
 
-POWER_PARTITION      ?= $(BUILD)/signoff/corr_sw_metal
-POWER_PARTITION_DUMP ?= $(BUILD)/signoff/corr_sw_metal_dump
-POWER_TOP            ?= $(BUILD)/signoff/velour_corr_metal
-POWER_TOP_DUMP       ?= $(BUILD)/signoff/velour_corr_metal_dump
-POWER_BREAKDOWN      ?= $(BUILD)/power/breakdown.rst
+BREAKDOWN_PARTITION      ?= $(BUILD)/signoff/corr_sw_metal
+BREAKDOWN_PARTITION_DUMP ?= $(BUILD)/signoff/corr_sw_metal_dump
+BREAKDOWN_TOP            ?= $(BUILD)/signoff/velour_corr_metal
+BREAKDOWN_TOP_DUMP       ?= $(BUILD)/signoff/velour_corr_metal_dump
+BREAKDOWN_OUT      ?= $(BUILD)/power/breakdown.rst
 
 # Waiting is read from the lanes' busy flag and the sequencer's state
 # (WAIT is 3'b011); the watched registers are the lanes' and the dump's
-POWER_WAIT  := 'u_lane_array\.busy.*\.Q' 'u_sequencer\.state\[\d\].*\.Q'
-POWER_WATCH := 'u_lane_array\.g_lane\[\*\]\.u_lane\.(shadow|shadow_tap|acc_i|acc_q|tap)' \
+BREAKDOWN_WAIT  := 'u_lane_array\.busy.*\.Q' 'u_sequencer\.state\[\d\].*\.Q'
+BREAKDOWN_WATCH := 'u_lane_array\.g_lane\[\*\]\.u_lane\.(shadow|shadow_tap|acc_i|acc_q|tap)' \
                'u_replica_window\.window' 'u_dump_power\.(square|square_i|dump_power|hold_i|hold_q)'
 
 power-breakdown:
 	python3 scripts/power_breakdown.py \
-	  --partition $(POWER_PARTITION) --partition-dump $(POWER_PARTITION_DUMP) \
-	  --top $(POWER_TOP) --top-dump $(POWER_TOP_DUMP) \
-	  $(addprefix --wait ,$(POWER_WAIT)) $(addprefix --watch ,$(POWER_WATCH)) \
-	  --out $(POWER_BREAKDOWN)
+	  --partition $(BREAKDOWN_PARTITION) --partition-dump $(BREAKDOWN_PARTITION_DUMP) \
+	  --top $(BREAKDOWN_TOP) --top-dump $(BREAKDOWN_TOP_DUMP) \
+	  $(addprefix --wait ,$(BREAKDOWN_WAIT)) $(addprefix --watch ,$(BREAKDOWN_WATCH)) \
+	  --out $(BREAKDOWN_OUT)
 
 # The partition's report with 1 mW more clock power than its cells hold:
 # the breakdown must refuse it
-POWER_BREAKDOWN_BAD := $(BUILD)/selftest/power_breakdown
+BREAKDOWN_BAD := $(BUILD)/selftest/power_breakdown
 
 power-breakdown-selftest:
-	rm -rf $(POWER_BREAKDOWN_BAD) && mkdir -p $(POWER_BREAKDOWN_BAD)/partition
-	for part in activity layout power; do ln -s $(abspath $(POWER_PARTITION))/$$part $(POWER_BREAKDOWN_BAD)/partition/$$part; done
+	rm -rf $(BREAKDOWN_BAD) && mkdir -p $(BREAKDOWN_BAD)/partition
+	for part in activity layout power; do ln -s $(abspath $(BREAKDOWN_PARTITION))/$$part $(BREAKDOWN_BAD)/partition/$$part; done
 	python3 -c 'import json, sys; r = json.load(open(sys.argv[1])); r["figures"]["clock_power_mw"] += 1.0; r["figures"]["power_mw"] += 1.0; json.dump(r, open(sys.argv[2], "w"))' \
-	  $(POWER_PARTITION)/report.json $(POWER_BREAKDOWN_BAD)/partition/report.json
-	if python3 scripts/power_breakdown.py --partition $(POWER_BREAKDOWN_BAD)/partition \
-	  --partition-dump $(POWER_PARTITION_DUMP) --top $(POWER_TOP) --top-dump $(POWER_TOP_DUMP) \
-	  --out $(POWER_BREAKDOWN_BAD)/breakdown.rst > $(POWER_BREAKDOWN_BAD)/breakdown.log; then \
+	  $(BREAKDOWN_PARTITION)/report.json $(BREAKDOWN_BAD)/partition/report.json
+	if python3 scripts/power_breakdown.py --partition $(BREAKDOWN_BAD)/partition \
+	  --partition-dump $(BREAKDOWN_PARTITION_DUMP) --top $(BREAKDOWN_TOP) --top-dump $(BREAKDOWN_TOP_DUMP) \
+	  --out $(BREAKDOWN_BAD)/breakdown.rst > $(BREAKDOWN_BAD)/breakdown.log; then \
 	  echo "power breakdown passed a report that its cells do not add up to"; exit 1; \
 	fi
-	grep -E 'MISMATCH|FAIL' $(POWER_BREAKDOWN_BAD)/breakdown.log
+	grep -E 'MISMATCH|FAIL' $(BREAKDOWN_BAD)/breakdown.log
 	@echo "power breakdown refused the altered report, as it must"
 
 .PHONY: power-breakdown power-breakdown-selftest
