@@ -351,58 +351,60 @@ The clock gating of release 2.0 (specification, section 14) was reviewed
 against the whole design before its layout was made: every gate's enable
 against the load conditions of its registers, reset, power-up, starts,
 stops, power-down, test mode and scan shift, the clock tree through the
-gates, and the new implementation's floorplan. The findings are listed
-below.
+gates, and the new implementation's floorplan. Rows marked passed have
+passed in the testbench of release 2.0, in the whole sign-off runs of its
+layouts and in the project's own checks on its final netlists (run r15).
+The findings are listed below.
 
 ===  ==================================  ========  ==================================  ==================================  ==========
 Row  Failing case                        Severity  Fix                                 Covered by                          Status
 ===  ==================================  ========  ==================================  ==================================  ==========
-E20  A gate enable stuck at 1, or wider  medium    Each group's share of clock edges   make gating-check in both windows,  planned
+E20  A gate enable stuck at 1, or wider  medium    Each group's share of clock edges   make gating-check in both windows,  passed
      than its registers' load                      in both windows is bounded by the   and its selftest with one lane
      condition, shows at no port, so               gating table (section 14.4).        shadow gate held open
      the saving could be lost unseen.
-E21  An enable that misses a load        high      Every enable is the exact load      The nine testbench runs, sign-off   planned
+E21  An enable that misses a load        high      Every enable is the exact load      The nine testbench runs, sign-off   passed
      cycle, such as a synchronous                  condition of its registers, which   equivalence, RTL and gate-level
      clear, leaves a register at an old            keep their code and hold arm under  simulation checks, and the port
      value.                                        the gated clock (section 14.4).     comparison of the surviving
                                                                                        mutants
-E22  A gate closed in scan shift would   high      Every gate's test enable is         Scan shift check on the final       planned
+E22  A gate closed in scan shift would   high      Every gate's test enable is         Scan shift check on the final       passed
      cut a chain, and one closed in                test_mode or scan_en.               netlists, all ten chains
      capture would change the test.
-E23  After a partition reset, the dump   medium    Their gate also opens on the first  The nine testbench runs (resets,    planned
+E23  After a partition reset, the dump   medium    Their gate also opens on the first  The nine testbench runs (resets,    passed
      copies at the partition's port                edge after a reset (settled low),   power), the four-state reset check
      held zero where release 1.2 copied            so they take the dump unit's
      the dump unit's values.                       values there (section 14.4).
-E24  While the partition is off, the     medium    The gate's enable is the clamped    Final-netlist power cycle, power    planned
+E24  While the partition is off, the     medium    The gate's enable is the clamped    Final-netlist power cycle, power    passed
      top's dump registers could load               dump_valid, which the clamps hold   run
      from floating inputs.                         low.
-E25  The accumulators' high bits could   high      Six low bits, the product's width,  saturation and workload runs, and   planned
+E25  The accumulators' high bits could   high      Six low bits, the product's width,  saturation and workload runs, and   passed
      miss a carry, a borrow or a                   so a step carries or borrows at     sign-off's mutants check
      saturation.                                   most once. The high gate opens on
                                                    an exchange, a carry or a borrow,
                                                    and saturation needs one of them.
-E26  Gated branches of the clock tree    medium    The tree is built through the       Sign-off clocks check at every      planned
+E26  Gated branches of the clock tree    medium    The tree is built through the       Sign-off clocks check at every      passed
      could be balanced badly against               gates at each level, under the      corner, flat clock-tree check
      the free ones, and skew rise past             skew bound of section 12.
      0.6 ns.
-E27  The partition takes cs_we, cs_addr  low       The Interface (section 13) states   apb, steering and workload runs     planned
+E27  The partition takes cs_we, cs_addr  low       The Interface (section 13) states   apb, steering and workload runs     passed
      and cs_wdata only with cs_req, and            the rule, and the top's bridge and
      cfg_rdata only with cfg_rvalid, so            config port keep it.
      a parent that changed them alone
      would be misread.
-E28  A gated clock for each channel      low       The delay line's request            Sign-off RTL check                  planned
+E28  A gated clock for each channel      low       The delay line's request            Sign-off RTL check                  passed
      into one unpacked array leaves a              registers are packed.
      memory that the RTL read cannot
      map.
-E29  The enable's synchronizer of        low       The new implementation places both  Sign-off crossings check, the wire  planned
+E29  The enable's synchronizer of        low       The new implementation places both  Sign-off crossings check, the wire  passed
      release 1.2 lies 600 um from its              stages beside the source.           length in run r15
      source.
-E30  A new implementation moves pins     high      The floorplan places every signal   make lp-abstract-check against      planned
+E30  A new implementation moves pins     high      The floorplan places every signal   make lp-abstract-check against      passed
      or supply taps, so the chip's                 pin from release 1.2's abstract,    release 1.2's abstracts, and its
      floorplan changes.                            and the grid is release 1.2's.      selftest
-E31  A new implementation carries no     medium    The spare groups of section 10.5    Spare check on both final layouts   planned
+E31  A new implementation carries no     medium    The spare groups of section 10.5    Spare check on both final layouts   passed
      spare cells.                                  are placed with the layout.
-E32  Registers that release 1.2 filled   low       The replica window's head reads     Four-state reset check, the nine    planned
+E32  Registers that release 1.2 filled   low       The replica window's head reads     Four-state reset check, the nine    passed
      in every cycle now keep their                 zero and the code store's read      testbench runs
      reset or unknown value until their            registers hold zero until their
      first load.                                   first load, and no reader takes

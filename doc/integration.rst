@@ -23,9 +23,11 @@ built from a clean checkout, where they are not marked as release 1.0's
 2 Views
 =======
 
-Release 1.2 is a metal-only change of release 1.1's partition (run r13), and
-release 1.1 an ECO of release 1.0's layouts (run r12). Release 1.2's
-hand-off views are written by ``make metal-handoff`` into
+Release 2.0 is a new implementation of both levels with clock gating (run
+r15), whose views ``make lp-checks`` writes into ``build/lp/views/`` from its
+final databases. Release 1.2 is a metal-only change of release 1.1's
+partition (run r13), and release 1.1 an ECO of release 1.0's layouts (run
+r12). Release 1.2's hand-off views are written by ``make metal-handoff`` into
 ``build/eco2/views/`` from its final databases, release 1.1's by ``make
 eco-handoff`` into ``build/eco/views/``, and ``make views`` writes release 1.0's from the final
 databases of both levels into ``build/views/``, with a MANIFEST that lists each file's checksum
@@ -164,6 +166,34 @@ The abstract (``velour_corr.lef``), the top's SPEF, the taps, the power
 intent and the typical-corner constraints are the same as release 1.1's
 byte for byte, and the chip may keep them.
 
+2.3 What release 2.0 changes
+----------------------------
+
+Release 2.0 gates the clocks of the registers of both levels that hold in
+most cycles, and is placed and routed anew (Velour-CORR Specification,
+section 14). Function, ports, register map, clocks, resets, supplies and
+the power sequence are those of release 1.2. The outline, the pins and the
+supply taps equal release 1.2's, as ``make lp-abstract-check`` shows, so
+the chip's floorplan does not change. The power falls by a third (section
+3). The views of release 2.0 were compared with release 1.2's file by file.
+The power intent (both UPF files) and the tap report are the same byte for
+byte, and the chip takes every other view again, as listed below.
+
+=========================  =================================================
+View                       Change from release 1.2
+=========================  =================================================
+velour_corr.gds            Both levels placed and routed anew; pins, taps,
+                           outline and the supply grid as in release 1.2
+velour_corr.lef            Antenna values and obstructions; outline, pins
+                           and taps unchanged
+Timing models              New arcs from the new layouts
+velour_corr.v,             New netlists, with 131 more clock gates and the
+velour_corr_pg.v           chains of section 7.3
+spef/                      New wires at both levels
+sdc/                       New clock insertion at each corner
+MANIFEST                   New checksums and commit
+=========================  =================================================
+
 3 Supplies and taps
 ===================
 
@@ -219,6 +249,31 @@ VSS     0.443%       0.166%       0.609%          0.991%
 The power in the peak window is 61.97 mW on VDD_SW (the partition) and
 8.97 mW on VDD_AO (70.94 mW for the whole block), so the peak currents are
 about 52 mA on VDD_SW, 7.5 mA on VDD_AO and 59 mA on VSS at 1.20 V.
+
+Release 2.0 draws less at the same load, and its drop is given in the
+following table (run r15, typical corner).
+
+======  ===========  ===========  ==============  ===========================
+Net     Partition    Top level    Block in all    Left of the block's 1.6%
+======  ===========  ===========  ==============  ===========================
+VDD_SW  0.315%       0.090%       0.405%          1.195%
+VDD_AO               0.033%       0.033%          1.567%
+VSS     0.306%       0.099%       0.405%          1.195%
+======  ===========  ===========  ==============  ===========================
+
+For the chip's power budget, release 2.0 draws the figures below, at the
+typical corner and 115 MHz in the sign-off workload's windows.
+
+======================  ==============  ==============  ===============
+Supply                  Rounds window   Dump window     Release 1.2
+======================  ==============  ==============  ===============
+VDD_SW (partition)      42.22 mW        29.95 mW        61.98, 48.44 mW
+VDD_AO (top)            3.86 mW         5.15 mW         8.98, 9.46 mW
+Block in all            46.08 mW        35.09 mW        70.96, 57.90 mW
+======================  ==============  ==============  ===============
+
+At 1.20 V the rounds window takes about 35 mA on VDD_SW, 3.2 mA on VDD_AO
+and 38 mA on VSS.
 
 4 Power-down and power-up
 =========================
@@ -474,29 +529,29 @@ request. VDD_SW must therefore be on during scan.
 The block has ten scan chains, each on one clock and one supply, and shifts
 at 25 MHz with ``scan_en`` high. Chain n runs from ``scan_in[n]`` to
 ``scan_out[n]``. The chains are listed below, with their lengths in the
-final netlists of release 1.2. Release 1.2's two new synchronizer flops,
-built from spare flops, are on chain 3 after ``cfg_rdata_in[10]``, which
-adds 2 flops to it (1,406 in releases 1.0 and 1.1). Unused spare flops stay
-off the chains.
+final netlists of release 2.0, and of release 1.2 beside them. Release
+1.2's two new synchronizer flops, built from spare flops, are on chain 3
+after ``cfg_rdata_in[10]``, which adds 2 flops to it (1,406 in releases 1.0
+and 1.1). Release 2.0 stitches its chains anew and adds 15 flops. Clock
+gates are open in shift, and unused spare flops stay off the chains.
 
-=====  ==========  ========  ======  ====================================
-Chain  Clock       Domain    Flops   Content
-=====  ==========  ========  ======  ====================================
-0      clk         VDD_SW    1,405   Partition core
-1      clk         VDD_SW    1,406   Partition core
-2      clk         VDD_SW    1,406   Partition core
-3      clk         VDD_SW    1,408   Partition core
-4      clk         VDD_SW    1,406   Partition core
-5      clk         VDD_SW    1,406   Partition core
-6      sample_clk  VDD_SW    65      Sample FIFO write side
-7      clk         VDD_AO    1,616   Always-on core
-8      pclk        VDD_AO    778     Register file, sequencer
-9      pclk        VDD_AO    779     Register file, sequencer
-=====  ==========  ========  ======  ====================================
+=====  ==========  ========  ======  ======  ==============================
+Chain  Clock       Domain    2.0     1.2     Content
+=====  ==========  ========  ======  ======  ==============================
+0      clk         VDD_SW    1,408   1,405   Partition core
+1      clk         VDD_SW    1,408   1,406   Partition core
+2      clk         VDD_SW    1,409   1,406   Partition core
+3      clk         VDD_SW    1,408   1,408   Partition core
+4      clk         VDD_SW    1,408   1,406   Partition core
+5      clk         VDD_SW    1,409   1,406   Partition core
+6      sample_clk  VDD_SW    65      65      Sample FIFO write side
+7      clk         VDD_AO    1,618   1,616   Always-on core
+8      pclk        VDD_AO    778     778     Register file, sequencer
+9      pclk        VDD_AO    779     779     Register file, sequencer
+=====  ==========  ========  ======  ======  ==============================
 
-The ten chains hold 11,675 flops (11,673 in releases 1.0 and 1.1). A full
-load takes 1,616 shift cycles
-(64.6 us at 25 MHz), set by chain 7. The outputs of chains 0 to 6 pass the
+The ten chains hold 11,690 flops in release 2.0 (11,675 in release 1.2). A
+full load takes 1,618 shift cycles (64.7 us at 25 MHz), set by chain 7. The outputs of chains 0 to 6 pass the
 clamps, which test_mode holds open.
 
 8 What the chip must provide

@@ -1241,6 +1241,10 @@ Area                46,604.68 um2          18,321.81 um2
 Share of area       1.45% of the core      1.68% of the always-on area
 ==================  =====================  ================================
 
+Release 2.0 is a new implementation and places its groups by the same rule
+in the gaps of its legal placement, before the clock tree: 82 groups
+(2,686 cells) in the partition and 25 (876 cells) at the top (run r15).
+
 Spares are counted apart from the function's cells in every cell count and
 utilization figure of the project. A metal-only change takes the nearest
 group that has the kinds it needs. The dont_touch mark is cleared on the
@@ -1485,6 +1489,18 @@ Mask layers                        Each level's GDS against release 1.1's,
 ECO equivalence                    The ECO partition's final netlist against
                                    the synthesis of the patched sources
                                    (releases 1.1 and 1.2)
+Clock gating                       Each gate's share of clock edges in both
+                                   power windows of the workload run against
+                                   the table of section 14.4 (release 2.0)
+Abstract                           Outline, pins and supply taps of both
+                                   abstracts against release 1.2's (release
+                                   2.0)
+Power breakdown                    Sign-off's power by group and unit in both
+                                   windows, its totals held to the report
+                                   (release 2.0)
+Port events of mutants             Every port event of the nine runs with a
+                                   surviving mutant against the unmutated
+                                   sources (releases 1.2 and 2.0)
 =================================  ==========================================
 
 13.3 Sign-off
@@ -1510,7 +1526,14 @@ Item                              State
 Testbench time                    The eight runs take 50 to 110 s together,
                                   by the machine's load, against 40 s
                                   (section 13.1, runs r10 to r13), and
-                                  release 1.2 adds the stale_enable run
+                                  release 1.2 adds the stale_enable run.
+                                  Release 2.0's nine take 92 to 105 s
+                                  (run r15)
+Surviving mutants of release 2.0  Three are proved equivalent in functional
+                                  operation only, and survivor 96
+                                  (``sts_batches`` without its reset) rests
+                                  on its reason, its proof undecided in
+                                  three scopes (run r15)
 ================================  ===========================================
 
 The known weaknesses of the present design are the following.
@@ -1807,4 +1830,25 @@ Gate                                               Registers                    
 14.5 Power of release 2.0
 -------------------------
 
-Section 14.5 is given with run r15.
+Release 2.0 meets every goal of section 14.2. Its power in sign-off's check
+on the same workload, windows, corner and parasitics flow as release 1.2 is
+given in the following table (run r15).
+
+=====================================  ===========  ===========  ========
+Figure                                 Release 1.2  Release 2.0  Goal
+=====================================  ===========  ===========  ========
+Partition, rounds window               61.98 mW     42.22 mW     52.7 mW
+Partition, dump window                 48.44 mW     29.95 mW     41.2 mW
+Top's own standard cells, rounds       8.93 mW      3.81 mW      8.03 mW
+Top's own standard cells, dump         9.07 mW      4.76 mW      8.16 mW
+=====================================  ===========  ===========  ========
+
+In the partition the clock tree fell from 16.70 to 9.22 mW and the
+registers from 31.68 to 18.60 mW in the rounds window, and the accumulator
+split and the enables added 0.8 mW of combinational logic. The delay lines
+saved the most (5.6 mW), then the lanes (3.6 mW) and the shared clock tree
+(1.8 mW). At the top the incoherent sum saved 3.6 mW. The coherent stores'
+SRAMs (7.6 mW) and the lanes' accumulate and shadow clocks, which run while
+the lanes correlate, are now most of what the partition draws. The peak
+load for IR drop is the load of section 8.6, and its drop fell on every
+rail with the power.

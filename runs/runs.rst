@@ -31,6 +31,8 @@ r12  28549bc  velour_corr  ECO        +0.729  0    +0.076  0         0    316,68
 r13  a8a3c14  corr_sw      metal      +0.137  0    +0.076  0         0    962,525     release 1.2 on 3 spares, 7 masks; SIGNOFF PASS
 r13  a8a3c14  velour_corr  metal      +0.729  0    +0.076  0         0    316,682     release 1.1's layout kept; SIGNOFF PASS
 r14  a8a3c14  both         power      n/a     n/a  n/a     n/a       n/a  n/a         power of release 1.2 by group and unit
+r15  5c89164  corr_sw      GDS        +0.067  0    +0.068  0         0    989,008     release 2.0, 42.22 mW; SIGNOFF PASS
+r15  5c89164  velour_corr  GDS        +0.718  0    +0.072  0         0    317,397     release 2.0, own 3.81 mW; SIGNOFF PASS
 ===  =======  ===========  =========  ======  ===  ======  ========  ===  ==========  ==========================================
 
 Layout pictures of the placed levels: ``corr_sw_placed.png`` (r02) and
@@ -44,6 +46,9 @@ magenta and the patch in green: ``corr_sw_eco_routed.png`` and
 routed partition with its spares in magenta and the touched nets in yellow,
 whole and around the synchronizer's group: ``corr_sw_metal_routed.png`` and
 ``corr_sw_metal_zoom.png`` (r13, ``make metal-images``, reduced the same
+way). Release 2.0's routed levels with their clock gates in magenta and
+spare cells in green: ``corr_sw_lp_gates.png`` and
+``velour_corr_lp_gates.png`` (r15, ``make lp-images``, reduced the same
 way). The DRC column
 is the router's own count; the sign-off DRC of each level is in its record.
 From r09 on, WNS and hold are the sign-off slack check's worst over every
