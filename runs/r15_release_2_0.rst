@@ -36,8 +36,9 @@ top 2 and 9,953 against 9,900.
 
 The first trial layout of the unchanged release 1.2 sources through the new
 flow drew 61.90 mW, so the flow alone moves the figure by 0.1%. The
-delay-line patch alone brought the trial partition to 54.27 mW, and all
-three parts of the patch to 42.50 mW, before the final layout.
+gates of the delay lines, replica window, sample select and shadow taps
+alone brought the trial partition to 54.27 mW, and the whole patch to
+42.50 mW, before the final layout.
 
 2 Power
 =======
@@ -58,8 +59,8 @@ Top less the partition, dump           9.46 mW      5.15 mW      8.51 mW   -45.6
 Block in all, rounds                   70.96 mW     46.08 mW                -35.1%
 =====================================  ===========  ===========  ========  =========  ======
 
-The last rows but one count the top's two SRAMs with its own cells, as the
-top's figure less the partition's. The partition's groups moved as follows
+The rows of the top less the partition count the top's two SRAMs with its
+own cells, as the top's figure less the partition's. The partition's groups moved as follows
 (mW, rounds window): clock tree 16.70 to 9.22, registers 31.68 to 18.60,
 memories 7.64 to 7.64, combinational logic 5.97 to 6.77. The gates cut the
 register and clock-tree power, and the accumulator split and the gate
@@ -112,8 +113,8 @@ Total                                          8.974        3.856  -5.118      9
 =======================================  ===========  ===========  ======  =========  =========  ======  ======
 
 The savings by change follow from the table. The gates of P1 on the hold
-registers outside the lanes saved 15.3 mW in the rounds window and 14.3 mW
-in the dump window, the shared clock tree behind them 1.8 mW more. The
+registers outside the lanes saved 14.4 mW in the rounds window and 14.2 mW
+in the dump window, and the shared clock tree behind them 1.8 mW more. The
 lanes saved 3.6 mW and 2.5 mW, mostly from P2, whose 48 high-part gates run
 in 10.9 to 13.9% of the cycles of the rounds window. P3 is inside the
 replica window's 0.9 mW. P4 and P5 saved 5.1 mW and 4.3 mW at the top, 3.6
