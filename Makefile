@@ -309,6 +309,7 @@ signoff: final eco-final eco-sources metal-final metal-sources metal-synth lp-fi
 	  signoff-levels signoff-eco-levels signoff-metal-levels signoff-lp-levels
 	$(MAKE) signoff-metal-dump signoff-lp-dump
 	$(MAKE) lp-power-breakdown
+	$(MAKE) lp-abstract-check
 
 own-checks: $(OWN_CHECKS)
 
@@ -316,13 +317,13 @@ eco-checks: $(ECO_CHECKS)
 
 metal-checks: $(METAL_CHECKS)
 
-# Release 2.0's abstract is compared once its hand-off views are written
+# Release 2.0's own checks. Its abstracts are compared with release 1.2's
+# after the parallel checks, which write release 1.2's hand-off views
 lp-checks:
-	status=0; $(MAKE) -k lp-own-checks gating-check gating-check-selftest lp-abstract-check-selftest \
+	$(MAKE) -k lp-own-checks gating-check gating-check-selftest lp-abstract-check-selftest \
 	  gating-check-mutants gating-check-mutants-selftest lp-mutant-ports lp-mutant-ports-selftest \
 	  prove-mutant-lp_start_epoch_hold-functional prove-mutant-lp_cs_rdata_tag-functional \
-	  prove-mutant-lp_isolation_cfg_req_no_reset-functionalhold || status=1; \
-	  $(MAKE) lp-abstract-check || status=1; exit $$status
+	  prove-mutant-lp_isolation_cfg_req_no_reset-functionalhold
 
 signoff-levels:
 	signoff run signoff/corr_sw.toml --out $(BUILD)/signoff/corr_sw -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
