@@ -258,6 +258,13 @@ Both whole runs with ``--record`` ended SIGNOFF PASS::
    SIGNOFF PASS corr_sw_lp: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
    SIGNOFF PASS velour_corr_lp: 30 passed; not applicable: frozen, rebuilt, faults, record
 
+The kit's extra DRC rules passed on both levels of the same layouts
+(``signoff/corr_sw_lp.extra_rules.toml`` and
+``signoff/velour_corr_lp.extra_rules.toml``, each with ``--only drc``)::
+
+   PASS  drc          3 of 3 items passed, 5103 s
+   PASS  drc          3 of 3 items passed, 1726 s
+
 The dump-window runs passed their power, drop and goal checks
 (``corr_sw_lp_dump`` 3 checks, ``velour_corr_lp_dump`` 5 with the bench and
 placement checks that the top's locked goals read). The own
@@ -279,7 +286,43 @@ selftest finds an inverted stream data bit in all nine runs; on release
 9 Release runs
 ==============
 
-Section 9 is given with the clean checkout's runs.
+Release 2.0 is commit 5c89164. From a clean checkout of it with an empty
+build folder, ``make signoff`` rebuilt releases 1.0, 1.1, 1.2 and 2.0 in
+101 min 39 s, and all eight configurations ended SIGNOFF PASS::
+
+   SIGNOFF PASS corr_sw: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+   SIGNOFF PASS velour_corr: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS corr_sw_eco: 31 passed; not applicable: levels, goals, faults
+   SIGNOFF PASS velour_corr_eco: 33 passed; not applicable: faults
+   SIGNOFF PASS corr_sw_metal: 30 passed; not applicable: rebuilt, levels, goals, faults
+   SIGNOFF PASS velour_corr_metal: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS corr_sw_lp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS velour_corr_lp: 31 passed; not applicable: frozen, rebuilt, faults
+
+Every own check of the four releases passed, but ``make signoff`` itself
+ended with exit 2. Inside ``make lp-checks`` the abstract comparison ran
+before the parallel checks of release 1.2 had written its hand-off
+abstract, and failed on the missing file::
+
+   PASS abstract corr_sw: outline, pins and supply taps equal release 1.2's
+   FAIL abstract velour_corr: build/lp/views/velour_corr.lef or build/eco2/views/velour_corr.lef missing
+
+Because of that failure, the steps after the parallel checks did not run.
+They were run by hand in the same build: the dump-window runs of releases
+1.2 and 2.0 passed (``corr_sw_lp_dump`` 3 checks, ``velour_corr_lp_dump``
+5 checks, goals included), ``make lp-power-breakdown`` passed with tables
+equal to the working build's, and ``make lp-abstract-check`` passed on both
+levels. Commit 3ce639d moves the comparison after the parallel checks and
+changes nothing else. Its own ``make signoff`` from a clean checkout was
+started and had not finished when this record was written, so it is not
+claimed here. The final DEFs of release 2.0 in the clean build are equal
+byte for byte to those of the working build from which sections 1 to 8
+come.
+
+The release runs on the clean build then passed::
+
+   SIGNOFF PASS corr_sw_lp: 30 passed; not applicable: frozen, rebuilt, levels, faults   (19 min 30 s, --release)
+   SIGNOFF PASS velour_corr_lp: 31 passed; not applicable: frozen, rebuilt, faults   (11 min 51 s, --release)
 
 10 Not run or open
 ==================

@@ -23,7 +23,9 @@ the top's is [runs/velour_corr_eco_routed.png](runs/velour_corr_eco_routed.png).
 Release 1.2's partition, with the nets of its metal change in yellow, is
 [runs/corr_sw_metal_routed.png](runs/corr_sw_metal_routed.png), and the
 synchronizer's spare group [runs/corr_sw_metal_zoom.png](runs/corr_sw_metal_zoom.png)
-(run r13).
+(run r13). Release 2.0's routed levels with their clock gates in magenta
+and spare cells in green are [runs/corr_sw_lp_gates.png](runs/corr_sw_lp_gates.png)
+and [runs/velour_corr_lp_gates.png](runs/velour_corr_lp_gates.png) (run r15).
 
 The specification is in [doc/specification.rst](doc/specification.rst), the
 ports and registers in [doc/interface.rst](doc/interface.rst), the review
@@ -38,6 +40,56 @@ test, recorded with it. The outline is derived in the specification,
 section 10.1, at 52% utilization of the r09 areas: a core of 2,940.96 x
 1,470.42 um (4,324,446 um2) in a die of 2,944.80 x 1,477.98 um
 (4,352,355 um2).
+
+Release 2.0 takes a third of the power out of the block with release
+1.2's function, clocks, outline, pins and supply taps. It gates the clocks
+of the registers that hold in most cycles, at both levels, and both levels
+are implemented anew from synthesis, so every mask changes. In the
+sign-off workload the partition draws 42.22 mW in the rounds window and
+29.95 mW in the dump window (61.98 and 48.44 mW at release 1.2), and the
+top's own cells 3.81 and 4.76 mW (8.93 and 9.07 mW), against goals of
+52.7, 41.2, 8.03 and 8.16 mW (specification, section 14; run r15). Every
+target of release 1.2 is still met. The RTL of releases 1.0 to 1.2, their
+testbench, model and patches stay as they are; release 2.0's RTL is a
+fourth patch in [eco/](eco/), which `make lp-final` builds into `build/lp/`
+with the release 1.0 flow and `flow/lp.tcl`. Release 2.0 is commit
+5c89164. From a clean checkout of it with an empty build folder, `make
+signoff` rebuilt releases 1.0, 1.1, 1.2 and 2.0, ran the project's own
+checks and the views of each, and all eight configurations ended SIGNOFF
+PASS; the release runs of `corr_sw_lp` and `velour_corr_lp` then ended
+SIGNOFF PASS (run r15, section 9). `make signoff` itself exited 2 there,
+because release 2.0's abstract comparison ran before release 1.2's
+hand-off abstract was written. The comparison and the steps after it then
+passed in the same build, and commit 3ce639d runs the comparison after the
+parallel checks; its own clean run of `make signoff` has not been
+completed.
+
+What changed since release 1.2:
+
+* 131 clock gates through the project's clock-gate wrapper, 112 in the
+  partition and 19 at the top, each enabled by exactly the load condition
+  of its registers and held open by `test_mode` or `scan_en`. The lanes'
+  accumulators keep six low bits on the accumulate clock and gate their ten
+  high bits on a carry, a borrow or an exchange (specification, section
+  14.4; interface, section 13).
+* `make gating-check` measures every gate's clock edges in both power
+  windows in simulation against the specification's table, and its
+  selftest fails a lane shadow gate held open.
+* Sign-off's power check broken down by group and unit for both releases
+  (`make lp-power-breakdown`; runs r14 and r15).
+* Pins and taps are placed from release 1.2's abstracts, and `make
+  lp-abstract-check` finds both new abstracts equal to release 1.2's in
+  outline, pins and taps. The enable's synchronizer of release 1.2 now
+  stands 3.8 um from its source, where its wire was 698 um long.
+* Spare cells are placed with the new layout (82 groups in the partition,
+  25 at the top), and the ECO stage repairs again on the extracted wires of
+  its own route.
+* The port-event comparison of surviving mutants is a project check (`make
+  mutant-ports`, `make lp-mutant-ports`), and every survivor of release
+  2.0's draw is killed by the gating check, proved equivalent in
+  functional operation, or listed with its reason (`tests/mutants/`).
+* Every hand-off view but the power intent and the tap report is new
+  (integration notes, section 2.3).
 
 Release 1.2 is a metal-only change of release 1.1's partition. A start
 now waits until the sample side has seen the last stop, so a stop taken
@@ -135,7 +187,7 @@ candidate that failed at the top, and the fix. The figures of both
 releases are recorded in [runs/signoff.csv](runs/signoff.csv).
 
 Closed: every target of the table below that the sign-off command judges,
-at the three releases; the project's own checks on each release's final netlists
+at the four releases, and release 2.0's power goals; the project's own checks on each release's final netlists
 and GDS (scan shift through all ten chains, the four-state reset check, the
 final-netlist power cycle, flat timing in every mode and corner, the flat
 clock tree, strict antennas across the partition edge, the spare cells);
@@ -144,17 +196,19 @@ views with their read-back; and review row E9.
 
 Open:
 
-* The testbench takes 67 s for release 1.2's nine runs (50 to 56 s for the
-  eight of releases 1.0 and 1.1 in r12) against the 40 s that the sign-off
-  bench asks for. It is listed in [signoff/pending](signoff/pending) with
-  its figure, and run r10 gives the cause.
+* The testbench takes 92 to 105 s for release 2.0's nine runs (67 s for
+  release 1.2's in r13) against the 40 s that the sign-off bench asks for.
+  It is listed in [signoff/pending](signoff/pending) with its figure, and
+  run r10 gives the cause.
 * Releases 1.0 and 1.1 keep the miss of review row E9: `make stale-enable`
   fails once it is gone from either.
-* Mutants that survive (three of the partition's 30, two of the top's 30 in
-  the r13 draws) are neither killed nor proved equivalent, except the
-  isolation mutant, proved equivalent in functional operation; r13,
-  section 6, gives each with its reason. Both levels are above the
-  specification's bars.
+* Of release 2.0's eight surviving mutants, three are proved equivalent in
+  functional operation only, and two rest on their reasons, among them
+  `sts_batches` without its reset, whose proof ended undecided in three
+  scopes; no port event of the nine runs changes under either
+  (`tests/mutants/README.rst`). Release 1.2's survivors are as r13, section
+  6, gives them, and none changes a port event (`make mutant-ports`). Both
+  levels of every release are above the specification's bars.
 * The timing models are pessimistic on outputs by the clock reconvergence
   credit that a model cannot carry (up to 136 ps at the slow corner)
   (integration notes, section 6.1).
@@ -166,48 +220,51 @@ Open:
 ## Targets and results
 
 Each figure names its run record in [runs/](runs/) and the commit it was
-built from. Release 1.2 (run r13) rebuilt releases 1.0, 1.1 and 1.2 from a
-clean checkout and ran the project's own checks, the views and the
-sign-off command on them; the table gives release 1.2's figures, with
-release 1.1's in r12 and release 1.0's in r11. Cell counts and utilization
-count the spare cells apart from the function's cells.
+built from. Release 2.0 (run r15) rebuilt releases 1.0, 1.1, 1.2 and 2.0
+from a clean checkout and ran the project's own checks, the views and the
+sign-off command on them; the table gives release 2.0's figures, with
+release 1.2's in r13, release 1.1's in r12 and release 1.0's in r11. Cell
+counts and utilization count the spare cells apart from the function's
+cells.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Start after a stop with sample_clk stopped | a start waits until the sample side has seen the stop, at most two sample periods and 4 cycles after sample_clk returns (section 6.5) | 10 of 10 stale_enable cases pass; 8 of them fail on release 1.1, BATCHES 0 after the start in the case of review row E9 | r13, a8a3c14 | met |
-| Stop and power-down without batches | stop within 1,024 cycles of the request, `ctl_stopped` within 1,088 cycles, power-down completes with sample_clk stopped | power and stops runs pass; with the start waiting, a stop 1,010 cycles after the request and a power-down in 228 cycles (stale_enable run); on release 1.0 the power-down never completes (r12) | r13, a8a3c14 | met |
-| Core clock, every mode and corner | 115 MHz | sign-off setup slack +0.137 ns (partition, the test-mode reset in shift mode; +0.789 ns in func), +0.729 ns (top, func; +1.140 ns in shift); flat +0.636 ns on clk at the slow corner; the change's own paths at least +2.09 ns | r13, a8a3c14 | met |
-| Hold, every mode and corner | no negative slack | sign-off +0.076 ns (partition), +0.076 ns (top); flat +0.077 ns on clk at the fast corner; the change's own paths at least +0.18 ns | r13, a8a3c14 | met |
-| Flat timing across both routed levels | no negative slack in func, aon, shift at slow, typical, fast | 36 of 36 clock and corner rows pass, paths through the partition pins included | r13, a8a3c14 | met |
-| Cycles per sample | at most 8.2 | 8.05 | r13, a8a3c14, workload run | met |
-| Testbench | the runs pass, under 40 s together | 9 of 9 pass in release 1.2's sign-off bench, 67 s | r13, a8a3c14 | passes; time missed |
-| Coverage | 90% of lines and branches | partition 100% of lines, 99.6% of branches; top 99.2% and 98.8% | r13, a8a3c14 | met |
-| Mutants | 85% of all, 70% of control | partition 29 of 30 and 18 of 20; top 28 of 30 and 20 of 20 | r13, a8a3c14 | met; survivors in r13, section 6 |
-| Four-state reset check | no control output unknown after any reset | 8 of 8 resets clean on the RTL with all three patches | r13, a8a3c14 | met |
-| Scan shift | every chain shifts | 10 of 10 chains, length and order, final netlists; the two used spare flops on chain 3 (1,408 flops), the unused spare flops off the chains | r13, a8a3c14 | met |
-| Final-netlist power cycle | switched outputs unknown while off, no block output or always-on flop unknown, two epochs matching the model after reload | PASS all 14 checks, R3, R7 and R8, the used spare flops among the 8,932 | r13, a8a3c14 | met |
-| Placed cells | estimate about 31,000, corrected to about 61,000 (specification, section 5.6) | 61,901 routed function cells (48,486 partition, 13,415 top) and 3,528 spare cells (2,628 and 900), 3 of them used, at LAGS 48 | r13, a8a3c14 | estimate corrected, not met; corrected size met |
-| Synthesized cells | at most 81,000 and 12,000 | 37,798 partition (RTL with all three patches), 9,900 top, macros aside | r13, a8a3c14 | met |
-| Utilization, die area | 52%, die at most 4,400,000 um2 | 52.32% of the core for the function's cells, 53.82% with the spares; die 4,352,355 um2 | r13, a8a3c14 | met |
-| Spare cells | groups in both domains, kinds from the logic's mix; used spares held to their use (section 10.5) | 81 groups on VDD_SW, 27 on VDD_AO; 3 partition spares used (2 flops of x6y3, the mux of x9y3), 2,625 and 900 unused; `make check-spares-metal` passes and its selftest fails 20 of 20 planted faults | r13, a8a3c14 | met |
-| Metal-only change | no cell added, removed, moved or resized; base layers, pins, outline and the supply grid kept; equivalence with the patched RTL | 0, 0, 0 and 0, 13 nets rerouted; frozen (base layers, Via4 to TopMetal2) and equiv pass; 7 masks change (Metal1 to Metal4, Via1 to Via3); the special nets equal release 1.1's at both levels | r13, a8a3c14 | met |
-| ECO of release 1.1 | frozen placement, pins and outline; equivalence with the patched RTL | frozen and equiv pass at both levels; partition 3,200 cells added, 375 removed, 1 resized, 0 moved, 2,909 nets rerouted; top 900, 0, 0, 0 and 641 | r12, 28549bc | met |
-| Pin sides, macro orientation, layers, scan chains | plan's floorplan | all met at both levels, unchanged from release 1.0 | r13, a8a3c14 | met |
-| Clock insertion, skew | at most 3.0 ns, 0.6 ns, every corner | flat over all 10,069 clk sinks: 2.106 to 2.357 ns and 0.251 ns (slow), 1.471 ns and 0.145 ns (typical), 0.976 ns and 0.098 ns (fast) | r13, a8a3c14 | met |
-| Routing | no violation | 0 router markers, 0 antenna violations, both levels | r13, a8a3c14 | met |
-| Antennas across the partition edge | no marker of the stricter deck | 0 markers on the top's GDS | r13, a8a3c14 | met |
-| The kit's extra DRC rules | no marker | partition: drc PASS, 3 of 3 items (4,910 s, one core); top: drc PASS, 3 of 3 items (1,112 s) | r13, a8a3c14, working build of the same layouts | met |
-| Power, rounds and dump windows | reported | partition 61.98 mW (rounds), 48.44 mW (dump); top 70.96 mW (rounds, with the partition's 61.98 mW), 71.44 mW (dump) | r13, a8a3c14 | reported |
-| Static IR drop | at most 0.8% on every rail, both windows | partition 0.470% on VDD_SW and 0.443% on VSS (rounds), 0.431% and 0.405% (dump); top 0.133% VDD_SW, 0.060% VDD_AO, 0.166% VSS (rounds), 0.133%, 0.061% and 0.167% (dump) | r13, a8a3c14 | met |
-| Hand-off views | GDS, LEF, Liberty, netlists, SPEF, SDC per mode and corner, UPF, read back | all rebuilt from release 1.2 by `make metal-handoff`; `make check-views` passes, the timing models and constraints within 30 ps of flat timing at each corner | r13, a8a3c14 | met |
-| LVS of the merged GDS | the joined netlist with supplies against the whole GDS | sign-off LVS PASS, 11 of 11 items (192 s), the partition taken by its own passing run; `make check-joined` passes | r13, a8a3c14 | met, in two parts inside the partition |
-| Sign-off, partition | SIGNOFF PASS | `corr_sw_metal`: SIGNOFF PASS, 30 checks, frozen, equivalence, DRC and LVS included; release run: SIGNOFF PASS, 30 checks (26 min 25 s) | r13, a8a3c14 | met |
-| Sign-off, top | SIGNOFF PASS | `velour_corr_metal`: SIGNOFF PASS, 31 checks, equivalence, DRC, LVS, the partition's level and the die-area goal included, the layout release 1.1's; release run: SIGNOFF PASS, 31 checks (17 min 16 s) | r13, a8a3c14 | met |
+| Power, partition | at most 52.7 mW (rounds window) and 41.2 mW (dump window), release 1.2's workload, windows, corner and parasitics | 42.22 mW and 29.95 mW (61.98 and 48.44 mW at release 1.2) | r15, 5c89164 | met |
+| Power, top's own cells | at least 10% below release 1.2's 8.93 and 9.07 mW (8.03 and 8.16 mW) | 3.81 mW and 4.76 mW; 3.86 and 5.15 mW with the top's SRAMs (8.98 and 9.46 mW at release 1.2) | r15, 5c89164 | met |
+| Clock gating | each gate's share of clock edges in both windows within the specification's table (section 14.4) | 279 gates in 83 rows pass; the selftest fails a lane shadow gate held open | r15, 5c89164 | met |
+| Start after a stop with sample_clk stopped | a start waits until the sample side has seen the stop, at most two sample periods and 4 cycles after sample_clk returns (section 6.5) | 10 of 10 stale_enable cases pass in release 2.0's bench | r15, 5c89164 | met |
+| Stop and power-down without batches | stop within 1,024 cycles of the request, `ctl_stopped` within 1,088 cycles, power-down completes with sample_clk stopped | power, stops and stale_enable runs pass | r15, 5c89164 | met |
+| Core clock, every mode and corner | 115 MHz | sign-off setup slack +0.067 ns (partition, the test-mode reset in shift mode; +0.682 ns in func), +0.718 ns (top, func) | r15, 5c89164 | met |
+| Hold, every mode and corner | no negative slack | sign-off +0.068 ns (partition), +0.072 ns (top), both into an SRAM at the fast corner | r15, 5c89164 | met |
+| Flat timing across both routed levels | no negative slack in func, aon, shift at slow, typical, fast | 36 of 36 clock and corner rows pass, paths through the partition pins included | r15, 5c89164 | met |
+| Cycles per sample | at most 8.2 | 8.05 | r15, 5c89164, workload run | met |
+| Testbench | the runs pass, under 40 s together | 9 of 9 pass in release 2.0's sign-off bench, 92 to 105 s | r15, 5c89164 | passes; time missed |
+| Coverage | 90% of lines and branches | partition 100% of lines, 99.4% of branches; top 99.2% and 98.8% | r15, 5c89164 | met |
+| Mutants | 85% of all, 70% of control | partition 30 of 30 and 18 of 20; top 27 of 30 and 17 of 20 | r15, 5c89164 | met; every survivor settled in `tests/mutants/` |
+| Four-state reset check | no control output unknown after any reset | 8 of 8 resets clean on release 2.0's RTL | r15, 5c89164 | met |
+| Scan shift | every chain shifts, chains within their domains | 10 of 10 chains, length and order, final netlists, 11,690 flops; gates open in shift | r15, 5c89164 | met |
+| Final-netlist power cycle | switched outputs unknown while off, no block output or always-on flop unknown, two epochs matching the model after reload | PASS all 14 checks, R3, R7 and R8 | r15, 5c89164 | met |
+| Placed cells | estimate about 31,000, corrected to about 61,000 (specification, section 5.6) | 64,338 routed function cells (50,844 partition, 13,494 top) and 3,562 spare cells (2,686 and 876), at LAGS 48 | r15, 5c89164 | estimate corrected, not met; corrected size met |
+| Synthesized cells | at most 81,000 and 12,000 | 40,530 partition, 9,953 top, macros aside | r15, 5c89164 | met |
+| Utilization, die area | 52%, die at most 4,400,000 um2 | 52.93% of the core for the function's cells (52.32% at release 1.2), 54.45% with the spares; die 4,352,355 um2, outline unchanged | r15, 5c89164 | met |
+| Outline, pins, supply taps | release 1.2's, so that the chip's floorplan does not change | both abstracts equal release 1.2's in outline, pins and taps (`make lp-abstract-check`) | r15, 5c89164 | met |
+| Spare cells | groups in both domains, kinds from the logic's mix (section 10.5) | 82 groups on VDD_SW, 25 on VDD_AO, placed with the layout; `make check-spares` passes on both levels | r15, 5c89164 | met |
+| Crossing of release 1.2 | a short wire to the enable's synchronizer | first stage 3.8 um from its source, net 108 um (698 um at release 1.2) | r15, 5c89164 | met |
+| Pin sides, macro orientation, layers, scan chains | plan's floorplan | all met at both levels | r15, 5c89164 | met |
+| Clock insertion, skew | at most 3.0 ns, 0.6 ns, every corner | flat over all clk sinks, gated branches and SRAMs included: at most 2.418 ns and 0.344 ns (slow), 1.529 ns and 0.225 ns (typical), 1.024 ns and 0.161 ns (fast) | r15, 5c89164 | met |
+| Routing | no violation | 0 router markers, 0 antenna violations, both levels | r15, 5c89164 | met |
+| Antennas across the partition edge | no marker of the stricter deck | 0 markers on the top's GDS | r15, 5c89164 | met |
+| The kit's extra DRC rules | no marker | partition: drc PASS, 3 of 3 items (5,103 s); top: drc PASS, 3 of 3 items (1,726 s), from `signoff/*_lp.extra_rules.toml` | r15, 5c89164, working build of the same layouts | met |
+| Static IR drop | at most 0.8% on every rail, both windows | partition 0.315% on VDD_SW and 0.306% on VSS (rounds), 0.239% and 0.223% (dump); top 0.090% VDD_SW, 0.033% VDD_AO, 0.099% VSS (rounds), 0.090%, 0.037% and 0.105% (dump) | r15, 5c89164 | met |
+| Hand-off views | GDS, LEF, Liberty, netlists, SPEF, SDC per mode and corner, UPF, read back | all rebuilt from release 2.0 by `make lp-checks`; `make check-views` passes, the timing models and constraints within 30 ps of flat timing at each corner | r15, 5c89164 | met |
+| Sign-off, partition | SIGNOFF PASS | `corr_sw_lp`: SIGNOFF PASS, 30 checks, equivalence, DRC, LVS, the power goal and the record included; release run: SIGNOFF PASS, 30 checks (19 min 30 s) | r15, 5c89164 | met |
+| Sign-off, top | SIGNOFF PASS | `velour_corr_lp`: SIGNOFF PASS, 31 checks, equivalence, DRC, LVS, the partition's level, the goals and the record included; release run: SIGNOFF PASS, 31 checks (11 min 51 s) | r15, 5c89164 | met |
 
 ## Hand-off
 
-`make metal-handoff` writes the views of release 1.2 that chip integration
-takes into `build/eco2/views/`, from release 1.2's final databases of both
+`make lp-checks` writes the views of release 2.0 that chip integration
+takes into `build/lp/views/`, from release 2.0's final databases, and reads
+them back. `make metal-handoff` writes release 1.2's into `build/eco2/views/`, from release 1.2's final databases of both
 levels, `make eco-handoff` release 1.1's into `build/eco/views/`, and `make
 views` release 1.0's into `build/views/`: the GDS of the
 whole block, its abstract (LEF) with the supply pins VDD_SW, VDD_AO and VSS
@@ -243,8 +300,19 @@ runs what continuous integration runs: the sign-off command's lock, design,
 testbench and coverage checks on both levels with the top's mutants, the
 partition through global placement with its checks and the equivalence of
 its placed netlist, the early sign-off of both levels, the four-state reset
-check and the failing cases of the floorplan and reset checks. `.ci/run`
-installs what is missing and calls it.
+check, the failing cases of the floorplan and reset checks, and for release
+2.0 its testbench and coverage and the gating check with its selftest.
+`.ci/run` installs what is missing and calls it.
+
+`make signoff` also builds release 2.0 (`make lp-final`), runs its own
+checks, its views, the gating check and the settlement of its surviving
+mutants (`make lp-checks`), runs the sign-off command on `corr_sw_lp` and
+`velour_corr_lp`, then the dump-window runs of releases 1.2 and 2.0
+(`corr_sw_lp_dump.toml` and `velour_corr_lp_dump.toml` hold release 2.0's
+dump-window goals) and the power breakdown of both releases (`make
+lp-power-breakdown`, into `build/power/`). `make lp-run TARGET=...` runs any
+stage or check of the flow on release 2.0, and `make lp-images` draws its
+levels with their clock gates.
 
 `make signoff` rebuilds both levels of release 1.0 to GDS, takes the ECO
 of release 1.1 onto them (`make eco-final`) and release 1.2's metal change
@@ -257,7 +325,7 @@ hand-off views of each, and beside them runs the sign-off command on the
 partition and then on the top of each release (`corr_sw`, `velour_corr`,
 `corr_sw_eco`, `velour_corr_eco`, `corr_sw_metal`, `velour_corr_metal`);
 `SIGNOFF_FLAGS=--record` records the figures. From a clean checkout it
-took 63 min 39 s (run r13). Other entry points: `make
+took 101 min 39 s with release 2.0 (run r15; 63 min 39 s without it in r13). Other entry points: `make
 synth`, `make place`, `make final`, `make eco`, `make check-floorplan`,
 `make flat-timing`, `make flat-timing-final`, `make power-cycle`, `make
 clock-tree-flat`, `make antenna-strict` (a stricter copy of the kit's
@@ -319,7 +387,7 @@ netlist and the patch stopping at a new register.
 | scripts/ | the project's own checks and pictures |
 | signoff/ | sign-off configurations, locked limits, open items |
 | doc/ | specification, interface, review table, integration notes |
-| eco/ | RTL patches of the ECOs on the released layouts, and the mapping of patch 03 onto spare cells |
+| eco/ | RTL patches of the ECOs on the released layouts, the mapping of patch 03 onto spare cells, and release 2.0's clock-gating patch |
 | runs/ | run table, run records and layout pictures |
 | tools/ | tool names, synthesis script, equivalence job |
 | upf/ | power intent of both domains |
