@@ -324,6 +324,10 @@ The release runs on the clean build then passed::
    SIGNOFF PASS corr_sw_lp: 30 passed; not applicable: frozen, rebuilt, levels, faults   (19 min 30 s, --release)
    SIGNOFF PASS velour_corr_lp: 31 passed; not applicable: frozen, rebuilt, faults   (11 min 51 s, --release)
 
+Continuous integration on commit e225b01 (``.ci/run`` from a clean clone,
+empty HOME) passed 20 of 20 steps in 5 min 42 s, release 2.0's testbench,
+coverage and gating check among them.
+
 10 Not run or open
 ==================
 
@@ -333,5 +337,7 @@ The release runs on the clean build then passed::
   ``test_mode`` free.
 * The bench's nine runs take about 105 s against the sign-off bench's 40 s
   (open item bench_time).
+* The clean ``make signoff`` of commit 3ce639d, which fixes the order of
+  the abstract comparison, was started and not completed.
 * Glitch power is not counted, since sign-off's activity comes from a run
   without cell delays.
