@@ -262,6 +262,7 @@ include scripts/antenna_strict.mk
 include flow/eco.mk
 include flow/eco_metal.mk
 include flow/lp.mk
+include flow/l64.mk
 -include scripts/eco_images.mk
 
 # ----------------------------------------------------------------------------

@@ -1,0 +1,43 @@
+# ============================================================================
+# l64.mk
+# Release 3.0: the 64-lag derivative of release 2.0, on an outline of its own
+# ============================================================================
+
+# Release 3.0 is release 2.0's sources with a fifth patch that sets
+# LAGS = 64. The released sources and patches stay as they are, so that
+# make rebuilds every earlier release exactly
+L64_DIR     := $(BUILD)/l64
+L64_SRC     := $(L64_DIR)/src
+L64_PATCHES := $(LP_PATCHES) $(sort $(wildcard eco/05_*.patch))
+
+# The same bench runs as release 2.0
+$(eval $(call eco_source_rules,L64,$(L64_DIR),$(L64_PATCHES),$(METAL_RUNS)))
+
+L64_RTL_corr_sw     := $(call eco_sources,$(RTL_corr_sw),L64,$(L64_SRC))
+L64_RTL_velour_corr := $(call eco_sources,$(RTL_velour_corr),L64,$(L64_SRC))
+
+l64-src: $(L64_SRC)/patched.md5
+
+l64-sources: l64-src $(L64_DIR)/designs/corr_sw.json $(L64_DIR)/designs/design.json
+
+.PHONY: l64-src l64-sources
+
+# ----------------------------------------------------------------------------
+# Implementation of both levels
+# ----------------------------------------------------------------------------
+
+# The project's flow on the derivative's sources, in a build folder of its
+# own, with the settings of flow/l64.tcl on top of each level's
+L64_VARS := BUILD=$(L64_DIR) RTL_corr_sw="$(L64_RTL_corr_sw)" RTL_velour_corr="$(L64_RTL_velour_corr)" RELEASE_SETTINGS=flow/l64.tcl
+
+l64-synth: l64-sources
+	$(MAKE) $(L64_VARS) synth
+
+l64-final: l64-sources
+	$(MAKE) $(L64_VARS) final
+
+# Any stage or check of the flow on release 3.0, e.g. make l64-run TARGET=cts-corr_sw
+l64-run: l64-sources
+	$(MAKE) $(L64_VARS) $(TARGET)
+
+.PHONY: l64-synth l64-final l64-run
