@@ -410,3 +410,30 @@ E32  Registers that release 1.2 filled   low       The replica window's head rea
      first load.                                   first load, and no reader takes
                                                    them then.
 ===  ==================================  ========  ==================================  ==================================  ==========
+
+7 Review of the release 3.0 plan
+================================
+
+The plan of the 64-lag derivative (specification, section 15) was read
+before its floorplan was fixed, against the requirements and the schedule
+of section 3 at LAGS = 64. The findings are listed below.
+
+===  ==================================  ========  ==================================  ==================================  ==========
+Row  Failing case                        Severity  Fix                                 Covered by                          Status
+===  ==================================  ========  ==================================  ==================================  ==========
+E33  The test-mode reset had +0.067 ns   high      The plan of section 15.6: the       Trial placement (+0.400 ns), then   planned
+     at 48 lags. A partition 4.3% wider            flow's repair and the ECO's shift   sign-off's shift mode on the
+     and taller with 1,088 more reset              round on the derived outline, and   routed partition and flat timing
+     loads loses about 0.10 to 0.25 ns             a split of the 8.0 ns from the
+     by distance, and misses.                      top's measured arrival if it
+                                                   misses.
+E34  The die goal of 5,000,000 um² rests  medium    The outline is derived by the rule  The outline derivation of section   planned
+     on release 1.0's 603 to 642 cells             of section 10.1 from the            15.3, the floorplan check, and
+     a lane, not on the rule of section            derivative's own synthesis, and     sign-off's die_area_um2 goal
+     10.1. An outline sized to it would            the goal is only checked.
+     not be at 52%.
+E35  The testbench's stop bound of       high      The derivative's patch derives the  The power, stops and stale_enable   planned
+     1,024 and 1,088 cycles follows                bound from LAGS in its copy of the  runs at 48 and 64 lags
+     from 48 lags, so a correct stop               testbench (section 15.6).
+     at 64 lags would fail it.
+===  ==================================  ========  ==================================  ==================================  ==========

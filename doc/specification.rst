@@ -1852,3 +1852,234 @@ SRAMs (7.6 mW) and the lanes' accumulate and shadow clocks, which run while
 the lanes correlate, are now most of what the partition draws. The peak
 load for IR drop is the load of section 8.6, and its drop fell on every
 rail with the power.
+
+15 Release 3.0: the 64-lag derivative
+======================================
+
+15.1 Derivative
+---------------
+
+Release 3.0 is release 2.0 with LAGS = 64, the plan's lag count. Its RTL is
+release 2.0's sources with a fifth patch, ``eco/05_lags_64.patch``, which sets
+LAGS in the shared package. The waveform then holds 64 words a channel
+(2 + 8 × 64 = 514 words a packet), and the clocks, modes, port budgets,
+supplies, tap counts and pin sides are those of release 2.0. Release 2.0
+stays the 48-lag product and is rebuilt exactly, because its sources and
+patches do not change. The derivative has an outline of its own at 52% and
+2:1, so the chip gets a new floorplan for it.
+
+The memories were sized for 64 lags from release 1.0 on: each coherent store
+holds 32 lags of eight channels and each incoherent buffer 512 words. At 64
+lags the swap uses every cycle of a slot, and the dump takes 128 cycles a
+slot, so this is the schedule that the design was drawn for and that 48 lags
+left slack in. Section 15.5 works it through.
+
+15.2 First synthesis
+--------------------
+
+The first synthesis of the derivative gave the counts below, beside release
+2.0's. The lane array was also synthesized alone at both lag counts.
+
+========================  ===========  ===========  ========================
+Part                      Release 2.0  Release 3.0  Change
+========================  ===========  ===========  ========================
+Lane array                22,566       29,992       +7,426 (464 a lane)
+Rest of the partition     17,964       17,970       +6
+Partition                 40,530       47,962       +7,432
+Top                       9,953        9,924        -29
+Partition cell area       717,028 um²  830,786 um²  +15.9%
+Top cell area             221,706 um²  221,550 um²  -0.1%
+========================  ===========  ===========  ========================
+
+Each added lane costs 464 synthesized cells, fewer than the 603 to 642 that
+the first synthesis of release 1.0 gave (section 5.5), whose count at 64 lags
+also held logic that release 1.1 and later removed. SRAMs are counted apart
+(1.048 mm²).
+
+15.3 Outline
+------------
+
+The rule of section 10.1 sizes the core from the routed standard cells of
+both levels and the SRAMs at 52% utilization and 2:1, with spares recorded
+apart. The derivative has no routed levels before its outline is fixed, so
+each level's cell area at first synthesis is scaled by release 2.0's ratio of
+routed function cells (fill and spares left out) to synthesized cells.
+
+============  =================  ===================  ======  =============
+Level         2.0 synthesized    2.0 routed           Ratio   3.0 expected
+============  =================  ===================  ======  =============
+Partition     717,028 um²        941,249 um²          1.3127  1,090,580 um²
+Top           221,706 um²        299,300 um²          1.3500  299,089 um²
+============  =================  ===================  ======  =============
+
+   core area = (1.0906 + 0.2991 + 1.0481) / 0.52 = 4.688 mm²
+
+The core height is rounded to whole rows and the width to whole sites, and
+the die adds the margins of section 10.1. The outlines are given in the
+following table, beside release 2.0's.
+
+======================  ======================  ======================
+Outline                 Release 2.0 (um)        Release 3.0 (um)
+======================  ======================  ======================
+Core                    2,940.96 x 1,470.42     3,061.92 x 1,530.90
+Die                     2,944.80 x 1,477.98     3,065.76 x 1,538.46
+Die area                4,352,355 um²           4,716,549 um²
+Partition               2,292.48 x 1,409.94     2,389.44 x 1,470.42
+======================  ======================  ======================
+
+The expected areas fill 52.01% of the derivative's core. The partition grows
+by 4.2% in width and 4.3% in height. The die area is within the goal of
+5,000,000 um² of the release 3.0 configurations. Spare cells are placed with
+the layout as in release 2.0 and are not counted in the 52%.
+
+15.4 Floorplan
+--------------
+
+Every coordinate follows from the outline by the scripts of release 2.0,
+which find the macros and ports by query. The regions, macro rows and pin
+sides are those of section 10.2 to 10.4, as listed below.
+
+================  ==============================================================
+Item              Release 3.0
+================  ==============================================================
+Delay lines       West column of the partition, four face-to-face pairs, the
+                  sample port's gap between the second and third pair
+Code stores       North and south edges, 70 um east of the delay-line column
+Coherent stores   North-east and south-east corners, flush with the east edge
+Channels          485 um of the partition's width of 2,389 um are free of
+                  macros, against 388 um of 2,292 um in release 2.0
+Incoherent        North and south edges of the east fifth, pins facing the
+buffers           middle
+Pins              Sample port and ``sample_clk`` (6 pins) on the partition's
+                  west edge at its middle, the other 338 on its east edge over
+                  about 874 um around its middle. The block's sample port on
+                  the west edge and its other pins on the east edge
+Supply taps       Six VDD_SW and six VSS taps on the top's TopMetal2 straps
+                  over the partition, four VDD_AO taps over the east fifth,
+                  written from the top's grid by ``make l64-power-sources``
+Grid              Pitches and widths of section 11, repeated over the larger
+                  outline
+Scan              Chains 0 to 5 of about 1,590 flops (1,408 in release 2.0),
+                  chain 6 of 65, and chains 7 to 9 at the top
+Spares            Boxes of at most 200 um a side as in section 10.5. The trial
+                  placement gave 83 groups and 2,721 cells in the partition
+                  (1.39% of its core)
+================  ==============================================================
+
+Budgets that grow with the die are the clock insertion, the test-mode reset
+and the drop of the grid. The port budgets do not change, because the
+boundary registers and clamps stay at the partition's edge.
+
+15.5 Schedule at 64 lags
+------------------------
+
+The schedule of section 3 is written for any even LAGS, and its figures at
+64 lags are worked through below.
+
+Swap. There are 32 lane pairs. The reloads start at u = 31 - LAGS/2 = -1,
+so port A reads one pair a cycle from t = 8 to t = 39, pairs 30 down to 0
+and then pair 31, whose start value goes from the read register straight
+into the accumulators at the next exchange edge (the last-pair bypass). The
+chains shift from u = 33 - LAGS/2 = 1, and port B writes channel s - 1's
+pairs from t = 11 to t = 42. Port A and port B of both stores are therefore
+busy in every cycle of every busy slot, and never on the same channel.
+
+Dump. A dump slot lasts 2 × LAGS = 128 cycles, and port A reads lag m at
+t = 8 + 2m, the last at t = 134 and its power word at the port at t = 142.
+The last round of an epoch takes 7 × 32 + 128 = 352 cycles and the first of
+the next 7 × 128 + 32 = 928, so a dump costs 8 × (128 - 32) = 768 cycles per
+epoch (800 with a late strobe, whose insertion also lasts 128 cycles):
+
+   cycles per sample = 8 + 768 / 12,276 = 8.063 (8.065 with a late strobe)
+
+against the goal of 8.2. Section 5.2 then asks for epochs of at least 5,260,
+5,479 and 6,137 cycles in its three cases, within MIN_EPOCH_CYCLES = 7,000,
+and the batch buffer of section 5.3 holds at most four batches of its six
+(the 928-cycle first round ends after batch k + 4's first sample).
+
+Stall rule. The round phase saturates at 1,023 cycles, and a stop pending at
+a round boundary inside a dump takes effect once it has. The longest round is
+the 928-cycle first round of an epoch, so a round in progress never reaches
+the saturation while batches arrive. The margin is 95 cycles, against 319 at
+48 lags (704-cycle first round).
+
+Stop bound. The bound of section 6.3 follows from LAGS through the dump
+slots; its derivation at 64 lags is given in section 15.6.
+
+Steering. The window address of section 4.2 holds LAGS - 1 as a constant,
+so channel 0's new address is formed in S + 5, and S + 7 at the latest, as at
+48 lags. The sequencer's assertion checks the bound at every strobe.
+
+Incoherent buffer. A sum holds 8 × 64 = 512 words, so each buffer is full
+(384 of 512 words at 48 lags), and the word address channel × LAGS + lag
+reaches 511.
+
+Power windows. The windows of section 8.6 start from the strobe and have
+fixed lengths. At 64 lags the dump rounds last 1,280 cycles against 1,024,
+so the windows are checked against the derivative's schedule in section
+15.6.
+
+15.6 Timing, clocks and bounds
+------------------------------
+
+Test-mode reset. In test mode each reset runs from its port past its
+synchronizer into every flop, within 8.0 ns of the block's port. The top
+keeps 2.5 ns of it to the partition's pins, and the partition's reset tree
+has 5.5 ns. Release 2.0 met it by +0.067 ns at the slow corner in shift
+mode, the partition's worst setup figure. The derivative's partition is
+4.2% wider and 4.3% taller and has 9,603 flops, 1,088 more, each a reset
+load, so distance alone costs it about 0.10 to 0.25 ns. The plan has two
+steps, checked at the trial placement before the outline was fixed.
+
+1. The flow's repair buffers the reset tree at placement, after the clock
+   tree and after routing, and the ECO stage repairs shift mode first on
+   the extracted wires, as in release 2.0. At the trial placement on the
+   derived outline the path from ``rst_n`` had +0.400 ns with estimated
+   wires (release 2.0's placement had -1.063 ns at the same stage and ended
+   at +0.067 ns).
+2. If the routed partition misses, the split of the 8.0 ns is taken from
+   the top's measured arrival instead. Release 2.0's top brings ``rst_n`` to
+   the partition's pin 0.54 ns after the port in shift mode (0.56 ns from
+   the power sequencer in func mode), against its share of 2.5 ns. A split
+   of 1.5 ns and 6.5 ns keeps three times the top's arrival and gives the
+   partition 1.0 ns more. It is a change of both levels' constraints for
+   release 3.0 alone, checked by flat timing, which holds the whole 8.0 ns.
+
+Clock. The insertion delay must stay within 3.0 ns over all sinks at the
+slow corner, and the skew within 0.6 ns. Release 2.0 had at most 2.418 ns and
+0.344 ns. The partition's farthest sinks are about 4% farther from its clock
+pin, which adds about 0.1 ns.
+
+Stop bound. Section 6.3's figures at 48 lags are 1,024 cycles from the stop
+request to the stop and 1,088 to ``ctl_stopped``. The derivative's patch
+derives the testbench's figures from LAGS in its copy of the testbench, and
+every run passes at 48 and at 64 lags with them.
+
+Power windows. The workload run prints the window times from the strobe.
+Their lengths are checked against the derivative's dump rounds of 1,280
+cycles, so that the dump window holds the dump and the rounds window holds
+back-to-back rounds only.
+
+15.7 Faults found in the plan
+-----------------------------
+
+A reading of the plan found three faults before the layout. Each is a row of
+the Velour-CORR Design Review, section 7, with the run that covers it.
+
+=================  =========================================================
+Fault              Fix
+=================  =========================================================
+Test-mode reset    The reset tree loses 0.10 to 0.25 ns by distance on the
+                   larger partition, against +0.067 ns of slack at 48 lags.
+                   The plan of section 15.6 is checked at the trial
+                   placement and by sign-off's shift mode on the routed
+                   partition
+Die bound          The goal of 5,000,000 um² is an estimate from release
+                   1.0's count of 603 to 642 cells a lane and is not the rule
+                   of section 10.1. The outline is derived by that rule from
+                   the derivative's own synthesis (section 15.3) and not
+                   sized to the bound, and the goal is then only checked
+Stop bound         The testbench's stop bound of 1,024 and 1,088 cycles
+                   follows from 48 lags. The derivative's patch derives it
+                   from LAGS, and the stop runs pass at both lag counts
+=================  =========================================================
