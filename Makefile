@@ -56,7 +56,7 @@ LEFS_velour_corr := $(TECH_LEFS) $(SRAM_LEFS) $(PARTITION_VIEWS)/corr_sw.lef
 LIBS_corr_sw     := $(CELL_LIB_slow) $(SRAM_LIB_slow)
 LIBS_velour_corr := $(CELL_LIB_slow) $(SRAM_LIB_slow) $(PARTITION_VIEWS)/corr_sw_slow.lib
 
-FLOW_COMMON      := flow/setup.tcl flow/outline.tcl $(RELEASE_SETTINGS)
+FLOW_COMMON      := flow/setup.tcl flow/outline.tcl $(RELEASE_SETTINGS) $(RELEASE_INPUTS)
 
 # The top's utilization counts the partition's content, not its outline
 AREA_velour_corr := PARTITION_AREA=$(BUILD)/corr_sw/place/corr_sw_area.txt

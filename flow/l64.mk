@@ -28,7 +28,7 @@ l64-sources: l64-src $(L64_DIR)/designs/corr_sw.json $(L64_DIR)/designs/design.j
 
 # The project's flow on the derivative's sources, in a build folder of its
 # own, with the settings of flow/l64.tcl on top of each level's
-L64_VARS := BUILD=$(L64_DIR) RTL_corr_sw="$(L64_RTL_corr_sw)" RTL_velour_corr="$(L64_RTL_velour_corr)" RELEASE_SETTINGS=flow/l64.tcl
+L64_VARS := BUILD=$(L64_DIR) RTL_corr_sw="$(L64_RTL_corr_sw)" RTL_velour_corr="$(L64_RTL_velour_corr)" RELEASE_SETTINGS=flow/l64.tcl RELEASE_INPUTS=flow/lp.tcl
 
 l64-synth: l64-sources
 	$(MAKE) $(L64_VARS) synth

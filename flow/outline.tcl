@@ -11,9 +11,14 @@ set row_height       3.78
 # Areas at RTL freeze
 # ----------------------------------------------------------------------------
 
-# Standard cells of the routed levels of run r09, fill left out
-set partition_cells  905541.6
-set top_cells        297329.4
+# Standard cells of the routed levels of run r09, fill left out. A release
+# on an outline of its own gives its estimate in outline_cells
+if {[info exists outline_cells]} {
+  lassign $outline_cells partition_cells top_cells
+} else {
+  set partition_cells  905541.6
+  set top_cells        297329.4
+}
 
 # SRAM outlines from the kit's abstracts, with their counts
 set sram_area [expr {
