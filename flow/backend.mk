@@ -206,9 +206,12 @@ $(FINAL_AREA_velour_corr): $(corr_sw_DIR)/final/corr_sw.odb ;
 # ----------------------------------------------------------------------------
 
 # Both sign-off configurations take their source points from the top's grid
+SOURCES_TOP       ?= signoff/velour_corr.sources.toml
+SOURCES_PARTITION ?= signoff/corr_sw.sources.toml
+
 power-sources: $(velour_corr_DIR)/floorplan/velour_corr_pdn.odb scripts/power_sources.tcl
 	FLOW_SETTINGS=flow/velour_corr.tcl STAGE_IN=$< \
-	  TOP_SOURCES=signoff/velour_corr.sources.toml PARTITION_SOURCES=signoff/corr_sw.sources.toml \
+	  TOP_SOURCES=$(SOURCES_TOP) PARTITION_SOURCES=$(SOURCES_PARTITION) \
 	  $(PNR) scripts/power_sources.tcl 2>&1 | tee $(velour_corr_DIR)/floorplan/power_sources.log
 
 .PHONY: power-sources

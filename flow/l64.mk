@@ -41,3 +41,47 @@ l64-run: l64-sources
 	$(MAKE) $(L64_VARS) $(TARGET)
 
 .PHONY: l64-synth l64-final l64-run
+
+# ----------------------------------------------------------------------------
+# Own checks and hand-off views of release 3.0
+# ----------------------------------------------------------------------------
+
+# The checks of release 2.0 on release 3.0's final files, with the power
+# cycle's model and bench at 64 lags. The floorplan check runs on the
+# placed partition and on both final layouts
+L64_CHECK_VARS := SCAN_STAGE=final RESET_RTL="$(L64_RTL_velour_corr)" POWER_SRC=$(L64_SRC)/ \
+                  SPARES_PARTITION_DIR=$(L64_DIR)/corr_sw SPARES_TOP_DIR=$(L64_DIR)/velour_corr \
+                  SPARES_START_corr_sw=$(L64_DIR)/corr_sw/final/corr_sw.def \
+                  SPARES_START_velour_corr=$(L64_DIR)/velour_corr/final/velour_corr.def \
+                  SPARES_EXCEPT_corr_sw= SPARES_EXCEPT_velour_corr= \
+                  SPARES_RESIZED_corr_sw= SPARES_RESIZED_velour_corr=
+L64_OWN_CHECKS := scan-shift power-cycle clock-tree-flat flat-timing-final antenna-strict views check-views \
+                  check-spares reset-xcheck check-floorplan-corr_sw
+
+l64-own-checks: l64-final
+	$(MAKE) -k $(L64_VARS) $(L64_CHECK_VARS) $(L64_OWN_CHECKS)
+
+.PHONY: l64-own-checks
+
+# ----------------------------------------------------------------------------
+# Sign-off of release 3.0
+# ----------------------------------------------------------------------------
+
+# Supply source points from the derivative's top grid
+l64-power-sources: l64-sources
+	$(MAKE) $(L64_VARS) power-sources SOURCES_TOP=signoff/velour_corr_l64.sources.toml \
+	  SOURCES_PARTITION=signoff/corr_sw_l64.sources.toml
+
+# Whole runs of both levels in the rounds window, then the dump window's
+# power and drop
+signoff-l64-levels:
+	signoff run signoff/corr_sw_l64.toml --out $(BUILD)/signoff/corr_sw_l64 -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	signoff run signoff/velour_corr_l64.toml --out $(BUILD)/signoff/velour_corr_l64 -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+signoff-l64-dump:
+	signoff run signoff/corr_sw_l64_dump.toml -D window=dump --only power,ir \
+	  --out $(BUILD)/signoff/corr_sw_l64_dump -j $(SIGNOFF_JOBS)
+	signoff run signoff/velour_corr_l64_dump.toml -D window=dump --only power,ir,bench \
+	  --out $(BUILD)/signoff/velour_corr_l64_dump -j $(SIGNOFF_JOBS)
+
+.PHONY: l64-power-sources signoff-l64-levels signoff-l64-dump

@@ -7,8 +7,11 @@ POWER_DIR      := $(CHECKS_DIR)/power_cycle
 POWER_SW        = $(CHECK_FINAL_corr_sw)/corr_sw.v
 POWER_TOP       = $(CHECK_FINAL_velour_corr)/velour_corr.v
 POWER_SCRIPT   := tests/power_cycle/power_netlists.py
-POWER_BENCH    := rtl/velour_pkg.sv model/velour_model_pkg.sv tb/velour_tb_pkg.sv tb/apb_master.sv \
-                  tb/stream_sink.sv tb/power_regulator.sv tests/power_cycle/switched_cells.sv \
+# A release with other sizes takes the package, model and bench components
+# from its own patched copy (POWER_SRC, a folder with a trailing slash)
+POWER_SRC      ?=
+POWER_BENCH    := $(addprefix $(POWER_SRC),rtl/velour_pkg.sv model/velour_model_pkg.sv tb/velour_tb_pkg.sv \
+                  tb/apb_master.sv tb/stream_sink.sv tb/power_regulator.sv) tests/power_cycle/switched_cells.sv \
                   tests/power_cycle/power_cycle_tb.sv
 
 # Netlists, probes and file list of one run: folder, further options
