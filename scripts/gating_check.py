@@ -19,6 +19,7 @@ GATE_LINE = re.compile(r"^GATE (\S+) clk (\d+) gclk (\d+) clk_runs (\S+) gclk_ru
 RUN = re.compile(r"^(\d+)\+(\d+)\*(\d+)$")
 TITLE_UNDERLINE = re.compile(r"^([=\-~^\"'`#*+:.])\1+\s*$")
 TABLE_BORDER = re.compile(r"^=+( +=+)+\s*$")
+SECTION_NUMBER = re.compile(r"^\d+(\.\d+)*$")
 
 
 class CheckError(Exception):
@@ -29,8 +30,8 @@ class CheckError(Exception):
 # Specification table
 # ----------------------------------------------------------------------------
 
-def section_lines(lines, words):
-    """Lines of the first section whose title holds words, subsections included."""
+def section_lines(lines, key):
+    """Lines of the first section numbered key, or whose title holds key, subsections included."""
     titles = []
     levels = []
     for number in range(len(lines) - 1):
@@ -46,15 +47,16 @@ def section_lines(lines, words):
             levels.append(style)
         titles.append((number - 1 if overline else number, number, text, levels.index(style)))
 
+    numbered = SECTION_NUMBER.match(key)
     for index, (_, number, text, level) in enumerate(titles):
-        if words.lower() in text.lower():
+        if (text.split()[0] == key) if numbered else (key.lower() in text.lower()):
             end = len(lines)
             for start, _, _, later_level in titles[index + 1:]:
                 if later_level <= level:
                     end = start
                     break
             return text, lines[number + 2:end]
-    raise CheckError(f"no section titled with '{words}'")
+    raise CheckError(f"no section numbered {key}" if numbered else f"no section titled with '{key}'")
 
 
 def column_spans(border):
@@ -125,10 +127,10 @@ def percent(text, column, pattern, required):
         raise CheckError(f"row {pattern}: '{text}' in column '{column}' is not a number")
 
 
-def read_table(path):
+def read_table(path, section):
     with open(path) as handle:
         lines = handle.read().splitlines()
-    title, body = section_lines(lines, "clock gating")
+    title, body = section_lines(lines, section)
 
     wanted = {"gate": "Gate", "rounds max %": "Rounds max %", "dump max %": "Dump max %"}
     optional = {"rounds min %": "Rounds min %", "dump min %": "Dump min %"}
@@ -246,6 +248,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("log", help="log of the workload run")
     parser.add_argument("spec", help="document with the clock-gating section")
+    parser.add_argument("--section", default="clock gating",
+                        help="number of the section with the table, or words of its title")
     parser.add_argument("--dut", default="velour_corr_tb.dut", help="bench path of the design")
     parser.add_argument("--monitor", default="u_edge_monitor", help="instance name of the bound monitor")
     parser.add_argument("--exit-status", type=int, default=0, help="exit status of the simulation")
@@ -259,7 +263,7 @@ def main():
         print(f"FAIL {message}")
 
     try:
-        table = read_table(args.spec)
+        table = read_table(args.spec, args.section)
     except (OSError, CheckError) as error:
         print(f"FAIL specification: {error}")
         print("FAIL gating")
