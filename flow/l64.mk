@@ -41,3 +41,20 @@ l64-run: l64-sources
 	$(MAKE) $(L64_VARS) $(TARGET)
 
 .PHONY: l64-synth l64-final l64-run
+
+# ----------------------------------------------------------------------------
+# Own checks of release 3.0
+# ----------------------------------------------------------------------------
+
+# Release 2.0's gating check and its selftest on the derivative's sources,
+# held to the specification's table at 64 lags
+L64_GATING_VARS := GATING_SRC=$(L64_SRC) GATING_DESIGN=$(L64_DIR)/designs/design.json \
+                   GATING_DIR=$(L64_DIR)/gating GATING_SECTION=15.8
+
+l64-gating-check: l64-sources
+	$(MAKE) $(L64_GATING_VARS) gating-check
+
+l64-gating-check-selftest: l64-sources
+	$(MAKE) $(L64_GATING_VARS) gating-check-selftest
+
+.PHONY: l64-gating-check l64-gating-check-selftest
