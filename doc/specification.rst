@@ -1852,3 +1852,130 @@ SRAMs (7.6 mW) and the lanes' accumulate and shadow clocks, which run while
 the lanes correlate, are now most of what the partition draws. The peak
 load for IR drop is the load of section 8.6, and its drop fell on every
 rail with the power.
+
+15 Release 3.0: the 64-lag derivative
+======================================
+
+Release 3.0 is release 2.0 with LAGS = 64, built from release 2.0's sources
+and a fifth patch that sets LAGS in the shared package.
+
+15.8 Clock gating at 64 lags
+----------------------------
+
+Release 3.0 has the gates of release 2.0 with two more lane groups and 64
+high-bit gates, 303 gates in the 83 rows of section 14.4. The shares are
+derived from the schedule of sections 3.3 to 3.5 at LAGS = 64, in the
+windows of section 8.6 of the workload run, whose strobe arrives 30 cycles
+into a round. A dump slot lasts 128 cycles, so the lanes correlate in 532
+of the dump window's 1,300 cycles. The 768 cycles that the dump costs take
+about 18 rounds to win back, and the rounds window therefore holds
+back-to-back rounds only. Every slot reloads and writes back 32 lane pairs, so the gates
+of the lanes, the shadow chains and both coherent-store ports are open
+through the rounds window. The dump carries 512 words instead of 384, and
+the rows that count slots or rounds see fewer of them in the dump window.
+The replica window's row gives the largest sample offsets (15 align steps a
+slot, 1 and 0 on channels 1 and 2), because the workload draws the delays
+at random within a range that moves with LAGS. The high-bit gates' shares
+are section 14.4's scaled by the lanes' busy share, since their carries
+depend on the samples.
+
+Rows whose shares do not change keep the limits of section 14.4, and so do
+the high-bit gates, whose carries vary from lane to lane with the samples
+and the correlation peaks by more than the busy share changes. Each other
+limit is section 14.4's scaled by the ratio of the shares at 64 and 48
+lags, rounded to a whole percent, at least one point above the share and at
+most 100. The replica window's limits are at least one point above its
+shares.
+
+The gates at 64 lags and the share of clk cycles in which each group
+receives a clock edge are given in the following table. Pattern ``*``, N
+and the limits are read as in section 14.4, and ``make l64-gating-check``
+holds release 3.0's workload run to this table.
+
+=================================================  ==============================  ===============================================  ===  ========  ======  ============  ==========
+Gate                                               Registers                       Runs when                                          N  Rounds %  Dump %  Rounds max %  Dump max %
+=================================================  ==============================  ===============================================  ===  ========  ======  ============  ==========
+``u_sw.u_batch_buffer.g_slot[*].u_gate``           batch slot                      a sample is written to the slot                    6       2.6     2.5             4           4
+``u_sw.u_batch_buffer.u_lost_gate``                lost count                      a first sample is dropped                          1       0.0     0.0             1           1
+``u_sw.u_batch_buffer.u_stamp_gate``               fill stamp                      a batch's first write, or RUN low while started    1       0.4     0.4             2           2
+``u_sw.u_code_store.u_address_gate``               code store addresses            a generator read or an APB access                  1       2.2     1.1             4           3
+``u_sw.u_code_store.u_rdata_gate``                 code-store port read data       an APB read completes                              1       0.0     0.0             1           1
+``u_sw.u_code_store.u_read_gate``                  code read registers             the cycle after a code read                        1       2.2     1.1             4           3
+``u_sw.u_code_store.u_request_gate``               APB request fields              cs_req                                             1       0.0     0.0             1           1
+``u_sw.u_code_store.u_write_gate``                 code store write data           an APB write issues                                1       0.0     0.0             1           1
+``u_sw.u_coherent_store.u_issue_gate``             port A address and tags         a reload or dump read issues                       1     100.0    60.6           100          68
+``u_sw.u_coherent_store.u_out_gate``               reload data                     read data returns                                  1     100.0    60.6           100          68
+``u_sw.u_coherent_store.u_tag_gate``               dump tags                       a dump read issues                                 1       0.0    39.4             1          45
+``u_sw.u_coherent_store.u_write_gate``             port B address and data         a write-back                                       1     100.0    40.9           100          46
+``u_sw.u_config_gate``                             config read data input          cfg_rvalid                                         1       0.0     1.2             1           3
+``u_sw.u_delay_line.g_line[*].u_out_gate``         delay-line output word          the cycle after a read of the line                 8       2.8     1.3             5           3
+``u_sw.u_delay_line.g_line[*].u_request_gate``     delay-line address and data     a write or read of the line                        8       3.6     1.5             5           3
+``u_sw.u_dump_power.u_dump_gate``                  dump output                     a lag's power is complete                          1       0.0    39.4             1          45
+``u_sw.u_dump_power.u_hold_gate``                  dump input word                 a dump word arrives                                1       0.0    39.4             1          45
+``u_sw.u_dump_power.u_part_gate``                  partial products                an operand is valid                                1       0.0    78.8             1          89
+``u_sw.u_dump_power.u_square_gate``                squares                         a partial product is valid                         1       0.0    78.8             1          89
+``u_sw.u_dump_power.u_stamp_gate``                 dump stamp                      a dump's first word                                1       0.0     0.1             1           2
+``u_sw.u_dump_power.u_sum_gate``                   I square                        the I square of a lag is valid                     1       0.0    39.4             1          45
+``u_sw.u_dump_stamp_gate``                         dump stamp port copy            the cycle after the stamp loads                    1       0.0     0.1             1           2
+``u_sw.u_lane_array.g_gate[*].u_acc_gate``         accumulator low bits            the lanes correlate                                8     100.0    40.9           100          46
+``u_sw.u_lane_array.g_gate[*].u_shadow_gate``      shadow chain                    an exchange or a shadow shift                      8     100.0    40.9           100          46
+``u_sw.u_lane_array.g_gate[*].u_shadow_tap_gate``  shadow taps                     the window loads the shadow taps                   8       3.1     1.3             5           3
+``u_sw.u_lane_array.g_gate[*].u_tap_gate``         replica taps                    a tap swap or shift                                8     100.0    40.9           100          46
+``u_sw.u_lane_array.g_lane[*].u_acc_high_gate``    accumulator high bits           an exchange, carry or borrow                      64      14.2     6.7            17          12
+``u_sw.u_power_gate``                              dump port copies                a lag's power is valid, or just after reset        1       0.0    39.4             1          45
+``u_sw.u_rdata_gate``                              code-store port read data copy  the store acknowledges                             1       0.0     0.0             1           1
+``u_sw.u_replica_gen.g_bank[*].u_carrier_gate``    carrier phase                   its channel's slot ends                            8       0.4     0.2             2           2
+``u_sw.u_replica_gen.g_bank[*].u_config_gate``     channel configuration           a configuration response                           8       0.0     0.0             1           1
+``u_sw.u_replica_gen.g_bank[*].u_doppler_gate``    Doppler                         a DOPPLER response                                 8       0.0     0.1             1           2
+``u_sw.u_replica_gen.g_bank[*].u_phase_gate``      code phase                      its channel's slot ends                            8       0.4     0.2             2           2
+``u_sw.u_replica_gen.g_bank[*].u_rate_gate``       code rate                       a CODE_RATE response                               8       0.0     0.0             1           1
+``u_sw.u_replica_gen.g_bank[*].u_state_gate``      code generator state            its channel's slot ends                            8       0.4     0.2             2           2
+``u_sw.u_replica_gen.u_head_gate``                 code window head                the head stage of a slot                           1       3.1     1.3             5           3
+``u_sw.u_replica_gen.u_load_gate``                 working channel state           a slot's state is loaded                           1       3.1     1.3             5           3
+``u_sw.u_replica_gen.u_request_gate``              code row request                a slot starts or its row is read                   1       6.2     2.6             8           4
+``u_sw.u_replica_window.u_head_gate``              window head                     a tap swap                                         1       3.2     1.2             5           3
+``u_sw.u_replica_window.u_prefetch_gate``          prefetch request                a prefetch                                         1       3.1     1.2             5           3
+``u_sw.u_replica_window.u_window_gate``            replica window                  a word arrives or an align step                    1      57.0    24.1            59          26
+``u_sw.u_request_gate``                            code-store request inputs       cs_req                                             1       0.0     0.0             1           1
+``u_sw.u_sample_select.u_batch_gate``              round batch                     a batch is taken                                   1       0.4     0.2             2           2
+``u_sw.u_sequencer.u_address_gate``                zero address                    a zero delay or a batch step                       1       0.4     0.2             2           2
+``u_sw.u_sequencer.u_batches_gate``                BATCHES                         a start or a round begins                          1       0.4     0.2             2           2
+``u_sw.u_sequencer.u_busy_gate``                   BUSY_CYCLES high bits           a start or a low-byte wrap                         1       0.4     0.4             2           2
+``u_sw.u_sequencer.u_delay_gate``                  delay table                     a DELAY response                                   1       0.0     0.5             1           2
+``u_sw.u_sequencer.u_phase_gate``                  strobe phase                    a strobe                                           1       0.0     0.0             1           1
+``u_sw.u_sequencer.u_position_gate``               batch position                  the first strobe or a round begins                 1       0.4     0.2             2           2
+``u_sw.u_sequencer.u_stamp_gate``                  epoch stamp                     a start or an epoch's first round                  1       0.0     0.1             1           2
+``u_sw.u_sequencer.u_tag_gate``                    config request tags             a config request or answer in flight               1       0.0     3.6             1           5
+``u_sw.u_sts_batches_gate``                        BATCHES port copy               the cycle after BATCHES loads                      1       0.4     0.2             2           2
+``u_sw.u_sts_busy_gate``                           BUSY_CYCLES port copy           the cycle after its high bits load                 1       0.4     0.4             2           2
+``u_sw.u_sts_lost_gate``                           LOST port copy                  the cycle after the lost count loads               1       0.0     0.0             1           1
+``u_sw.u_sts_phase_gate``                          strobe phase port copy          the cycle after the phase loads                    1       0.0     0.0             1           1
+``u_sw.u_sts_stamp_gate``                          epoch stamp port copy           the cycle after the stamp loads                    1       0.0     0.1             1           2
+``u_config_port.u_rdata_gate``                     config port read data           a config read answers                              1       0.0     1.2             1           3
+``u_cs_bridge.u_field_gate``                       code-store request fields       a code-store request is taken                      1       0.0     0.0             1           1
+``u_cs_bridge.u_rdata_gate``                       code-store read data            the partition acknowledges a read                  1       0.0     0.0             1           1
+``u_epoch_timebase.u_length_gate``                 epoch length                    a committed EPOCH_CYCLES is taken                  1       0.0     0.0             1           1
+``u_incoherent_sum.g_buffer[*].u_addr_gate``       sum buffer address              its buffer is read or written                      2      10.0    39.4            12          45
+``u_incoherent_sum.g_buffer[*].u_din_gate``        sum buffer write data           a sum word is written                              2       0.0    39.4             1          45
+``u_incoherent_sum.g_buffer[*].u_dout_gate``       sum buffer read data            the cycle after a read of its buffer               2      10.0    10.0            12          12
+``u_incoherent_sum.u_epochs_gate``                 epochs per sum                  a start                                            1       0.0     0.0             1           1
+``u_incoherent_sum.u_header_gate``                 sum header fields               a dump word ends a kept sum                        1       0.0     0.1             1           2
+``u_incoherent_sum.u_held_gate``                   held dump word                  a dump word arrives in the hold phase              1       0.0    39.4             1          45
+``u_incoherent_sum.u_stage_1_gate``                adder stage 1 word              a word is issued to the adder                      1       0.0    39.4             1          45
+``u_incoherent_sum.u_stage_2_gate``                adder stage 2 word              stage 1 holds a word                               1       0.0    39.4             1          45
+``u_incoherent_sum.u_stage_3_gate``                adder stage 3 word              stage 2 holds a word                               1       0.0    39.4             1          45
+``u_incoherent_sum.u_sum_gate``                    sum bookkeeping                 a start, a stop edge or a dump word                1       0.0    39.4             1          45
+``u_isolation.u_dump_gate``                        dump port registers             a dump word passes the open clamps                 1       0.0    39.4             1          45
+``u_regfile.g_channel[*].g_bank[*].u_gate``        channel configuration bank      an APB write to the bank                          56       0.0     0.0             1           1
+``u_regfile.u_cs_addr_gate``                       CS_ADDR                         an APB write to CS_ADDR or a step                  1       0.0     0.0             1           1
+``u_regfile.u_cs_hold_gate``                       CS_DATA hold                    the bridge returns a word                          1       0.0     0.0             1           1
+``u_regfile.u_in_force_gate``                      input force                     an APB write to the register                       1       0.0     0.0             1           1
+``u_regfile.u_incoh_gate``                         incoherent control              an APB write to the register                       1       0.0     0.0             1           1
+``u_regfile.u_prdata_gate``                        APB read data                   an APB read                                        1       0.0     0.2             1           2
+``u_regfile.u_snap_hold_gate``                     snapshot hold                   a snapshot returns                                 1       0.0     0.2             1           2
+``u_status_snapshot.u_data_gate``                  snapshot data                   a snapshot request is taken                        1       0.0     0.1             1           2
+``u_steering.g_channel[*].u_gate``                 steering delay of a channel     its new delay is committed                         8       0.0     0.0             1           1
+``u_stream_out.g_entry[*].u_gate``                 stream FIFO entry               the entry is written                               4       2.5     2.5             4           4
+``u_stream_out.u_out_gate``                        stream output word              a word is issued or taken                          1      10.0    10.0            12          12
+``u_stream_out.u_position_gate``                   packet position                 a stream word is issued                            1      10.0    10.0            12          12
+=================================================  ==============================  ===============================================  ===  ========  ======  ============  ==========
