@@ -96,6 +96,12 @@ step function-velour_corr_lp signoff_step signoff/velour_corr_lp.toml lock,desig
 step gating-check make gating-check
 step gating-check-selftest make gating-check-selftest
 
+# Release 3.0: the 64-lag sources, each gate's clock edges against the
+# specification's table at 64 lags, and the check's own failing case
+step l64-sources make l64-sources
+step l64-gating-check make l64-gating-check
+step l64-gating-check-selftest make l64-gating-check-selftest
+
 # The background function step
 wait "$function_job"
 cat "$log_dir/function-velour_corr.step"

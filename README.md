@@ -300,8 +300,9 @@ runs what continuous integration runs: the sign-off command's lock, design,
 testbench and coverage checks on both levels with the top's mutants, the
 partition through global placement with its checks and the equivalence of
 its placed netlist, the early sign-off of both levels, the four-state reset
-check, the failing cases of the floorplan and reset checks, and for release
-2.0 its testbench and coverage and the gating check with its selftest.
+check, the failing cases of the floorplan and reset checks, for release
+2.0 its testbench and coverage and the gating check with its selftest, and
+for release 3.0 the gating check against its own table with its selftest.
 `.ci/run` installs what is missing and calls it.
 
 `make signoff` also builds release 2.0 (`make lp-final`), runs its own
