@@ -85,3 +85,16 @@ signoff-l64-dump:
 	  --out $(BUILD)/signoff/velour_corr_l64_dump -j $(SIGNOFF_JOBS)
 
 .PHONY: l64-power-sources signoff-l64-levels signoff-l64-dump
+
+# Release 2.0's gating check and its selftest on the derivative's sources,
+# held to the specification's table at 64 lags
+L64_GATING_VARS := GATING_SRC=$(L64_SRC) GATING_DESIGN=$(L64_DIR)/designs/design.json \
+                   GATING_DIR=$(L64_DIR)/gating GATING_SECTION=15.8
+
+l64-gating-check: l64-sources
+	$(MAKE) $(L64_GATING_VARS) gating-check
+
+l64-gating-check-selftest: l64-sources
+	$(MAKE) $(L64_GATING_VARS) gating-check-selftest
+
+.PHONY: l64-gating-check l64-gating-check-selftest
