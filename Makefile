@@ -275,6 +275,7 @@ include scripts/power_breakdown.mk
 -include scripts/spares.mk
 -include scripts/probes.mk
 include scripts/gating.mk
+include tests/status_reset/status_reset.mk
 include tests/mutants/mutants.mk
 include tests/mutants/ports.mk
 
