@@ -323,7 +323,8 @@ metal-checks: $(METAL_CHECKS)
 # after the parallel checks, which write release 1.2's hand-off views
 lp-checks:
 	$(MAKE) -k lp-own-checks gating-check gating-check-selftest lp-abstract-check-selftest \
-	  gating-check-mutants gating-check-mutants-selftest lp-mutant-ports lp-mutant-ports-selftest \
+	  gating-check-mutants gating-check-mutants-selftest status-reset-check status-reset-check-mutants \
+	  lp-mutant-ports lp-mutant-ports-selftest \
 	  prove-mutant-lp_start_epoch_hold-functional prove-mutant-lp_cs_rdata_tag-functional \
 	  prove-mutant-lp_isolation_cfg_req_no_reset-functionalhold
 

@@ -149,7 +149,8 @@ $(foreach m,$(LP_MUTANTS_functional_corr_sw),$(eval $(call lp_mutant_rule,corr_s
 $(foreach m,$(LP_MUTANTS_functional_corr_sw),$(eval $(call lp_mutant_rule,corr_sw,$(m),,functional)))
 
 # Registers without their reset, whose value before the first load no
-# functional path reads
+# functional path reads. The proofs of sts_batches ended undecided and are
+# kept as the record; the status reset check kills it in test mode (below)
 LP_MUTANTS_reset_corr_sw     := lp_sts_batches_no_reset
 LP_MUTANTS_reset_velour_corr := lp_isolation_cfg_req_no_reset
 
@@ -208,3 +209,36 @@ gating-check-mutants-selftest: tests/mutants/lp_cs_rdata_tag.patch $(GATING_INPU
 	@echo "kill target failed on a mutant that holds no gate open, as it must"
 
 .PHONY: gating-check-mutants-selftest
+
+# ----------------------------------------------------------------------------
+# Killed by the status reset check
+# ----------------------------------------------------------------------------
+
+# Status registers without their reset. The status reset check on a patched
+# copy of release 2.0's sources must fail, and every failure must be a
+# reading of the counter named here
+LP_STATUS_lp_sts_batches_no_reset := BATCHES
+LP_MUTANTS_status                 := lp_sts_batches_no_reset
+
+status-reset-check-mutant-%: override THREADS = $(STATUS_RESET_THREADS)
+
+status-reset-check-mutant-%: tests/mutants/%.patch $(LP_SRC)/patched.md5 $(LP_DIR)/designs/design.json $(STATUS_RESET_INPUTS)
+	@test -n '$(LP_STATUS_$*)' || { echo "no counter listed for mutant $*"; exit 1; }
+	rm -rf $(STATUS_RESET_DIR)/mutants/$*
+	mkdir -p $(STATUS_RESET_DIR)/mutants/$*
+	cp -r $(LP_SRC) $(STATUS_RESET_DIR)/mutants/$*/src
+	patch -p1 -d $(STATUS_RESET_DIR)/mutants/$*/src --batch --forward --no-backup-if-mismatch < $<
+	$(call status_reset_run,$(STATUS_RESET_DIR)/mutants/$*,$(LP_DIR)/designs/design.json,$(LP_SRC),$(STATUS_RESET_DIR)/mutants/$*/src)
+	if $(call status_reset_passed,$(STATUS_RESET_DIR)/mutants/$*); then \
+	  echo "status reset check passed mutant $*"; exit 1; \
+	fi
+	grep -qE '^FAIL [0-9]+ failures in [0-9]+ readings$$' $(STATUS_RESET_DIR)/mutants/$*/run.log
+	if grep -E '^(FAIL|ERROR) ' $(STATUS_RESET_DIR)/mutants/$*/run.log \
+	     | grep -vE '^FAIL ([0-9]+ failures in |[^:]*: $(LP_STATUS_$*) reads 0x[0-9a-fx]+ \(PSLVERR [01]\), expected)'; then \
+	  echo "status reset check failed mutant $* for another reason"; exit 1; \
+	fi
+	@echo "status reset check failed mutant $* on $(LP_STATUS_$*), as it must"
+
+status-reset-check-mutants: $(addprefix status-reset-check-mutant-,$(LP_MUTANTS_status))
+
+.PHONY: status-reset-check-mutants

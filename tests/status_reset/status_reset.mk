@@ -52,3 +52,12 @@ endef
 $(eval $(call status_reset_rules,status-reset-check,$(LP_DIR),$(LP_SRC)))
 $(eval $(call status_reset_rules,l64-status-reset-check,$(L64_DIR),$(L64_SRC)))
 
+# ----------------------------------------------------------------------------
+# Selftest
+# ----------------------------------------------------------------------------
+
+# The sequencer's sts_batches without its reset, on release 2.0's sources.
+# The check must fail, on BATCHES alone
+status-reset-check-selftest: status-reset-check-mutant-lp_sts_batches_no_reset
+
+.PHONY: status-reset-check-selftest
