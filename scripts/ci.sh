@@ -89,12 +89,14 @@ step gated-capture-selftest make gated-capture-selftest THREADS=4
 step stale-enable make stale-enable THREADS=4
 
 # Release 2.0: the clock-gated sources, their testbench and coverage, each
-# gate's clock edges against the specification's table, and the gating
-# check's own failing case
+# gate's clock edges against the specification's table, the status counters
+# after each reset, and the failing cases of both checks
 step lp-sources make lp-sources
 step function-velour_corr_lp signoff_step signoff/velour_corr_lp.toml lock,design,bench,coverage build/ci/function-velour_corr_lp
 step gating-check make gating-check
 step gating-check-selftest make gating-check-selftest
+step status-reset-check make status-reset-check
+step status-reset-check-selftest make status-reset-check-selftest
 
 # The background function step
 wait "$function_job"
