@@ -301,18 +301,30 @@ testbench and coverage checks on both levels with the top's mutants, the
 partition through global placement with its checks and the equivalence of
 its placed netlist, the early sign-off of both levels, the four-state reset
 check, the failing cases of the floorplan and reset checks, and for release
-2.0 its testbench and coverage and the gating check with its selftest.
-`.ci/run` installs what is missing and calls it.
+2.0 its testbench and coverage, the gating check and the status reset
+check, each with its selftest. `.ci/run` installs what is missing and calls
+it.
 
 `make signoff` also builds release 2.0 (`make lp-final`), runs its own
-checks, its views, the gating check and the settlement of its surviving
-mutants (`make lp-checks`), runs the sign-off command on `corr_sw_lp` and
-`velour_corr_lp`, then the dump-window runs of releases 1.2 and 2.0
-(`corr_sw_lp_dump.toml` and `velour_corr_lp_dump.toml` hold release 2.0's
-dump-window goals) and the power breakdown of both releases (`make
-lp-power-breakdown`, into `build/power/`). `make lp-run TARGET=...` runs any
-stage or check of the flow on release 2.0, and `make lp-images` draws its
-levels with their clock gates.
+checks, its views, the gating check, the status reset check and the
+settlement of its surviving mutants (`make lp-checks`), runs the sign-off
+command on `corr_sw_lp` and `velour_corr_lp`, then the dump-window runs of
+releases 1.2 and 2.0 (`corr_sw_lp_dump.toml` and `velour_corr_lp_dump.toml`
+hold release 2.0's dump-window goals) and the power breakdown of both
+releases (`make lp-power-breakdown`, into `build/power/`). `make lp-run
+TARGET=...` runs any stage or check of the flow on release 2.0, and `make
+lp-images` draws its levels with their clock gates.
+
+`make status-reset-check` reads the status counters over APB after each
+reset of the interface (power-on, a power-down and power-up,
+`sample_rst_n`, `presetn` and `rst_n`) and before the next start, in
+functional mode and again with test_mode high. It holds them to the
+interface's values: the partition's counters 0 after a partition reset, the
+always-on ones 0 after `rst_n`, the counts kept otherwise, and PSLVERR
+while the partition is off. The check runs on release 2.0's sources, `make
+l64-status-reset-check` runs it on release 3.0's, and `make
+status-reset-check-selftest` must see it fail on BATCHES with the
+sequencer's count left without its reset (`tests/mutants/`).
 
 `make signoff` rebuilds both levels of release 1.0 to GDS, takes the ECO
 of release 1.1 onto them (`make eco-final`) and release 1.2's metal change
