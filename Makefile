@@ -305,12 +305,13 @@ ECO_CHECKS := eco-own-checks eco-equiv eco-equiv-selftest eco-cones-selftest gat
 METAL_CHECKS := metal-own-checks metal-equiv metal-equiv-selftest check-spares-metal metal-layers metal-images \
                 stale-enable-on-1.1
 
-signoff: final eco-final eco-sources metal-final metal-sources metal-synth lp-final lp-sources
+signoff: final eco-final eco-sources metal-final metal-sources metal-synth lp-final lp-sources l64-final l64-sources
 	$(MAKE) power-sources
-	$(MAKE) -k -j $(SIGNOFF_PARALLEL) SCAN_STAGE=final own-checks eco-checks metal-checks lp-checks \
-	  signoff-levels signoff-eco-levels signoff-metal-levels signoff-lp-levels
-	$(MAKE) signoff-metal-dump signoff-lp-dump
-	$(MAKE) lp-power-breakdown
+	$(MAKE) l64-power-sources
+	$(MAKE) -k -j $(SIGNOFF_PARALLEL) SCAN_STAGE=final own-checks eco-checks metal-checks lp-checks l64-checks \
+	  signoff-levels signoff-eco-levels signoff-metal-levels signoff-lp-levels signoff-l64-levels
+	$(MAKE) signoff-metal-dump signoff-lp-dump signoff-l64-dump
+	$(MAKE) lp-power-breakdown l64-power-breakdown
 	$(MAKE) lp-abstract-check
 
 own-checks: $(OWN_CHECKS)

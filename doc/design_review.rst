@@ -416,24 +416,53 @@ E32  Registers that release 1.2 filled   low       The replica window's head rea
 
 The plan of the 64-lag derivative (specification, section 15) was read
 before its floorplan was fixed, against the requirements and the schedule
-of section 3 at LAGS = 64. The findings are listed below.
+of section 3 at LAGS = 64. Rows E33 to E35 are the faults of that reading.
+A second reading, by a reviewer who had no part in the section, worked
+concrete cases through it and gave rows E35 to E39 (its first fault is row
+E35's finding that the stop bound does not move). The findings are listed
+below.
 
 ===  ==================================  ========  ==================================  ==================================  ==========
 Row  Failing case                        Severity  Fix                                 Covered by                          Status
 ===  ==================================  ========  ==================================  ==================================  ==========
 E33  The test-mode reset had +0.067 ns   high      The plan of section 15.6: the       Trial placement (+0.400 ns), then   planned
-     at 48 lags. A partition 4.3% wider            flow's repair and the ECO's shift   sign-off's shift mode on the
-     and taller with 1,088 more reset              round on the derived outline, and   routed partition and flat timing
-     loads loses about 0.10 to 0.25 ns             a split of the 8.0 ns from the
-     by distance, and misses.                      top's measured arrival if it
+     at 48 lags. A partition 4.2% wider            flow's repair and the ECO's shift   sign-off's shift mode on the
+     and 4.3% taller loses about 0.10              round on the derived outline, and   routed partition and flat timing
+     to 0.25 ns by distance, and                   a split of the 8.0 ns from the
+     misses.                                       top's measured arrival if it
                                                    misses.
 E34  The die goal of 5,000,000 um² rests  medium    The outline is derived by the rule  The outline derivation of section   planned
      on release 1.0's 603 to 642 cells             of section 10.1 from the            15.3, the floorplan check, and
      a lane, not on the rule of section            derivative's own synthesis, and     sign-off's die_area_um2 goal
      10.1. An outline sized to it would            the goal is only checked.
      not be at 52%.
-E35  The testbench's stop bound of       high      The derivative's patch derives the  The power, stops and stale_enable   planned
-     1,024 and 1,088 cycles follows                bound from LAGS in its copy of the  runs at 48 and 64 lags
-     from 48 lags, so a correct stop               testbench (section 15.6).
-     at 64 lags would fail it.
+E35  The plan took the stop bound of     high      The bound does not depend on LAGS   The power, stops and stale_enable   passed
+     1,024 and 1,088 cycles to follow              (section 15.6). The testbench's     runs at 48 and 64 lags with the
+     from 48 lags (1,280 and 1,344 at              figures stay, and the patch         figures unchanged, and a trial
+     64), so that the testbench would              leaves them.                        model with 1,279 that fails them
+     reject a correct stop at 64 lags.
+     At 64 lags the stop comes 10 to
+     13 cycles after the phase
+     saturates, as at 48.
+E36  The release 2.0 gating table at 64  medium    The derivative's own table at 64    make l64-gating-check and its       planned
+     lags fails: the coherent-store                lags (section 15.8), with shares    selftest
+     port gates and the shadow gates               derived from the schedule, and the
+     open in about 98% of the rounds               check among its own checks.
+     window against a limit of 82%, and
+     the lane groups number 8, not 6.
+E37  Figures that software sees change   low       Section 15.1 lists them, and the    apb and steering runs at 64 lags    planned
+     at 64 lags and were not listed: ID            Velour-CORR Interface, section 14,  (ID read back, DELAY at the new
+     reads 0x5643_0140, a DELAY write of           gives them.                         limit)
+     4,034 to 4,049 is rejected, and a
+     packet has 514 words.
+E38  The late-strobe insertion does not  low       Section 15.5 gives the 64-lag       The power run's reduced-rate stop   planned
+     reset the round phase and lasts               threshold of 33.5%.                 at 64 lags
+     128 cycles, so the stall bound can
+     act with samples at 33.5% of the
+     rate, above section 6.3's third.
+E39  The plan counted 1,088 more reset   low       The lanes' registers have no        Sign-off's shift mode on the        planned
+     loads and a split of 1.5 ns as                reset, so the core reset reaches    routed partition, flat timing
+     three times the top's arrival of              3,547 flops in both releases, and
+     0.54 ns.                                      1.5 ns is 2.8 times (section
+                                                   15.6).
 ===  ==================================  ========  ==================================  ==================================  ==========

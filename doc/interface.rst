@@ -650,3 +650,29 @@ The partition takes ``cs_we``, ``cs_addr`` and ``cs_wdata`` only in a cycle
 with ``cs_req``, and ``cfg_rdata`` only in a cycle with ``cfg_rvalid``, so a
 parent level must hold them valid with their strobe, as the top does
 (sections 12.2 and 12.4).
+
+14 Release 3.0
+==============
+
+Release 3.0 is the 64-lag derivative of release 2.0 (Velour-CORR
+Specification, section 15). Its ports, timing budgets, supplies, sequences
+and clock gating are those of release 2.0, and every rule of this document
+holds with LAGS = 64. The figures that change are given in the following
+table.
+
+=====================  ===========  ===========  ==================================
+Figure                 Release 2.0  Release 3.0  Section
+=====================  ===========  ===========  ==================================
+ID                     0x5643_0130  0x5643_0140  5.1
+DELAY_MAX              4,049        4,033        5.4, a write of 4,034 to 4,049 is
+                                                 rejected
+Packet words           386          514          8.2
+Last word index        385          513          8.2
+Header bits 15:8       48           64           8.2
+Incoherent buffer use  384 words    512 words    full
+=====================  ===========  ===========  ==================================
+
+The stop and power-down bounds (1,024 and 1,088 cycles) are the same at
+both lag counts. The correlator spends 8.07 clk cycles a sample in the
+workload run against 8.05, and the stall bound of a stop inside a dump can
+act with samples at up to 33.5% of the nominal rate, against 32.3%.

@@ -1861,9 +1861,21 @@ rail with the power.
 
 Release 3.0 is release 2.0 with LAGS = 64, the plan's lag count. Its RTL is
 release 2.0's sources with a fifth patch, ``eco/05_lags_64.patch``, which sets
-LAGS in the shared package. The waveform then holds 64 words a channel
-(2 + 8 × 64 = 514 words a packet), and the clocks, modes, port budgets,
-supplies, tap counts and pin sides are those of release 2.0. Release 2.0
+LAGS in the shared package. The clocks, modes, port budgets, supplies, tap
+counts and pin sides are those of release 2.0. The figures that software
+and the chip see change as listed below.
+
+================  ===========  ===========
+Figure            Release 2.0  Release 3.0
+================  ===========  ===========
+ID                0x5643_0130  0x5643_0140
+DELAY_MAX         4,049        4,033
+Packet words      386          514
+Last word index   385          513
+Header bits 15:8  48           64
+================  ===========  ===========
+
+A DELAY write of 4,034 to 4,049 is therefore rejected by release 3.0. Release 2.0
 stays the 48-lag product and is rebuilt exactly, because its sources and
 patches do not change. The derivative has an outline of its own at 52% and
 2:1, so the chip gets a new floorplan for it.
@@ -2001,10 +2013,15 @@ Stall rule. The round phase saturates at 1,023 cycles, and a stop pending at
 a round boundary inside a dump takes effect once it has. The longest round is
 the 928-cycle first round of an epoch, so a round in progress never reaches
 the saturation while batches arrive. The margin is 95 cycles, against 319 at
-48 lags (704-cycle first round).
+48 lags (704-cycle first round). The late-strobe insertion does not reset the
+phase and lasts 128 cycles, so a boundary inside a dump can come as late as
+phase 1,023 - 128 = 895 with batches still arriving. The bound therefore acts
+only when the sample clock runs at less than 299.77 / 895 = 33.5% of its
+rate (32.3% at 48 lags), and section 6.3's "a third of its rate" holds at
+64 lags only approximately.
 
-Stop bound. The bound of section 6.3 follows from LAGS through the dump
-slots; its derivation at 64 lags is given in section 15.6.
+Stop bound. The bound of section 6.3 does not depend on LAGS (section
+15.6).
 
 Steering. The window address of section 4.2 holds LAGS - 1 as a constant,
 so channel 0's new address is formed in S + 5, and S + 7 at the latest, as at
@@ -2015,9 +2032,7 @@ Incoherent buffer. A sum holds 8 × 64 = 512 words, so each buffer is full
 reaches 511.
 
 Power windows. The windows of section 8.6 start from the strobe and have
-fixed lengths. At 64 lags the dump rounds last 1,280 cycles against 1,024,
-so the windows are checked against the derivative's schedule in section
-15.6.
+fixed lengths, which hold at 64 lags (section 15.6).
 
 15.6 Timing, clocks and bounds
 ------------------------------
@@ -2027,8 +2042,10 @@ synchronizer into every flop, within 8.0 ns of the block's port. The top
 keeps 2.5 ns of it to the partition's pins, and the partition's reset tree
 has 5.5 ns. Release 2.0 met it by +0.067 ns at the slow corner in shift
 mode, the partition's worst setup figure. The derivative's partition is
-4.2% wider and 4.3% taller and has 9,603 flops, 1,088 more, each a reset
-load, so distance alone costs it about 0.10 to 0.25 ns. The plan has two
+4.2% wider and 4.3% taller and has 9,603 flops, 1,088 more. The lanes'
+registers have no reset, so the core reset still reaches 3,547 flops in
+both releases, but over a larger area, and distance alone costs it about
+0.10 to 0.25 ns. The plan has two
 steps, checked at the trial placement before the outline was fixed.
 
 1. The flow's repair buffers the reset tree at placement, after the clock
@@ -2041,7 +2058,7 @@ steps, checked at the trial placement before the outline was fixed.
    the top's measured arrival instead. Release 2.0's top brings ``rst_n`` to
    the partition's pin 0.54 ns after the port in shift mode (0.56 ns from
    the power sequencer in func mode), against its share of 2.5 ns. A split
-   of 1.5 ns and 6.5 ns keeps three times the top's arrival and gives the
+   of 1.5 ns and 6.5 ns keeps 2.8 times the top's arrival and gives the
    partition 1.0 ns more. It is a change of both levels' constraints for
    release 3.0 alone, checked by flat timing, which holds the whole 8.0 ns.
 
@@ -2050,15 +2067,30 @@ slow corner, and the skew within 0.6 ns. Release 2.0 had at most 2.418 ns and
 0.344 ns. The partition's farthest sinks are about 4% farther from its clock
 pin, which adds about 0.1 ns.
 
-Stop bound. Section 6.3's figures at 48 lags are 1,024 cycles from the stop
-request to the stop and 1,088 to ``ctl_stopped``. The derivative's patch
-derives the testbench's figures from LAGS in its copy of the testbench, and
-every run passes at 48 and at 64 lags with them.
+Stop bound. A stop pending at a round boundary inside a dump takes effect
+once the round phase has saturated at 1,023, a 10-bit count whose width and
+saturation value do not depend on LAGS, and the drain that follows takes 64
+cycles at every LAGS. The bound is therefore 1,023 + 1 = 1,024 cycles from
+the request to the stop and 1,024 + 64 = 1,088 cycles to ``ctl_stopped`` at
+64 lags as at 48. The two dump rounds last 256 + 16 × LAGS cycles, 1,024 at
+48 lags and 1,280 at 64, but the bound does not follow them, and the equal
+figures at 48 lags are a coincidence. The testbench's and model's figures
+(STOP_WAIT_PHASE 1,023, STOP_DRAIN_CYCLES 64, STOP_BOUND_CYCLES 1,088) hold
+unchanged, and the derivative's patch leaves them as they are. At 64 lags
+the power, stops and stale_enable runs put the stop 10 to 13 cycles after
+the phase saturates (1,003, 989 and 1,010 cycles after the request), as at
+48 lags. A trial copy of the model with a bound of 8 × 32 + 16 × LAGS - 1 =
+1,279 failed these three runs (``STATUS.running fell -246 cycles after the
+phase saturated``), so the figure of 1,280 is not the design's.
 
-Power windows. The workload run prints the window times from the strobe.
-Their lengths are checked against the derivative's dump rounds of 1,280
-cycles, so that the dump window holds the dump and the rounds window holds
-back-to-back rounds only.
+Power windows. The workload run prints the window times from the strobe:
+the dump window from cycle 151 to 1,451 and the rounds window from 1,451 to
+3,951. At 64 lags the last dump word comes at cycle 1,039 (783 at 48 lags),
+inside the dump window, and the first wait for a batch after the dump at
+cycle 5,409 (3,617), so the rounds window holds back-to-back rounds only
+(0 wait cycles, against 48 at 48 lags). The dump window at 64 lags holds more
+of the dump and less of the rounds after it than at 48 lags, so the two
+releases' dump-window figures are not directly comparable.
 
 15.7 Faults found in the plan
 -----------------------------

@@ -84,7 +84,14 @@ signoff-l64-dump:
 	signoff run signoff/velour_corr_l64_dump.toml -D window=dump --only power,ir,bench \
 	  --out $(BUILD)/signoff/velour_corr_l64_dump -j $(SIGNOFF_JOBS)
 
-.PHONY: l64-power-sources signoff-l64-levels signoff-l64-dump
+# Release 3.0's power by group and unit in both windows, beside release
+# 2.0's breakdown
+l64-power-breakdown:
+	$(MAKE) power-breakdown BREAKDOWN_PARTITION=$(BUILD)/signoff/corr_sw_l64 BREAKDOWN_PARTITION_DUMP=$(BUILD)/signoff/corr_sw_l64_dump \
+	  BREAKDOWN_TOP=$(BUILD)/signoff/velour_corr_l64 BREAKDOWN_TOP_DUMP=$(BUILD)/signoff/velour_corr_l64_dump \
+	  BREAKDOWN_OUT=$(BUILD)/power/breakdown_l64.rst
+
+.PHONY: l64-power-sources signoff-l64-levels signoff-l64-dump l64-power-breakdown
 
 # Release 2.0's gating check and its selftest on the derivative's sources,
 # held to the specification's table at 64 lags
@@ -98,3 +105,9 @@ l64-gating-check-selftest: l64-sources
 	$(MAKE) $(L64_GATING_VARS) gating-check-selftest
 
 .PHONY: l64-gating-check l64-gating-check-selftest
+
+# Every own check of release 3.0
+l64-checks:
+	$(MAKE) -k l64-own-checks l64-gating-check l64-gating-check-selftest l64-status-reset-check
+
+.PHONY: l64-checks
