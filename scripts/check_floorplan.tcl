@@ -229,17 +229,25 @@ proc scan_loads {net} {
   return $found
 }
 
+# Spare flops (section 10.5 of the specification) stay off the chains until
+# an ECO uses them, so they are counted apart
 set plain_flops 0
 set scan_flops  0
+set spare_flops 0
 foreach inst $cells {
   set master [[$inst getMaster] getName]
-  if {[string match sg13g2_df* $master]} {
+  if {![string match sg13g2_*df* $master]} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops
+  } elseif {[string match sg13g2_df* $master]} {
     incr plain_flops
   } elseif {[string match sg13g2_sdf* $master]} {
     incr scan_flops
   }
 }
-verdict [expr {$plain_flops == 0}] "every flop is a scan flop ($scan_flops scan, $plain_flops plain)"
+verdict [expr {$plain_flops == 0}] "every flop is a scan flop ($scan_flops scan, $plain_flops plain, $spare_flops spare flops apart)"
 
 set chained 0
 set chain_count 0
