@@ -50,6 +50,7 @@ l64-run: l64-sources
 # cycle's model and bench at 64 lags. The floorplan check runs on the
 # placed partition and on both final layouts
 L64_CHECK_VARS := SCAN_STAGE=final RESET_RTL="$(L64_RTL_velour_corr)" POWER_SRC=$(L64_SRC)/ \
+                  HANDOFF_SOURCES=signoff/velour_corr_l64.sources.toml \
                   SPARES_PARTITION_DIR=$(L64_DIR)/corr_sw SPARES_TOP_DIR=$(L64_DIR)/velour_corr \
                   SPARES_START_corr_sw=$(L64_DIR)/corr_sw/final/corr_sw.def \
                   SPARES_START_velour_corr=$(L64_DIR)/velour_corr/final/velour_corr.def \
@@ -108,6 +109,67 @@ l64-gating-check-selftest: l64-sources
 
 # Every own check of release 3.0
 l64-checks:
-	$(MAKE) -k l64-own-checks l64-gating-check l64-gating-check-selftest l64-status-reset-check
+	$(MAKE) -k l64-own-checks l64-gating-check l64-gating-check-selftest l64-status-reset-check l64-mutants
 
 .PHONY: l64-checks
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+
+# Each level's routed layout with its clock gates and spare cells, drawn as
+# release 2.0's
+$(foreach level,corr_sw velour_corr,$(eval $(call lp_image_rule,$(level),$(L64_DIR))))
+
+l64-images: $(L64_DIR)/corr_sw/final/lp_gates.png $(L64_DIR)/velour_corr/final/lp_gates.png
+
+.PHONY: l64-images
+
+# ----------------------------------------------------------------------------
+# Surviving mutants of release 3.0's draw
+# ----------------------------------------------------------------------------
+
+# Release 3.0's draw left the survivors of release 2.0's draw on the same
+# lines: two in the partition's, five in the top's. Each is settled as in
+# release 2.0, on the derivative's sources. Proofs: level, mutant, black
+# boxes, scope
+define l64_mutant_rule
+
+l64-prove-mutant-$(2)-$(4): tests/mutants/$(2).patch $$(L64_RTL_$(1)) tools/synth.tcl
+	THREADS=$$(THREADS) MUTANT_PATCH_ROOT=$$(L64_SRC) MUTANT_JOB_KEYS="$$(MUTANT_KEYS_$(4))" $$(EQUIVALENCE_MUTANT) \
+	  $(1) $$< $(L64_DIR)/mutants/$(2)-$(4) "$$(L64_RTL_$(1))" "$$(CELL_LIB_slow) $$(SRAM_LIB_slow)" \
+	  "$$(TECH_LEFS)" $$(SDC_$(1)) "$(3)"
+
+.PHONY: l64-prove-mutant-$(2)-$(4)
+
+endef
+
+L64_MUTANTS_functional_corr_sw         := lp_start_epoch_hold lp_cs_rdata_tag
+L64_MUTANTS_functionalhold_velour_corr := lp_isolation_cfg_req_no_reset
+
+$(foreach m,$(L64_MUTANTS_functional_corr_sw),$(eval $(call l64_mutant_rule,corr_sw,$(m),,functional)))
+$(foreach m,$(L64_MUTANTS_functionalhold_velour_corr),$(eval $(call l64_mutant_rule,velour_corr,$(m),$(BLACKBOX_velour_corr),functionalhold)))
+
+L64_PROOFS := $(addprefix l64-prove-mutant-,$(addsuffix -functional,$(L64_MUTANTS_functional_corr_sw)) \
+              $(addsuffix -functionalhold,$(L64_MUTANTS_functionalhold_velour_corr)))
+
+# Gates held open: the gating check at 64 lags must fail on each
+l64-gating-check-mutants: l64-sources
+	$(MAKE) $(L64_GATING_VARS) gating-check-mutants
+
+# sts_batches without its reset: the status reset check must fail on BATCHES
+l64-status-reset-check-mutants: l64-sources
+	$(MAKE) STATUS_MUTANT_DIR=$(L64_DIR) STATUS_MUTANT_SRC=$(L64_SRC) \
+	  STATUS_MUTANT_OUT=$(STATUS_RESET_DIR)/l64_mutants status-reset-check-mutants
+
+# The incoherent buffer's read enable held high: no port event of the nine
+# runs may change, as in release 2.0
+L64_PORTS_REFERENCE := $(PORTS_DIR)/l64_reference
+
+l64-mutant-ports-%: tests/mutants/%.patch $(L64_SRC)/patched.md5 $(L64_DIR)/designs/design.json scripts/port_events.py FORCE
+	mkdir -p $(PORTS_DIR)
+	$(call port_events,$<,l64_$*,$(L64_DIR),$(L64_PORTS_REFERENCE)) 2>&1 | tee $(PORTS_DIR)/l64_$*.log
+
+l64-mutants: $(L64_PROOFS) l64-gating-check-mutants l64-status-reset-check-mutants l64-mutant-ports-lp_incoherent_buffer_ren
+
+.PHONY: l64-gating-check-mutants l64-status-reset-check-mutants l64-mutants

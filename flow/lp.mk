@@ -145,16 +145,16 @@ lp-abstract-check-selftest:
 # Each level's routed layout with its clock gates in magenta and its spare
 # cells in green
 LP_IMAGE_GATES       := *_gate.u_cell
-LP_LEFS_corr_sw      := $(LEFS_corr_sw)
-LP_LEFS_velour_corr  := $(TECH_LEFS) $(SRAM_LEFS) $(LP_DIR)/corr_sw/views/corr_sw.lef
-lp_image_stage        = LEF_FILES="$(LP_LEFS_$(1))" DEF_FILE=$(LP_DIR)/$(1)/final/$(1).def \
+lp_image_lefs         = $(if $(filter corr_sw,$(1)),$(LEFS_corr_sw),$(TECH_LEFS) $(SRAM_LEFS) $(2)/corr_sw/views/corr_sw.lef)
+lp_image_stage        = LEF_FILES="$(call lp_image_lefs,$(1),$(2))" DEF_FILE=$(2)/$(1)/final/$(1).def \
                         HIGHLIGHT="$(LP_IMAGE_GATES)" HIGHLIGHT_SECOND="spare_*"
 
+# Arguments: level, build folder of the release
 define lp_image_rule
-$(LP_DIR)/$(1)/final/lp_gates.png: $(LP_DIR)/$(1)/final/$(1).odb scripts/layout_image.tcl
-	$$(call lp_image_stage,$(1)) IMAGE_FILE=$$@ $$(OPENROAD_IMAGE) scripts/layout_image.tcl 2>&1 | tee $$(@D)/lp_image.log
+$(2)/$(1)/final/lp_gates.png: $(2)/$(1)/final/$(1).odb scripts/layout_image.tcl
+	$$(call lp_image_stage,$(1),$(2)) IMAGE_FILE=$$@ $$(OPENROAD_IMAGE) scripts/layout_image.tcl 2>&1 | tee $$(@D)/lp_image.log
 endef
-$(foreach level,corr_sw velour_corr,$(eval $(call lp_image_rule,$(level))))
+$(foreach level,corr_sw velour_corr,$(eval $(call lp_image_rule,$(level),$(LP_DIR))))
 
 lp-images: $(LP_DIR)/corr_sw/final/lp_gates.png $(LP_DIR)/velour_corr/final/lp_gates.png
 
