@@ -180,7 +180,7 @@ gating-check-mutant-%: tests/mutants/%.patch $(GATING_INPUTS)
 	@test -n '$(LP_GATING_$*)' || { echo "no gate listed for mutant $*"; exit 1; }
 	rm -rf $(GATING_DIR)/mutants/$*
 	mkdir -p $(GATING_DIR)/mutants/$*
-	cp -r $(LP_SRC) $(GATING_DIR)/mutants/$*/src
+	cp -r $(GATING_SRC) $(GATING_DIR)/mutants/$*/src
 	patch -p1 -d $(GATING_DIR)/mutants/$*/src --batch --forward --no-backup-if-mismatch < $<
 	$(call gating_run,$(GATING_DIR)/mutants/$*,$(GATING_DIR)/mutants/$*/src)
 	grep -E '^FAIL' $(GATING_DIR)/mutants/$*/check.log || true
@@ -220,20 +220,25 @@ gating-check-mutants-selftest: tests/mutants/lp_cs_rdata_tag.patch $(GATING_INPU
 LP_STATUS_lp_sts_batches_no_reset := BATCHES
 LP_MUTANTS_status                 := lp_sts_batches_no_reset
 
+# The release whose sources the mutants patch, release 2.0 unless given
+STATUS_MUTANT_DIR ?= $(LP_DIR)
+STATUS_MUTANT_SRC ?= $(LP_SRC)
+STATUS_MUTANT_OUT ?= $(STATUS_RESET_DIR)/mutants
+
 status-reset-check-mutant-%: override THREADS = $(STATUS_RESET_THREADS)
 
-status-reset-check-mutant-%: tests/mutants/%.patch $(LP_SRC)/patched.md5 $(LP_DIR)/designs/design.json $(STATUS_RESET_INPUTS)
+status-reset-check-mutant-%: tests/mutants/%.patch $(STATUS_MUTANT_SRC)/patched.md5 $(STATUS_MUTANT_DIR)/designs/design.json $(STATUS_RESET_INPUTS)
 	@test -n '$(LP_STATUS_$*)' || { echo "no counter listed for mutant $*"; exit 1; }
-	rm -rf $(STATUS_RESET_DIR)/mutants/$*
-	mkdir -p $(STATUS_RESET_DIR)/mutants/$*
-	cp -r $(LP_SRC) $(STATUS_RESET_DIR)/mutants/$*/src
-	patch -p1 -d $(STATUS_RESET_DIR)/mutants/$*/src --batch --forward --no-backup-if-mismatch < $<
-	$(call status_reset_run,$(STATUS_RESET_DIR)/mutants/$*,$(LP_DIR)/designs/design.json,$(LP_SRC),$(STATUS_RESET_DIR)/mutants/$*/src)
-	if $(call status_reset_passed,$(STATUS_RESET_DIR)/mutants/$*); then \
+	rm -rf $(STATUS_MUTANT_OUT)/$*
+	mkdir -p $(STATUS_MUTANT_OUT)/$*
+	cp -r $(STATUS_MUTANT_SRC) $(STATUS_MUTANT_OUT)/$*/src
+	patch -p1 -d $(STATUS_MUTANT_OUT)/$*/src --batch --forward --no-backup-if-mismatch < $<
+	$(call status_reset_run,$(STATUS_MUTANT_OUT)/$*,$(STATUS_MUTANT_DIR)/designs/design.json,$(STATUS_MUTANT_SRC),$(STATUS_MUTANT_OUT)/$*/src)
+	if $(call status_reset_passed,$(STATUS_MUTANT_OUT)/$*); then \
 	  echo "status reset check passed mutant $*"; exit 1; \
 	fi
-	grep -qE '^FAIL [0-9]+ failures in [0-9]+ readings$$' $(STATUS_RESET_DIR)/mutants/$*/run.log
-	if grep -E '^(FAIL|ERROR) ' $(STATUS_RESET_DIR)/mutants/$*/run.log \
+	grep -qE '^FAIL [0-9]+ failures in [0-9]+ readings$$' $(STATUS_MUTANT_OUT)/$*/run.log
+	if grep -E '^(FAIL|ERROR) ' $(STATUS_MUTANT_OUT)/$*/run.log \
 	     | grep -vE '^FAIL ([0-9]+ failures in |[^:]*: $(LP_STATUS_$*) reads 0x[0-9a-fx]+ \(PSLVERR [01]\), expected)'; then \
 	  echo "status reset check failed mutant $* for another reason"; exit 1; \
 	fi
