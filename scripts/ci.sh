@@ -101,23 +101,44 @@ step status-reset-check-selftest make status-reset-check-selftest
 # Release 3.0: the 64-lag sources, each gate's clock edges against the
 # specification's table at 64 lags, and the check's own failing case
 step l64-sources make l64-sources
+
+# Its testbench at 64 lags and coverage, in the background beside the rest
+(passed=0
+ failed=0
+ step function-velour_corr_l64 signoff_step signoff/velour_corr_l64.toml lock,design,bench,coverage build/ci/function-velour_corr_l64 \
+  > "$log_dir/function-velour_corr_l64.step" 2>&1
+ echo "$passed $failed" > "$log_dir/function-velour_corr_l64.tally") &
+l64_function_job=$!
+
 step l64-gating-check make l64-gating-check
 step l64-gating-check-selftest make l64-gating-check-selftest
+step l64-status-reset-check make l64-status-reset-check
 
-# The background function step
-wait "$function_job"
-cat "$log_dir/function-velour_corr.step"
-if [ -f "$log_dir/function-velour_corr.tally" ]; then
-  read -r job_passed job_failed < "$log_dir/function-velour_corr.tally"
-  passed=$((passed + job_passed))
-  failed=$((failed + job_failed))
-  if [ "$job_failed" -ne 0 ]; then
-    failures+=("function-velour_corr")
+# Release 3.0's partition through placement on its own outline, with the
+# placement checks and the floorplan check
+step l64-flow-corr_sw make l64-run TARGET="check-place-corr_sw check-floorplan-corr_sw" THREADS=4
+
+# The background function steps
+collect() {
+  local name=$1
+  local job=$2
+  wait "$job"
+  cat "$log_dir/$name.step"
+  if [ -f "$log_dir/$name.tally" ]; then
+    read -r job_passed job_failed < "$log_dir/$name.tally"
+    passed=$((passed + job_passed))
+    failed=$((failed + job_failed))
+    if [ "$job_failed" -ne 0 ]; then
+      failures+=("$name")
+    fi
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
   fi
-else
-  failed=$((failed + 1))
-  failures+=("function-velour_corr")
-fi
+}
+
+collect function-velour_corr "$function_job"
+collect function-velour_corr_l64 "$l64_function_job"
 
 echo
 if [ "$failed" -ne 0 ]; then
