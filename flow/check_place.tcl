@@ -49,8 +49,32 @@ estimate_parasitics -placement
 if {![check_setup -verbose -unconstrained_endpoints]} {
   fail "unconstrained endpoints"
 }
+# Spare flops (section 10.5 of the specification) have their clock tied off
+# until an ECO uses them, so only other unclocked registers fail
 if {![check_setup -verbose -no_clock]} {
-  fail "unclocked registers"
+  set clocked [dict create]
+  foreach clock [all_clocks] {
+    foreach cell [all_registers -cells -clock [get_full_name $clock]] {
+      dict set clocked [get_full_name $cell] 1
+    }
+  }
+  set spare_flops 0
+  set unclocked   {}
+  foreach cell [all_registers -cells] {
+    set name [get_full_name $cell]
+    if {[dict exists $clocked $name]} {
+      continue
+    }
+    if {[string match spare_* $name]} {
+      incr spare_flops
+    } else {
+      lappend unclocked $name
+    }
+  }
+  puts "unclocked registers: $spare_flops spare flops, [llength $unclocked] others"
+  if {[llength $unclocked] > 0} {
+    fail "unclocked registers ([llength $unclocked]: [lrange $unclocked 0 4])"
+  }
 }
 if {![check_setup -verbose -loops]} {
   fail "combinational loops"
