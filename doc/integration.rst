@@ -601,3 +601,63 @@ Joined netlist with supply connections   Sign-off's LVS passes the merged GDS ag
                                          (its own LVS, and check-joined against its
                                          DEF), not by one run
 =======================================  ===============================================
+
+10 Release 3.0
+==============
+
+Release 3.0 is the 64-lag derivative of release 2.0 (Velour-CORR
+Specification, section 15) on an outline of its own, so the chip needs a new
+floorplan for it. Function, ports, register map, clocks, resets, supplies,
+the power sequence, the pin sides and the tap counts are release 2.0's, with
+the figures of the Velour-CORR Interface, section 14. ``make l64-checks``
+writes its views into ``build/l64/views/`` from its final databases, with
+the same files, checks and MANIFEST as release 2.0's.
+
+10.1 Outline and pins
+---------------------
+
+The outlines of both products are given below.
+
+=====================  ======================  ======================
+Figure                 Release 2.0             Release 3.0
+=====================  ======================  ======================
+Die                    2,944.80 x 1,477.98 um  3,065.76 x 1,538.46 um
+Die area               4,352,355 um²           4,716,549 um²
+Partition ``u_sw``     2,292.48 x 1,409.94 um  2,389.44 x 1,470.42 um
+Sample port, y         679.56 to 683.76 um     709.80 to 714.00 um
+East pins, y           139.44 to 1,338.96 um   169.68 to 1,369.20 um
+``clk``, y             738.36 um               771.12 um
+``pclk``, y            519.12 um               768.60 um
+=====================  ======================  ======================
+
+Every signal pin is on Metal3. The sample port is on the west edge at
+x = 0.36 um, 55 to 59 um below the die's mid-height, and the other 152 pins
+are on the east edge at x = 3,065.40 um over 1,200 um around its middle. The
+abstract gives every pin's place.
+
+10.2 Supply taps
+----------------
+
+The taps are TopMetal2 pins of the abstract, 30 um long across their 6 um
+straps, as in section 3. Their centres are listed below (um).
+
+=======  ===  ========  ========
+Net      Tap  x         y
+=======  ===  ========  ========
+VDD_SW   1    626.28    289.96
+VDD_SW   2    1,835.88  289.96
+VDD_SW   3    626.28    770.28
+VDD_SW   4    1,835.88  770.28
+VDD_SW   5    626.28    1,250.60
+VDD_SW   6    1,835.88  1,250.60
+VSS      1    651.48    259.94
+VSS      2    1,810.68  259.94
+VSS      3    651.48    740.26
+VSS      4    1,810.68  740.26
+VSS      5    651.48    1,280.62
+VSS      6    1,810.68  1,280.62
+VDD_AO   1    2,757.72  191.90
+VDD_AO   2    2,757.72  552.14
+VDD_AO   3    2,757.72  972.42
+VDD_AO   4    2,757.72  1,332.66
+=======  ===  ========  ========

@@ -35,6 +35,24 @@ corr_sw_eco,setup_slack_ns,0.137082
 corr_sw_eco,synth_cells,37723
 corr_sw_eco,timed_endpoints,43206
 corr_sw_eco,wire_length_um,3.33838e+06
+corr_sw_l64,bench_dump_from_ns,2.06238e+06
+corr_sw_l64,bench_dump_to_ns,2.07369e+06
+corr_sw_l64,bench_rounds_from_ns,2.07369e+06
+corr_sw_l64,bench_rounds_to_ns,2.09543e+06
+corr_sw_l64,bench_sample_cycles,8.07
+corr_sw_l64,cell_area_um2,1.12801e+06
+corr_sw_l64,core_area_um2,3.4898e+06
+corr_sw_l64,die_area_um2,3.51348e+06
+corr_sw_l64,excepted_endpoints,7580
+corr_sw_l64,exceptions,10
+corr_sw_l64,hold_slack_ns,0.037573
+corr_sw_l64,max_delays_ns,13.5
+corr_sw_l64,period_ns,8.695
+corr_sw_l64,power_mw,62.8618
+corr_sw_l64,setup_slack_ns,0.409816
+corr_sw_l64,synth_cells,47962
+corr_sw_l64,timed_endpoints,47918
+corr_sw_l64,wire_length_um,3.92463e+06
 corr_sw_lp,bench_dump_from_ns,2.06238e+06
 corr_sw_lp,bench_dump_to_ns,2.07369e+06
 corr_sw_lp,bench_rounds_from_ns,2.07369e+06
@@ -107,6 +125,24 @@ velour_corr_eco,setup_slack_ns,0.72929
 velour_corr_eco,synth_cells,9900
 velour_corr_eco,timed_endpoints,28980
 velour_corr_eco,wire_length_um,1.30051e+06
+velour_corr_l64,bench_dump_from_ns,2.06238e+06
+velour_corr_l64,bench_dump_to_ns,2.07369e+06
+velour_corr_l64,bench_rounds_from_ns,2.07369e+06
+velour_corr_l64,bench_rounds_to_ns,2.09543e+06
+velour_corr_l64,bench_sample_cycles,8.07
+velour_corr_l64,cell_area_um2,316577
+velour_corr_l64,core_area_um2,4.68749e+06
+velour_corr_l64,die_area_um2,4.71655e+06
+velour_corr_l64,excepted_endpoints,9684
+velour_corr_l64,exceptions,20
+velour_corr_l64,hold_slack_ns,0.065523
+velour_corr_l64,max_delays_ns,10.5
+velour_corr_l64,period_ns,8.695
+velour_corr_l64,power_mw,66.6685
+velour_corr_l64,setup_slack_ns,0.612626
+velour_corr_l64,synth_cells,9923
+velour_corr_l64,timed_endpoints,29049
+velour_corr_l64,wire_length_um,1.22058e+06
 velour_corr_lp,bench_dump_from_ns,2.06238e+06
 velour_corr_lp,bench_dump_to_ns,2.07369e+06
 velour_corr_lp,bench_rounds_from_ns,2.07369e+06
