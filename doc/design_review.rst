@@ -425,42 +425,42 @@ below.
 ===  ==================================  ========  ==================================  ==================================  ==========
 Row  Failing case                        Severity  Fix                                 Covered by                          Status
 ===  ==================================  ========  ==================================  ==================================  ==========
-E33  The test-mode reset had +0.067 ns   high      The plan of section 15.6: the       Trial placement (+0.400 ns), then   planned
+E33  The test-mode reset had +0.067 ns   high      The plan of section 15.6: the       Trial placement (+0.400 ns),        passed
      at 48 lags. A partition 4.2% wider            flow's repair and the ECO's shift   sign-off's shift mode on the
-     and 4.3% taller loses about 0.10              round on the derived outline, and   routed partition and flat timing
-     to 0.25 ns by distance, and                   a split of the 8.0 ns from the
+     and 4.3% taller loses about 0.10              round on the derived outline, and   routed partition (+0.410 ns, run
+     to 0.25 ns by distance, and                   a split of the 8.0 ns from the      r16) and flat timing
      misses.                                       top's measured arrival if it
                                                    misses.
-E34  The die goal of 5,000,000 um² rests  medium    The outline is derived by the rule  The outline derivation of section   planned
-     on release 1.0's 603 to 642 cells             of section 10.1 from the            15.3, the floorplan check, and
-     a lane, not on the rule of section            derivative's own synthesis, and     sign-off's die_area_um2 goal
-     10.1. An outline sized to it would            the goal is only checked.
+E34  The die goal of 5.0 mm² rests on    medium    The outline is derived by the rule  The outline derivation of section   passed
+     release 1.0's 603 to 642 cells a              of section 10.1 from the            15.3, the floorplan check, and
+     lane, not on the rule of section              derivative's own synthesis, and     sign-off's die_area_um2 goal
+     10.1. An outline sized to it would            the goal is only checked.           (4,716,549 um², run r16)
      not be at 52%.
 E35  The plan took the stop bound of     high      The bound does not depend on LAGS   The power, stops and stale_enable   passed
      1,024 and 1,088 cycles to follow              (section 15.6). The testbench's     runs at 48 and 64 lags with the
-     from 48 lags (1,280 and 1,344 at              figures stay, and the patch         figures unchanged, and a trial
-     64), so that the testbench would              leaves them.                        model with 1,279 that fails them
+     from 48 lags (1,280 and 1,344 at              figures stay, and the patch leaves  figures unchanged, and a trial
+     64), so that the testbench would              them.                               model with 1,279 that fails them
      reject a correct stop at 64 lags.
-     At 64 lags the stop comes 10 to
-     13 cycles after the phase
-     saturates, as at 48.
-E36  The release 2.0 gating table at 64  medium    The derivative's own table at 64    make l64-gating-check and its       planned
-     lags fails: the coherent-store                lags (section 15.8), with shares    selftest
+     At 64 lags the stop comes 10 to 13
+     cycles after the phase saturates,
+     as at 48.
+E36  The release 2.0 gating table at 64  medium    The derivative's own table at 64    make l64-gating-check (303 gates,   passed
+     lags fails: the coherent-store                lags (section 15.8), with shares    83 rows) and its selftest
      port gates and the shadow gates               derived from the schedule, and the
      open in about 98% of the rounds               check among its own checks.
      window against a limit of 82%, and
      the lane groups number 8, not 6.
-E37  Figures that software sees change   low       Section 15.1 lists them, and the    apb and steering runs at 64 lags    planned
+E37  Figures that software sees change   low       Section 15.1 lists them, and the    apb and steering runs at 64 lags    passed
      at 64 lags and were not listed: ID            Velour-CORR Interface, section 14,  (ID read back, DELAY at the new
-     reads 0x5643_0140, a DELAY write of           gives them.                         limit)
-     4,034 to 4,049 is rejected, and a
-     packet has 514 words.
-E38  The late-strobe insertion does not  low       Section 15.5 gives the 64-lag       The power run's reduced-rate stop   planned
-     reset the round phase and lasts               threshold of 33.5%.                 at 64 lags
-     128 cycles, so the stall bound can
+     reads 0x5643_0140, a DELAY write              gives them.                         limit)
+     of 4,034 to 4,049 is rejected, and
+     a packet has 514 words.
+E38  The late-strobe insertion does not  low       Section 15.5 gives the 64-lag       The derivation of section 15.5,     passed
+     reset the round phase and lasts               threshold of 33.5%.                 the power run's reduced-rate stop
+     128 cycles, so the stall bound can                                                at 64 lags
      act with samples at 33.5% of the
      rate, above section 6.3's third.
-E39  The plan counted 1,088 more reset   low       The lanes' registers have no        Sign-off's shift mode on the        planned
+E39  The plan counted 1,088 more reset   low       The lanes' registers have no        Sign-off's shift mode on the        passed
      loads and a split of 1.5 ns as                reset, so the core reset reaches    routed partition, flat timing
      three times the top's arrival of              3,547 flops in both releases, and
      0.54 ns.                                      1.5 ns is 2.8 times (section

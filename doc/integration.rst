@@ -661,3 +661,49 @@ VDD_AO   2    2,757.72  552.14
 VDD_AO   3    2,757.72  972.42
 VDD_AO   4    2,757.72  1,332.66
 =======  ===  ========  ========
+
+10.3 Power and drop
+-------------------
+
+The power of both products at the peak-load windows of the specification's
+section 8.6 (typical corner, run r15 and run r16) is given below for the
+chip's budget, with the block's static drop at the same load.
+
+========================================  ===========  ===========
+Figure                                    Release 2.0  Release 3.0
+========================================  ===========  ===========
+VDD_SW, the partition, rounds window      42.22 mW     62.86 mW
+VDD_SW, the partition, dump window        29.95 mW     32.25 mW
+VDD_AO, the top with its SRAMs, rounds    3.86 mW      3.81 mW
+VDD_AO, the top with its SRAMs, dump      5.15 mW      5.70 mW
+Block in all, rounds window               46.08 mW     66.67 mW
+Peak current on VDD_SW at 1.20 V          35 mA        52 mA
+Drop on VDD_SW, partition and top         0.405%       0.592%
+Drop on VSS, partition and top            0.405%       0.604%
+Drop on VDD_AO, top                       0.037%       0.058%
+========================================  ===========  ===========
+
+The drops are the sums of both levels' worst windows, against the block's
+budget of 1.6% at the peak load. Release 3.0 leaves 1.01% of it on VDD_SW
+for the chip's own drop to the taps.
+
+10.4 Views
+----------
+
+The views of release 3.0 were compared with release 2.0's file by file. The
+power intent (both UPF files) is the same byte for byte, and every other
+view differs, as listed below.
+
+=========================  =================================================
+View                       Change from release 2.0
+=========================  =================================================
+velour_corr.gds            Both levels placed and routed on the new outline
+velour_corr.lef            New outline, pins and taps (sections 10.1, 10.2)
+velour_corr_taps.rpt       New tap places
+Timing models              New arcs from the new layouts
+velour_corr.v,             New netlists with 64 lanes, 303 clock gates and
+velour_corr_pg.v           chains 0 to 5 of about 1,590 flops
+spef/                      New wires at both levels
+sdc/                       New clock insertion at each corner
+MANIFEST                   New checksums and commit
+=========================  =================================================

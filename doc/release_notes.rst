@@ -8,7 +8,7 @@ sign-off command (``signoff run ... --release``) on both levels. A release
 is signed off only where every configuration ends SIGNOFF PASS. Each later
 release ships as patches in ``eco/`` over the sources of the release before
 it, so the RTL, testbench, model and patches of every earlier release stay
-as they are, and ``make signoff`` rebuilds releases 1.0 to 2.0 exactly. The
+as they are, and ``make signoff`` rebuilds releases 1.0 to 3.0 exactly. The
 recorded figures of the releases are kept in ``runs/signoff.csv``.
 
 The releases are listed below.
@@ -20,7 +20,7 @@ Release  LAGS  Change                                        Commit       Run   
 1.1      48    ECO of release 1.0's layouts, spare cells     28549bc      r12       ``build/eco/``
 1.2      48    Metal-only fix of the start from spare cells  a8a3c14      r13       ``build/eco2/``
 2.0      48    Clock gating, both levels implemented anew    5c89164      r14, r15  ``build/lp/``
-3.0      64    64-lag derivative of release 2.0              in progress  r16       ``build/l64/``
+3.0      64    64-lag derivative of release 2.0              3b342b2      r16       ``build/l64/``
 =======  ====  ============================================  ===========  ========  ===============
 
 1 Release 1.0
@@ -387,4 +387,61 @@ list of the README.
 5 Release 3.0
 =============
 
-Release 3.0 is the 64-lag derivative of release 2.0, with LAGS = 64.
+5.1 Changes
+-----------
+
+Release 3.0 is the 64-lag derivative of release 2.0, the plan's lag count,
+on an outline of its own at 52% and 2:1. Its function, clocks, modes, port
+budgets, supplies, tap counts and pin sides are release 2.0's, and the
+chip needs a new floorplan for it. Release 2.0 stays the 48-lag product and
+is rebuilt exactly. The changes are the following:
+
+* A fifth patch, ``eco/05_lags_64.patch``, sets LAGS = 64 in the shared
+  package. No other RTL change was made. The testbench and the model run
+  at 64 lags as they stand, and all nine runs pass at both lag counts. The
+  stop bound is the same at both (Velour-CORR Specification, section 15.6).
+* The outline is derived by the rule of the specification's section 10.1
+  from the derivative's own first synthesis (section 15.3): a die of
+  3,065.76 x 1,538.46 um (4,716,549 um²) against release 2.0's 4,352,355
+  um². ``flow/l64.tcl`` gives each level's expected cell area, and the
+  release 1.0 scripts derive every coordinate from it, so one flow builds
+  both outlines (``make l64-final``, into ``build/l64/``).
+* The figures that software sees at 64 lags are given in the Velour-CORR
+  Interface, section 14: ID 0x5643_0140, DELAY_MAX 4,033 and packets of 514
+  words.
+* The gating check holds release 3.0 to its own table at 64 lags
+  (specification, section 15.8, ``make l64-gating-check``).
+* The status reset check reads the status counters after every reset and
+  before the first start, and kills the ``sts_batches`` survivor of both
+  releases in test mode (``make status-reset-check``, ``make
+  l64-status-reset-check``).
+* The floorplan and placement checks count spare flops apart, and CI runs
+  the floorplan check on the derivative's placed partition.
+* The plan's reading gave review rows E33 to E39 (Velour-CORR Design
+  Review, section 7).
+
+5.2 Sign-off
+------------
+
+Release 3.0 is commit 3b342b2, recorded in run r16. ``corr_sw_l64`` and
+``velour_corr_l64`` ended SIGNOFF PASS in whole runs with ``--record``, and
+the dump-window runs passed their power and drop checks. Run r16 gives the
+runs from a clean checkout of the release commit.
+
+5.3 Build
+---------
+
+``make signoff`` also builds release 3.0 (``make l64-final``), writes its
+source points (``make l64-power-sources``), runs its own checks, views,
+gating and status reset checks and the settlement of its surviving mutants
+(``make l64-checks``), the sign-off command on ``corr_sw_l64`` and
+``velour_corr_l64``, their dump-window runs and the power breakdown (``make
+l64-power-breakdown``, into ``build/power/breakdown_l64.rst``). ``make
+l64-run TARGET=...`` runs any stage or check of the flow on release 3.0, and
+``make l64-images`` draws its levels with their clock gates.
+
+5.4 Open items
+--------------
+
+Release 3.0 is a current product, and its open items are kept in the open
+list of the README.

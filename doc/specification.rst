@@ -737,7 +737,7 @@ finished sum that is being read out when VDD_SW goes off is streamed to
 its end.
 
 6.5 Start after a stop with sample_clk stopped
----------------------------------------------
+----------------------------------------------
 
 The sample side learns of a start and a stop only through the level of its
 enable, which it samples with ``sample_clk``. A stop lowers the enable, and
@@ -1271,13 +1271,13 @@ gate (the AND of the idle state, ``ctl_run`` and ``sample_ready``) low while
 the enable is seen high. The mux's other data input stays on its tie. The
 spares that the change uses are listed below.
 
-=======================================  =====================  ========  =========
-Function                                 Spare                  Group     Distance
-=======================================  =====================  ========  =========
-u_sample_fifo.u_enable_seen_sync.stage_1 spare_x6y3_sdfrbpq_2   x6y3      12.4 um
-u_sample_fifo.u_enable_seen_sync.q       spare_x6y3_sdfrbpq_1   x6y3      19.9 um
-u_sequencer.start_idle                   spare_x9y3_mux2_0      x9y3      95.3 um
-=======================================  =====================  ========  =========
+==========================================  =====================  ========  =========
+Function                                    Spare                  Group     Distance
+==========================================  =====================  ========  =========
+u_sample_fifo.u_enable_seen_sync.stage_1    spare_x6y3_sdfrbpq_2   x6y3      12.4 um
+u_sample_fifo.u_enable_seen_sync.q          spare_x6y3_sdfrbpq_1   x6y3      19.9 um
+u_sequencer.start_idle                      spare_x9y3_mux2_0      x9y3      95.3 um
+==========================================  =====================  ========  =========
 
 The distance is from the spare to the cells that pick its group: the
 synchronizer's chain neighbour ``cfg_rdata_in[10]``, and the start gate.
@@ -1500,7 +1500,12 @@ Power breakdown                    Sign-off's power by group and unit in both
                                    (release 2.0)
 Port events of mutants             Every port event of the nine runs with a
                                    surviving mutant against the unmutated
-                                   sources (releases 1.2 and 2.0)
+                                   sources (releases 1.2 to 3.0)
+Status counters after reset        The status registers over APB after each
+                                   reset and before the first start, in
+                                   functional and test mode, against the
+                                   Velour-CORR Interface (releases 2.0 and
+                                   3.0)
 =================================  ==========================================
 
 13.3 Sign-off
@@ -1528,12 +1533,14 @@ Testbench time                    The eight runs take 50 to 110 s together,
                                   (section 13.1, runs r10 to r13), and
                                   release 1.2 adds the stale_enable run.
                                   Release 2.0's nine take 92 to 105 s
-                                  (run r15)
-Surviving mutants of release 2.0  Three are proved equivalent in functional
-                                  operation only, and survivor 96
-                                  (``sts_batches`` without its reset) rests
-                                  on its reason, its proof undecided in
-                                  three scopes (run r15)
+                                  (run r15), and release 3.0's 126.8 s
+                                  against 97.4 s for release 2.0's in the
+                                  same conditions (run r16)
+Surviving mutants of releases     Three are proved equivalent in functional
+2.0 and 3.0                       operation only, and ``sts_batches``
+                                  without its reset is killed by the status
+                                  reset check in test mode only, its proof
+                                  undecided in three scopes (runs r15, r16)
 ================================  ===========================================
 
 The known weaknesses of the present design are the following.
@@ -1890,7 +1897,7 @@ left slack in. Section 15.5 works it through.
 --------------------
 
 The first synthesis of the derivative gave the counts below, beside release
-2.0's. The lane array was also synthesized alone at both lag counts.
+2.0's, macros aside, as sign-off counts them. The lane array was also synthesized alone at both lag counts.
 
 ========================  ===========  ===========  ========================
 Part                      Release 2.0  Release 3.0  Change
@@ -1898,7 +1905,7 @@ Part                      Release 2.0  Release 3.0  Change
 Lane array                22,566       29,992       +7,426 (464 a lane)
 Rest of the partition     17,964       17,970       +6
 Partition                 40,530       47,962       +7,432
-Top                       9,953        9,924        -29
+Top                       9,953        9,923        -30
 Partition cell area       717,028 um²  830,786 um²  +15.9%
 Top cell area             221,706 um²  221,550 um²  -0.1%
 ========================  ===========  ===========  ========================
@@ -2236,3 +2243,30 @@ Gate                                               Registers                    
 ``u_stream_out.u_out_gate``                        stream output word              a word is issued or taken                          1      10.0    10.0            12          12
 ``u_stream_out.u_position_gate``                   packet position                 a stream word is issued                            1      10.0    10.0            12          12
 =================================================  ==============================  ===============================================  ===  ========  ======  ============  ==========
+
+15.9 Results of release 3.0
+---------------------------
+
+The derivative's layouts meet every target of release 2.0 (run r16). The
+main figures are given in the following table, beside release 2.0's (run
+r15).
+
+=========================================  =====================  =====================
+Figure                                     Release 2.0            Release 3.0
+=========================================  =====================  =====================
+Worst setup, partition (shift, slow)       +0.067 ns              +0.410 ns
+Worst setup, top                           +0.718 ns              +0.613 ns
+Worst hold, partition and top (fast)       +0.068 and +0.072 ns   +0.038 and +0.066 ns
+clk insertion and skew, slow corner        2.418 and 0.344 ns     2.514 and 0.463 ns
+Static drop, partition VDD_SW (rounds)     0.315%                 0.471%
+Cycles per sample                          8.05                   8.07
+Function cells and SRAMs in the core       52.93%                 51.76%
+Partition power, rounds and dump windows   42.22 and 29.95 mW     62.86 and 32.25 mW
+Top's own cells, rounds and dump windows   3.81 and 4.76 mW       3.76 and 5.01 mW
+Partition power per lag, rounds window     0.880 mW               0.982 mW
+=========================================  =====================  =====================
+
+The partition's power grows by 49% for 33% more lags, because the swap
+uses every cycle of a slot at 64 lags: a lane draws 0.586 mW against
+0.503 mW, and the coherent stores 15.90 mW against 9.18 mW. Release 3.0
+has no power goal of its own.
