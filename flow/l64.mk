@@ -163,8 +163,9 @@ l64-status-reset-check-mutants: l64-sources
 	  STATUS_MUTANT_OUT=$(STATUS_RESET_DIR)/l64_mutants status-reset-check-mutants
 
 # The incoherent buffer's read enable held high: no port event of the nine
-# runs may change, as in release 2.0
-L64_PORTS_REFERENCE := $(PORTS_DIR)/l64_reference
+# runs may change, as in release 2.0. The port check's folders are defined
+# after this file, so the reference folder is expanded when used
+L64_PORTS_REFERENCE  = $(PORTS_DIR)/l64_reference
 
 l64-mutant-ports-%: tests/mutants/%.patch $(L64_SRC)/patched.md5 $(L64_DIR)/designs/design.json scripts/port_events.py FORCE
 	mkdir -p $(PORTS_DIR)

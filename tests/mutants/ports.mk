@@ -65,10 +65,15 @@ mutant-ports-lp_%: tests/mutants/lp_%.patch $(PORTS_LP_INPUTS) FORCE
 
 lp-mutant-ports: $(addprefix mutant-ports-,$(PORTS_LP_MUTANTS))
 
-# The selftest's inverted tdata bit on release 2.0's sources
+# The selftest's inverted tdata bit on release 2.0's sources. Its reference
+# runs have a folder of their own, because make signoff runs the selftest
+# beside lp-mutant-ports, and two checks that simulate into one reference
+# folder at once cut each other's records
+PORTS_LP_SELFTEST_REFERENCE := $(PORTS_DIR)/lp_selftest_reference
+
 lp-mutant-ports-selftest: $(PORTS_SELFTEST) $(PORTS_LP_INPUTS) FORCE
 	mkdir -p $(PORTS_DIR)
-	status=0; $(call port_events,$<,lp_selftest,$(LP_DIR),$(PORTS_LP_REFERENCE)) 2>&1 | tee $(PORTS_DIR)/lp_selftest.log \
+	status=0; $(call port_events,$<,lp_selftest,$(LP_DIR),$(PORTS_LP_SELFTEST_REFERENCE)) 2>&1 | tee $(PORTS_DIR)/lp_selftest.log \
 	  || status=$$?; \
 	if [ $$status -ne 1 ]; then echo "port check ended with $$status on an inverted tdata bit, not 1"; exit 1; fi
 	grep -E '^DIFF run [a-z_]+: first differing event of m_axis_tdata ' $(PORTS_DIR)/lp_selftest.log
