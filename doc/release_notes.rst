@@ -20,7 +20,7 @@ Release  LAGS  Change                                        Commit       Run   
 1.1      48    ECO of release 1.0's layouts, spare cells     28549bc      r12       ``build/eco/``
 1.2      48    Metal-only fix of the start from spare cells  a8a3c14      r13       ``build/eco2/``
 2.0      48    Clock gating, both levels implemented anew    5c89164      r14, r15  ``build/lp/``
-3.0      64    64-lag derivative of release 2.0              3b342b2      r16       ``build/l64/``
+3.0      64    64-lag derivative of release 2.0              77e8734      r16       ``build/l64/``
 =======  ====  ============================================  ===========  ========  ===============
 
 1 Release 1.0
@@ -423,7 +423,7 @@ is rebuilt exactly. The changes are the following:
 5.2 Sign-off
 ------------
 
-Release 3.0 is commit 3b342b2, recorded in run r16. ``corr_sw_l64`` and
+Release 3.0 is commit 77e8734, recorded in run r16. ``corr_sw_l64`` and
 ``velour_corr_l64`` ended SIGNOFF PASS in whole runs with ``--record``, and
 the dump-window runs passed their power and drop checks. Run r16 gives the
 runs from a clean checkout of the release commit.

@@ -287,17 +287,51 @@ The kit's extra DRC rules ran on both final levels
 (``signoff/corr_sw_l64.extra_rules.toml`` and
 ``signoff/velour_corr_l64.extra_rules.toml``, each with ``--only drc``).
 The top's first run failed because the partition's record run had emptied
-its report folder while it ran; it was run again after that run.
+its report folder while it ran, and it passed when run again::
+
+   PASS  drc          3 of 3 items passed, 5785 s      (corr_sw_l64_extra_rules)
+   PASS  drc          3 of 3 items passed, 1254 s      (velour_corr_l64_extra_rules)
+
+The partition's run took 5,785 s against release 2.0's 5,103 s, beside the
+other runs of this record.
 
 10 Release runs
 ===============
 
-Release 3.0 is commit 3b342b2. From a clean checkout of it with an empty
-build folder, ``make signoff`` rebuilds releases 1.0, 1.1, 1.2, 2.0 and 3.0,
-runs their own checks and views, and signs off all ten configurations. That
-run and the release runs of ``corr_sw_l64`` and ``velour_corr_l64`` had not
-finished when this section was written.
+Release 3.0 is commit 77e8734. The first clean ``make signoff``, of commit
+3b342b2, was stopped after 25 minutes, when its log showed two faults in
+the project's port comparison of surviving mutants. ``make signoff`` ran
+release 2.0's port selftest beside ``lp-mutant-ports``, both simulated into
+one reference folder, and one cut the other's record::
 
+   FAIL run steering: reference record cut off, mutant pass, not compared
+   FAIL 1 of 9 runs could not be compared
+
+and release 3.0's reference folder was expanded before the port check's
+folders were defined, so it lay at the file system's root. Commit 77e8734
+gives the selftest a reference folder of its own and expands release 3.0's
+when it is used, and changes nothing else. In the working build the
+selftest and release 3.0's comparison then passed again.
+
+The release runs of both configurations ran from a second clean checkout
+of commit 77e8734 with an empty build folder, which built release 3.0 alone
+(``make l64-final l64-sources l64-power-sources``, 258 s, the committed
+source points rewritten unchanged), beside the clean ``make signoff`` and
+so on a loaded machine::
+
+   SIGNOFF PASS corr_sw_l64: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults   (53 min 40 s, --release)
+   SIGNOFF PASS velour_corr_l64: 31 passed; not applicable: frozen, rebuilt, faults   (32 min 54 s, --release)
+
+The clean ``make signoff`` of commit 77e8734 was still running when this
+section was written. These configurations had ended SIGNOFF PASS in it::
+
+   SIGNOFF PASS corr_sw: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+   SIGNOFF PASS velour_corr: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS corr_sw_metal: 30 passed; not applicable: rebuilt, levels, goals, faults
+   SIGNOFF PASS velour_corr_metal: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS corr_sw_lp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS velour_corr_lp: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS corr_sw_l64: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
 11 Not run or open
 ==================
 
@@ -309,5 +343,11 @@ finished when this section was written.
   reading shows it.
 * The abstract has not been used in a chip-level place and route, and
   glitch power is not counted.
+* The kit's extra DRC rules are not part of ``make signoff``, as for the
+  earlier releases; they ran in the working build on the same layouts
+  (section 9).
+* Release 3.0 has no power goal, and the dump windows of the two releases
+  hold different shares of dump and rounds, so their dump figures are not
+  directly comparable (section 1).
 * Section 6.3's "a third of its rate" is 33.5% at 64 lags (specification,
   section 15.5).

@@ -33,8 +33,8 @@ r13  a8a3c14  velour_corr  metal      +0.729  0    +0.076  0         0    316,68
 r14  a8a3c14  both         power      n/a     n/a  n/a     n/a       n/a  n/a         power of release 1.2 by group and unit
 r15  5c89164  corr_sw      GDS        +0.067  0    +0.068  0         0    989,008     release 2.0, 42.22 mW; SIGNOFF PASS
 r15  5c89164  velour_corr  GDS        +0.718  0    +0.072  0         0    317,397     release 2.0, own 3.81 mW; SIGNOFF PASS
-r16  3b342b2  corr_sw      GDS        +0.410  0    +0.038  0         0    1,128,005   release 3.0, 64 lags, 62.86 mW; SIGNOFF PASS
-r16  3b342b2  velour_corr  GDS        +0.613  0    +0.066  0         0    316,577     release 3.0, die 4.717 mm², own 3.76 mW; SIGNOFF PASS
+r16  77e8734  corr_sw      GDS        +0.410  0    +0.038  0         0    1,128,005   release 3.0, 64 lags, 62.86 mW; SIGNOFF PASS
+r16  77e8734  velour_corr  GDS        +0.613  0    +0.066  0         0    316,577     release 3.0, die 4.717 mm², own 3.76 mW; SIGNOFF PASS
 ===  =======  ===========  =========  ======  ===  ======  ========  ===  ==========  ==========================================
 
 Layout pictures of the placed levels: ``corr_sw_placed.png`` (r02) and

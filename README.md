@@ -12,7 +12,7 @@ fourteen SRAMs, twelve in the partition and two at the top.
 
 Two products are current. Release 2.0 has LAGS = 48 and is commit 5c89164 (run
 r15). Release 3.0 is its 64-lag derivative on an outline of its own, a fifth
-patch in [eco/](eco/) that sets LAGS = 64, and is commit 3b342b2 (run r16).
+patch in [eco/](eco/) that sets LAGS = 64, and is commit 77e8734 (run r16).
 `make l64-final` builds it into `build/l64/`.
 
 <img src="runs/velour_corr_l64_gates.png" width="420" alt="Release 3.0's routed block velour_corr with the partition u_sw, the top's clock gates and its spare cells">
@@ -32,7 +32,7 @@ description in signoff/ and designs/.
 
 ## Status
 
-At commit 3b342b2 every target of the table below that the sign-off command
+At commit 77e8734 every target of the table below that the sign-off command
 judges is closed at the five releases 1.0 to 3.0: `corr_sw_l64` and
 `velour_corr_l64` ended SIGNOFF PASS in whole runs with the record (run r16),
 and release 2.0 stays as run r15 signed it off. So are release 2.0's power
@@ -44,12 +44,12 @@ the gating and status reset checks), and the hand-off views with their
 read-back. Review row E9 is closed by release 1.2 (a8a3c14), and rows E33 to
 E39 of the release 3.0 plan are passed.
 
-Open at commit 3b342b2 (the release notes give the open items of earlier
+Open at commit 77e8734 (the release notes give the open items of earlier
 releases):
 
-* The clean `make signoff` of commit 3b342b2 and the release runs of
-  `corr_sw_l64` and `velour_corr_l64` had not finished when this was written
-  (run r16, section 10).
+* The clean `make signoff` of commit 77e8734 had not finished when this was
+  written (run r16, section 10). The release runs of `corr_sw_l64` and
+  `velour_corr_l64` from a clean checkout of it ended SIGNOFF PASS.
 * bench_time: the testbench takes 126.8 s for release 3.0's nine runs and
   97.4 s for release 2.0's in the same conditions (92 to 105 s in r15), against
   the 40 s that the sign-off bench asks for. It is listed with its figures in
@@ -75,11 +75,11 @@ r15 on commit 5c89164, which rebuilt releases 1.0 to 2.0 from a clean checkout
 and ran the own checks, the views and sign-off on them (earlier releases'
 figures are in r11 to r13). Release 2.0 meets every target but the testbench
 time and the first estimate of placed cells. Release 3.0's come from run r16 on commit
-3b342b2, in the working build and from a clean checkout, and it is held to its
+77e8734, in the working build and from a clean checkout, and it is held to its
 locked limits (`signoff/*_l64.limits.toml`), the 48-lag bars with a die of at
 most 5,000,000 um2. It meets every target but the testbench time. Cell counts and utilization count spare cells apart.
 
-| Target | Specification | Release 2.0, LAGS = 48, commit 5c89164 | Release 3.0, LAGS = 64, commit 3b342b2 |
+| Target | Specification | Release 2.0, LAGS = 48, commit 5c89164 | Release 3.0, LAGS = 64, commit 77e8734 |
 |---|---|---|---|
 | Power, partition | at most 52.7 mW (rounds window) and 41.2 mW (dump window), release 1.2's workload, windows, corner and parasitics | 42.22 mW and 29.95 mW (r15) | 62.86 mW and 32.25 mW, no goal of its own; 0.982 mW a lag against 0.880 (r16) |
 | Power, top's own cells | at most 8.03 and 8.16 mW, 10% below release 1.2 | 3.81 mW and 4.76 mW, and 3.86 and 5.15 mW with the top's SRAMs (r15) | 3.76 mW and 5.01 mW, and 3.81 and 5.70 mW with the top's SRAMs, no goal of its own (r16) |
@@ -103,7 +103,7 @@ most 5,000,000 um2. It meets every target but the testbench time. Cell counts an
 | Crossing of release 1.2 | a short wire to the enable's synchronizer | first stage 3.8 um from its source, net 108 um (r15) | the synchronizer placed beside its source, as in release 2.0 (r16) |
 | Clock insertion, skew | at most 3.0 ns, 0.6 ns, every corner | flat over all clk sinks, gated branches and SRAMs included, at most 2.418 ns and 0.344 ns (slow), 1.529 ns and 0.225 ns (typical), 1.024 ns and 0.161 ns (fast) (r15) | at most 2.514 ns and 0.463 ns (slow), 1.563 ns and 0.269 ns (typical), 1.022 ns and 0.152 ns (fast) (r16) |
 | Routing, antennas | no violation, no marker of the stricter deck across the partition edge | 0 router markers, 0 antenna violations, both levels, and 0 markers of the stricter deck on the top's GDS (r15) | 0 router markers, 0 antenna violations, 0 markers of the stricter deck (r16) |
-| The kit's extra DRC rules | no marker | partition drc PASS, 3 of 3 items (5,103 s), top drc PASS, 3 of 3 items (1,726 s), from `signoff/*_lp.extra_rules.toml` (r15, working build of the same layouts) | see run r16, section 9 |
+| The kit's extra DRC rules | no marker | partition drc PASS, 3 of 3 items (5,103 s), top drc PASS, 3 of 3 items (1,726 s), from `signoff/*_lp.extra_rules.toml` (r15, working build of the same layouts) | partition drc PASS, 3 of 3 items (5,785 s), top drc PASS, 3 of 3 items (1,254 s), from `signoff/*_l64.extra_rules.toml` (r16, working build of the same layouts) |
 | Static IR drop | at most 0.8% on every rail, both windows | partition 0.315% on VDD_SW and 0.306% on VSS (rounds), 0.239% and 0.223% (dump), top 0.090% VDD_SW, 0.033% VDD_AO, 0.099% VSS (rounds), 0.090%, 0.037% and 0.105% (dump) (r15) | partition 0.471% on VDD_SW and 0.452% on VSS (rounds), 0.248% and 0.243% (dump), top 0.121% VDD_SW, 0.044% VDD_AO, 0.152% VSS (rounds), 0.121%, 0.058% and 0.161% (dump) (r16) |
 | Hand-off views | GDS, LEF, Liberty, netlists, SPEF, SDC per mode and corner, UPF, read back | all rebuilt by `make lp-checks`, `make check-views` passes, the timing models and constraints within 30 ps of flat timing at each corner (r15) | all built by `make l64-checks` into `build/l64/views/`, `make check-views` passes (r16) |
 | Sign-off, partition | SIGNOFF PASS | `corr_sw_lp` SIGNOFF PASS, 30 checks, equivalence, DRC, LVS, the power goal and the record included, release run SIGNOFF PASS, 30 checks (19 min 30 s) (r15) | `corr_sw_l64` SIGNOFF PASS, 28 checks, with the record (r16) |
