@@ -332,6 +332,7 @@ section was written. These configurations had ended SIGNOFF PASS in it::
    SIGNOFF PASS corr_sw_lp: 30 passed; not applicable: frozen, rebuilt, levels, faults
    SIGNOFF PASS velour_corr_lp: 31 passed; not applicable: frozen, rebuilt, faults
    SIGNOFF PASS corr_sw_l64: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+
 11 Not run or open
 ==================
 
