@@ -425,8 +425,11 @@ is rebuilt exactly. The changes are the following:
 
 Release 3.0 is commit 77e8734, recorded in run r16. ``corr_sw_l64`` and
 ``velour_corr_l64`` ended SIGNOFF PASS in whole runs with ``--record``, and
-the dump-window runs passed their power and drop checks. Run r16 gives the
-runs from a clean checkout of the release commit.
+the dump-window runs passed their power and drop checks. From a clean
+checkout of the release commit with an empty build folder, ``make signoff``
+rebuilt releases 1.0 to 3.0 in 166 min 37 s, all ten configurations ended
+SIGNOFF PASS and it exited 0, and the release runs of ``corr_sw_l64`` and
+``velour_corr_l64`` ended SIGNOFF PASS (run r16, section 10).
 
 5.3 Build
 ---------

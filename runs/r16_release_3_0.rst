@@ -322,16 +322,35 @@ so on a loaded machine::
    SIGNOFF PASS corr_sw_l64: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults   (53 min 40 s, --release)
    SIGNOFF PASS velour_corr_l64: 31 passed; not applicable: frozen, rebuilt, faults   (32 min 54 s, --release)
 
-The clean ``make signoff`` of commit 77e8734 was still running when this
-section was written. These configurations had ended SIGNOFF PASS in it::
+From a clean checkout of commit 77e8734 with an empty build folder, ``make
+signoff`` rebuilt releases 1.0, 1.1, 1.2, 2.0 and 3.0 in 166 min 37 s and
+exited 0, and all ten configurations ended SIGNOFF PASS::
 
    SIGNOFF PASS corr_sw: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
-   SIGNOFF PASS velour_corr: 31 passed; not applicable: frozen, rebuilt, faults
    SIGNOFF PASS corr_sw_metal: 30 passed; not applicable: rebuilt, levels, goals, faults
+   SIGNOFF PASS velour_corr: 31 passed; not applicable: frozen, rebuilt, faults
    SIGNOFF PASS velour_corr_metal: 31 passed; not applicable: frozen, rebuilt, faults
    SIGNOFF PASS corr_sw_lp: 30 passed; not applicable: frozen, rebuilt, levels, faults
-   SIGNOFF PASS velour_corr_lp: 31 passed; not applicable: frozen, rebuilt, faults
    SIGNOFF PASS corr_sw_l64: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+   SIGNOFF PASS velour_corr_lp: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS velour_corr_l64: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS corr_sw_eco: 31 passed; not applicable: levels, goals, faults
+   SIGNOFF PASS velour_corr_eco: 33 passed; not applicable: faults
+
+The dump-window runs of releases 1.2, 2.0 and 3.0 passed their power and
+drop checks (release 2.0's goals included), ``make lp-power-breakdown`` and
+``make l64-power-breakdown`` passed with every total within 0.1% of its
+report, and ``make lp-abstract-check`` passed on both levels. Every own
+check of the five releases passed, release 3.0's settlement of its
+survivors among them. The final DEFs of releases 2.0 and 3.0 in the clean
+build are equal byte for byte to those of the working build from which
+sections 1 to 9 come, and so are release 3.0's in the second clean
+checkout.
+
+``runs/r16_release_checks.txt`` holds the verdict lines of these runs.
+Continuous integration on commit 3e2ddd8 (``.ci/run`` from a clean clone,
+empty HOME) passed 28 of 28 steps in 7 min 16 s, release 3.0's testbench,
+coverage, gating, status reset and floorplan checks among them.
 
 11 Not run or open
 ==================

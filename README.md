@@ -35,7 +35,9 @@ description in signoff/ and designs/.
 At commit 77e8734 every target of the table below that the sign-off command
 judges is closed at the five releases 1.0 to 3.0: `corr_sw_l64` and
 `velour_corr_l64` ended SIGNOFF PASS in whole runs with the record (run r16),
-and release 2.0 stays as run r15 signed it off. So are release 2.0's power
+and release 2.0 stays as run r15 signed it off. From a clean checkout of
+77e8734, `make signoff` rebuilt and signed off all five releases and exited 0,
+and the release runs of both release 3.0 configurations passed (run r16). So are release 2.0's power
 goals, release 3.0's die goal, the project's own checks on each release's final
 netlists and GDS (scan shift through all ten chains, the four-state reset
 check, the final-netlist power cycle, flat timing in every mode and corner, the
@@ -47,9 +49,6 @@ E39 of the release 3.0 plan are passed.
 Open at commit 77e8734 (the release notes give the open items of earlier
 releases):
 
-* The clean `make signoff` of commit 77e8734 had not finished when this was
-  written (run r16, section 10). The release runs of `corr_sw_l64` and
-  `velour_corr_l64` from a clean checkout of it ended SIGNOFF PASS.
 * bench_time: the testbench takes 126.8 s for release 3.0's nine runs and
   97.4 s for release 2.0's in the same conditions (92 to 105 s in r15), against
   the 40 s that the sign-off bench asks for. It is listed with its figures in
@@ -159,6 +158,6 @@ count left without its reset.
 `make signoff` rebuilds every release from a clean checkout and runs the
 project's own checks and the hand-off views of each, the sign-off command on
 the partition and then on the top of each, the dump-window runs and the power
-breakdown. It took 101 min 39 s with release 2.0 (run r15). The release notes
+breakdown. It took 166 min 37 s with releases 1.0 to 3.0 (run r16). The release notes
 give each release's part of it and its other entry points, and `make l64-run
 TARGET=...` runs any stage or check on release 3.0.
