@@ -35,16 +35,16 @@ description in signoff/ and designs/.
 At commit 77e8734 every target of the table below that the sign-off command
 judges is closed at the five releases 1.0 to 3.0: `corr_sw_l64` and
 `velour_corr_l64` ended SIGNOFF PASS in whole runs with the record (run r16),
-and release 2.0 stays as run r15 signed it off. From a clean checkout of
-77e8734, `make signoff` rebuilt and signed off all five releases and exited 0,
-and the release runs of both release 3.0 configurations passed (run r16). So are release 2.0's power
+and release 2.0 stays as run r15 signed it off. So are release 2.0's power
 goals, release 3.0's die goal, the project's own checks on each release's final
 netlists and GDS (scan shift through all ten chains, the four-state reset
 check, the final-netlist power cycle, flat timing in every mode and corner, the
 flat clock tree, strict antennas across the partition edge, the spare cells,
 the gating and status reset checks), and the hand-off views with their
 read-back. Review row E9 is closed by release 1.2 (a8a3c14), and rows E33 to
-E39 of the release 3.0 plan are passed.
+E39 of the release 3.0 plan are passed. From a clean checkout of 77e8734,
+`make signoff` rebuilt and signed off all five releases and exited 0, and the
+release runs of both release 3.0 configurations passed (run r16).
 
 Open at commit 77e8734 (the release notes give the open items of earlier
 releases):
