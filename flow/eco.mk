@@ -42,10 +42,12 @@ $(2)/src/patched.md5: $(2)/src.md5
 
 # Design descriptions of both levels on the patched sources, for sign-off
 $(2)/designs/corr_sw.json: designs/corr_sw.json $(2)/src/patched.md5 scripts/eco_design.py
-	python3 scripts/eco_design.py $$< $(2)/src $$@ $(foreach run,$(4),--plusarg +test=$(run))
+	python3 scripts/eco_design.py $$< $(2)/src $$@ $(foreach run,$(4),--plusarg +test=$(run)) \
+	  $$(foreach file,$$(call eco_new_files,$$(RTL_corr_sw),$(1)),--add $$(file))
 
 $(2)/designs/design.json: design.json $(2)/src/patched.md5 scripts/eco_design.py
-	python3 scripts/eco_design.py $$< $(2)/src $$@ $(foreach run,$(4),--plusarg +test=$(run))
+	python3 scripts/eco_design.py $$< $(2)/src $$@ $(foreach run,$(4),--plusarg +test=$(run)) \
+	  $$(foreach file,$$(call eco_new_files,$$(RTL_velour_corr),$(1)),--add $$(file))
 
 endef
 

@@ -25,12 +25,26 @@ def main():
     parser.add_argument("output")
     parser.add_argument("--plusarg", action="append", default=[],
                         help="a bench run that the patched bench adds to the list")
+    parser.add_argument("--add", action="append", default=[],
+                        help="an RTL file that the patches add, listed after the last file of its folder")
     args = parser.parse_args()
 
     with open(args.design) as handle:
         design = json.load(handle)
 
-    design["files"] = [patched(path, args.source_dir) for path in design["files"]]
+    files = list(design["files"])
+    for path in args.add:
+        if path in files:
+            continue
+        folder = os.path.dirname(path)
+        places = [index for index, listed in enumerate(files) if os.path.dirname(listed) == folder]
+        if not places:
+            sys.exit(f"{path}: no file of its folder in {args.design}")
+        files.insert(places[-1] + 1, path)
+    design["files"] = [patched(path, args.source_dir) for path in files]
+    missing = [path for path in args.add if not os.path.isfile(os.path.join(args.source_dir, path))]
+    if missing:
+        sys.exit(f"added files not in {args.source_dir}: {' '.join(missing)}")
     design["model"] = patched(design["model"], args.source_dir)
     bench = design["bench"]
     bench["files"] = [patched(path, args.source_dir) for path in bench["files"]]
