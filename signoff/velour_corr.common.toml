@@ -77,12 +77,6 @@ to     = ["u_sw.rst_n", "u_sw.sample_rst_n"]
 reason = "the partition takes its resets raw, gated by the sequencer's release, and releases them through its own reset synchronizers, which its own run of this check verifies"
 
 [[crossing]]
-scheme = "reset"
-modes  = ["func", "aon"]
-from   = ["rst_n", "presetn"]
-reason = "asynchronous reset ports, each released through a reset synchronizer in every domain of the top that it resets"
-
-[[crossing]]
 scheme = "other"
 modes  = ["func", "aon"]
 from   = ["u_power_sequencer.release_reset"]
@@ -127,11 +121,6 @@ reason = "code-store address, data and read word, held under the bridge's reques
 scheme = "qualified"
 from   = ["u_regfile.snap_select", "u_status_snapshot.*"]
 reason = "snapshot words, held under the request and acknowledge handshake"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_regfile.epoch_cycles"]
-reason = "the epoch length, held while the timebase's commit request is open"
 
 [[crossing]]
 scheme = "static"

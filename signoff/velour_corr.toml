@@ -2,7 +2,8 @@
 # velour_corr.toml
 # Sign-off of the top level
 # ============================================================================
-include = ["signoff/velour_corr.limits.toml", "signoff/velour_corr.common.toml", "signoff/velour_corr.release_1_0.toml", "signoff/velour_corr.sources.toml"]
+include = ["signoff/velour_corr.limits.toml", "signoff/velour_corr.common.toml", "signoff/velour_corr.resets_1_0.toml",
+           "signoff/velour_corr.release_1_0.toml", "signoff/velour_corr.sources.toml"]
 
 # ----------------------------------------------------------------------------
 # Decks

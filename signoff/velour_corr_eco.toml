@@ -2,7 +2,8 @@
 # velour_corr_eco.toml
 # Sign-off of the top's release 1.1 ECO
 # ============================================================================
-include = ["signoff/velour_corr.limits.toml", "signoff/velour_corr.common.toml", "signoff/velour_corr.sources.toml",
+include = ["signoff/velour_corr.limits.toml", "signoff/velour_corr.common.toml", "signoff/velour_corr.resets_1_0.toml",
+           "signoff/velour_corr.sources.toml",
            "signoff/velour_corr_eco.frozen.toml"]
 
 # The patched RTL, the top's synthesis of it and the layout that the ECO made

@@ -2,7 +2,8 @@
 # velour_corr_joined_lvs.toml
 # LVS of the merged GDS against the joined netlist
 # ============================================================================
-include = ["signoff/velour_corr.limits.toml", "signoff/velour_corr.common.toml", "signoff/velour_corr.sources.toml"]
+include = ["signoff/velour_corr.limits.toml", "signoff/velour_corr.common.toml", "signoff/velour_corr.resets_1_0.toml",
+           "signoff/velour_corr.sources.toml"]
 name    = "velour_corr_joined_lvs"
 design  = "design.json"
 

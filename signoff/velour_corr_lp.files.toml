@@ -22,3 +22,22 @@ lib    = { slow = "build/lp/corr_sw/views/corr_sw_slow.lib", typical = "build/lp
 # ----------------------------------------------------------------------------
 [decks]
 extra_rules = false
+
+# ----------------------------------------------------------------------------
+# Reset and epoch-length crossings
+# ----------------------------------------------------------------------------
+
+# Both resets are asserted asynchronously. No register that keeps its value
+# through one reset is loaded, in the cycle in which the other is asserted,
+# from logic that the other changes between edges (Velour-CORR
+# Specification, section 7.2)
+[[crossing]]
+scheme = "reset"
+modes  = ["func", "aon"]
+from   = ["rst_n", "presetn"]
+reason = "asynchronous reset ports, each released through a reset synchronizer in every domain of the top that it resets; presetn reaches the register file and the bridges only through three retiming flops on pclk edges, the timebase and the steering take rst_n alone, and the register file decides its writes on registered copies of the status that rst_n clears"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regfile.commit_cycles"]
+reason = "the epoch length copied when the timebase's commit request rises, reset by rst_n only and held until the request and its acknowledge are low again"

@@ -2,7 +2,8 @@
 # velour_corr_metal.toml
 # Sign-off of the top around the partition's release 1.2
 # ============================================================================
-include = ["signoff/velour_corr.limits.toml", "signoff/velour_corr.common.toml", "signoff/velour_corr.sources.toml"]
+include = ["signoff/velour_corr.limits.toml", "signoff/velour_corr.common.toml", "signoff/velour_corr.resets_1_0.toml",
+           "signoff/velour_corr.sources.toml"]
 
 # The top's logic does not change: its layout is release 1.1's, and its GDS
 # takes the partition's new one. A frozen table would compare that layout

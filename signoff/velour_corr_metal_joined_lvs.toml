@@ -2,7 +2,8 @@
 # velour_corr_metal_joined_lvs.toml
 # LVS of release 1.2's merged GDS against its joined netlist
 # ============================================================================
-include = ["signoff/velour_corr.limits.toml", "signoff/velour_corr.common.toml", "signoff/velour_corr.sources.toml"]
+include = ["signoff/velour_corr.limits.toml", "signoff/velour_corr.common.toml", "signoff/velour_corr.resets_1_0.toml",
+           "signoff/velour_corr.sources.toml"]
 name    = "velour_corr_metal_joined_lvs"
 design  = "build/eco2/designs/design.json"
 
