@@ -153,14 +153,14 @@ S2   RUN cleared and set again before    high      Every RUN after reset, power-
      correlator go on, so a waveform               is held until it takes effect, and  after a stop
      mixes epochs from before and after            the correlator then starts again
      the stop.                                     (sections 6.1 and 6.3).
-S3   Nothing ties the NCO start phases   medium    Samples are discarded until the     workload and steering runs,         passed
-     to a particular sample, so the                starting strobe, and the            sample 0 found by matching the
-     replica is offset from the signal             correlation begins with the first   model within that window
-     by an unknown number of samples.              sample after it, to which the
-                                                   start phases apply. The
-                                                   synchronizer leaves 2 to 3 sample
-                                                   periods of uncertainty, which is
-                                                   stated (section 6.1).
+S3   Nothing ties the NCO start phases   medium    Samples are discarded until the     workload and steering runs, sample  passed
+     to a particular sample, so the                starting strobe, and the            0 checked on that edge at both lag
+     replica is offset from the signal             correlation begins with sample 0,   counts, and a copy with sample 0
+     by an unknown number of samples.              the sample taken on the second      one edge late that fails them
+                                                   sample_clk edge after the enable
+                                                   rises, 1 to 2 sample periods after
+                                                   the strobe. The start phases apply
+                                                   to it (section 6.1).
 S4   An incoherent sum continues across  medium    A stop, power-down or any reset of  power run with a sum cut by a       passed
      a power-down, so epochs from                  the partition discards the open     power-down. stops run with
      before and after the gap are added            sum and counts it. The first dump   INCOH_EPOCHS 1 and 2.
@@ -436,14 +436,14 @@ E34  The die goal of 5.0 mm² rests on    medium    The outline is derived by th
      lane, not on the rule of section              derivative's own synthesis, and     sign-off's die_area_um2 goal
      10.1. An outline sized to it would            the goal is only checked.           (4,716,549 um², run r16)
      not be at 52%.
-E35  The plan took the stop bound of     high      The bound does not depend on LAGS   The power, stops and stale_enable   passed
-     1,024 and 1,088 cycles to follow              (section 15.6). The testbench's     runs at 48 and 64 lags with the
-     from 48 lags (1,280 and 1,344 at              figures stay, and the patch leaves  figures unchanged, and a trial
-     64), so that the testbench would              them.                               model with 1,279 that fails them
-     reject a correct stop at 64 lags.
-     At 64 lags the stop comes 10 to 13
-     cycles after the phase saturates,
-     as at 48.
+E35  The plan took the stop bound of     high      The bound of a stop without         The power, stops and stale_enable   passed
+     1,024 and 1,088 cycles to follow              batches does not depend on LAGS     runs at 48 and 64 lags with the
+     from 48 lags (1,280 and 1,344 at              (section 15.6). The testbench's     figures unchanged, and a trial
+     64), so that the testbench would              figures stay, and the patch leaves  model with 1,279 that fails them
+     reject a correct stop at 64 lags.             them. A stop with batches has a
+     At 64 lags a stop without batches             longer bound, which follows LAGS
+     comes 10 to 13 cycles after the               (section 6.3).
+     phase saturates, as at 48.
 E36  The release 2.0 gating table at 64  medium    The derivative's own table at 64    make l64-gating-check (303 gates,   passed
      lags fails: the coherent-store                lags (section 15.8), with shares    83 rows) and its selftest
      port gates and the shadow gates               derived from the schedule, and the

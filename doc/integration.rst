@@ -285,8 +285,9 @@ VDD_SW is switched by the chip's regulator, never inside the block. The
 block asks for it with ``pwr_sw_req`` (high: VDD_SW on) and the regulator
 answers on ``pwr_sw_ack`` (high when VDD_SW is good, low once it is off).
 ``pwr_sw_ack`` passes a two-flop synchronizer into pclk, so the regulator may
-answer at any time and may take as long as it needs. Both signals are on
-pclk's port budget (9.0 ns).
+answer at any time and may take as long as it needs. The regulator raises
+``pwr_sw_ack`` only while ``pwr_sw_req`` is high. Both signals are on pclk's
+port budget (9.0 ns).
 
 4.2 Power-down
 --------------
@@ -297,7 +298,8 @@ Software writes POWER.ON = 0. The sequencer then:
    boundary outside a dump,
 2. engages the clamps and waits until they are seen engaged,
 3. asserts the partition's core and sample-side resets,
-4. lowers ``pwr_sw_req`` and waits for ``pwr_sw_ack`` low.
+4. lowers ``pwr_sw_req`` and waits for ``pwr_sw_ack`` low, seen from the
+   third pclk cycle after the fall on.
 
 VDD_SW may then be removed. A ``presetn`` restarts the sequencer at step 2,
 so that the epoch in flight is discarded.

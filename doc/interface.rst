@@ -69,8 +69,10 @@ is running. The value of each component is
 correlator is idle or waiting for its starting strobe. The starting strobe is
 the first epoch strobe after the partition has fetched its configuration,
 about 45 clk cycles after the start, and a strobe within that time is
-ignored. The first sample taken 2 to 3 ``sample_clk`` periods after the
-starting strobe is sample 0 (Velour-CORR Specification, section 6.1).
+ignored. Sample 0 is the sample taken on the second rising edge of
+``sample_clk`` after the sample side is enabled at the start of the cycle
+after the starting strobe, 1 to 2 ``sample_clk`` periods (and at most one clk
+cycle) after the strobe (Velour-CORR Specification, section 6.1).
 The port has no handshake. It takes no sample while ``sample_rst_n`` or the
 partition reset is asserted, or while VDD_SW is off.
 
@@ -229,7 +231,8 @@ DISCARDED_SUMS   AO        Open sums discarded when the correlator stopped,
 EPOCH_STAMP      SW        Stamp of the first batch of the epoch in flight
 STROBE_PHASE     SW        Round phase at the last strobe, saturating at 1,023
 BUSY_CYCLES      SW        Core cycles spent in rounds since the last start,
-                           late-strobe insertions included and waits excluded
+                           late-strobe insertions included, the start
+                           insertion and waits excluded
 BATCHES          SW        Batches correlated since the last start
 ===============  ========  ===================================================
 
@@ -302,9 +305,13 @@ mapped register not listed above always complete without error.
 ``pwr_sw_req`` high asks the regulator for VDD_SW, and low lets it remove
 VDD_SW. The regulator raises ``pwr_sw_ack`` when VDD_SW is good and lowers it
 when VDD_SW is off. ``pwr_sw_ack`` passes a two-flop synchronizer, so it may
-change at any time. The block waits for each answer as long as it takes. It
+change at any time. The regulator raises ``pwr_sw_ack`` only while
+``pwr_sw_req`` is high. The block waits for each answer as long as it takes. It
 never takes a high ``pwr_sw_ack`` as the answer to a request unless it has
-seen ``pwr_sw_ack`` low since its last reset or power-down. The sequences are
+seen ``pwr_sw_ack`` low since its last reset or power-down, and after
+``pwr_sw_req`` falls it counts ``pwr_sw_ack`` as low only from the third
+``pclk`` cycle on, so that an answer to the withdrawn request is seen first.
+The sequences are
 given in the Velour-CORR Specification, section 8. In test_mode
 ``pwr_sw_req`` is held high.
 
@@ -363,9 +370,10 @@ and 1.
 register. It runs whenever ``rst_n`` is released, also while VDD_SW is off or
 the correlator is stopped. The partition sees the strobe in the same cycle as
 the port, and the steering commit of an epoch happens on the edge that ends
-the strobe's cycle. After ``rst_n`` the first strobe comes 115,000
-cycles (the flight length) after the release, and the length held in
-EPOCH_CYCLES applies from that strobe on.
+the strobe's cycle. After ``rst_n`` the first strobe rises on the
+115,002nd rising edge of clk after ``rst_n`` rises, 115,000 cycles (the
+flight length) after its synchronizer releases the timebase, and the length
+held in EPOCH_CYCLES applies from that strobe on.
 
 10 Resets at the ports
 ======================
@@ -377,11 +385,14 @@ The table below gives what each reset does at the ports.
 ==============  =============================================================
 Reset           Port behaviour
 ==============  =============================================================
-presetn         APB: ``s_apb_pready`` is low and no transfer completes until
-                the reset has passed its two-flop synchronizer. A transfer
-                that starts before that, also in the first cycle after
-                ``presetn`` rises, is held with wait states and then answered
-                as usual. All registers return to their reset values.
+presetn         APB: the register file takes the reset three ``pclk``
+                edges after it falls and releases it five ``pclk`` edges
+                after it rises (its two-flop synchronizer and three retiming
+                flops). In between, ``s_apb_pready`` is low and no transfer
+                completes. A transfer that starts before the release, also
+                in the first cycle after ``presetn`` rises, is held with wait
+                states and then answered as usual. All registers return to
+                their reset values.
                 Power: the sequencer powers down with no stop, from the
                 release of ``presetn`` (Velour-CORR Specification, section
                 8.5). ``pwr_sw_req`` falls only after the clamps are
@@ -578,9 +589,12 @@ stop has taken effect) and 0 from a start until a stop takes effect. It rises
 
 A stop requested inside a dump waits for the batch that the dump's first
 round needs. In release 1.1 the wait ends once no round has begun for 1,023
-cycles, so ``ctl_stopped`` rises at most 1,088 cycles after a falling
-``ctl_run`` reaches the partition, whether or not ``sample_clk`` runs. A stop
-that ends the wait this way discards the dump, and the dump port stops
+cycles, so without batches ``ctl_stopped`` rises at most 1,088 cycles after
+a falling ``ctl_run`` reaches the partition. While batches arrive, a stop
+requested as the last round of an epoch begins waits for the end of the
+dump's first round, and ``ctl_stopped`` rises at most 1,023 + 320 + 7 ×
+(2 × LAGS - 32) cycles after the request (1,791 at 48 lags, 2,015 at 64). A
+stop that ends the wait this way discards the dump, and the dump port stops
 after the channels already sent. The outcome of a returning sample clock, a
 new RUN, a strobe or a reset within the bound is given in the Velour-CORR
 Specification, section 6.3. In release 1.0 the wait has no bound, and a
@@ -672,7 +686,9 @@ Header bits 15:8       48           64           8.2
 Incoherent buffer use  384 words    512 words    full
 =====================  ===========  ===========  ==================================
 
-The stop and power-down bounds (1,024 and 1,088 cycles) are the same at
-both lag counts. The correlator spends 8.07 clk cycles a sample in the
+The stop and power-down bounds without batches (1,024 and 1,088 cycles) are
+the same at both lag counts. With batches, ``ctl_stopped`` comes at most
+2,015 cycles after the request at 64 lags, against 1,791 at 48 lags
+(section 12.3). The correlator spends 8.07 clk cycles a sample in the
 workload run against 8.05, and the stall bound of a stop inside a dump can
 act with samples at up to 33.5% of the nominal rate, against 32.3%.

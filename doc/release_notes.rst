@@ -118,7 +118,8 @@ in ``eco/``, which ``make eco-final`` takes onto the released databases. The
 changes are the following:
 
 * The sequencer's stop takes effect once no round has begun for 1,023
-  cycles, and ``ctl_stopped`` comes at most 1,088 cycles after the request
+  cycles, so that without batches ``ctl_stopped`` comes at most 1,088 cycles
+  after the request
   (Velour-CORR Specification, section 6.3, and Velour-CORR Interface,
   sections 5.6, 11, 12.3 and 12.5). The new cases of the power and stops
   runs fail on release 1.0 and pass on release 1.1.

@@ -435,6 +435,10 @@ Strobe phase     Class    Outcome
                           insertion starts in the cycle after the strobe
 In an insertion  Late     A second insertion without a dump follows. This needs strobes
                           closer than MIN_EPOCH_CYCLES and does not occur
+In a wait, with  Empty    The epoch that this strobe ends holds no batch. It is not
+no batch since            dumped, makes no sum and does not count toward INCOH_EPOCHS. A
+the last strobe           32-cycle insertion without a dump follows, and the next epoch
+                          begins at the next batch
 ===============  =======  ===============================================================
 
 A strobe is therefore on time up to and including slot 7 cycle GEN_LATENCY
@@ -630,11 +634,13 @@ First batch      Round 0, the first round of epoch 0. Every channel starts
                  and DOPPLER in the slot before their own
 ===============  =============================================================
 
-The first sample taken by ``sample_clk`` after the enable has passed the
-sample side's two-flop synchronizer is sample n = 0, and the start phases
-(CODE_PHASE, CA_STATE and CARR_PHASE) apply to that sample. The latency from
-the strobe to sample 0 is 2 to 3 sample periods, because of the synchronizer,
-and the testbench finds sample 0 by matching the model within that window.
+Sample n = 0 is the sample taken on the second rising edge of ``sample_clk``
+after the enable rises at the start of cycle S + 1, the edge on which the
+enable leaves the sample side's two-flop synchronizer, and the start phases
+(CODE_PHASE, CA_STATE and CARR_PHASE) apply to that sample. It comes 1 to 2
+sample periods, and at most one clk cycle more, after the strobe. The
+testbench takes sample 0 on that edge, so a sample 0 one edge early or late
+fails it.
 
 The strobe that starts the correlation also commits the armed steering
 values, and every channel takes its active values for epoch 0. Epoch 0
@@ -671,10 +677,25 @@ strobe). A stop that is pending at a round boundary inside a dump takes
 effect once the phase has saturated, that is when no round has begun for
 1,023 cycles. Rounds begin at most 800 cycles apart while batches arrive
 (section 5.3), so the bound acts only when the sample clock has stopped or
-runs at less than a third of its rate. From the stop request to the stop,
-the correlator therefore spends at most 1,024 cycles, and ``ctl_stopped``
-rises at most 1,088 cycles (9.5 us) after the request reached the
-partition. A power-down through POWER.ON, which clears RUN and waits for the
+runs at less than a third of its rate. A stop without batches therefore
+takes effect at most 1,024 cycles after its request reached the partition,
+and ``ctl_stopped`` rises at most 1,088 cycles (9.5 us) after it.
+
+While batches arrive, a stop whose request reaches the partition as the last
+round of an epoch begins waits for the end of the dump's first round. The
+phase bound limits only the wait for that round to begin, so a stop with
+batches takes effect at most 1,023 + 256 + 7 × (2 × LAGS - 32) cycles after
+the request, and ``ctl_stopped`` rises 64 cycles later. The bound is given
+below.
+
+=====  ====================  ==============================
+LAGS   Request to the stop   Request to ``ctl_stopped``
+=====  ====================  ==============================
+48     1,727 cycles          1,791 cycles (15.6 us)
+64     1,951 cycles          2,015 cycles (17.5 us)
+=====  ====================  ==============================
+
+A power-down through POWER.ON, which clears RUN and waits for the
 stop (section 8.4), finishes in every case. The bound is added by the ECO of
 release 1.1. In release 1.0 a stop inside a dump waits for the next batch
 however long it takes (section 13.4).
@@ -825,7 +846,10 @@ In scan shift all three clock ports run at 25 MHz.
 
 Every crossing uses a two-flop synchronizer, Gray pointers or a qualified
 handshake, and each has a set_max_delay bound. The crossings are listed
-below.
+below, the assertions of the two asynchronous resets last. No register that
+keeps its value through one reset is loaded, in the cycle in which the other
+reset is asserted, from logic that the other reset changes between clock
+edges.
 
 ===================  ====================================  ===================
 Crossing             Signals                               Scheme
@@ -846,6 +870,22 @@ clk to pclk          Stopped, clamp engaged, resets        2 flops
                      released, acknowledges
 clk to pclk          Snapshot and code-store read data     Held stable while
                                                            acknowledged
+rst_n assertion      Status of the clk domain, run and     Write decisions of
+into pclk            epoch requests, length in force       registers kept
+                                                           through rst_n use
+                                                           copies registered
+                                                           one cycle earlier
+presetn assertion    Register file and bridges             Three retiming
+into pclk                                                  flops, on pclk
+                                                           edges
+presetn assertion    Arm requests                          At once, two pclk
+into pclk                                                  cycles or more
+                                                           before the staging
+                                                           is reset
+presetn assertion    Timebase and steering                 Not reset by
+into clk                                                   presetn, they
+                                                           finish their
+                                                           handshakes
 ===================  ====================================  ===================
 
 7.3 Resets
@@ -879,10 +919,16 @@ presetn           Resets the register file to its reset values and restarts
                   the power sequencer in the clamp step of its power-down
                   path. It is an immediate power-down that discards the epoch
                   in flight, with no wait for a stop (section 8.5). The
-                  always-on clk logic keeps running. The timebase takes the
-                  reset length of EPOCH_CYCLES at its next strobe, a packet in
-                  readout is finished, and the open sum is discarded as at
-                  any stop (section 6.4)
+                  always-on clk logic keeps running. The register file and
+                  the bridges take it three pclk edges after its
+                  synchronizer, and the arm requests at once. The timebase
+                  and the steering are not reset by it, so a length or an
+                  arm requested before it is taken at the next strobe or
+                  dropped whole. The timebase takes the reset length of
+                  EPOCH_CYCLES at its next strobe, or at the one after if it
+                  takes a length requested before presetn at the next. A
+                  packet in readout is finished, and the open sum is
+                  discarded as at any stop (section 6.4)
 sample_rst_n      Resets the sample side of the partition. No sample is taken
                   while it is asserted. A running correlator sees the reset in
                   clk and stops at once, without waiting for a round boundary
@@ -1013,7 +1059,10 @@ A write of POWER.ON = 0 while the sequencer is on starts the power-down:
    stopped (section 6.3).
 2. The clamps engage, and the sequencer waits until they are seen engaged.
 3. The partition resets are asserted.
-4. ``pwr_sw_req`` falls, and the sequencer waits for ``pwr_sw_ack`` low.
+4. ``pwr_sw_req`` falls, and the sequencer waits for ``pwr_sw_ack`` low. It
+   takes the acknowledge as low only from the third pclk cycle after the
+   fall, once an acknowledge that rose while the request was high has passed
+   the two-flop synchronizer.
 
 The sequencer is then off. A POWER.ON write of 1 during a power-down is held in
 the register and acted on once the sequencer is off.
@@ -1036,7 +1085,7 @@ into pclk.
 
 The sequencer's reset state is in the power-down path, so after any reset it
 reaches the off state only when ``pwr_sw_ack`` is low, with the clamps engaged
-and ``pwr_sw_req`` low. A stale high acknowledge from before the reset can
+and ``pwr_sw_req`` low for three pclk cycles or more (section 8.4). A stale high acknowledge from before the reset can
 therefore never be taken as the answer to a new request. A POWER.ON = 1 write
 during that wait is held and acted on once the sequencer is off.
 ``pwr_sw_ack`` enters through a two-flop synchronizer, so the regulator may
@@ -2027,8 +2076,9 @@ only when the sample clock runs at less than 299.77 / 895 = 33.5% of its
 rate (32.3% at 48 lags), and section 6.3's "a third of its rate" holds at
 64 lags only approximately.
 
-Stop bound. The bound of section 6.3 does not depend on LAGS (section
-15.6).
+Stop bound. The bound of section 6.3 for a stop without batches does not
+depend on LAGS, and the bound for a stop with batches follows the dump's
+first round (section 15.6).
 
 Steering. The window address of section 4.2 holds LAGS - 1 as a constant,
 so channel 0's new address is formed in S + 5, and S + 7 at the latest, as at
@@ -2077,18 +2127,17 @@ pin, which adds about 0.1 ns.
 Stop bound. A stop pending at a round boundary inside a dump takes effect
 once the round phase has saturated at 1,023, a 10-bit count whose width and
 saturation value do not depend on LAGS, and the drain that follows takes 64
-cycles at every LAGS. The bound is therefore 1,023 + 1 = 1,024 cycles from
-the request to the stop and 1,024 + 64 = 1,088 cycles to ``ctl_stopped`` at
-64 lags as at 48. The two dump rounds last 256 + 16 × LAGS cycles, 1,024 at
-48 lags and 1,280 at 64, but the bound does not follow them, and the equal
-figures at 48 lags are a coincidence. The testbench's and model's figures
-(STOP_WAIT_PHASE 1,023, STOP_DRAIN_CYCLES 64, STOP_BOUND_CYCLES 1,088) hold
-unchanged, and the derivative's patch leaves them as they are. At 64 lags
-the power, stops and stale_enable runs put the stop 10 to 13 cycles after
-the phase saturates (1,003, 989 and 1,010 cycles after the request), as at
-48 lags. A trial copy of the model with a bound of 8 × 32 + 16 × LAGS - 1 =
-1,279 failed these three runs (``STATUS.running fell -246 cycles after the
-phase saturated``), so the figure of 1,280 is not the design's.
+cycles at every LAGS. A stop without batches therefore takes effect within
+1,023 + 1 = 1,024 cycles of the request and ``ctl_stopped`` rises within
+1,024 + 64 = 1,088 cycles at 64 lags as at 48. A stop with batches waits for
+the end of the dump's first round, up to 1,951 cycles at 64 lags (section
+6.3). The testbench's and model's figures (STOP_WAIT_PHASE 1,023,
+STOP_DRAIN_CYCLES 64, STOP_BOUND_CYCLES 1,088) are those of a stop without
+batches, and the derivative's patch leaves them as they are. At 64 lags the
+power, stops and stale_enable runs put such a stop 10 to 13 cycles after the
+phase saturates (1,003, 989 and 1,010 cycles after the request), as at 48
+lags. A trial copy of the model with a bound of 1,279 failed these three
+runs (``STATUS.running fell -246 cycles after the phase saturated``).
 
 Power windows. The workload run prints the window times from the strobe:
 the dump window from cycle 151 to 1,451 and the rounds window from 1,451 to
@@ -2118,9 +2167,12 @@ Die bound          The goal of 5,000,000 um² is an estimate from release
                    of section 10.1. The outline is derived by that rule from
                    the derivative's own synthesis (section 15.3) and not
                    sized to the bound, and the goal is then only checked
-Stop bound         The testbench's stop bound of 1,024 and 1,088 cycles
-                   follows from 48 lags. The derivative's patch derives it
-                   from LAGS, and the stop runs pass at both lag counts
+Stop bound         The plan took the bound of a stop without batches, 1,024
+                   and 1,088 cycles, to follow from 48 lags. It does not
+                   depend on LAGS, the testbench's figures stay, and the
+                   stop runs pass at both lag counts. The bound of a stop
+                   with batches follows the dump's first round (section
+                   6.3)
 =================  =========================================================
 
 15.8 Clock gating at 64 lags
