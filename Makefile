@@ -289,10 +289,12 @@ include flow/handoff.mk
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# Both levels to GDS, release 1.1's ECO of them, release 1.2's metal change,
-# and the sign-off source points first. The project's own checks of the
-# three releases and the hand-off views then run beside the sign-off
-# command, which takes each release's partition and then its top. Outside CI
+# Both levels of releases 2.1 and 3.1 to GDS and the sign-off source points
+# first. The project's own checks of both releases and the hand-off views
+# then run beside the sign-off command, which takes each release's partition
+# and then its top. Releases 1.0 to 1.2, 2.0 and 3.0 and the ECO scripts of
+# releases 1.1 and 1.2 are outside this build: make signoff at commit 77e8734
+# rebuilds and signs them off. Outside CI
 SIGNOFF_JOBS     ?= 6
 SIGNOFF_PARALLEL ?= 4
 SIGNOFF_FLAGS    ?=
@@ -305,12 +307,11 @@ ECO_CHECKS := eco-own-checks eco-equiv eco-equiv-selftest eco-cones-selftest gat
 METAL_CHECKS := metal-own-checks metal-equiv metal-equiv-selftest check-spares-metal metal-layers metal-images \
                 stale-enable-on-1.1
 
-signoff: final eco-final eco-sources metal-final metal-sources metal-synth lp-final lp-sources l64-final l64-sources
-	$(MAKE) power-sources
+signoff: lp-final lp-sources l64-final l64-sources
+	$(MAKE) lp-power-sources
 	$(MAKE) l64-power-sources
-	$(MAKE) -k -j $(SIGNOFF_PARALLEL) SCAN_STAGE=final own-checks eco-checks metal-checks lp-checks l64-checks \
-	  signoff-levels signoff-eco-levels signoff-metal-levels signoff-lp-levels signoff-l64-levels
-	$(MAKE) signoff-metal-dump signoff-lp-dump signoff-l64-dump
+	$(MAKE) -k -j $(SIGNOFF_PARALLEL) SCAN_STAGE=final lp-checks l64-checks signoff-lp-levels signoff-l64-levels
+	$(MAKE) signoff-lp-dump signoff-l64-dump
 	$(MAKE) lp-power-breakdown l64-power-breakdown
 	$(MAKE) lp-abstract-check
 
@@ -320,10 +321,10 @@ eco-checks: $(ECO_CHECKS)
 
 metal-checks: $(METAL_CHECKS)
 
-# Release 2.0's own checks. Its abstracts are compared with release 1.2's
-# after the parallel checks, which write release 1.2's hand-off views
+# Release 2.1's own checks. Its abstracts are compared with the released
+# ones once its hand-off views are written
 lp-checks:
-	$(MAKE) -k lp-own-checks gating-check gating-check-selftest lp-abstract-check-selftest \
+	$(MAKE) -k lp-own-checks gating-check gating-check-selftest lp-abstract-check-selftest check-spares-selftest-lp-corr_sw \
 	  gating-check-mutants gating-check-mutants-selftest status-reset-check status-reset-check-mutants \
 	  lp-mutant-ports lp-mutant-ports-selftest \
 	  prove-mutant-lp_start_epoch_hold-functional prove-mutant-lp_cs_rdata_tag-functional \

@@ -63,8 +63,8 @@ LP_CHECK_VARS := SCAN_STAGE=final RESET_RTL="$(LP_RTL_velour_corr)" \
                  SPARES_START_velour_corr=$(LP_DIR)/velour_corr/final/velour_corr.def \
                  SPARES_EXCEPT_corr_sw= SPARES_EXCEPT_velour_corr= \
                  SPARES_RESIZED_corr_sw= SPARES_RESIZED_velour_corr=
-LP_OWN_CHECKS := scan-shift power-cycle clock-tree-flat flat-timing-final antenna-strict views check-views \
-                 check-spares reset-xcheck
+LP_OWN_CHECKS := scan-shift power-cycle clock-tree-flat clock-tree-flat-selftest flat-timing-final antenna-strict \
+                 views check-views check-views-selftest check-spares reset-xcheck
 
 lp-own-checks: lp-final
 	$(MAKE) -k $(LP_VARS) $(LP_CHECK_VARS) $(LP_OWN_CHECKS)
@@ -77,6 +77,10 @@ lp-own-checks: lp-final
 
 # Whole runs of both levels in the rounds window, then the dump window's
 # power, drop and goals. Release 1.2's dump window is measured beside it
+# Source points from release 2.1's own grid, on release 1.0's outline
+lp-power-sources: lp-sources
+	$(MAKE) $(LP_VARS) power-sources
+
 signoff-lp-levels:
 	signoff run signoff/corr_sw_lp.toml --out $(BUILD)/signoff/corr_sw_lp -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	signoff run signoff/velour_corr_lp.toml --out $(BUILD)/signoff/velour_corr_lp -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
@@ -93,51 +97,66 @@ signoff-metal-dump:
 	signoff run signoff/velour_corr_metal.toml -D window=dump --only power,ir \
 	  --out $(BUILD)/signoff/velour_corr_metal_dump -j $(SIGNOFF_JOBS)
 
-# Both breakdowns, once every run of both windows is in
+# Release 2.1's breakdown, once every run of both windows is in
 lp-power-breakdown:
-	$(MAKE) power-breakdown
 	$(MAKE) power-breakdown BREAKDOWN_PARTITION=$(BUILD)/signoff/corr_sw_lp BREAKDOWN_PARTITION_DUMP=$(BUILD)/signoff/corr_sw_lp_dump \
 	  BREAKDOWN_TOP=$(BUILD)/signoff/velour_corr_lp BREAKDOWN_TOP_DUMP=$(BUILD)/signoff/velour_corr_lp_dump \
 	  BREAKDOWN_OUT=$(BUILD)/power/breakdown_lp.rst
 
-.PHONY: signoff-lp-levels signoff-lp-dump signoff-metal-dump lp-power-breakdown
+.PHONY: lp-power-sources signoff-lp-levels signoff-lp-dump signoff-metal-dump lp-power-breakdown
 
 # ----------------------------------------------------------------------------
-# Abstract against release 1.2's
+# Abstracts against the released ones
 # ----------------------------------------------------------------------------
 
-# Pins, supply taps and outline of both abstracts must equal release 1.2's,
-# so that the chip's floorplan does not change. Antenna values and
-# obstructions may differ
-LP_ABSTRACTS := corr_sw:$(LP_DIR)/corr_sw/views/corr_sw.lef:$(METAL_DIR)/corr_sw/views/corr_sw.lef \
-                velour_corr:$(LP_DIR)/views/velour_corr.lef:$(METAL_DIR)/views/velour_corr.lef
-lef_shapes    = grep -v '^ *ANTENNA' $(1) | sed '/^  OBS/,$$d'
+# Pins, supply taps and outline of both abstracts must equal those of the
+# released abstracts, so that the chip's floorplan does not change. Antenna
+# values and obstructions may differ. The released shapes are committed in
+# flow/abstracts, written by lp-abstract-reference from release 2.0's
+# abstracts, which equal release 1.2's (run r15)
+ABSTRACT_REFERENCE := flow/abstracts
+LP_ABSTRACTS := corr_sw:$(LP_DIR)/corr_sw/views/corr_sw.lef:$(ABSTRACT_REFERENCE)/corr_sw.shapes \
+                velour_corr:$(LP_DIR)/views/velour_corr.lef:$(ABSTRACT_REFERENCE)/velour_corr.shapes
+lef_shapes    = grep -v -e '^ *ANTENNA' -e '^\#' $(1) | sed '/^  OBS/,$$d'
+shapes_body   = grep -v '^\#' $(1)
 
 lp-abstract-check:
 	@status=0; for entry in $(LP_ABSTRACTS); do \
 	  IFS=: read -r level new old <<< "$$entry"; \
 	  if [ ! -s "$$new" ] || [ ! -s "$$old" ]; then \
 	    echo "FAIL abstract $$level: $$new or $$old missing"; status=1; \
-	  elif cmp -s <($(call lef_shapes,$$new)) <($(call lef_shapes,$$old)); then \
-	    echo "PASS abstract $$level: outline, pins and supply taps equal release 1.2's"; \
+	  elif cmp -s <($(call lef_shapes,$$new)) <($(call shapes_body,$$old)); then \
+	    echo "PASS abstract $$level: outline, pins and supply taps equal the released abstract's"; \
 	  else \
-	    echo "FAIL abstract $$level: outline, pins or taps differ from release 1.2's"; \
-	    diff <($(call lef_shapes,$$old)) <($(call lef_shapes,$$new)) | head -10; status=1; \
+	    echo "FAIL abstract $$level: outline, pins or taps differ from the released abstract's"; \
+	    diff <($(call shapes_body,$$old)) <($(call lef_shapes,$$new)) | head -10; status=1; \
 	  fi; \
 	done; exit $$status
 
 # The comparison must fail on an abstract with one pin moved
 lp-abstract-check-selftest:
 	@mkdir -p $(LP_DIR)/selftest
-	sed '0,/^        RECT /s/^        RECT  *\([0-9.]*\) /        RECT  1.00 /' $(METAL_DIR)/corr_sw/views/corr_sw.lef \
+	sed '0,/^        RECT /s/^        RECT  *\([0-9.]*\) /        RECT  1.00 /' $(LP_DIR)/corr_sw/views/corr_sw.lef \
 	  > $(LP_DIR)/selftest/corr_sw_moved.lef
 	if $(MAKE) --no-print-directory lp-abstract-check \
-	     LP_ABSTRACTS=corr_sw:$(LP_DIR)/selftest/corr_sw_moved.lef:$(METAL_DIR)/corr_sw/views/corr_sw.lef; then \
+	     LP_ABSTRACTS=corr_sw:$(LP_DIR)/selftest/corr_sw_moved.lef:$(ABSTRACT_REFERENCE)/corr_sw.shapes; then \
 	  echo "abstract check passed a moved pin"; exit 1; \
 	fi
 	@echo "abstract check failed the moved pin, as it must"
 
-.PHONY: lp-abstract-check lp-abstract-check-selftest
+# Writes the committed shapes from a pair of released abstracts, e.g.
+# make lp-abstract-reference REFERENCE_PARTITION_LEF=... REFERENCE_TOP_LEF=... REFERENCE_NOTE="..."
+lp-abstract-reference:
+	@test -s "$(REFERENCE_PARTITION_LEF)" && test -s "$(REFERENCE_TOP_LEF)" && test -n "$(REFERENCE_NOTE)"
+	mkdir -p $(ABSTRACT_REFERENCE)
+	for entry in corr_sw:$(REFERENCE_PARTITION_LEF) velour_corr:$(REFERENCE_TOP_LEF); do \
+	  IFS=: read -r level lef <<< "$$entry"; \
+	  { echo "# Generated by make lp-abstract-reference: outline, pins and supply taps of $$level's abstract"; \
+	    echo "# $(REFERENCE_NOTE)"; \
+	    $(call lef_shapes,$$lef); } > $(ABSTRACT_REFERENCE)/$$level.shapes; \
+	done
+
+.PHONY: lp-abstract-check lp-abstract-check-selftest lp-abstract-reference
 
 # ----------------------------------------------------------------------------
 # Pictures

@@ -137,3 +137,7 @@ check-spares-selftest-corr_sw: check-spares-selftest-metal-corr_sw
 check-spares-selftest: check-spares-selftest-corr_sw check-spares-selftest-velour_corr
 
 .PHONY: check-spares check-spares-selftest
+
+# Release 2.0's partition, whose spares were placed with the rest of its
+# layout, so its start is its own final layout
+$(eval $(call spares_selftest_rules,corr_sw,lp-corr_sw,corr_sw_lp,$(LP_DIR)/corr_sw/final/corr_sw.odb,,$(LP_DIR)/corr_sw/final/corr_sw.def))
