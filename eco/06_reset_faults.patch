@@ -6,7 +6,7 @@
 diff -ruN a/rtl/common/rst_retime.sv b/rtl/common/rst_retime.sv
 --- a/rtl/common/rst_retime.sv
 +++ b/rtl/common/rst_retime.sv
-@@ -0,0 +1,31 @@
+@@ -0,0 +1,37 @@
 +// ============================================================================
 +// rst_retime.sv
 +// Reset asserted and released on clock edges
@@ -17,16 +17,22 @@ diff -ruN a/rtl/common/rst_retime.sv b/rtl/common/rst_retime.sv
 +) (
 +  input  logic clk,
 +  input  logic rst_in_n,
++  input  logic clear_n,
 +  input  logic test_mode,
 +  output logic rst_out_n
 +);
 +
 +  logic [STAGES-1:0] stages;
 +
-+  // No reset of their own: the stages are meant to see the assertion of
-+  // rst_in_n, which arrives asynchronously, on a clock edge
-+  always_ff @(posedge clk) begin
-+    stages <= {stages[STAGES-2:0], rst_in_n};
++  // The stages see the assertion of rst_in_n, which arrives asynchronously,
++  // on a clock edge. clear_n asserts the output at once, for a reset that
++  // leaves no register in the domain holding its value
++  always_ff @(posedge clk or negedge clear_n) begin
++    if (!clear_n) begin
++      stages <= '0;
++    end else begin
++      stages <= {stages[STAGES-2:0], rst_in_n};
++    end
 +  end
 +
 +  // In test mode the reset passes straight through, as in rst_sync
@@ -463,7 +469,7 @@ diff -ruN a/rtl/top/velour_corr.sv b/rtl/top/velour_corr.sv
    logic [CHANNELS-1:0][31:0]  ch_cfg;
    logic [CHANNELS-1:0][31:0]  code_rate;
    logic [CHANNELS-1:0][31:0]  code_phase;
-@@ -268,10 +270,25 @@
+@@ -268,10 +270,27 @@
      .rst_out_n (aon_rst_n)
    );
  
@@ -471,12 +477,14 @@ diff -ruN a/rtl/top/velour_corr.sv b/rtl/top/velour_corr.sv
 +  // cycles after its synchronizer, so that no register there is loaded from
 +  // logic that presetn changes between edges. The arm requests alone take
 +  // presetn at once: the staging registers that they hold are reset at least
-+  // two pclk cycles later, after the steering has seen the request fall
++  // two pclk cycles later, after the steering has seen the request fall.
++  // With rst_n asserted too, as at power-on, presetn acts at once
 +  rst_retime #(
 +    .STAGES (3)
 +  ) u_pclk_retime (
 +    .clk       (pclk_b),
 +    .rst_in_n  (pclk_rst_n),
++    .clear_n   (pclk_rst_n | aon_rst_n),
 +    .test_mode (test_mode_b),
 +    .rst_out_n (pclk_regs_rst_n)
 +  );
@@ -491,7 +499,7 @@ diff -ruN a/rtl/top/velour_corr.sv b/rtl/top/velour_corr.sv
  
    // Partition resets; corr_sw synchronizes them inside
    assign sw_rst_n        = rst_n_b & partition_release;
-@@ -381,9 +398,10 @@
+@@ -381,9 +400,10 @@
  
    apb_regfile u_regfile (
      .pclk          (pclk_b),
@@ -504,7 +512,7 @@ diff -ruN a/rtl/top/velour_corr.sv b/rtl/top/velour_corr.sv
      .test_enable   (gate_test),
      .paddr         (paddr_b),
      .psel          (psel_b),
-@@ -408,7 +426,7 @@
+@@ -408,7 +428,7 @@
      .stage_doppler (stage_doppler),
      .epoch_req     (epoch_req),
      .epoch_ack     (epoch_ack),
@@ -513,7 +521,7 @@ diff -ruN a/rtl/top/velour_corr.sv b/rtl/top/velour_corr.sv
      .ch_cfg        (ch_cfg),
      .code_rate     (code_rate),
      .code_phase    (code_phase),
-@@ -452,7 +470,7 @@
+@@ -452,7 +472,7 @@
  
    cs_bridge u_cs_bridge (
      .pclk        (pclk_b),
@@ -522,7 +530,7 @@ diff -ruN a/rtl/top/velour_corr.sv b/rtl/top/velour_corr.sv
      .aon_rst_n   (aon_rst_n),
      .start       (cs_start),
      .cancel      (cs_cancel),
-@@ -474,7 +492,7 @@
+@@ -474,7 +494,7 @@
  
    status_snapshot u_status_snapshot (
      .pclk        (pclk_b),
@@ -531,7 +539,7 @@ diff -ruN a/rtl/top/velour_corr.sv b/rtl/top/velour_corr.sv
      .aon_rst_n   (aon_rst_n),
      .start       (snap_start),
      .cancel      (snap_cancel),
-@@ -497,13 +515,15 @@
+@@ -497,13 +517,15 @@
    // clk: timebase, steering, run control, config port
    // ==========================================================================
  
@@ -549,7 +557,7 @@ diff -ruN a/rtl/top/velour_corr.sv b/rtl/top/velour_corr.sv
      .commit_ack   (epoch_ack),
      .strobe       (strobe),
      .early_strobe (early_strobe)
-@@ -512,7 +532,6 @@
+@@ -512,7 +534,6 @@
    steering u_steering (
      .clk            (clk_b),
      .rst_n          (clk_rst_n),
@@ -557,7 +565,7 @@ diff -ruN a/rtl/top/velour_corr.sv b/rtl/top/velour_corr.sv
      .test_enable    (gate_test),
      .strobe         (strobe),
      .arm_req        (arm_req),
-@@ -555,6 +574,13 @@
+@@ -555,6 +576,13 @@
      .rdata          (cfg_rdata)
    );
  
