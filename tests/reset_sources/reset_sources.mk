@@ -1,0 +1,28 @@
+# ============================================================================
+# reset_sources.mk
+# Reset synchronizers of the top's registers
+# ============================================================================
+
+# The reset pin of every register that the rules name is traced back to its
+# reset synchronizers in the final netlist of the top
+RESET_SOURCES_RULES  := tests/reset_sources/velour_corr.rules
+RESET_SOURCES_SCRIPT := scripts/reset_sources.py
+RESET_SOURCES_DIR     = $(BUILD)/checks/reset_sources
+
+reset-sources: $(velour_corr_DIR)/final/velour_corr.v $(RESET_SOURCES_RULES) $(RESET_SOURCES_SCRIPT)
+	mkdir -p $(RESET_SOURCES_DIR)
+	python3 $(RESET_SOURCES_SCRIPT) --netlist $< --rules $(RESET_SOURCES_RULES) | tee $(RESET_SOURCES_DIR)/reset_sources.log
+
+# Failing case: the timebase's acknowledge reset by presetn's clk reset again
+reset-sources-selftest: $(velour_corr_DIR)/final/velour_corr.v $(RESET_SOURCES_RULES) $(RESET_SOURCES_SCRIPT) \
+                        tests/cases/reset_sources_bad/rewire.py
+	mkdir -p $(RESET_SOURCES_DIR)/selftest
+	python3 tests/cases/reset_sources_bad/rewire.py $< $(RESET_SOURCES_DIR)/selftest/velour_corr.v
+	if python3 $(RESET_SOURCES_SCRIPT) --netlist $(RESET_SOURCES_DIR)/selftest/velour_corr.v --rules $(RESET_SOURCES_RULES) \
+	     > $(RESET_SOURCES_DIR)/selftest/reset_sources.log; then \
+	  echo "reset source check passed the timebase on presetn"; exit 1; \
+	fi
+	grep -q '^FAIL u_epoch_timebase\.\*: 1 of .* u_epoch_timebase\.commit_ack.*(u_clk_apb_rst)' $(RESET_SOURCES_DIR)/selftest/reset_sources.log
+	@echo "reset source check failed the timebase on presetn, as it must"
+
+.PHONY: reset-sources reset-sources-selftest
