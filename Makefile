@@ -276,6 +276,7 @@ include scripts/power_breakdown.mk
 -include scripts/probes.mk
 include scripts/gating.mk
 include tests/status_reset/status_reset.mk
+include tests/sample_zero/sample_zero.mk
 include tests/mutants/mutants.mk
 include tests/mutants/ports.mk
 
