@@ -13,32 +13,15 @@
      int              zero_offset;
      velour_model     model;
      velour_power     powers [$];
-@@ -181,13 +182,12 @@
-     int              errors;
-     int              last_sum_epoch;
-     int              estimated_ends;
--    int              first_offset;
--    int              last_offset;
-     velour_packet    last_packet;
- 
--    function new(string session_name, int start_window_first, int start_window_last);
-+    function new(string session_name);
+@@ -188,6 +189,7 @@
+     function new(string session_name, int start_window_first, int start_window_last);
        name            = session_name;
        sample_zero     = -1;
 +      zero_edge       = -1;
        running         = 1'b0;
        started         = 1'b0;
        lossy           = 1'b0;
-@@ -197,8 +197,6 @@
-       errors          = 0;
-       last_sum_epoch  = -1;
-       estimated_ends  = 0;
--      first_offset    = start_window_first;
--      last_offset     = start_window_last;
-     endfunction
- 
-     // ------------------------------------------------------------------------
-@@ -298,6 +296,20 @@
+@@ -298,6 +300,20 @@
        return end_known(first + incoh - 1);
      endfunction
  
@@ -59,53 +42,18 @@
      function int compare(velour_packet packet, bit [31:0] expected [$], bit report);
        int mismatches;
        mismatches = 0;
-@@ -326,9 +338,6 @@
-     function void check_packet(velour_packet packet);
-       int          first;
-       bit [31:0]   expected [$];
--      int          best_offset;
--      int          best_mismatches;
--      int          matching;
- 
-       if (packet.words.size() != packet_limit()) begin
-         errors++;
-@@ -350,42 +359,43 @@
+@@ -350,7 +366,43 @@
        end
        last_sum_epoch = first;
  
 -      // Sample 0 is searched on the first packet and held afterwards
-+      // The first packet must match sample 0 on its own edge. The two edges on
++      // A bench that counts the sample_clk edges after the enable gives sample
++      // 0 its edge, and the first packet must match it there. The two edges on
 +      // either side are tried only to tell where the packet puts it, and the
 +      // later packets are checked from there
-       if (sample_zero < 0) begin
--        best_offset     = first_offset;
--        best_mismatches = 1 << 30;
--        matching         = 0;
--        for (int offset = first_offset; offset <= last_offset; offset++) begin
--          int          zero;
--          int          mismatches;
--          velour_model trial;
--          velour_power trial_powers [$];
--          zero  = epochs[0].strobe_edge + offset;
--          trial = fresh_model();
--          if (!extend(trial, zero, first + incoh - 1, trial_powers)) begin
--            continue;
--          end
--          expected_packet(first, trial_powers, expected);
--          mismatches = compare(packet, expected, 1'b0);
--          if (mismatches < best_mismatches) begin
--            best_mismatches = mismatches;
--            best_offset     = offset;
--          end
--          if (mismatches == 0) begin
--            matching++;
++      if (sample_zero < 0 && zero_edge >= 0) begin
 +        int    moved;
 +        string found;
-+        if (zero_edge < 0) begin
-+          errors++;
-+          fail($sformatf("%s: packet ending at %0t came before sample 0 was taken", name, packet.last_ns));
-+          return;
-+        end
 +        moved = 0;
 +        if (mismatches_at(packet, first, zero_edge) != 0) begin
 +          for (int distance = 1; distance <= 2 && moved == 0; distance++) begin
@@ -114,7 +62,7 @@
 +            end else if (mismatches_at(packet, first, zero_edge + distance) == 0) begin
 +              moved = distance;
 +            end
-           end
++          end
 +          case (moved)
 +            -2:      found = "2 edges earlier";
 +            -1:      found = "1 edge earlier";
@@ -125,25 +73,20 @@
 +          errors++;
 +          fail($sformatf("%s: sample 0 not taken on the second sample_clk edge after the enable; the first packet puts it %s",
 +                 name, found));
-         end
--        sample_zero = epochs[0].strobe_edge + best_offset;
--        zero_offset = best_offset;
++        end
 +        sample_zero = zero_edge + moved;
 +        zero_offset = sample_zero - epochs[0].strobe_edge;
-         model       = fresh_model();
-         powers.delete();
--        $display("%s: sample 0 at sample_clk edge %0d, %0d edges after the start strobe (%0d candidates match)",
--                 name, sample_zero, best_offset, matching);
--        if (best_mismatches != 0) begin
--          errors++;
--          fail($sformatf("%s: no sample 0 offset in %0d..%0d reproduces the first packet (best %0d has %0d mismatching words)",
--                 name, first_offset, last_offset, best_offset, best_mismatches));
--        end
++        model       = fresh_model();
++        powers.delete();
 +        $display("%s: sample 0 at sample_clk edge %0d, %0d edges after the start strobe", name, sample_zero,
 +                 zero_offset);
-       end
- 
-       if (!extend(model, sample_zero, first + incoh - 1, powers)) begin
++      end
++
++      // Otherwise sample 0 is searched in the start window on the first packet
++      // and held afterwards
+       if (sample_zero < 0) begin
+         best_offset     = first_offset;
+         best_mismatches = 1 << 30;
 --- a/tb/velour_corr_tb.sv
 +++ b/tb/velour_corr_tb.sv
 @@ -276,12 +276,28 @@
@@ -190,7 +133,7 @@
    // Session of a start that the next strobe makes
    function automatic void open_session(string name);
 -    session = new(name, 0, 3);
-+    session = new(name);
++    session = new(name, 1, 1);
      session.channel_config = shadow_config;
      session.code_store     = shadow_code;
      session.incoh          = shadow_incoh;
