@@ -122,17 +122,22 @@ joined-spice: $(HANDOFF_WORK)/corr_sw_pg.spice
 # Constraints and power intent
 # ----------------------------------------------------------------------------
 
-# Port budgets of each mode, moved from the mean clock arrival at the block's
-# registers to the clock edge at its port, one file a corner. The arrivals
-# come from flat timing of both routed levels, as the timing models do
+# Port budgets of each mode, moved from the clock arrival at the register
+# that the block's budgets count from to the clock edge at its port, one file
+# and one session a corner, as sign-off names that register corner by corner.
+# The arrivals come from flat timing of both routed levels, as the timing
+# models do
 handoff_corner_inputs = LIB_FILES_$(1)="$(CELL_LIB_$(1)) $(SRAM_LIB_$(1))" SPEF_FILES_$(1)="$(call handoff_spefs,$(1))"
 
-$(foreach c,$(CORNERS),$(VIEWS_DIR)/sdc/velour_corr_%_$(c).sdc): constraints/velour_corr_%.sdc $(SDC_ALL_velour_corr) \
+define handoff_sdc_rule
+$(VIEWS_DIR)/sdc/velour_corr_%_$(1).sdc: constraints/velour_corr_%.sdc $(SDC_ALL_velour_corr) \
     scripts/handoff_sdc.tcl $(HANDOFF_TOP)/velour_corr.odb $(HANDOFF_SW)/corr_sw.odb
 	@mkdir -p $(VIEWS_DIR)/sdc $(HANDOFF_WORK)/logs
-	TOP=velour_corr HANDOFF_MODE=$* HANDOFF_SDC_IN=$< HANDOFF_SDC_DIR=$(VIEWS_DIR)/sdc NETLISTS="$(HANDOFF_NETLISTS)" \
-	  CORNERS="$(CORNERS)" $(foreach c,$(CORNERS),$(call handoff_corner_inputs,$(c))) \
-	  $(PNR) scripts/handoff_sdc.tcl 2>&1 | tee $(HANDOFF_WORK)/logs/sdc_$*.log
+	TOP=velour_corr HANDOFF_MODE=$$* HANDOFF_SDC_IN=$$< HANDOFF_SDC_DIR=$(VIEWS_DIR)/sdc NETLISTS="$$(HANDOFF_NETLISTS)" \
+	  CORNERS="$(1)" $$(call handoff_corner_inputs,$(1)) \
+	  $$(PNR) scripts/handoff_sdc.tcl 2>&1 | tee $(HANDOFF_WORK)/logs/sdc_$$*_$(1).log
+endef
+$(foreach c,$(CORNERS),$(eval $(call handoff_sdc_rule,$(c))))
 
 $(VIEWS_DIR)/upf/%.upf: upf/%.upf
 	@mkdir -p $(@D)

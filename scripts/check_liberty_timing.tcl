@@ -24,6 +24,19 @@ proc stop {text} {
   exit 1
 }
 
+proc read_parasitics {} {
+  foreach {path spef} $::env(SPEF_FILES) {
+    if {![file readable $spef]} {
+      stop "SPEF $spef cannot be read"
+    }
+    if {$path eq "."} {
+      read_spef $spef
+    } else {
+      read_spef -path $path $spef
+    }
+  }
+}
+
 proc read_lines {name} {
   if {![file readable $name]} {
     stop "$name cannot be read"
@@ -324,8 +337,18 @@ foreach {mode sdc} $modes {
   } else {
     link_design $wrapper
   }
+  # The budgets' reference register is chosen from the clock arrivals when
+  # the constraints are read, so the parasitics come first. They are read
+  # again after the constraints, whose port loads a session times wrongly
+  # until then
+  if {$step in {flat sdc}} {
+    read_parasitics
+  }
   set ::clock_tree_built 1
   read_sdc $sdc
+  if {$step in {flat sdc}} {
+    read_parasitics
+  }
 
   # The hand-off leaves on-chip variation to the chip's own derates. The
   # block's are applied here, so that the two flat timings differ in their
@@ -337,18 +360,6 @@ foreach {mode sdc} $modes {
     }
     foreach line $derates {
       eval $line
-    }
-  }
-  if {$step in {flat sdc}} {
-    foreach {path spef} $::env(SPEF_FILES) {
-      if {![file readable $spef]} {
-        stop "SPEF $spef cannot be read"
-      }
-      if {$path eq "."} {
-        read_spef $spef
-      } else {
-        read_spef -path $path $spef
-      }
     }
   }
   if {[dict size $::budgets] == 0} {

@@ -319,15 +319,20 @@ foreach {mode sdc} $modes {
     stop "$partition holds no cells after linking"
   }
 
-  # The constraints come before the wires, so that their loads are timed
-  # with the SPEF
+  # The wires are read before the constraints, whose port budgets choose
+  # their reference register from the clock arrivals, and again after them,
+  # so that their loads are timed with the SPEF
   set ::clock_tree_built $routed
-  read_sdc $sdc
-  foreach {path spef} $spef_files {
-    if {$path eq "."} {
-      read_spef $spef
-    } else {
-      read_spef -path $path $spef
+  for {set pass 0} {$pass < 2} {incr pass} {
+    if {$pass == 1} {
+      read_sdc $sdc
+    }
+    foreach {path spef} $spef_files {
+      if {$path eq "."} {
+        read_spef $spef
+      } else {
+        read_spef -path $path $spef
+      }
     }
   }
 

@@ -18,8 +18,8 @@ proc stop {text} {
 # Both routed levels at every corner
 # ----------------------------------------------------------------------------
 
-# Flat timing, as for the timing models, so that the mean arrivals below
-# count every register of the block, the partition's included
+# Flat timing, as for the timing models, so that the arrivals below count
+# every register of the block, the partition's included
 define_corners {*}$corners
 foreach corner $corners {
   foreach lib $::env(LIB_FILES_$corner) {
@@ -203,15 +203,35 @@ if {[dict size $handoff::delays] == 0} {
 # Insertion delays
 # ----------------------------------------------------------------------------
 
-# Mean arrival of each clock at the block's registers, macros aside, at each
-# corner, rounded to the picosecond. A clock that reaches no register keeps
-# its budgets at the port
-set insertion [dict create]
+# Arrival of each clock at the register that the block's budgets count from,
+# at each corner, rounded to the picosecond. Sign-off's at_mean_arrival names
+# the register nearest the mean arrival at the block's registers, macros
+# aside, and the block's own timing counts from it, so the hand-off counts
+# from the same register. Where the registers' arrivals cluster, it can lie
+# tens of picoseconds from the mean. Sign-off loads one corner at a time,
+# and so must this script, for the same register to be named. A clock that
+# reaches no register keeps its budgets at the port
+if {[llength $corners] != 1} {
+  stop "one corner a session, as sign-off names the register corner by corner"
+}
+set insertion      [dict create]
+set reference_pins [dict create]
 foreach clock $handoff::clocks {
   set name [lindex $clock 0]
+  set arrivals [::clock_arrival::sinks $name]
+  set named [dict create {*}[at_mean_arrival $name]]
   foreach corner $corners {
-    set mean [mean_clock_arrival $name $corner]
-    dict set insertion $name $corner [expr {round($mean * 1000.0) / 1000.0}]
+    if {![dict exists $named -reference_pin]} {
+      dict set insertion $name $corner 0.0
+      continue
+    }
+    set pin [dict get $named -reference_pin]
+    if {![dict exists $arrivals $corner $pin]} {
+      stop "no arrival of $name at [get_full_name $pin] at the $corner corner"
+    }
+    set arrival [dict get $arrivals $corner $pin]
+    dict set insertion $name $corner [expr {round($arrival * 1000.0) / 1000.0}]
+    dict set reference_pins $name [get_full_name $pin]
   }
 }
 
@@ -345,12 +365,13 @@ foreach corner $corners {
   lappend lines "# Written by scripts/handoff_sdc.tcl from $source_sdc and both routed levels"
 
   set shifted [lmap name $shifted_clocks {format "%s %.3f ns" $name [dict get $insertion $name $corner]}]
+  set named [lmap name $shifted_clocks {format "%s %s" $name [dict get $reference_pins $name]}]
   set reference "Every delay counts from the clock edge at the block's own clock port, with\
-    the clocks propagated through the block. The block's budgets count from the mean\
-    clock arrival at its registers, so the insertion delay at the $corner_title is\
-    added to each input delay and taken from each output delay, for -max and -min\
-    alike ([join $shifted {, }]). The values hold at the $corner_title only, and\
-    every other corner has a file of its own."
+    the clocks propagated through the block. The block's budgets count from the clock\
+    arrival at the register nearest the mean arrival at its registers ([join $named {, }]),\
+    so the insertion delay at the $corner_title is added to each input delay and taken\
+    from each output delay, for -max and -min alike ([join $shifted {, }]). The values\
+    hold at the $corner_title only, and every other corner has a file of its own."
   if {[llength $unshifted] > 0} {
     append reference " The delays on [join $unshifted { and }] stand as the block set them,\
       because [expr {[llength $unshifted] > 1 ? {these clocks reach} : {it reaches}}] no register."
