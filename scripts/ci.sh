@@ -88,17 +88,19 @@ step gated-capture make gated-capture THREADS=4
 step gated-capture-selftest make gated-capture-selftest THREADS=4
 step stale-enable make stale-enable THREADS=4
 
-# Release 2.0: the clock-gated sources, their testbench and coverage, each
-# gate's clock edges against the specification's table, the status counters
-# after each reset, and the failing cases of both checks
+# Release 2.1: the clock-gated sources with the mends, their testbench and
+# coverage, each gate's clock edges against the specification's table, the
+# status counters after each reset, the failing cases of both checks, and the
+# bench on copies with sample 0 moved one edge
 step lp-sources make lp-sources
 step function-velour_corr_lp signoff_step signoff/velour_corr_lp.toml lock,design,bench,coverage build/ci/function-velour_corr_lp
 step gating-check make gating-check
 step gating-check-selftest make gating-check-selftest
 step status-reset-check make status-reset-check
 step status-reset-check-selftest make status-reset-check-selftest
+step sample-zero-selftest make sample-zero-selftest
 
-# Release 3.0: the 64-lag sources, each gate's clock edges against the
+# Release 3.1: the 64-lag sources, each gate's clock edges against the
 # specification's table at 64 lags, and the check's own failing case
 step l64-sources make l64-sources
 
@@ -114,7 +116,7 @@ step l64-gating-check make l64-gating-check
 step l64-gating-check-selftest make l64-gating-check-selftest
 step l64-status-reset-check make l64-status-reset-check
 
-# Release 3.0's partition through placement on its own outline, with the
+# Release 3.1's partition through placement on its own outline, with the
 # placement checks and the floorplan check
 step l64-flow-corr_sw make l64-run TARGET="check-place-corr_sw check-floorplan-corr_sw" THREADS=4
 
