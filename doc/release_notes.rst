@@ -8,7 +8,10 @@ sign-off command (``signoff run ... --release``) on both levels. A release
 is signed off only where every configuration ends SIGNOFF PASS. Each later
 release ships as patches in ``eco/`` over the sources of the release before
 it, so the RTL, testbench, model and patches of every earlier release stay
-as they are, and ``make signoff`` rebuilds releases 1.0 to 3.0 exactly. The
+as they are. ``make signoff`` rebuilds and signs off the current products,
+releases 2.1 and 3.1. Releases 1.0 to 2.0 and 3.0, with the ECO scripts of
+releases 1.1 and 1.2, stay in the tree outside the build and CI, and ``make
+signoff`` at commit 77e8734 rebuilds and signs them off (run r16). The
 recorded figures of the releases are kept in ``runs/signoff.csv``.
 
 The releases are listed below.
@@ -21,6 +24,8 @@ Release  LAGS  Change                                        Commit       Run   
 1.2      48    Metal-only fix of the start from spare cells  a8a3c14      r13       ``build/eco2/``
 2.0      48    Clock gating, both levels implemented anew    5c89164      r14, r15  ``build/lp/``
 3.0      64    64-lag derivative of release 2.0              77e8734      r16       ``build/l64/``
+2.1      48    Reset, power-down and register mends          see r17      r17       ``build/lp/``
+3.1      64    The same mends at 64 lags                     see r17      r17       ``build/l64/``
 =======  ====  ============================================  ===========  ========  ===============
 
 1 Release 1.0
@@ -449,3 +454,58 @@ l64-run TARGET=...`` runs any stage or check of the flow on release 3.0, and
 
 Release 3.0 is a current product, and its open items are kept in the open
 list of the README.
+
+6 Releases 2.1 and 3.1
+======================
+
+6.1 Changes
+-----------
+
+Releases 2.1 and 3.1 are releases 2.0 and 3.0 with five faults of the RTL
+mended, both levels implemented anew from the patched sources. Their
+function, clocks, modes, port budgets, outlines, pins and taps are those of
+releases 2.0 and 3.0. The changes are the following:
+
+* ``eco/06_reset_faults.patch`` mends the RTL. The sequencer takes
+  ``pwr_sw_ack`` as low only from the third pclk cycle after
+  ``pwr_sw_req`` falls (Velour-CORR Specification, section 8.4). A CS_DATA or
+  snapshot read cut by ``rst_n`` returns 0 with PSLVERR. STATUS.running
+  reads RUN set or not yet idle from the RUN write on. The config port's
+  answer check sits in the top, where the clamps are seen. No register that
+  keeps its value through one reset is loaded, in the cycle in which the
+  other reset is asserted, from logic that the other reset changes between
+  edges (specification, sections 7.2 and 7.3).
+* ``eco/07_fault_tests.patch`` adds a test of each of the first four faults
+  to the testbench's power, resets, apb and stops runs. Each fails on the
+  sources of releases 2.0 and 3.0 and passes on releases 2.1 and 3.1.
+* ``eco/08_sample_zero.patch`` holds sample 0 to the second rising edge of
+  ``sample_clk`` after the enable rises (specification, section 6.1), and
+  ``make sample-zero-selftest`` sees the bench fail on copies with sample 0
+  one edge late and one edge early.
+* ``make reset-sources`` traces the reset pin of the top's registers to
+  their reset synchronizers in the final netlist and holds them to the
+  structure of section 7.2. It fails on release 2.0's top.
+* The hand-off constraints count from the register that the block's budgets
+  name, and flat timing reads the wires before the constraints.
+
+6.2 Sign-off
+------------
+
+The sign-off of both releases is recorded in run r17.
+
+6.3 Build
+---------
+
+``make signoff`` builds both releases (``make lp-final`` and ``make
+l64-final``), writes their source points, runs their own checks, views and
+settlements of surviving mutants (``make lp-checks`` and ``make
+l64-checks``), the sign-off command on the four configurations, their
+dump-window runs, both power breakdowns and the abstract comparison (``make
+lp-abstract-check``), which holds release 2.1's abstracts to the released
+shapes in ``flow/abstracts``.
+
+6.4 Open items
+--------------
+
+Releases 2.1 and 3.1 are the current products, and their open items are
+kept in the open list of the README.
