@@ -1487,7 +1487,12 @@ runs of release 1.2. On releases 1.0 and 1.1 it stays a known miss outside
 sign-off, and ``make stale-enable`` fails once that miss is gone from
 either. An
 assertion in the sequencer checks the 7-cycle bound of section 4.2 in
-every run. Every run starts with the resets released and test_mode high, and
+every run. Patch 07 adds a case of each fault that releases 2.1 and 3.1
+mend to the power, resets, apb and stops runs: a power-up withdrawn as the
+regulator answers, reads cut by ``rst_n``, STATUS.running after the RUN
+write, and presetn in an epoch's first round, where the top's assertion on
+the config port's answers must hold. Patch 08 holds sample 0 to its edge
+(section 6.1). Every run starts with the resets released and test_mode high, and
 asserts the resets at 1 ns, before the first clock edge, so that every
 internal reset falls through its synchronizer's bypass. test_mode falls at
 2 ns. Two-state simulation, which starts registers at 0 or at random, then
@@ -1542,8 +1547,10 @@ Clock gating                       Each gate's share of clock edges in both
                                    power windows of the workload run against
                                    the table of section 14.4 (release 2.0)
 Abstract                           Outline, pins and supply taps of both
-                                   abstracts against release 1.2's (release
-                                   2.0)
+                                   abstracts against the released ones
+                                   (release 2.0 against release 1.2's,
+                                   release 2.1 against the committed shapes
+                                   of release 2.0's)
 Power breakdown                    Sign-off's power by group and unit in both
                                    windows, its totals held to the report
                                    (release 2.0)
@@ -1555,6 +1562,13 @@ Status counters after reset        The status registers over APB after each
                                    functional and test mode, against the
                                    Velour-CORR Interface (releases 2.0 and
                                    3.0)
+Reset sources                      The reset synchronizers behind each named
+                                   register of the top's final netlist,
+                                   against the structure of section 7.2
+                                   (releases 2.1 and 3.1)
+Sample 0 on its edge               The stream run on copies of the sources
+                                   with sample 0 one sample_clk edge late and
+                                   one early must fail (releases 2.1 and 3.1)
 =================================  ==========================================
 
 13.3 Sign-off
