@@ -155,3 +155,24 @@ gated-capture-selftest: rtl/velour_pkg.sv rtl/common/clock_gate.sv rtl/corr_sw/b
 	@echo "gated capture check failed release 1.0's stamp capture, as it must"
 
 .PHONY: gated-capture gated-capture-selftest
+
+# Mutant 99 of release 2.1's draw: the register file's retimed presetn not
+# cleared at once at power-on. The bench runs in two states and misses it,
+# so the four-state check must fail on APB outputs unknown at power-on
+RESET_MUTANT       := $(CHECKS_DIR)/mutants/reset_retime_clear
+RESET_MUTANT_PATCH := tests/mutants/lp_retime_clear_stuck.patch
+
+reset-xcheck-mutant: $(LP_SRC)/patched.md5 $(RESET_BENCH) $(RESET_MUTANT_PATCH)
+	rm -rf $(RESET_MUTANT)
+	mkdir -p $(RESET_MUTANT)
+	cp $(LP_SRC)/rtl/top/velour_corr.sv $(RESET_MUTANT)/velour_corr.sv
+	patch --no-backup-if-mismatch $(RESET_MUTANT)/velour_corr.sv < $(RESET_MUTANT_PATCH)
+	if $(call reset_run,$(RESET_MUTANT),$(filter-out $(LP_SRC)/rtl/top/velour_corr.sv,$(LP_RTL_velour_corr)) $(RESET_MUTANT)/velour_corr.sv); then \
+	  grep -E '^(PASS|FAIL)' $(RESET_MUTANT)/reset.log || true; echo "reset check passed the mutant"; exit 1; \
+	fi
+	grep -E '^(PASS|FAIL|UNKNOWN)' $(RESET_MUTANT)/reset.log
+	grep -q '^FAIL power-on: .* unknown' $(RESET_MUTANT)/reset.log
+	grep -q '^UNKNOWN s_apb_pready' $(RESET_MUTANT)/reset.log
+	@echo "reset check failed the retimed presetn without its clear, as it must"
+
+.PHONY: reset-xcheck-mutant
