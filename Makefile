@@ -276,6 +276,7 @@ include scripts/power_breakdown.mk
 -include scripts/probes.mk
 include scripts/gating.mk
 include tests/status_reset/status_reset.mk
+include tests/power_wait/power_wait.mk
 include tests/reset_sources/reset_sources.mk
 include tests/sample_zero/sample_zero.mk
 include tests/mutants/mutants.mk
