@@ -328,7 +328,7 @@ metal-checks: $(METAL_CHECKS)
 # ones once its hand-off views are written
 lp-checks:
 	$(MAKE) -k lp-own-checks gating-check gating-check-selftest lp-abstract-check-selftest check-spares-selftest-lp-corr_sw \
-	  gating-check-mutants gating-check-mutants-selftest status-reset-check status-reset-check-mutants reset-xcheck-mutant \
+	  gating-check-mutants gating-check-mutants-selftest status-reset-check status-reset-check-mutants reset-xcheck-mutant power-wait-check power-wait-check-mutant \
 	  lp-mutant-ports lp-mutant-ports-selftest \
 	  prove-mutant-lp_start_epoch_hold-functional prove-mutant-lp_cs_rdata_tag-functional \
 	  prove-mutant-lp_isolation_cfg_req_no_reset-functionalhold

@@ -109,7 +109,7 @@ l64-gating-check-selftest: l64-sources
 
 # Every own check of release 3.0
 l64-checks:
-	$(MAKE) -k l64-own-checks l64-gating-check l64-gating-check-selftest l64-status-reset-check l64-mutants
+	$(MAKE) -k l64-own-checks l64-gating-check l64-gating-check-selftest l64-status-reset-check l64-mutants l64-power-wait-check
 
 .PHONY: l64-checks
 

@@ -100,6 +100,8 @@ step status-reset-check make status-reset-check
 step status-reset-check-selftest make status-reset-check-selftest
 step sample-zero-selftest make sample-zero-selftest
 step reset-xcheck-mutant make reset-xcheck-mutant THREADS=4
+step power-wait-check make power-wait-check
+step power-wait-check-mutant make power-wait-check-mutant
 
 # Release 3.1: the 64-lag sources, each gate's clock edges against the
 # specification's table at 64 lags, and the check's own failing case
