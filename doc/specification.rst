@@ -1064,7 +1064,8 @@ A write of POWER.ON = 0 while the sequencer is on starts the power-down:
    fall, once an acknowledge that rose while the request was high has passed
    the two-flop synchronizer.
 
-The sequencer is then off. A POWER.ON write of 1 during a power-down is held in
+The sequencer is then off. A POWER.ON = 1 held during the power-down raises
+``pwr_sw_req`` again within five pclk cycles of ``pwr_sw_ack`` falling. A POWER.ON write of 1 during a power-down is held in
 the register and acted on once the sequencer is off.
 
 8.5 presetn, rst_n and a stale acknowledge
