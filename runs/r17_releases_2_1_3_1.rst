@@ -1,0 +1,194 @@
+=====================================================
+r17 Releases 2.1 and 3.1: reset and power-down mends
+=====================================================
+
+Releases 2.1 and 3.1 are releases 2.0 (LAGS = 48) and 3.0 (LAGS = 64) with
+five faults of the RTL mended. Both products take the same three patches on
+top of their series: ``eco/06_reset_faults.patch`` (RTL),
+``eco/07_fault_tests.patch`` (a test of each of faults 1 to 4) and
+``eco/08_sample_zero.patch`` (the sample 0 window). The mends change only
+the top's RTL and the partition's assertions, so both levels were taken
+through the project's flow again (``make lp-final``, ``make l64-final``):
+the partitions' netlists came out identical to those of releases 2.0 and 3.0
+and every later stage of the partitions was kept, and both tops were placed
+and routed anew.
+
+The figures below come from the whole sign-off runs of the four
+configurations with ``--record`` in the working build, the dump-window runs,
+and the project's own checks on the same final layouts (``make lp-checks``,
+``make l64-checks``). Section 8 gives the run from a clean checkout.
+
+1 Faults and mends
+==================
+
+Each of the first four faults has a test in the testbench, which fails on
+the sources of releases 2.0 and 3.0 and passes on those of releases 2.1 and
+3.1 at both lag counts. The tests were written from the documents and the
+faults' descriptions, apart from the mends.
+
+=====  ==========================  ===============================  ===============================  ==================================
+Fault  Seen                        Cause                            Mend                             Test (run), failing on 2.0 with
+=====  ==========================  ===============================  ===============================  ==================================
+1      Power-up on the answer to   S_DOWN_ACK left on ``!req &&     S_DOWN_ACK leaves only after     ``withdrawn_power_up`` (power),
+       a withdrawn request         !ack_sync`` in the first cycle   ``pwr_sw_req`` has been low      swept 5 to 75 ns: "pwr_sw_req rose
+                                   of ``req`` low, while            three pclk cycles, on every      while pwr_sw_ack was still high",
+                                   ``ack_sync`` lags the port by    path into it, resets included    and the RTL's assertion
+                                   two cycles                                                        "Never on the regulator's stale
+                                                                                                     answer"
+2      A read cut by ``rst_n``     ``prdata`` loaded only on an     A cancelled wait loads 0         ``reads_cut_by_rst_n`` (resets):
+       returns the previous        answer or a finished wait                                         "CS_DATA read cut by rst_n:
+       read's data                                                                                   PSLVERR 1, PRDATA 0x00000001",
+                                                                                                     and the same for BATCHES
+3      STATUS.running 0 just       Bit 2 was ``~idle_sync``, which  Bit 2 is ``~static_ok``          ``running_from_run_write`` (apb):
+       after RUN = 1               falls only after the request                                      "STATUS 0x00000001 in read 0
+                                   has crossed and come back                                         after the RUN write", in 8 of 8
+                                                                                                     starts
+4      presetn in an epoch's       The partition's check of the     The check moves to the top,      ``presetn_in_first_round``
+       first round fires the       config answer cannot see the     where the clamps are seen, and   (stops): "corr_sequencer.sv:747:
+       config-port assertion       clamps, which presetn engages    counts only requests that        Assertion failed"
+                                   while the partition runs         passed them
+=====  ==========================  ===============================  ===============================  ==================================
+
+Fault 4 shows only through the RTL's assertions, which the testbench runs
+with; no effect at the block's ports was found. The test makes one trial (a
+presetn pulse 20 cycles after a strobe, held 70 pclk cycles) and then checks
+that the correlator powers up and runs again.
+
+2 Reset crossings (fault 5)
+===========================
+
+No simulation shows fault 5, so its mend is shown by the reset structure.
+Each path of the fault is listed below with the structure that replaces it.
+
+==================================  ==========================================  ==========================================
+Path                                Release 2.0                                 Releases 2.1 and 3.1
+==================================  ==========================================  ==========================================
+EPOCH_CYCLES write decision         ``epoch_pending``, cleared asynchronously   ``epoch_pending_seen``, a register that
+(register kept through ``rst_n``)   by ``rst_n`` (``epoch_in_force``,           follows ``epoch_pending`` a cycle late
+                                    ``epoch_req``)
+Static and INCOH_EPOCHS writes      ``static_ok`` (``ctrl_run``, ``run_req``,   ``static_ok_seen``, likewise
+                                    ``run_ack_sync``, ``idle_sync``)
+CS_ADDR step                        ``cs_done`` and the cancel, cleared by      The step taken a cycle later from
+                                    ``rst_n``                                   ``cs_step_seen``
+Timebase commit (``last_count``,    ``epoch_cycles`` and ``commit_req_sync``,   ``commit_cycles``, a copy made when the
+kept through presetn)               both cleared by presetn between clk edges   request rises and reset by ``rst_n``
+                                                                                alone; the timebase's handshake reset
+                                                                                by ``rst_n`` alone
+Length in force (kept through       Loaded from ``epoch_cycles`` on             Loaded from ``commit_cycles`` on the
+presetn)                            ``epoch_req`` and the acknowledge           acknowledge alone
+Steering commit (active registers,  Staging and ``arm_sync`` cleared by         The arm requests take presetn at once,
+kept through presetn)               presetn between clk edges                   the staging three pclk edges after its
+                                                                                synchronizer; the steering's handshake
+                                                                                reset by ``rst_n`` alone
+Register file and bridges           presetn between pclk edges                  presetn retimed by three flops
+                                                                                (``u_pclk_retime``), at once only with
+                                                                                ``rst_n`` asserted too
+==================================  ==========================================  ==========================================
+
+The staging is reset at least two pclk periods (40 ns) after the arm
+request falls, and the steering sees the request fall within three clk
+periods (26.1 ns), so the strobe can no longer copy the staging when it
+changes. This holds for pclk up to 75 MHz, against its 50 MHz.
+
+``make reset-sources`` traces the reset pin of every register of the top's
+final netlist that its rules name back to its reset synchronizers. It
+passes on both new tops and fails on release 2.0's::
+
+   PASS reset sources: 2008 registers under 14 rules                    (releases 2.1 and 3.1)
+   FAIL u_epoch_timebase.*: 3 of 69 registers not reset by u_clk_rst alone: u_epoch_timebase.commit_ack$_DFFE_PN0P_ (u_clk_apb_rst u_clk_rst), ...
+   FAIL u_steering.*: 24 of 376 registers not reset by u_clk_rst alone: ...
+   FAIL u_regfile.*: 1460 of 1460 registers not reset by u_pclk_retime alone: ...
+   FAIL reset sources: 1973 registers under 14 rules                    (release 2.0)
+
+``make reset-sources-selftest`` puts the timebase's acknowledge back on
+presetn's clk reset and must see the check fail. The crossing table of the
+specification, section 7.2, gives the assertion side of both resets, and the
+sign-off configurations of releases 2.1 and 3.1 list the copy of the epoch
+length (``u_regfile.commit_cycles``) and the resets' assertion.
+
+The first build with the retiming left ``s_apb_pready`` and ``s_apb_pslverr``
+unknown for three pclk edges at power-on, which the four-state reset check
+and the final-netlist power cycle caught (``FAIL power-on: 12222 samples,
+483 with VDD_SW off, 2 unknown``). The retiming flops are now cleared at
+once when ``rst_n`` is asserted too, where no register keeps its value.
+
+3 Testbench
+===========
+
+All nine runs pass at both lag counts with the RTL's assertions on, in the
+sign-off bench: 94 s for release 2.1's nine runs and 105 s for release 3.1's
+in their sign-off runs (95 s and 111 s in the tops' runs), against 40 s. The
+cases of patch 07 add 17.4 us of simulated time to the power run, 9.0 us to
+resets, 12.0 us to apb and 189 us to stops.
+
+Patch 08 counts the sample_clk edges after the enable's rise and requires
+the first packet to match the model with sample 0 on the second of them. All
+35 starts of each release land on that edge. ``make sample-zero-selftest``
+runs the stream run on two copies of release 2.1's sources, with a third
+flop and with a single flop on the enable, and both fail::
+
+   stream: sample 0 not taken on the second sample_clk edge after the enable; the first packet puts it 1 edge later
+   stream: sample 0 not taken on the second sample_clk edge after the enable; the first packet puts it 1 edge earlier
+
+The bench before patch 08 passed both copies. The final-netlist power-cycle
+bench builds its sessions through the same package and keeps the search over
+edges 0 to 3; only the main bench is held to the edge.
+
+4 Layout and timing
+===================
+
+Synthesis of both partitions gave netlists identical to those of releases
+2.0 and 3.0 (the same cell report checksum), so no partition stage ran again
+and their layouts, views and figures are those of runs r15 and r16. The tops
+were synthesized, placed and routed anew on the same outlines, pins and
+grids. The figures are given below.
+
+============  ==========  ==========  ==========  ==========
+Figure        2.0 top     2.1 top     3.0 top     3.1 top
+============  ==========  ==========  ==========  ==========
+Synthesized   9,953       9,935       9,923       9,932
+Placed cells  14,370      14,437      14,249      14,432
+Setup (ns)    +0.718      +0.497      +0.613      +0.585
+Hold (ns)     +0.072      +0.083      +0.066      +0.099
+Own power     3.81 mW     4.09 mW     3.76 mW     3.78 mW
+IR, worst     0.099%      0.100%      0.152%      0.150%
+============  ==========  ==========  ==========  ==========
+
+Release 2.1's worst setup path is in shift mode at the slow corner, +0.721
+ns in func. The top's own power in the rounds window is 0.28 mW above
+release 2.0's at 48 lags and 0.02 mW above release 3.0's at 64, against a
+goal of 8.03 mW. Placed cells include the spare cells.
+
+5 Hand-off constraints
+======================
+
+The hand-off SDC check of release 2.1 failed at the slow corner: every pclk
+port group was 40 ps off flat timing, against a tolerance of 30 ps, and the
+first build of release 3.1 showed the same on clk at the typical corner.
+The check's flat timing read the constraints before the wires, so
+``at_mean_arrival`` chose the budgets' reference register from clock
+arrivals without parasitics. Flat timing now reads the wires first, and the
+hand-off SDC counts from the register that the budgets name, one session a
+corner. Release 2.1's hand-off SDC then equals flat timing at every port
+group and corner (0.000 ns), and the timing models stay within 17 ps.
+
+The partition's own timing views (``flow/views.tcl``) and the whole block's
+timing models read the constraints before the wires too. Their arcs do not
+depend on the budgets' reference, and they pass their comparison with flat
+timing, but they were not rebuilt with the new order, since the partition's
+views feed the top's layout.
+
+6 Own checks
+============
+
+TBD
+
+7 Sign-off
+==========
+
+TBD
+
+8 Clean checkout
+================
+
+TBD
