@@ -466,3 +466,45 @@ E39  The plan counted 1,088 more reset   low       The lanes' registers have no 
      0.54 ns.                                      1.5 ns is 2.8 times (section
                                                    15.6).
 ===  ==================================  ========  ==================================  ==================================  ==========
+
+8 Faults of releases 2.0 and 3.0
+================================
+
+Five faults of the RTL of releases 2.0 and 3.0 were found after their
+layout, and releases 2.1 and 3.1 mend them (run r17). Each row's tests fail
+on releases 2.0 and 3.0, except fault F5's, which no simulation shows and
+whose mend is shown by the reset structure. The faults are listed below.
+
+===  ==================================  ========  ==================================  ==================================  ==========
+Row  Failing case                        Severity  Fix                                 Covered by                          Status
+===  ==================================  ========  ==================================  ==================================  ==========
+F1   After POWER.ON is cleared and set   high      S_DOWN_ACK is left only after       power run, withdrawn_power_up       passed
+     again as the regulator answers,               pwr_sw_req has been low three pclk  swept 5 to 75 ns; make power-wait-
+     the sequencer leaves S_DOWN_ACK               cycles and pwr_sw_ack is then seen  check with 1 ns steps, and its
+     one pclk cycle after pwr_sw_req               low, on every path into it          kill of mutant 3
+     falls, on a synchronized                      (section 8.4).
+     acknowledge that still shows the
+     old level, and takes the answer to
+     the withdrawn request.
+F2   A CS_DATA or snapshot read cut by   medium    A cancelled wait loads 0 into       resets run, reads_cut_by_rst_n on   passed
+     rst_n in its wait states ends with            PRDATA (Velour-CORR Interface,      CS_DATA and BATCHES
+     PSLVERR and the previous read's               sections 4 and 6).
+     data.
+F3   STATUS.running reads 0 in the       medium    STATUS.running is RUN set or a run  apb run, running_from_run_write     passed
+     first read after RUN = 1 is                   change in flight or the correlator  over 8 starts
+     written, while CTRL reads 1 and               not idle (Interface, section 5.2).
+     static writes are refused.
+F4   presetn in the first round of an    low       The check sits in the top, where    stops run, presetn_in_first_round,  passed
+     epoch fires the partition's check             the clamps are seen, and counts     with the RTL's assertions on
+     of the config port's answers,                 only requests that passed them.
+     because the clamps engage while
+     the partition runs.
+F5   A reset of one domain alone,        medium    No register kept through one reset  make reset-sources on both tops,    passed
+     asserted in the setup window of a             is loaded, in the cycle in which    failing on release 2.0's; the
+     write or commit, can leave                    the other reset is asserted, from   crossing table; sign-off crossings
+     EPOCH_CYCLES, the static                      logic that the other reset changes
+     registers, the length in force,               between edges (sections 7.2 and
+     the timebase's length or the                  7.3).
+     active steering with a value that
+     nobody wrote.
+===  ==================================  ========  ==================================  ==================================  ==========

@@ -181,12 +181,72 @@ views feed the top's layout.
 6 Own checks
 ============
 
-TBD
+The project's own checks ran on the final layouts of both releases, in the
+working build and again in ``make signoff`` from a clean checkout (section
+8). Their verdicts are given below.
+
+=============================  ==========================================  ==========================================
+Check                          Release 2.1                                 Release 3.1
+=============================  ==========================================  ==========================================
+Scan shift, final netlists     PASS all 7 and all 10 chains                PASS all 7 and all 10 chains
+Four-state reset               PASS all 8 resets                           PASS all 8 resets
+Final-netlist power cycle      PASS all 14 checks                          PASS all 14 checks
+Flat timing                    36 of 36 rows                               36 of 36 rows
+Flat clock tree, clk           2.373 / 0.309 ns slow, 1.486 / 0.192 typ,   2.447 / 0.397 ns slow, 1.510 / 0.215 typ,
+(insertion / skew)             0.996 / 0.142 fast                          0.988 / 0.118 fast
+Strict antennas, top's GDS     0 markers                                   0 markers
+Spare cells                    PASS all, both levels, selftest fails       PASS all, both levels
+                               every planted fault
+Reset sources                  2,008 registers under 14 rules, selftest    2,008 registers under 14 rules
+                               fails
+Gating                         PASS, 279 gates; selftest and gate kills    PASS, 303 gates at 64 lags
+Status counters after reset    PASS all 13 readings, BATCHES mutant fails  PASS all 13 readings
+Power wait                     PASS all 248 checks, mutant 3 fails         PASS all 248 checks
+Reset check on mutant 99       fails with APB outputs unknown at power-on  (the same sequencer and register file)
+Port events of mutants         no event differs in 9 runs                  no event differs in 9 runs
+Sample 0 selftest              both moved copies fail                      (run on release 2.1's sources)
+Hand-off views and read-back   PASS; hand-off SDC equal to flat timing     PASS
+Abstracts                      both equal the released shapes              (its own outline, release 3.0's)
+=============================  ==========================================  ==========================================
+
+The mutant settlements of releases 2.0 and 3.0 were repeated on the new
+sources: the three proofs of each release ended EQUIVALENT, the gating
+check failed the two gates held open, and the status reset check failed
+``sts_batches`` without its reset. The two survivors that the mends add are
+settled in ``tests/mutants/README.rst``.
 
 7 Sign-off
 ==========
 
-TBD
+All four configurations ended SIGNOFF PASS in whole runs with ``--record``
+in the working build::
+
+   SIGNOFF PASS corr_sw_lp: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS velour_corr_lp: 30 passed; not applicable: frozen, rebuilt, faults, record
+   SIGNOFF PASS corr_sw_l64: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS velour_corr_l64: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The dump-window runs passed their power, drop and goal checks. The kit's
+extra rules passed on both new tops (``velour_corr_lp_extra_rules``: drc 3
+of 3, 1,123 s; ``velour_corr_l64_extra_rules``: 1,151 s); the partitions'
+layouts are those of r15 and r16, whose extra-rule runs passed. The power of
+both windows is given below.
+
+==========================  ==============  ==============  ==============  ==============
+Window                      2.1 partition   2.1 top's own   3.1 partition   3.1 top's own
+==========================  ==============  ==============  ==============  ==============
+Rounds                      42.22 mW        4.09 mW         62.86 mW        3.78 mW
+Dump                        29.95 mW        5.03 mW         32.25 mW        5.05 mW
+Goal (rounds, dump)         52.7, 41.2      8.03, 8.16      none            none
+==========================  ==============  ==============  ==============  ==============
+
+Static drop is at most 0.315% in the partition and 0.105% at the top for
+release 2.1, and 0.471% and 0.162% for release 3.1. Mutants: the partitions
+caught 30 of 30 and 18 of 20 control mutants, the tops 27 of 30 and 16 of
+20, in both releases.
+
+The release runs (``--release``) of the four configurations were not made in
+this run.
 
 8 Clean checkout
 ================
