@@ -194,6 +194,28 @@ sdc/                       New clock insertion at each corner
 MANIFEST                   New checksums and commit
 =========================  =================================================
 
+2.4 What releases 2.1 and 3.1 change
+-------------------------------------
+
+Releases 2.1 and 3.1 mend five faults of the RTL of releases 2.0 and 3.0
+(Velour-CORR Specification, sections 7.2, 7.3 and 8.4). Ports, register
+map, clocks, supplies, outlines, pins and taps are those of releases 2.0 and
+3.0, and release 2.1's abstracts equal the released shapes (``make
+lp-abstract-check``). The partitions' layouts and views are unchanged, and
+the tops are placed and routed anew. Three changes reach the chip:
+
+* After ``pwr_sw_req`` falls, ``pwr_sw_ack`` counts as low only from the
+  third pclk cycle (section 4.2), and the regulator raises ``pwr_sw_ack`` only
+  while ``pwr_sw_req`` is high (section 4.1).
+* The register file takes ``presetn`` three pclk edges after it falls and
+  releases it five edges after it rises (Velour-CORR Interface, section 10).
+* The top's own power is 4.09 and 5.03 mW in the rounds and dump windows at
+  48 lags, and 3.78 and 5.05 mW at 64 lags (run r17).
+
+The chip takes the top's GDS, LEF, timing models, netlists, SPEF and SDC
+again. The hand-off SDC now counts each budget from the register that the
+block's budgets name, nearest the mean clock arrival, at each corner.
+
 3 Supplies and taps
 ===================
 

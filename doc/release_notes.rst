@@ -491,7 +491,11 @@ releases 2.0 and 3.0. The changes are the following:
 6.2 Sign-off
 ------------
 
-The sign-off of both releases is recorded in run r17.
+``corr_sw_lp``, ``velour_corr_lp``, ``corr_sw_l64`` and ``velour_corr_l64``
+ended SIGNOFF PASS in whole runs with ``--record`` in the working build, and
+the dump-window runs and the kit's extra rules on both new tops passed (run
+r17). Run r17, section 8, gives the run of ``make signoff`` from a clean
+checkout. The release runs (``--release``) were not made.
 
 6.3 Build
 ---------
