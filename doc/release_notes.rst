@@ -24,8 +24,8 @@ Release  LAGS  Change                                        Commit       Run   
 1.2      48    Metal-only fix of the start from spare cells  a8a3c14      r13       ``build/eco2/``
 2.0      48    Clock gating, both levels implemented anew    5c89164      r14, r15  ``build/lp/``
 3.0      64    64-lag derivative of release 2.0              77e8734      r16       ``build/l64/``
-2.1      48    Reset, power-down and register mends          see r17      r17       ``build/lp/``
-3.1      64    The same mends at 64 lags                     see r17      r17       ``build/l64/``
+2.1      48    Reset, power-down and register mends          633c8cc      r17       ``build/lp/``
+3.1      64    The same mends at 64 lags                     633c8cc      r17       ``build/l64/``
 =======  ====  ============================================  ===========  ========  ===============
 
 1 Release 1.0

@@ -251,4 +251,50 @@ this run.
 8 Clean checkout
 ================
 
-TBD
+``make signoff`` ran twice on clean checkouts with empty build folders and
+the machine shared with other work.
+
+The first run, of commit 9a7d365, exited 2 after 4,898 s. The strict
+antenna check of release 2.1 was stopped by a kill meant for another build, and both tops
+ended SIGNOFF FAIL on the record alone, because that commit's
+``runs/signoff.csv`` still held release 2.0's and 3.0's top figures; every
+other check of the four configurations passed.
+
+The second run, of commit ea6b5e3, which holds the new records, exited 2
+after 4,443 s::
+
+   SIGNOFF PASS corr_sw_lp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS corr_sw_l64: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+   SIGNOFF PASS velour_corr_lp: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS velour_corr_l64: 31 passed; not applicable: frozen, rebuilt, faults
+
+All four configurations passed, the tops' figures equal to the working
+build's record, and every own check of section 6 passed with its selftest
+and mutant kills, but the port comparison of ``make lp-checks`` swept in the
+new settle mutant, whose port events differ (``pwr_sw_req`` 240 ns later in
+the power run)::
+
+   FAIL port events differ or the bench fails in 3 of 9 runs
+   make[2]: *** [tests/mutants/ports.mk:62: mutant-ports-lp_settle_wait] Error 1
+
+The run therefore stopped before the dump windows, the power breakdowns and
+the abstract comparison. Commit 633c8cc leaves the two survivors that own
+checks kill out of the port comparison. The steps that had not run were then
+made in the same clean build on that commit:
+
+::
+
+   PASS no port event differs in 9 runs (14993322 events)      (each of the 8 other lp_ mutants)
+   SIGNOFF PARTIAL corr_sw_lp_dump (not signed off): 3 passed       (power, ir, goals)
+   SIGNOFF PARTIAL velour_corr_lp_dump (not signed off): 5 passed   (placement, bench, power, ir, goals)
+   SIGNOFF PARTIAL corr_sw_l64_dump (not signed off): 2 passed      (power, ir)
+   SIGNOFF PARTIAL velour_corr_l64_dump (not signed off): 3 passed  (bench, power, ir)
+   power breakdown: PASS, every table total within 0.1 % of the report   (both releases)
+   PASS abstract corr_sw: outline, pins and supply taps equal the released abstract's
+   PASS abstract velour_corr: outline, pins and supply taps equal the released abstract's
+
+A whole ``make signoff`` of commit 633c8cc from a clean checkout was not
+run.
+
+Later commits change documents only. CI on commit ea6b5e3 (a clean clone,
+an empty HOME) passed 32 of 32 steps in 902 s, beside the clean run.

@@ -35,10 +35,10 @@ r15  5c89164  corr_sw      GDS        +0.067  0    +0.068  0         0    989,00
 r15  5c89164  velour_corr  GDS        +0.718  0    +0.072  0         0    317,397     release 2.0, own 3.81 mW; SIGNOFF PASS
 r16  77e8734  corr_sw      GDS        +0.410  0    +0.038  0         0    1,128,005   release 3.0, 64 lags, 62.86 mW; SIGNOFF PASS
 r16  77e8734  velour_corr  GDS        +0.613  0    +0.066  0         0    316,577     release 3.0, die 4.717 mm², own 3.76 mW; SIGNOFF PASS
-r17  see r17  corr_sw      GDS        +0.067  0    +0.067  0         0    989,008     release 2.1, r15's layout; SIGNOFF PASS
-r17  see r17  velour_corr  GDS        +0.497  0    +0.083  0         0    321,045     release 2.1, mends, own 4.09 mW; SIGNOFF PASS
-r17  see r17  corr_sw      GDS        +0.410  0    +0.038  0         0    1,128,005   release 3.1, r16's layout; SIGNOFF PASS
-r17  see r17  velour_corr  GDS        +0.585  0    +0.099  0         0    319,930     release 3.1, mends, own 3.78 mW; SIGNOFF PASS
+r17  633c8cc  corr_sw      GDS        +0.067  0    +0.067  0         0    989,008     release 2.1, r15's layout; SIGNOFF PASS
+r17  633c8cc  velour_corr  GDS        +0.497  0    +0.083  0         0    321,045     release 2.1, mends, own 4.09 mW; SIGNOFF PASS
+r17  633c8cc  corr_sw      GDS        +0.410  0    +0.038  0         0    1,128,005   release 3.1, r16's layout; SIGNOFF PASS
+r17  633c8cc  velour_corr  GDS        +0.585  0    +0.099  0         0    319,930     release 3.1, mends, own 3.78 mW; SIGNOFF PASS
 ===  =======  ===========  =========  ======  ===  ======  ========  ===  ==========  ==========================================
 
 Layout pictures of the placed levels: ``corr_sw_placed.png`` (r02) and

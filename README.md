@@ -48,7 +48,11 @@ clock tree, strict antennas across the partition edge, the spare cells, the
 reset sources, the gating and status reset checks), and the hand-off views
 with their read-back. The five faults of the RTL are mended in both products,
 and each of the first four has a test that fails on releases 2.0 and 3.0
-(run r17, section 1).
+(run r17, section 1). From a clean checkout, `make signoff` of ea6b5e3 passed
+the four configurations and the own checks but stopped on the port comparison
+of mutants, which swept in a new mutant that own checks kill. Commit 633c8cc
+leaves it out, and the steps that had not run then passed in the same build.
+A whole clean run of 633c8cc was not made (run r17, section 8).
 
 `make signoff` builds and signs off releases 2.1 and 3.1 alone. Releases 1.0
 to 2.0 and 3.0, with the ECO scripts of releases 1.1 and 1.2 (`flow/eco*.tcl`,
