@@ -20,7 +20,8 @@ Figures that depend on it are given for 48.
 
 The ports of ``velour_corr`` are listed below. All resets are active low. The
 value in reset is the value while the reset of the port's own clock domain is
-asserted.
+asserted. The APB outputs take their reset values on the third ``pclk`` edge
+after ``presetn`` falls (section 10).
 
 =============  ===  =====  ==========  ===========  ===================================
 Port           Dir  Width  Clock       Reset value  Function
@@ -389,10 +390,12 @@ presetn         APB: the register file takes the reset three ``pclk``
                 edges after it falls and releases it five ``pclk`` edges
                 after it rises (its two-flop synchronizer and three retiming
                 flops). In between, ``s_apb_pready`` is low and no transfer
-                completes. A transfer that starts before the release, also
-                in the first cycle after ``presetn`` rises, is held with wait
-                states and then answered as usual. All registers return to
-                their reset values.
+                completes. A transfer answered before that edge completes
+                as usual, and its register then takes its reset value. A
+                transfer that starts later, up to the first cycle after
+                ``presetn`` rises, is held with wait states and then
+                answered as usual. All registers return to their reset
+                values.
                 Power: the sequencer powers down with no stop, from the
                 release of ``presetn`` (Velour-CORR Specification, section
                 8.5). ``pwr_sw_req`` falls only after the clamps are
