@@ -56,8 +56,9 @@ lp-run: lp-sources
 
 # The checks of the earlier releases on release 2.0's final files. Its
 # spares were placed with the rest of its layout, so the spare check's start
-# is the final layout itself
-LP_CHECK_VARS := SCAN_STAGE=final RESET_RTL="$(LP_RTL_velour_corr)" \
+# is the final layout itself. The power cycle takes the release's own bench
+# components, whose scoreboard holds sample 0 to its edge
+LP_CHECK_VARS := SCAN_STAGE=final RESET_RTL="$(LP_RTL_velour_corr)" POWER_SRC=$(LP_SRC)/ \
                  SPARES_PARTITION_DIR=$(LP_DIR)/corr_sw SPARES_TOP_DIR=$(LP_DIR)/velour_corr \
                  SPARES_START_corr_sw=$(LP_DIR)/corr_sw/final/corr_sw.def \
                  SPARES_START_velour_corr=$(LP_DIR)/velour_corr/final/velour_corr.def \

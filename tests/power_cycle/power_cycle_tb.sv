@@ -445,12 +445,28 @@ module power_cycle_tb;
     {sample_i, sample_q} = 4'b0000;
   end
 
+  // Sample 0 of a start is taken on the second rising edge of sample_clk
+  // after the enable rises, on the clk edge that ends the strobe's cycle, and
+  // edge k takes sample_log[k - 1]. The edges are counted where they are
+  // numbered, so that an edge at the very time of the rise is never counted,
+  // whichever process the simulator runs first.
+  velour_session zero_session;
+  realtime       enable_rise_ns;
+  int            edges_after_enable;
+
   always @(posedge sample_clk) begin
     bit [3:0] next;
     sample_edges = sample_edges + 1;
     next = stimulus.sample_at(sample_edges);
     sample_log.push_back(next);
     {sample_i, sample_q} <= next;
+    if (zero_session != null && $realtime > enable_rise_ns) begin
+      edges_after_enable++;
+      if (edges_after_enable == 2) begin
+        zero_session.zero_edge = sample_edges - 1;
+        zero_session           = null;
+      end
+    end
   end
 
   // Strobe: steering commit and the epochs of the running start
@@ -474,6 +490,9 @@ module power_cycle_tb;
           session.started    = 1'b1;
           session.start_ns   = $time;
           stimulus.reference = sample_edges + 1;
+          zero_session       = session;
+          enable_rise_ns     = $realtime;
+          edges_after_enable = 0;
         end
         session.add_epoch(active, sample_edges);
         stamp_session = session;
@@ -511,12 +530,18 @@ module power_cycle_tb;
     return null;
   endfunction
 
-  // Every packet against the model
+  // Every packet against the model. A start's first packet must match with
+  // sample 0 on its own edge and add no error
+  int zero_starts  = 0;
+  int zero_on_edge = 0;
+
   initial begin
     forever begin
       velour_packet  packet;
       velour_session owner;
       int            waited;
+      bit            first;
+      int            errors_before;
       @(posedge clk);
       if (u_sink.packets.size() != 0) begin
         packet = u_sink.packets.pop_front();
@@ -530,7 +555,15 @@ module power_cycle_tb;
             @(posedge clk);
             waited++;
           end
+          first         = (owner.sample_zero < 0);
+          errors_before = owner.errors;
           owner.check_packet(packet);
+          if (first) begin
+            zero_starts++;
+            if (owner.zero_edge >= 0 && owner.sample_zero == owner.zero_edge && owner.errors == errors_before) begin
+              zero_on_edge++;
+            end
+          end
           if (owner == session && owner.sample_zero >= 0) begin
             stimulus.reference = owner.sample_zero;
           end
@@ -645,7 +678,7 @@ module power_cycle_tb;
     write(ADDR_ARM, 32'hFF);
     arm_pending = 8'hFF;
     write(ADDR_CTRL, 32'h1);
-    session = new(name, 0, 3);
+    session = new(name, 1, 1);
     session.channel_config = shadow_config;
     session.code_store     = shadow_code;
     session.incoh          = 1;
@@ -927,6 +960,16 @@ module power_cycle_tb;
       failed++;
     end
 
+    // Sample 0
+    if (sessions.size() > 0 && zero_starts == sessions.size() && zero_on_edge == zero_starts) begin
+      $display("PASS sample 0: the first packet of all %0d starts matches with sample 0 on the second sample_clk edge after the enable",
+               zero_starts);
+    end else begin
+      $display("FAIL sample 0: %0d of %0d starts checked, %0d with sample 0 on the second sample_clk edge after the enable",
+               zero_starts, sessions.size(), zero_on_edge);
+      failed++;
+    end
+
     // Scoreboard, stream and registers
     if (failures == 0) begin
       $display("PASS bench: %0d packets checked against the model, no errors", packets_total);
@@ -941,7 +984,7 @@ module power_cycle_tb;
     if (failed > 0) begin
       $error("power cycle failed in %0d parts", failed);
     end else begin
-      $display("PASS all %0d checks", phases.size() + 6);
+      $display("PASS all %0d checks", phases.size() + 7);
     end
     $finish;
   endtask
