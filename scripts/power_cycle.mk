@@ -48,4 +48,45 @@ power-cycle-selftest: $(POWER_SW) $(POWER_TOP) $(POWER_SCRIPT) $(POWER_BENCH) $(
 	! grep -q '^PASS all' $(POWER_SELFTEST)/power.log
 	@echo "power cycle failed the sample side without the partition reset, as it must"
 
-.PHONY: power-cycle power-cycle-selftest
+# ----------------------------------------------------------------------------
+# Sample 0 moved one edge
+# ----------------------------------------------------------------------------
+
+# Copies of the partition with the sample side's enable through one flop
+# (early) or three (late, a spare flop as the middle stage). Each run must
+# reach its verdict and fail both starts on the sample 0 check, in the
+# direction of the move. A compile error or a crash leaves no verdict, so it
+# is no catch
+POWER_ZERO_DIR   := $(BUILD)/checks/selftest/power_cycle_sample_zero
+POWER_ZERO_CASES := late early
+POWER_ZERO_ERROR := sample 0 not taken on the second sample_clk edge after the enable; the first packet puts it 1 edge
+
+power_zero_edits     = tests/cases/power_cycle_sample_zero_bad/sample_zero_$(1).txt
+power_zero_direction = $(if $(filter late,$(1)),later,earlier)
+
+power-cycle-sample-zero-selftest-%: tests/cases/power_cycle_sample_zero_bad/sample_zero_%.txt \
+    $(POWER_SW) $(POWER_TOP) $(POWER_SCRIPT) $(POWER_BENCH)
+	rm -rf $(POWER_ZERO_DIR)/$*
+	$(call power_setup,$(POWER_ZERO_DIR)/$*,--partition-edits $<)
+	start=$$SECONDS; status=0; \
+	$(call power_run,$(POWER_ZERO_DIR)/$*) || status=$$?; \
+	echo $$status > $(POWER_ZERO_DIR)/$*/status; \
+	echo "power cycle, sample 0 one edge $(call power_zero_direction,$*): $$((SECONDS - start)) s"
+	grep -E '^(PASS|FAIL)|sample 0' $(POWER_ZERO_DIR)/$*/power.log || true
+	if ! grep -q -e '^PASS all' -e 'power cycle failed in [0-9]* parts' $(POWER_ZERO_DIR)/$*/power.log; then \
+	  echo "power cycle stopped before its verdict with sample 0 one edge $(call power_zero_direction,$*)"; exit 1; \
+	fi
+	if grep -q '^PASS all' $(POWER_ZERO_DIR)/$*/power.log; then \
+	  echo "power cycle passed sample 0 one edge $(call power_zero_direction,$*)"; exit 1; \
+	fi
+	test "$$(cat $(POWER_ZERO_DIR)/$*/status)" -ne 0
+	grep -q '^FAIL sample 0: ' $(POWER_ZERO_DIR)/$*/power.log
+	for start in 'before presetn' 'delays 32 and 4000'; do \
+	  grep -q ": $$start: $(POWER_ZERO_ERROR) $(call power_zero_direction,$*)$$" $(POWER_ZERO_DIR)/$*/power.log || \
+	    { echo "start $$start: no sample 0 error one edge $(call power_zero_direction,$*)"; exit 1; }; \
+	done
+	@echo "power cycle failed sample 0 one edge $(call power_zero_direction,$*), as it must"
+
+power-cycle-sample-zero-selftest: $(addprefix power-cycle-sample-zero-selftest-,$(POWER_ZERO_CASES))
+
+.PHONY: power-cycle power-cycle-selftest power-cycle-sample-zero-selftest

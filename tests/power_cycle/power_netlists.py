@@ -6,7 +6,7 @@
 """Write the power-cycle testbench's netlists and probes.
 
 The partition's flops and clock gates are renamed to the models of
-switched_cells.sv. An edit list gives a changed copy of the top netlist.
+switched_cells.sv. An edit list gives a changed copy of either netlist.
 """
 
 import argparse
@@ -74,14 +74,19 @@ def normal_net(net):
 PIN_PATTERN = re.compile(r"\.(\w+)\s*\(((?:\\\S+\s|[^()])*?)\)", re.S)
 HEAD_PATTERN = re.compile(r"\s*(\w+)\s+(\\\S+|\w+)\s*\(", re.S)
 PORT_PATTERN = re.compile(r"\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s*)?(\w+)\s*$", re.S)
+WIRE_PATTERN = re.compile(r"\s*wire\s+(?:\[\d+:\d+\]\s*)?(\\\S+|\w+)\s*$", re.S)
 
 
 def read_netlist(path):
-    text = Path(path).read_text()
+    return parse_netlist(Path(path).read_text(), path)
+
+
+def parse_netlist(text, path):
     module = re.search(r"^\s*module\s+(\w+)", text, re.M)
     if module is None:
         raise Failure(f"{path}: no module")
     ports = {}
+    wires = set()
     instances = []
     position = text.index(";", module.end()) + 1
     while True:
@@ -91,16 +96,19 @@ def read_netlist(path):
         statement = text[position:end]
         head = HEAD_PATTERN.match(statement)
         port = PORT_PATTERN.match(statement)
+        wire = WIRE_PATTERN.match(statement)
         if port:
             width = int(port.group(2)) - int(port.group(3)) + 1 if port.group(2) else 1
             ports[port.group(4)] = (port.group(1), width)
+        elif wire:
+            wires.add(normal_net(wire.group(1)))
         elif head and head.group(1) not in KEYWORDS:
             pins = {pin: split_bits(expression) for pin, expression in PIN_PATTERN.findall(statement)}
             instances.append(Instance(head.group(1), normal_net(head.group(2)), pins, position, end))
         elif statement.strip().startswith("assign"):
             raise Failure(f"{path}: assign statements are not handled: {statement.strip()[:80]}")
         position = end + 1
-    return module.group(1), ports, instances, text
+    return module.group(1), ports, instances, text, wires
 
 
 def sequential_cells(kit_model):
@@ -157,23 +165,61 @@ def read_edits(path):
     return edits
 
 
-def apply_edits(text, instances, edits, path):
+def net_text(net):
+    """An escaped name ends at white space, so it keeps one before the parenthesis."""
+    return net + " " if net.startswith("\\") else net
+
+
+def edit_net(net, instances, wires, ports, path, number):
+    """A net given as INSTANCE:PIN is the one on that pin of the netlist as read."""
+    instance_name, separator, pin = net.rpartition(":")
+    source = [i for i in instances if i.name == instance_name] if separator else []
+    if source:
+        bits = source[0].pins.get(pin, [])
+        if len(bits) != 1:
+            raise Failure(f"{path}:{number}: {instance_name} has no single-bit pin {pin}")
+        return bits[0], False
+    name = normal_net(net) if net.startswith("\\") else re.sub(r"\[\d+\]$", "", net)
+    known = name in wires or name in ports or net in ("1'b0", "1'b1")
+    return net, not known
+
+
+def apply_edits(text, parsed, edits, path):
+    """A pin written +PIN is added to an instance that leaves it open."""
+    _, ports, instances, _, wires = parsed
     changes = []
+    new_nets = []
     for number, pattern, pin, net in edits:
+        added = pin.startswith("+")
+        pin = pin.lstrip("+")
         matched = [i for i in instances
-                   if (i.name == pattern or fnmatch.fnmatchcase(i.name, pattern)) and pin in i.pins]
+                   if (i.name == pattern or fnmatch.fnmatchcase(i.name, pattern)) and (pin in i.pins) != added]
         if not matched:
-            raise Failure(f"{path}:{number}: no instance {pattern} with pin {pin}")
+            state = "without" if added else "with"
+            raise Failure(f"{path}:{number}: no instance {pattern} {state} pin {pin}")
+        net, new = edit_net(net, instances, wires, ports, path, number)
+        if new and net not in new_nets:
+            new_nets.append(net)
         for instance in matched:
-            changes.append((instance, pin, net))
-        print(f"edit {pattern} .{pin}({net}): {len(matched)} instances")
+            changes.append((instance, pin, net, added))
+        print(f"edit {pattern} .{pin}({net}): {len(matched)} instances{', pin added' if added else ''}"
+              f"{', new net' if new else ''}")
     changes.sort(key=lambda change: change[0].start, reverse=True)
-    for instance, pin, net in changes:
+    for instance, pin, net, added in changes:
         statement = text[instance.start:instance.end]
-        edited, count = re.subn(r"\.%s\s*\(((?:\\\S+\s|[^()])*?)\)" % pin, f".{pin}({net})", statement, count=1)
-        if count != 1:
-            raise Failure(f"pin {pin} of {instance.name} not found")
+        if added:
+            head = HEAD_PATTERN.match(statement)
+            edited = f"{statement[:head.end()]}.{pin}({net_text(net)}),\n    {statement[head.end():]}"
+        else:
+            edited, count = re.subn(r"\.%s\s*\(((?:\\\S+\s|[^()])*?)\)" % pin,
+                                    lambda _: f".{pin}({net_text(net)})", statement, count=1)
+            if count != 1:
+                raise Failure(f"pin {pin} of {instance.name} not found")
         text = text[:instance.start] + edited + text[instance.end:]
+    if new_nets:
+        first = min(instance.start for instance in instances)
+        declarations = "".join(f"\n wire {net_text(net)};" for net in new_nets)
+        text = text[:first] + declarations + text[first:]
     return text
 
 
@@ -231,8 +277,8 @@ def constant_nets(instances):
 
 
 def write_include(path, partition, top, sequential):
-    sw_module, sw_ports, sw_instances, _ = partition
-    _, _, top_instances, _ = top
+    sw_module, sw_ports, sw_instances, _, _ = partition
+    _, _, top_instances, _, _ = top
     scope = "dut.u_sw."
     lines = []
     emit = lines.append
@@ -392,6 +438,7 @@ def main():
     parser.add_argument("--top", required=True, help="top netlist")
     parser.add_argument("--cells", required=True, help="kit cell models")
     parser.add_argument("--edits", help="top netlist edits: INSTANCE PIN NET a line")
+    parser.add_argument("--partition-edits", help="partition netlist edits, in the same form")
     parser.add_argument("--out", required=True, help="output folder")
     args = parser.parse_args()
 
@@ -403,11 +450,17 @@ def main():
         top = read_netlist(args.top)
         print(f"{partition[0]}: {len(partition[2])} instances, top {top[0]}: {len(top[2])} instances")
 
-        (out / f"{partition[0]}_switched.v").write_text(switch_partition(partition[3], partition[2], sequential))
-        top_text = top[3]
+        # Probes follow the edited netlists, so that a stage added on a
+        # spare flop is counted with the others
+        if args.partition_edits:
+            edited = apply_edits(partition[3], partition, read_edits(args.partition_edits), args.partition_edits)
+            partition = parse_netlist(edited, args.partition)
         if args.edits:
-            top_text = apply_edits(top_text, top[2], read_edits(args.edits), args.edits)
-        (out / f"{top[0]}.v").write_text(top_text)
+            edited = apply_edits(top[3], top, read_edits(args.edits), args.edits)
+            top = parse_netlist(edited, args.top)
+
+        (out / f"{partition[0]}_switched.v").write_text(switch_partition(partition[3], partition[2], sequential))
+        (out / f"{top[0]}.v").write_text(top[3])
         write_include(out / "power_cycle.svh", partition, top, sequential)
     except Failure as failure:
         print(f"FAIL netlist preparation: {failure}")
