@@ -61,7 +61,6 @@ POWER_ZERO_DIR   := $(BUILD)/checks/selftest/power_cycle_sample_zero
 POWER_ZERO_CASES := late early
 POWER_ZERO_ERROR := sample 0 not taken on the second sample_clk edge after the enable; the first packet puts it 1 edge
 
-power_zero_edits     = tests/cases/power_cycle_sample_zero_bad/sample_zero_$(1).txt
 power_zero_direction = $(if $(filter late,$(1)),later,earlier)
 
 power-cycle-sample-zero-selftest-%: tests/cases/power_cycle_sample_zero_bad/sample_zero_%.txt \
