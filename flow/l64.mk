@@ -57,7 +57,8 @@ L64_CHECK_VARS := SCAN_STAGE=final RESET_RTL="$(L64_RTL_velour_corr)" POWER_SRC=
                   SPARES_EXCEPT_corr_sw= SPARES_EXCEPT_velour_corr= \
                   SPARES_RESIZED_corr_sw= SPARES_RESIZED_velour_corr=
 L64_OWN_CHECKS := scan-shift power-cycle clock-tree-flat flat-timing-final antenna-strict views check-views \
-                  check-spares reset-xcheck reset-sources reset-sources-selftest check-floorplan-corr_sw
+                  check-spares reset-xcheck reset-sources reset-sources-selftest check-floorplan-corr_sw \
+                  power-cycle-sample-zero-selftest
 
 l64-own-checks: l64-final
 	$(MAKE) -k $(L64_VARS) $(L64_CHECK_VARS) $(L64_OWN_CHECKS)

@@ -65,7 +65,8 @@ LP_CHECK_VARS := SCAN_STAGE=final RESET_RTL="$(LP_RTL_velour_corr)" POWER_SRC=$(
                  SPARES_EXCEPT_corr_sw= SPARES_EXCEPT_velour_corr= \
                  SPARES_RESIZED_corr_sw= SPARES_RESIZED_velour_corr=
 LP_OWN_CHECKS := scan-shift power-cycle clock-tree-flat clock-tree-flat-selftest flat-timing-final antenna-strict \
-                 views check-views check-views-selftest check-spares reset-xcheck reset-sources reset-sources-selftest
+                 views check-views check-views-selftest check-spares reset-xcheck reset-sources reset-sources-selftest \
+                 power-cycle-sample-zero-selftest
 
 lp-own-checks: lp-final
 	$(MAKE) -k $(LP_VARS) $(LP_CHECK_VARS) $(LP_OWN_CHECKS)
