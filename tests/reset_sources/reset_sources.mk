@@ -1,24 +1,26 @@
 # ============================================================================
 # reset_sources.mk
-# Reset synchronizers of the top's registers
+# Reset synchronizers and reset crossings of the top's registers
 # ============================================================================
 
 # The reset pin of every register that the rules name is traced back to its
-# reset synchronizers in the final netlist of the top
+# reset synchronizers in the final netlist of the top, and the next state of
+# every register under a crossing line back to the registers that load it
 RESET_SOURCES_RULES  := tests/reset_sources/velour_corr.rules
 RESET_SOURCES_SCRIPT := scripts/reset_sources.py
 RESET_SOURCES_DIR     = $(BUILD)/checks/reset_sources
+RESET_SOURCES_RUN     = python3 $(RESET_SOURCES_SCRIPT) --rules $(RESET_SOURCES_RULES) --liberty $(CELL_LIB_typ)
 
 reset-sources: $(velour_corr_DIR)/final/velour_corr.v $(RESET_SOURCES_RULES) $(RESET_SOURCES_SCRIPT)
 	mkdir -p $(RESET_SOURCES_DIR)
-	python3 $(RESET_SOURCES_SCRIPT) --netlist $< --rules $(RESET_SOURCES_RULES) | tee $(RESET_SOURCES_DIR)/reset_sources.log
+	$(RESET_SOURCES_RUN) --netlist $< | tee $(RESET_SOURCES_DIR)/reset_sources.log
 
 # Failing case: the timebase's acknowledge reset by presetn's clk reset again
 reset-sources-selftest: $(velour_corr_DIR)/final/velour_corr.v $(RESET_SOURCES_RULES) $(RESET_SOURCES_SCRIPT) \
                         tests/cases/reset_sources_bad/rewire.py
 	mkdir -p $(RESET_SOURCES_DIR)/selftest
 	python3 tests/cases/reset_sources_bad/rewire.py $< $(RESET_SOURCES_DIR)/selftest/velour_corr.v
-	if python3 $(RESET_SOURCES_SCRIPT) --netlist $(RESET_SOURCES_DIR)/selftest/velour_corr.v --rules $(RESET_SOURCES_RULES) \
+	if $(RESET_SOURCES_RUN) --netlist $(RESET_SOURCES_DIR)/selftest/velour_corr.v \
 	     > $(RESET_SOURCES_DIR)/selftest/reset_sources.log; then \
 	  echo "reset source check passed the timebase on presetn"; exit 1; \
 	fi
