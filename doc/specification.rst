@@ -1566,7 +1566,11 @@ Status counters after reset        The status registers over APB after each
 Reset sources                      The reset synchronizers behind each named
                                    register of the top's final netlist,
                                    against the structure of section 7.2
-                                   (releases 2.1 and 3.1)
+                                   (releases 2.1 and 3.1). The next state of
+                                   the register file, the bridges, the
+                                   steering and the timebase, in functional
+                                   mode, against the rule of section 7.2 on
+                                   the assertion of either reset
 Sample 0 on its edge               The stream run on copies of the sources
                                    with sample 0 one sample_clk edge late and
                                    one early must fail (releases 2.1 and 3.1)
