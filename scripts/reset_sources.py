@@ -874,11 +874,11 @@ def read_rules(path):
             elif keyword in ("copy", "first-stage"):
                 if len(head) != 2:
                     fail(f"{where}: expected '{keyword} register: reason'")
-                rules.exemptions.append([keyword, head[1], None, tail.strip(), where, 0])
+                rules.exemptions.append((keyword, head[1], None, tail.strip(), where))
             elif keyword == "held":
                 if len(head) != 3:
                     fail(f"{where}: expected 'held register source: reason'")
-                rules.exemptions.append([keyword, head[1], head[2], tail.strip(), where, 0])
+                rules.exemptions.append((keyword, head[1], head[2], tail.strip(), where))
     if not rules.pins:
         fail(f"no rule in {path}")
     for exemption in rules.exemptions:
@@ -887,6 +887,8 @@ def read_rules(path):
     for port in rules.retimed:
         if port not in rules.resets:
             fail(f"retimed {port} has no reset line")
+    if rules.scope and len(rules.resets) < 2:
+        fail("crossing lines need two reset lines")
     return rules
 
 
@@ -1134,7 +1136,7 @@ def check_crossings(model, rules, budget):
                     findings.append([register, describe(model, source), port, why, None, source])
 
     # Exemptions, each held to its own form and to a finding that it clears
-    for keyword, register, source, reason, where, _ in rules.exemptions:
+    for keyword, register, source, reason, where in rules.exemptions:
         bits = [name for name in scope if BIT.sub("", name) == register]
         cleared = [finding for finding in findings if finding[4] is None
                    and base_of(finding[0]) == register
