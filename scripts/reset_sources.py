@@ -1137,10 +1137,10 @@ def check_crossings(model, rules, budget):
 
     # Exemptions, each held to its own form and to a finding that it clears
     for keyword, register, source, reason, where in rules.exemptions:
-        bits = [name for name in scope if BIT.sub("", name) == register]
+        bits = [name for name in scope if register in (BIT.sub("", name), register_name(name))]
         cleared = [finding for finding in findings if finding[4] is None
-                   and base_of(finding[0]) == register
-                   and (source is None or base_of(finding[1]) == source)]
+                   and register in (base_of(finding[0]), finding[0])
+                   and (source is None or source in (base_of(finding[1]), finding[1]))]
         problem = None
         if keyword == "copy":
             if len(bits) != 1 or register_name(bits[0]) != register:
