@@ -221,7 +221,7 @@ diff -ruN a/rtl/top/apb_regfile.sv b/rtl/top/apb_regfile.sv
    // Sum length and code-store address
    assign incoh_write   = write_enable & (word_addr == A_INCOH_EPOCHS);
    assign cs_addr_write = write_enable & (word_addr == A_CS_ADDR);
-@@ -655,24 +684,31 @@
+@@ -655,24 +684,35 @@
          arm_pending[c] <= 1'b0;
        end else if (write_enable && (word_addr == A_ARM) && pwdata[c]) begin
          arm_pending[c] <= 1'b1;
@@ -248,8 +248,12 @@ diff -ruN a/rtl/top/apb_regfile.sv b/rtl/top/apb_regfile.sv
        end
      end
  
-+    // The staging holds while the strobe may copy it. Test mode opens every
-+    // clock gate, so the check is off there
++    // The request is up only while the channel is armed, and the staging
++    // holds while the strobe may copy it. Test mode opens every clock gate,
++    // so the checks are off there
++    assert property (@(posedge pclk) disable iff (!req_rst_n || test_enable)
++      arm_req[c] |-> arm_pending[c]);
++
 +    assert property (@(posedge pclk) disable iff (!req_rst_n || test_enable)
 +      arm_req[c] |=> $stable(delay) && $stable(doppler));
 +
@@ -575,3 +579,15 @@ diff -ruN a/rtl/top/velour_corr.sv b/rtl/top/velour_corr.sv
      .run_req    (run_req),
      .strobe     (early_strobe),
      .stopped    (ctl_stopped),
+@@ -583,6 +595,11 @@
+   assert property (@(posedge clk_b) disable iff (!clk_rst_n || test_mode_b)
+     $past(sw_cfg_req && !u_isolation.clamp, 2) == cfg_rvalid);
+ 
++  // The length that the register file takes as in force at an acknowledge
++  // is the one that the timebase took
++  assert property (@(posedge pclk_b) disable iff (!aon_rst_n || !clk_rst_n || test_mode_b)
++    $rose(u_regfile.epoch_ack_sync) |-> u_regfile.commit_cycles == u_epoch_timebase.last_count + 32'd1);
++
+   // ==========================================================================
+   // clk: incoherent sum and stream
+   // ==========================================================================
