@@ -293,7 +293,8 @@ STROBE_PHASE, BUSY_CYCLES, BATCHES    is in reset
 read
 DROPPED_SUMS, DISCARDED_SUMS read     The clk domain is in reset
 CS_DATA or snapshot access            ``rst_n`` is asserted during its wait
-                                      states
+                                      states, before the pclk cycle that
+                                      ends them
 ====================================  =======================================
 
 Writes to CTRL with RUN = 0, to POWER, ARM and CS_ADDR, and reads of every
@@ -405,8 +406,10 @@ rst_n           Stream: TVALID and TLAST fall at once. A packet in progress
                 falls, VDD_SW goes off, and CTRL.RUN and POWER.ON are
                 cleared. APB: every register on pclk works. Accesses that
                 need the clk domain end with PSLVERR while it is in reset,
-                and for at most 5 ``pclk`` cycles after ``rst_n`` rises,
-                until its release is seen in pclk
+                and for at most 6 ``pclk`` cycles after ``rst_n`` rises,
+                until its release is seen in pclk. One whose wait states
+                end on the first ``pclk`` edge after ``rst_n`` falls ends
+                with its data, read before the reset
 sample_rst_n    Sample port: no sample is taken while it is asserted. A
                 running correlator stops at once, discarding the epoch in
                 flight and the open sum (section 5.6). With CTRL.RUN still 1

@@ -849,7 +849,9 @@ handshake, and each has a set_max_delay bound. The crossings are listed
 below, the assertions of the two asynchronous resets last. No register that
 keeps its value through one reset is loaded, in the cycle in which the other
 reset is asserted, from logic that the other reset changes between clock
-edges.
+edges. The data registers without reset (the bridges' read words, the stream
+queue and the buffers' output registers) are read only after a later load,
+so a word that they take in that cycle is never used.
 
 ===================  ====================================  ===================
 Crossing             Signals                               Scheme
@@ -869,21 +871,36 @@ pclk to clk          Snapshot and code-store requests      Four-phase
 clk to pclk          Stopped, clamp engaged, resets        2 flops
                      released, acknowledges
 clk to pclk          Snapshot and code-store read data     Held stable while
-                                                           acknowledged
-rst_n assertion      Status of the clk domain, run and     Write decisions of
-into pclk            epoch requests, length in force       registers kept
-                                                           through rst_n use
-                                                           copies registered
-                                                           one cycle earlier
-presetn assertion    Register file and bridges             Three retiming
-into pclk                                                  flops, on pclk
+                                                           acknowledged, not
+                                                           reset
+rst_n assertion      Status of the clk domain and the      Decisions and read
+into pclk            sequencer, CTRL, POWER, run and       values of registers
+                     epoch requests, arm acknowledges,     kept through rst_n
+                     length in force                       use copies
+                                                           registered one
+                                                           cycle earlier
+rst_n assertion      Code-store and snapshot               Synchronizers
+into pclk            acknowledges                          without reset, the
+                                                           answer registered
+                                                           one cycle later
+presetn assertion    Register file, bridges and power      Three retiming
+into pclk            sequencer                             flops, on pclk
                                                            edges
-presetn assertion    Arm requests                          At once, two pclk
+presetn assertion    Run and arm requests                  At once, two pclk
 into pclk                                                  cycles or more
-                                                           before the staging
-                                                           is reset
-presetn assertion    Timebase and steering                 Not reset by
-into clk                                                   presetn, they
+                                                           before the static
+                                                           and staging
+                                                           registers are
+                                                           reset, released
+                                                           one pclk edge
+                                                           after the register
+                                                           file
+presetn assertion    Epoch length request, its copy and    Not reset by
+into pclk            the length in force                   presetn, the
+                                                           request finishes
+                                                           its handshake
+presetn assertion    Timebase, steering and run            Not reset by
+into clk             synchronizer                          presetn, they
                                                            finish their
                                                            handshakes
 ===================  ====================================  ===================
@@ -919,12 +936,14 @@ presetn           Resets the register file to its reset values and restarts
                   the power sequencer in the clamp step of its power-down
                   path. It is an immediate power-down that discards the epoch
                   in flight, with no wait for a stop (section 8.5). The
-                  always-on clk logic keeps running. The register file and
-                  the bridges take it three pclk edges after its
-                  synchronizer, and the arm requests at once. The timebase
-                  and the steering are not reset by it, so a length or an
-                  arm requested before it is taken at the next strobe or
-                  dropped whole. The timebase takes the reset length of
+                  always-on clk logic keeps running. The register file, the
+                  bridges and the sequencer take it three pclk edges after
+                  its synchronizer. The run and arm requests fall at once
+                  and are released one pclk edge after the register file.
+                  The epoch length request, the timebase and the steering
+                  are not reset by it, so a length requested before it is
+                  taken at the next strobe, and an arm at the next strobe
+                  or dropped whole. The timebase takes the reset length of
                   EPOCH_CYCLES at its next strobe, or at the one after if it
                   takes a length requested before presetn at the next. A
                   packet in readout is finished, and the open sum is
