@@ -920,9 +920,9 @@ Velour-CORR Interface, section 10.
 ================  ============================================================
 Reset             Effect when asserted alone
 ================  ============================================================
-rst_n             Resets every always-on flop on clk (timebase, active
-                  steering, clamp enable, incoherent sums, stream, counters)
-                  and the partition core. The clamps engage asynchronously,
+rst_n             Resets every always-on flop on clk with a reset
+                  (timebase, active steering, clamp enable, incoherent sums,
+                  stream, counters) and the partition core. The clamps engage asynchronously,
                   which is safe because every flop that reads a clamped output
                   is reset too. pwr_sw_req falls, the partition resets are
                   asserted, and the sequencer finishes its power-down path.

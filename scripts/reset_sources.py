@@ -33,7 +33,7 @@ PORT = re.compile(r"^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s*)?(\\\S+|\w+)\s*;"
 PIN = re.compile(r"\.(\w+)\(\s*([^()]*?)\s*\)")
 BIT = re.compile(r"(\[\d+\])?(\$\S*)?$")
 SUFFIX = re.compile(r"\$\S*$")
-KEYWORDS = ("hold", "reset", "retimed", "crossing", "copy", "first-stage", "held")
+KEYWORDS = ("hold", "reset", "retimed", "crossing", "copy", "first-stage", "held", "unread")
 
 
 def fail(text):
@@ -871,7 +871,7 @@ def read_rules(path):
                     fail(f"{where}: expected '{keyword} port: synchronizers'")
                 target = rules.resets if keyword == "reset" else rules.retimed
                 target.setdefault(head[1], []).extend(tail.split())
-            elif keyword in ("copy", "first-stage"):
+            elif keyword in ("copy", "first-stage", "unread"):
                 if len(head) != 2:
                     fail(f"{where}: expected '{keyword} register: reason'")
                 rules.exemptions.append((keyword, head[1], None, tail.strip(), where))
@@ -1146,6 +1146,11 @@ def check_crossings(model, rules, budget):
             if len(bits) != 1 or register_name(bits[0]) != register:
                 problem = "not a one-bit register"
             elif any(crossings.change(bits[0], port) for port in rules.resets):
+                problem = "has a reset"
+        elif keyword == "unread":
+            if not bits:
+                problem = "no such register"
+            elif any(crossings.change(bit, port) for bit in bits for port in rules.resets):
                 problem = "has a reset"
         elif keyword == "first-stage":
             problem = first_stage_problem(model, bits)
