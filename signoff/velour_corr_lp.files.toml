@@ -35,7 +35,7 @@ extra_rules = false
 scheme = "reset"
 modes  = ["func", "aon"]
 from   = ["rst_n", "presetn"]
-reason = "asynchronous reset ports, each released through a reset synchronizer in every domain of the top that it resets; presetn reaches the register file and the bridges only through three retiming flops on pclk edges, the timebase and the steering take rst_n alone, and the register file decides its writes on registered copies of the status that rst_n clears"
+reason = "asynchronous reset ports, each released through a reset synchronizer in every domain of the top that it resets; presetn reaches the register file, the bridges and the power sequencer only through three retiming flops on pclk edges, the run and arm requests take it at once and are released one pclk edge after the register file, the epoch length request, the timebase and the steering take rst_n alone, the register file decides and reads on registered copies of the status that rst_n clears, and the bridges answer one pclk edge after their acknowledge synchronizers, which have no reset"
 
 [[crossing]]
 scheme = "qualified"
