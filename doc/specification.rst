@@ -1493,7 +1493,13 @@ mend to the power, resets, apb and stops runs: a power-up withdrawn as the
 regulator answers, reads cut by ``rst_n``, STATUS.running after the RUN
 write, and presetn in an epoch's first round, where the top's assertion on
 the config port's answers must hold. Patch 08 holds sample 0 to its edge
-(section 6.1). Every run starts with the resets released and test_mode high, and
+(section 6.1). Patch 10 adds two cases of presetn to the apb and stops runs.
+In the first, presetn falls as the timebase takes a new EPOCH_CYCLES value
+and an arm, in two trials placed against the pclk and clk edges, and the
+epoch lengths at the strobe port, STATUS.epoch_pending and the armed channel
+must follow section 7.3. In the second, presetn falls just before a strobe
+while the correlator runs, and the sequencer's assertion of the 7-cycle
+bound must hold. Every run starts with the resets released and test_mode high, and
 asserts the resets at 1 ns, before the first clock edge, so that every
 internal reset falls through its synchronizer's bypass. test_mode falls at
 2 ns. Two-state simulation, which starts registers at 0 or at random, then
