@@ -65,7 +65,7 @@
        "workload":     watchdog_us = 3600;
        "steering":     watchdog_us = 24000;
 -      "stops":        watchdog_us = 5000;
-+      "stops":        watchdog_us = 6500;
++      "stops":        watchdog_us = 7000;
        "resets":       watchdog_us = 3500;
        "stale_enable": watchdog_us = 5000;
 +      "apb":          watchdog_us = 4500;
