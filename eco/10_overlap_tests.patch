@@ -5,25 +5,19 @@
 
 --- a/tb/velour_corr_tb.sv
 +++ b/tb/velour_corr_tb.sv
-@@ -266,6 +266,17 @@
+@@ -266,6 +266,11 @@
      clk_edge_ns = $realtime - first_edge_ns;
    end
  
-+  // The same for pclk
-+  realtime first_pclk_ns = 0.0;
-+  realtime pclk_edge_ns  = 0.0;
-+
-+  initial begin
-+    @(posedge pclk);
-+    first_pclk_ns = $realtime;
-+    @(posedge pclk);
-+    pclk_edge_ns = $realtime - first_pclk_ns;
-+  end
++  // Last rising edge of pclk and the period, timed by the power handshake
++  // monitor
++  realtime last_pclk_ns = 0.0;
++  realtime pclk_edge_ns = 0.0;
 +
    // ==========================================================================
    // Sample port: the value present at sample_clk edge k is sample_log[k]
    // ==========================================================================
-@@ -566,6 +577,21 @@
+@@ -566,6 +571,21 @@
      return longint'($floor(($realtime - first_edge_ns) / clk_edge_ns + 1.0e-6)) + 1;
    endfunction
  
@@ -34,7 +28,7 @@
 +
 +  // First rising pclk edge after a time
 +  function automatic realtime pclk_edge_after(realtime moment);
-+    return first_pclk_ns + pclk_edge_ns * ($floor((moment - first_pclk_ns) / pclk_edge_ns) + 1.0);
++    return last_pclk_ns + pclk_edge_ns * ($floor((moment - last_pclk_ns) / pclk_edge_ns) + 1.0);
 +  endfunction
 +
 +  // The edge that ends the next strobe's cycle, where the strobe monitor sees it
@@ -45,7 +39,7 @@
    // Returns in the active region of the given rising edge, as a loop over
    // @(posedge clk) would. A long wait sleeps to half a period before that
    // edge, so that the process is not resumed in every cycle.
-@@ -793,12 +819,12 @@
+@@ -793,12 +813,12 @@
    endfunction
  
    // A start well before the next strobe, so that this strobe starts the correlator
@@ -60,7 +54,7 @@
      write_ok(ADDR_CTRL, 32'h1);
      open_session(name);
    endtask
-@@ -919,9 +945,10 @@
+@@ -919,9 +939,10 @@
      case (test_name)
        "workload":     watchdog_us = 3600;
        "steering":     watchdog_us = 24000;
@@ -72,7 +66,27 @@
        default:        watchdog_us = 3000;
      endcase
      void'($value$plusargs("watchdog_us=%d", watchdog_us));
-@@ -1852,6 +1879,7 @@
+@@ -1485,7 +1506,9 @@
+     u_apb.busy = 1'b1;
+   endtask
+ 
+-  // The request may rise only once the regulator has answered low
++  // The request may rise only once the regulator has answered low. The
++  // pclk edges are timed here too, because a process of their own would move
++  // the random streams of every run
+   logic request_before = 1'b0;
+ 
+   always @(posedge pclk) begin
+@@ -1493,6 +1516,8 @@
+       fail("pwr_sw_req rose while pwr_sw_ack was still high");
+     end
+     request_before <= pwr_sw_req;
++    pclk_edge_ns    = $realtime - last_pclk_ns;
++    last_pclk_ns    = $realtime;
+   end
+ 
+   // Last rise of each handshake signal, and request rises on a high answer
+@@ -1852,6 +1877,7 @@
      end
      expect_counter(ADDR_LOST_SAMPLES, 0, "LOST_SAMPLES");
      run_stops_stop_bound();
@@ -80,7 +94,7 @@
      presetn_in_first_round();
    endtask
  
-@@ -1911,6 +1939,149 @@
+@@ -1911,6 +1937,149 @@
      stop_run();
    endtask
  
@@ -230,7 +244,7 @@
    // A stop while the start still fetches the configuration, and one while it
    // waits for its first strobe. The correlator must be idle again, and the
    // strobe that would have begun epoch 0 must start nothing.
-@@ -2530,6 +2701,7 @@
+@@ -2530,6 +2699,7 @@
      expect_packets(sessions[0], 1);
      expect_packets(session, 1);
      test_mode_pulse();
@@ -238,7 +252,7 @@
      test_mode_reset_in_fetch();
    endtask
  
-@@ -2610,6 +2782,169 @@
+@@ -2610,6 +2780,169 @@
      test_mode = 1'b0;
    endtask
  
