@@ -248,14 +248,14 @@ diff -ruN a/rtl/top/apb_regfile.sv b/rtl/top/apb_regfile.sv
        end
      end
  
-+    // The request is up only while the channel is armed, and the staging
-+    // holds while the strobe may copy it. Test mode opens every clock gate,
-+    // so the checks are off there
++    // The request is up only while the channel is armed, and no staging
++    // write is taken while the strobe may copy it. Test mode opens every
++    // clock gate, so the checks are off there
 +    assert property (@(posedge pclk) disable iff (!req_rst_n || test_enable)
 +      arm_req[c] |-> arm_pending[c]);
 +
 +    assert property (@(posedge pclk) disable iff (!req_rst_n || test_enable)
-+      arm_req[c] |=> $stable(delay) && $stable(doppler));
++      arm_req[c] |-> !bank_write[5] && !bank_write[6]);
 +
    end
  
