@@ -499,7 +499,7 @@ F4   presetn in the first round of an    low       The check sits in the top, wh
      of the config port's answers,                 only requests that passed them.
      because the clamps engage while
      the partition runs.
-F5   A reset of one domain alone,        medium    No register kept through one reset  make reset-sources on both tops,    passed
+F5   A reset of one domain alone,        medium    No register kept through one reset  make reset-sources on both tops,    see F8
      asserted in the setup window of a             is loaded, in the cycle in which    failing on release 2.0's; the
      write or commit, can leave                    the other reset is asserted, from   crossing table; sign-off crossings
      EPOCH_CYCLES, the static                      logic that the other reset changes
@@ -507,4 +507,40 @@ F5   A reset of one domain alone,        medium    No register kept through one 
      the timebase's length or the                  7.3).
      active steering with a value that
      nobody wrote.
+===  ==================================  ========  ==================================  ==================================  ==========
+
+9 Faults of releases 2.1 and 3.1
+================================
+
+Three faults of releases 2.1 and 3.1 were found after their layout, and
+releases 2.2 and 3.2 mend them (run r18). F6 and F7 have tests that fail on
+releases 2.1 and 3.1; F8 lies in a sub-nanosecond window that no simulation
+meets, and its mend is shown by the reset crossing check, which fails on the
+tops of releases 2.1 and 3.1.
+
+===  ==================================  ========  ==================================  ==================================  ==========
+Row  Failing case                        Severity  Fix                                 Covered by                          Status
+===  ==================================  ========  ==================================  ==================================  ==========
+F6   presetn as the timebase takes a     high      presetn no longer withdraws the     apb run, two placements of          passed
+     new length withdraws the request              epoch length request; the run and   presetn against the commit, with
+     while its acknowledge is in                   arm requests fall at once and are   an arm across the first; the RTL's
+     flight. The late acknowledge ends             released one pclk edge after the    assertions on the length in force
+     the request for the reset length,             register file (Velour-CORR          and the staging
+     which is then taken as in force,              Specification, sections 7.2 and
+     while the timebase keeps the                  7.3).
+     written length for good.
+F7   presetn just before a strobe,       low       The check ends when channel 0's     stops run, presetn 1 ns before the  passed
+     while running, fires the                      DELAY request got no answer; the    pclk edge ahead of the fourth clk
+     partition's seven-cycle check of              top's check of every answer         edge before the strobe's end, with
+     the new window address, because               through the open clamps covers the  the RTL's assertions on
+     the clamps cut its DELAY request.             rest.
+F8   rst_n in the setup window of the    medium    Decisions and read values of the    make reset-sources, whose crossing  passed
+     pclk edge that ends a CS_DATA or              register file come from copies      part fails on the tops of releases
+     snapshot wait can leave PRDATA a              registered one cycle earlier; the   2.1 and 3.1 and passes on 2.2 and
+     mix of the word and 0, or PREADY              bridges answer one edge after       3.2; make reset-sources-selftest
+     set while the wait goes on.                   their acknowledge synchronizers,
+                                                   which have no reset, and their
+                                                   read words have no reset; the
+                                                   sequencer takes presetn on pclk
+                                                   edges (section 7.2).
 ===  ==================================  ========  ==================================  ==================================  ==========

@@ -216,6 +216,27 @@ The chip takes the top's GDS, LEF, timing models, netlists, SPEF and SDC
 again. The hand-off SDC now counts each budget from the register that the
 block's budgets name, nearest the mean clock arrival, at each corner.
 
+2.5 What releases 2.2 and 3.2 change
+-------------------------------------
+
+Releases 2.2 and 3.2 mend three faults of the RTL of releases 2.1 and 3.1
+(Velour-CORR Specification, sections 7.2 and 7.3). Ports, register map,
+clocks, supplies, outlines, pins and taps are those of releases 2.1 and
+3.1. The partitions' layouts and views are unchanged, and the tops are
+placed and routed anew. What reaches the chip:
+
+* CS_DATA accesses take one wait state more, and snapshot reads one more,
+  within the 16 of the interface. STATUS, CTRL and POWER read one pclk
+  cycle older (Velour-CORR Interface, sections 6 and 10).
+* The sequencer takes ``presetn`` with the register file, three pclk edges
+  after its synchronizer, so ``pwr_sw_req``, the clamps and the partition
+  resets follow ``presetn`` three pclk cycles later.
+* Accesses that need the clk domain end with PSLVERR for up to 6 pclk
+  cycles after ``rst_n`` rises.
+
+The chip takes the top's GDS, LEF, timing models, netlists, SPEF and SDC
+again.
+
 3 Supplies and taps
 ===================
 

@@ -9,9 +9,10 @@ is signed off only where every configuration ends SIGNOFF PASS. Each later
 release ships as patches in ``eco/`` over the sources of the release before
 it, so the RTL, testbench, model and patches of every earlier release stay
 as they are. ``make signoff`` rebuilds and signs off the current products,
-releases 2.1 and 3.1. Releases 1.0 to 2.0 and 3.0, with the ECO scripts of
+releases 2.2 and 3.2. Releases 1.0 to 2.0 and 3.0, with the ECO scripts of
 releases 1.1 and 1.2, stay in the tree outside the build and CI, and ``make
-signoff`` at commit 77e8734 rebuilds and signs them off (run r16). The
+signoff`` at commit 77e8734 rebuilds and signs them off (run r16), as
+``make signoff`` at commit 633c8cc does releases 2.1 and 3.1 (run r17). The
 recorded figures of the releases are kept in ``runs/signoff.csv``.
 
 The releases are listed below.
@@ -26,6 +27,8 @@ Release  LAGS  Change                                        Commit       Run   
 3.0      64    64-lag derivative of release 2.0              77e8734      r16       ``build/l64/``
 2.1      48    Reset, power-down and register mends          633c8cc      r17       ``build/lp/``
 3.1      64    The same mends at 64 lags                     633c8cc      r17       ``build/l64/``
+2.2      48    Reset handshake and crossing mends            RELCOMMIT    r18       ``build/lp/``
+3.2      64    The same mends at 64 lags                     RELCOMMIT    r18       ``build/l64/``
 =======  ====  ============================================  ===========  ========  ===============
 
 1 Release 1.0
@@ -511,5 +514,57 @@ shapes in ``flow/abstracts``.
 6.4 Open items
 --------------
 
-Releases 2.1 and 3.1 are the current products, and their open items are
+Three faults of releases 2.1 and 3.1 are mended in releases 2.2 and 3.2
+(Velour-CORR Design Review, section 9). Their other open items stand in the
+README's open list.
+
+7 Releases 2.2 and 3.2
+======================
+
+7.1 Changes
+-----------
+
+Releases 2.2 and 3.2 are releases 2.1 and 3.1 with three faults of the RTL
+mended. The partitions' netlists are unchanged, so their layouts are those
+of releases 2.0 and 3.0, and both tops were placed and routed anew. Their
+function, clocks, modes, port budgets, outlines, pins and taps are those of
+releases 2.1 and 3.1. The changes are the following:
+
+* ``eco/09_reset_overlap.patch`` mends the RTL. presetn no longer withdraws
+  the epoch length request, and the run and arm requests that it withdraws
+  are released one pclk edge after the register file. The partition's
+  seven-cycle steering check ends with a DELAY request that the clamps cut.
+  The register file decides and reads on copies registered one cycle
+  earlier, the bridges answer one pclk edge after their acknowledge
+  synchronizers, which have no reset, their read words have no reset, and
+  the sequencer takes presetn on pclk edges (Velour-CORR Specification,
+  sections 7.2 and 7.3). CS_DATA accesses take one wait state more and
+  snapshot reads one more, and STATUS, CTRL and POWER read one pclk cycle
+  older (Velour-CORR Interface, sections 6 and 10).
+* ``eco/10_overlap_tests.patch`` adds a test of each of the first two faults
+  to the testbench's apb and stops runs. Each fails on the sources of
+  releases 2.1 and 3.1 and passes on releases 2.2 and 3.2.
+* ``make reset-sources`` also holds the register file, the bridges, the
+  steering and the timebase to the reset crossing rule of section 7.2, on
+  the final netlist, and fails on the tops of releases 2.1 and 3.1.
+* The final-netlist power-cycle bench holds sample 0 to the second rising
+  edge of ``sample_clk`` after the enable, and ``make
+  power-cycle-sample-zero-selftest`` sees it fail on copies of the final
+  netlists with sample 0 one edge early and one edge late.
+
+7.2 Sign-off
+------------
+
+SIGNOFF_TEXT
+
+7.3 Build
+---------
+
+``make signoff`` builds, checks and signs off both releases as in section
+6.3. Releases 2.1 and 3.1 are rebuilt by ``make signoff`` at commit 633c8cc.
+
+7.4 Open items
+--------------
+
+Releases 2.2 and 3.2 are the current products, and their open items are
 kept in the open list of the README.

@@ -10,19 +10,20 @@ which keeps the APB registers, the epoch timebase, the power sequencer, the
 isolation clamps, the incoherent buffers and the stream. The block holds
 fourteen SRAMs, twelve in the partition and two at the top.
 
-Two products are current. Release 2.1 has LAGS = 48 and release 3.1 is its
-64-lag derivative on an outline of its own. They are releases 2.0 and 3.0 with
-five faults of the RTL mended (power-up on the answer to a withdrawn request,
-a read cut by `rst_n`, STATUS.running after the RUN write, the config port's
-answer check under presetn, and registers loaded across the assertion of the
-other reset), as three more patches in [eco/](eco/) that both products take:
-06 mends the RTL, 07 adds a test of each fault to the testbench, 08 holds
-sample 0 to its edge. `make lp-final` builds release 2.1 into `build/lp/` and
-`make l64-final` release 3.1 into `build/l64/` (run r17).
+Two products are current. Release 2.2 has LAGS = 48 and release 3.2 is its
+64-lag derivative on an outline of its own. They are releases 2.0 and 3.0
+with the RTL faults of releases 2.0 and 2.1 mended, as five more patches in
+[eco/](eco/) that both products take: 06 and 09 mend the RTL (power-down,
+reads cut by `rst_n`, STATUS.running, the partition's checks under
+presetn, the length in force across presetn, and the reset crossings of
+the register file and the bridges), 07 and 10 add a test of each fault
+that a simulation can meet to the testbench, and 08 holds sample 0 to its
+edge. `make lp-final` builds release 2.2 into `build/lp/` and `make
+l64-final` release 3.2 into `build/l64/` (run r18).
 
-<img src="runs/velour_corr_3_1_gates.png" width="420" alt="Release 3.1's routed block velour_corr with the partition u_sw, the top's clock gates and its spare cells">
+<img src="runs/velour_corr_3_2_gates.png" width="420" alt="Release 3.2's routed block velour_corr with the partition u_sw, the top's clock gates and its spare cells">
 
-Release 3.1's routed block (run r17), clock gates magenta, spare cells green.
+Release 3.2's routed block (run r18), clock gates magenta, spare cells green.
 
 The specification, interface, review table and integration notes are in
 [doc/](doc/), and what each release changed, with its sign-off, commit, run
