@@ -27,8 +27,8 @@ Release  LAGS  Change                                        Commit       Run   
 3.0      64    64-lag derivative of release 2.0              77e8734      r16       ``build/l64/``
 2.1      48    Reset, power-down and register mends          633c8cc      r17       ``build/lp/``
 3.1      64    The same mends at 64 lags                     633c8cc      r17       ``build/l64/``
-2.2      48    Reset handshake and crossing mends            RELCOMMIT    r18       ``build/lp/``
-3.2      64    The same mends at 64 lags                     RELCOMMIT    r18       ``build/l64/``
+2.2      48    Reset handshake and crossing mends            13bf67f      r18       ``build/lp/``
+3.2      64    The same mends at 64 lags                     13bf67f      r18       ``build/l64/``
 =======  ====  ============================================  ===========  ========  ===============
 
 1 Release 1.0
@@ -555,7 +555,17 @@ releases 2.1 and 3.1. The changes are the following:
 7.2 Sign-off
 ------------
 
-SIGNOFF_TEXT
+``make signoff`` on a clean checkout of 13bf67f with an empty build folder
+(run r18, section 7) passed every own check of both releases, and the
+sign-off command with ``--record`` ended SIGNOFF PASS on ``corr_sw_lp``,
+``corr_sw_l64`` and ``velour_corr_lp``, and SIGNOFF FAIL on
+``velour_corr_l64``, whose mutants check caught 25 of 30 (83.3%, against
+85%). The make stopped there, and its remaining steps (dump windows, power
+breakdowns, abstract comparison) then passed in the same build. The release
+runs on that build ended SIGNOFF PASS on all four configurations,
+``velour_corr_l64`` with 26 of 30 mutants caught. Since ``make signoff`` did
+not pass whole, releases 2.2 and 3.2 are not yet releases by the definition
+above; commit 13bf67f is the one that was run.
 
 7.3 Build
 ---------

@@ -39,6 +39,10 @@ r17  633c8cc  corr_sw      GDS        +0.067  0    +0.067  0         0    989,00
 r17  633c8cc  velour_corr  GDS        +0.497  0    +0.083  0         0    321,045     release 2.1, mends, own 4.09 mW; SIGNOFF PASS
 r17  633c8cc  corr_sw      GDS        +0.410  0    +0.038  0         0    1,128,005   release 3.1, r16's layout; SIGNOFF PASS
 r17  633c8cc  velour_corr  GDS        +0.585  0    +0.099  0         0    319,930     release 3.1, mends, own 3.78 mW; SIGNOFF PASS
+r18  13bf67f  corr_sw      GDS        +0.067  0    +0.067  0         0    989,008     release 2.2, r15's layout; SIGNOFF PASS
+r18  13bf67f  velour_corr  GDS        +0.811  0    +0.071  0         0    322,608     release 2.2, mends, own 3.94 mW; SIGNOFF PASS
+r18  13bf67f  corr_sw      GDS        +0.410  0    +0.038  0         0    1,128,005   release 3.2, r16's layout; SIGNOFF PASS
+r18  13bf67f  velour_corr  GDS        +1.166  0    +0.071  0         0    320,797     release 3.2, mends; mutants FAIL, release run PASS
 ===  =======  ===========  =========  ======  ===  ======  ========  ===  ==========  ==========================================
 
 Layout pictures of the placed levels: ``corr_sw_placed.png`` (r02) and
@@ -58,7 +62,9 @@ spare cells in green: ``corr_sw_lp_gates.png`` and
 way), and release 3.0's: ``corr_sw_l64_gates.png`` and
 ``velour_corr_l64_gates.png`` (r16, ``make l64-images``, reduced the same
 way). The routed tops of releases 2.1 and 3.1, drawn the same way:
-``velour_corr_2_1_gates.png`` and ``velour_corr_3_1_gates.png`` (r17). The DRC column
+``velour_corr_2_1_gates.png`` and ``velour_corr_3_1_gates.png`` (r17), and
+of releases 2.2 and 3.2: ``velour_corr_2_2_gates.png`` and
+``velour_corr_3_2_gates.png`` (r18). The DRC column
 is the router's own count; the sign-off DRC of each level is in its record.
 From r09 on, WNS and hold are the sign-off slack check's worst over every
 mode and corner.

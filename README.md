@@ -38,46 +38,67 @@ description in signoff/ and designs/.
 
 ## Status
 
-Releases 2.1 and 3.1 are signed off in the working build (run r17): all four
-configurations, `corr_sw_lp`, `velour_corr_lp`, `corr_sw_l64` and
-`velour_corr_l64`, ended SIGNOFF PASS in whole runs with the record, and
-their dump-window runs passed. So are release 2.1's power goals, release 3.1's
-die goal, the project's own checks on both releases' final netlists and GDS
+From a clean checkout of 13bf67f with an empty build folder, `make signoff`
+(run r18) built releases 2.2 and 3.2, ran the project's own checks on both
 (scan shift through all ten chains, the four-state reset check, the
-final-netlist power cycle, flat timing in every mode and corner, the flat
-clock tree, strict antennas across the partition edge, the spare cells, the
-reset sources, the gating and status reset checks), and the hand-off views
-with their read-back. The five faults of the RTL are mended in both products,
-and each of the first four has a test that fails on releases 2.0 and 3.0
-(run r17, section 1). From a clean checkout, `make signoff` of ea6b5e3 passed
-the four configurations and the own checks but stopped on the port comparison
-of mutants, which swept in a new mutant that own checks kill. Commit 633c8cc
-leaves it out, and the steps that had not run then passed in the same build.
-A whole clean run of 633c8cc was not made (run r17, section 8).
+final-netlist power cycle held to sample 0's edge and its selftest, flat
+timing in every mode and corner, the flat clock tree, strict antennas across
+the partition edge, the spare cells, the reset sources and reset crossings,
+the gating, status reset and power-wait checks, the hand-off views with
+their read-back), all of which passed, and the sign-off command with the
+record: `corr_sw_lp`, `corr_sw_l64` and `velour_corr_lp` ended SIGNOFF PASS,
+and `velour_corr_l64` SIGNOFF FAIL on its mutants alone (25 of 30 caught,
+83.3% against 85%). The make stopped there; its remaining steps (the
+dump-window runs, the power breakdowns and the abstract comparison) then
+passed in the same build. The release runs (`--release`) on the same build
+ended SIGNOFF PASS for all four configurations (30, 29, 31 and 31 checks),
+`velour_corr_l64` with 26 of 30 mutants caught. Every configuration and
+step of release 2.2 passed, and release 3.2 failed only that one check of
+its record run; since `make signoff` covers both products and did not pass
+whole, neither is a release by the release notes' definition yet. The
+recorded figures are those of the clean run (`runs/signoff.csv`).
 
-`make signoff` builds and signs off releases 2.1 and 3.1 alone. Releases 1.0
+The three faults of releases 2.1 and 3.1 are mended in both
+products; the first two have tests that fail on releases 2.1 and 3.1, and
+the reset crossing check fails on their tops (run r18, sections 1 and 2).
+
+`make signoff` builds and signs off releases 2.2 and 3.2 alone. Releases 1.0
 to 2.0 and 3.0, with the ECO scripts of releases 1.1 and 1.2 (`flow/eco*.tcl`,
 `flow/eco*.mk`, `eco/03_enable_seen.tcl`), stay in the tree outside the build
-and CI, and `make signoff` at commit 77e8734 rebuilds and signs them off
-(run r16).
+and CI; `make signoff` at commit 77e8734 rebuilds and signs them off (run
+r16), and at commit 633c8cc releases 2.1 and 3.1 (run r17).
 
 Open (the release notes give the open items of earlier releases):
 
-* bench_time: the testbench takes 94 s for release 2.1's nine runs and 105 s
-  for release 3.1's in their sign-off runs, against the 40 s that the sign-off
-  bench asks for. It is listed with its figures in
+* Mutants: the top's mutant 9 (the snapshot request left up on a cancel)
+  survives at both lag counts with no test or proof yet. Release 3.2's top
+  caught 25 of 30 mutants (83.3%, under the bar of 85%) in its record run
+  and 26 of 30 in its release run on the same build, since mutant 1 (the
+  delay line's output load held at 1, which the gating check kills outside
+  the bench) survived only the first (`tests/mutants/README.rst`).
+* bench_time: the testbench takes 99 s for release 2.2's nine runs and 121 s
+  for release 3.2's in the tops' sign-off runs, against the 40 s that the
+  sign-off bench asks for. It is listed with its figures in
   [signoff/pending](signoff/pending), and run r10 gives the cause.
-* Of each release's surviving mutants, three are proved equivalent in
-  functional operation only and one rests on its reason. `sts_batches` without
-  its reset is killed by the status reset check, in test mode only, since no
-  functional reading shows it (`tests/mutants/README.rst`, `make l64-mutants`).
-  Both levels of every release are above the specification's bars.
-* Fault 4 (the config port's answer check under presetn) shows only through
-  the RTL's assertions, which the testbench runs with, and its test makes one
-  trial. A CS_DATA or snapshot read that ends within a fraction of a
-  nanosecond of `rst_n`'s assertion can still return a mixed word, which no
-  register keeps. The partition's timing views read their constraints before
-  the wires (run r17, section 5).
+* Of the other surviving mutants, three are proved equivalent in functional
+  operation only and one rests on its reason. `sts_batches` without its
+  reset is killed by the status reset check, in test mode only, since no
+  functional reading shows it (`tests/mutants/README.rst`, `make
+  l64-mutants`).
+* Faults 4 of release 2.0 and 2 of release 2.1 (the partition's checks under
+  presetn) show only through the RTL's assertions, which the testbench runs
+  with; runs without assertions and gate-level runs cannot see them. The
+  test of the second places presetn for release 2.1's window, and on the
+  mended top, where the sequencer takes presetn three pclk cycles later, it
+  may no longer meet the clamp-cut case. The test of the length taken across
+  presetn has always seen 7,980 taken: the paths where the request is
+  dropped or an arm is taken with its new values have not run.
+* The reset crossing check's `unread` exemption of the bridges' read words
+  rests on the timing argument of the specification, section 7.2, which the
+  check does not prove; its scope is the register file, the bridges, the
+  steering and the timebase (run r18, section 2).
+* The partition's timing views read their constraints before the wires
+  (run r17, section 5).
 * The timing models are pessimistic on outputs by the clock reconvergence
   credit that a model cannot carry, up to 136 ps at the slow corner
   (integration notes, section 6.1).
@@ -89,47 +110,45 @@ Open (the release notes give the open items of earlier releases):
 
 ## Targets and results
 
-Each figure names its run record in [runs/](runs/). The figures of releases 2.1
-and 3.1 come from run r17: the whole sign-off runs of the four configurations
-and their dump-window runs in the working build, and the project's own checks
-from `make signoff` on a clean checkout. The partitions' layouts are those of
-releases 2.0 and 3.0, so their layout figures are those of runs r15 and r16;
-the tops are new. Release 3.1 is held to its locked limits
-(`signoff/*_l64.limits.toml`), the 48-lag bars with a die of at most 5,000,000
-um2. Both releases meet every target but the testbench time, and release 2.1
-the first estimate of placed cells. Earlier releases' figures are in r11 to
-r16.
+Each figure names its run record in [runs/](runs/). The figures of releases 2.2
+and 3.2 marked r18 come from `make signoff` on a clean checkout of 13bf67f
+and its release runs; the partitions' netlists and layouts are those of
+releases 2.0 and 3.0, and rows whose check ran again in r18 with the same
+layout keep the figures of r17 where marked so. Release 3.2 is held to its
+locked limits (`signoff/*_l64.limits.toml`), the 48-lag bars with a die of
+at most 5,000,000 um2. Earlier releases' figures are in r11 to r17.
 
-| Target | Specification | Release 2.1, LAGS = 48 | Release 3.1, LAGS = 64 |
+| Target | Specification | Release 2.2, LAGS = 48 | Release 3.2, LAGS = 64 |
 |---|---|---|---|
-| Power, partition | at most 52.7 mW (rounds window) and 41.2 mW (dump window), release 1.2's workload, windows, corner and parasitics | 42.22 mW and 29.95 mW (r17) | 62.86 mW and 32.25 mW, no goal of its own (r17) |
-| Power, top's own cells | at most 8.03 and 8.16 mW, 10% below release 1.2 | 4.09 mW and 5.03 mW (r17) | 3.78 mW and 5.05 mW, no goal of its own (r17) |
-| Clock gating | each gate's share of clock edges in both windows within the specification's table (section 14.4) | 279 gates in 83 rows pass, and the selftest fails a lane shadow gate held open (r17) | 303 gates in 83 rows of the table at 64 lags (section 15.8) pass (r17) |
-| Faults of releases 2.0 and 3.0 | the rules of the specification, sections 6.1, 7.2, 7.3, 8.3 to 8.5, and the interface, sections 4 to 7 and 10 | the four tests of patch 07 pass, and each fails on release 2.0; the reset sources of 2,008 registers as section 7.2 gives them (r17) | the same at 64 lags, and each test fails on release 3.0 (r17) |
-| Sample 0 | on the second rising edge of sample_clk after the enable rises (section 6.1) | every start of the nine runs on that edge, and the bench fails a copy with sample 0 one edge late and one early (r17) | every start on that edge (r17) |
-| Start after a stop with sample_clk stopped | a start waits until the sample side has seen the stop, at most two sample periods and 4 cycles after sample_clk returns (section 6.5) | 10 of 10 stale_enable cases pass (r17) | 10 of 10 at 64 lags (r17) |
-| Stop and power-down without batches | stop within 1,024 cycles of the request, `ctl_stopped` within 1,088 cycles, power-down completes with sample_clk stopped | power, stops and stale_enable runs pass (r17) | the same bounds at 64 lags; the runs pass (r17) |
-| Setup and hold, every mode and corner | 115 MHz, no negative hold slack | setup +0.067 ns (partition, the test-mode reset in shift mode, +0.682 ns in func), +0.497 ns (top, shift mode, +0.721 ns in func), hold +0.067 ns (partition) and +0.083 ns (top) (r17) | setup +0.410 ns (partition, shift, +0.779 ns in func), +0.585 ns (top), hold +0.038 ns (partition) and +0.099 ns (top) (r17) |
-| Flat timing across both routed levels | no negative slack in func, aon, shift at slow, typical, fast | 36 of 36 clock and corner rows pass (r17) | 36 of 36 rows pass (r17) |
+| Power, partition | at most 52.7 mW (rounds window) and 41.2 mW (dump window), release 1.2's workload, windows, corner and parasitics | 42.22 mW and 29.95 mW (r18) | 62.86 mW and 32.25 mW, no goal of its own (r18) |
+| Power, top's own cells | at most 8.03 and 8.16 mW, 10% below release 1.2 | 3.94 mW and 4.88 mW (r18) | no goal of its own; the top's whole power 66.74 mW and 68.64 mW, macros and partition included (r18) |
+| Clock gating | each gate's share of clock edges in both windows within the specification's table (section 14.4) | 279 gates in 83 rows pass, and the selftest fails a lane shadow gate held open (r17's figures; the check passed again in r18) | 303 gates in 83 rows of the table at 64 lags (section 15.8) pass (r17's figures; the check passed again in r18) |
+| Faults of releases 2.0 and 3.0 | the rules of the specification, sections 6.1, 7.2, 7.3, 8.3 to 8.5, and the interface, sections 4 to 7 and 10 | the four tests of patch 07 pass, and each fails on release 2.0; the reset sources of 2,008 registers as section 7.2 gives them (r17's figures; the check passed again in r18) | the same at 64 lags, and each test fails on release 3.0 (r17's figures; the check passed again in r18) |
+| Faults of releases 2.1 and 3.1 | the rules of the specification, sections 7.2 and 7.3, and the interface, section 10 | the two tests of patch 10 pass, and each fails on release 2.1; the reset crossing check passes (2,147 registers, 0 findings) and fails on release 2.1's top (852 findings) (r18) | the same at 64 lags, each test fails on release 3.1 (r18) |
+| Sample 0 | on the second rising edge of sample_clk after the enable rises (section 6.1) | every start of the nine runs on that edge, and the bench fails a copy with sample 0 one edge late and one early (r17's figures; the check passed again in r18) | every start on that edge (r17's figures; the check passed again in r18) |
+| Start after a stop with sample_clk stopped | a start waits until the sample side has seen the stop, at most two sample periods and 4 cycles after sample_clk returns (section 6.5) | 10 of 10 stale_enable cases pass (r17's figures; the check passed again in r18) | 10 of 10 at 64 lags (r17's figures; the check passed again in r18) |
+| Stop and power-down without batches | stop within 1,024 cycles of the request, `ctl_stopped` within 1,088 cycles, power-down completes with sample_clk stopped | power, stops and stale_enable runs pass (r17's figures; the check passed again in r18) | the same bounds at 64 lags; the runs pass (r17's figures; the check passed again in r18) |
+| Setup and hold, every mode and corner | 115 MHz, no negative hold slack | setup +0.067 ns (partition, shift mode, +0.682 ns in func), +0.811 ns (top), hold +0.067 ns (partition) and +0.071 ns (top) (r18) | setup +0.410 ns (partition, shift, +0.779 ns in func), +1.166 ns (top), hold +0.038 ns (partition) and +0.071 ns (top) (r18) |
+| Flat timing across both routed levels | no negative slack in func, aon, shift at slow, typical, fast | 36 of 36 clock and corner rows pass (r17's figures; the check passed again in r18) | 36 of 36 rows pass (r17's figures; the check passed again in r18) |
 | Cycles per sample | at most 8.2 | 8.05 (r17, workload run) | 8.07 (r17, workload run) |
-| Testbench | the runs pass, under 40 s together | 9 of 9 pass in 94 s, time missed (r17) | 9 of 9 pass at 64 lags in 105 s, time missed (r17) |
-| Coverage | 90% of lines and branches | partition 100% of lines, 99.44% of branches, top 99.73% and 99.11% (r17) | partition 100% and 99.25%, top 99.73% and 98.99% (r17) |
-| Mutants | 85% of all, 70% of control | partition 30 of 30 and 18 of 20, top 27 of 30 and 16 of 20, every survivor settled in `tests/mutants/` (r17) | the same counts, every survivor settled (r17) |
-| Four-state reset check | no control output unknown after any reset | 8 of 8 resets clean (r17) | 8 of 8 resets clean (r17) |
-| Scan shift | every chain shifts, chains within their domains | 10 of 10 chains, length and order, final netlists (r17) | 10 of 10 chains (r17) |
-| Final-netlist power cycle | switched outputs unknown while off, no block output or always-on flop unknown, two epochs matching the model after reload | PASS all 14 checks (r17) | PASS all 14 checks (r17) |
-| Placed cells | estimate about 31,000, corrected to about 61,000 (section 5.6) | 53,530 in the partition (r15's layout) and 14,437 at the top, spare cells included, estimate not met, corrected size met (r17) | 62,043 and 14,432, spare cells included (r17) |
-| Synthesized cells | at most 81,000 and 12,000 | 40,530 partition, 9,935 top, macros aside (r17) | 47,962 partition, 9,932 top (r17) |
-| Utilization, die area | 52%, die at most 4,400,000 um2 | release 2.0's outline, die 4,352,355 um2 (r17) | release 3.0's outline, die 4,716,549 um2 against the goal of 5,000,000 um2 (r17) |
-| Outline, pins, supply taps, floorplan | those of the released abstracts, so that the chip's floorplan does not change | both abstracts equal release 2.0's shapes in outline, pins and taps (`make lp-abstract-check`) (r17) | release 3.0's outline, pins and taps, the floorplan check passes on the placed partition (r17) |
-| Spare cells | groups in both domains, kinds from the logic's mix (section 10.5) | `make check-spares` passes on both levels, and its selftest fails every planted fault (r17) | `make check-spares` passes on both levels (r17) |
-| Clock insertion, skew | at most 3.0 ns, 0.6 ns, every corner | flat over all clk sinks at most 2.373 ns and 0.309 ns (slow), 1.486 ns and 0.192 ns (typical), 0.996 ns and 0.142 ns (fast) (r17) | at most 2.447 ns and 0.397 ns (slow), 1.510 ns and 0.215 ns (typical), 0.988 ns and 0.118 ns (fast) (r17) |
-| Routing, antennas | no violation, no marker of the stricter deck across the partition edge | 0 router markers, 0 antenna violations, both levels, 0 markers of the stricter deck on the top's GDS (r17) | 0 router markers, 0 antenna violations, 0 markers of the stricter deck (r17) |
-| The kit's extra DRC rules | no marker | partition: r15's run of the same layout; top drc PASS, 3 of 3 items (1,123 s), from `signoff/velour_corr_lp.extra_rules.toml` (r17) | partition: r16's run of the same layout; top drc PASS, 3 of 3 items (1,151 s) (r17) |
-| Static IR drop | at most 0.8% on every rail, both windows | partition 0.315% (rounds) and 0.239% (dump), top at most 0.100% (rounds) and 0.105% (dump) (r17) | partition 0.471% (rounds) and 0.248% (dump), top at most 0.150% (rounds) and 0.162% (dump) (r17) |
-| Hand-off views | GDS, LEF, Liberty, netlists, SPEF, SDC per mode and corner, UPF, read back | all built by `make lp-checks`, `make check-views` passes, the hand-off SDC equal to flat timing at every port group and corner, the timing models within 30 ps (r17) | all built by `make l64-checks`, `make check-views` passes (r17) |
-| Sign-off, partition | SIGNOFF PASS | `corr_sw_lp` SIGNOFF PASS, 29 checks, with the record (r17) | `corr_sw_l64` SIGNOFF PASS, 28 checks, with the record (r17) |
-| Sign-off, top | SIGNOFF PASS | `velour_corr_lp` SIGNOFF PASS, 30 checks, the partition's level and the power goals included, with the record (r17) | `velour_corr_l64` SIGNOFF PASS, 30 checks, the partition's level and the die goal included, with the record (r17) |
+| Testbench | the runs pass, under 40 s together | 9 of 9 pass in 99 s, time missed (r18) | 9 of 9 pass at 64 lags in 121 s, time missed (r18) |
+| Coverage | 90% of lines and branches | partition 100% of lines, 99.44% of branches, top 99.52% and 98.89% (r18) | partition 100% and 99.26%, top 99.52% and 98.78% (r18) |
+| Mutants | 85% of all, 70% of control | partition 30 of 30 and 18 of 20, top 26 of 30 and 16 of 20; mutant 9 of the top unsettled (r18) | partition the same; top 25 of 30 in the record run (missed) and 26 of 30 in the release run, 16 of 20 (r18) |
+| Four-state reset check | no control output unknown after any reset | 8 of 8 resets clean (r17's figures; the check passed again in r18) | 8 of 8 resets clean (r17's figures; the check passed again in r18) |
+| Scan shift | every chain shifts, chains within their domains | 10 of 10 chains, length and order, final netlists (r17's figures; the check passed again in r18) | 10 of 10 chains (r17's figures; the check passed again in r18) |
+| Final-netlist power cycle | switched outputs unknown while off, no block output or always-on flop unknown, two epochs matching the model after reload | PASS all 15 checks, sample 0 on its edge at both starts, and the bench fails copies with sample 0 one edge early and late (r18) | the same (r18) |
+| Placed cells | estimate about 31,000, corrected to about 61,000 (section 5.6) | 53,530 in the partition (r15's layout) and 14,619 at the top, spare cells included, estimate not met, corrected size met (r18) | 62,043 and 14,397, spare cells included (r18) |
+| Synthesized cells | at most 81,000 and 12,000 | 40,530 partition, 10,047 top, macros aside (r18) | 47,962 partition, 10,037 top (r18) |
+| Utilization, die area | 52%, die at most 4,400,000 um2 | release 2.0's outline, die 4,352,355 um2 (r17's figures; the check passed again in r18) | release 3.0's outline, die 4,716,549 um2 against the goal of 5,000,000 um2 (r17's figures; the check passed again in r18) |
+| Outline, pins, supply taps, floorplan | those of the released abstracts, so that the chip's floorplan does not change | both abstracts equal release 2.0's shapes in outline, pins and taps (`make lp-abstract-check`) (r17's figures; the check passed again in r18) | release 3.0's outline, pins and taps, the floorplan check passes on the placed partition (r17's figures; the check passed again in r18) |
+| Spare cells | groups in both domains, kinds from the logic's mix (section 10.5) | `make check-spares` passes on both levels, and its selftest fails every planted fault (r17's figures; the check passed again in r18) | `make check-spares` passes on both levels (r17's figures; the check passed again in r18) |
+| Clock insertion, skew | at most 3.0 ns, 0.6 ns, every corner | flat over all clk sinks at most 2.373 ns and 0.309 ns (slow), 1.486 ns and 0.192 ns (typical), 0.996 ns and 0.142 ns (fast) (r17's figures; the check passed again in r18) | at most 2.447 ns and 0.397 ns (slow), 1.510 ns and 0.215 ns (typical), 0.988 ns and 0.118 ns (fast) (r17's figures; the check passed again in r18) |
+| Routing, antennas | no violation, no marker of the stricter deck across the partition edge | 0 router markers, 0 antenna violations, both levels, 0 markers of the stricter deck on the top's GDS (r17's figures; the check passed again in r18) | 0 router markers, 0 antenna violations, 0 markers of the stricter deck (r17's figures; the check passed again in r18) |
+| The kit's extra DRC rules | no marker | partition: r15's run of the same layout; top: r17's run of release 2.1's top, not run on the new top | partition: r16's run; top: r17's run of release 3.1's top, not run on the new top |
+| Static IR drop | at most 0.8% on every rail, both windows | partition 0.315% (rounds, r17's layout) and 0.239% (dump), top at most 0.101% (rounds) and 0.107% (dump) (r18) | partition 0.471% (rounds, r17) and 0.248% (dump), top at most 0.149% (rounds) and 0.159% (dump) (r18) |
+| Hand-off views | GDS, LEF, Liberty, netlists, SPEF, SDC per mode and corner, UPF, read back | all built by `make lp-checks`, `make check-views` passes, the hand-off SDC equal to flat timing at every port group and corner, the timing models within 30 ps (r17's figures; the check passed again in r18) | all built by `make l64-checks`, `make check-views` passes (r17's figures; the check passed again in r18) |
+| Sign-off, partition | SIGNOFF PASS | `corr_sw_lp` SIGNOFF PASS, 29 checks with the record and 30 in the release run (r18) | `corr_sw_l64` SIGNOFF PASS, 28 checks with the record and 29 in the release run (r18) |
+| Sign-off, top | SIGNOFF PASS | `velour_corr_lp` SIGNOFF PASS, 30 checks with the record and 31 in the release run, the partition's level and the power goals included (r18) | `velour_corr_l64` SIGNOFF FAIL on mutants in the record run (29 passed), SIGNOFF PASS with 31 checks in the release run (r18) |
 
 ## Hand-off
 
