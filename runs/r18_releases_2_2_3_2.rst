@@ -178,14 +178,14 @@ rules were not run on the new tops.
 6 Sign-off
 ==========
 
-==================  ===============================  ===============================
-Configuration       Record run (``make signoff``)    Release run (same build)
-==================  ===============================  ===============================
-``corr_sw_lp``      SIGNOFF PASS, 29 checks          SIGNOFF PASS, 30 checks (48 min)
-``corr_sw_l64``     SIGNOFF PASS, 28 checks          SIGNOFF PASS, 29 checks (53 min)
-``velour_corr_lp``  SIGNOFF PASS, 30 checks          SIGNOFF PASS, 31 checks (31 min)
-``velour_corr_l64`` SIGNOFF FAIL: mutants            SIGNOFF PASS, 31 checks (30 min)
-==================  ===============================  ===============================
+====================  ===============================  ===============================
+Configuration         Record run (``make signoff``)    Release run (same build)
+====================  ===============================  ===============================
+``corr_sw_lp``        SIGNOFF PASS, 29 checks          SIGNOFF PASS, 30 checks (48 min)
+``corr_sw_l64``       SIGNOFF PASS, 28 checks          SIGNOFF PASS, 29 checks (53 min)
+``velour_corr_lp``    SIGNOFF PASS, 30 checks          SIGNOFF PASS, 31 checks (31 min)
+``velour_corr_l64``   SIGNOFF FAIL: mutants            SIGNOFF PASS, 31 checks (30 min)
+====================  ===============================  ===============================
 
 Release 3.2's top caught 25 of 30 mutants in its record run and 26 of 30 in
 its release run: mutant 1 (the delay line's ``out_load[0]`` held at 1)
