@@ -9,7 +9,8 @@
 LP_DIR     := $(BUILD)/lp
 LP_SRC     := $(LP_DIR)/src
 LP_PATCHES := $(METAL_PATCHES) $(sort $(wildcard eco/04_*.patch)) \
-              $(sort $(wildcard eco/06_*.patch eco/07_*.patch eco/08_*.patch eco/09_*.patch eco/10_*.patch eco/12_*.patch))
+              $(sort $(wildcard eco/06_*.patch eco/07_*.patch eco/08_*.patch eco/09_*.patch eco/10_*.patch \
+                                eco/11_*.patch eco/12_*.patch))
 
 # The same bench runs as release 1.2
 $(eval $(call eco_source_rules,LP,$(LP_DIR),$(LP_PATCHES),$(METAL_RUNS)))
