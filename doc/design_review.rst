@@ -531,9 +531,12 @@ F6   presetn as the timebase takes a     high      presetn no longer withdraws t
      written length for good.
 F7   presetn just before a strobe,       low       The check ends when channel 0's     stops run, presetn 1 ns before the  passed
      while running, fires the                      DELAY request got no answer; the    pclk edge ahead of the fourth clk
-     partition's seven-cycle check of              top's check of every answer         edge before the strobe's end, with
-     the new window address, because               through the open clamps covers the  the RTL's assertions on
-     the clamps cut its DELAY request.             rest.
+     partition's seven-cycle check of              top's check of every answer         edge before the strobe's end (the
+     the new window address, because               through the open clamps covers the  case on 2.1 and 3.1) and on the
+     the clamps cut its DELAY request.             rest.                               edge between the eleventh and
+                                                                                       tenth (the case on 2.2 and 3.2,
+                                                                                       run r19), with the RTL's
+                                                                                       assertions on
 F8   rst_n in the setup window of the    medium    Decisions and read values of the    make reset-sources, whose crossing  passed
      pclk edge that ends a CS_DATA or              register file come from copies      part fails on the tops of releases
      snapshot wait can leave PRDATA a              registered one cycle earlier; the   2.1 and 3.1 and passes on 2.2 and

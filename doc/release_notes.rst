@@ -27,8 +27,8 @@ Release  LAGS  Change                                        Commit       Run   
 3.0      64    64-lag derivative of release 2.0              77e8734      r16       ``build/l64/``
 2.1      48    Reset, power-down and register mends          633c8cc      r17       ``build/lp/``
 3.1      64    The same mends at 64 lags                     633c8cc      r17       ``build/l64/``
-2.2      48    Reset handshake and crossing mends            13bf67f      r18       ``build/lp/``
-3.2      64    The same mends at 64 lags                     13bf67f      r18       ``build/l64/``
+2.2      48    Reset handshake and crossing mends            eb808dd      r18, r19  ``build/lp/``
+3.2      64    The same mends at 64 lags                     eb808dd      r18, r19  ``build/l64/``
 =======  ====  ============================================  ===========  ========  ===============
 
 1 Release 1.0
@@ -544,6 +544,14 @@ releases 2.1 and 3.1. The changes are the following:
 * ``eco/10_overlap_tests.patch`` adds a test of each of the first two faults
   to the testbench's apb and stops runs. Each fails on the sources of
   releases 2.1 and 3.1 and passes on releases 2.2 and 3.2.
+* ``eco/11_snapshot_tests.patch`` holds every snapshot read to at least
+  two wait states, the least that its own request needs to cross into clk
+  and back, and the resets run reads a snapshot register from the first
+  pclk edge after a release of ``rst_n`` that cut a snapshot read.
+* ``eco/12_strobe_window_test.patch`` places presetn a second time before a
+  strobe in the stops run, where the clamps of releases 2.2 and 3.2 cut the
+  partition's DELAY request, so that the partition's seven-cycle check meets
+  that case on the current products too.
 * ``make reset-sources`` also holds the register file, the bridges, the
   steering and the timebase to the reset crossing rule of section 7.2, on
   the final netlist, and fails on the tops of releases 2.1 and 3.1.
@@ -555,23 +563,23 @@ releases 2.1 and 3.1. The changes are the following:
 7.2 Sign-off
 ------------
 
-``make signoff`` on a clean checkout of 13bf67f with an empty build folder
-(run r18, section 7) passed every own check of both releases, and the
+``make signoff`` on a clean checkout of eb808dd with an empty build folder
+(run r19, section 4) passed every own check of both releases, and the
 sign-off command with ``--record`` ended SIGNOFF PASS on ``corr_sw_lp``,
-``corr_sw_l64`` and ``velour_corr_lp``, and SIGNOFF FAIL on
-``velour_corr_l64``, whose mutants check caught 25 of 30 (83.3%, against
-85%). The make stopped there, and its remaining steps (dump windows, power
-breakdowns, abstract comparison) then passed in the same build. The release
-runs on that build ended SIGNOFF PASS on all four configurations,
-``velour_corr_l64`` with 26 of 30 mutants caught. Since ``make signoff`` did
-not pass whole, releases 2.2 and 3.2 are not yet releases by the definition
-above; commit 13bf67f is the one that was run.
+``corr_sw_l64``, ``velour_corr_lp`` and ``velour_corr_l64``. The make
+passed whole, with the dump windows, the power breakdowns and the abstract
+comparison. The release runs on that build ended SIGNOFF PASS on all four
+configurations. Releases 2.2 and 3.2 are commit eb808dd;
+their layouts are those of run r18, whose clean run of 13bf67f failed
+``velour_corr_l64`` on mutants (25 of 30) before the test of patch 11.
 
 7.3 Build
 ---------
 
 ``make signoff`` builds, checks and signs off both releases as in section
 6.3. Releases 2.1 and 3.1 are rebuilt by ``make signoff`` at commit 633c8cc.
+The test patches 11 and 12 change the testbench alone, so both releases'
+netlists and layouts are the same with and without them.
 
 7.4 Open items
 --------------

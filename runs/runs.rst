@@ -43,6 +43,10 @@ r18  13bf67f  corr_sw      GDS        +0.067  0    +0.067  0         0    989,00
 r18  13bf67f  velour_corr  GDS        +0.811  0    +0.071  0         0    322,608     release 2.2, mends, own 3.94 mW; SIGNOFF PASS
 r18  13bf67f  corr_sw      GDS        +0.410  0    +0.038  0         0    1,128,005   release 3.2, r16's layout; SIGNOFF PASS
 r18  13bf67f  velour_corr  GDS        +1.166  0    +0.071  0         0    320,797     release 3.2, mends; mutants FAIL, release run PASS
+r19  eb808dd  corr_sw      GDS        +0.067  0    +0.067  0         0    989,008     release 2.2, r18's layout; SIGNOFF PASS
+r19  eb808dd  velour_corr  GDS        +0.811  0    +0.071  0         0    322,608     release 2.2, r18's layout, new tests; SIGNOFF PASS
+r19  eb808dd  corr_sw      GDS        +0.410  0    +0.038  0         0    1,128,005   release 3.2, r18's layout; SIGNOFF PASS
+r19  eb808dd  velour_corr  GDS        +1.166  0    +0.071  0         0    320,797     release 3.2, r18's layout, new tests; SIGNOFF PASS
 ===  =======  ===========  =========  ======  ===  ======  ========  ===  ==========  ==========================================
 
 Layout pictures of the placed levels: ``corr_sw_placed.png`` (r02) and

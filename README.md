@@ -12,14 +12,15 @@ fourteen SRAMs, twelve in the partition and two at the top.
 
 Two products are current. Release 2.2 has LAGS = 48 and release 3.2 is its
 64-lag derivative on an outline of its own. They are releases 2.0 and 3.0
-with the RTL faults of releases 2.0 and 2.1 mended, as five more patches in
-[eco/](eco/) that both products take: 06 and 09 mend the RTL (power-down,
-reads cut by `rst_n`, STATUS.running, the partition's checks under
-presetn, the length in force across presetn, and the reset crossings of
-the register file and the bridges), 07 and 10 add a test of each fault
-that a simulation can meet to the testbench, and 08 holds sample 0 to its
-edge. `make lp-final` builds release 2.2 into `build/lp/` and `make
-l64-final` release 3.2 into `build/l64/` (run r18).
+with the RTL faults of releases 2.0 and 2.1 mended, as seven more patches
+in [eco/](eco/) that both products take: 06 and 09 mend the RTL
+(power-down, reads cut by `rst_n`, STATUS.running, the partition's checks
+under presetn, the length in force across presetn, and the reset crossings
+of the register file and the bridges), 07, 10 and 12 add a test of each
+fault that a simulation can meet to the testbench, 11 a test of a snapshot
+read that follows a cut one, and 08 holds sample 0 to its edge. `make
+lp-final` builds release 2.2 into `build/lp/` and `make l64-final` release
+3.2 into `build/l64/` (layout of run r18, tests of run r19).
 
 <img src="runs/velour_corr_3_2_gates.png" width="420" alt="Release 3.2's routed block velour_corr with the partition u_sw, the top's clock gates and its spare cells">
 
@@ -38,29 +39,30 @@ description in signoff/ and designs/.
 
 ## Status
 
-From a clean checkout of 13bf67f with an empty build folder, `make signoff`
-(run r18) built releases 2.2 and 3.2, ran the project's own checks on both
+From a clean checkout of eb808dd with an empty build folder, `make signoff`
+(run r19) built releases 2.2 and 3.2, ran the project's own checks on both
 (scan shift through all ten chains, the four-state reset check, the
 final-netlist power cycle held to sample 0's edge and its selftest, flat
 timing in every mode and corner, the flat clock tree, strict antennas across
 the partition edge, the spare cells, the reset sources and reset crossings,
 the gating, status reset and power-wait checks, the hand-off views with
-their read-back), all of which passed, and the sign-off command with the
-record: `corr_sw_lp`, `corr_sw_l64` and `velour_corr_lp` ended SIGNOFF PASS,
-and `velour_corr_l64` SIGNOFF FAIL on its mutants alone (25 of 30 caught,
-83.3% against 85%). The make stopped there; its remaining steps (the
-dump-window runs, the power breakdowns and the abstract comparison) then
-passed in the same build. The release runs (`--release`) on the same build
-ended SIGNOFF PASS for all four configurations (30, 29, 31 and 31 checks),
-`velour_corr_l64` with 26 of 30 mutants caught. Every configuration and
-step of release 2.2 passed, and release 3.2 failed only that one check of
-its record run; since `make signoff` covers both products and did not pass
-whole, neither is a release by the release notes' definition yet. The
-recorded figures are those of the clean run (`runs/signoff.csv`).
+their read-back), and the sign-off command with the record on the four
+configurations: `corr_sw_lp`, `corr_sw_l64`, `velour_corr_lp` and
+`velour_corr_l64` ended SIGNOFF PASS (29, 28, 30 and 30 checks). The make
+then ran the dump-window runs, the power breakdowns and the abstract
+comparison, and passed whole (125 min, exit 0). The release runs
+(`--release`) on the same build ended SIGNOFF PASS on all four
+configurations (30, 29, 31 and 31 checks). Releases 2.2 and 3.2 are
+therefore releases by the release notes' definition, at commit eb808dd. The layouts are
+those of run r18 (the final DEF files of both levels of both releases are
+byte-identical to r18's), and the recorded figures did not change
+(`runs/signoff.csv`).
 
 The three faults of releases 2.1 and 3.1 are mended in both
 products; the first two have tests that fail on releases 2.1 and 3.1, and
 the reset crossing check fails on their tops (run r18, sections 1 and 2).
+The test of the second also meets the clamp cut on releases 2.2 and 3.2,
+and a snapshot read that follows one cut by `rst_n` is tested (run r19).
 
 `make signoff` builds and signs off releases 2.2 and 3.2 alone. Releases 1.0
 to 2.0 and 3.0, with the ECO scripts of releases 1.1 and 1.2 (`flow/eco*.tcl`,
@@ -70,15 +72,17 @@ r16), and at commit 633c8cc releases 2.1 and 3.1 (run r17).
 
 Open (the release notes give the open items of earlier releases):
 
-* Mutants: the top's mutant 9 (the snapshot request left up on a cancel)
-  survives at both lag counts with no test or proof yet. Release 3.2's top
-  caught 25 of 30 mutants (83.3%, under the bar of 85%) in its record run
-  and 26 of 30 in its release run on the same build, since mutant 1 (the
-  delay line's output load held at 1, which the gating check kills outside
-  the bench) survived only the first (`tests/mutants/README.rst`).
-* bench_time: the testbench takes 99 s for release 2.2's nine runs and 121 s
-  for release 3.2's in the tops' sign-off runs, against the 40 s that the
-  sign-off bench asks for. It is listed with its figures in
+* Mutants: release 3.2's top caught 26 of 30 mutants (86.7%) in the record
+  run of r19, one above the bar of 85%. Its mutant 1 (the delay line's
+  output load held at 1, which the gating check kills outside the bench)
+  was proved equivalent by the sign-off command in r18's release run and
+  survived in r18's record run and both runs of r19, all on a loaded
+  machine, so the top's margin at 64 lags rests on one mutant
+  (`tests/mutants/README.rst`).
+* bench_time: the testbench takes 139 s for release 2.2's nine runs and
+  154 s for release 3.2's in the tops' sign-off runs of r19 on a loaded
+  machine (96 s and 109 s alone), against the 40 s that the sign-off bench
+  asks for. It is listed with its figures in
   [signoff/pending](signoff/pending), and run r10 gives the cause.
 * Of the other surviving mutants, three are proved equivalent in functional
   operation only and one rests on its reason. `sts_batches` without its
@@ -88,11 +92,12 @@ Open (the release notes give the open items of earlier releases):
 * Faults 4 of release 2.0 and 2 of release 2.1 (the partition's checks under
   presetn) show only through the RTL's assertions, which the testbench runs
   with; runs without assertions and gate-level runs cannot see them. The
-  test of the second places presetn for release 2.1's window, and on the
-  mended top, where the sequencer takes presetn three pclk cycles later, it
-  may no longer meet the clamp-cut case. The test of the length taken across
-  presetn has always seen 7,980 taken: the paths where the request is
-  dropped or an arm is taken with its new values have not run.
+  test of the length taken across presetn has always seen 7,980 taken: the
+  paths where the request is dropped or an arm is taken with its new values
+  have not run.
+* The snapshot read check bounds the wait states from below at two, where
+  the design takes four at least, so an answer one or two wait states early
+  would pass it.
 * The reset crossing check's `unread` exemption of the bridges' read words
   rests on the timing argument of the specification, section 7.2, which the
   check does not prove; its scope is the register file, the bridges, the
@@ -111,10 +116,11 @@ Open (the release notes give the open items of earlier releases):
 ## Targets and results
 
 Each figure names its run record in [runs/](runs/). The figures of releases 2.2
-and 3.2 marked r18 come from `make signoff` on a clean checkout of 13bf67f
-and its release runs; the partitions' netlists and layouts are those of
-releases 2.0 and 3.0, and rows whose check ran again in r18 with the same
-layout keep the figures of r17 where marked so. Release 3.2 is held to its
+and 3.2 marked r19 come from `make signoff` on a clean checkout of eb808dd
+and its release runs, and those marked r18 from the same checks on the same
+layouts in r18, whose figures r19 repeated; the partitions' netlists and
+layouts are those of releases 2.0 and 3.0, and rows whose check ran again in
+r18 and r19 with the same layout keep the figures of r17 where marked so. Release 3.2 is held to its
 locked limits (`signoff/*_l64.limits.toml`), the 48-lag bars with a die of
 at most 5,000,000 um2. Earlier releases' figures are in r11 to r17.
 
@@ -124,16 +130,16 @@ at most 5,000,000 um2. Earlier releases' figures are in r11 to r17.
 | Power, top's own cells | at most 8.03 and 8.16 mW, 10% below release 1.2 | 3.94 mW and 4.88 mW (r18) | no goal of its own; the top's whole power 66.74 mW and 68.64 mW, macros and partition included (r18) |
 | Clock gating | each gate's share of clock edges in both windows within the specification's table (section 14.4) | 279 gates in 83 rows pass, and the selftest fails a lane shadow gate held open (r17's figures; the check passed again in r18) | 303 gates in 83 rows of the table at 64 lags (section 15.8) pass (r17's figures; the check passed again in r18) |
 | Faults of releases 2.0 and 3.0 | the rules of the specification, sections 6.1, 7.2, 7.3, 8.3 to 8.5, and the interface, sections 4 to 7 and 10 | the four tests of patch 07 pass, and each fails on release 2.0; the reset sources of 2,008 registers as section 7.2 gives them (r17's figures; the check passed again in r18) | the same at 64 lags, and each test fails on release 3.0 (r17's figures; the check passed again in r18) |
-| Faults of releases 2.1 and 3.1 | the rules of the specification, sections 7.2 and 7.3, and the interface, section 10 | the two tests of patch 10 pass, and each fails on release 2.1; the reset crossing check passes (2,147 registers, 0 findings) and fails on release 2.1's top (852 findings) (r18) | the same at 64 lags, each test fails on release 3.1 (r18) |
+| Faults of releases 2.1 and 3.1 | the rules of the specification, sections 7.2 and 7.3, and the interface, section 10 | the two tests of patch 10 pass, and each fails on release 2.1; the reset crossing check passes (2,147 registers, 0 findings) and fails on release 2.1's top (852 findings) (r18); the second test meets the clamp cut on release 2.2 too, and a copy without the check's cut terms fails it (r19) | the same at 64 lags, each test fails on release 3.1 (r18), the clamp cut met (r19) |
 | Sample 0 | on the second rising edge of sample_clk after the enable rises (section 6.1) | every start of the nine runs on that edge, and the bench fails a copy with sample 0 one edge late and one early (r17's figures; the check passed again in r18) | every start on that edge (r17's figures; the check passed again in r18) |
 | Start after a stop with sample_clk stopped | a start waits until the sample side has seen the stop, at most two sample periods and 4 cycles after sample_clk returns (section 6.5) | 10 of 10 stale_enable cases pass (r17's figures; the check passed again in r18) | 10 of 10 at 64 lags (r17's figures; the check passed again in r18) |
 | Stop and power-down without batches | stop within 1,024 cycles of the request, `ctl_stopped` within 1,088 cycles, power-down completes with sample_clk stopped | power, stops and stale_enable runs pass (r17's figures; the check passed again in r18) | the same bounds at 64 lags; the runs pass (r17's figures; the check passed again in r18) |
 | Setup and hold, every mode and corner | 115 MHz, no negative hold slack | setup +0.067 ns (partition, shift mode, +0.682 ns in func), +0.811 ns (top), hold +0.067 ns (partition) and +0.071 ns (top) (r18) | setup +0.410 ns (partition, shift, +0.779 ns in func), +1.166 ns (top), hold +0.038 ns (partition) and +0.071 ns (top) (r18) |
 | Flat timing across both routed levels | no negative slack in func, aon, shift at slow, typical, fast | 36 of 36 clock and corner rows pass (r17's figures; the check passed again in r18) | 36 of 36 rows pass (r17's figures; the check passed again in r18) |
 | Cycles per sample | at most 8.2 | 8.05 (r17, workload run) | 8.07 (r17, workload run) |
-| Testbench | the runs pass, under 40 s together | 9 of 9 pass in 99 s, time missed (r18) | 9 of 9 pass at 64 lags in 121 s, time missed (r18) |
-| Coverage | 90% of lines and branches | partition 100% of lines, 99.44% of branches, top 99.52% and 98.89% (r18) | partition 100% and 99.26%, top 99.52% and 98.78% (r18) |
-| Mutants | 85% of all, 70% of control | partition 30 of 30 and 18 of 20, top 26 of 30 and 16 of 20; mutant 9 of the top unsettled (r18) | partition the same; top 25 of 30 in the record run (missed) and 26 of 30 in the release run, 16 of 20 (r18) |
+| Testbench | the runs pass, under 40 s together | 9 of 9 pass in 139 s on a loaded machine and 96 s alone, time missed (r19) | 9 of 9 pass at 64 lags in 154 s and 109 s, time missed (r19) |
+| Coverage | 90% of lines and branches | partition 100% of lines, 99.44% of branches, top 99.52% and 98.89% (r19) | partition 100% and 99.26%, top 99.52% and 98.78% (r19) |
+| Mutants | 85% of all, 70% of control | partition 30 of 30 and 18 of 20, top 27 of 30 and 16 of 20, mutant 9 caught by the resets run (r19) | partition the same; top 26 of 30 and 16 of 20 (r19) |
 | Four-state reset check | no control output unknown after any reset | 8 of 8 resets clean (r17's figures; the check passed again in r18) | 8 of 8 resets clean (r17's figures; the check passed again in r18) |
 | Scan shift | every chain shifts, chains within their domains | 10 of 10 chains, length and order, final netlists (r17's figures; the check passed again in r18) | 10 of 10 chains (r17's figures; the check passed again in r18) |
 | Final-netlist power cycle | switched outputs unknown while off, no block output or always-on flop unknown, two epochs matching the model after reload | PASS all 15 checks, sample 0 on its edge at both starts, and the bench fails copies with sample 0 one edge early and late (r18) | the same (r18) |
@@ -144,17 +150,17 @@ at most 5,000,000 um2. Earlier releases' figures are in r11 to r17.
 | Spare cells | groups in both domains, kinds from the logic's mix (section 10.5) | `make check-spares` passes on both levels, and its selftest fails every planted fault (r17's figures; the check passed again in r18) | `make check-spares` passes on both levels (r17's figures; the check passed again in r18) |
 | Clock insertion, skew | at most 3.0 ns, 0.6 ns, every corner | flat over all clk sinks at most 2.373 ns and 0.309 ns (slow), 1.486 ns and 0.192 ns (typical), 0.996 ns and 0.142 ns (fast) (r17's figures; the check passed again in r18) | at most 2.447 ns and 0.397 ns (slow), 1.510 ns and 0.215 ns (typical), 0.988 ns and 0.118 ns (fast) (r17's figures; the check passed again in r18) |
 | Routing, antennas | no violation, no marker of the stricter deck across the partition edge | 0 router markers, 0 antenna violations, both levels, 0 markers of the stricter deck on the top's GDS (r17's figures; the check passed again in r18) | 0 router markers, 0 antenna violations, 0 markers of the stricter deck (r17's figures; the check passed again in r18) |
-| The kit's extra DRC rules | no marker | partition: r15's run of the same layout; top: r17's run of release 2.1's top, not run on the new top | partition: r16's run; top: r17's run of release 3.1's top, not run on the new top |
+| The kit's extra DRC rules | no marker | partition: r15's run of the same layout; top: 3 of 3 items pass on release 2.2's top (r19, on r18's build) | partition: r16's run; top: 3 of 3 items pass on release 3.2's top (r19, on r18's build) |
 | Static IR drop | at most 0.8% on every rail, both windows | partition 0.315% (rounds, r17's layout) and 0.239% (dump), top at most 0.101% (rounds) and 0.107% (dump) (r18) | partition 0.471% (rounds, r17) and 0.248% (dump), top at most 0.149% (rounds) and 0.159% (dump) (r18) |
 | Hand-off views | GDS, LEF, Liberty, netlists, SPEF, SDC per mode and corner, UPF, read back | all built by `make lp-checks`, `make check-views` passes, the hand-off SDC equal to flat timing at every port group and corner, the timing models within 30 ps (r17's figures; the check passed again in r18) | all built by `make l64-checks`, `make check-views` passes (r17's figures; the check passed again in r18) |
-| Sign-off, partition | SIGNOFF PASS | `corr_sw_lp` SIGNOFF PASS, 29 checks with the record and 30 in the release run (r18) | `corr_sw_l64` SIGNOFF PASS, 28 checks with the record and 29 in the release run (r18) |
-| Sign-off, top | SIGNOFF PASS | `velour_corr_lp` SIGNOFF PASS, 30 checks with the record and 31 in the release run, the partition's level and the power goals included (r18) | `velour_corr_l64` SIGNOFF FAIL on mutants in the record run (29 passed), SIGNOFF PASS with 31 checks in the release run (r18) |
+| Sign-off, partition | SIGNOFF PASS | `corr_sw_lp` SIGNOFF PASS, 29 checks with the record and 30 in the release run (r19) | `corr_sw_l64` SIGNOFF PASS, 28 checks with the record and 29 in the release run (r19) |
+| Sign-off, top | SIGNOFF PASS | `velour_corr_lp` SIGNOFF PASS, 30 checks with the record and 31 in the release run, the partition's level and the power goals included (r19) | `velour_corr_l64` SIGNOFF PASS, 30 checks with the record and 31 in the release run (r19) |
 
 ## Hand-off
 
-`make lp-checks` writes the views of release 2.1 that chip integration takes
+`make lp-checks` writes the views of release 2.2 that chip integration takes
 into `build/lp/views/` from its final databases, and `make l64-checks` those of
-release 3.1 into `build/l64/views/`, each with a MANIFEST of checksums and the
+release 3.2 into `build/l64/views/`, each with a MANIFEST of checksums and the
 commit. The integration notes, sections 2 and 10, list them and give the
 supplies, sequences, clocks, budgets and scan chains in full. `make
 check-views` reads them back. The abstract and the timing models load, their
@@ -184,11 +190,11 @@ testbench and coverage checks on both levels of release 1.0's sources with the
 top's mutants, the partition through global placement with its checks and the
 equivalence of its placed netlist, the early sign-off of both levels, the
 four-state reset check, the failing cases of the floorplan and reset checks,
-release 1.1's patched sources with their testbench, then for release 2.1 its
+release 1.1's patched sources with their testbench, then for release 2.2 its
 testbench and coverage, the gating check and the status reset check, each with
 its selftest, the bench on copies with sample 0 moved one edge, the four-state
 reset check and the power wait check on their surviving mutants, and for
-release 3.1 its testbench and coverage at 64 lags, the gating check against
+release 3.2 its testbench and coverage at 64 lags, the gating check against
 its own table with its selftest, the status reset check, and its partition
 through placement with the placement and floorplan checks. `.ci/run` installs
 what is missing and calls it.
@@ -196,13 +202,13 @@ what is missing and calls it.
 `make status-reset-check` reads the status counters over APB after each reset
 of the interface and before the next start, in functional mode and again with
 test_mode high, and holds them to the interface's values. It runs on release
-2.1's sources, `make l64-status-reset-check` on release 3.1's, and `make
+2.2's sources, `make l64-status-reset-check` on release 3.2's, and `make
 status-reset-check-selftest` must see it fail on BATCHES with the sequencer's
 count left without its reset.
 
-`make signoff` rebuilds releases 2.1 and 3.1 from a clean checkout and runs the
+`make signoff` rebuilds releases 2.2 and 3.2 from a clean checkout and runs the
 project's own checks and the hand-off views of each, the sign-off command on
 the partition and then on the top of each, the dump-window runs, the power
-breakdowns and the abstract comparison (run r17). The release notes give each
+breakdowns and the abstract comparison (run r19). The release notes give each
 release's part of it and its other entry points, and `make lp-run TARGET=...`
-and `make l64-run TARGET=...` run any stage or check on releases 2.1 and 3.1.
+and `make l64-run TARGET=...` run any stage or check on releases 2.2 and 3.2.
