@@ -87,7 +87,8 @@ The kit's extra rules ran on both new tops in run r18's clean build
 (``signoff/velour_corr_lp.extra_rules.toml`` and
 ``velour_corr_l64.extra_rules.toml``, each with ``--only drc`` and an
 ``--out`` of its own). The final DEF files of both tops in r19's build are
-byte-identical to those of r18's::
+byte-identical to those of r18's, while the GDS files differ in their bytes
+and the rules were not run on r19's::
 
    PASS  drc          3 of 3 items passed, 1622 s
    PASS  drc          3 of 3 items passed, 1713 s
