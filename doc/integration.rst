@@ -227,7 +227,7 @@ placed and routed anew. What reaches the chip:
 
 * CS_DATA accesses take one wait state more, and snapshot reads one more,
   within the 16 of the interface. STATUS, CTRL and POWER read one pclk
-  cycle older (Velour-CORR Interface, sections 6 and 10).
+  cycle older (Velour-CORR Interface, section 5.2).
 * The sequencer takes ``presetn`` with the register file, three pclk edges
   after its synchronizer, so ``pwr_sw_req``, the clamps and the partition
   resets follow ``presetn`` three pclk cycles later.

@@ -167,6 +167,11 @@ STATUS.epoch_pending  4      EPOCH_CYCLES differs from the length in force
                              in the timebase and waits for its commit
 ====================  =====  ================================================
 
+STATUS (but for arm_pending), CTRL and POWER read the values of one pclk cycle
+earlier, and the PSLVERR conditions of section 6 on STATUS.powered,
+STATUS.epoch_pending, the stopped state and the clk domain's reset use the same
+values.
+
 After a reset STATUS.sequencing reads 1 until the sequencer is off. A reset of
 one domain alone can leave EPOCH_CYCLES and the timebase with different
 lengths, because ``presetn`` returns the register to 115,000 and ``rst_n``
@@ -483,6 +488,9 @@ POWER written during a sequence        The sequence in progress finishes and
                                        A power-up still waiting for
                                        ``pwr_sw_ack`` is abandoned when
                                        POWER.ON is cleared
+CTRL write with RUN = 1 directly       It can end without PSLVERR. The
+after a POWER.ON = 0 write             power-down clears RUN, so no start
+                                       follows
 Strobe while the partition waits to    The strobe starts the correlation and
 start                                  commits the steering
 RUN set after a stop that the sample   Release 1.2: the start waits until

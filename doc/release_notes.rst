@@ -540,7 +540,7 @@ releases 2.1 and 3.1. The changes are the following:
   the sequencer takes presetn on pclk edges (Velour-CORR Specification,
   sections 7.2 and 7.3). CS_DATA accesses take one wait state more and
   snapshot reads one more, and STATUS, CTRL and POWER read one pclk cycle
-  older (Velour-CORR Interface, sections 6 and 10).
+  older (Velour-CORR Interface, section 5.2).
 * ``eco/10_overlap_tests.patch`` adds a test of each of the first two faults
   to the testbench's apb and stops runs. Each fails on the sources of
   releases 2.1 and 3.1 and passes on releases 2.2 and 3.2.
