@@ -84,13 +84,13 @@ if {$design eq "corr_sw"} {
   # --------------------------------------------------------------------------
 
   # TopMetal2 over the partition carries the switched supply and ground and
-  # lands on the partition's TopMetal1 pins. Its ground straps lie on the
-  # tracks of the always-on ground straps, and the switched straps stand
-  # half a pitch away, off the always-on tracks
+  # lands on the partition's TopMetal1 pins. Its ground straps lie
+  # partition_ground_rise above the always-on straps' tracks, and the
+  # switched straps stand half a pitch away, off the always-on tracks
   set partition [[ord::get_db_block] findInst $partition_instance]
   set partition_bottom [ord::dbu_to_microns [[$partition getBBox] yMin]]
   set core_bottom [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] yMin]]
-  set ground_center [expr {$core_bottom + $topmetal2_offset + $topmetal2_width + $topmetal2_spacing}]
+  set ground_center [expr {$core_bottom + $topmetal2_offset + $partition_ground_rise}]
   set partition_offset [expr {fmod($ground_center - $partition_bottom + 10 * $topmetal2_pitch, $topmetal2_pitch)}]
   define_pdn_grid -macro -name partition_grid -instances $partition_instance -halo $partition_halo \
     -starts_with GROUND
@@ -111,8 +111,10 @@ if {$design ne "corr_sw"} {
   # The grid generator ends each partition strap at the outermost pin of its
   # net and keeps the always-on straps clear of the partition's grid, which
   # leaves the partition's ground an island. Short ground straps on the
-  # shared tracks bridge that gap on both sides, each from the outermost
-  # ground pin to past the partition edge. They are drawn after the grid
+  # partition's ground tracks bridge that gap on both sides, each from the
+  # outermost ground pin to past the partition edge, where they overlap the
+  # always-on ground straps. Their run beside the always-on straps, 2 um
+  # away, stays under the 50 um of TM2.bR. They are drawn after the grid
   # because the generator cuts its straps back to the last via before any
   # shape already there, which reopens the gap at the east edge
   set block     [ord::get_db_block]

@@ -67,10 +67,18 @@ set topmetal1_width    4.0
 set topmetal1_spacing  6.0
 set topmetal1_pitch    50.4
 set topmetal1_offset   4.0
+#
+# The kit's TopMetal2 rules ask 5 um of space beside a line wider than 5 um
+# over a parallel run of more than 50 um (TM2.bR), so each ground strap of a
+# pair stands 5 um from its always-on strap. The always-on straps, which
+# hold the always-on supply taps, lie 8 um above the core's edge and a pitch
+# apart. The partition's ground straps, which hold the ground taps, lie 8 um
+# above them, 3 um below the always-on ground straps, and the ground bridges
+# join the two
 set topmetal2_width    6.0
-set topmetal2_spacing  2.0
-set topmetal2_pair     [expr {2 * $topmetal2_width + $topmetal2_spacing}]
-set topmetal2_offset   [expr {$ring_width / 2.0 - $topmetal2_pair / 2.0}]
+set topmetal2_spacing  5.0
+set topmetal2_offset   8.0
+set partition_ground_rise 8.0
 set topmetal2_span     [expr {$top_core_height - $ring_width}]
 set topmetal2_pitch    [format %.2f [expr {$topmetal2_span / round($topmetal2_span / 60.0)}]]
 
