@@ -254,6 +254,7 @@ include scripts/flat_timing.mk
 
 -include flow/backend.mk
 include scripts/antenna_strict.mk
+include scripts/topmetal2_space.mk
 
 # ----------------------------------------------------------------------------
 # Functional ECO on the released layouts

@@ -74,6 +74,10 @@ step early-velour_corr signoff_early signoff/velour_corr.toml build/velour_corr/
 step floorplan-selftest make check-floorplan-selftest
 step antenna-selftest make antenna-strict-selftest
 
+# The own TopMetal2 wide-line space rule (TM2.bR) must flag its bad layouts
+# and pass its clean ones
+step topmetal2-space-selftest make topmetal2-space-selftest
+
 # No control output unknown after any reset, in four states, and the check's
 # own failing case
 step reset-xcheck make reset-xcheck THREADS=4

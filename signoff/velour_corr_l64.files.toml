@@ -22,6 +22,9 @@ lib    = { slow = "build/l64/corr_sw/views/corr_sw_slow.lib", typical = "build/l
 # ----------------------------------------------------------------------------
 [decks]
 extra_rules = false
+# The kit's rule TM2.bR (TopMetal2 space beside a wide line), which the
+# sign-off DRC leaves out, as an own rule
+own = ["scripts/topmetal2_wide_space.drc"]
 
 # ----------------------------------------------------------------------------
 # Reset and epoch-length crossings
