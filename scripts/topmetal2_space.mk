@@ -37,3 +37,21 @@ topmetal2-space-selftest: $(foreach case,$(TM2_FLAGGED) $(TM2_CLEAN),$(TM2_SELFT
 	@echo "TM2.bR rule flagged $(TM2_FLAGGED) and passed $(TM2_CLEAN), as it must"
 
 .PHONY: topmetal2-space-selftest
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+
+# TopMetal1, TopVia2 and TopMetal2 of release 2.3's top at the partition's
+# east edge: the partition's ground strap and its bridge, the always-on pair
+# above and below, and TopMetal1 crossing them (runs/velour_corr_2_3_straps.png)
+STRAP_WINDOW := 2290 55 2410 155
+
+$(BUILD)/topmetal2_space/velour_corr_lp_straps.png: $(BUILD)/lp/velour_corr/final/velour_corr.gds scripts/strap_image.py
+	@mkdir -p $(@D)
+	$(KLAYOUT_PYTHON) scripts/strap_image.py --gds $< --layers $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp \
+	  --window $(STRAP_WINDOW) --output $@
+
+strap-image: $(BUILD)/topmetal2_space/velour_corr_lp_straps.png
+
+.PHONY: strap-image
