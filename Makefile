@@ -293,12 +293,13 @@ include flow/handoff.mk
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# Both levels of releases 2.2 and 3.2 to GDS and the sign-off source points
+# Both levels of releases 2.3 and 3.3 to GDS and the sign-off source points
 # first. The project's own checks of both releases and the hand-off views
 # then run beside the sign-off command, which takes each release's partition
 # and then its top. Releases 1.0 to 1.2, 2.0 and 3.0 and the ECO scripts of
 # releases 1.1 and 1.2 are outside this build: make signoff at commit 77e8734
-# rebuilds and signs them off, and at commit 633c8cc releases 2.1 and 3.1.
+# rebuilds and signs them off, at commit 633c8cc releases 2.1 and 3.1, and at
+# commit eb808dd releases 2.2 and 3.2.
 # Outside CI
 SIGNOFF_JOBS     ?= 6
 SIGNOFF_PARALLEL ?= 4
@@ -326,7 +327,7 @@ eco-checks: $(ECO_CHECKS)
 
 metal-checks: $(METAL_CHECKS)
 
-# Release 2.2's own checks. Its abstracts are compared with the released
+# Release 2.3's own checks. Its abstracts are compared with the released
 # ones once its hand-off views are written
 lp-checks:
 	$(MAKE) -k lp-own-checks gating-check gating-check-selftest lp-abstract-check-selftest check-spares-selftest-lp-corr_sw \

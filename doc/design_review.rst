@@ -547,3 +547,25 @@ F8   rst_n in the setup window of the    medium    Decisions and read values of 
                                                    sequencer takes presetn on pclk
                                                    edges (section 7.2).
 ===  ==================================  ========  ==================================  ==================================  ==========
+
+10 Fault of releases 2.2 and 3.2
+================================
+
+A check of releases 2.2 and 3.2 against the kit's rules found the tops'
+TopMetal2 pairs too close. The sign-off DRC runs the kit's rule TM2.bR, but
+its form lets TopMetal2 shield the wide parts, which are TopMetal2
+themselves, and it flagged none. Releases 2.3 and 3.3 mend the pairs (run
+r20), and an own rule that stands in sign-off finds the same gaps on the
+tops of releases 2.2 and 3.2.
+
+===  ==================================  ========  ==================================  ==================================  ==========
+Row  Failing case                        Severity  Fix                                 Covered by                          Status
+===  ==================================  ========  ==================================  ==================================  ==========
+F9   Each always-on pair of 6 um         medium    Each pair's VSS strap stands 5 um   the own rule                        passed
+     TopMetal2 straps at the top stands            from its VDD_AO strap; taps and     scripts/topmetal2_wide_space.drc
+     2 um apart over its whole run,                the partition's straps stay where   in the tops' sign-off DRC, which
+     where the kit's rule TM2.bR asks 5            they were (Velour-CORR              finds 25 and 26 gaps on 2.2 and
+     um beside a line wider than 5 um              Specification, section 11)          3.2 and none on 2.3 and 3.3; make
+     over more than 50 um: 25 gaps at                                                  topmetal2-space-selftest
+     48 lags and 26 at 64.
+===  ==================================  ========  ==================================  ==================================  ==========

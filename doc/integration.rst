@@ -237,6 +237,22 @@ placed and routed anew. What reaches the chip:
 The chip takes the top's GDS, LEF, timing models, netlists, SPEF and SDC
 again.
 
+2.6 What releases 2.3 and 3.3 change
+-------------------------------------
+
+Releases 2.3 and 3.3 are releases 2.2 and 3.2 with the top's TopMetal2
+grid mended (Velour-CORR Specification, section 11). Each always-on pair's
+VSS strap lies 3 um further north, 5 um from its VDD_AO strap, as the kit's
+rule TM2.bR asks. RTL, ports, register map, clocks, supplies, outline, pins
+and taps are those of releases 2.2 and 3.2, and the abstracts equal the
+released shapes. The partitions' layouts and views are unchanged. At the
+top of release 2.3 only the TopMetal2 VSS straps, their vias and the VSS
+port's shapes moved; release 3.3's top has one more hold buffer in the
+always-on region.
+
+The chip takes the top's GDS, LEF, timing models, netlists, SPEF and SDC
+again.
+
 3 Supplies and taps
 ===================
 

@@ -9,10 +9,11 @@ is signed off only where every configuration ends SIGNOFF PASS. Each later
 release ships as patches in ``eco/`` over the sources of the release before
 it, so the RTL, testbench, model and patches of every earlier release stay
 as they are. ``make signoff`` rebuilds and signs off the current products,
-releases 2.2 and 3.2. Releases 1.0 to 2.0 and 3.0, with the ECO scripts of
+releases 2.3 and 3.3. Releases 1.0 to 2.0 and 3.0, with the ECO scripts of
 releases 1.1 and 1.2, stay in the tree outside the build and CI, and ``make
 signoff`` at commit 77e8734 rebuilds and signs them off (run r16), as
-``make signoff`` at commit 633c8cc does releases 2.1 and 3.1 (run r17). The
+``make signoff`` at commit 633c8cc does releases 2.1 and 3.1 (run r17) and
+at commit eb808dd releases 2.2 and 3.2 (run r19). The
 recorded figures of the releases are kept in ``runs/signoff.csv``.
 
 The releases are listed below.
@@ -29,6 +30,8 @@ Release  LAGS  Change                                        Commit       Run   
 3.1      64    The same mends at 64 lags                     633c8cc      r17       ``build/l64/``
 2.2      48    Reset handshake and crossing mends            eb808dd      r18, r19  ``build/lp/``
 3.2      64    The same mends at 64 lags                     eb808dd      r18, r19  ``build/l64/``
+2.3      48    Top's TopMetal2 ground straps 5 um apart      a3ef535      r20       ``build/lp/``
+3.3      64    The same at 64 lags                           a3ef535      r20       ``build/l64/``
 =======  ====  ============================================  ===========  ========  ===============
 
 1 Release 1.0
@@ -581,8 +584,67 @@ their layouts are those of run r18, whose clean run of 13bf67f failed
 The test patches 11 and 12 change the testbench alone, so both releases'
 netlists and layouts are the same with and without them.
 
-7.4 Open items
+7.4 Open items and known issues
+-------------------------------
+
+The tops of releases 2.2 and 3.2 break the kit's rule TM2.bR (TopMetal2
+space beside a line wider than 5 um over a parallel run of more than
+50 um), which the sign-off DRC's form of the rule does not flag. Each
+always-on pair of 6 um TopMetal2 straps stands 2 um apart, east of the
+partition and along the north and south ring:
+
+* ``velour_corr_lp:drc:rule/TM2.bR``: 25 gaps, the south ring's at (1472.40, 15.78)
+* ``velour_corr_l64:drc:rule/TM2.bR``: 26 gaps, the south ring's at (1532.88, 15.78)
+
+The own rule of section 8.1 finds the same gaps on both tops (run r20).
+Releases 2.3 and 3.3 mend them (Velour-CORR Design Review, section 10).
+Releases 1.0 to 3.1 have the same pairs of straps; their GDS files were not
+checked with the rule. The other open items of releases 2.2 and 3.2 are
+those of releases 2.3 and 3.3 in the README's open list.
+
+8 Releases 2.3 and 3.3
+======================
+
+8.1 Changes
+-----------
+
+Releases 2.3 and 3.3 are releases 2.2 and 3.2 with the top's TopMetal2
+grid mended. RTL, testbench, constraints and the partitions' layouts are
+those of releases 2.2 and 3.2; outlines, pins and taps are unchanged, and
+the abstracts equal the released shapes. The changes are the following:
+
+* Each always-on pair's VSS strap on TopMetal2 lies 3 um further north,
+  5 um from its VDD_AO strap (Velour-CORR Specification, section 11). The
+  VDD_AO straps, which hold the always-on taps, and the partition's VSS and
+  VDD_SW straps, which hold the other taps, stay where they were, and the
+  ground bridges join the partition's VSS straps to the always-on ones. At
+  48 lags the top's cells and signal wires are those of release 2.2; at
+  64 lags the hold repair placed one more buffer.
+* ``scripts/topmetal2_wide_space.drc`` checks the rule TM2.bR as an own rule
+  of the tops' sign-off DRC (``[decks] own``), and ``make
+  topmetal2-space-selftest`` sees it flag three small bad layouts and pass
+  four clean ones.
+
+8.2 Sign-off
+------------
+
+``make signoff`` on a clean checkout of a3ef535 with an empty build folder
+(run r20, section 3) passed every own check of both releases, and the
+sign-off command with ``--record`` ended SIGNOFF PASS on ``corr_sw_lp``,
+``corr_sw_l64``, ``velour_corr_lp`` and ``velour_corr_l64``. The make
+passed whole (127 min), with the dump windows, the power breakdowns and the
+abstract comparison. The release runs on that build ended SIGNOFF PASS on
+all four configurations, and the kit's extra rules passed on both new tops.
+Releases 2.3 and 3.3 are commit a3ef535.
+
+8.3 Build
+---------
+
+``make signoff`` builds, checks and signs off both releases as in section
+6.3. Releases 2.2 and 3.2 are rebuilt by ``make signoff`` at commit eb808dd.
+
+8.4 Open items
 --------------
 
-Releases 2.2 and 3.2 are the current products, and their open items are
+Releases 2.3 and 3.3 are the current products, and their open items are
 kept in the open list of the README.

@@ -1393,6 +1393,12 @@ velour_corr  Rails in always-on  Straps in the always-on  Straps in the         
                                                                                  east fifth
 ===========  ==================  =======================  =====================  =======================
 
+TopMetal2 lines wider than 5 um keep 5 um of space to any TopMetal2 beside
+them over a parallel run of more than 50 um (the kit's rule TM2.bR). At the
+top, each always-on pair's VSS strap therefore stands 5 um from its VDD_AO
+strap; the partition's VSS straps, which hold the ground taps, lie 3 um
+below the always-on VSS straps' tracks, and short bridges join the two.
+
 The static IR drop must stay within 2% on VDD_SW, VDD_AO and VSS at 1.25
 times the peak load. Static drop scales with the current, so this is
 

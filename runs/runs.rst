@@ -47,6 +47,10 @@ r19  eb808dd  corr_sw      GDS        +0.067  0    +0.067  0         0    989,00
 r19  eb808dd  velour_corr  GDS        +0.811  0    +0.071  0         0    322,608     release 2.2, r18's layout, new tests; SIGNOFF PASS
 r19  eb808dd  corr_sw      GDS        +0.410  0    +0.038  0         0    1,128,005   release 3.2, r18's layout; SIGNOFF PASS
 r19  eb808dd  velour_corr  GDS        +1.166  0    +0.071  0         0    320,797     release 3.2, r18's layout, new tests; SIGNOFF PASS
+r20  a3ef535  corr_sw      GDS        +0.067  0    +0.067  0         0    989,008     release 2.3, r15's layout; SIGNOFF PASS
+r20  a3ef535  velour_corr  GDS        +0.811  0    +0.071  0         0    322,608     release 2.3, TopMetal2 pairs 5 um; SIGNOFF PASS
+r20  a3ef535  corr_sw      GDS        +0.410  0    +0.038  0         0    1,128,005   release 3.3, r16's layout; SIGNOFF PASS
+r20  a3ef535  velour_corr  GDS        +1.166  0    +0.071  0         0    320,804     release 3.3, TopMetal2 pairs 5 um; SIGNOFF PASS
 ===  =======  ===========  =========  ======  ===  ======  ========  ===  ==========  ==========================================
 
 Layout pictures of the placed levels: ``corr_sw_placed.png`` (r02) and
@@ -68,7 +72,10 @@ way), and release 3.0's: ``corr_sw_l64_gates.png`` and
 way). The routed tops of releases 2.1 and 3.1, drawn the same way:
 ``velour_corr_2_1_gates.png`` and ``velour_corr_3_1_gates.png`` (r17), and
 of releases 2.2 and 3.2: ``velour_corr_2_2_gates.png`` and
-``velour_corr_3_2_gates.png`` (r18). The DRC column
+``velour_corr_3_2_gates.png`` (r18). The top's TopMetal1 and TopMetal2 at
+the partition's east edge in releases 2.2 and 2.3: ``velour_corr_2_2_straps.png``
+and ``velour_corr_2_3_straps.png`` (r20, ``make strap-image``, the first
+from a build of 004c076). The DRC column
 is the router's own count; the sign-off DRC of each level is in its record.
 From r09 on, WNS and hold are the sign-off slack check's worst over every
 mode and corner.

@@ -130,19 +130,19 @@ velour_corr_l64,bench_dump_to_ns,2.07369e+06
 velour_corr_l64,bench_rounds_from_ns,2.07369e+06
 velour_corr_l64,bench_rounds_to_ns,2.09543e+06
 velour_corr_l64,bench_sample_cycles,8.07
-velour_corr_l64,cell_area_um2,320797
+velour_corr_l64,cell_area_um2,320804
 velour_corr_l64,core_area_um2,4.68749e+06
 velour_corr_l64,die_area_um2,4.71655e+06
 velour_corr_l64,excepted_endpoints,9634
 velour_corr_l64,exceptions,20
-velour_corr_l64,hold_slack_ns,0.071049
+velour_corr_l64,hold_slack_ns,0.071046
 velour_corr_l64,max_delays_ns,10.5
 velour_corr_l64,period_ns,8.695
-velour_corr_l64,power_mw,66.7392
-velour_corr_l64,setup_slack_ns,1.16577
+velour_corr_l64,power_mw,66.7393
+velour_corr_l64,setup_slack_ns,1.16587
 velour_corr_l64,synth_cells,10037
 velour_corr_l64,timed_endpoints,29310
-velour_corr_l64,wire_length_um,1.2201e+06
+velour_corr_l64,wire_length_um,1.22009e+06
 velour_corr_lp,bench_dump_from_ns,2.06238e+06
 velour_corr_lp,bench_dump_to_ns,2.07369e+06
 velour_corr_lp,bench_rounds_from_ns,2.07369e+06
@@ -156,11 +156,11 @@ velour_corr_lp,exceptions,20
 velour_corr_lp,hold_slack_ns,0.07065
 velour_corr_lp,max_delays_ns,10.5
 velour_corr_lp,period_ns,8.695
-velour_corr_lp,power_mw,46.209
-velour_corr_lp,setup_slack_ns,0.810704
+velour_corr_lp,power_mw,46.2092
+velour_corr_lp,setup_slack_ns,0.810521
 velour_corr_lp,synth_cells,10047
 velour_corr_lp,timed_endpoints,29310
-velour_corr_lp,top_own_power_mw,3.9436
+velour_corr_lp,top_own_power_mw,3.94382
 velour_corr_lp,wire_length_um,1.25012e+06
 velour_corr_metal,bench_dump_from_ns,2.06238e+06
 velour_corr_metal,bench_dump_to_ns,2.07369e+06

@@ -4,8 +4,10 @@
 # ============================================================================
 # The kit's design rules ask at least 5.0 um of TopMetal2 space beside a
 # line wider than 5.0 um where the two run side by side for more than
-# 50.0 um, outside inductor regions. The sign-off command's DRC leaves this
-# rule out, so its configurations of the tops name this script under
+# 50.0 um, outside inductor regions. The sign-off command's DRC runs the
+# kit's form of this rule, which lets TopMetal2 shield the wide parts,
+# TopMetal2 themselves, and so flags no such pair of lines. This script
+# stands in for it: the tops' sign-off configurations name it under
 # [decks] own. Variables: input (GDS), top_cell, report (marker database).
 # A stand-alone run: klayout -b -r THIS -rd input=GDS -rd top_cell=TOP
 # -rd report=LYRDB

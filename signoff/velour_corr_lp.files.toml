@@ -22,8 +22,8 @@ lib    = { slow = "build/lp/corr_sw/views/corr_sw_slow.lib", typical = "build/lp
 # ----------------------------------------------------------------------------
 [decks]
 extra_rules = false
-# The kit's rule TM2.bR (TopMetal2 space beside a wide line), which the
-# sign-off DRC leaves out, as an own rule
+# The kit's rule TM2.bR (TopMetal2 space beside a wide line) as an own
+# rule, since the sign-off DRC's form of it flags no pair of wide lines
 own = ["scripts/topmetal2_wide_space.drc"]
 
 # ----------------------------------------------------------------------------
